@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and read
+again against them later (rows R2). Each row below is a failing case that was shown
+on the plan, the fix that went into the specification, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A sequential stream of 256 lines at 60% with line 15 read as 34 bytes and
+       every group restarting at its own base costs about 21 beats per 16
+       lines, so about 76 lines per 100 cycles. Reads of one line each, with 4
+       outstanding and an 8-cycle first beat, cap the bus near 0.43 beats a
+       cycle.
+     - high
+     - Misses to lines that follow each other are merged into one stream in
+       bursts of up to 16 beats. The stream runs on into the next group when
+       its base follows line 15, which also gives line 15's length.
+     - ``test=workload``: ``lines_per_100_cycles`` at least 83 and an
+       assertion that a beat is taken in every cycle of the window.
+   * - DR-2
+     - A binary start bit in the slot locator needs a 272-to-1 select and an
+       add per step (about 3.2 ns at the slow corner), so one step a cycle and
+       a 15-cycle miss against the limit of 11.
+     - high
+     - One-hot starts over the legal positions ``18k + 8j``, raw-half counts of
+       every candidate slot in parallel, one AND-OR level a step, all eight
+       steps in two cycles.
+     - Placed timing at the slow corner through the locator;
+       ``miss_latency_cycles`` at most 11.
+   * - DR-3
+     - A 1,894 um strip of dictionary macros across the waist leaves about 145
+       Metal2 and Metal4 tracks for at least 250 north-south nets, and puts
+       fetch response pins in front of macros.
+     - high
+     - No macro in the waist. Every fetch pin has open rows behind it.
+     - Floorplan check script (keep-outs, pin sides); global route with no
+       overflow.
+   * - DR-4
+     - The decode field at about 77% local density while the rest of the L sat
+       near 30%.
+     - high
+     - Every region is sized from its own cell count at 60% or less, and the
+       budget is redone from the trial synthesis.
+     - Region densities from the floorplan check at placement; congestion
+       map.
+   * - DR-5
+     - Line-buffer macros in face-to-face pairs: 684 pins into a 40 um channel,
+       about 820 nets against about 270 tracks.
+     - high
+     - Every macro's pin edge faces at least 100 um of open rows, and a macro
+       stack has a corridor of at least 200 um beside it.
+     - Global route with no overflow at placement.
+   * - DR-6
+     - DISABLE followed by a dictionary load or BIST start with 32 requests in
+       flight decodes accepted lines with mixed dictionaries. A flush while
+       enabled lets two entries hold one tag.
+     - high
+     - DISABLE drains. Loads, table base, flush and BIST start are taken only
+       while disabled and idle, and are otherwise refused with a status word.
+     - ``test=config``
+   * - DR-7
+     - SLVERR on a line beat or an entry beat: the line or entry was installed
+       anyway, later hits returned bad data without the error, and an entry of
+       zeros sent sixteen lines to address 0. DECERR past the end of flash on
+       line 15's over-read flagged a good line.
+     - high
+     - RRESP travels with every beat. An errored line or entry is never
+       installed and every waiting request gets the error. Bytes past line
+       15's decoded end count for nothing.
+     - ``test=errors``
+   * - DR-8
+     - ENABLE after BIST, or after an interrupted load, decodes most halves
+       from undefined dictionaries with no error.
+     - medium
+     - A loaded bit per dictionary, cleared by reset, BIST start and the
+       command word of a load, set after a full load. ENABLE is refused until
+       both are set.
+     - ``test=bist``, ``test=config``
+   * - DR-9
+     - Requests G:3, H:0, G:3, G:4: the read for G:4 skipped the beat it shares
+       with G:3, which the aligner no longer held, so G:4 was cut two bytes
+       late with no error.
+     - medium
+     - A shared beat is skipped only when the line directly follows the
+       previous one in the stream.
+     - ``test=dr9``; fill master unit test
+   * - DR-10
+     - "Lane k takes slots k and k + LANES" needs two cycles per line at five to
+       seven lanes, against 8/LANES.
+     - medium
+     - Slot ``s`` of line ``n`` goes to lane ``(8n + s) mod LANES``.
+     - Bench runs at four and six lanes in the project's own tests.
+   * - DR-11
+     - ``scan_en`` held constant in both modes, so its tree to every scan flop
+       and clock-gate enable was never timed.
+     - low
+     - ``shift`` leaves ``scan_en`` free.
+     - Timing in ``shift`` at sign-off.
+   * - R2-1
+     - The core fetches past the last group, or branches wild, and reads an
+       erased entry (every length 63) or an all-zero entry. The fill stream
+       takes beats that the aligner does not expect, or a burst of 256 beats,
+       and a request may never be answered, so disable never reaches idle.
+     - high
+     - Every length that a line uses, its own and those summed for its start,
+       must lie between 18 and 34. Otherwise no read is made and the request is
+       answered in order with the error.
+     - ``test=errors`` (erased and all-zero entries); translation unit test
+   * - R2-2
+     - BIST start, then dictionary loads. Only ENABLE was refused during BIST,
+       so the loads were taken while the macros sat on their BIST ports, were
+       lost, and still set the loaded bits. BIST passed, ENABLE was taken, and
+       lines decoded from march data without an error.
+     - high
+     - A running memory test counts as not idle, so DICT_LOAD, FLUSH,
+       TABLE_BASE and a second BIST_START are refused until it ends.
+     - ``test=config`` (a load sent right after BIST start)
+   * - R2-3
+     - ENABLE was not among the commands taken only while disabled and idle.
+       A repeated ENABLE, or DISABLE then ENABLE before idle, flushed the tags
+       under an outstanding fill, a second entry was allocated for the same
+       line, and a later request matched two entries.
+     - high
+     - ENABLE is taken only while disabled and idle, and is otherwise refused
+       with no flush.
+     - ``test=config`` (ENABLE while enabled and during the drain)
+   * - R2-4
+     - A line whose stored length disagrees with its decoded length (a
+       corrupted table or flash) would be returned as if good.
+     - medium
+     - The line is answered with the error and not installed.
+     - ``test=errors``
+
+Checked and found sound at the first review: macro area (0.838 mm2) and the
+4.9 mm2 L, pin counts against edge lengths, SRAM read capture with about 0.6 ns
+of slack given the early clock tap, static IR drop (about 12 mV estimated at
+about 120 mA against 19 mV), that no port accepts a transfer during reset with
+the peers reset together, and that at most 32 of the 64 buffer entries are
+pinned, so a victim always exists.
