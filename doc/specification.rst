@@ -53,6 +53,19 @@ start) must lie between 18 and 34. If one does not, no line read is made and
 the request is answered with an error. Erased flash (all ones) and an all-zero
 entry both fall under this rule.
 
+These further rules hold for the table and the image:
+
+* ``table_base`` is a multiple of 16, so every entry is one beat. Entry bit
+  ``i`` is beat bit ``i``. Bits ``[127:122]`` are ignored by the unit.
+* Line 15's distance is (next base minus line 15's start) modulo 2\ :sup:`32`,
+  and only the next entry's base is used. The group after 8191 is group 0.
+* A group whose base lies 18 to 34 bytes after the previous group's line 15
+  follows it directly. The compressor places a group that does not at least 35
+  bytes after that line's start.
+* A line with a stored length whose decoded length differs is answered with
+  the error. The compressor never writes such an image, so the bench builds
+  this case itself.
+
 Units
 -----
 
