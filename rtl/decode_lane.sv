@@ -1,0 +1,160 @@
+// One decode lane: cuts its slot out of the window and expands both halves.
+module decode_lane #(
+  parameter int LANES = 8,
+  parameter int LANE  = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  // SLOT FROM THE LOCATOR (EDGE 3)
+  input  logic         slot_valid,
+  input  logic [271:0] slot_window,
+  input  logic [14:0]  slot_start,
+
+  // DECODED SLOT TO THE ASSEMBLER (EDGE 6)
+  output logic [31:0]  decoded_slot,
+
+  // DICTIONARY LOAD
+  input  logic         dict_write_valid,
+  input  logic         dict_write_select,
+  input  logic [7:0]   dict_write_address,
+  input  logic [15:0]  dict_write_data,
+
+  // MEMORY TEST
+  input  logic         bist_enable,
+  input  logic         bist_write,
+  input  logic         bist_read,
+  input  logic [7:0]   bist_address,
+  input  logic         bist_pattern,
+  input  logic         bist_clear,
+  output logic         bist_fail_high,
+  output logic         bist_fail_low
+);
+
+  // At eight lanes lane k takes slot k at one of bits 18k + 8j, j = 0 to 2k.
+  // With fewer lanes the locator cuts the slot out and passes it at bit 0.
+  localparam int POSITIONS = LANES == 8 ? 2 * LANE + 1 : 1;
+  localparam int FIRST_BIT = LANES == 8 ? 18 * LANE : 0;
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // SLOT EXTRACTION
+  logic [33:0] slot;
+  logic        high_raw;
+  logic        low_raw;
+  logic [7:0]  high_index;
+  logic [7:0]  low_index;
+  logic [15:0] high_value;
+  logic [15:0] low_value;
+
+  always_comb begin
+    slot = '0;
+    for (int j = 0; j < POSITIONS; j++) begin
+      slot |= {34{slot_start[j]}} & slot_window[FIRST_BIT + 8 * j +: 34];
+    end
+  end
+
+  // HALF PARSING
+  // The low half follows a 9-bit coded or a 17-bit raw high half.
+  assign high_raw   = slot[0];
+  assign high_index = slot[8:1];
+  assign high_value = slot[16:1];
+  assign low_raw    = high_raw ? slot[17] : slot[9];
+  assign low_index  = high_raw ? slot[25:18] : slot[17:10];
+  assign low_value  = high_raw ? slot[33:18] : slot[25:10];
+
+  // DICTIONARY LOAD REGISTER
+  // Loads are registered next to the macros because the configuration unit
+  // sits far from the lane columns. They only come while the unit is idle.
+  logic        load_valid;
+  logic        load_select;
+  logic [7:0]  load_address;
+  logic [15:0] load_data;
+  logic        load_high;
+  logic        load_low;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= dict_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_select  <= dict_write_select;
+    load_address <= dict_write_address;
+    load_data    <= dict_write_data;
+  end
+
+  assign load_high = load_valid && !load_select;
+  assign load_low  = load_valid && load_select;
+
+  // DICTIONARIES
+  logic [15:0] high_word;
+  logic [15:0] low_word;
+
+  sram_dictionary u_dict_high (
+    .clk          (clk),
+    .read_enable  (slot_valid && !high_raw),
+    .write_enable (load_high),
+    .address      (load_high ? load_address : high_index),
+    .write_data   (load_data),
+    .read_data    (high_word),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail_high)
+  );
+
+  sram_dictionary u_dict_low (
+    .clk          (clk),
+    .read_enable  (slot_valid && !low_raw),
+    .write_enable (load_low),
+    .address      (load_low ? load_address : low_index),
+    .write_data   (load_data),
+    .read_data    (low_word),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail_low)
+  );
+
+  // RAW HALVES ALONGSIDE THE READ
+  logic        high_raw_read;                      // edge 4
+  logic        low_raw_read;
+  logic [15:0] high_value_read;
+  logic [15:0] low_value_read;
+  logic        high_raw_capture;                   // edge 5
+  logic        low_raw_capture;
+  logic [15:0] high_value_capture;
+  logic [15:0] low_value_capture;
+
+  always_ff @(posedge clk) begin
+    high_raw_read      <= high_raw;
+    low_raw_read       <= low_raw;
+    high_value_read    <= high_value;
+    low_value_read     <= low_value;
+    high_raw_capture   <= high_raw_read;
+    low_raw_capture    <= low_raw_read;
+    high_value_capture <= high_value_read;
+    low_value_capture  <= low_value_read;
+  end
+
+  // HALF SELECT (EDGE 6)
+  always_ff @(posedge clk) begin
+    decoded_slot[31:16] <= high_raw_capture ? high_value_capture : high_word;
+    decoded_slot[15:0]  <= low_raw_capture ? low_value_capture : low_word;
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+// Dictionary macro of one decode lane.
+module sram_dictionary (
+  input  logic        clk,
+
+  // FUNCTIONAL PORT
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [15:0] write_data,
+  output logic [15:0] read_data,
+
+  // MEMORY TEST PORT
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_pattern,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [15:0] ram_data;
+
+  // MACRO
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_ram (
+    .A_CLK       (clk),
+    .A_MEN       (read_enable | write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (ram_data),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_write | bist_read),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({16{bist_pattern}}),
+    .A_BIST_BM   ({16{1'b1}})
+  );
+
+  // READ CAPTURE AT THE PINS
+  always_ff @(posedge clk) begin
+    read_data <= ram_data;
+  end
+
+  // MEMORY TEST COMPARE
+  sram_bist_compare #(
+    .WIDTH (16)
+  ) u_bist_compare (
+    .clk          (clk),
+    .bist_enable  (bist_enable),
+    .bist_read    (bist_read),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .read_data    (read_data),
+    .bist_fail    (bist_fail)
+  );
+
+endmodule
