@@ -1,0 +1,228 @@
+Catania-CDU verification
+========================
+
+The top-level testbench ``cdu_tb`` drives the unit through its ports only. It
+was written from the Catania-CDU specification and the Catania-CDU interface,
+without reference to the RTL, and it takes its expected lines from the test
+cases in ``tests/cases``. The sign-off command builds it with Verilator and the
+kit's SRAM models and runs it once per entry of the bench's plusargs, from the
+project root.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Role
+   * - ``cdu_tb``
+     - Clock from ``+period_ns``, reset, the unit as ``dut``, the reset and
+       workload checks, and the test program (one class method per run).
+   * - ``core_model``
+     - The fetch unit. Issues requests, holds them until taken, and checks
+       each response against ``lines.hex`` and ``errors.hex`` and the beat
+       errors that a run has armed. Classifies hits and misses from the beats
+       read since the request was taken, and measures latency.
+   * - ``flash_model``
+     - AXI4 read slave over ``flash.hex``. The first beat of a burst is
+       ready 8 cycles after its address, then one beat a cycle. Runs may add
+       random wait states on both channels, hold all data, or arm SLVERR or
+       DECERR on chosen beats. Reads at or past the end of flash get DECERR.
+   * - ``cfg_driver``
+     - The configuration peer. Sends packets, expects one status word per
+       packet in order, and keeps a model of the enable, loaded, idle and
+       memory-test state to check every field of every status word.
+   * - ``cdu_tb_pkg``
+     - Command codes, status bit positions, limits and the failure report.
+
+Inputs are driven on the falling edge and outputs are sampled on the rising
+edge. Every failed check prints ``BENCH FAIL`` with the time, the line or
+packet and the expected and seen values, and a run stops after 20 of them.
+The last line is ``BENCH PASS`` only when no check failed and the run reached
+its end. A watchdog ends a run after 200,000 cycles, and every wait for a
+response or status word has its own limit.
+
+The bench reads no state inside the unit and sets every variable of its own
+at time 0, so the gate-level runs from random and all-ones starts see the same
+bench. Nothing is judged before reset has acted.
+
+Checks in every run
+-------------------
+
+* Exactly one response per accepted request, in request order, equal to the
+  expected line, or with ``fetch_rsp_error`` and all-zero data where an error
+  is expected.
+* At most 32 requests in flight, and ``fetch_req_ready`` low from reset until
+  an ENABLE is taken and after a DISABLE has been answered.
+* Fill port: ``araddr`` 16-byte aligned, ``arlen`` at most 15, no burst across
+  a 4 KB boundary, at most 4 reads outstanding, entry reads one beat long, and
+  ``arvalid``, ``araddr`` and ``arlen`` held until ``arready``.
+* Configuration link: the command code, result and state bits of each status
+  word, and ``cfg_out_valid`` and ``cfg_out_data`` held until ``cfg_out_ready``.
+  ``cfg_in_ready`` must be low once a status word has waited two cycles.
+* No ready or valid output high from the second edge after ``rst_n`` is
+  sampled low until the second edge after it is sampled high (Catania-CDU
+  interface, Reset), and none unknown after reset.
+
+The state model in ``cfg_driver`` decides a result only where the timing
+cannot change it. A request taken before the command word and still
+unanswered when the status arrives means the unit was draining. Thirty-two
+cycles with nothing in flight and nothing outstanding before the packet mean
+it was idle. A memory test counts as running for 2,560 cycles after
+BIST_START, and a status word that shows it finished earlier is a failure.
+Where neither holds, done and refused are both accepted and the model follows
+the answer.
+
+Runs
+----
+
+The last column names the section of the specification or the interface, or
+the finding of the design review (Design review, by its id), that the run
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Plusargs
+     - What the run does and checks
+     - Covers
+   * - ``+test=basic``
+     - Reset of 5 cycles, status and BIST_RESULT after reset, setup. Single
+       requests in 8 groups: translation miss, hit, translation hit, line 15,
+       and the line that crosses a 4 KB boundary, each with the hit or miss
+       checked from the beats read. A burst of 48 lines with repeats. One line
+       asked for three times while its fill is in flight must be read once.
+       With the flash held, exactly 32 requests are taken.
+     - Catania-CDU interface, Fetch port and Ordering and contention
+   * - ``+test=workload``
+     - Caches the translations of the 73-group run, evicts those lines with 128
+       misses in other sets, then streams all 1,168 lines of the run. In the
+       window (1,040 lines, 19,968 bytes) an assertion requires a fill beat in
+       every cycle. Then 128 taken branches that miss the buffer.
+     - Catania-CDU specification, Throughput; DR-1
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 2,400 requests (sequential runs, repeats of the last 48, random lines,
+       set conflicts, erased and illegal entries) with 25% wait states on both
+       fill channels, gaps on the request and configuration links and 30% back
+       pressure on status words. Three line beats and one entry beat carry
+       armed errors. Every 300 requests a STATUS, a BIST_RESULT, a refused
+       ENABLE and FLUSH, or a DISABLE, drain, FLUSH and ENABLE.
+     - Catania-CDU interface, Ordering and contention
+   * - ``+test=errors``
+     - Erased, all-zero, too long and too short entries, with no line read
+       made. SLVERR on a beat shared by two lines, read back to back and apart.
+       SLVERR on an entry beat, then the entry read again once the error is
+       gone. SLVERR on a line with four waiting requests, DECERR on a line
+       beat, errors inside a merged stream and on the beat that joins two
+       groups. DECERR past the end of flash and SLVERR past the decoded end of
+       a line 15 read as 34 bytes, which must not flag the line. Stored
+       lengths one byte long and one byte short.
+     - DR-7, R2-1, R2-4
+   * - ``+test=config``
+     - ENABLE refused before the dictionaries are loaded. DISABLE with 32
+       requests in flight and the flash held, then ENABLE, FLUSH, TABLE_BASE,
+       DICT_LOAD and BIST_START refused during the drain, an unknown code, and
+       idle once all are answered. While enabled, the same packets are
+       refused and a cached line stays a hit. A table base with its low bits
+       set. BIST_START followed at once by DICT_LOAD, ENABLE, FLUSH, TABLE_BASE
+       and BIST_START, all refused, then ENABLE refused until both
+       dictionaries are loaded again. Three status words held back by the
+       peer. Dictionary data words carry command codes in their upper bits.
+     - DR-6, DR-8, R2-2, R2-3
+   * - ``+test=bist``
+     - BIST_RESULT clear after reset, a memory test before any load, result
+       bits all zero, ENABLE refused until both dictionaries are loaded, then
+       traffic, a second test after traffic and traffic again.
+     - Catania-CDU interface, Memory test; DR-8
+   * - ``+test=reset``
+     - ``rst_n`` low for exactly 3 cycles from the start and at each point
+       below. After each reset the first packet must be taken on the third
+       edge after ``rst_n`` is sampled high, and the status must show the
+       reset state. The table base is zero after reset (group 16 + x reads the
+       entry of group x). A fetch held before ENABLE must be taken no later
+       than one edge after the ENABLE status. Reset points: inside a fill
+       burst, at a fetch response, with a read address waiting, inside a
+       dictionary load, with a status word waiting, during a memory test,
+       during a drain, between ENABLE and its status, and four random points
+       of random traffic.
+     - Catania-CDU interface, Reset
+   * - ``+test=dr9``
+     - Requests G:3, H:0, G:3, G:4 from the case file, back to back, one at a
+       time and with wait states, and the same pattern on 12 more lines whose
+       successor starts inside a beat.
+     - DR-9
+   * - ``+test=translation``
+     - Groups G and G + 256 in turn, singly and back to back. Line 15 with the
+       next entry missing and cached, for 34-byte and 18-byte lines, a next
+       group placed apart, groups stored in reverse and the last group of
+       flash. Streams across group boundaries and across a 4 KB boundary.
+     - Catania-CDU specification, Formats (translation table)
+   * - ``+test=positions``
+     - The ``slot_positions`` case: all 320 lines as a stream, a third of them
+       singly after a flush, and all again in reverse order.
+     - Catania-CDU specification, Formats (compressed line)
+
+Together the runs take about 1.5 s in Verilator on the RTL, after a build of
+about 15 s.
+
+Figures
+-------
+
+Latency is counted as the interface defines it, only for requests taken with
+nothing else in flight and nothing outstanding on the fill port. A response
+with no beat of its line read since the request is a hit. A miss counts only
+when its entry was not read, and line 15 is left out because its read length
+depends on the next group. Every run that sees such a request prints the
+largest value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Printed by
+     - Goal
+   * - ``lines_per_100_cycles``
+     - workload: 100 x 1,040 lines over the cycles from the response of the
+       line before the window to that of its last line
+     - at least 83
+   * - ``hit_latency_cycles``
+     - basic and other runs with an uncontended hit
+     - at most 5
+   * - ``miss_latency_cycles``
+     - basic and other runs with an uncontended miss, from the edge that takes
+       the beat holding the line's last byte
+     - at most 11
+   * - ``branch_miss_start_ns``, ``branch_miss_end_ns``
+     - workload, around the 128 taken branches
+     - power window for the IR-drop limit
+
+Decisions where the documents are open
+--------------------------------------
+
+* Bit 21 of the status word (every macro passed) is not checked before the
+  first memory test has finished, because no test has a result then.
+* A memory test must finish within 3,000 cycles of BIST_START, as our reading
+  of "a little over 2,560 cycles".
+* A refused multi-word packet may be answered once its command word is taken.
+  Its data words must still be taken and never read as commands.
+* The upper 16 bits of dictionary data words are ignored.
+
+Outside sign-off
+----------------
+
+``tests/bist_fault/run.sh`` builds the bist run with our own model of
+``RM_IHPSG13_1P_256x16_c2_bm_bist``, in which read data bit 5 is stuck at 0 in
+every instance whose path contains ``+fault_instance``. It passes only when
+the result names exactly those macros: lane 5's low dictionary (bit 11), then
+every high dictionary (bits 0, 2 to 14).
+
+``tests/lanes/run.sh`` runs basic and both random seeds at 4 and 6 lanes, from
+a copy of the top with its default ``LANES`` changed, since the bench never
+overrides a parameter. The throughput goal holds at 8 lanes only, so the
+workload run is not among them (DR-10).
+
+Both scripts take the simulator from the project's simulator make include
+through ``tb/bench.mk`` (``SIMULATOR=verilator`` selects Verilator).

@@ -1,0 +1,34 @@
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(ROOT)/build/tb
+PYTHON ?= python3
+
+include $(ROOT)/tools/sim.mk
+
+# SOURCES
+design_list = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+DICTIONARY_MODEL ?= $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+MACRO_MODELS ?= +define+FUNCTIONAL $(DICTIONARY_MODEL) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELLS := $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
+
+RTL ?= $(addprefix $(ROOT)/,$(call design_list,d["files"]))
+BENCH := $(addprefix $(ROOT)/,$(call design_list,d["bench"]["files"]))
+BENCH_SOURCES = $(MACRO_MODELS) $(CELLS) $(RTL) $(BENCH)
+
+# ONE RUN
+# The bench reads tests/cases from the project root, so every run starts there.
+RUN ?= +test=basic
+LOG ?= $(BUILD)/run.log
+
+.PHONY: run
+run:
+	@mkdir -p $(BUILD)
+	@cd $(ROOT) && ( $(call simulate,cdu_tb,$(BENCH_SOURCES),,$(RUN) +period_ns=6.25) ) > $(LOG) 2>&1; \
+	  grep -E '^(FIGURE|BENCH)' $(LOG); \
+	  ! grep -qE 'BENCH FAIL|%Error|^ERROR' $(LOG) && [ "$$(grep '^BENCH' $(LOG) | tail -n 1)" = "BENCH PASS" ]
