@@ -336,12 +336,15 @@ Reset
 -----
 
 ``rst_n`` is sampled by a port register and passes one more register stage in
-each unit, so control state is reset on the second edge after ``rst_n`` is
-first sampled low, and leaves reset on the second edge after ``rst_n`` is first
-sampled high. ``rst_n`` must be held low for at least 3 consecutive cycles, so
-that every control register sees its reset on at least one edge before the
-pipeline releases it. While the unit is in reset, no ready or valid output is
-high.
+each unit. Take edge ``e`` as the first edge that samples ``rst_n`` low. Control
+registers load their reset values at edge ``e+2`` and at every edge after it
+while the reset lasts. Take edge ``f`` as the first edge that samples ``rst_n``
+high again. Edge ``f+2`` is then the last edge at which control registers load
+their reset values, and edge ``f+3`` is the first at which a transfer can be
+taken on any port. ``rst_n`` must be held low for at least 3 consecutive cycles,
+so that every control register sees its reset on at least one edge before the
+pipeline releases it. From the cycle after edge ``e+2`` to the cycle after edge
+``f+2``, no ready or valid output is high.
 
 After reset the unit is disabled, both dictionaries are marked not loaded,
 both tag arrays are empty, the table base is zero and the BIST results are

@@ -332,12 +332,14 @@ input is asynchronous. Capture runs at speed and is timed by ``func``, which
 holds ``scan_en`` at 0. ``shift`` leaves ``scan_en`` free, so its tree to every
 scan flop and clock-gate enable is timed.
 
-The reset pipeline has two stages: the port register ``rst_n`` and one stage in
-each unit. Control state is reset on the second edge after ``rst_n`` is first
-sampled low and stays in reset until the second edge after ``rst_n`` is first
-sampled high. Every control register must see reset on at least one edge, and
-the port register and the unit stage each take one edge, so the minimum
-assertion is 2 + 1 = 3 cycles. Datapath registers have no reset.
+The reset pipeline has two stages: the port register of ``rst_n`` and one
+stage in each unit. Control registers load their reset values two edges after
+``rst_n`` is first sampled low, and the first edge at which a port can take a
+transfer is three edges after ``rst_n`` is first sampled high (the interface
+document gives the exact edges). Every control register must see reset on at
+least one edge, and the port register and the unit stage each take one edge,
+so the minimum assertion is 2 + 1 = 3 cycles. Datapath registers have no
+reset.
 
 Power and test
 --------------

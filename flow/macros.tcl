@@ -4,7 +4,6 @@ set site_width 0.48
 set notch_x [expr {$box_width - $notch_width}]
 set notch_y [expr {$box_height - $notch_height}]
 
-proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
 proc place_sram {inst x y orientation} {
@@ -33,47 +32,44 @@ if {[dict size $dictionaries] != 8 || [dict size $entries] != 2 || [dict size $b
 }
 
 # DICTIONARIES
-# Lanes 0 to 3 form the southern group and lanes 4 to 7 the northern one, each a low strip (pins north) under its
-# lane band and a high strip (pins south) over it, so that both strips face the lane logic. The waist between
-# the groups stays free of macros.
+# Both lane groups sit in the southwest corner, lanes 0 to 3 under lanes 4 to 7, so that every lane is a short reach
+# from the slot locator and the line assembler in the street east of them. Each group is a low strip (pins north)
+# under its lane band and a high strip (pins south) over it, and the high strip of the lower group stands back to
+# back with the low strip of the upper one. The bands open east only, so lane k takes column k mod 4 and the lanes
+# with the widest slot windows (3 and 7) sit at the open end.
 set dictionary_width 236.8
 set dictionary_height 118.78
-set south_low_y $core_margin_y
-set south_high_y [snap_down [expr {$waist_bottom - $dictionary_height}] $row_height]
-set north_low_y [snap_up $waist_top $row_height]
-set north_high_y [expr {$box_height - $core_margin_y - $dictionary_height}]
-dict for {lane halves} $dictionaries {
-    set column [expr {$lane % 4}]
-    set x [expr {$core_margin_x + $column * $dictionary_width}]
-    if {$lane < 4} {
-        place_sram [dict get $halves low] $x $south_low_y MX
-        place_sram [dict get $halves high] $x $south_high_y R0
-    } else {
-        place_sram [dict get $halves low] $x $north_low_y MX
-        place_sram [dict get $halves high] $x $north_high_y R0
+set group_bottom $core_margin_y
+foreach group {0 1} {
+    set low_y $group_bottom
+    set high_y [snap_up [expr {$low_y + $dictionary_height + $lane_band_height}] $row_height]
+    for {set column 0} {$column < 4} {incr column} {
+        set halves [dict get $dictionaries [expr {4 * $group + $column}]]
+        set x [expr {$core_margin_x + $column * $dictionary_width}]
+        place_sram [dict get $halves low] $x $low_y MX
+        place_sram [dict get $halves high] $x $high_y R0
     }
-}
-set column_east [expr {$core_margin_x + 4 * $dictionary_width}]
-
-# TRANSLATION ENTRIES
-# A stack on the south edge, a corridor east of the southern dictionary strip, both with pins north.
-set entry_height 118.78
-set entry_x [snap_up [expr {$column_east + $macro_stack_corridor}] $site_width]
-set y $core_margin_y
-dict for {entry inst} $entries {
-    place_sram $inst $entry_x $y MX
-    set y [snap_up [expr {$y + $entry_height + $macro_pin_channel + 4.0}] $row_height]
+    set group_bottom [snap_up [expr {$high_y + $dictionary_height}] $row_height]
 }
 
-# LINE BUFFER
-# Four banks stacked under the notch's south edge, pins north, bank 0 on top beside the line pins. Each pin edge
-# faces a channel of rows, and the output registers sit in the top one against the notch edge.
-# The stack stands a full corridor east of the notch's inner corner, because the first trial placement with 100 um
-# there overflowed in global routing all along the stack's west side, where the hub's wires reach the banks.
-set bank_height 64.36
-set bank_x [snap_up [expr {$notch_x + $macro_stack_corridor}] $site_width]
-set y [snap_down [expr {$notch_y - $macro_pin_channel - 2.0 - $bank_height}] $row_height]
+# MACRO COLUMN
+# The translation entries and the line banks form one column against the east edge, every macro with its pins
+# north. The entries are at the foot, over the fill rows and next to the fill master that writes them. The banks
+# rise to the notch edge, bank 0 on top, so that its channel holds the output registers under the line pins. Every
+# channel opens west into the corridor, which leads to the street and the hub.
+set column_width 784.48
+set column_x [expr {$box_width - $core_margin_x - $column_width}]
+set column [list [dict get $entries 0] 118.78 [dict get $entries 1] 118.78]
 foreach bank [lsort -integer [dict keys $banks]] {
-    place_sram [dict get $banks $bank] $bank_x $y MX
-    set y [snap_down [expr {$y - $macro_pin_channel - 2.0 - $bank_height}] $row_height]
+    lappend column [dict get $banks [expr {3 - $bank}]] 64.36
+}
+set y [snap_up [expr {$core_margin_y + $fill_rows_height}] $row_height]
+foreach {inst height} $column {
+    place_sram $inst $column_x $y MX
+    set top [expr {$y + $height}]
+    set y [snap_up [expr {$top + $macro_pin_channel + 2.0}] $row_height]
+}
+set top_channel [expr {$notch_y - $core_margin_y - $top}]
+if {$top_channel < $macro_pin_channel} {
+    error "the top channel under the notch is [format %.1f $top_channel] um, short of $macro_pin_channel"
 }

@@ -67,20 +67,21 @@ set response_pitch [expr {floor(($notch_width - 12.0) / [llength $response] / 0.
 pin_row $response north $notch_y [expr {$notch_x + 6.0}] $response_pitch
 
 # FILL
-# The read address channel first, then the read data channel, east of the translation stack.
-set fill [concat fill_arvalid fill_arready [port_bits {fill_araddr*}] [port_bits {fill_arlen*}] \
-    fill_rready fill_rvalid fill_rlast [port_bits {fill_rresp*}] [port_bits {fill_rdata*}]]
-set fill_start [expr {$entry_x + 784.48 + 10.0}]
-set fill_pitch [expr {floor(($box_width - 6.0 - $fill_start) / [llength $fill] / 0.48) * 0.48}]
+# The pins run under the macro column, read data first at the west end, nearest the line aligner, then the read
+# address channel. The fill rows under the column keep macros more than 100 um behind them.
+set fill [concat [port_bits {fill_rdata*}] [port_bits {fill_rresp*}] fill_rlast fill_rvalid fill_rready \
+    fill_arvalid fill_arready [port_bits {fill_araddr*}] [port_bits {fill_arlen*}]]
+set fill_start [expr {$column_x + 6.0}]
+set fill_pitch [expr {floor(($box_width - 10.0 - $fill_start) / [llength $fill] / 0.48) * 0.48}]
 pin_row $fill south 0.0 $fill_start $fill_pitch
 
 # CONTROL
 # Configuration, clock, reset and scan pins sit on the west edge at the waist, the only stretch of that edge with
-# no dictionary strip behind it.
+# no macro behind it.
 set control [concat [port_bits {scan_out*}] [port_bits {scan_in*}] scan_en rst_n clk \
     cfg_out_valid cfg_out_ready [port_bits {cfg_out_data*}] cfg_in_valid cfg_in_ready [port_bits {cfg_in_data*}]]
-set control_pitch [expr {floor(($waist_top - $waist_bottom - 40.0) / [llength $control] / 0.42) * 0.42}]
-pin_row $control west 0.0 [expr {$waist_bottom + 20.0}] $control_pitch
+set control_pitch [expr {floor(($waist_top - $waist_bottom - 60.0) / [llength $control] / 0.42) * 0.42}]
+pin_row $control west 0.0 [expr {$waist_bottom + 30.0}] $control_pitch
 
 # Every signal port must have a pin now.
 foreach bterm [$block getBTerms] {

@@ -17,7 +17,6 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = {"Metal3", "Metal4"}
 CHAIN_COUNT = 8
 UTILIZATION_TOLERANCE = 1.5
-REGION_DENSITY_LIMIT = 0.60
 OPEN_ROWS_BEHIND_PIN = 100.0
 
 
@@ -37,13 +36,20 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                value = match.group(2)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if not match:
+                continue
+            value = match.group(2)
+            if value.startswith("{"):
                 try:
-                    settings[match.group(1)] = float(value)
+                    settings[match.group(1)] = tuple(float(word) for word in value.strip("{}").split())
                 except ValueError:
                     settings[match.group(1)] = value
+                continue
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
     return settings
 
 
@@ -319,13 +325,15 @@ def check_macros(report, design, sizes, pin_edges, settings, core):
                  f"every pin edge faces {channel:.0f} um of rows" if not blocked else f"blocked: {', '.join(blocked)}")
 
     corridor = settings["macro_stack_corridor"]
-    # Macros that overlap in x and lie less than a corridor apart in y form one stack.
+    # Macros that overlap or abut in x and lie less than a corridor apart in y form one stack, so that a strip of
+    # macros side by side counts as one block with its neighbours above and below.
+    abut = 2 * settings["macro_halo"]
     stack_of = {name: index for index, name in enumerate(names)}
     for first in names:
         for second in names:
             a, b = boxes[first], boxes[second]
             gap = max(a[1] - b[3], b[1] - a[3])
-            if first < second and overlap((a[0], 0, a[2], 1), (b[0], 0, b[2], 1)) and gap < corridor:
+            if first < second and max(a[0] - b[2], b[0] - a[2]) < abut and gap < corridor:
                 old_stack, new_stack = stack_of[second], stack_of[first]
                 for name in names:
                     if stack_of[name] == old_stack:
@@ -450,30 +458,13 @@ def check_routing(report, design, settings, flow_dir):
                  else f"{len(high)} nets above Metal5, such as {', '.join(high[:3])}")
 
 
-def check_regions(report, design, sizes, settings, outline, boxes):
-    width, height, notch_x, notch_y = outline
-    def group(pattern):
-        return [box for name, box in boxes.items() if re.search(pattern, unescape(name))]
-    def bound(items):
-        return (min(box[0] for box in items), min(box[1] for box in items),
-                max(box[2] for box in items), max(box[3] for box in items))
-    dictionaries = group(r"u_dict_")
-    translation = bound(group(r"u_translation"))
-    line_buffer = bound(group(r"u_line_assembler"))
-    column_east = max(box[2] for box in dictionaries)
-    south = [box for box in dictionaries if box[3] <= settings["waist_bottom"]]
-    north = [box for box in dictionaries if box[1] >= settings["waist_top"]]
-    south_band = (0.0, min(box[3] for box in south), column_east, max(box[1] for box in south))
-    north_band = (0.0, min(box[3] for box in north), column_east, max(box[1] for box in north))
-    regions = {
-        "lanes 0 to 3": south_band,
-        "lanes 4 to 7": north_band,
-        "control": (0.0, settings["waist_bottom"], column_east, settings["waist_top"]),
-        "hub": (column_east, settings["waist_bottom"] - 100.0, notch_x, notch_y + 200.0),
-        "line buffer": (line_buffer[0] - 100.0, line_buffer[1], line_buffer[2], notch_y),
-        "translation": (translation[0], translation[1], translation[2], line_buffer[1]),
-        "fill": (translation[2], 0.0, width, line_buffer[1]),
-    }
+def check_regions(report, design, sizes, settings, boxes):
+    names = sorted(key[len("region_"):] for key in settings
+                   if key.startswith("region_") and isinstance(settings[key], tuple))
+    if not names:
+        report.check("region density", False, "no region_ rectangles in the settings")
+        return
+    regions = {name: settings["region_" + name] for name in names}
     scale = float(design["units"])
     cell_area = defaultdict(float)
     for component in design["components"].values():
@@ -483,19 +474,24 @@ def check_regions(report, design, sizes, settings, outline, boxes):
         cell_width, cell_height = sizes[master]
         x, y = component["x"] / scale, component["y"] / scale
         cell = (x, y, x + cell_width, y + cell_height)
-        for label, region in regions.items():
+        for name, region in regions.items():
             if overlap(cell, region):
-                cell_area[label] += intersection_area(cell, region)
+                cell_area[name] += intersection_area(cell, region)
+    limit = settings["region_density_limit"]
+    decap = settings["decap_fraction"]
+    spares = settings["spare_fraction"]
     dense = []
-    for label, region in regions.items():
+    # Decap is added later as a share of the row area and spares as a share of the cells, so both are counted here.
+    for name, region in regions.items():
         area = (region[2] - region[0]) * (region[3] - region[1])
         free = area - sum(intersection_area(region, box) for box in boxes.values())
-        density = cell_area[label] / free if free > 0 else 1.0
-        print(f"INFO  region {label:14s} ({region[0]:.0f}, {region[1]:.0f}) to ({region[2]:.0f}, {region[3]:.0f}): "
-              f"density {100 * density:.1f}%")
-        if density > REGION_DENSITY_LIMIT:
-            dense.append(f"{label} {100 * density:.1f}%")
-    report.check("region density", not dense, f"every region at {100 * REGION_DENSITY_LIMIT:.0f}% or less" if not dense
+        density = cell_area[name] * (1.0 + spares) / free + decap if free > 0 else 1.0
+        print(f"INFO  region {name:14s} ({region[0]:.0f}, {region[1]:.0f}) to ({region[2]:.0f}, {region[3]:.0f}): "
+              f"rows {free / 1e6:.3f} mm2, cells {cell_area[name] / 1e6:.3f} mm2, density {100 * density:.1f}%")
+        if density > limit:
+            dense.append(f"{name} {100 * density:.1f}%")
+    report.check("region density", not dense,
+                 f"every region at {100 * limit:.0f}% or less with decap and spares" if not dense
                  else f"over the limit: {', '.join(dense)}")
 
 
@@ -588,7 +584,7 @@ def main():
     check_supply(report, design, settings)
     check_taps(report, arguments.def_path, settings)
     check_routing(report, design, settings, arguments.flow)
-    check_regions(report, design, sizes, settings, outline, boxes)
+    check_regions(report, design, sizes, settings, boxes)
     if not arguments.no_chains:
         check_chains(report, design)
 
