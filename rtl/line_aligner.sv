@@ -183,10 +183,10 @@ module line_aligner (
   assign pipeline_empty = !line_active && !window_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !take || !line_desc_length_known || line_desc_length inside {[6'd18 : 6'd34]});
 
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !(take && line_desc_contiguous) || line_known);
 
 endmodule

@@ -222,16 +222,16 @@ module line_assembler #(
   assign pipeline_empty = record_valid == '0 && !line_done_valid && read_pipe == '0;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !(read_pipe[1] && (pass_line || send_error)));
 
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !(buffer_write && buffer_read));
 
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !pass_line || (line_done_valid && !line_done_error && rsp_cmd_entry == line_done_entry));
 
-  assert property (@(posedge clk) disable iff (reset_q)
+  assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     !rsp_cmd_valid || rsp_cmd_kind != 2'd3);
 
 endmodule

@@ -19,7 +19,7 @@ DATAPATH := $(WRAPPERS) $(addprefix $(ROOT)/rtl/,line_aligner.sv slot_locator.sv
 
 .PHONY: all decode_datapath memory_wrappers clock_gate datapath_vectors
 
-all: memory_wrappers clock_gate decode_datapath
+all: memory_wrappers clock_gate decode_datapath control
 
 # DECODE DATAPATH
 VECTORS := $(BUILD)/vectors
