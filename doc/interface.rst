@@ -181,7 +181,8 @@ Words on ``cfg_in`` are taken on an edge where ``cfg_in_valid`` and
 high. ``cfg_in_ready`` falls while a status word waits, so the link
 back-pressures but never deadlocks and never drops a packet. A packet that the
 unit cannot carry out in its present state is refused with a status word, and
-nothing else happens. Its data words are still taken and thrown away.
+nothing else happens. Its data words are still taken and thrown away, and the
+status word follows the last of them.
 
 A packet starts with a command word. ``[31:28]`` is the command and ``[27:0]`` its
 argument.
@@ -261,7 +262,7 @@ Status word:
      - Memory test finished since reset.
    * - ``[21:0]``
      - STATUS and all other commands: ``[21]`` every macro passed the last
-       test, ``[20]`` high dictionary loaded, ``[19]`` low dictionary loaded,
+       test (0 until a test has finished), ``[20]`` high dictionary loaded, ``[19]`` low dictionary loaded,
        ``[18:0]`` zero. BIST_RESULT: failure bit of each macro (below).
 
 The state bits show the state after the packet has been carried out.
@@ -278,7 +279,8 @@ Memory test
 The test is a March C- over every word of every macro, with solid all-zero
 and all-one data. The macros are tested in three groups, one for each macro
 shape, which run side by side. The test takes 10 operations per word of the
-deepest macro (256 words), a little over 2,560 cycles. It leaves the macro
+deepest macro (256 words) and ends at most 3,000 cycles after BIST_START
+is taken. It leaves the macro
 contents undefined. Enable is refused until both dictionaries have been loaded
 again.
 
@@ -339,12 +341,12 @@ Reset
 each unit. Take edge ``e`` as the first edge that samples ``rst_n`` low. Control
 registers load their reset values at edge ``e+2`` and at every edge after it
 while the reset lasts. Take edge ``f`` as the first edge that samples ``rst_n``
-high again. Edge ``f+2`` is then the last edge at which control registers load
+high again. Edge ``f+1`` is then the last edge at which control registers load
 their reset values, and edge ``f+3`` is the first at which a transfer can be
 taken on any port. ``rst_n`` must be held low for at least 3 consecutive cycles,
 so that every control register sees its reset on at least one edge before the
-pipeline releases it. From the cycle after edge ``e+2`` to the cycle after edge
-``f+2``, no ready or valid output is high.
+pipeline releases it. In every cycle from edge ``e+2`` to edge ``f+2``, no ready
+or valid output is high.
 
 After reset the unit is disabled, both dictionaries are marked not loaded,
 both tag arrays are empty, the table base is zero and the BIST results are

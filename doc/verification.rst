@@ -95,13 +95,19 @@ covers.
        and the line that crosses a 4 KB boundary, each with the hit or miss
        checked from the beats read. A burst of 48 lines with repeats. One line
        asked for three times while its fill is in flight must be read once.
-       With the flash held, exactly 32 requests are taken.
+       With the flash held, exactly 32 requests are taken. Then replacement
+       after a flush against a tree pseudo-LRU model: 364 requests one at a
+       time, and 30 rounds of 8 to 19 requests held in flight behind a miss,
+       each predicted as a hit or a miss (see Replacement model).
      - Catania-CDU interface, Fetch port and Ordering and contention
+       (Eviction)
    * - ``+test=workload``
      - Caches the translations of the 73-group run, evicts those lines with 128
        misses in other sets, then streams all 1,168 lines of the run. In the
        window (1,040 lines, 19,968 bytes) an assertion requires a fill beat in
-       every cycle. Then 128 taken branches that miss the buffer.
+       every cycle, and every beat must follow the one before it, so no beat
+       is read twice, group joins included. Then 128 taken branches that miss
+       the buffer.
      - Catania-CDU specification, Throughput; DR-1
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 2,400 requests (sequential runs, repeats of the last 48, random lines,
@@ -152,21 +158,30 @@ covers.
    * - ``+test=dr9``
      - Requests G:3, H:0, G:3, G:4 from the case file, back to back, one at a
        time and with wait states, and the same pattern on 12 more lines whose
-       successor starts inside a beat.
-     - DR-9
+       successor starts inside a beat. Then eight pairs of lines apart in
+       flash, the second starting 1, 2, 4 up to 128 beats past the end of the
+       first, requested 12 cycles apart while a read of another page holds
+       the address channel. Each line must come back with its own data.
+     - DR-9; Catania-CDU interface, Fill port
    * - ``+test=translation``
      - Groups G and G + 256 in turn, singly and back to back. Line 15 with the
        next entry missing and cached, for 34-byte and 18-byte lines, a next
        group placed apart, groups stored in reverse and the last group of
        flash. Streams across group boundaries and across a 4 KB boundary.
-     - Catania-CDU specification, Formats (translation table)
+       Line 15 and line 0 of the next group queued behind 4 to 9 other misses
+       while the address channel is held: the beat they share is read once.
+       Groups 32b + x (b from 0 to 7, x from 0 to 13), then groups 256 to 269:
+       a group whose set was not taken is looked up again without an entry
+       read, and groups 0 to 3 read their entries again.
+     - Catania-CDU specification, Formats (translation table) and Units
+       (translation)
    * - ``+test=positions``
      - The ``slot_positions`` case: all 320 lines as a stream, a third of them
        singly after a flush, and all again in reverse order.
      - Catania-CDU specification, Formats (compressed line)
 
-Together the runs take about 1.5 s in Verilator on the RTL, after a build of
-about 15 s.
+Together the runs take about 1.3 s in Verilator on the RTL, after a build of
+about 15 s. The sign-off bench check took 12 s with its build.
 
 Figures
 -------
@@ -199,6 +214,28 @@ largest value.
      - workload, around the 128 taken branches
      - power window for the IR-drop limit
 
+Replacement model
+-----------------
+
+The interface names the victim as the tree pseudo-LRU entry among the entries
+that no request in flight refers to. The basic run keeps such a tree over 64
+entries and predicts every request of its replacement part as a hit or a
+miss, which the core model then checks from the beats read.
+
+* The tree bits are not reset by a flush, so their state after ENABLE is
+  unknown. Every state of the tree is a relabeling of the all-zero state by
+  swapping children, and the policy commutes with such swaps, so an empty
+  buffer gives the same hits and misses from any state. The model starts from
+  all zeros.
+* The pool is every other line of groups 60 to 71, so that no two of its lines
+  share a beat and a hit is never read from flash for a neighbour.
+* In the rounds with requests in flight, the flash holds its data and the
+  first request of a round misses, so no request of the round is answered
+  before the round ends. Requests are issued four cycles apart. The documents
+  do not say how soon a lookup sees the tree update and the entries in flight
+  of the lookup before it, so the model is not applied to back-to-back
+  lookups.
+
 Decisions where the documents are open
 --------------------------------------
 
@@ -209,20 +246,188 @@ Decisions where the documents are open
 * A refused multi-word packet may be answered once its command word is taken.
   Its data words must still be taken and never read as commands.
 * The upper 16 bits of dictionary data words are ignored.
+* An entry with illegal lengths (erased or all zero) need not be kept in the
+  translation cache, so the translation run does not check whether it
+  replaced the group that used its set before.
+* The bench and the four-state test check the reset edges that the interface
+  document gives: the last reset load at edge f+1 and the first transfer at
+  edge f+3.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, and the
+bars are 26 and 14 caught. The figures below are from
+``signoff run signoff/cdu.toml --only mutants`` before the changes to the
+bench described in this section, and from
+``signoff run signoff/cdu.toml --only design,bench,mutants,coverage`` after
+them, in which every check run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Caught before
+     - Caught after
+   * - All modules
+     - 26 of 30
+     - 25 of 30 (2 others proved equivalent)
+     - 29 of 30
+   * - Control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20
+
+Six of the nine survivors showed a behaviour that the bench did not
+observe. The check added for each follows the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Survivor
+     - Check added
+     - Run
+   * - ``fill_master`` ``build_next`` bit held at 1 while a burst waits
+     - Lines apart in flash, queued while the address channel is held, each
+       come back with their own data
+     - dr9
+   * - ``fetch_queue`` ``pinned_next`` bit 44 inverted
+     - Replacement rounds with requests in flight against the tree model
+     - basic
+   * - ``line_tags`` ``touched`` bit stuck, so the tree misses an update
+     - Replacement one request at a time against the tree model
+     - basic
+   * - ``translation`` ``s2_next_near`` inverted, line 15 read as 34 bytes
+     - Every beat of the workload window read once and in order
+     - workload
+   * - ``translation`` ``head_next_group`` loaded while the head waits
+     - Line 15 held among misses with line 0 of the next group behind it, the
+       shared beat read once
+     - translation
+   * - ``translation`` tag bank write enable inverted
+     - Entries of sets that no other group took are not read again
+     - translation
+
+Three mutants still survive:
+
+* ``line_tags``, bit 26 of the reset value of ``second_onehot``. The register
+  is loaded with its next value at the first edge after reset, and it is read
+  only by a lookup, which cannot come before the fetch port opens. The
+  mutant changes no output.
+* ``fill_master``, ``build_valid`` left out of ``quiet``. A burst is built only
+  for a line whose request is in flight, so the fetch queue is never quiet
+  while a build is open and the unit's idle bit does not change.
+* ``memory_bist``, the dictionary write enable held high through the march.
+  The macros write through to the read data, so every read returns the
+  pattern just written and the test passes on any array. A fault-free macro
+  model cannot show this. The stuck-cell case of ``tests/bist_fault`` fails
+  on a copy of ``rtl/memory_bist.sv`` with this change.
+
+Coverage
+--------
+
+``signoff run signoff/cdu.toml --only coverage`` requires 90% of lines and of
+branches over all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before the bench changes
+     - After, with the exclusions below
+   * - Lines
+     - 932 of 940 (99.1%)
+     - 925 of 925 (100%)
+   * - Branches
+     - 384 of 394 (97.5%)
+     - 379 of 380 (99.7%)
+
+The bench changes added no coverage points, and the gain comes from the
+exclusions in ``signoff/cdu.toml``, each for code that no input can reach in
+this build:
+
+* the skid register of the fill master, which takes a beat only when the line
+  aligner holds one back. At eight lanes the slot locator takes a window in
+  every cycle, so the aligner never does. The lane test at four lanes fills
+  it.
+* the failure flag of ``sram_bist_compare``, set only by a faulty macro
+  (reached by ``tests/bist_fault``).
+* the wait in ``translation`` for an entry read of the head's group whose tag
+  no longer hits. Tags change only in WAIT_ENTRY or at a flush while idle.
+* the default arms of the translation lookup state, whose fourth code is
+  never written.
+
+One branch stays uncovered and counted: ``translation.sv`` line 287, FAILING
+with ``advance`` low. FAILING follows an entry read, nothing is emitted behind
+an entry read until its beat returns, so the output register is empty then
+and ``advance`` is high. No exclusion is listed for it because its text
+(``if (advance) begin``) also matches covered branches.
 
 Outside sign-off
 ----------------
 
-``tests/bist_fault/run.sh`` builds the bist run with our own model of
-``RM_IHPSG13_1P_256x16_c2_bm_bist``, in which read data bit 5 is stuck at 0 in
-every instance whose path contains ``+fault_instance``. It passes only when
-the result names exactly those macros: lane 5's low dictionary (bit 11), then
-every high dictionary (bits 0, 2 to 14).
+These scripts exit with a non-zero status on failure. Each was also run on a
+bad input and seen to fail, as listed.
 
-``tests/lanes/run.sh`` runs basic and both random seeds at 4 and 6 lanes, from
-a copy of the top with its default ``LANES`` changed, since the bench never
-overrides a parameter. The throughput goal holds at 8 lanes only, so the
-workload run is not among them (DR-10).
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-Both scripts take the simulator from the project's simulator make include
-through ``tb/bench.mk`` (``SIMULATOR=verilator`` selects Verilator).
+   * - Script
+     - What it runs and checks
+     - Seen to fail on
+   * - ``tests/bist_fault/run.sh``
+     - The bist run with our own model of ``RM_IHPSG13_1P_256x16_c2_bm_bist``,
+       with one data bit stuck at 0 in every instance whose path contains
+       ``+fault_instance``. The result must name exactly those macros: lane
+       5's low dictionary with read data bit 5 stuck (bit 11), every high
+       dictionary (bits 0, 2 to 14), and lane 2's high dictionary with bit 9
+       of word 77 stuck in the array (bit 4).
+     - an expected result of zero with a fault, and the stuck cell with a
+       copy of ``rtl/memory_bist.sv`` that writes during every march read
+   * - ``tests/lanes/run.sh``
+     - basic and both random seeds at 4 and 6 lanes, from a copy of the top
+       with its default ``LANES`` changed, since the bench never overrides a
+       parameter. The throughput goal holds at 8 lanes only, so the workload
+       run is not among them (DR-10).
+     - a copy of ``rtl/slot_distributor.sv`` that takes the slot's lane
+       modulo 8 (all three runs at 6 lanes fail)
+   * - ``tests/xcheck/run.sh``
+     - ``xcheck_tb`` in four states from an all-unknown start, with ``rst_n``
+       low for the minimum 3 cycles at the start and again inside a fill
+       stream. Data inputs are unknown whenever their valid is low and
+       ``scan_in`` always. From the third edge after ``rst_n`` is first
+       sampled low, no control output (``fetch_req_ready``,
+       ``fetch_rsp_valid``, ``fetch_rsp_error``, ``fill_arvalid``,
+       ``fill_rready``, ``cfg_in_ready``, ``cfg_out_valid``, ``scan_out``)
+       may be X or Z at any edge. The traffic loads the dictionaries, fetches
+       merged misses, hits, a line 15 and failing lines, drains a DISABLE and
+       runs a memory test. The run also fails when no control output was
+       unknown before reset acted, since the start was then not unknown.
+     - a copy of ``rtl/fill_master.sv`` without the reset of ``fill_rready``
+       (``fill_rready`` unknown from the first judged edge on)
+
+The scripts take the simulator from the project's simulator make include
+through ``tb/bench.mk``. ``tests/bist_fault`` and ``tests/lanes`` also run in
+Verilator (``SIMULATOR=verilator``). ``tests/xcheck`` always uses the
+include's default simulator, which runs in four states. Every script takes
+``BUILD`` for its build folder, and ``tests/lanes/run.sh`` and
+``tests/xcheck/run.sh`` take replacement RTL files as arguments, which is how
+the bad inputs above were run.
+
+Results of the last runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``tests/bist_fault/run.sh``
+     - 3 of 3 faults found, each with exactly the expected result bits
+   * - ``tests/lanes/run.sh``
+     - 6 of 6 runs pass at 4 and 6 lanes, miss latency 11 cycles at both
+   * - ``tests/xcheck/run.sh``
+     - 6,603 edges judged, none with an unknown control output, 109
+       responses (4 with the error), 19 status words

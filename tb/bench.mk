@@ -18,17 +18,18 @@ MACRO_MODELS ?= +define+FUNCTIONAL $(DICTIONARY_MODEL) \
 CELLS := $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
 
 RTL ?= $(addprefix $(ROOT)/,$(call design_list,d["files"]))
-BENCH := $(addprefix $(ROOT)/,$(call design_list,d["bench"]["files"]))
+BENCH ?= $(addprefix $(ROOT)/,$(call design_list,d["bench"]["files"]))
 BENCH_SOURCES = $(MACRO_MODELS) $(CELLS) $(RTL) $(BENCH)
 
 # ONE RUN
 # The bench reads tests/cases from the project root, so every run starts there.
+TOP ?= cdu_tb
 RUN ?= +test=basic
 LOG ?= $(BUILD)/run.log
 
 .PHONY: run
 run:
 	@mkdir -p $(BUILD)
-	@cd $(ROOT) && ( $(call simulate,cdu_tb,$(BENCH_SOURCES),,$(RUN) +period_ns=6.25) ) > $(LOG) 2>&1; \
-	  grep -E '^(FIGURE|BENCH)' $(LOG); \
-	  ! grep -qE 'BENCH FAIL|%Error|^ERROR' $(LOG) && [ "$$(grep '^BENCH' $(LOG) | tail -n 1)" = "BENCH PASS" ]
+	@cd $(ROOT) && ( $(call simulate,$(TOP),$(BENCH_SOURCES),,$(RUN) +period_ns=6.25) ) > $(LOG) 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|BENCH)' $(LOG); \
+	  [ $$status -eq 0 ] && ! grep -qE 'BENCH FAIL|%Error|^ERROR' $(LOG) && [ "$$(grep '^BENCH' $(LOG) | tail -n 1)" = "BENCH PASS" ]

@@ -234,9 +234,11 @@ module cdu_tb;
   int unsigned window_start_cycle = 0;
   int unsigned window_end_cycle = 0;
   int unsigned window_beats = 0;
+  logic [31:0] window_next_beat = '0;
 
   // Decode must keep up with the fill port, so inside the window a beat is
-  // taken in every cycle.
+  // taken in every cycle. The window's lines go out back to back, so every
+  // beat is read once and in address order, groups joined included.
   always @(posedge clk) begin
     case (window_state)
       WINDOW_OFF:
@@ -247,12 +249,17 @@ module cdu_tb;
           window_state       <= WINDOW_ACTIVE;
           window_start_cycle <= cycle;
           window_beats       <= 1;
+          window_next_beat   <= beat_address + BEAT_BYTES;
         end
       WINDOW_ACTIVE: begin
         assert (beat_taken)
           else $error("workload window: no fill beat taken at cycle %0d", cycle);
-        if (beat_taken)
-          window_beats <= window_beats + 1;
+        if (beat_taken) begin
+          window_beats     <= window_beats + 1;
+          window_next_beat <= beat_address + BEAT_BYTES;
+          if (beat_address != window_next_beat)
+            fail($sformatf("workload window: beat %08h taken where %08h was next", beat_address, window_next_beat));
+        end
         if (beat_taken && beat_address == window_last_beat) begin
           window_state     <= WINDOW_DONE;
           window_end_cycle <= cycle;
@@ -504,9 +511,102 @@ module cdu_tb;
       flash.hold_data = 1'b0;
       wait_done();
 
+      // Replacement after the flush of ENABLE, one request at a time. The
+      // pool holds every other line of groups 60 to 71, so no two of its
+      // lines share a beat.
+      quiesce();
+      enable();
+      replacement_clear();
+      for (int i = 0; i < 64; i++)
+        replacement_single(line_of(60, 2 * i));
+      for (int i = 0; i < 300; i++)
+        replacement_single(line_of(60, 2 * $urandom_range(95)));
+
+      // Replacement with requests in flight. The first request of a round
+      // misses and the flash is held, so the whole round stays in flight and
+      // its entries may not be victims. Requests are spaced a few cycles
+      // apart, so that each lookup sees the tree and the entries in flight
+      // of the one before.
+      for (int round = 0; round < 30; round++) begin
+        flash.hold_data = 1'b1;
+        do
+          line = line_of(60, 2 * $urandom_range(95));
+        while (replacement_holds(line));
+        for (int i = 0; i < 8 + round % 12; i++) begin
+          fetch(line, replacement_access(line) ? EXPECT_HIT : EXPECT_MISS);
+          entry_held[last_entry] = 1'b1;
+          repeat (4) @(negedge clk);
+          do
+            line = line_of(60, 2 * $urandom_range(95));
+          while (replacement_holds(line) && entry_held[replacement_entry(line)]);
+        end
+        flash.hold_data = 1'b0;
+        wait_done();
+        foreach (entry_held[i])
+          entry_held[i] = 1'b0;
+      end
+
       // Close the port
       quiesce();
       command(CMD_BIST_RESULT, '0, RESULT_DONE, status);
+    endtask
+
+    // TREE PSEUDO-LRU MODEL
+    // After a flush the tree bits are unknown, but any tree state is a
+    // relabeling of the all-zero one, so the hits and misses that the model
+    // predicts for an empty buffer hold whatever the bits are. Node n points
+    // to child 2n + 1 when set.
+    bit          tree_node  [1:63];
+    bit          entry_used [64];
+    bit          entry_held [64];                  // a request in flight refers to it
+    logic [16:0] entry_line [64];
+    int          last_entry;
+
+    function void replacement_clear();
+      foreach (tree_node[n])
+        tree_node[n] = 1'b0;
+      foreach (entry_used[i]) begin
+        entry_used[i] = 1'b0;
+        entry_held[i] = 1'b0;
+      end
+    endfunction
+
+    function int replacement_entry(input logic [16:0] line);
+      foreach (entry_used[i])
+        if (entry_used[i] && entry_line[i] == line)
+          return i;
+      return -1;
+    endfunction
+
+    function bit replacement_holds(input logic [16:0] line);
+      return replacement_entry(line) >= 0;
+    endfunction
+
+    function bit open_below(input int node);
+      if (node >= 64)
+        return !entry_held[node - 64];
+      return open_below(2 * node) || open_below(2 * node + 1);
+    endfunction
+
+    function bit replacement_access(input logic [16:0] line);
+      int entry = replacement_entry(line);
+      int node;
+      replacement_access = entry >= 0;
+      if (entry < 0) begin
+        node = 1;
+        while (node < 64)
+          node = 2 * node + int'(open_below(2 * node + 1) && (tree_node[node] || !open_below(2 * node)));
+        entry = node - 64;
+        entry_used[entry] = 1'b1;
+        entry_line[entry] = line;
+      end
+      for (node = entry + 64; node > 1; node /= 2)
+        tree_node[node / 2] = node % 2 == 0;
+      last_entry = entry;
+    endfunction
+
+    task replacement_single(input logic [16:0] line);
+      single(line, replacement_access(line) ? EXPECT_HIT : EXPECT_MISS);
     endtask
 
     // WORKLOAD: SEQUENTIAL MISS STREAM, THEN TAKEN BRANCHES
@@ -1120,6 +1220,7 @@ module cdu_tb;
 
     task test_dr9();
       logic [16:0] first;
+      logic [16:0] second;
       int          cases;
 
       apply_reset(5);
@@ -1152,12 +1253,64 @@ module cdu_tb;
         end
       end
       $display("dr9: %0d further sequences", cases);
+
+      // Lines apart in flash, the second starting 2^n beats past the beat
+      // after the first, while a read of another page holds the address
+      // channel. Neither burst may take in the other line's beats.
+      quiesce();
+      enable();
+      single(line_of(230, 0));
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (!find_apart(bit_index, first, second)) begin
+          fail($sformatf("no pair of lines %0d beats apart in groups 170 to 199", 1 << bit_index));
+          continue;
+        end
+        single(line_of(int'(first[16:4]), 0));
+        single(line_of(int'(second[16:4]), 0));
+        flash.ar_stall_percent = 100;
+        fetch(line_of(230, 1 + bit_index));
+        fetch(first);
+        repeat (12) @(negedge clk);
+        fetch(second);
+        repeat (30) @(negedge clk);
+        flash.ar_stall_percent = 0;
+        wait_done();
+      end
       quiesce();
     endtask
+
+    bit apart_used [int];
+
+    function bit find_apart(input int bit_index, output logic [16:0] first, output logic [16:0] second);
+      logic [31:0] next;
+      logic [31:0] target;
+      for (int a = 16 * 170; a < 16 * 200; a++) begin
+        if (a % 16 == 0 || a % 16 == 15 || apart_used.exists(a))
+          continue;
+        next   = last_beat(17'(a)) + BEAT_BYTES;
+        target = next + (BEAT_BYTES << bit_index);
+        if (next[4 + bit_index] || target[31:12] != first_beat(17'(a))[31:12]
+            || target[31:12] == first_beat(line_of(230, 1 + bit_index))[31:12])
+          continue;
+        for (int b = a + 2; b < a + 120; b++) begin
+          if (b % 16 != 0 && b % 16 != 15 && !apart_used.exists(b) && first_beat(17'(b)) == target) begin
+            first  = 17'(a);
+            second = 17'(b);
+            apart_used[a] = 1'b1;
+            apart_used[b] = 1'b1;
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
 
     // TRANSLATION: SET CONFLICTS AND THE LINE 15 RULES
     task test_translation();
       int groups[10] = '{10, 11, 12, 13, 0, 1, 241, 242, 247, 258};
+      int          joins;
+      int          fillers[6] = '{5, 9, 11, 13, 1, 7};
+      logic [16:0] line;
 
       apply_reset(5);
       check_after_reset();
@@ -1204,6 +1357,61 @@ module cdu_tb;
         for (int i = -3; i < 3; i++)
           fetch(17'(int'(params[13]) + i));
         wait_done();
+      end
+
+      // Line 15 held among the misses by a stalled address channel, with
+      // line 0 of the next group queued behind it. The two still go out back
+      // to back, so the beat that they share is read once. The number of
+      // misses ahead of line 15 varies, so that it waits in every stage.
+      quiesce();
+      enable();
+      joins = 0;
+      for (int group = 70; group < 130 && joins < 6; group += 3) begin
+        if (line_start(line_of(group + 1, 0)) % BEAT_BYTES == 0)
+          continue;
+        single(line_of(group, 3));
+        single(line_of(group + 1, 3));
+        flash.clear_log();
+        flash.ar_stall_percent = 100;
+        fetch(line_of(group + 1, 8));
+        fetch(line_of(group + 1, 5));
+        fetch(line_of(group + 1, 11));
+        for (int i = 0; i <= joins; i++)
+          fetch(line_of(group, fillers[i]));
+        fetch(line_of(group, 15));
+        fetch(line_of(group + 1, 0));
+        repeat (40) @(negedge clk);
+        flash.ar_stall_percent = 0;
+        wait_done();
+        expect_reads(first_beat(line_of(group + 1, 0)), 1, "beat joining a held line 15 to the next group");
+        joins++;
+      end
+      if (joins < 6)
+        fail($sformatf("only %0d groups of 70 to 129 join the next one inside a beat", joins));
+
+      // An entry stays cached until another group takes its set. Groups
+      // 256 + x take sets 0 to 13 from groups 0 to 13 and leave the other
+      // groups alone. An illegal entry need not be kept, so only the sets of
+      // groups 256 to 259 are checked for the entry read again.
+      quiesce();
+      enable();
+      for (int x = 0; x < 14; x++)
+        for (int block = 0; block < 8; block++)
+          single(line_of(32 * block + x, 1));
+      for (int x = 0; x < 14; x++)
+        single(line_of(256 + x, 1));
+      flash.clear_log();
+      for (int x = 0; x < 14; x++) begin
+        // Block 0 goes last, so that the other groups are looked up while
+        // groups 256 to 269 still hold sets 0 to 13.
+        for (int block = 7; block >= 0; block--) begin
+          line = line_of(32 * block + x, 2);
+          single(line, EXPECT_MISS);
+          if (block != 0)
+            expect_reads(entry_address(line), 0, "entry whose set no other group took");
+          else if (x < 4)
+            expect_reads(entry_address(line), 1, "entry whose set group 256 + x took");
+        end
       end
       quiesce();
     endtask

@@ -1,4 +1,4 @@
-// Dictionary macro with one read data bit stuck at zero in the instances that +fault_instance names.
+// Dictionary macro with one data bit stuck at zero in the instances that +fault_instance names.
 module RM_IHPSG13_1P_256x16_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -22,10 +22,12 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
   reg [15:0] words [0:255];
   reg [15:0] read_data;
   reg [15:0] stuck_mask;
+  integer    stuck_word;
 
   // FAULT SELECTION
   // The fault sits in every instance whose path contains the plusarg text,
-  // so one string can pick one macro or a whole column of them.
+  // so one string can pick one macro or a whole column of them. Without
+  // +fault_word the read data output is stuck, with it one cell of the array.
   initial begin : select_fault
     reg [8*128-1:0] wanted;
     string          path;
@@ -34,13 +36,17 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
     stuck_mask = 16'h0000;
     if (!$value$plusargs("fault_bit=%d", stuck_bit))
       stuck_bit = 5;
+    if (!$value$plusargs("fault_word=%d", stuck_word))
+      stuck_word = -1;
     if ($value$plusargs("fault_instance=%s", wanted)) begin
       text = $sformatf("%0s", wanted);
       path = $sformatf("%m");
       for (int i = 0; i + text.len() <= path.len(); i++)
         if (path.substr(i, i + text.len() - 1) == text)
           stuck_mask = 16'h0001 << stuck_bit;
-      if (stuck_mask != 0)
+      if (stuck_mask != 0 && stuck_word >= 0)
+        $display("stuck-at-0 on bit %0d of word %0d of %s", stuck_bit, stuck_word, path);
+      else if (stuck_mask != 0)
         $display("stuck-at-0 on data bit %0d of %s", stuck_bit, path);
     end
   end
@@ -54,11 +60,13 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
   wire [15:0] data       = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [15:0] write_mask = A_BIST_EN ? A_BIST_BM : A_BM;
   wire [15:0] merged     = (words[address] & ~write_mask) | (data & write_mask);
+  wire [15:0] cell_mask  = stuck_word >= 0 && address == stuck_word ? stuck_mask : 16'h0000;
+  wire [15:0] out_mask   = stuck_word >= 0 ? 16'h0000 : stuck_mask;
 
-  // A read together with a write returns the written word.
+  // A read together with a write returns the written word, past the array.
   always @(posedge clock) begin
     if (enable && write) begin
-      words[address] <= merged;
+      words[address] <= merged & ~cell_mask;
       if (read)
         read_data <= merged;
     end else if (enable && read) begin
@@ -66,6 +74,6 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
     end
   end
 
-  assign A_DOUT = read_data & ~stuck_mask;
+  assign A_DOUT = read_data & ~out_mask;
 
 endmodule

@@ -1,23 +1,27 @@
 #!/bin/sh
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/tb/bist_fault"
+build=${BUILD:-$root/build/tests/bist_fault}
 failed=""
 
 fault() {
   name=$1
   instance=$2
   mask=$3
-  echo "fault in $instance, expected result $mask"
+  shift 3
+  echo "fault in $instance $*, expected result $mask"
   make --no-print-directory -f "$root/tb/bench.mk" run BUILD="$build/$name" \
     DICTIONARY_MODEL="$here/dictionary_macro_stuck.v" \
-    RUN="+test=bist +bist_fail_mask=$mask +fault_instance=$instance" || failed="$failed $name"
+    RUN="+test=bist +bist_fail_mask=$mask +fault_instance=$instance $*" || failed="$failed $name"
 }
 
 # The bench fails unless the result names exactly the faulty macros: lane 5's
-# low dictionary is bit 11, the high dictionaries the even bits 0 to 14.
+# low dictionary is bit 11, the high dictionaries the even bits 0 to 14 and
+# lane 2's high dictionary bit 4. A stuck cell is seen only if the test reads
+# the array rather than its own write data.
 fault lane5_low "g_lane[5].u_lane.u_dict_low" 000800
 fault all_high "u_dict_high" 005555
+fault lane2_high_cell "g_lane[2].u_lane.u_dict_high" 000010 +fault_word=77 +fault_bit=9
 
 if [ -n "$failed" ]; then
   echo "failed:$failed"
