@@ -6,35 +6,42 @@ FLOW_SDC ?= constraints/cdu_flow.sdc
 PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: flow synth floorplan place check-floorplan equivalence images FORCE
+.PHONY: flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
+	equivalence-final ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.def
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.def
+final: $(FLOW_DIR)/6_final.def
 
 # CONTENT STAMPS
 # A stage is redone when the sha256 of its inputs changes, never for a date alone. A stamp file is rewritten
 # only when its hash moves, and each stage depends on its stamp.
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) constraints/cdu_environment.sdc constraints/cdu_func_ports.sdc tools/synth.tcl
-FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/setup.tcl flow/settings.tcl flow/floorplan.tcl \
-	flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/settings.tcl flow/place.tcl \
-	flow/scan_stitch.tcl flow/report.tcl
+LAYOUT_COMMON = $(FLOW_SDC) flow/setup.tcl flow/settings.tcl $(wildcard tools/hooks/*.tcl)
+FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/power.tcl
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/report.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
 
-$(FLOW_DIR)/synth.stamp: FORCE | $(SYNTH_INPUTS)
-	@mkdir -p $(dir $@)
-	@sha256sum $(SYNTH_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FLOW_DIR)/floorplan.stamp: FORCE | $(FLOORPLAN_INPUTS)
-	@sha256sum $(FLOORPLAN_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FLOW_DIR)/place.stamp: FORCE | $(PLACE_INPUTS)
-	@sha256sum $(PLACE_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define stamp
+$(FLOW_DIR)/$(1).stamp: FORCE | $(2)
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # STAGES
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
@@ -45,20 +52,73 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call layout,flow/floorplan.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/2_floorplan.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+	$(call portable_def,$(FLOW_DIR)/2_floorplan.def)
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.stamp
 	$(call layout,flow/place.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/3_place.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
+	$(call portable_def,$@)
+	cat $(FLOW_DIR)/3_place_summary.txt
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call layout,flow/cts.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/4_cts.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/4_cts.log; exit 1; }
+	$(call portable_def,$(FLOW_DIR)/4_cts.def)
+	cat $(FLOW_DIR)/4_cts_summary.txt
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.stamp
+	$(call layout,flow/route.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/5_route.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
+	$(call portable_def,$@)
+	cat $(FLOW_DIR)/5_route_summary.txt
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/final.stamp
+	$(call layout,flow/final.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/6_final.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+	$(call portable_def,$@)
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --netlist $(FLOW_DIR)/1_synth.v \
 		--settings flow/settings.tcl --flow flow
 
+# The early sign-off run reads the placed DEF with the constraints of every mode.
+early: $(FLOW_DIR)/3_place.def
+	signoff run signoff/cdu.toml --early $(FLOW_DIR)/3_place.def
+
 equivalence: $(FLOW_DIR)/1_synth.v
 	$(call equivalence,$(RTL_FILES),$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/equivalence)
+
+equivalence-placed: $(FLOW_DIR)/3_place.def
+	$(call equivalence_scan,$(RTL_FILES),$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/equivalence_placed)
+
+equivalence-final: $(FLOW_DIR)/6_final.def
+	$(call equivalence_scan,$(RTL_FILES),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/equivalence_final)
+
+# CI runs the flow through placement, the checks on it and the proof of the placed netlist. The checks all run
+# even when one of them fails, so that one run shows every failure, and the target fails if any did.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place || { echo "ci-flow failed: place"; exit 1; }; \
+	echo "== synthesis, floorplan and placement took $$(( $$(date +%s) - start )) s"; \
+	failed=""; \
+	for step in check-floorplan early equivalence-placed; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; \
+	echo "ci-flow passed"
+
+# Static IR drop of the grid at an assumed activity, on the clock-tree database.
+power-estimate: $(FLOW_DIR)/4_cts.odb
+	$(call layout,flow/power_estimate.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/power_estimate.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/power_estimate.log; exit 1; }
+	grep -E "Worstcase IR drop|Percentage drop" $(FLOW_DIR)/power_estimate.log
 
 # PICTURES
 images: $(FLOW_DIR)/3_place.def
 	mkdir -p doc/images
-	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --output doc/images/cdu_placement.png
+	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --congestion $(FLOW_DIR)/3_place_congestion.rpt \
+		--output doc/images/cdu_congestion.png

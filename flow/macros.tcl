@@ -1,9 +1,9 @@
 # Macros are found by master and name, whatever separator synthesis left in the flattened names.
 set row_height 3.78
-set site_width 0.48
 set notch_x [expr {$box_width - $notch_width}]
 set notch_y [expr {$box_height - $notch_height}]
 
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
 proc place_sram {inst x y orientation} {
@@ -35,8 +35,9 @@ if {[dict size $dictionaries] != 8 || [dict size $entries] != 2 || [dict size $b
 # Both lane groups sit in the southwest corner, lanes 0 to 3 under lanes 4 to 7, so that every lane is a short reach
 # from the slot locator and the line assembler in the street east of them. Each group is a low strip (pins north)
 # under its lane band and a high strip (pins south) over it, and the high strip of the lower group stands back to
-# back with the low strip of the upper one. The bands open east only, so lane k takes column k mod 4 and the lanes
-# with the widest slot windows (3 and 7) sit at the open end.
+# back with the low strip of the upper one. A passage between the stack and the west edge joins the west ends of
+# the bands, so that cells there need not cross a strip. Most band wires still enter from the east, so lane k takes
+# column k mod 4 and the lanes with the widest slot windows (3 and 7) sit at that end.
 set dictionary_width 236.8
 set dictionary_height 118.78
 set group_bottom $core_margin_y
@@ -45,31 +46,41 @@ foreach group {0 1} {
     set high_y [snap_up [expr {$low_y + $dictionary_height + $lane_band_height}] $row_height]
     for {set column 0} {$column < 4} {incr column} {
         set halves [dict get $dictionaries [expr {4 * $group + $column}]]
-        set x [expr {$core_margin_x + $column * $dictionary_width}]
+        set x [expr {$core_margin_x + $edge_passage + $column * $dictionary_width}]
         place_sram [dict get $halves low] $x $low_y MX
         place_sram [dict get $halves high] $x $high_y R0
     }
     set group_bottom [snap_up [expr {$high_y + $dictionary_height}] $row_height]
 }
 
-# MACRO COLUMN
-# The translation entries and the line banks form one column against the east edge, every macro with its pins
-# north. The entries are at the foot, over the fill rows and next to the fill master that writes them. The banks
-# rise to the notch edge, bank 0 on top, so that its channel holds the output registers under the line pins. Every
-# channel opens west into the corridor, which leads to the street and the hub.
-set column_width 784.48
-set column_x [expr {$box_width - $core_margin_x - $column_width}]
-set column [list [dict get $entries 0] 118.78 [dict get $entries 1] 118.78]
-foreach bank [lsort -integer [dict keys $banks]] {
-    lappend column [dict get $banks [expr {3 - $bank}]] 64.36
+# TRANSLATION ENTRIES
+# A stack in the northwest arm, against its north edge with pins south, so that the translation unit has the arm
+# to itself and the corridor east of the stack. Of all units it has the fewest wires to the others (some 170,
+# nearly all to the fill master), so it can sit farthest from the decode path. A passage on the west side opens
+# the channel between the entries at both ends, as for the lane bands.
+set entry_height 118.78
+set entry_top_y [expr {$box_height - $core_margin_y - $entry_height}]
+set entry_low_y [snap_down [expr {$entry_top_y - $macro_pin_channel - 2.0 - $entry_height}] $row_height]
+set entry_x [expr {$core_margin_x + $edge_passage}]
+place_sram [dict get $entries 1] $entry_x $entry_top_y R0
+place_sram [dict get $entries 0] $entry_x $entry_low_y R0
+
+# LINE BUFFER
+# Four banks in a column near the east edge, pins north, bank 0 on top under the line pins. The fill rows under
+# the column are deep enough for the fill master and the line aligner beside the fill pins. With shallow fill rows
+# the aligner spread over two bank channels, and its routed paths missed by 1.5 ns. The height left up to the
+# notch is shared evenly among the four channels. Every channel opens west into the corridor and east into a
+# passage along the edge. The first trial with the column flush east routed wires between channels straight
+# through the banks.
+set bank_width 784.48
+set bank_height 64.36
+set bank_x [expr {$box_width - $core_margin_x - $edge_passage - $bank_width}]
+set bank_y [snap_up [expr {$core_margin_y + $fill_rows_height}] $row_height]
+set channel [expr {($notch_y - $core_margin_y - $bank_y - 4 * $bank_height) / 4}]
+if {$channel < $macro_pin_channel} {
+    error "the line buffer channels would be [format %.1f $channel] um, short of $macro_pin_channel"
 }
-set y [snap_up [expr {$core_margin_y + $fill_rows_height}] $row_height]
-foreach {inst height} $column {
-    place_sram $inst $column_x $y MX
-    set top [expr {$y + $height}]
-    set y [snap_up [expr {$top + $macro_pin_channel + 2.0}] $row_height]
-}
-set top_channel [expr {$notch_y - $core_margin_y - $top}]
-if {$top_channel < $macro_pin_channel} {
-    error "the top channel under the notch is [format %.1f $top_channel] um, short of $macro_pin_channel"
+foreach bank {3 2 1 0} {
+    place_sram [dict get $banks $bank] $bank_x $bank_y MX
+    set bank_y [snap_down [expr {$bank_y + $bank_height + $channel}] $row_height]
 }

@@ -7,6 +7,11 @@ set notch_y [expr {$box_height - $notch_height}]
 set pin_depth 1.0
 set pin_width 0.2
 
+# The router takes the notch as an obstruction, and a pin that touches the notch edge counts as a short against
+# it (277 of them in the first routed trial). Pins on the notch edges stand back from it by the Metal3 and Metal4
+# spacing.
+set notch_inset 0.24
+
 proc port_bits {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -24,7 +29,7 @@ proc track_near {layer_name axis value} {
 }
 
 # edge is west, east (pins across x) or south, north (pins across y), at the line given; position runs along it.
-proc make_pin {name edge line position} {
+proc make_pin {name edge line position {inset 0.0}} {
     upvar #0 pin_depth depth pin_width width
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -32,12 +37,12 @@ proc make_pin {name edge line position} {
     if {$edge in {west east}} {
         set layer Metal3
         set center [track_near $layer y $position]
-        set x0 [expr {$edge eq "west" ? $line : $line - $depth}]
+        set x0 [expr {$edge eq "west" ? $line + $inset : $line - $depth - $inset}]
         set box [list $x0 [expr {$center - $width / 2}] [expr {$x0 + $depth}] [expr {$center + $width / 2}]]
     } else {
         set layer Metal4
         set center [track_near $layer x $position]
-        set y0 [expr {$edge eq "south" ? $line : $line - $depth}]
+        set y0 [expr {$edge eq "south" ? $line + $inset : $line - $depth - $inset}]
         set box [list [expr {$center - $width / 2}] $y0 [expr {$center + $width / 2}] [expr {$y0 + $depth}]]
     }
     set bpin [odb::dbBPin_create $bterm]
@@ -47,10 +52,10 @@ proc make_pin {name edge line position} {
 }
 
 # Places names from start in steps of pitch along the edge.
-proc pin_row {names edge line start pitch} {
+proc pin_row {names edge line start pitch {inset 0.0}} {
     set position $start
     foreach name $names {
-        make_pin $name $edge $line $position
+        make_pin $name $edge $line $position $inset
         set position [expr {$position + $pitch}]
     }
 }
@@ -61,17 +66,23 @@ proc pin_row {names edge line start pitch} {
 set request [concat fetch_req_valid fetch_req_ready [lreverse [port_bits {fetch_req_addr*}]]]
 set request_pitch 4.2
 set request_start [expr {$notch_y + 6.0 + $request_pitch * ([llength $request] - 1)}]
-pin_row $request east $notch_x $request_start -$request_pitch
-set response [concat fetch_rsp_valid fetch_rsp_error [port_bits {fetch_rsp_data*}]]
-set response_pitch [expr {floor(($notch_width - 12.0) / [llength $response] / 0.48) * 0.48}]
-pin_row $response north $notch_y [expr {$notch_x + 6.0}] $response_pitch
+pin_row $request east $notch_x $request_start -$request_pitch $notch_inset
+pin_row {fetch_rsp_valid fetch_rsp_error} north $notch_y [expr {$notch_x + 6.0}] 4.8 $notch_inset
+
+# The line bits stand over the top channel of the line buffer, where their output registers sit between bank 0
+# and the pins. Spread over the whole notch edge, the bits west of the banks pulled their registers into the
+# corridor, and the trial overflowed where those 256 wires ran back along the channel.
+set line [port_bits {fetch_rsp_data*}]
+set line_start [expr {$bank_x + 6.0}]
+set line_pitch [expr {floor(($box_width - 10.0 - $line_start) / [llength $line] / 0.48) * 0.48}]
+pin_row $line north $notch_y $line_start $line_pitch $notch_inset
 
 # FILL
-# The pins run under the macro column, read data first at the west end, nearest the line aligner, then the read
-# address channel. The fill rows under the column keep macros more than 100 um behind them.
+# The pins run under the line buffer, read data first at the west end, nearest the line aligner, then the read
+# address channel. The fill rows under the banks keep macros more than 100 um behind them.
 set fill [concat [port_bits {fill_rdata*}] [port_bits {fill_rresp*}] fill_rlast fill_rvalid fill_rready \
     fill_arvalid fill_arready [port_bits {fill_araddr*}] [port_bits {fill_arlen*}]]
-set fill_start [expr {$column_x + 6.0}]
+set fill_start [expr {$bank_x + 6.0}]
 set fill_pitch [expr {floor(($box_width - 10.0 - $fill_start) / [llength $fill] / 0.48) * 0.48}]
 pin_row $fill south 0.0 $fill_start $fill_pitch
 

@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 22.68 -spacing 10.34 -offset 8.95
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 15.0
+# The TopMetal1 straps start 45 um in, which puts a VDD strap over the west end of the line banks. At 15 um it
+# stood at the west mouths of the bank channels, where its via stacks took the vertical tracks that the channel
+# wires turn into (global route overflow 387 there, 136 after the shift).
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 45.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -1,10 +1,10 @@
 # TIMING
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-    > $build/3_place_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 > $build/3_place_hold_paths.rpt
-report_failing_paths > $build/3_place_failing.rpt
-set summary [open $build/3_place_summary.txt w]
+    > $build/${stage}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $build/${stage}_hold_paths.rpt
+run_hook report_paths
+set summary [open $build/${stage}_summary.txt w]
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
@@ -26,10 +26,7 @@ puts $summary "instances [llength [$block getInsts]]"
 
 # CONGESTION
 # Global routing here only measures overflow, and its routes are not kept.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -allow_congestion -congestion_report_file $build/3_place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts $summary "groute_setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "groute_setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"

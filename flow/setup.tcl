@@ -4,6 +4,15 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set build $::env(FLOW_DIR)
 set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# A hook is a script of the tool at hand, named by step, in the folder that FLOW_HOOKS gives. A step without a
+# hook is left out, so the scripts here run with any tool that takes OpenROAD's commands.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set script [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $script]} { uplevel #0 [list source $script] }
+}
 
 # LIBRARIES
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -11,9 +20,13 @@ read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
     read_lef $pdk/sg13g2_sram/lef/$master.lef
 }
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Setup is timed and repaired at the slow corner and hold at both.
+define_corners slow fast
+read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
-    read_liberty $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner slow $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # Scan flops and clock gates come from our own scripts and the RTL only, and the hold and latch cells stay out.

@@ -467,6 +467,7 @@ def check_regions(report, design, sizes, settings, boxes):
     regions = {name: settings["region_" + name] for name in names}
     scale = float(design["units"])
     cell_area = defaultdict(float)
+    cell_count = defaultdict(int)
     for component in design["components"].values():
         master = component["master"]
         if master in SRAM_COUNTS or master not in sizes:
@@ -477,6 +478,8 @@ def check_regions(report, design, sizes, settings, boxes):
         for name, region in regions.items():
             if overlap(cell, region):
                 cell_area[name] += intersection_area(cell, region)
+                if region[0] <= x < region[2] and region[1] <= y < region[3]:
+                    cell_count[name] += 1
     limit = settings["region_density_limit"]
     decap = settings["decap_fraction"]
     spares = settings["spare_fraction"]
@@ -487,7 +490,8 @@ def check_regions(report, design, sizes, settings, boxes):
         free = area - sum(intersection_area(region, box) for box in boxes.values())
         density = cell_area[name] * (1.0 + spares) / free + decap if free > 0 else 1.0
         print(f"INFO  region {name:14s} ({region[0]:.0f}, {region[1]:.0f}) to ({region[2]:.0f}, {region[3]:.0f}): "
-              f"rows {free / 1e6:.3f} mm2, cells {cell_area[name] / 1e6:.3f} mm2, density {100 * density:.1f}%")
+              f"rows {free / 1e6:.3f} mm2, {cell_count[name]} cells of {cell_area[name] / 1e6:.3f} mm2, "
+              f"density {100 * density:.1f}%")
         if density > limit:
             dense.append(f"{name} {100 * density:.1f}%")
     report.check("region density", not dense,

@@ -1,0 +1,380 @@
+Catania-CDU floorplan
+=====================
+
+The block is an L of 2,189.76 x 1,878.66 um with the notch at the northeast, where the core's fetch and branch
+unit sits. The 22 SRAM macros form three groups: the dictionary stack of both lane groups in the southwest, the
+translation stack at the top of the northwest arm and the line buffer column in the southeast under the notch.
+The hub logic fills the street between the dictionary stack and the line buffer and the elbow where the two arms
+meet. The scripts are ``flow/settings.tcl`` (every size below), ``flow/macros.tcl`` and ``flow/pins.tcl``.
+
+.. image:: images/cdu_placement.png
+   :width: 640
+
+Colours in the picture: lanes 0 to 3 light blue and 4 to 7 dark blue, slot locator yellow, line aligner orange,
+line assembler red, fetch queue pink, line tags purple, translation green, fill master brown, configuration and
+memory test cyan. Macros are grey with their pin edge drawn light.
+
+Outline
+-------
+
+We sized the outline from the trial synthesis at eight lanes, not from the estimates of the specification. The
+synthesized standard cells (scan flops swapped in later are not counted) and the macros are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (mm2)
+   * - Translation (tags in flops, prefix sums)
+     - 16,533
+     - 0.272
+   * - Line tags
+     - 8,703
+     - 0.140
+   * - Fill master
+     - 5,349
+     - 0.089
+   * - Line aligner
+     - 6,213
+     - 0.081
+   * - Fetch queue
+     - 5,397
+     - 0.065
+   * - Line assembler
+     - 2,742
+     - 0.058
+   * - Slot locator
+     - 3,192
+     - 0.054
+   * - Lanes 0 to 7
+     - 4,841
+     - 0.099
+   * - Configuration, memory test, top
+     - 936
+     - 0.018
+   * - Standard cells in all
+     - 53,906
+     - 0.877
+   * - Macros (16 of 256x16, 2 of 256x64, 4 of 64x64)
+     - 22
+     - 0.838
+
+At the specification's starting utilization of 56%, (0.877 + 0.838) / 0.56 gives a core of 3.06 mm2. The core
+is the L drawn in by one site (3.84 um) and one row (3.78 um) from the die edge. The width follows from what
+must sit side by side in the south half:
+
+* west passage 60 um, dictionary stack 4 x 236.8 = 947.2 um,
+* street 130 um and macro corridor 200 um,
+* line buffer 784.48 um and east passage 60 um,
+* two core margins of 3.84 um,
+
+which is 2,189.76 um on the site grid. With the notch at a quarter of the box, 0.75 x W x H less the margins
+gives the core, so H is 1,878.66 um (497 rows). The notch is 1,089.6 x 945.0 um (25.0% of the box), which puts
+the notch floor at y = 933.66 um and its west edge at x = 1,100.16 um. The core is 3.053 mm2 and the
+utilization 56.2%, which the floorplan check measures from the netlist at every run. After scan insertion,
+repair and the clock tree the placed cells take 1.14 mm2.
+
+Note that the sizes hold for this netlist only. A change of the RTL that moves the cell area by more than about
+3% takes the utilization out of its tolerance of 1.5 points, and the outline is then derived again.
+
+Macros
+------
+
+The arrangement follows the wires between units, counted on the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Nets
+   * - slot locator and lanes
+     - 796
+   * - line aligner and slot locator
+     - 323
+   * - lanes and line assembler
+     - 259
+   * - fill master and translation
+     - 173
+   * - fill master and line aligner
+     - 153
+   * - fetch queue and line tags
+     - 95
+
+The decode path (fill pins, fill master, aligner, locator, lanes, assembler, line buffer, line pins) carries
+almost all wires between units. The translation unit is the largest, yet its only wide interface is the one to
+the fill master, so it can sit farthest from that path.
+
+* **Dictionary stack.** Both lane groups are stacked in the southwest: lanes 0 to 3 at the bottom, lanes 4 to 7
+  above. Each group is a low strip of four macros in MX (pins north), a band of 120 um and a high strip in R0
+  (pins south), so both strips face their lanes. The high strip of the lower group stands back to back with the
+  low strip of the upper one. Lane ``k`` takes column ``k mod 4`` from the west, so lanes 3 and 7, which read the
+  widest part of the window, sit at the open east end of the bands. The stack is 60 um from the west edge.
+* **Translation stack.** The two 256x64 macros stand at the top of the northwest arm in R0, pins south, with a
+  channel of 102 um between them. The translation logic fills the west of the arm and the elbow, and the line
+  tags the east of the arm up to the notch. The fetch queue sits at the inner corner by the request pins.
+* **Line buffer column.** The four 64x64 banks stand in MX (pins north) 60 um from the east edge, bank 3 at the
+  bottom and bank 0 under the notch floor. Under bank 3 lie 253 um of fill rows, which hold the fill master
+  and the aligner next to the fill pins. The height left up to the notch floor is shared evenly, which gives
+  channels of 102 um and 110 um on top. The top channel holds the output registers under the line pins.
+
+The floorplan rules hold, and the floorplan check tests each of them on the placed DEF:
+
+* No macro lies in the waist (x = 0 to 1,100, y = 730 to 1,430). The dictionary stack ends at y = 727, 206 um
+  below the notch floor, and the translation stack's channel starts at y = 1,430.
+* Every pin edge faces at least 100 um of rows (bands of 120 um, channels of 102 um, the waist).
+* Each stack has a corridor of 200 um on one side: east of the dictionary stack (x = 1,011 to 1,211), east of
+  the translation stack (x = 848 to 1,048) and west of the line buffer (x = 1,141 to 1,341).
+* Macros stand in R0 or MX, flush with the core edge (the lowest dictionary strip, the upper translation macro)
+  or at least 40 um from it.
+* Passages of 60 um open both ends of every band and channel. A band or channel that ends at the die edge has
+  only one way out, and the router then takes wires across the macros (see the trials below).
+
+Regions
+-------
+
+Each region must stay at 60% local density or less with decap and spares, counted as cell area times 1.02 over
+the free rows plus 5 points of decap. The table gives the placed design at the settings above. The regions share
+out the whole L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Main contents
+     - Free rows (mm2)
+     - Cells
+     - Cell area (mm2)
+     - Local density
+   * - lanes south
+     - 0 to 1,011, 0 to 367
+     - lanes 0 to 3, slot locator
+     - 0.146
+     - 2,575
+     - 0.058
+     - 45.8%
+   * - lanes north
+     - 0 to 1,011, 367 to 730
+     - translation, lanes 4 to 7, fill master
+     - 0.142
+     - 2,967
+     - 0.059
+     - 47.3%
+   * - elbow
+     - 0 to 1,011, 730 to 934
+     - translation, fill master
+     - 0.206
+     - 7,179
+     - 0.106
+     - 57.3%
+   * - arm
+     - 0 to 1,100, 934 to 1,430
+     - translation, line tags
+     - 0.546
+     - 17,156
+     - 0.292
+     - 59.5%
+   * - translation
+     - 0 to 1,100, 1,430 to 1,879
+     - line tags, translation
+     - 0.307
+     - 7,800
+     - 0.142
+     - 52.0%
+   * - street
+     - 1,011 to 1,341, 257 to 934
+     - fetch queue, fill master, line aligner
+     - 0.224
+     - 7,962
+     - 0.114
+     - 57.2%
+   * - line buffer
+     - 1,341 to 2,190, 257 to 934
+     - line assembler, lanes 4 to 7, line aligner
+     - 0.372
+     - 8,900
+     - 0.168
+     - 51.0%
+   * - fill
+     - 1,011 to 2,190, 0 to 257
+     - fill master, line aligner, slot locator
+     - 0.303
+     - 9,064
+     - 0.155
+     - 57.1%
+
+Placement runs at a target density of 0.55, which keeps the arm, the densest region, under the limit.
+
+Pins
+----
+
+Pins are placed by query in the order of the neighbouring units, each on a routing track, vertical edges on
+Metal3 and horizontal edges on Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Order and pitch
+   * - fetch request
+     - notch west edge, from the inner corner up
+     - ``fetch_req_valid``, ``fetch_req_ready``, address bits 16 down to 0, 4.2 um
+   * - fetch response
+     - notch floor, from the inner corner east
+     - ``fetch_rsp_valid`` and ``fetch_rsp_error`` at the corner, then line bits 0 to 255 over the top channel
+       of the line buffer (x = 1,347 to 2,082), 2.88 um
+   * - fill
+     - south edge under the line buffer
+     - read data, response, last, valid, ready, then the read address channel, 4.32 um
+   * - configuration, clock, reset, scan
+     - west edge in the waist (y = 760 to 1,374)
+     - scan outputs and inputs, ``scan_en``, ``rst_n``, ``clk``, then the configuration link, 7.14 um
+
+The line bits stand over the top channel rather than along the whole notch floor. Spread over the whole floor,
+the bits west of the banks pulled their output registers into the corridor, and 256 wires ran back along the
+channel to the pins. The pins on both notch edges stand 0.24 um back from the notch, because the router treats
+the notch as an obstruction and counted every pin that touched it as a short.
+
+Power grid
+----------
+
+Supply enters at five TopMetal1 pins a rail on the south edge and five on the west edge, under the chip's
+TopMetal2 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Connection
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 3.78 (every row)
+     - cell rails, stacked vias up to TopMetal1 under every TopMetal1 strap
+   * - Metal5
+     - horizontal
+     - 1.0
+     - 22.68
+     - centred on a rail of its own net, vias to TopMetal1
+   * - Metal5 over macros
+     - horizontal
+     - 2.0
+     - 9.0
+     - crosses the Metal4 supply pins of each SRAM, vias down to Metal4 and up to TopMetal1
+   * - TopMetal1
+     - vertical
+     - 10.0
+     - 100.0 a net, the first 45 um in
+     - carries the current from the taps
+
+We estimated the drop with the router's grid analysis on the clock-tree database at the slow corner (``make
+power-estimate``). Without the workload's activity, every input and register output toggles in a fifth of the
+cycles, which gives 186 mW (172 mA at 1.08 V), 45% of it in the macros. The static drop is then 28.3 mV on VDD
+and 32.6 mV on VSS (2.6% and 3.0%). Near the south taps the drop is still about 13 mV, which is the Metal1 rails
+between stacked vias 100 um apart. The drop grows towards the top of the arm, farthest from both tap edges.
+
+The specification's limit is 1.6% at the power of the branch-miss window. Drop is linear in current, so this
+grid meets it only if that window draws less than about 91 mA. The estimate is not a sign-off figure: the
+window's power comes from the workload run, which was not available here, and the SRAM power comes from their
+slow-corner models.
+
+Trials
+------
+
+Each change below was made from a congestion map or a timing report of the trial before it. Overflow is the
+global router's total after placement, and WNS the placed setup slack at the slow corner. The first three rows
+used layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, which had no derivation. From the fourth
+on we use 0.05 on every layer, the value of the kit's reference flow. At that value the detailed router later
+closed this floorplan with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Seen
+     - Change
+     - Overflow
+     - WNS (ns)
+   * - 1, first L of 2,800 x 2,328 um
+     - utilization 35%
+     - outline sized from the trial synthesis
+     - 3,383
+     - -0.009
+   * - 2, box 2,130 x 1,916 um, both lane groups southwest, translation at the top of the arm
+     - the lane stack ended 17 um under the notch floor, so every wire between the arm and the south half passed
+       a gap of 63 um east of the stack
+     - waist opened below the notch floor, translation entries and banks in one column under the notch
+     - 29,581
+     - -0.19
+   * - 3, six macros in one column flush east
+     - overflow over the macros, where wires from channels closed at the east end crossed the banks, and from
+       band ends at the west edge crossed the strips
+     - passages of 60 um at both ends of every band and channel
+     - 38,345
+     - -0.10
+   * - 4, passages
+     - the translation spread over both bands, the channels and the elbow, and its paths wound round the strips
+       (5.4 mm of wire for 0.8 mm of distance)
+     - lanes fenced into their bands
+     - 1,015
+     - -2.28
+   * - 5, lanes fenced
+     - the lanes fill a fifth of the bands, and the rest of the L rose to 64 to 69%
+     - fence dropped, translation entries moved to the arm, four banks with wider channels
+     - 10,232
+     - -6.11
+   * - 6, translation in the arm
+     - overflow at the top channel's west end, 1,099 of the crossings there from ``fetch_rsp_data``
+     - line bits moved over the top channel
+     - 2,901
+     - -0.02
+   * - 7, line bits over the top channel
+     - arm and elbow at 62%
+     - arm widened from 1,000 to 1,100 um, bands narrowed from 140 to 120 um
+     - 794
+     - -0.30
+   * - 8, wider arm
+     - legalizing moved cells up to 130 um after repair, which broke two paths by 2 ns
+     - second repair after legalizing, placement density 0.55
+     - 767
+     - -2.23
+   * - 9, second repair
+     - met at placement, but the routed design missed by 1.53 ns on paths from the aligner's select registers,
+       because the aligner had spread over two bank channels
+     - fill rows under the banks deepened from 110 to 253 um, which narrows the channels from 136 to 102 um
+     - 1,278
+     - -0.074
+   * - 10, deeper fill rows
+     - met after routing (+0.022 ns), no router violation; the overflow left runs down the west edge of the
+       banks, under a VDD strap of TopMetal1 at x = 1,315 whose via stacks take the vertical tracks there
+     - TopMetal1 straps start 45 um in instead of 15, which puts that strap over the banks
+     - 387
+     - -0.013
+   * - 11, this floorplan
+     - met after routing (+0.048 ns), no router violation
+     -
+     - 136
+     - +0.043
+
+.. image:: images/cdu_congestion.png
+   :width: 640
+
+The map shows the gcells over capacity after placement of trial 11. What is left lies mostly in the passage west
+of the upper high strip, with a few gcells at the west mouth of the second bank channel. Each spot is where cells
+in a band or channel reach cells outside it.
+
+Open items
+----------
+
+* The global router keeps a small overflow: 136 tracks after placement, 238 after the clock tree and 249 at
+  the start of the route stage, most of it in the west passage beside the upper high strip, where translation
+  cells in the upper band reach the arm past a VDD strap of TopMetal1. The detailed router closes with no
+  violation, but the target of zero is not met.
+* The routed repair leaves four pins at or over their slew or capacitance limits.
+* The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
+* Spare cells are not placed yet. The region budget counts them as 2% of the cell area.

@@ -1,0 +1,59 @@
+source flow/setup.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $rc_settings
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# DECAP
+source flow/decap.tcl
+check_placement
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_report_file $build/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer $signal_bottom_layer \
+    -top_routing_layer $signal_top_layer
+
+# FILL
+# Fill cells alone close the rows. Decap was placed before routing, as a share of the rows, and is not used as
+# filler. The rows are filled before the routed repair, which legalizes its changes against full rows.
+filler_placement $fill_cells
+
+run_hook routed
+check_antennas -report_file $build/5_route_antennas.rpt
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# ROUTED TIMING
+# The timer reads the extracted parasitics back from SPEF, so the reports below time the routed wires.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/5_route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $build/5_route_hold_paths.rpt
+set summary [open $build/5_route_summary.txt w]
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+set report [open $build/5_route_drc.rpt]
+puts $summary "drc_violations [regexp -all {violation type:} [read $report]]"
+close $report
+close $summary
