@@ -6,7 +6,7 @@ FLOW_SDC ?= constraints/cdu_flow.sdc
 PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
+.PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
 	equivalence-final ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
@@ -83,6 +83,9 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 		--settings flow/settings.tcl --flow flow
 
 # The early sign-off run reads the placed DEF with the constraints of every mode.
+check-route: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/5_route_summary.txt
+
 early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/cdu.toml --early $(FLOW_DIR)/3_place.def
 
@@ -99,10 +102,10 @@ equivalence-final: $(FLOW_DIR)/6_final.def
 # even when one of them fails, so that one run shows every failure, and the target fails if any did.
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place || { echo "ci-flow failed: place"; exit 1; }; \
-	echo "== synthesis, floorplan and placement took $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory final || { echo "ci-flow failed: layout"; exit 1; }; \
+	echo "== synthesis through detailed routing took $$(( $$(date +%s) - start )) s"; \
 	failed=""; \
-	for step in check-floorplan early equivalence-placed; do \
+	for step in check-floorplan early check-route equivalence-final; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
@@ -122,3 +125,9 @@ images: $(FLOW_DIR)/3_place.def
 	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --output doc/images/cdu_placement.png
 	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --congestion $(FLOW_DIR)/3_place_congestion.rpt \
 		--output doc/images/cdu_congestion.png
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+test: ci

@@ -36,7 +36,7 @@ detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer $signal_
 filler_placement $fill_cells
 
 run_hook routed
-check_antennas -report_file $build/5_route_antennas.rpt
+set antenna_violations [check_antennas -report_file $build/5_route_antennas.rpt]
 
 write_db $build/5_route.odb
 write_def $build/5_route.def
@@ -53,6 +53,18 @@ puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+puts $summary "antenna_violations $antenna_violations"
+
+# UNROUTED NETS
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $summary "unrouted_nets $unrouted"
 set report [open $build/5_route_drc.rpt]
 puts $summary "drc_violations [regexp -all {violation type:} [read $report]]"
 close $report

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs every CI step, prints each verdict and a closing count, and fails if any step failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# MODEL AND UNITS
+step model python3 tests/test_model.py
+step unit tests/unit/run.sh all
+
+# BENCH AND MUTANTS
+step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants
+step xcheck tests/xcheck/run.sh
+
+# LAYOUT
+step flow make ci-flow
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
