@@ -1,0 +1,55 @@
+Runs
+====
+
+Figures are at the slow corner with 5% OCV and 200 ps uncertainty, from the
+flow's own timing unless a row says otherwise. Area is the standard-cell area
+of the stage's database, macros not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - r01
+     - placement, plan outline
+     - -0.151
+     -
+     -
+     - 19,222
+     -
+     -
+     - r01_first_placement.rst
+   * - r02
+     - global route, plan outline
+     - -0.009
+     - -0.009
+     - -0.53 (ideal clock)
+     - 3,383
+     -
+     - 1.067
+     - r02_line_buffer_corridor.rst
+   * - r03
+     - placement, ten outline trials
+     - -6.11 to -0.013
+     -
+     -
+     - 38,345 to 387
+     -
+     -
+     - r03_outline_trials.rst
+   * - r04
+     - detailed route
+     - +0.048
+     - 0
+     - +0.101
+     - 249
+     - 0
+     - 1.142 (clock tree)
+     - r04_first_route.rst
