@@ -8,6 +8,9 @@ simulate = mkdir -p $(SIM_BUILD) && \
     --top-module $(1) $(addprefix -G,$(3)) -Mdir $(SIM_BUILD)/$(1)$(subst =,,$(3)) -o run $(2) \
     > $(SIM_BUILD)/$(1)$(subst =,,$(3)).log && \
   $(SIM_BUILD)/$(1)$(subst =,,$(3))/run $(4)
+netlist_options = $(error gate-level runs with the kit's cell models need SIMULATOR=poppy)
 else
 simulate = poppy sim --threads 4 --timescale 1ns/1ps --top $(1) $(addprefix -pvalue+,$(3)) $(2) $(4)
+# Gate-level runs take the kit's cell models without their specify blocks, whose delays are all zero.
+netlist_options = -nospecify
 endif
