@@ -7,7 +7,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
-	equivalence-final ci-flow power-estimate images FORCE
+	equivalence-final check-spares scan-sim ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
 
@@ -25,7 +25,8 @@ SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) constraints/cdu_environment.sdc constrai
 LAYOUT_COMMON = $(FLOW_SDC) flow/setup.tcl flow/settings.tcl $(wildcard tools/hooks/*.tcl)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/power.tcl
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	flow/report.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/report.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl
 FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
@@ -82,10 +83,16 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --netlist $(FLOW_DIR)/1_synth.v \
 		--settings flow/settings.tcl --flow flow
 
-# The early sign-off run reads the placed DEF with the constraints of every mode.
 check-route: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/5_route_summary.txt
 
+check-spares: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def
+
+scan-sim: $(FLOW_DIR)/6_final.def
+	BUILD=$(abspath $(FLOW_DIR))/scan tests/scan/run.sh $(FLOW_DIR)/6_final.v
+
+# The early sign-off run reads the placed DEF with the constraints of every mode.
 early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/cdu.toml --early $(FLOW_DIR)/3_place.def
 
@@ -98,14 +105,14 @@ equivalence-placed: $(FLOW_DIR)/3_place.def
 equivalence-final: $(FLOW_DIR)/6_final.def
 	$(call equivalence_scan,$(RTL_FILES),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/equivalence_final)
 
-# CI runs the flow through placement, the checks on it and the proof of the placed netlist. The checks all run
-# even when one of them fails, so that one run shows every failure, and the target fails if any did.
+# CI runs the flow through detailed routing, the checks on it and the proof of the final netlist. The checks all
+# run even when one of them fails, so that one run shows every failure, and the target fails if any did.
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory final || { echo "ci-flow failed: layout"; exit 1; }; \
 	echo "== synthesis through detailed routing took $$(( $$(date +%s) - start )) s"; \
 	failed=""; \
-	for step in check-floorplan early check-route equivalence-final; do \
+	for step in check-floorplan early check-route check-spares scan-sim equivalence-final; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 		echo "== $$step took $$(( $$(date +%s) - start )) s"; \

@@ -13,6 +13,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+# Spares come after stitching, which keeps the spare flops out of the chains.
+source flow/spares.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -40,21 +40,47 @@ proc output_net {inst} {
     return $net
 }
 
-# The scan outputs come from the RTL tied low; the tie cell goes once its port moves to the chain.
+# The scan outputs come from the RTL tied low, through the output buffers of synthesis. Once a port moves to its
+# chain, the net left behind loses its driver, and so on up through buffers to the tie cell.
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm } else { incr loads }
+        }
+        if {$loads > 0 || [llength $drivers] != 1} return
+        set inst [[lindex $drivers 0] getInst]
+        if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]]} return
+        set input [$inst findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Each scan output gets a buffer and a net of its own, named after the port. The last flop of a chain also drives
+# functional logic. A port joined straight to that net left the old port net behind under the port's name, and
+# sign-off read the tie-off and the last flop as two drivers of one net.
 proc drive_port {name net} {
-    set bterm [[ord::get_db_block] findBTerm $name]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_tielo* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+        remove_dangling $old
     }
-    $bterm connect $net
+    set port_net [odb::dbNet_create $block $name]
+    if {$port_net eq "NULL"} { error "net $name still exists after the tie-off was removed" }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] [regsub -all {\W} $name _]buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core_left [expr {int($::core_margin_x * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation [expr {max([$pin xMin], $core_left)}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
 }
 
 set start 0

@@ -37,6 +37,15 @@ set spare_fraction 0.02
 # PLACEMENT
 set place_density 0.55                 ;# keeps the densest region under 60% once decap is added
 
+# SPARE CELLS
+# A grid pitch of 160 um leaves a spare flop 113 um from the farthest point of a grid cell. The reach is measured
+# on 20 um samples and leaves the rest of the specification's 150 um to the points between them.
+set spare_pitch 160.0
+set spare_reach 140.0
+set spare_cells {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2}
+set spare_tie_fanout 8
+
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -482,9 +482,11 @@ def check_regions(report, design, sizes, settings, boxes):
                     cell_count[name] += 1
     limit = settings["region_density_limit"]
     decap = settings["decap_fraction"]
-    spares = settings["spare_fraction"]
+    placed_spares = any(name.startswith("spare_") for name in design["components"])
+    spares = 0.0 if placed_spares else settings["spare_fraction"]
     dense = []
-    # Decap is added later as a share of the row area and spares as a share of the cells, so both are counted here.
+    # Decap is added later as a share of the row area, so it is counted here. Spares count as placed once they are
+    # in the design, and as a share of the cells before.
     for name, region in regions.items():
         area = (region[2] - region[0]) * (region[3] - region[1])
         free = area - sum(intersection_area(region, box) for box in boxes.values())
@@ -556,11 +558,13 @@ def check_chains(report, design):
     report.check("scan chains", not broken and len(lengths) == CHAIN_COUNT,
                  f"{CHAIN_COUNT} chains from scan_in to scan_out, lengths {lengths}" if not broken
                  else f"chains {broken} do not run from scan_in to scan_out (lengths {lengths})")
-    flops = sum(1 for component in design["components"].values() if component["master"].startswith("sg13g2_sdf"))
+    flops = sum(1 for name, component in design["components"].items()
+                if component["master"].startswith("sg13g2_sdf") and not name.startswith("spare_"))
     plain = sum(1 for component in design["components"].values() if re.match(r"sg13g2_df", component["master"]))
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1 and sum(lengths) == flops
     report.check("scan balance", balanced and plain == 0,
-                 f"{sum(lengths)} of {flops} scan flops in chains, lengths within one, {plain} flops without scan")
+                 f"{sum(lengths)} of {flops} scan flops in chains (spares left out), lengths within one, "
+                 f"{plain} flops without scan")
 
 
 def main():

@@ -28,8 +28,8 @@ step() {
 step model python3 tests/test_model.py
 step unit tests/unit/run.sh all
 
-# BENCH AND MUTANTS
-step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants
+# BENCH, MUTANTS AND COVERAGE
+step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants,coverage
 step xcheck tests/xcheck/run.sh
 
 # LAYOUT
