@@ -85,6 +85,7 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 
 check-route: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/5_route_summary.txt
+	$(PYTHON) scripts/check_def_ports.py $(FLOW_DIR)/6_final.def
 
 check-spares: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def
