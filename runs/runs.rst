@@ -53,3 +53,21 @@ of the stage's database, macros not counted.
      - 0
      - 1.142 (clock tree)
      - r04_first_route.rst
+   * - r05
+     - whole sign-off
+     - -0.198 (sign-off)
+     - -16.23
+     - 
+     - 249
+     - 0 (router); density and pin grid in the deck
+     - 1.142
+     - r05_first_signoff.rst
+   * - r06
+     - sign-off without decks
+     - -0.252 (sign-off)
+     - -5.90
+     - +0.059
+     - 230
+     - 0 (router)
+     - 1.191
+     - r06_scan_fix_spares.rst

@@ -49,3 +49,8 @@ reason = "the head's group is read from the entry macros only while its tag hits
 module = "translation"
 text = ["default: begin"]
 reason = "the lookup state has three codes, and the fourth is never written"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_rresp[0]"]
+reason = "bit 0 of RRESP only tells OKAY from EXOKAY and SLVERR from DECERR, and the unit treats each pair alike"
