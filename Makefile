@@ -1,4 +1,5 @@
 include tools/tools.mk
+include gds.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+gds = "build/gds/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

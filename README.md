@@ -14,37 +14,43 @@ below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run and commit that made them. "Bench" is `signoff run signoff/cdu.toml --only
-lock,design,bench` at commit a33063b; "flow" is the layout flow's own timing of run r04 (commit 3fbc464, see
-`runs/`).
+Figures name the run that made them (records in `runs/`). r06 is the layout at commit f784e08, judged by
+`signoff run signoff/cdu.toml` without the decks; its DRC and LVS figures are still those of r05, the layout
+before the scan output fix. "Bench" is the sign-off command's bench check on the RTL at commit a33063b.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.048 ns after routing | flow, r04 | met in the flow; sign-off timing not yet run |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.101 ns | flow, r04 | met in the flow; sign-off timing not yet run |
-| Scan shift at 40 MHz in its own mode | WNS >= 0 | not measured | | open |
-| Port budgets 2.5 / 3.1 / 3.3 ns | from the mean clock arrival | in the SDC | early sign-off run, r04 | constraints pass the early run; slack not yet signed off |
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | -0.252 ns, 96 endpoints (sign-off); +0.031 ns in the flow | r06 | open |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.059 ns (fast) | r06 | met |
+| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.87 ns setup, +0.059 ns hold | r06 | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc and clocks pass; port skew 0.154 ns | r06 | met |
 | Hit latency | <= 5 cycles | 5 | bench | met |
 | Miss latency, translation cached | <= 11 cycles | 9 | bench | met |
-| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle | bench, workload run | met |
-| Starting utilization | 56% | 56.2% | floorplan check, r04 | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | router limited to Metal5 | floorplan check | met in the flow |
-| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 2.6% VDD, 3.0% VSS (estimate at toggle rate 0.2) | flow's power estimate, r04 | open |
-| Antenna violations | 0 | 0 | flow, r04 | met in the flow |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | not run | | open |
-| Decap | >= 5% of row area | 5.45% | final stage check, r04 | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | not placed | | open |
-| Full scan, eight balanced chains | within one flop | 8 chains, 1,206 to 1,207 flops at r02; no shift simulation yet | flow | open |
-| Memory BIST on the final netlist | passes; fails on a faulty macro | passes on the RTL; the faulty-macro run fails as it must | bench, `tests/bist_fault` | final netlist not yet run |
-| Size | about 105,000 cells | 53,906 cells at eight lanes | synthesis | see below |
+| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench | met |
+| Starting utilization | 56% | 56.2% of the L core | r06, floorplan check | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routing check passes with Metal5 as top layer | r06 | met |
+| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.51% (6.1 mV) at 87.0 mW | r06 | met |
+| Antenna violations | 0 | 0 | r06 | met |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC: Metal2 and Metal3 density short (29.0%, 32.5% against 35%), 32 TopMetal1 pin shapes off grid, notch windows | r05 | open |
+| Decap | >= 5% of row area | 5.41% | r06 | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r06 | met |
+| Full scan, eight balanced chains | within one flop | 1,234 to 1,235 flops, shift simulation passes on every chain | r06 | met |
+| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro run fails as it must | r06, `tests/bist_fault` | met |
+| Slew, capacitance, fanout | Liberty limits | 6 clock buffers over fanout 8, 2 pins at 302 to 305 fF, 287 ports without a buffer | r06 | open |
+| Size | about 105,000 cells | 53,906 synthesized cells at eight lanes | synthesis | see below |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. The trial synthesis
 gives 53,906, because one-hot slot starts keep each lane to a 15-way select (about 600 cells against the estimate
 of 8,750). Eight lanes is the setting nearest the estimate, and no logic is added to reach a size.
 
-Verification figures (commit a33063b): 11 bench runs pass on the RTL; mutants 29 of 30 over all modules and 18 of
-20 in control logic; coverage 100% of lines and 99.7% of branches; the four-state reset check finds no unknown
-control output.
+Verification (commit a33063b and run r06): 11 bench runs pass on the RTL and in gate simulation of the
+synthesized and final netlists; mutants 29 of 30 over all modules and 18 of 20 in control logic; coverage 100%
+of lines and 99.7% of branches; the four-state reset check finds no unknown control output; the final netlist
+is proved equal to the RTL.
+
+The open items stand in `signoff/pending` with their figures. The RTL is not frozen yet: the setup miss of r06
+calls for one more RTL change, a wire register in each lane between the slot locator and the dictionary
+address (one of the two spare cycles of the miss budget).
 
 ## Layout of the repository
 
@@ -71,7 +77,8 @@ The test command is
 which runs the reference model check, the unit tests, the bench and mutants through the sign-off command, the
 four-state reset check and the flow at full size through detailed routing, with the floorplan and routing checks,
 the sign-off command's early run on the placed design and the equivalence proof of the final netlist against the
-RTL. Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final`. Build results go to `build/`.
+RTL. `make signoff` builds everything to the filled GDS, runs the project's own checks and then the whole
+sign-off command (about 40 minutes). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final`. Build results go to `build/`.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3 and GNU make, and the IHP SG13G2
