@@ -82,7 +82,8 @@ foreach name {VDD VSS} {
     # west edge: the westmost strap, at five heights along the full edge
     lassign [lindex [straps $net $tap_layer] 0] x1 y1 x2 y2
     for {set tap 0} {$tap < 5} {incr tap} {
-        set center [expr {round(($tap + 0.5) * $box_height / 5 * 1000)}]
+        # Centres snap to 10 nm, so that both pin edges stay on the 5 nm drawing grid of the top metals.
+        set center [expr {10 * round(($tap + 0.5) * $box_height / 5 * 100)}]
         add_tap $bterm $tap_layer $x1 [expr {$center - $length / 2}] $x2 [expr {$center + $length / 2}]
     }
 }
