@@ -377,4 +377,9 @@ Open items
   violation, but the target of zero is not met.
 * The routed repair leaves four pins at or over their slew or capacitance limits.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
-* Spare cells are not placed yet. The region budget counts them as 2% of the cell area.
+* Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
+  every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells
+  they take 2.28% of the cell area, a little over the 2% that the region budget allows, and every region still
+  stays at 60% or less (run r06).
+* The SRAM clock taps move each macro's clock pins onto a tree net higher up, which adds loads to some clock
+  buffers. With the spare flops, six clock buffers drive more than the fanout limit of 8 (run r06).

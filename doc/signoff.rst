@@ -6,6 +6,18 @@ Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` stre
 ``build/gds/6_final.gds``. ``make signoff`` then runs the sign-off command on ``signoff/cdu.toml``. Rows for
 every check that still fails stand in ``signoff/pending``.
 
+The last whole run (r05) found a fault in the scan stitching, which is described below and in the run
+records. The rebuilt layout (r06) was judged without the decks, with this result:
+
+.. code-block:: text
+
+   PASS  gatesim, equiv (6 of 8), rtl (7 of 9)   the failing items were only pending rows of r05
+   PASS  power, ir                               87.0 mW, static drop 0.51% (6.1 mV)
+   OPEN  slack      setup/func/slow_1p08V_125C: -0.2519 ns, 96 of 21512 endpoints miss, by 5.898 ns in all
+   FAIL  electrical fanout 6 pins over 8, capacitance 2 pins over 300 fF, 287 ports without a buffer
+
+The rest of this document covers the GDS, the fill and the whole run r05.
+
 GDS
 ---
 
