@@ -7,14 +7,19 @@ Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` stre
 every check that still fails stand in ``signoff/pending``.
 
 The last whole run (r05) found a fault in the scan stitching, which is described below and in the run
-records. The rebuilt layout (r06) was judged without the decks, with this result:
+records. The rebuilt layout (r06) was judged without the decks. Gate simulation, equivalence, the RTL
+comparison, power (87.0 mW) and static IR drop (0.51%, 6.1 mV) then passed on every item of their own. Their
+checks still printed FAIL only because the rows of r05 under them had become empty. The items that still fail:
 
 .. code-block:: text
 
-   PASS  gatesim, equiv (6 of 8), rtl (7 of 9)   the failing items were only pending rows of r05
-   PASS  power, ir                               87.0 mW, static drop 0.51% (6.1 mV)
-   OPEN  slack      setup/func/slow_1p08V_125C: -0.2519 ns, 96 of 21512 endpoints miss, by 5.898 ns in all
-   FAIL  electrical fanout 6 pins over 8, capacitance 2 pins over 300 fF, 287 ports without a buffer
+   OPEN  slack        29 of 30 items passed, 225 s
+           fail setup/func/slow_1p08V_125C: -0.2519 ns (at least 0), u_slot_locator.g_direct.group_high_chain[27]$_DFF_P_/Q
+                to g_lane[5].u_lane.u_dict_low.u_ram/A_MEN; 96 of 21512 endpoints miss, by 5.898 ns in all
+   FAIL  electrical   10 of 19 items passed, 224 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_translation.g_tag_bank[5].bank_tag[9][3]$_DFFE_PP_/Q 304.5 fF
+           fail fanout/func/slow_1p08V_125C: 6 pins over; worst clkbuf_7_17_0_clk/X 15 (at most 8), clkbuf_7_15_0_clk/X 14 (at most 8)
+           fail port_buffers: 287 ports meet logic with no buffer or pad between: cfg_in_data[0], cfg_in_data[10], ...
 
 The rest of this document covers the GDS, the fill and the whole run r05.
 
