@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
         set driver [net_driver $net]
         if {$driver eq "NULL"} break
         set error [expr {abs([clock_arrival $driver] - $target)}]
+        set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+        # A tap may not push a tree buffer past the Liberty fanout limit of 8.
+        if {$loads + [llength $clock_pins] > 8} continue
         if {$error < $best_error} {
             set best $net
             set best_error $error

@@ -71,3 +71,12 @@ of the stage's database, macros not counted.
      - 0 (router)
      - 1.191
      - r06_scan_fix_spares.rst
+   * - r07
+     - detailed route; sign-off electrical, slack, clocks
+     - -0.227 (sign-off)
+     - -5.95
+     - +0.100 (flow)
+     - 
+     - 0 (router)
+     - 
+     - r07_taps_and_pin_grid.rst
