@@ -15,12 +15,12 @@ below and in `signoff/pending`.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). r06 is the layout at commit f784e08, judged by
-`signoff run signoff/cdu.toml` without the decks; its DRC and LVS figures are still those of r05, the layout
-before the scan output fix. "Bench" is the sign-off command's bench check on the RTL at commit a33063b.
+`signoff run signoff/cdu.toml` without the decks; r07 is the current layout, judged by the electrical, slack and
+clocks checks. DRC and LVS figures are still those of r05, the layout before the scan output fix. "Bench" is the sign-off command's bench check on the RTL at commit a33063b.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | -0.252 ns, 96 endpoints (sign-off); +0.031 ns in the flow | r06 | open |
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | -0.227 ns, 185 endpoints (sign-off); +0.059 ns in the flow | r07 | open |
 | Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.059 ns (fast) | r06 | met |
 | Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.87 ns setup, +0.059 ns hold | r06 | met |
 | Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc and clocks pass; port skew 0.154 ns | r06 | met |
@@ -36,7 +36,7 @@ before the scan output fix. "Bench" is the sign-off command's bench check on the
 | Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r06 | met |
 | Full scan, eight balanced chains | within one flop | 1,234 to 1,235 flops, shift simulation passes on every chain | r06 | met |
 | Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro run fails as it must | r06, `tests/bist_fault` | met |
-| Slew, capacitance, fanout | Liberty limits | 6 clock buffers over fanout 8, 2 pins at 302 to 305 fF, 287 ports without a buffer | r06 | open |
+| Slew, capacitance, fanout | Liberty limits | fanout met; 2 pins at 312 fF; 283 ports without a buffer | r07 | open |
 | Size | about 105,000 cells | 53,906 synthesized cells at eight lanes | synthesis | see below |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. The trial synthesis
@@ -48,7 +48,7 @@ synthesized and final netlists; mutants 29 of 30 over all modules and 18 of 20 i
 of lines and 99.7% of branches; the four-state reset check finds no unknown control output; the final netlist
 is proved equal to the RTL.
 
-The open items stand in `signoff/pending` with their figures. The RTL is not frozen yet: the setup miss of r06
+The open items stand in `signoff/pending` with their figures. The RTL is not frozen yet: the setup miss of r07
 calls for one more RTL change, a wire register in each lane between the slot locator and the dictionary
 address (one of the two spare cycles of the miss budget).
 
