@@ -48,5 +48,8 @@ example ``group_high_chain[27]`` to ``g_lane[5].u_lane.u_dict_low.u_ram/A_MEN``)
 across about 1 mm. A wire register in the lane, one of the two spare cycles of
 the miss budget, would remove this path, at a miss latency of 10 cycles.
 
-Not run on this layout: drc and lvs (the GDS of r05 is of the layout before the
-fix).
+The decks were then run on this layout's filled GDS (``--only decks``). LVS
+passed, 12 of 12 items. DRC gave the same density markers as r05 (Metal2 and
+Metal3 global density, the windows that cross the notch), the 32 off-grid
+TopMetal1 pin shapes, which r07 fixes in the flow, and one new rule: two Metal2
+fill boxes 0.42 um apart at (1079.90, 105.10) um (M2Fil.b), not yet diagnosed.

@@ -16,7 +16,7 @@ below and in `signoff/pending`.
 
 Figures name the run that made them (records in `runs/`). r06 is the layout at commit f784e08, judged by
 `signoff run signoff/cdu.toml` without the decks; r07 is the current layout, judged by the electrical, slack and
-clocks checks. DRC and LVS figures are still those of r05, the layout before the scan output fix. "Bench" is the sign-off command's bench check on the RTL at commit a33063b.
+clocks checks. DRC and LVS figures are those of r05 and r06; no deck run has read the r07 layout yet. "Bench" is the sign-off command's bench check on the RTL at commit a33063b.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ clocks checks. DRC and LVS figures are still those of r05, the layout before the
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routing check passes with Metal5 as top layer | r06 | met |
 | Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.51% (6.1 mV) at 87.0 mW | r06 | met |
 | Antenna violations | 0 | 0 | r06 | met |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC: Metal2 and Metal3 density short (29.0%, 32.5% against 35%), 32 TopMetal1 pin shapes off grid, notch windows | r05 | open |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC: Metal2 and Metal3 density short (29.0%, 32.5% against 35%), 32 TopMetal1 pin shapes off grid (fixed in r07, deck run due), 2 Metal2 fill spacing markers, notch windows | r05, r06 | open |
 | Decap | >= 5% of row area | 5.41% | r06 | met |
 | Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r06 | met |
 | Full scan, eight balanced chains | within one flop | 1,234 to 1,235 flops, shift simulation passes on every chain | r06 | met |
