@@ -226,7 +226,7 @@ byte ``b`` at bits ``[8b+7:8b]``), ``window_byte_error[33:0]``,
 past the line's length are don't-care and their error bits are zero.
 
 Line assembler to fetch queue and line tags, one strobe per decoded line, from
-the register at the hub (edge 7 of the miss path): ``line_done_valid``,
+the register at the hub (edge 8 of the miss path): ``line_done_valid``,
 ``line_done_entry[5:0]``, ``line_done_error``. In the same cycle the assembler
 starts the buffer write of that line, unless it is errored. The line is errored
 when a byte inside its decoded length came from an errored beat, or its stored
@@ -292,20 +292,28 @@ fill beat:
    * - 2 to 3
      - Slot locator, all eight steps
    * - 4
-     - Lane extraction, dictionary address at the macros
+     - Lane extraction, slot registered beside the lane's macros
    * - 5
-     - Dictionary read, data captured at its pins
+     - Dictionary address at the macros
    * - 6
-     - Raw or dictionary select
+     - Dictionary read, data captured at its pins
    * - 7
-     - Line assembled at the hub
+     - Raw or dictionary select
    * - 8
-     - Response register next to the fetch pins
+     - Line assembled at the hub
    * - 9
+     - Response register next to the fetch pins
+   * - 10
      - The core samples the line (limit 11)
 
-Two cycles of the miss budget are kept for wire stages that placement may call
-for.
+The plan kept two cycles of the miss budget for wire stages that the layout
+might call for. The slot register at edge 4 takes one of them. The routed
+design missed setup from the locator at the hub to the dictionary address pins,
+which lie up to 1 mm away (runs r06 and r07), so the cut slot is now
+registered next to the macros. One spare cycle is left. At four to seven lanes
+the slot distributor's register drives the cut slot straight to the macros, so
+the lanes have no slot register and the miss path is one edge shorter than the
+table shows for its lane stages.
 
 Throughput
 ----------

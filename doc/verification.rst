@@ -339,10 +339,10 @@ branches over all runs.
      - After, with the exclusions below
    * - Lines
      - 932 of 940 (99.1%)
-     - 925 of 925 (100%)
+     - 935 of 935 (100%)
    * - Branches
      - 384 of 394 (97.5%)
-     - 379 of 380 (99.7%)
+     - 381 of 382 (99.7%)
 
 The bench changes added no coverage points, and the gain comes from the
 exclusions in ``signoff/cdu.toml``, each for code that no input can reach in

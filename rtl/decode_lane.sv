@@ -11,7 +11,7 @@ module decode_lane #(
   input  logic [271:0] slot_window,
   input  logic [14:0]  slot_start,
 
-  // DECODED SLOT TO THE ASSEMBLER (EDGE 6)
+  // DECODED SLOT TO THE ASSEMBLER (EDGE 7 AT EIGHT LANES)
   output logic [31:0]  decoded_slot,
 
   // DICTIONARY LOAD
@@ -58,14 +58,38 @@ module decode_lane #(
     end
   end
 
+  // SLOT REGISTER (EDGE 4)
+  // At eight lanes the extraction follows the locator at the hub, up to 1 mm
+  // from the lane's macros, so the cut slot is registered beside them. With
+  // fewer lanes the distributor's register already holds the cut slot.
+  logic        slot_read_valid;
+  logic [33:0] slot_read;
+
+  if (LANES == 8) begin : g_slot_register
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        slot_read_valid <= 1'b0;
+      end else begin
+        slot_read_valid <= slot_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_read <= slot;
+    end
+  end else begin : g_slot_direct
+    assign slot_read_valid = slot_valid;
+    assign slot_read       = slot;
+  end
+
   // HALF PARSING
   // The low half follows a 9-bit coded or a 17-bit raw high half.
-  assign high_raw   = slot[0];
-  assign high_index = slot[8:1];
-  assign high_value = slot[16:1];
-  assign low_raw    = high_raw ? slot[17] : slot[9];
-  assign low_index  = high_raw ? slot[25:18] : slot[17:10];
-  assign low_value  = high_raw ? slot[33:18] : slot[25:10];
+  assign high_raw   = slot_read[0];
+  assign high_index = slot_read[8:1];
+  assign high_value = slot_read[16:1];
+  assign low_raw    = high_raw ? slot_read[17] : slot_read[9];
+  assign low_index  = high_raw ? slot_read[25:18] : slot_read[17:10];
+  assign low_value  = high_raw ? slot_read[33:18] : slot_read[25:10];
 
   // DICTIONARY LOAD REGISTER
   // Loads are registered next to the macros because the configuration unit
@@ -100,7 +124,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_high (
     .clk          (clk),
-    .read_enable  (slot_valid && !high_raw),
+    .read_enable  (slot_read_valid && !high_raw),
     .write_enable (load_high),
     .address      (load_high ? load_address : high_index),
     .write_data   (load_data),
@@ -116,7 +140,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_low (
     .clk          (clk),
-    .read_enable  (slot_valid && !low_raw),
+    .read_enable  (slot_read_valid && !low_raw),
     .write_enable (load_low),
     .address      (load_low ? load_address : low_index),
     .write_data   (load_data),
@@ -131,11 +155,11 @@ module decode_lane #(
   );
 
   // RAW HALVES ALONGSIDE THE READ
-  logic        high_raw_read;                      // edge 4
+  logic        high_raw_read;                      // edge 5
   logic        low_raw_read;
   logic [15:0] high_value_read;
   logic [15:0] low_value_read;
-  logic        high_raw_capture;                   // edge 5
+  logic        high_raw_capture;                   // edge 6
   logic        low_raw_capture;
   logic [15:0] high_value_capture;
   logic [15:0] low_value_capture;
@@ -151,7 +175,7 @@ module decode_lane #(
     low_value_capture  <= low_value_read;
   end
 
-  // HALF SELECT (EDGE 6)
+  // HALF SELECT (EDGE 7)
   always_ff @(posedge clk) begin
     decoded_slot[31:16] <= high_raw_capture ? high_value_capture : high_word;
     decoded_slot[15:0]  <= low_raw_capture ? low_value_capture : low_word;

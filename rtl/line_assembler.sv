@@ -13,10 +13,10 @@ module line_assembler #(
   input  logic [7:0][2:0]        slot_lane,
   input  logic [7:0]             slot_current,
 
-  // DECODED SLOTS FROM THE LANES (EDGE 6)
+  // DECODED SLOTS FROM THE LANES (EDGE 7 AT EIGHT LANES)
   input  logic [LANES-1:0][31:0] decoded_slot,
 
-  // DECODED LINES TO THE FETCH QUEUE AND LINE TAGS (EDGE 7)
+  // DECODED LINES TO THE FETCH QUEUE AND LINE TAGS (EDGE 8 AT EIGHT LANES)
   output logic                   line_done_valid,
   output logic [5:0]             line_done_entry,
   output logic                   line_done_error,
@@ -54,27 +54,35 @@ module line_assembler #(
   end
 
   // ---------------------------------------------------------------------------
-  // LINE RECORD ALONGSIDE THE LANES (EDGES 4 TO 6)
+  // LINE RECORD ALONGSIDE THE LANES
   // ---------------------------------------------------------------------------
-  logic [2:0] record_valid;
-  logic [5:0] record_entry [3];
-  logic       record_error [3];
+  // The lanes' slot register adds one stage at eight lanes.
+  localparam int RECORD_DEPTH = LANES == 8 ? 4 : 3;
+  localparam int LAST         = RECORD_DEPTH - 1;
+
+  logic [RECORD_DEPTH-1:0] record_valid;
+  logic [5:0]              record_entry [RECORD_DEPTH];
+  logic                    record_error [RECORD_DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       record_valid <= '0;
     end else begin
-      record_valid <= {record_valid[1:0], line_valid};
+      record_valid <= {record_valid[LAST-1:0], line_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    record_entry <= '{line_entry, record_entry[0], record_entry[1]};
-    record_error <= '{line_error, record_error[0], record_error[1]};
+    record_entry[0] <= line_entry;
+    record_error[0] <= line_error;
+    for (int i = 1; i < RECORD_DEPTH; i++) begin
+      record_entry[i] <= record_entry[i - 1];
+      record_error[i] <= record_error[i - 1];
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // HUB REGISTER (EDGE 7)
+  // HUB REGISTER (EDGE 8)
   // ---------------------------------------------------------------------------
   logic [255:0] assembled;
   logic [255:0] hub_line;
@@ -90,21 +98,28 @@ module line_assembler #(
 
   end else begin : g_staged
 
-    logic [7:0]      record_write   [3];
-    logic [7:0][2:0] record_lane    [3];
-    logic [7:0]      record_current [3];
+    logic [7:0]      record_write   [RECORD_DEPTH];
+    logic [7:0][2:0] record_lane    [RECORD_DEPTH];
+    logic [7:0]      record_current [RECORD_DEPTH];
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
         record_write <= '{default: '0};
       end else begin
-        record_write <= '{slot_write, record_write[0], record_write[1]};
+        record_write[0] <= slot_write;
+        for (int i = 1; i < RECORD_DEPTH; i++) begin
+          record_write[i] <= record_write[i - 1];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      record_lane    <= '{slot_lane, record_lane[0], record_lane[1]};
-      record_current <= '{slot_current, record_current[0], record_current[1]};
+      record_lane[0]    <= slot_lane;
+      record_current[0] <= slot_current;
+      for (int i = 1; i < RECORD_DEPTH; i++) begin
+        record_lane[i]    <= record_lane[i - 1];
+        record_current[i] <= record_current[i - 1];
+      end
     end
 
     // Slots of a line that arrive before its last one wait in staging. A
@@ -117,11 +132,11 @@ module line_assembler #(
       for (int s = 0; s < 8; s++) begin
         incoming[s] = '0;
         for (int k = 0; k < LANES; k++) begin
-          if (record_lane[2][s] == 3'(k)) begin
+          if (record_lane[LAST][s] == 3'(k)) begin
             incoming[s] = decoded_slot[k];
           end
         end
-        if (record_write[2][s] && record_current[2][s]) begin
+        if (record_write[LAST][s] && record_current[LAST][s]) begin
           assembled[32 * s +: 32] = incoming[s];
         end else begin
           assembled[32 * s +: 32] = staging[s];
@@ -131,7 +146,7 @@ module line_assembler #(
 
     always_ff @(posedge clk) begin
       for (int s = 0; s < 8; s++) begin
-        if (record_write[2][s]) begin
+        if (record_write[LAST][s]) begin
           staging[s] <= incoming[s];
         end
       end
@@ -143,15 +158,15 @@ module line_assembler #(
     if (reset_q) begin
       line_done_valid <= 1'b0;
     end else begin
-      line_done_valid <= record_valid[2];
+      line_done_valid <= record_valid[LAST];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid[2]) begin
+    if (record_valid[LAST]) begin
       hub_line        <= assembled;
-      line_done_entry <= record_entry[2];
-      line_done_error <= record_error[2];
+      line_done_entry <= record_entry[LAST];
+      line_done_error <= record_error[LAST];
     end
   end
 

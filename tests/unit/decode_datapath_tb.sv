@@ -7,7 +7,7 @@ module decode_datapath_tb;
 
   localparam int MAX_LINES = 4096;
   localparam int MAX_BEATS = 8192;
-  localparam int LATENCY   = 6;                    // last beat accepted to line_done at eight lanes
+  localparam int LATENCY   = 7;                    // last beat accepted to line_done at eight lanes
 
   // ---------------------------------------------------------------------------
   // DESIGN
