@@ -292,7 +292,7 @@ fill beat:
    * - 2 to 3
      - Slot locator, all eight steps
    * - 4
-     - Lane extraction, slot registered beside the lane's macros
+     - Lane extraction, slot registered
    * - 5
      - Dictionary address at the macros
    * - 6
@@ -309,8 +309,9 @@ fill beat:
 The plan kept two cycles of the miss budget for wire stages that the layout
 might call for. The slot register at edge 4 takes one of them. The routed
 design missed setup from the locator at the hub to the dictionary address pins,
-which lie up to 1 mm away (runs r06 and r07), so the cut slot is now
-registered next to the macros. One spare cycle is left. At four to seven lanes
+which lie up to 1 mm away (runs r06 and r07). The cut slot is now
+registered, so that the wire to the macros has a cycle of its own. One spare
+cycle is left. At four to seven lanes
 the slot distributor's register drives the cut slot straight to the macros, so
 the lanes have no slot register and the miss path is one edge shorter than the
 table shows for its lane stages.

@@ -60,8 +60,9 @@ module decode_lane #(
 
   // SLOT REGISTER (EDGE 4)
   // At eight lanes the extraction follows the locator at the hub, up to 1 mm
-  // from the lane's macros, so the cut slot is registered beside them. With
-  // fewer lanes the distributor's register already holds the cut slot.
+  // from the lane's macros, so the cut slot is registered and the wire to the
+  // macros gets a cycle of its own. With fewer lanes the distributor's
+  // register already holds the cut slot.
   logic        slot_read_valid;
   logic [33:0] slot_read;
 
