@@ -1,5 +1,6 @@
 include tools/tools.mk
 include gds.mk
+include handoff.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
@@ -94,9 +95,10 @@ check-spares: $(FLOW_DIR)/6_final.def
 scan-sim: $(FLOW_DIR)/6_final.def
 	BUILD=$(abspath $(FLOW_DIR))/scan tests/scan/run.sh $(FLOW_DIR)/6_final.v
 
-# The early sign-off run reads the placed DEF with the constraints of every mode.
+# The early sign-off run reads the placed DEF with the constraints of every mode. Its reports stay beside the
+# layout that they judge.
 early: $(FLOW_DIR)/3_place.def
-	signoff run signoff/cdu.toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/cdu.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early
 
 equivalence: $(FLOW_DIR)/1_synth.v
 	$(call equivalence,$(RTL_FILES),$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/equivalence)

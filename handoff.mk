@@ -1,0 +1,79 @@
+FLOW_DIR ?= build/flow
+GDS_DIR ?= build/gds
+FLOW_SDC ?= constraints/cdu_flow.sdc
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+HANDOFF_VIEWS = cdu.gds cdu.lef cdu.v cdu_power.v cdu.spef cdu_func.sdc cdu_shift.sdc cdu_scan.def \
+	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib) scan_shift.log bist.log
+
+.PHONY: handoff
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
+
+# DATABASE
+# The final stage writes its database beside the DEF. The flow rewrites it in place, so every view is taken from
+# one copy of it.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.def ;
+
+$(HANDOFF_WORK)/6_final.odb: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_WORK)
+	cp $< $@
+
+# $(call handoff_session,log name,SDC,outputs) runs one session of flow/handoff.tcl on the copy, and removes
+# the outputs when it fails.
+handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(2),$(HANDOFF_WORK)) \
+	> $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(3); exit 1; }
+
+# NETLISTS, PARASITICS, ABSTRACT
+LAYOUT_VIEWS = $(HANDOFF_DIR)/cdu.v $(HANDOFF_DIR)/cdu_power.v $(HANDOFF_DIR)/cdu.spef \
+	$(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt
+
+$(LAYOUT_VIEWS) &: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl flow/setup.tcl flow/settings.tcl
+	HANDOFF_STEP=layout $(call handoff_session,layout,$(FLOW_SDC),$(LAYOUT_VIEWS))
+
+$(HANDOFF_DIR)/cdu.lef: $(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt scripts/handoff_lef.py
+	$(GDS_PYTHON) scripts/handoff_lef.py $< --outline $(HANDOFF_WORK)/outline.txt --tech $(HANDOFF_TECH_LEF) --output $@
+
+$(HANDOFF_DIR)/cdu_scan.def: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl
+	HANDOFF_STEP=scan $(call handoff_session,scan,$(FLOW_SDC),$@)
+	grep "^scan chains" $(HANDOFF_WORK)/scan.log
+
+# CONSTRAINTS
+# The modes' SDC for the chip, and the layout's own SDC (func clock, scan_en free) that the timing models read.
+MODE_SDC_INPUTS = constraints/cdu_environment.sdc constraints/cdu_func_ports.sdc flow/setup.tcl
+
+$(HANDOFF_DIR)/cdu_func.sdc $(HANDOFF_DIR)/cdu_shift.sdc: $(HANDOFF_DIR)/cdu_%.sdc: constraints/cdu_%.sdc \
+		$(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef flow/handoff.tcl
+	HANDOFF_STEP=constraints HANDOFF_SDC=$@ $(call handoff_session,constraints_$*,$<,$@)
+
+$(HANDOFF_WORK)/layout.sdc: $(FLOW_SDC) $(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef \
+		flow/handoff.tcl
+	HANDOFF_STEP=constraints HANDOFF_SDC=$@ $(call handoff_session,constraints_layout,$<,$@)
+
+# TIMING MODELS
+$(HANDOFF_DIR)/cdu_%.lib: $(HANDOFF_WORK)/layout.sdc $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef \
+		flow/handoff.tcl
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(call handoff_session,model_$*,$<,$@)
+
+# GDS
+$(HANDOFF_DIR)/cdu.gds: $(GDS_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# SCAN AND MEMORY TEST ON THE NETLIST
+# Each log is kept only when its run passes.
+$(HANDOFF_DIR)/scan_shift.log: $(HANDOFF_DIR)/cdu.v tests/scan/run.sh tests/scan/chains.py tests/scan/scan.mk \
+		tests/scan/scan_tb.sv
+	BUILD=$(abspath $(HANDOFF_WORK))/scan tests/scan/run.sh $(abspath $<) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep "^SCAN PASS" $@
+
+$(HANDOFF_DIR)/bist.log: $(HANDOFF_DIR)/cdu.v tb/bench.mk $(wildcard tb/*.sv)
+	$(MAKE) --no-print-directory -f tb/bench.mk run BUILD=$(abspath $(HANDOFF_WORK))/bist RUN=+test=bist \
+		RTL='$$(netlist_options) $(abspath $<)'
+	cp $(HANDOFF_WORK)/bist/run.log $@
