@@ -18,7 +18,8 @@ Outline
 -------
 
 We sized the outline from the trial synthesis at eight lanes, not from the estimates of the specification. The
-synthesized standard cells (scan flops swapped in later are not counted) and the macros are:
+synthesized standard cells of the present netlist, with the cut slot registered in each lane (scan flops swapped
+in later are not counted), and the macros are:
 
 .. list-table::
    :header-rows: 1
@@ -27,53 +28,53 @@ synthesized standard cells (scan flops swapped in later are not counted) and the
      - Cells
      - Area (mm2)
    * - Translation (tags in flops, prefix sums)
-     - 16,533
-     - 0.272
+     - 16,433
+     - 0.270
    * - Line tags
-     - 8,703
+     - 8,680
      - 0.140
    * - Fill master
-     - 5,349
+     - 5,325
      - 0.089
    * - Line aligner
-     - 6,213
+     - 6,200
      - 0.081
    * - Fetch queue
-     - 5,397
-     - 0.065
+     - 5,454
+     - 0.066
    * - Line assembler
-     - 2,742
+     - 2,759
      - 0.058
    * - Slot locator
      - 3,192
      - 0.054
    * - Lanes 0 to 7
-     - 4,841
-     - 0.099
+     - 5,222
+     - 0.113
    * - Configuration, memory test, top
-     - 936
-     - 0.018
+     - 926
+     - 0.017
    * - Standard cells in all
-     - 53,906
-     - 0.877
+     - 54,191
+     - 0.889
    * - Macros (16 of 256x16, 2 of 256x64, 4 of 64x64)
      - 22
      - 0.838
 
-At the specification's starting utilization of 56%, (0.877 + 0.838) / 0.56 gives a core of 3.06 mm2. The core
-is the L drawn in by one site (3.84 um) and one row (3.78 um) from the die edge. The width follows from what
-must sit side by side in the south half:
+The trial synthesis gave 0.877 mm2 of cells, and at the specification's starting utilization of 56%,
+(0.877 + 0.838) / 0.56 gives a core of 3.06 mm2. The core is the L drawn in by one site (3.84 um) and one row
+(3.78 um) from the die edge. The width follows from what must sit side by side in the south half:
 
-* west passage 60 um, dictionary stack 4 x 236.8 = 947.2 um,
-* street 130 um and macro corridor 200 um,
+* west passage 60 um, dictionary stack 4 x 236.8 + 3 x 1.8 = 952.6 um,
+* street 125 um and macro corridor 200 um,
 * line buffer 784.48 um and east passage 60 um,
 * two core margins of 3.84 um,
 
 which is 2,189.76 um on the site grid. With the notch at a quarter of the box, 0.75 x W x H less the margins
 gives the core, so H is 1,878.66 um (497 rows). The notch is 1,089.6 x 945.0 um (25.0% of the box), which puts
-the notch floor at y = 933.66 um and its west edge at x = 1,100.16 um. The core is 3.053 mm2 and the
-utilization 56.2%, which the floorplan check measures from the netlist at every run. After scan insertion,
-repair and the clock tree the placed cells take 1.14 mm2.
+the notch floor at y = 933.66 um and its west edge at x = 1,100.16 um. The core is 3.053 mm2, and with the
+present netlist the utilization is 56.6%, which the floorplan check measures from the netlist at every run.
+After scan insertion, port buffers, repair and the clock tree the placed cells take 1.19 mm2.
 
 Note that the sizes hold for this netlist only. A change of the RTL that moves the cell area by more than about
 3% takes the utilization out of its tolerance of 1.5 points, and the outline is then derived again.
@@ -109,26 +110,68 @@ the fill master, so it can sit farthest from that path.
   above. Each group is a low strip of four macros in MX (pins north), a band of 120 um and a high strip in R0
   (pins south), so both strips face their lanes. The high strip of the lower group stands back to back with the
   low strip of the upper one. Lane ``k`` takes column ``k mod 4`` from the west, so lanes 3 and 7, which read the
-  widest part of the window, sit at the open east end of the bands. The stack is 60 um from the west edge.
+  widest part of the window, sit at the open east end of the bands. The stack is 60 um from the west edge, and
+  the macros of a strip stand 1.8 um apart (see Macro spacing below).
 * **Translation stack.** The two 256x64 macros stand at the top of the northwest arm in R0, pins south, with a
   channel of 102 um between them. The translation logic fills the west of the arm and the elbow, and the line
   tags the east of the arm up to the notch. The fetch queue sits at the inner corner by the request pins.
-* **Line buffer column.** The four 64x64 banks stand in MX (pins north) 60 um from the east edge, bank 3 at the
-  bottom and bank 0 under the notch floor. Under bank 3 lie 253 um of fill rows, which hold the fill master
-  and the aligner next to the fill pins. The height left up to the notch floor is shared evenly, which gives
-  channels of 102 um and 110 um on top. The top channel holds the output registers under the line pins.
+* **Line buffer column.** The four 64x64 banks stand in MX (pins north) 60 um from the east edge, bank 0 at the
+  bottom and bank 3 under the notch floor. Bank ``m`` holds line bits ``64m`` to ``64m + 63``, and the line pins
+  run from bit 0 eastward, so the bits of the top bank stand right over it and those of the lowest bank at the
+  west end, where their wires climb the corridor. Under bank 0 lie 253 um of fill rows, which hold the fill
+  master and the aligner next to the fill pins. The height left up to the notch floor is shared evenly, which
+  gives channels of 102 um and 110 um on top. The top channel holds the output registers under the line pins.
 
 The floorplan rules hold, and the floorplan check tests each of them on the placed DEF:
 
 * No macro lies in the waist (x = 0 to 1,100, y = 730 to 1,430). The dictionary stack ends at y = 727, 206 um
   below the notch floor, and the translation stack's channel starts at y = 1,430.
 * Every pin edge faces at least 100 um of rows (bands of 120 um, channels of 102 um, the waist).
-* Each stack has a corridor of 200 um on one side: east of the dictionary stack (x = 1,011 to 1,211), east of
+* Each stack has a corridor of 200 um on one side: east of the dictionary stack (x = 1,016 to 1,216), east of
   the translation stack (x = 848 to 1,048) and west of the line buffer (x = 1,141 to 1,341).
 * Macros stand in R0 or MX, flush with the core edge (the lowest dictionary strip, the upper translation macro)
   or at least 40 um from it.
+* Every two macros stand at least 1.8 um apart.
 * Passages of 60 um open both ends of every band and channel. A band or channel that ends at the die edge has
   only one way out, and the router then takes wires across the macros (see the trials below).
+
+Macro spacing
+-------------
+
+The kit's SRAM layouts draw Metal1 0.06 um from their side edges and NWell right up to them, so two macros that
+touch break the Metal1 spacing (M1.b). We ran the kit's KLayout deck on small test layouts of two 256x16 macros
+side by side, outside the block, with the rule tables for Metal1 and NWell and, at 0 and 1.8 um, the whole deck
+without density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap (um)
+     - Markers between the macros as drawn
+     - Markers between their wells alone
+   * - 0
+     - 101 M1.b
+     - none
+   * - 0.06, 0.48
+     - 145 NW.b
+     - not run
+   * - 0.62, 1.2
+     - none
+     - 2 NW.b1
+   * - 1.8
+     - none
+     - none
+
+With the macros as drawn, the deck reads the wells of two neighbours as one net, so 0.62 um (NW.b) is the
+smallest clean gap. With the wells alone, as a deck sees them when the macros are black boxes, it reads them as
+separate nets and asks for 1.8 um (NW.b1). We use 1.8 um, which is clean both ways. At that gap the whole deck
+reports only the macro's own off-grid Metal1 pins, as it does on a lone macro. The 2.18 um between the two
+middle strips, which face each other, is clean as well.
+
+The gaps were checked with nothing in them, so ``flow/macros.tcl`` closes them to wires on Metal1 to Metal4,
+the layers that the macros block. The wells alone also give 66 NW.b1 markers inside every macro, between its own
+well columns, at any gap. These are the NW.b1 markers that the sign-off deck reported inside the middle strips,
+and they do not come from the placement.
 
 Regions
 -------
@@ -149,62 +192,63 @@ out the whole L.
      - Local density
    * - lanes south
      - 0 to 1,011, 0 to 367
-     - lanes 0 to 3, slot locator
-     - 0.146
-     - 2,575
-     - 0.058
-     - 45.8%
+     - lanes 0 to 3, line assembler
+     - 0.147
+     - 2,960
+     - 0.064
+     - 48.7%
    * - lanes north
      - 0 to 1,011, 367 to 730
-     - translation, lanes 4 to 7, fill master
-     - 0.142
-     - 2,967
-     - 0.059
-     - 47.3%
+     - lanes 4 to 7, translation
+     - 0.144
+     - 2,850
+     - 0.062
+     - 48.1%
    * - elbow
      - 0 to 1,011, 730 to 934
-     - translation, fill master
+     - translation, fetch queue
      - 0.206
-     - 7,179
-     - 0.106
-     - 57.3%
+     - 6,756
+     - 0.109
+     - 58.1%
    * - arm
      - 0 to 1,100, 934 to 1,430
      - translation, line tags
      - 0.546
-     - 17,156
-     - 0.292
+     - 17,623
+     - 0.297
      - 59.5%
    * - translation
      - 0 to 1,100, 1,430 to 1,879
-     - line tags, translation
+     - translation, line tags
      - 0.307
-     - 7,800
-     - 0.142
-     - 52.0%
+     - 8,237
+     - 0.148
+     - 53.1%
    * - street
      - 1,011 to 1,341, 257 to 934
-     - fetch queue, fill master, line aligner
-     - 0.224
-     - 7,962
-     - 0.114
-     - 57.2%
+     - fetch queue, lanes 4 to 7, slot locator
+     - 0.222
+     - 7,581
+     - 0.116
+     - 57.5%
    * - line buffer
      - 1,341 to 2,190, 257 to 934
-     - line assembler, lanes 4 to 7, line aligner
+     - line assembler, fill master, line aligner
      - 0.372
-     - 8,900
-     - 0.168
-     - 51.0%
+     - 9,350
+     - 0.175
+     - 52.0%
    * - fill
      - 1,011 to 2,190, 0 to 257
-     - fill master, line aligner, slot locator
-     - 0.303
-     - 9,064
-     - 0.155
-     - 57.1%
+     - line aligner, fill master, slot locator
+     - 0.302
+     - 10,466
+     - 0.163
+     - 58.8%
 
-Placement runs at a target density of 0.55, which keeps the arm, the densest region, under the limit.
+Placement runs at a target density of 0.54, which keeps the arm, the densest region, under the limit. At 0.55
+the arm reached 60.6% once the ports had buffers.
 
 Pins
 ----
@@ -236,6 +280,9 @@ The line bits stand over the top channel rather than along the whole notch floor
 the bits west of the banks pulled their output registers into the corridor, and 256 wires ran back along the
 channel to the pins. The pins on both notch edges stand 0.24 um back from the notch, because the router treats
 the notch as an obstruction and counted every pin that touched it as a short.
+
+Every signal port but the clock has a buffer of its own between the pin and the logic (537 in all). They are
+inserted after the scan chains are stitched, so that the scan inputs get theirs as well.
 
 Power grid
 ----------
@@ -355,31 +402,56 @@ closed this floorplan with no violation.
      - TopMetal1 straps start 45 um in instead of 15, which puts that strap over the banks
      - 387
      - -0.013
-   * - 11, this floorplan
+   * - 11
      - met after routing (+0.048 ns), no router violation
      -
      - 136
      - +0.043
+   * - 12, cut slot registered in each lane (new netlist)
+     - overflow in the east passage and at the west mouths of the bank channels. With bank 3 at the bottom, the
+       output registers of bits 224 to 255 stood beside it and their wires climbed the east passage, under two
+       supply straps, to the pins at the east end of the notch floor
+     - port buffers and gaps of 1.8 um in the dictionary strips, made for the electrical and DRC checks
+     - 2,022
+     - +0.018
+   * - 13, port buffers and strip gaps
+     - the same two places
+     - bank order turned round, bank 0 at the bottom
+     - 607
+     - -0.055
+   * - 14, bank 0 at the bottom
+     - the east passage clear, a little left at the mouths of the upper channels. The arm at 60.6%
+     - placement density 0.55 to 0.54
+     - 66
+     - +0.088
+   * - 15, this floorplan
+     - met after routing (sign-off +0.059 ns), no router violation
+     -
+     - 162
+     - +0.085
 
 .. image:: images/cdu_congestion.png
    :width: 640
 
 The map shows the gcells over capacity after placement of trial 11. What is left lies mostly in the passage west
 of the upper high strip, with a few gcells at the west mouth of the second bank channel. Each spot is where cells
-in a band or channel reach cells outside it.
+in a band or channel reach cells outside it. In trial 15 the overflow lies at the west mouths of the upper bank
+channels, under the TopMetal1 strap at x = 1,344 to 1,354, whose via stacks on every rail take about a quarter
+of the horizontal tracks there. The map has not been drawn again since trial 11.
 
 Open items
 ----------
 
-* The global router keeps a small overflow: 136 tracks after placement, 238 after the clock tree and 249 at
-  the start of the route stage, most of it in the west passage beside the upper high strip, where translation
-  cells in the upper band reach the arm past a VDD strap of TopMetal1. The detailed router closes with no
-  violation, but the target of zero is not met.
-* The routed repair leaves four pins at or over their slew or capacitance limits.
+* The global router keeps a small overflow: 162 tracks after placement, 195 after the clock tree and 204 at
+  the start of the route stage, at the west mouths of the upper bank channels under a TopMetal1 strap. The
+  detailed router closes with no violation, but the target of zero is not met.
+* The flow repairs on the nominal extraction, and sign-off has read setup 0.2 to 0.3 ns worse on the same
+  routes. The routed repair aims 0.3 ns above zero to cover this, which is a margin and not a model of the
+  slow corner's wires.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells
   they take 2.28% of the cell area, a little over the 2% that the region budget allows, and every region still
   stays at 60% or less (run r06).
 * The SRAM clock taps move each macro's clock pins onto a tree net higher up, which adds loads to some clock
-  buffers. With the spare flops, six clock buffers drive more than the fanout limit of 8 (run r06).
+  buffers. A tap now skips every net that it would push past the fanout limit of 8 (run r07).

@@ -31,7 +31,7 @@ if {[llength [$scan_enable getITerms]] > 16} {
 }
 
 # REPAIR
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

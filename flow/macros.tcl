@@ -38,19 +38,41 @@ if {[dict size $dictionaries] != 8 || [dict size $entries] != 2 || [dict size $b
 # back with the low strip of the upper one. A passage between the stack and the west edge joins the west ends of
 # the bands, so that cells there need not cross a strip. Most band wires still enter from the east, so lane k takes
 # column k mod 4 and the lanes with the widest slot windows (3 and 7) sit at that end.
+# Neighbours in a strip stand macro_gap apart. Abutted, the Metal1 shapes along their edges come 0.12 um apart
+# (M1.b). Up to 0.62 um their edge wells break NW.b, and up to 1.8 um NW.b1 wherever a deck reads the wells of the
+# two macros as separate nets.
 set dictionary_width 236.8
 set dictionary_height 118.78
+set dictionary_pitch [expr {$dictionary_width + $macro_gap}]
 set group_bottom $core_margin_y
+set strip_rows {}
 foreach group {0 1} {
     set low_y $group_bottom
     set high_y [snap_up [expr {$low_y + $dictionary_height + $lane_band_height}] $row_height]
     for {set column 0} {$column < 4} {incr column} {
         set halves [dict get $dictionaries [expr {4 * $group + $column}]]
-        set x [expr {$core_margin_x + $edge_passage + $column * $dictionary_width}]
+        set x [expr {$core_margin_x + $edge_passage + $column * $dictionary_pitch}]
         place_sram [dict get $halves low] $x $low_y MX
         place_sram [dict get $halves high] $x $high_y R0
     }
+    lappend strip_rows $low_y $high_y
     set group_bottom [snap_up [expr {$high_y + $dictionary_height}] $row_height]
+}
+
+# STRIP GAPS
+# The gaps were checked clean with nothing in them, so they are closed to wires on the layers that the macros
+# block. A 1.8 um gap would otherwise take two or three tracks of each layer right beside the macro edges.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach y $strip_rows {
+    for {set column 1} {$column < 4} {incr column} {
+        set x2 [expr {$core_margin_x + $edge_passage + $column * $dictionary_pitch}]
+        set x1 [expr {$x2 - $macro_gap}]
+        foreach layer {Metal1 Metal2 Metal3 Metal4} {
+            odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+                [expr {round($x1 * $units)}] [expr {round($y * $units)}] \
+                [expr {round($x2 * $units)}] [expr {round(($y + $dictionary_height) * $units)}]
+        }
+    }
 }
 
 # TRANSLATION ENTRIES
@@ -66,12 +88,16 @@ place_sram [dict get $entries 1] $entry_x $entry_top_y R0
 place_sram [dict get $entries 0] $entry_x $entry_low_y R0
 
 # LINE BUFFER
-# Four banks in a column near the east edge, pins north, bank 0 on top under the line pins. The fill rows under
-# the column are deep enough for the fill master and the line aligner beside the fill pins. With shallow fill rows
-# the aligner spread over two bank channels, and its routed paths missed by 1.5 ns. The height left up to the
-# notch is shared evenly among the four channels. Every channel opens west into the corridor and east into a
-# passage along the edge. The first trial with the column flush east routed wires between channels straight
-# through the banks.
+# Four banks in a column near the east edge, pins north, bank 0 at the bottom and bank 3 on top under the line
+# pins. Bank m holds line bits 64m to 64m + 63, and the pins run from bit 0 eastward, so the bits of the top bank
+# stand right over it and those of the lowest bank at the corridor end, where their wires climb the corridor. With
+# bank 0 on top, the 64 wires of the lowest bank climbed the east passage, whose two supply straps leave it few
+# vertical tracks, and global routing overflowed there and at the channel mouths (607 after placement, 66 with the
+# banks turned round). The fill rows under the column are deep enough for the fill master and the line aligner
+# beside the fill pins. With shallow fill rows the aligner spread over two bank channels, and its routed paths
+# missed by 1.5 ns. The height left up to the notch is shared evenly among the four channels. Every channel opens
+# west into the corridor and east into a passage along the edge. The first trial with the column flush east routed
+# wires between channels straight through the banks.
 set bank_width 784.48
 set bank_height 64.36
 set bank_x [expr {$box_width - $core_margin_x - $edge_passage - $bank_width}]
@@ -80,7 +106,7 @@ set channel [expr {($notch_y - $core_margin_y - $bank_y - 4 * $bank_height) / 4}
 if {$channel < $macro_pin_channel} {
     error "the line buffer channels would be [format %.1f $channel] um, short of $macro_pin_channel"
 }
-foreach bank {3 2 1 0} {
+foreach bank {0 1 2 3} {
     place_sram [dict get $banks $bank] $bank_x $bank_y MX
     set bank_y [snap_down [expr {$bank_y + $bank_height + $channel}] $row_height]
 }

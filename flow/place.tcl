@@ -17,9 +17,14 @@ source flow/scan_stitch.tcl
 # Spares come after stitching, which keeps the spare flops out of the chains.
 source flow/spares.tcl
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Scan inputs are joined to their chains only now, so the
+# buffers come after stitching.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
@@ -27,7 +32,7 @@ repair_timing -setup -skip_pin_swap
 # macros), so repair runs once more on the legal places and the cells are legalized again.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement

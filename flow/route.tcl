@@ -17,7 +17,7 @@ check_placement
 global_route -allow_congestion -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

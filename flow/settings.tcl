@@ -16,6 +16,7 @@ set macro_edge_clearance 40.0
 set macro_pin_channel 100.0
 set macro_stack_corridor 200.0
 set macro_halo 6.0
+set macro_gap 1.8                      ;# least space between two macros, the well spacing of NW.b1
 set lane_band_height 120.0
 set fill_rows_height 250.0
 set edge_passage 60.0
@@ -35,7 +36,11 @@ set decap_fraction 0.05
 set spare_fraction 0.02
 
 # PLACEMENT
-set place_density 0.55                 ;# keeps the densest region under 60% once decap is added
+# The arm, the densest region, reached 60.6% with decap at 0.55 once the ports had buffers, and 59.5% at 0.54.
+set place_density 0.54
+# Sign-off times the slow corner with maximum RC, about 11% above the nominal extraction that the flow repairs
+# on, so capacitance is repaired with a margin of that size.
+set cap_margin 10
 
 # SPARE CELLS
 # A grid pitch of 160 um leaves a spare flop 113 um from the farthest point of a grid cell. The reach is measured
@@ -54,6 +59,10 @@ set sram_clock_lead 0.3
 set hold_margin 0.1                    ;# SRAM input hold worsens from the placement estimate to the routes
 
 # ROUTING
+# The routed repair times the nominal extraction, and sign-off has read setup 0.27 to 0.29 ns worse on the same
+# routes (run r07 and later trials), most of it on weak gates that drive long wires. The repair aims that much
+# above zero.
+set setup_margin 0.3
 set signal_bottom_layer Metal1
 set signal_top_layer Metal5
 set supply_top_layer TopMetal1

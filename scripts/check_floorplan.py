@@ -304,6 +304,18 @@ def check_macros(report, design, sizes, pin_edges, settings, core):
     report.check("macro edge clearance", not near,
                  f"flush or at least {clearance:.0f} um clear" if not near else "; ".join(near))
 
+    least_gap = settings["macro_gap"]
+    close = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            gap = max(a[0] - b[2], b[0] - a[2], a[1] - b[3], b[1] - a[3])
+            if gap < least_gap - 1e-3:
+                close.append(f"{unescape(first)} and {unescape(second)} {max(gap, 0.0):.2f} um")
+    report.check("macro spacing", not close,
+                 f"every two macros at least {least_gap:.2f} um apart" if not close
+                 else f"{len(close)} pairs closer than {least_gap:.2f} um, such as {'; '.join(close[:2])}")
+
     waist = (left, settings["waist_bottom"], notch_x, settings["waist_top"])
     in_waist = [unescape(name) for name, box in boxes.items() if overlap(box, waist)]
     report.check("waist keep-out", not in_waist,
