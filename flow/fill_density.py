@@ -9,30 +9,46 @@ import time
 
 import klayout.db as db
 
-# FILL PATTERNS
-# Each layer takes its boxes in turn, largest first, into what the earlier boxes left. Sizes, spacings and
-# keep-out distances are in um. Boxes stay within the kit's filler sizes (from the 1 x 1 um that its own Metal
-# filler draws up to the 5 um maximum on Metal1 to Metal5, 5 to 10 um on the top metals), and keep at least the
-# filler's spacing to drawn shapes (0.42 um, 3 um on the top metals).
+# METAL FILL RULES
+# The kit's deck takes Metal1 to Metal5 fill on datatype 22 and allows any shape of at least 1 um width whose
+# bounding box stays within 5 um, at 0.42 um to other fill and to drawn metal, and 1 um to TRANS.
+FILL_WIDTH = 1.0
+FILL_SIZE = 5.0
+FILL_SPACE = 0.42
+METAL_KEEP = 0.42
+TRANS_KEEP = 1.0
+TRANS_KEEP_TOP = 4.9
+
+# METAL FILL SETTINGS
+# Free space is cut into pieces, first by lines across the routing direction, so that the gaps between parallel
+# wires stay whole. Piece size and gap set the density in open areas. Metal2 and Metal3 take the largest pieces
+# at the smallest gap (85% of open area), because their wires leave little room. The other layers take 65% or
+# less, which keeps Metal4 and Metal5 clear of the maximum of 60% over the die.
 METAL_LAYERS = {
-    "Metal1": {"layer": 8, "boxes": [(5.0, 2.0), (2.0, 2.0), (1.0, 1.0)], "space": 0.6, "keep": 0.45, "macro": True},
-    "Metal2": {"layer": 10, "boxes": [(5.0, 2.0), (2.0, 2.0), (1.0, 1.0)], "space": 0.6, "keep": 0.45, "macro": True},
-    "Metal3": {"layer": 30, "boxes": [(2.0, 5.0), (2.0, 2.0), (1.0, 1.0)], "space": 0.6, "keep": 0.45, "macro": True},
-    "Metal4": {"layer": 50, "boxes": [(5.0, 2.0), (2.0, 2.0), (1.0, 1.0)], "space": 0.6, "keep": 0.45, "macro": True},
-    "Metal5": {"layer": 67, "boxes": [(2.0, 5.0), (2.0, 2.0), (1.0, 1.0)], "space": 0.6, "keep": 0.45, "macro": False},
-    "TopMetal1": {"layer": 126, "boxes": [(10.0, 5.0), (5.0, 5.0)], "space": 3.0, "keep": 3.0, "macro": False},
-    "TopMetal2": {"layer": 134, "boxes": [(5.0, 10.0), (5.0, 5.0)], "space": 3.0, "keep": 3.0, "macro": False},
+    "Metal1": {"layer": 8, "cut": "vertical", "size": 5.0, "gap": 1.2, "macro": True},
+    "Metal2": {"layer": 10, "cut": "horizontal", "size": 5.0, "gap": 0.42, "macro": True},
+    "Metal3": {"layer": 30, "cut": "vertical", "size": 5.0, "gap": 0.42, "macro": True},
+    "Metal4": {"layer": 50, "cut": "horizontal", "size": 3.0, "gap": 1.5, "macro": True},
+    "Metal5": {"layer": 67, "cut": "vertical", "size": 3.0, "gap": 2.0, "macro": False},
+}
+
+# TOP METAL AND ACTIV PATTERNS
+# These layers take plain boxes, largest first, into what the earlier boxes left. Sizes, spacings and keep-out
+# distances are in um.
+TOP_LAYERS = {
+    "TopMetal1": {"layer": 126, "boxes": [(10.0, 5.0), (5.0, 5.0)], "space": 3.0, "keep": 3.0},
+    "TopMetal2": {"layer": 134, "boxes": [(5.0, 10.0), (5.0, 5.0)], "space": 3.0, "keep": 3.0},
 }
 TRANS = (26, 0)
-TRANS_KEEP = 1.0
 NO_METAL_FILL = (160, 0)
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 DIE_OUTLINE = (189, 4)
 PR_BOUNDARY = (189, 0)
 
-# Activ fill goes only where no cell lies, and keeps the kit's filler distances to the front-end layers.
-ACTIV_BOX = (2.0, 2.0)
+# Activ fill goes only where no cell lies, and keeps the kit's filler distances to the front-end layers. The
+# largest box stays below the 5 um maximum, which the deck tests by shrinking.
+ACTIV_BOXES = [(4.0, 4.0), (2.0, 2.0), (1.0, 1.0)]
 ACTIV_SPACE = 1.0
 ACTIV_KEEP = {
     (1, 0): 0.6,     # Activ
@@ -85,15 +101,11 @@ def macro_region(top):
 
 
 def cell_region(layout, top):
-    index = layout.find_layer(*DIE_OUTLINE)
-    region = db.Region()
-    for instance in top.each_inst():
-        outline = instance.cell.shapes(index)
-        if outline.is_empty():
-            continue
-        cell_shapes = db.Region(outline)
-        cell_shapes.transform(instance.cplx_trans)
-        region += cell_shapes
+    # Only the outlines of the placed cells count, not the die outline in the top cell itself.
+    shapes = top.begin_shapes_rec(layout.find_layer(*DIE_OUTLINE))
+    shapes.min_depth = 1
+    shapes.max_depth = 1
+    region = db.Region(shapes)
     region.merge()
     return region
 
@@ -104,6 +116,7 @@ def place_boxes(allowed, boxes, space, layer):
     top = scratch.create_cell("fill")
     index = scratch.layer(layer, FILL_DATATYPE)
     remaining = allowed
+    placed = db.Region()
     for width, height in boxes:
         cell = scratch.create_cell(f"box_{width}_{height}")
         shape = db.Box(0, 0, micron(width), micron(height))
@@ -117,34 +130,144 @@ def place_boxes(allowed, boxes, space, layer):
         for step_x in range(OFFSETS):
             for step_y in range(OFFSETS):
                 origin = db.Point(row_step.x * step_x // OFFSETS, column_step.y * step_y // OFFSETS)
+                raster = scratch.create_cell(f"raster_{width}_{height}_{step_x}_{step_y}")
                 parts = db.Region()
                 untouched = db.Region()
-                top.fill_region(remaining, cell.cell_index(), shape, row_step, column_step, origin, parts, margin,
-                                untouched)
-                remaining = parts + untouched
-    top.flatten(True)
-    placed = db.Region(top.shapes(index))
+                raster.fill_region(remaining, cell.cell_index(), shape, row_step, column_step, origin, parts,
+                                   margin, untouched)
+
+                # fill_region cuts the margin only out of the free polygon that took a box. A neighbouring
+                # polygon within the margin can then take a box in a later pass, so every placed box is cut out
+                # of all that remains.
+                boxes_here = db.Region(raster.begin_shapes_rec(index))
+                remaining = (parts + untouched) - boxes_here.sized(micron(space))
+                placed += boxes_here
     return placed
+
+
+def stripes(box, vertical, pitch, gap):
+    region = db.Region()
+    if vertical:
+        x = box.left - pitch
+        while x < box.right + pitch:
+            region.insert(db.Box(x + pitch - gap, box.bottom - pitch, x + pitch, box.top + pitch))
+            x += pitch
+    else:
+        y = box.bottom - pitch
+        while y < box.top + pitch:
+            region.insert(db.Box(box.left - pitch, y + pitch - gap, box.right + pitch, y + pitch))
+            y += pitch
+    return region
+
+
+def largest_rectangle(polygon, width):
+    best = None
+    for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+        for part in polygon.decompose_trapezoids(mode):
+            box = part.bbox()
+            if part.is_box() and box.width() >= width and box.height() >= width:
+                if best is None or box.area() > best.area():
+                    best = box
+    return best
+
+
+def rectangles_of(polygon, width, space):
+    # Take the largest rectangle, then fill what stays clear of it, until no rectangle of full width is left.
+    boxes = []
+    taken = db.Region()
+    pending = [polygon]
+    while pending:
+        box = largest_rectangle(pending.pop(), width)
+        if box is None:
+            continue
+        boxes.append(box)
+        taken.insert(box)
+        # The opening only trims slivers, so that the next rectangle is found. It stays 1 nm short of half
+        # the width, because a strip of exactly the fill width would vanish.
+        rest = db.Region(polygon) - taken.sized(space)
+        pending = list(rest.sized(1 - width // 2).sized(width // 2 - 1).each())
+    return boxes
+
+
+def piece_faults(pieces, width, space):
+    faults = pieces.width_check(width).edges() + pieces.space_check(space).edges()
+    return pieces.interacting(faults)
 
 
 def metal_fill(layout, top, name):
     spec = METAL_LAYERS[name]
     number = spec["layer"]
+    width = micron(FILL_WIDTH)
+    space = micron(spec["gap"])
     die = die_region(layout, top)
-    edge = EDGE_KEEP_TOP if name.startswith("Top") else EDGE_KEEP
-    allowed = die.sized(-micron(edge))
 
+    # FREE SPACE
+    allowed = die.sized(-micron(EDGE_KEEP))
     blocked = db.Region()
     for datatype in (0, 2, 4, 29):
         blocked += flat_region(layout, top, number, datatype)
     blocked.merge()
-    allowed -= blocked.sized(micron(spec["keep"]))
+    allowed -= blocked.sized(micron(METAL_KEEP))
     allowed -= flat_region(layout, top, number, NOFILL_DATATYPE)
     allowed -= flat_region(layout, top, *TRANS).sized(micron(TRANS_KEEP))
     allowed -= flat_region(layout, top, *NO_METAL_FILL)
     if spec["macro"]:
-        allowed -= macro_region(top).sized(micron(spec["keep"]))
-    return place_boxes(allowed, spec["boxes"], spec["space"], number)
+        allowed -= macro_region(top).sized(micron(METAL_KEEP))
+
+    # CUT INTO PIECES
+    size = micron(spec["size"])
+    pitch = size + space
+    across = spec["cut"] == "vertical"
+    allowed -= stripes(die.bbox(), across, pitch, space)
+    if across:
+        long_parts = allowed.with_bbox_height(size + 1, None, False)
+    else:
+        long_parts = allowed.with_bbox_width(size + 1, None, False)
+    pieces = (allowed - long_parts) + (long_parts - stripes(die.bbox(), not across, pitch, space))
+    pieces = pieces.sized(-width // 2).sized(width // 2)
+
+    # REPAIR
+    # Opening the free space by half the fill width leaves steps narrower than 1 um across their diagonal,
+    # and pieces that were joined by a narrow neck end up closer than the fill spacing. Those pieces are
+    # redrawn as rectangles, largest first, each trimmed clear of the ones kept before it.
+    faulty = piece_faults(pieces, width, micron(FILL_SPACE))
+    pieces -= faulty
+    candidates = []
+    for polygon in faulty.each():
+        candidates += rectangles_of(polygon, width, space)
+    candidates.sort(key=lambda box: box.area(), reverse=True)
+    bucket_size = micron(2 * FILL_SIZE)
+    buckets = {}
+    repaired = db.Region()
+    for box in candidates:
+        keys = [(x, y)
+                for x in range((box.left - space) // bucket_size, (box.right + space) // bucket_size + 1)
+                for y in range((box.bottom - space) // bucket_size, (box.top + space) // bucket_size + 1)]
+        near = db.Region()
+        for key in keys:
+            for other in buckets.get(key, []):
+                near.insert(other)
+        if not near.is_empty():
+            trimmed = db.Region(box) - near.sized(space)
+            box = None
+            for polygon in trimmed.each():
+                candidate = largest_rectangle(polygon, width)
+                if candidate is not None and (box is None or candidate.area() > box.area()):
+                    box = candidate
+            if box is None:
+                continue
+        repaired.insert(box)
+        for x in range(box.left // bucket_size, box.right // bucket_size + 1):
+            for y in range(box.bottom // bucket_size, box.top // bucket_size + 1):
+                buckets.setdefault((x, y), []).append(box)
+    pieces += repaired
+
+    # Anything that still breaks a fill rule is dropped and counted.
+    dropped = piece_faults(pieces, width, micron(FILL_SPACE))
+    dropped += pieces.with_bbox_width(micron(FILL_SIZE) + 1, None, False)
+    dropped += pieces.with_bbox_height(micron(FILL_SIZE) + 1, None, False)
+    pieces -= dropped
+    return pieces, faulty.count(), dropped.count()
 
 
 def activ_fill(layout, top):
@@ -155,7 +278,22 @@ def activ_fill(layout, top):
         shapes = flat_region(layout, top, layer, datatype)
         if not shapes.is_empty():
             allowed -= shapes.sized(micron(keep))
-    return place_boxes(allowed, [ACTIV_BOX], ACTIV_SPACE, 1)
+    return place_boxes(allowed, ACTIV_BOXES, ACTIV_SPACE, 1)
+
+
+def top_metal_fill(layout, top, name):
+    spec = TOP_LAYERS[name]
+    number = spec["layer"]
+    allowed = die_region(layout, top).sized(-micron(EDGE_KEEP_TOP))
+    blocked = db.Region()
+    for datatype in (0, 2, 4, 29):
+        blocked += flat_region(layout, top, number, datatype)
+    blocked.merge()
+    allowed -= blocked.sized(micron(spec["keep"]))
+    allowed -= flat_region(layout, top, number, NOFILL_DATATYPE)
+    allowed -= flat_region(layout, top, *TRANS).sized(micron(TRANS_KEEP_TOP))
+    allowed -= flat_region(layout, top, *NO_METAL_FILL)
+    return place_boxes(allowed, spec["boxes"], spec["space"], number)
 
 
 def fill_one(job):
@@ -164,8 +302,16 @@ def fill_one(job):
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
-    placed = activ_fill(layout, top) if name == "Activ" else metal_fill(layout, top, name)
-    number = 1 if name == "Activ" else METAL_LAYERS[name]["layer"]
+    repaired = dropped = 0
+    if name == "Activ":
+        number = 1
+        placed = activ_fill(layout, top)
+    elif name in TOP_LAYERS:
+        number = TOP_LAYERS[name]["layer"]
+        placed = top_metal_fill(layout, top, name)
+    else:
+        number = METAL_LAYERS[name]["layer"]
+        placed, repaired, dropped = metal_fill(layout, top, name)
 
     result = db.Layout()
     result.dbu = layout.dbu
@@ -173,7 +319,8 @@ def fill_one(job):
     result_top.shapes(result.layer(number, FILL_DATATYPE)).insert(placed)
     path = os.path.join(folder, f"{name}.gds")
     result.write(path)
-    return name, placed.count(), placed.area() * layout.dbu * layout.dbu, time.time() - start, path
+    area = placed.area() * layout.dbu * layout.dbu
+    return name, placed.count(), area, repaired, dropped, time.time() - start, path
 
 
 def main():
@@ -190,17 +337,19 @@ def main():
     die_area = die.area() * layout.dbu * layout.dbu
 
     # FILL BY LAYER
-    names = ["Activ"] + list(METAL_LAYERS)
+    # The slowest layers go first, so that the pool ends with the quick ones.
+    names = ["Metal2", "Activ", "Metal1", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
     folder = tempfile.mkdtemp(prefix="fill_", dir=os.path.dirname(os.path.abspath(args.output)))
     with multiprocessing.Pool(min(args.threads, len(names))) as pool:
         results = pool.map(fill_one, [(name, args.input, folder) for name in names])
 
     # MERGE INTO THE TOP CELL
-    # The fill files hold a single cell named like the design's top, so reading them merges the boxes into it.
-    for name, count, area, seconds, path in results:
+    # The fill files hold a single cell named like the design's top, so reading them merges the shapes into it.
+    for name, count, area, repaired, dropped, seconds, path in results:
         layout.read(path)
         os.remove(path)
-        print(f"{name:10s} {count:9d} boxes  {100 * area / die_area:5.1f}% of the die added  {seconds:5.0f} s")
+        print(f"{name:10s} {count:9d} shapes  {100 * area / die_area:5.1f}% of the die added  "
+              f"{repaired:6d} redrawn  {dropped:4d} dropped  {seconds:5.0f} s")
     os.rmdir(folder)
     if len(layout.top_cells()) != 1:
         sys.exit("merging the fill made a second top cell")
