@@ -330,6 +330,10 @@ grid meets it only if that window draws less than about 91 mA. The estimate is n
 window's power comes from the workload run, which was not available here, and the SRAM power comes from their
 slow-corner models.
 
+The sign-off run takes its activity from the workload's branch-miss window (91.9 mW at the typical corner) and
+reads 6.26 mV on VDD and 6.18 mV on VSS, 0.52% against the limit of 1.6% (run r08). Both figures rest on the
+SRAMs' own power models.
+
 Trials
 ------
 

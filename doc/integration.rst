@@ -123,9 +123,9 @@ so the chip must reach them with straps that run north and south. That means one
 column and one per tap from the south edge.
 
 The specification's static IR-drop limit is 2% per rail at 1.25 times the power of the branch-miss window, and
-the drops of the chip's grid and of the block add. In the sign-off run r06 the block dropped 0.51% (6.1 mV) at
-87.0 mW. At 1.25 times that power the block takes 0.64% of the limit, which leaves 1.36% for the chip's grid
-down to the TopMetal2 straps over the taps. The layout after r06 has not been measured.
+the drops of the chip's grid and of the block add. In the sign-off run r08 the block dropped 0.52% (6.26 mV)
+at 91.9 mW. At 1.25 times that power the block takes 0.65% of the limit, which leaves 1.35% for the chip's grid
+down to the TopMetal2 straps over the taps.
 
 Clocks, modes and port budgets
 ------------------------------
@@ -192,7 +192,8 @@ The models must be used as follows:
 The models hold no power data. The SPEF and the models come from the router's extraction with the kit's rules,
 which have a single model, so one SPEF serves all three corners. Note that the sign-off command's own extraction
 reads worse: on the worst internal setup path it gave -0.252 ns where the flow gave +0.031 ns (r06), and -0.227 ns
-against +0.059 ns (r07).
+against +0.059 ns (r07). The flow now closes with a margin of 0.3 ns for this, and sign-off read +0.059 ns on
+the r08 layout.
 
 Reset
 -----
@@ -208,7 +209,7 @@ Scan
 
 The block has eight muxed-D chains, ``scan_in[k]`` to ``scan_out[k]``, with one enable, ``scan_en``, active high.
 Shift runs in the ``shift`` mode at 40 MHz and capture at speed in ``func``. Every clock gate
-(``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The chains hold 1,234 or 1,235 flops each (r06).
+(``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The chains hold 1,270 or 1,271 flops each (r08).
 The 143 spare flops are in no chain.
 
 ``cdu_scan.def`` lists each chain as a DEF ``SCANCHAINS`` entry with these parts:
@@ -239,7 +240,9 @@ its ``gatesim`` check (``build/signoff/cdu/report.json``).
 What was checked
 ----------------
 
-We read every view back once with an open tool, on the views built from the r06 layout:
+We read every view back once with an open tool, on the views built from the r06 layout. On the r08 layout,
+``make handoff`` builds every view and its scan and ``bist`` runs pass, but the read-back below was not
+repeated:
 
 .. list-table::
    :header-rows: 1

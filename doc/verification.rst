@@ -417,7 +417,7 @@ include's default simulator, which runs in four states. Every script takes
 ``tests/xcheck/run.sh`` take replacement RTL files as arguments, which is how
 the bad inputs above were run.
 
-Results of the last runs:
+Results of the last runs, on the RTL at commit b1f58e2:
 
 .. list-table::
    :header-rows: 1
@@ -429,5 +429,5 @@ Results of the last runs:
    * - ``tests/lanes/run.sh``
      - 6 of 6 runs pass at 4 and 6 lanes, miss latency 11 cycles at both
    * - ``tests/xcheck/run.sh``
-     - 6,603 edges judged, none with an unknown control output, 109
+     - 6,607 edges judged, none with an unknown control output, 109
        responses (4 with the error), 19 status words

@@ -80,3 +80,18 @@ of the stage's database, macros not counted.
      - 0 (router)
      - 
      - r07_taps_and_pin_grid.rst
+   * - r08
+     - whole sign-off run, OPEN on the notch windows only
+     - +0.059 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 204
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.215
+     - r08_lane_register_first_open.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b1f58e2, the RTL of run r08. A later change of ``rtl/`` needs a reason from a
+report, a review or a failing test, and is recorded here with that reason and its run.
