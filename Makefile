@@ -1,6 +1,7 @@
 include tools/tools.mk
 include gds.mk
 include handoff.mk
+include fill_windows.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

@@ -23,7 +23,7 @@ $(GDS_DIR)/6_final.gds: $(GDS_DIR)/6_final_unfilled.gds flow/fill_density.py
 # SIGN-OFF
 # The whole run reads the routed DEF and the filled GDS, and takes about half an hour.
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
-	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim
+	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows
 	tests/xcheck/run.sh
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh

@@ -3,25 +3,56 @@ Catania-CDU sign-off
 
 Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` streams
 ``build/flow/6_final.def`` into ``build/gds/6_final_unfilled.gds`` and adds the metal and active fill to give
-``build/gds/6_final.gds``. ``make signoff`` then runs the sign-off command on ``signoff/cdu.toml``. Rows for
-every check that still fails stand in ``signoff/pending``.
+``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
+``signoff/cdu.toml``. Rows for every check that still fails stand in ``signoff/pending``.
 
-The last whole run (r05) found a fault in the scan stitching, which is described below and in the run
-records. The rebuilt layout (r06) was judged without the decks. Gate simulation, equivalence, the RTL
-comparison, power (87.0 mW) and static IR drop (0.51%, 6.1 mV) then passed on every item of their own. Their
-checks still printed FAIL only because the rows of r05 under them had become empty. The items that still fail:
+The last whole run (r08, layout at commit 2209a59, about 45 minutes) ends ``SIGNOFF OPEN``. Every check passes
+in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's density rules on the
+800 um windows that lie in the notch:
 
 .. code-block:: text
 
-   OPEN  slack        29 of 30 items passed, 225 s
-           fail setup/func/slow_1p08V_125C: -0.2519 ns (at least 0), u_slot_locator.g_direct.group_high_chain[27]$_DFF_P_/Q
-                to g_lane[5].u_lane.u_dict_low.u_ram/A_MEN; 96 of 21512 endpoints miss, by 5.898 ns in all
-   FAIL  electrical   10 of 19 items passed, 224 s
-           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_translation.g_tag_bank[5].bank_tag[9][3]$_DFFE_PP_/Q 304.5 fF
-           fail fanout/func/slow_1p08V_125C: 6 pins over; worst clkbuf_7_17_0_clk/X 15 (at most 8), clkbuf_7_15_0_clk/X 14 (at most 8)
-           fail port_buffers: 287 ports meet logic with no buffer or pad between: cfg_in_data[0], cfg_in_data[10], ...
+   PASS  slack        30 of 30 items passed, 142 s
+   PASS  gatesim      22 of 22 items passed, 145 s
+   PASS  power        3 of 3 items passed, 218 s
+   PASS  ir           2 of 2 items passed, 403 s
+   PASS  rtl          7 of 7 items passed, 462 s
+           note: not a full proof: 9 of 33937 compare points rest on 20000 random cycles (u_translation.s2_prefix[1], ...
+   PASS  routing      6 of 6 items passed, 573 s
+   PASS  lvs          12 of 12 items passed, 665 s
+   OPEN  drc          3 of 9 items passed, 1764 s
+           fail rule/AFil.g2: 4 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.'
+                at (1600.00, 1200.00) in cdu, (1200.00, 1478.66) in cdu, (1789.76, 1200.00) in cdu and 1 more
+           fail rule/M3Fil.h: 6 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2
+                chip area [%]: 25.00' at (1600.00, 1200.00) in cdu, (1200.00, 1478.66) in cdu, (1789.76, 800.00) in cdu ...
+   SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-The rest of this document covers the GDS, the fill and the whole run r05.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (r08)
+   * - slack
+     - setup +0.059 ns (``func``, slow, ``u_translation.head_group[3]`` to an entry macro's ``A_MEN``), hold
+       +0.064 ns (fast); ``shift`` setup +12.20 ns
+   * - power, ir
+     - 91.9 mW in the branch-miss window at the typical corner; 6.26 mV on VDD and 6.18 mV on VSS (0.52%)
+   * - equiv, rtl
+     - final netlist equal to the synthesized one; 10,153 of 10,162 registers proved equal to the RTL, 9 on
+       random runs
+   * - lvs
+     - 165,495 instances, 71,018 nets and 541 ports compared, no fault
+   * - drc
+     - 4 windows each on AFil.g2, M1Fil.h, M2Fil.h, M4Fil.h and M5Fil.h, 6 on M3Fil.h, all in the notch
+   * - record
+     - 17 figures written to ``runs/signoff.csv`` by this run (``--record``)
+
+The deck places its 800 um windows over the bounding box, 400 um apart, and tests each window's density over
+the whole window. It passes the outline as the tile boundary, but the part of a window outside it counts as
+empty, so a window that lies mostly in the notch fails however dense the die beside it is. Only the ratio that
+the deck writes into each marker is taken over the part inside the die. These rows stay in
+``signoff/pending`` with reasons that start with "tool:". In their place, ``make check-fill-windows``
+(``scripts/check_fill_windows.py``) judges every window of the same grid over its part inside the outline.
 
 GDS
 ---
@@ -40,296 +71,139 @@ We keep the layers as the kit's decks and Magic expect them:
 - the die outline on 189/4
 
 The script stops when a cell has no layout, a via layer has no cuts or no pin label was written. The stream takes
-about 11 s. The routed block gives 1,733,137 Via1 cuts and 559 pin labels.
+about 11 s. The routed block of r08 gives 1,736,758 Via1 cuts and 559 pin labels.
 
 Fill
 ----
 
-``flow/fill_density.py`` adds the fill as plain boxes in the top cell ``cdu``, on datatype 22 of each layer. Each
-layer is filled in its own process, which takes about 4.5 minutes with eight threads. The script also copies the
-L-shaped die outline to the place-and-route boundary (189/0). The kit's density rules take that polygon as the
-chip area, 3.0841 mm2 (the 2,189.76 x 1,878.66 um box less the 1,089.6 x 945.0 um notch). Without it they
-divide by the whole box, notch included, which lowers every density by a quarter.
+``flow/fill_density.py`` adds the fill in the top cell ``cdu``, on datatype 22 of each layer. Each layer is
+filled in its own process, about 4.5 minutes in all with eight threads. The script also copies the L-shaped die
+outline to the place-and-route boundary (189/0), which the kit's density rules take as the chip area, 3.0841 mm2.
+
+Metal1 to Metal5 take every free space 0.42 um from drawn metal and other fill, which is the deck's fill
+spacing, and 1 um from TRANS. The space is cut into pieces, first by lines across the routing direction so that
+the gaps between parallel wires stay whole, and then along it. A piece is at least 1 um wide and at most 5 um
+long. Pieces that are left with narrow steps or necks are redrawn as rectangles clear of each other.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Boxes (um)
-     - Spacing between boxes (um)
-     - Distance to drawn shapes (um)
+     - Piece length (um)
+     - Gap between pieces (um)
      - Keep-out
-   * - Activ
-     - 2 x 2
-     - 1.0
-     - 0.6 to Activ, 1.2 to GatPoly and Cont, 1.1 to NWell, nBuLay and TRANS
-     - every cell outline and 0.5 um around it
-   * - Metal1 to Metal4
-     - 5 x 2 or 2 x 5, then 2 x 2, then 1 x 1
-     - 0.6
-     - 0.45, and 1.0 to TRANS
+   * - Metal1
+     - 5
+     - 1.2
+     - SRAM outlines
+   * - Metal2, Metal3
+     - 5
+     - 0.42
+     - SRAM outlines
+   * - Metal4
+     - 3
+     - 1.5
      - SRAM outlines
    * - Metal5
-     - 2 x 5, then 2 x 2, then 1 x 1
-     - 0.6
-     - 0.45, and 1.0 to TRANS
+     - 3
+     - 2.0
      -
-   * - TopMetal1
-     - 10 x 5, then 5 x 5
+   * - Activ
+     - boxes of 4, 2 and 1 um
+     - 1.0
+     - 0.6 to Activ, 1.2 to GatPoly and Cont, 1.1 to NWell, nBuLay and TRANS, 0.5 around every cell
+   * - TopMetal1, TopMetal2
+     - boxes of 10 x 5 and 5 x 5 um
      - 3.0
-     - 3.0
-     -
-   * - TopMetal2
-     - 5 x 10, then 5 x 5
-     - 3.0
-     - 3.0
-     -
+     - 3.0 to drawn shapes
 
-All fill stays 1 um inside the die edge (2.5 um on the top metals), so that the chip's own shapes next to the
-block keep their spacing. The smallest metal box is 1 x 1 um, the smallest that the kit's own Metal filler
-draws.
-Each box size is tried on 16 raster origins in turn. A single raster misses the free space between the rails of
-a row of fill cells, because the rows repeat at 3.78 um. The SRAMs keep their own Metal1 to Metal4 and get no
-fill on those layers. GatPoly meets its density without fill, so none is added.
+Metal2 and Metal3 take the smallest gap, because their routed wires leave little room. The other metals take
+a wider gap, which keeps Metal4 and Metal5 clear of the 60% maximum over the die. All fill stays 1 um inside the
+die edge (2.5 um on the top metals), so that the chip's own shapes next to the block keep their spacing. GatPoly
+meets its density without fill.
 
 Note that the TopMetal2 fill covers 47% of the block. The chip's TopMetal2 straps that feed the block's taps
 need their own clearance cut into it at integration.
 
+The fixed boxes of runs r05 to r07 (5 x 2, 2 x 2 and 1 x 1 um on a raster, 0.6 um apart and 0.45 um from
+metal) left Metal2 at 28.96% and Metal3 at 32.51% of the die, short of the global minimum of 35%, because a
+gap between wires of 1 to 2 um took only a 1 um box. They also left two Metal2 boxes 0.2 um apart (M2Fil.b),
+since the routine that placed them kept its spacing only inside one free polygon. Metal fill no longer uses it.
+In r08 the deck's global density rules all pass.
+
 Density
 -------
 
-We checked the density with the kit's deck in density-only mode (``run_drc.py --density_only``, 9 minutes
-with four threads), first with metal boxes of 2 um and more and then with the 1 x 1 um boxes added. The
-sign-off runs below read the same figures. Global densities over the L are:
+``make check-fill-windows`` judges the deck's window grid (800 um windows 400 um apart from the lower left,
+with an extra row and column flush with the top and right edges) over the part of each window inside the
+outline. It counts the same datatypes as the deck. On run r08's GDS, 18 of the 20 windows have a part inside
+the die, and none is out of range (62 s):
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Drawn (%)
-     - Boxes of 2 um and more (%)
-     - With 1 um boxes (%)
-     - Rule (%)
-     - Result
+     - Lowest window (%)
+     - Highest window (%)
+     - Limits (%)
+     - Windows that the deck fails over the whole window
    * - Activ
-     - 34.8
-     - 36.5
-     - 36.5
-     - 35 to 55
-     - met
-   * - GatPoly
-     - 20.9
-     - 20.9
-     - 20.9
-     - 15 or more
-     - met
+     - 37.00
+     - 39.04
+     - 25 to 65
+     - 4
    * - Metal1
-     - 31.8
-     - 37.6
-     - 39.1
-     - 35 to 60
-     - met
+     - 42.42
+     - 45.52
+     - 25 to 75
+     - 4
    * - Metal2
-     - 18.9
-     - 26.0
-     - 29.0
-     - 35 to 60
-     - missed
+     - 35.73
+     - 42.05
+     - 25 to 75
+     - 4
    * - Metal3
-     - 27.2
-     - 31.1
-     - 32.5
-     - 35 to 60
-     - missed
+     - 35.60
+     - 42.18
+     - 25 to 75
+     - 6
    * - Metal4
-     - 20.3
-     - 36.3
-     - 39.2
-     - 35 to 60
-     - met
+     - 31.99
+     - 42.07
+     - 25 to 75
+     - 4
    * - Metal5
-     - 24.5
-     - 38.8
-     - 44.5
-     - 35 to 60
-     - met
-   * - TopMetal1
-     - 19.3
-     - 46.3
-     - 46.3
-     - 25 to 70
-     - met
-   * - TopMetal2
-     - 0
-     - 47.3
-     - 47.3
-     - 25 to 70
-     - met
-
-Metal2 and Metal3 are short because the routed wires are spread thinly over the whole core. Outside the SRAMs,
-Metal2 wires cover only 12.5% of the area, yet a 1 x 1 um box with its 0.45 um clearance fits on only 25.5% of
-the die (19.5% for a 2 x 2 um box). The rest of the free Metal2 lies in narrow gaps between wires. For Metal3 a
-box fits on 11.8% of the die. To reach 35%, the fill would have to cover 63% of that area on Metal2 and 66% on
-Metal3, against 39% and 45% now, with boxes that must keep 0.6 um apart. We do not expect fill alone to close
-this.
-
-In the 800 x 800 um windows the deck reports two kinds of marker:
-
-- Metal2 windows below the minimum of 25%. With the 1 um boxes two remain, at 24.2 and 24.8%, in the windows
-  from x = 400 and 800 um at y = 800 um. They follow from the global shortfall.
-- Windows that cross the notch, on Activ and Metal1 to Metal5. The deck's own figure for each of them, taken
-  over the part of the window inside the die, is 25.4 to 48.6% and meets the rule. The window test itself
-  divides by the whole window, notch included, and flags them anyway.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rule
-     - Windows flagged, 2 um boxes
-     - Below 25%, 2 um boxes
-     - Windows flagged, with 1 um boxes
-     - Below 25%, with 1 um boxes
-   * - AFil.g2 (Activ)
-     - 6
-     - 0
-     - 6
-     - 0
-   * - M1Fil.h
-     - 5
-     - 0
+     - 37.50
+     - 50.74
+     - 25 to 75
      - 4
-     - 0
-   * - M2Fil.h
-     - 12
-     - 10
-     - 9
-     - 2
-   * - M3Fil.h
-     - 10
-     - 3
-     - 7
-     - 0
-   * - M4Fil.h
-     - 4
-     - 0
-     - 4
-     - 0
-   * - M5Fil.h
-     - 6
-     - 0
-     - 4
-     - 0
 
-Sign-off runs
--------------
+The windows that the deck fails are those at (800, 800), (1200, 800), (800, 1078.66) and (1389.76, 800) um,
+with 48%, 16.7%, 37.5% and 16.7% of their area inside the die, and on Metal3 also the two at y = 400 um, which
+are two thirds inside and read 23.75% and 24.55% over the whole window. A window with a sixth of its area
+inside would need 150% there, so no fill can clear them. On the first fill of run r05 the script's list of
+deck failures and its ratios matched the deck's own report to 0.01%, and it failed that fill, which was short
+inside the die on Metal2 and Metal3. It also fails a copy of the r08 GDS with the Metal2 fill taken out of
+one window (24.38%).
 
-We ran ``signoff run signoff/cdu.toml`` once in full on the routed layout (170,361 instances with fill cells
-and decap) and the GDS with the first fill (boxes of 2 um and more), with ``files.gds`` pointed at the filled
-GDS. The run took 32 minutes. DRC took 30 of them and LVS 12, side by side with the other checks. The verdict
-is ``SIGNOFF FAIL``, with 20 checks passed. After the 1 um boxes were added we ran the decks again
-(``--only decks``) on the final GDS, which took 30 minutes. Both GDS files match the database (no cell or
-wire missing) and pass LVS. Neither breaks a filler rule of the deck.
+Earlier runs
+------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Figure or cause
-   * - lock, design, size, bench, coverage, mutants, crossings
-     - pass
-     - 100% of lines, 99.7% of branches, 96.7% of mutants killed
-   * - placement, macros, grid, antenna, routing
-     - pass
-     - 0 router violations, 5,946,576 um of signal wire
-   * - lvs
-     - pass
-     - 12 of 12 items, on both GDS files
-   * - corners, parasitics, clocks, sdc, constrained, exceptions
-     - pass
-     -
-   * - goals
-     - pass
-     - hit latency 5 cycles, miss latency 9 cycles, 83.33 lines per 100 cycles
-   * - slack
-     - fail
-     - setup -0.1975 ns in func at slow_1p08V_125C (349 endpoints), hold +0.0913 ns
-   * - electrical
-     - fail
-     - 4 clock buffers over the fanout limit of 8 (worst 15), 353 ports without a buffer
-   * - structure
-     - fail
-     - ``fill_rresp[0]`` unread, 8 ``scan_out`` nets with two drivers
-   * - equiv, rtl
-     - fail
-     - 812 registers and 22 macro inputs differ, from the ``scan_out`` nets
-   * - gatesim
-     - fail
-     - all 11 tests fail on the final netlist, from the ``scan_out`` nets
-   * - power, ir
-     - error
-     - not run, because the workload fails on the final netlist
-   * - drc
-     - fail
-     - 77 markers in 9 rules with the first fill, 68 with the final fill, all density except the TopMetal1
-       pin grid
-   * - record
-     - error
-     - ``runs/signoff.csv`` has no row for the block yet
-
-The lines of the report behind the failures:
-
-.. code-block:: text
-
-   FAIL  structure    4 of 6 items passed, 39 s
-           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": fill_rresp[0]
-           fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1], ...
-   FAIL  slack        29 of 30 items passed, 164 s
-           fail setup/func/slow_1p08V_125C: -0.1975 ns (at least 0), u_slot_locator.g_direct.group_high_chain[16]$_DFF_P_/Q
-                to g_lane[4].u_lane.u_dict_low.u_ram/A_ADDR[3]; 349 of 21512 endpoints miss, by 16.23 ns in all
-   FAIL  gatesim      11 of 22 items passed, 178 s
-           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 3678.1 ns: line 00408
-                (accepted at cycle 546) slot 5 is 84820108, expected 84a20128, ...
-   FAIL  drc          3 of 12 items passed, 1813 s
-           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1094.88, 939.33) in cdu
-           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (1094.88, 939.33) in cdu
-           fail rule/topmetal1_pin_Offgrid: 32 of '3.1 topmetal1_pin_Offgrid: topmetal1_pin layer is Offgrid
-                (All features are on a drawing grid of 5 nm)' at (43.84, 182.87) in cdu, ...
-
-The decks run on the final GDS, with the rows of ``signoff/pending`` in place:
-
-.. code-block:: text
-
-   PASS  lvs          12 of 12 items passed, 626 s
-   OPEN  drc          3 of 12 items passed, 1691 s
-           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1094.88, 939.33) in cdu
-           fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2
-                chip area [%]: 25.00' at (1600.00, 1200.00) in cdu, (800.00, 1200.00) in cdu, ...
-           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (1094.88, 939.33) in cdu
-
-Causes
-~~~~~~
-
-- The routed DEF puts each ``scan_out`` pin on a functional net, while a net that keeps the name
-  ``scan_out[k]`` is still driven by the tie-low buffer of the RTL's tie-off. ``scan_out[1]`` sits on
-  ``g_lane[4].u_lane.u_dict_low.read_data[14]``, for example. The netlist that sign-off writes then drives eight
-  functional nets from two cells. That one fault explains the structure, equivalence and gate-level failures,
-  and stops the power and IR checks.
-- The setup path runs through an ``a22oi_1`` and a ``buf_1`` that drive 102 fF and 215 fF with 1.33 ns of slew
-  on the extracted wires.
-- The clock buffers ``clkbuf_6_40_0_clk`` and ``clkbuf_6_38_0_clk`` drive 15 and 11 sinks.
-- The eight TopMetal1 supply pins on the west edge lie at y = 187.866, 563.598, 1315.062 and 1690.794 um, off
-  the 5 nm grid. The pins on the south edge are on it.
-- Metal2 and Metal3 miss their density as described above. With the final fill, every window marker on Activ,
-  Metal1, Metal3, Metal4 and Metal5, and 7 of the 9 on Metal2, comes from a window that crosses the notch.
+The first whole run (r05) ended ``SIGNOFF FAIL``. The scan stitching had left each ``scan_out`` pin on a
+functional net while the tie-off buffer of the RTL still drove a net of the port's name, so the final netlist
+drove eight functional nets from two cells. That fault explained the structure, equivalence and gate-level
+failures and stopped the power and IR checks. Runs r06 and r07 then missed setup by 0.25 and 0.23 ns on the
+slot locator to dictionary address path, had clock buffers over the fanout limit and ports without buffers,
+and the deck found Metal2 and Metal3 short of their global density and the west supply pins off the 5 nm grid.
+Each cause and fix is in ``runs/``.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- Power and static IR drop did not run, so the specification's IR-drop limit is still unmeasured on the
-  workload.
-- The three SRAMs are black boxes for DRC and LVS. The kit's deck also reports 1,215 M1.b markers and 540
-  NW.b1 markers inside the 16 dictionary SRAMs, which abut side by side with no gap (at x = 300.64, 537.44 and
-  774.24 um) and leave 2.18 um between the two middle rows. Sign-off does not count them because they lie
-  inside the macros. A lone 256x16 SRAM passes both rules in the same deck, so the markers come from the
-  placement.
+- The three SRAMs are black boxes for DRC and LVS. In runs r05 and r06 the kit's deck, outside sign-off,
+  reported M1.b markers where the dictionary macros abutted. They now stand 1.8 um apart, which a test layout
+  of two macros passes in the kit's deck. The filled GDS of r08 has not been run through the kit's whole deck
+  outside sign-off, so markers inside the macros are not known for it. The deck reports NW.b1 markers inside
+  a dictionary macro's wells even when it stands alone.
+- Timing is extracted from the routed DEF and does not see the metal fill, which comes to 0.42 um from signal
+  wires on Metal1 to Metal5.
