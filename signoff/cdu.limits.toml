@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000                 # twice the planned 105,000 placed cells
+cells = 110000                 # twice the 54,191 cells of the frozen RTL at eight lanes
 
 [limits]
 ir_drop_pct = 1.6              # 2% at 1.25 times the branch-miss window's power; static drop is linear in current
@@ -83,3 +83,8 @@ max = 5
 [[goal]]
 figure = "bench_max_miss_latency_cycles"
 max = 11
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L from 56% starting utilization of the frozen netlist
+max = 4160000
