@@ -54,6 +54,12 @@ the deck writes into each marker is taken over the part inside the die. These ro
 ``signoff/pending`` with reasons that start with "tool:". In their place, ``make check-fill-windows``
 (``scripts/check_fill_windows.py``) judges every window of the same grid over its part inside the outline.
 
+The nine registers that the ``rtl`` check leaves to random runs are ``u_translation.s2_prefix[1]`` to ``[9]``,
+the sum of fifteen line lengths. Synthesis builds that sum as one multi-operand sum, and the check's RTL reader
+folds the RTL's adder tree into one as well, so the two sides share no intermediate sum and SAT misses its
+conflict limit. Holding the tree as written in synthesis closed one of them and cost 0.41 ns of setup, so it was
+not kept (``runs/prefix_sum_trial.rst``).
+
 GDS
 ---
 

@@ -89,6 +89,15 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.215
      - r08_lane_register_first_open.rst
+   * - prefix trial
+     - detailed route and the ``rtl`` check, translation unit held in synthesis (not kept)
+     - -0.255 (flow)
+     - -14.62
+     - +0.101 (flow)
+     -
+     - 0 (router)
+     -
+     - prefix_sum_trial.rst
 
 RTL freeze
 ----------
