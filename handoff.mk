@@ -36,8 +36,11 @@ LAYOUT_VIEWS = $(HANDOFF_DIR)/cdu.v $(HANDOFF_DIR)/cdu_power.v $(HANDOFF_DIR)/cd
 $(LAYOUT_VIEWS) &: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl flow/setup.tcl flow/settings.tcl
 	HANDOFF_STEP=layout $(call handoff_session,layout,$(FLOW_SDC),$(LAYOUT_VIEWS))
 
-$(HANDOFF_DIR)/cdu.lef: $(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt scripts/handoff_lef.py
-	$(GDS_PYTHON) scripts/handoff_lef.py $< --outline $(HANDOFF_WORK)/outline.txt --tech $(HANDOFF_TECH_LEF) --output $@
+# The obstructions are redrawn over the L and checked against the filled GDS around each pin.
+$(HANDOFF_DIR)/cdu.lef: $(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_DIR)/cdu.gds \
+		scripts/handoff_lef.py
+	$(GDS_PYTHON) scripts/handoff_lef.py $< --outline $(HANDOFF_WORK)/outline.txt --tech $(HANDOFF_TECH_LEF) \
+		--gds $(HANDOFF_DIR)/cdu.gds --output $@
 
 $(HANDOFF_DIR)/cdu_scan.def: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl
 	HANDOFF_STEP=scan $(call handoff_session,scan,$(FLOW_SDC),$@)

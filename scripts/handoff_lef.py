@@ -8,6 +8,8 @@ import sys
 import klayout.db as db
 
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+GDS_DATATYPES = (0, 2, 22)  # drawn, pin and fill
 EDGE_REACH = 1.0            # a pin this close to the outline is reached from outside, across the gap
 
 
@@ -85,11 +87,25 @@ def opening(box, spacing, outline, dbu):
     return db.Box(*[round(value / dbu) for value in grown])
 
 
+def metal_near(layout, cell, layer, area):
+    # The block's own metal of one layer inside an area, flattened, read only around each piece of the area
+    found = db.Region()
+    for datatype in GDS_DATATYPES:
+        index = layout.find_layer(GDS_LAYERS[layer], datatype)
+        if index is None:
+            continue
+        for polygon in area.each():
+            found += db.Region(cell.begin_shapes_rec_touching(index, polygon.bbox())) & db.Region(polygon)
+    found.merge()
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("abstract", help="LEF abstract as the layout tool wrote it")
     parser.add_argument("--outline", required=True, help="file with the corner points of the die, in microns")
     parser.add_argument("--tech", required=True, help="technology LEF, for the layers' spacing")
+    parser.add_argument("--gds", required=True, help="filled GDS of the same layout")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -99,6 +115,11 @@ def main():
     spacing = read_spacing(arguments.tech)
     shapes = pin_shapes(lines)
     die = db.Region(db.Polygon([db.Point(round(x / dbu), round(y / dbu)) for x, y in outline]))
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    if abs(layout.dbu - dbu) > 1e-9 or len(layout.top_cells()) != 1:
+        raise ValueError(f"{arguments.gds} has another database unit or more than one top cell")
+    top = layout.top_cells()[0]
 
     # OBSTRUCTIONS
     section = ["  OBS"]
@@ -106,9 +127,17 @@ def main():
     section.append("      POLYGON " + " ".join(f"{microns(x)} {microns(y)}" for x, y in outline) + " ;")
     for layer in OBSTRUCTED_LAYERS:
         openings = db.Region()
+        pins = db.Region()
         for box in shapes.get(layer, []):
             openings.insert(opening(box, spacing[layer], outline, dbu))
-        blocked = die - openings
+            pins.insert(db.Box(*[round(value / dbu) for value in box]))
+        openings &= die
+
+        # An opening is wider than the least spacing, so other nets' wires and fill can stand inside it. They are
+        # obstructed again, because the chip's router would take the opening as free.
+        foreign = metal_near(layout, top, layer, openings).not_interacting(pins)
+        blocked = (die - openings) + foreign
+        blocked.merge()
         section.append(f"    LAYER {layer} ;")
         for polygon in blocked.each():
             for piece in polygon.decompose_trapezoids():
@@ -138,6 +167,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, KeyError, ValueError, StopIteration, IndexError) as error:
+    except (OSError, KeyError, ValueError, StopIteration, IndexError, RuntimeError) as error:
         print(f"abstract could not be written: {error!r}")
         sys.exit(1)
