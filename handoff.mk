@@ -7,8 +7,10 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-HANDOFF_VIEWS = cdu.gds cdu.lef cdu.v cdu_power.v cdu.spef cdu_func.sdc cdu_shift.sdc cdu_scan.def \
-	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib) scan_shift.log bist.log
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cdu_$(corner).spef)
+
+HANDOFF_VIEWS = cdu.gds cdu.lef cdu.v cdu_power.v cdu_func.sdc cdu_shift.sdc cdu_scan.def \
+	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib cdu_$(corner).spef) scan_shift.log bist.log
 
 .PHONY: handoff
 
@@ -24,17 +26,30 @@ $(HANDOFF_WORK)/6_final.odb: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_WORK)
 	cp $< $@
 
+$(HANDOFF_WORK)/6_final.def: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(HANDOFF_WORK)
+	cp $< $@
+
 # $(call handoff_session,log name,SDC,outputs) runs one session of flow/handoff.tcl on the copy, and removes
 # the outputs when it fails.
 handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(2),$(HANDOFF_WORK)) \
 	> $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(3); exit 1; }
 
 # NETLISTS, PARASITICS, ABSTRACT
-LAYOUT_VIEWS = $(HANDOFF_DIR)/cdu.v $(HANDOFF_DIR)/cdu_power.v $(HANDOFF_DIR)/cdu.spef \
-	$(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt
+LAYOUT_VIEWS = $(HANDOFF_DIR)/cdu.v $(HANDOFF_DIR)/cdu_power.v $(HANDOFF_WORK)/cdu_abstract.lef \
+	$(HANDOFF_WORK)/outline.txt
 
 $(LAYOUT_VIEWS) &: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl flow/setup.tcl flow/settings.tcl
 	HANDOFF_STEP=layout $(call handoff_session,layout,$(FLOW_SDC),$(LAYOUT_VIEWS))
+
+# The router's own extraction reads other values than the one that sign-off times (slow setup -0.117 ns against
+# -0.061 ns on r08), so the parasitics are extracted as sign-off extracts them, in OpenROAD from the final DEF.
+OPENROAD ?= openroad
+
+$(HANDOFF_SPEF) &: $(HANDOFF_WORK)/6_final.def flow/handoff.tcl
+	HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(HANDOFF_WORK) \
+		$(OPENROAD) -no_splash -exit -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/parasitics.log; rm -f $(HANDOFF_SPEF); exit 1; }
 
 # The obstructions are redrawn over the L and checked against the filled GDS around each pin.
 $(HANDOFF_DIR)/cdu.lef: $(HANDOFF_WORK)/cdu_abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_DIR)/cdu.gds \
@@ -51,15 +66,15 @@ $(HANDOFF_DIR)/cdu_scan.def: $(HANDOFF_WORK)/6_final.odb flow/handoff.tcl
 MODE_SDC_INPUTS = constraints/cdu_environment.sdc constraints/cdu_func_ports.sdc flow/setup.tcl
 
 $(HANDOFF_DIR)/cdu_func.sdc $(HANDOFF_DIR)/cdu_shift.sdc: $(HANDOFF_DIR)/cdu_%.sdc: constraints/cdu_%.sdc \
-		$(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef flow/handoff.tcl
+		$(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_SPEF) flow/handoff.tcl
 	HANDOFF_STEP=constraints HANDOFF_SDC=$@ $(call handoff_session,constraints_$*,$<,$@)
 
-$(HANDOFF_WORK)/layout.sdc: $(FLOW_SDC) $(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef \
+$(HANDOFF_WORK)/layout.sdc: $(FLOW_SDC) $(MODE_SDC_INPUTS) $(HANDOFF_WORK)/6_final.odb $(HANDOFF_SPEF) \
 		flow/handoff.tcl
 	HANDOFF_STEP=constraints HANDOFF_SDC=$@ $(call handoff_session,constraints_layout,$<,$@)
 
 # TIMING MODELS
-$(HANDOFF_DIR)/cdu_%.lib: $(HANDOFF_WORK)/layout.sdc $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu.spef \
+$(HANDOFF_DIR)/cdu_%.lib: $(HANDOFF_WORK)/layout.sdc $(HANDOFF_WORK)/6_final.odb $(HANDOFF_DIR)/cdu_%.spef \
 		flow/handoff.tcl
 	HANDOFF_STEP=model HANDOFF_CORNER=$* $(call handoff_session,model_$*,$<,$@)
 

@@ -20,9 +20,39 @@ if {$step eq "layout"} {
     # pins keeps every cell of the layout, for LVS at the chip.
     write_verilog -remove_cells [concat $fill_cells $decap_cell] $views/cdu.v
     write_verilog -include_pwr_gnd $views/cdu_power.v
+}
 
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $views/cdu.spef
+# PARASITICS
+# Run in OpenROAD on the final DEF, with the rules file of the flow and the cut resistances of the technology LEF,
+# which is how sign-off extracts. The platform's technology LEF names the via rule of the DEF.
+if {$step eq "parasitics"} {
+    set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach master {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+        read_lef $pdk/sg13g2_sram/lef/$master.lef
+    }
+    read_def $work/6_final.def
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $work/cdu_nominal.spef
+
+    # Sign-off times every corner on this nominal extraction with all capacitance scaled, so each corner's file is
+    # the nominal one with its scale in the capacitance unit of the header.
+    foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} {
+        set source [open $work/cdu_nominal.spef]
+        set target [open $views/cdu_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} break
+            if {[string match {\*NAME_MAP*} $line]} { error "no *C_UNIT line in the SPEF header" }
+            puts $target $line
+        }
+        if {[lindex $line 2] ne "PF" || [lindex $line 1] != 1} { error "unexpected SPEF line: $line" }
+        puts $target "*C_UNIT $scale PF"
+        fcopy $source $target
+        close $source
+        close $target
+    }
 }
 
 # SCAN CHAINS
@@ -119,7 +149,8 @@ if {$step eq "scan"} {
 if {$step eq "constraints"} {
     source flow/setup.tcl
     read_db $work/6_final.odb
-    read_spef $views/cdu.spef
+    read_spef -corner slow $views/cdu_slow_1p08V_125C.spef
+    read_spef -corner fast $views/cdu_fast_1p32V_m40C.spef
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
@@ -139,7 +170,7 @@ if {$step eq "model"} {
         read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner.lib
     }
     read_db $work/6_final.odb
-    read_spef $views/cdu.spef
+    read_spef $views/cdu_$corner.spef
 
     set source [open $::env(FLOW_SDC)]
     set constraints [open $work/model_$corner.sdc w]
