@@ -155,6 +155,16 @@ if {$step eq "constraints"} {
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $::env(HANDOFF_SDC)
+
+    # The driving cell is written with the name of the slow library, which no other corner loads, so the name is
+    # taken out and the cell is found in whatever library is read.
+    set file [open $::env(HANDOFF_SDC)]
+    set constraints [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+} $constraints {\1} constraints
+    set file [open $::env(HANDOFF_SDC) w]
+    puts -nonewline $file $constraints
+    close $file
 }
 
 # TIMING MODELS
