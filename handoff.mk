@@ -10,7 +10,7 @@ HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cdu_$(corner).spef)
 
 HANDOFF_VIEWS = cdu.gds cdu.lef cdu.v cdu_power.v cdu_func.sdc cdu_shift.sdc cdu_scan.def \
-	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib cdu_$(corner).spef) scan_shift.log bist.log
+	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib cdu_$(corner).spef) scan_shift.log bist.log bist_fault.log
 
 .PHONY: handoff
 
@@ -95,3 +95,12 @@ $(HANDOFF_DIR)/bist.log: $(HANDOFF_DIR)/cdu.v tb/bench.mk $(wildcard tb/*.sv)
 	$(MAKE) --no-print-directory -f tb/bench.mk run BUILD=$(abspath $(HANDOFF_WORK))/bist RUN=+test=bist \
 		RTL='$$(netlist_options) $(abspath $<)'
 	cp $(HANDOFF_WORK)/bist/run.log $@
+
+# The faulty dictionary model on the same netlist: the run passes only when the result names exactly the
+# faulty macros.
+$(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh tests/bist_fault/dictionary_macro_stuck.v \
+		tb/bench.mk $(wildcard tb/*.sv)
+	BUILD=$(abspath $(HANDOFF_WORK))/bist_fault RTL='$$(netlist_options) $(abspath $<)' tests/bist_fault/run.sh \
+		> $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
