@@ -104,3 +104,40 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 		> $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# READ-BACK CHECKS
+# The checks run after make handoff and read the views as they stand, so a missing view fails its check and
+# nothing is rebuilt. Each check writes its report to $(HANDOFF_DIR)/checks. All checks run even when one fails,
+# and handoff-check fails if any of them failed or could not run.
+HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
+HANDOFF_CHECKS = check-handoff-current check-handoff-lef
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		echo "== $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi; \
+	echo "handoff-check passed"
+
+# $(call readback,script,log name) runs one read-back session in the router, with the variables given before it.
+readback = HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,$(1),$(FLOW_SDC),$(HANDOFF_WORK)) > $(HANDOFF_WORK)/$(2).log 2>&1 || \
+	{ tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+# The views must come from the layout and GDS that the flow holds now.
+check-handoff-current:
+	cmp $(FLOW_DIR)/6_final.odb $(HANDOFF_WORK)/6_final.odb
+	cmp $(FLOW_DIR)/6_final.def $(HANDOFF_WORK)/6_final.def
+	cmp $(GDS_DIR)/6_final.gds $(HANDOFF_DIR)/cdu.gds
+
+check-handoff-lef:
+	@mkdir -p $(HANDOFF_REPORTS)
+	rm -f $(HANDOFF_WORK)/lef_readback.txt
+	HANDOFF_LEF=$(HANDOFF_DIR)/cdu.lef HANDOFF_DEF=$(HANDOFF_WORK)/6_final.def \
+		READBACK_FILE=$(HANDOFF_WORK)/lef_readback.txt $(call readback,scripts/lef_readback.tcl,lef_readback)
+	$(GDS_PYTHON) scripts/check_handoff_lef.py $(HANDOFF_WORK)/lef_readback.txt --gds $(HANDOFF_DIR)/cdu.gds \
+		--report $(HANDOFF_REPORTS)/lef.rpt
