@@ -110,7 +110,11 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 # nothing is rebuilt. Each check writes its report to $(HANDOFF_DIR)/checks. All checks run even when one fails,
 # and handoff-check fails if any of them failed or could not run.
 HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
-HANDOFF_CHECKS = check-handoff-current check-handoff-lef
+HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models
+
+# A timing model may differ from the block by 10 ps on any port. That is a twentieth of the setup uncertainty
+# and a fifth of the hold uncertainty, so the chip keeps most of its margin even where the model errs.
+MODEL_TOLERANCE = 0.010
 
 .PHONY: handoff-check $(HANDOFF_CHECKS)
 
@@ -141,3 +145,13 @@ check-handoff-lef:
 		READBACK_FILE=$(HANDOFF_WORK)/lef_readback.txt $(call readback,scripts/lef_readback.tcl,lef_readback)
 	$(GDS_PYTHON) scripts/check_handoff_lef.py $(HANDOFF_WORK)/lef_readback.txt --gds $(HANDOFF_DIR)/cdu.gds \
 		--report $(HANDOFF_REPORTS)/lef.rpt
+
+check-handoff-models:
+	@mkdir -p $(HANDOFF_REPORTS)
+	rm -f $(HANDOFF_WORK)/timing_*.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,block model, \
+		HANDOFF_CORNER=$(corner) READBACK_SIDE=$(side) READBACK_FILE=$(HANDOFF_WORK)/timing_$(side)_$(corner).txt \
+		$(call readback,scripts/timing_model_readback.tcl,timing_$(side)_$(corner)) &&)) true
+	$(PYTHON) scripts/check_timing_models.py --tolerance $(MODEL_TOLERANCE) --report $(HANDOFF_REPORTS)/models.rpt \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/timing_block_$(corner).txt \
+		$(HANDOFF_WORK)/timing_model_$(corner).txt)
