@@ -110,7 +110,8 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 # nothing is rebuilt. Each check writes its report to $(HANDOFF_DIR)/checks. All checks run even when one fails,
 # and handoff-check fails if any of them failed or could not run.
 HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
-HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models
+HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc
+HANDOFF_MODES = func shift
 
 # A timing model may differ from the block by 10 ps on any port. That is a twentieth of the setup uncertainty
 # and a fifth of the hold uncertainty, so the chip keeps most of its margin even where the model errs.
@@ -155,3 +156,13 @@ check-handoff-models:
 	$(PYTHON) scripts/check_timing_models.py --tolerance $(MODEL_TOLERANCE) --report $(HANDOFF_REPORTS)/models.rpt \
 		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/timing_block_$(corner).txt \
 		$(HANDOFF_WORK)/timing_model_$(corner).txt)
+
+# Every mode at every corner; a session that fails to run leaves no result line, which fails the check.
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(call layout,scripts/sdc_readback.tcl,$(FLOW_SDC),$(HANDOFF_WORK)) \
+		> $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log 2>&1;))
+	$(PYTHON) scripts/check_sdc_readback.py --report $(HANDOFF_REPORTS)/sdc.rpt \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(mode)_$(corner).log))
