@@ -110,7 +110,7 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 # nothing is rebuilt. Each check writes its report to $(HANDOFF_DIR)/checks. All checks run even when one fails,
 # and handoff-check fails if any of them failed or could not run.
 HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
-HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc
+HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc check-handoff-scan
 HANDOFF_MODES = func shift
 
 # A timing model may differ from the block by 10 ps on any port. That is a twentieth of the setup uncertainty
@@ -166,3 +166,14 @@ check-handoff-sdc:
 		> $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log 2>&1;))
 	$(PYTHON) scripts/check_sdc_readback.py --report $(HANDOFF_REPORTS)/sdc.rpt \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(mode)_$(corner).log))
+
+# The scan DEF against the netlist, and the verdicts of the three runs on that netlist.
+check-handoff-scan:
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/check_scan_def.py $(HANDOFF_DIR)/cdu_scan.def --netlist $(HANDOFF_DIR)/cdu.v \
+		--report $(HANDOFF_REPORTS)/scan.rpt
+	grep -q "^SCAN PASS" $(HANDOFF_DIR)/scan_shift.log
+	[ "$$(grep '^BENCH' $(HANDOFF_DIR)/bist.log | tail -n 1)" = "BENCH PASS" ]
+	faults=$$(grep -c '^fault in' $(HANDOFF_DIR)/bist_fault.log) && [ "$$faults" -ge 3 ] && \
+		[ "$$(grep -c '^BENCH PASS' $(HANDOFF_DIR)/bist_fault.log)" = "$$faults" ]
+	! grep -q "BENCH FAIL" $(HANDOFF_DIR)/bist_fault.log
