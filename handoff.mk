@@ -110,7 +110,8 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 # nothing is rebuilt. Each check writes its report to $(HANDOFF_DIR)/checks. All checks run even when one fails,
 # and handoff-check fails if any of them failed or could not run.
 HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
-HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc check-handoff-scan
+HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc check-handoff-scan \
+	handoff-clocks
 HANDOFF_MODES = func shift
 
 # A timing model may differ from the block by 10 ps on any port. That is a twentieth of the setup uncertainty
@@ -177,3 +178,15 @@ check-handoff-scan:
 	faults=$$(grep -c '^fault in' $(HANDOFF_DIR)/bist_fault.log) && [ "$$faults" -ge 3 ] && \
 		[ "$$(grep -c '^BENCH PASS' $(HANDOFF_DIR)/bist_fault.log)" = "$$faults" ]
 	! grep -q "BENCH FAIL" $(HANDOFF_DIR)/bist_fault.log
+
+# CLOCK FIGURES
+# Insertion delay from the clk pin to the registers and to the SRAM clock pins, one corner a session.
+handoff-clocks:
+	@mkdir -p $(HANDOFF_REPORTS)
+	rm -f $(HANDOFF_WORK)/clocks_*.txt
+	$(foreach corner,$(HANDOFF_CORNERS), \
+		HANDOFF_CORNER=$(corner) CLOCK_REPORT=$(HANDOFF_WORK)/clocks_$(corner).txt \
+		$(call readback,scripts/clock_insertion.tcl,clocks_$(corner)) &&) true
+	{ echo "corner           group       pins     min    mean     max  spread (ns)"; \
+		cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt); } > $(HANDOFF_REPORTS)/clocks.rpt
+	cat $(HANDOFF_REPORTS)/clocks.rpt
