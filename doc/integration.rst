@@ -3,14 +3,16 @@ Catania-CDU integration notes
 
 The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one synchronous reset (``rst_n``) and
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
-every view into ``build/handoff`` (``HANDOFF_DIR``) from the flow's final database and the filled GDS.
+every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
+the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
+views of run r08 unless a line names another run.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 44 32
+   :widths: 30 42 28
 
    * - File
      - Contents
@@ -27,9 +29,9 @@ Views
    * - ``cdu_power.v``
      - Final netlist with ``VDD`` and ``VSS`` on every cell, fill and decap included, for LVS
      - ``flow/handoff.tcl``
-   * - ``cdu.spef``
-     - Extracted parasitics of the routed block
-     - ``flow/handoff.tcl``
+   * - ``cdu_slow_1p08V_125C.spef``, ``cdu_typ_1p20V_25C.spef``, ``cdu_fast_1p32V_m40C.spef``
+     - Parasitics of each corner, as sign-off times them
+     - ``flow/handoff.tcl`` in OpenROAD
    * - ``cdu_func.sdc``, ``cdu_shift.sdc``
      - Constraints of each mode, as the block was closed
      - ``flow/handoff.tcl``
@@ -39,24 +41,32 @@ Views
    * - ``cdu_scan.def``
      - Scan chains in the DEF ``SCANCHAINS`` syntax
      - ``flow/handoff.tcl``
-   * - ``scan_shift.log``, ``bist.log``
-     - Scan shift and memory test on ``cdu.v``
-     - ``tests/scan`` and the bench's ``bist`` run
+   * - ``scan_shift.log``, ``bist.log``, ``bist_fault.log``
+     - Scan shift, memory test and faulty-macro runs on ``cdu.v``
+     - ``tests/scan``, the bench's ``bist`` run, ``tests/bist_fault``
 
-Every view is taken from one copy of the final database, so the netlist, the parasitics, the constraints and the
-models always belong to the same layout. The GDS is streamed from the DEF of the same final stage.
+The netlists, parasitics, constraints and models all come from the same copy of the final stage, and the GDS is
+streamed from the DEF of that stage. On r08 with four threads ``make handoff`` took 57 s on a GDS that ``make
+gds`` had already built, and ``make handoff-check`` took 16 s.
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
 The bounding box is 2,189.76 x 1,878.66 um with the origin at its southwest corner. The notch is 1,089.6 x
 945.0 um, so its west edge lies at x = 1,100.16 um and its floor at y = 933.66 um. The L covers 3.0841 mm2.
-The LEF gives the box as ``SIZE`` and the L as a polygon on the OVERLAP layer, so the fetch unit may be placed in
-the notch. The block must stand in R0, with the notch towards the fetch unit, and the LEF declares no
-``SYMMETRY``.
+The LEF gives the box as ``SIZE`` and the L as a polygon on the OVERLAP layer, so the fetch unit may be placed
+in the notch.
 
-Signal pins are 0.2 x 1.0 um, on Metal3 along vertical edges and on Metal4 along horizontal edges. Pins on the
-two notch edges stand 0.24 um back from the notch.
+The block must stand in R0 with the notch towards the fetch unit. The LEF declares no ``SYMMETRY``, because the
+pin order on the notch edges follows the fetch unit's own order. The notch holds none of the block's shapes on
+any layer. Fill stays 1 um inside the outline on Metal1 to Metal5 and 2.5 um inside it on the top metals, and
+the pins on the notch edges stand 0.24 um back from it, so the chip must keep only its own spacing rules to the
+outline.
+
+Pins
+----
+
+Signal pins are 0.2 x 1.0 um, on Metal3 along vertical edges and on Metal4 along horizontal edges.
 
 .. list-table::
    :header-rows: 1
@@ -67,70 +77,99 @@ two notch edges stand 0.24 um back from the notch.
      - Order
    * - fetch request
      - notch west edge, Metal3
-     - y = 939.5 to 1,015.1
+     - y = 939.4 to 1,015.0
      - ``fetch_req_addr[0]`` nearest the inner corner up to ``[16]``, then ``fetch_req_ready`` and
        ``fetch_req_valid``
    * - fetch response
      - notch floor, Metal4
-     - x = 1,106.4 to 2,081.8
+     - x = 1,106.3 to 2,081.7
      - ``fetch_rsp_valid`` and ``fetch_rsp_error`` at the inner corner, then ``fetch_rsp_data[0]`` to ``[255]``
        eastward from x = 1,347.4
    * - fill
      - south edge, Metal4
-     - x = 1,347.4 to 2,099.0
+     - x = 1,347.3 to 2,098.9
      - ``fill_rdata``, ``fill_rresp``, ``fill_rlast``, ``fill_rvalid``, ``fill_rready``, then the read address
        channel
    * - configuration, clock, reset, scan
      - west edge, Metal3
-     - y = 760.2 to 1,374.2
+     - y = 760.1 to 1,374.1
      - ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``cfg_out_valid``, ``cfg_out_ready``,
        ``cfg_out_data``, ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``
 
-Metal1 to Metal5 and TopMetal1 are obstructed over the whole L. Each pin has an opening of its layer's largest
-spacing around it (0.6 um on Metal1 to Metal5, 1.64 um on TopMetal1), and the opening of an edge pin runs out
-to the outline, so the chip's wires reach every pin from outside. TopMetal2 is free in the LEF. Note that the
-GDS holds TopMetal2 fill over 47% of the block, which must be cleared under the chip's straps and their spacing
-(Catania-CDU sign-off, Fill).
+Metal1 to Metal5 and TopMetal1 are obstructed over the whole L except an opening around each pin. An opening is
+the pin grown by its layer's largest spacing (0.6 um on Metal1 to Metal5, 1.64 um on TopMetal1) and runs out to
+the outline, so the chip's wires reach every pin from outside. Other nets' wires and fill can stand inside that
+distance, because the least spacing is 0.21 um on Metal3 and Metal4. Those shapes are read from the filled GDS
+and obstructed again inside the openings. In r08 this covered 1 wire and 97 fill pieces on Metal3 and 12 wires
+and 380 fill pieces on Metal4. TopMetal2 is free in the LEF.
 
-Supply taps
------------
+Clocking
+--------
 
-Supply enters at five TopMetal1 pins per rail on the south edge and five on the west edge. Each pin is 10 x 10 um
-and lies on a TopMetal1 strap of the block's grid. The chip's TopMetal2 straps join the pins with TopVia2.
+``clk`` is the only clock (``core_clk`` in the SDC). No input is asynchronous. Every port is registered next to
+its pin. Time the block with propagated clocks. The models carry the insertion delay on the ``clk`` pin as
+``max_clock_tree_path`` and ``min_clock_tree_path``, and the chip's tree must balance its own registers to it.
+
+``make handoff-clocks`` measures the arrival of the clock edge from the ``clk`` pin, with the per-corner SPEF, a
+sharp edge at the pin and no OCV. Each SRAM takes its clock from a tree net about 0.3 ns ahead of the registers
+that capture its read data, which gives the read path that time against the macro's long clock-to-output. The
+SRAM clock pins are therefore a group of their own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - South edge, x of the pin's west side (um)
-     - South edge, y (um)
-     - West edge, x (um)
-     - West edge, y of the pin's south side (um)
-   * - ``VDD``
-     - 243.84, 643.84, 1,043.84, 1,543.84, 1,943.84
-     - 9.28 to 19.28 (first two), 6.93 to 16.93
-     - 43.84 to 53.84
-     - 182.87, 558.60, 934.33, 1,310.06, 1,685.79
-   * - ``VSS``
-     - 193.84, 693.84, 1,093.84, 1,493.84, 1,993.84
-     - 4.78 to 14.78 (first two), 3.15 to 13.15
-     - 93.84 to 103.84
-     - the same five heights as ``VDD``
+   * - Corner
+     - Clock pins
+     - Count
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - slow, 1.08 V, 125 C
+     - registers
+     - 10,305
+     - 1.521
+     - 1.636
+     - 1.853
+     - 0.331
+   * - slow, 1.08 V, 125 C
+     - SRAMs
+     - 22
+     - 1.021
+     - 1.390
+     - 1.724
+     - 0.703
+   * - typical, 1.2 V, 25 C
+     - registers
+     - 10,305
+     - 1.019
+     - 1.090
+     - 1.257
+     - 0.239
+   * - typical, 1.2 V, 25 C
+     - SRAMs
+     - 22
+     - 0.718
+     - 0.950
+     - 1.171
+     - 0.454
+   * - fast, 1.32 V, -40 C
+     - registers
+     - 10,305
+     - 0.718
+     - 0.778
+     - 0.917
+     - 0.199
+   * - fast, 1.32 V, -40 C
+     - SRAMs
+     - 22
+     - 0.538
+     - 0.696
+     - 0.855
+     - 0.317
 
-The two rails' taps stand at the same heights on the west edge and at overlapping heights on the south edge.
-A TopMetal2 strap that runs east and west over the taps of one rail would therefore meet the taps of the other,
-so the chip must reach them with straps that run north and south. That means one strap per rail over each west
-column and one per tap from the south edge.
-
-The specification's static IR-drop limit is 2% per rail at 1.25 times the power of the branch-miss window, and
-the drops of the chip's grid and of the block add. In the sign-off run r08 the block dropped 0.52% (6.26 mV)
-at 91.9 mW. At 1.25 times that power the block takes 0.65% of the limit, which leaves 1.35% for the chip's grid
-down to the TopMetal2 straps over the taps.
-
-Clocks, modes and port budgets
-------------------------------
-
-``clk`` is the only clock (``core_clk`` in the SDC). No input is asynchronous.
+The registers include the 143 spare flops. The largest register arrival at the slow corner equals the model's
+``max_clock_tree_path`` at zero clock slew (1.853 ns).
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +187,11 @@ Clocks, modes and port budgets
      - free
      - scan shift
 
-Both modes use a setup uncertainty of 200 ps, a hold uncertainty of 50 ps and 5% OCV. Every port is registered
-next to its pin. Port delays count from the mean arrival of the block's clock at its registers: each
-``set_input_delay`` and ``set_output_delay`` of the hand-off SDC names the register nearest that mean as its
-``-reference_pin``. The budgets were closed with ``sg13g2_buf_4`` driving every input and 10 fF on every output.
+Both modes use a setup uncertainty of 200 ps, a hold uncertainty of 50 ps and 5% OCV. Port delays count from the
+mean arrival of the block's clock at its registers: each ``set_input_delay`` and ``set_output_delay`` of the
+hand-off SDC names the register nearest that mean as its ``-reference_pin``. The budgets were closed with
+``sg13g2_buf_4`` driving every input and 10 fF on every output. The hand-off SDC names that cell without its
+library, so that it reads at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -172,77 +212,348 @@ next to its pin. Port delays count from the mean arrival of the block's clock at
      - 3.1
      - 10
 
-Timing models
--------------
-
-Each model is written in a session that loads its own corner only, because with several corners loaded the fast
-model would take the slow clock-to-output. The models are written from the layout's own constraints, which run
-the ``func`` clock with ``scan_en`` free, so the scan ports have their arcs too. The inputs get no driving cell
-while the models are written, because it would be counted into every arc.
-
-The models must be used as follows:
-
-* Time them with propagated clocks. The ``clk`` pin carries the block's insertion delay as
-  ``max_clock_tree_path`` and ``min_clock_tree_path`` (about 1.75 and 1.21 ns at the slow corner in r06), and the
-  chip's tree must balance its own registers to it.
-* The setup and hold checks of the inputs already hold the block's 5% OCV. The clock-to-output arcs do not, so
-  derate the model's delay arcs like those of any cell (``set_timing_derate -cell_delay``) and leave its checks
-  alone.
-
-The models hold no power data. The SPEF and the models come from the router's extraction with the kit's rules,
-which have a single model, so one SPEF serves all three corners. Note that the sign-off command's own extraction
-reads worse: on the worst internal setup path it gave -0.252 ns where the flow gave +0.031 ns (r06), and -0.227 ns
-against +0.059 ns (r07). The flow now closes with a margin of 0.3 ns for this, and sign-off read +0.059 ns on
-the r08 layout.
-
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It must be held low for at least 3 cycles of ``clk``, and the first
-transfer can be taken three edges after ``rst_n`` is sampled high again (Catania-CDU interface, Reset). The
-fetch unit, the flash controller's read port and the configuration peer must be reset in the same cycles,
-because an AXI master cannot drop an outstanding read. No ready or valid output is high during reset. After
-reset the fetch port stays closed until the configuration link has loaded both dictionaries and sent ENABLE.
+``rst_n`` is synchronous and active low, sampled by a port register and passed through one more register in each
+unit (Catania-CDU interface, Reset). It must be held low for at least 3 consecutive cycles of ``clk``. Take edge
+``e`` as the first edge that samples ``rst_n`` low and edge ``f`` as the first that samples it high again.
+Control registers load their reset values from edge ``e+2`` up to edge ``f+1``, and edge ``f+3`` is the first at
+which a transfer can be taken on any port. From edge ``e+2`` up to edge ``f+2`` no ready or valid output is
+high.
 
-Scan
-----
+Reset clears control state only:
+
+* the unit is disabled and idle, with the fetch port closed,
+* both dictionaries are marked not loaded,
+* both tag arrays are empty, so every line and translation entry misses,
+* the table base is zero and the memory test results are clear.
+
+Datapath registers and the macros keep no defined value. The configuration link is ready in the first cycle
+after reset. The fetch port opens only when ENABLE is taken, which needs both dictionaries loaded (DICT_LOAD),
+and TABLE_BASE must come before it unless the translation table starts at address 0. A reset in
+mid-traffic drops every request in flight and forgets outstanding fill reads, so the fetch unit, the flash
+controller's read port and the configuration peer must be reset in the same cycles.
+
+Scan and memory test
+--------------------
 
 The block has eight muxed-D chains, ``scan_in[k]`` to ``scan_out[k]``, with one enable, ``scan_en``, active high.
-Shift runs in the ``shift`` mode at 40 MHz and capture at speed in ``func``. Every clock gate
-(``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The chains hold 1,270 or 1,271 flops each (r08).
-The 143 spare flops are in no chain.
+The chip's test controller drives them as follows:
 
-``cdu_scan.def`` lists each chain as a DEF ``SCANCHAINS`` entry with these parts:
+* hold ``scan_en`` high and clock ``clk`` at up to 40 MHz (the ``shift`` mode), 1,271 cycles to load or unload
+  the longest chain,
+* drop ``scan_en`` for the capture cycles, which run at speed in the ``func`` mode,
+* shift the response out while the next pattern goes in.
 
-* a partition of its own (``chain0`` to ``chain7``), so that a reordering tool keeps every flop in its chain,
-* ``START PIN scan_in[k]`` and ``STOP PIN scan_out[k]``,
-* the flops in shift order from the input (``ORDERED``), with ``SCD`` in and ``Q`` out on every flop.
+Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 143 spare flops are in no chain.
+``cdu_scan.def`` gives each chain with its own partition (``chain0`` to ``chain7``), ``START PIN scan_in[k]``,
+``STOP PIN scan_out[k]`` and its flops in shift order (``ORDERED``, ``SCD`` in and ``Q`` out). The buffers and
+inverter pairs on the chain nets are not listed, and no chain inverts.
 
-The buffers and inverter pairs that repair put on the chain nets are not listed, and no chain inverts. The file is
-traced from the database by the scan step of ``flow/handoff.tcl``, which fails on a chain that is lost, loops,
-inverts or differs from the others by more than one flop.
+The memory test runs a March C- over all 22 macros through their BIST ports and is driven over the
+configuration link (Catania-CDU interface, Memory test):
 
-``scan_shift.log`` is the scan shift simulation of ``cdu.v``. It traces every chain in the netlist, checks the
-``scan_en`` tree and shifts a pattern through all eight chains.
+#. While the unit is disabled and idle, as it is after reset, send BIST_START (``0x6000_0000``). Its status word
+   comes back when the test starts.
+#. Send STATUS (``0x7000_0000``) until bit 22 (finished since reset) is set and bit 23 (running) is clear. The
+   test ends within 3,000 cycles of BIST_START. Bit 21 is set when every macro passed.
+#. Send BIST_RESULT (``0x8000_0000``). Bits 21 to 0 of its status word hold one failure bit per macro.
+#. Load both dictionaries again before ENABLE, because the test leaves the macros' contents undefined.
 
-Memory test
------------
+.. list-table::
+   :header-rows: 1
 
-The memory test is started by the BIST_START packet on the configuration link, only while the unit is disabled
-and idle. It runs a March C- over all 22 macros and ends within 3,000 cycles. BIST_RESULT returns a failure bit
-for each macro (Catania-CDU interface, Memory test). The test leaves the macros' contents undefined, so the
-dictionaries must be loaded again before ENABLE.
+   * - Run on ``cdu.v`` (r08)
+     - Result
+   * - scan shift (``scan_shift.log``)
+     - chains of 1,271, 1,271 and six of 1,270 flops, 10,162 in all; a pattern through every chain in 2,830 shift
+       cycles with no mismatch; ``scan_en`` tree of 2,503 buffers in 18 levels reaching all 10,178 SCE pins
+   * - memory test (``bist.log``)
+     - finished between cycles 2,520 and 2,584 after its start, result ``000000``, bench passes
+   * - faulty macros (``bist_fault.log``)
+     - lane 5 low dictionary stuck (``000800``), every high dictionary stuck (``005555``) and one cell of lane 2's
+       high dictionary stuck (``000010``): each result names exactly the faulty macros, so the test fails as it
+       must
 
-``bist.log`` is the bench's ``bist`` run on ``cdu.v``, with the kit's cell and SRAM models and no delays. The
-sign-off command runs every bench test on the final netlist as well, from random and all-one start states, in
-its ``gatesim`` check (``build/signoff/cdu/report.json``).
+The scan run prints, for example::
 
-What was checked
-----------------
+   PASS  chain balance: lengths 1270 to 1271, 10162 of 10162 scan flops in chains (spare flops left out)
+   SCAN chain 0: 1271 flops, pattern out after 1271 shifts, 0 mismatches
+   SCAN PASS: 8 chains, 1270 to 1271 flops, 2830 shifts
 
-We read every view back once with an open tool, on the views built from the r06 layout. On the r08 layout,
-``make handoff`` builds every view and its scan and ``bist`` runs pass, but the read-back below was not
-repeated:
+and the faulty-macro run::
+
+   stuck-at-0 on bit 9 of word 77 of cdu_tb.dut.g_lane[2].u_lane.u_dict_high.u_ram.select_fault
+   memory test result 000010, expected 000010
+   BENCH PASS
+
+The runs use the kit's cell and SRAM models without delays. The sign-off command also runs every bench test on
+the final netlist in its ``gatesim`` check.
+
+Power
+-----
+
+Supply enters at five TopMetal1 pins per rail on the south edge and five on the west edge. Each pin is 10 x 10 um
+and lies on a TopMetal1 strap of the block's grid. The chip's TopMetal2 straps must land on every one of the 20
+pins with TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South edge, x of the pin's west side (um)
+     - South edge, y (um)
+     - West edge, x (um)
+     - West edge, y of the pin's south side (um)
+   * - ``VDD``
+     - 243.84, 643.84, 1,043.84, 1,543.84, 1,943.84
+     - 9.28 to 19.28 (first two), 6.93 to 16.93
+     - 43.84 to 53.84
+     - 182.87, 558.60, 934.33, 1,310.06, 1,685.79
+   * - ``VSS``
+     - 193.84, 693.84, 1,093.84, 1,493.84, 1,993.84
+     - 4.78 to 14.78 (first two), 3.15 to 13.15
+     - 93.84 to 103.84
+     - the same five heights as ``VDD``
+
+The two rails' taps stand at the same heights on the west edge and at overlapping heights on the south edge. A
+TopMetal2 strap that runs east and west over the taps of one rail would therefore meet the taps of the other, so
+the chip must reach them with straps that run north and south: one strap per rail over each west column and one
+per tap from the south edge.
+
+The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
+branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
+the two levels. Sign-off r08 took the drop from ideal supplies on the 10 pins of each rail, at 91.9 mW in the
+branch-miss window at the typical corner. Drop is linear in current, which gives the block's share at 1.25 times
+that power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block at the window's power (r08)
+     - Block at 1.25 times the power
+     - Left for the chip down to the pins
+   * - ``VDD``
+     - 6.26 mV (0.52%)
+     - 7.83 mV (0.65%)
+     - 16.17 mV (1.35%)
+   * - ``VSS``
+     - 6.18 mV (0.52%)
+     - 7.73 mV (0.64%)
+     - 16.27 mV (1.36%)
+
+The percentages are of 1.2 V. The chip's grid must hold its own drop from the pads to the TopMetal2 straps over
+the pins to 1.35% of the supply on each rail. The block's figure stops at the macros' supply pins, because the
+SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that rests on the
+kit's own macro design.
+
+Fill
+----
+
+The GDS holds the block's own fill on every layer, on datatype 22. The kit's density deck judges 800 um windows
+over the bounding box and counts the notch as empty, so six rules fail on the windows that lie mostly in the
+notch (sign-off r08, Catania-CDU sign-off). These windows must be judged at chip level, with the fetch unit and
+its own fill in the notch. ``make check-fill-windows`` judges every window of the same grid over its part inside
+the outline. On the r08 GDS 18 of the 20 windows have a part inside, and none is out of range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Lowest window (%)
+     - Highest window (%)
+     - Limits (%)
+     - Windows failed over the whole window
+   * - Activ
+     - 37.00
+     - 39.04
+     - 25 to 65
+     - 4
+   * - Metal1
+     - 42.42
+     - 45.52
+     - 25 to 75
+     - 4
+   * - Metal2
+     - 35.73
+     - 42.05
+     - 25 to 75
+     - 4
+   * - Metal3
+     - 35.60
+     - 42.18
+     - 25 to 75
+     - 6
+   * - Metal4
+     - 31.99
+     - 42.07
+     - 25 to 75
+     - 4
+   * - Metal5
+     - 37.50
+     - 50.74
+     - 25 to 75
+     - 4
+
+The windows in question are those at (800, 800), (1200, 800), (800, 1078.66) and (1389.76, 800) um, with 48%,
+16.7%, 37.5% and 16.7% of their area inside the block, and on Metal3 also the two at y = 400 um. The fetch unit's
+fill must bring these windows into range at chip level.
+
+Note that the TopMetal2 fill covers 47.3% of the block although TopMetal2 is free in the LEF. The chip must cut
+the fill out under its straps and their spacing before its own DRC (Catania-CDU sign-off, Fill).
+
+Fill port
+---------
+
+The fill port is an AXI4 read master with only the channels that it needs (Catania-CDU interface, Fill port).
+The signals that are not ports take fixed values, which the chip's interconnect must supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ARSIZE
+     - 16 bytes (``3'b100``), the full 128-bit width
+   * - ARBURST
+     - INCR (``2'b01``)
+   * - ARID, RID
+     - 0 for every read
+   * - ARLEN
+     - 0 to 15 (a port)
+   * - ARADDR
+     - 16-byte aligned, no burst crosses a 4 KB boundary (a port)
+
+The unit keeps at most 4 reads outstanding. Because every read carries the same ID, the interconnect must
+return the data in request order, and each burst must deliver exactly ARLEN + 1 beats with RLAST on the last,
+because the unit counts completed bursts by RLAST. ``fill_rready`` may be low in any cycle. RRESP travels with
+each beat, and bit 1 (SLVERR or DECERR) marks the beat as errored. The remaining AR signals (lock, cache,
+protection, QoS, region) are tied by the chip, and the unit makes no assumption about them.
+
+Timing models and parasitics
+----------------------------
+
+Each model is written in a session that loads its own corner only, because with several corners loaded the fast
+model would take the slow delays and hide hold misses at the top. The models are written from the layout's own
+constraints, which run the ``func`` clock with ``scan_en`` free, so the scan ports have their arcs too. The
+driving cell of the inputs is left out of that SDC while the models are written, because it would be counted
+into every arc.
+
+Use the models as follows:
+
+* Time them with propagated clocks.
+* The setup and hold checks of the inputs already hold the block's 5% OCV. The clock-to-output arcs do not, so
+  derate the model's delay arcs like those of any cell (``set_timing_derate -cell_delay``) and leave its checks
+  alone.
+* The models hold no power data.
+
+Sign-off times the slow corner on the nominal extraction with all capacitance scaled by 1.12, the typical
+corner at 1.0 and the fast corner at 0.88. The hand-off SPEF is extracted the same way, in OpenROAD on the final
+DEF with the flow's rules file and the technology LEF's cut resistances, and each corner's file carries its
+scale in its header (``*C_UNIT 1.12 PF`` at slow, ``*C_UNIT 0.88 PF`` at fast). The r08 files are equal to the
+sign-off run's own extraction of the same layout, line for line below the header. Each model is written on its
+own corner's file.
+
+The worst port figures of the models, in ns from the clock edge at the ``clk`` pin, with the 5% OCV and without
+the clock uncertainty, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Input setup, slow
+     - Input hold, slow
+     - Input hold, fast
+     - Clock to output, latest, slow
+     - Clock to output, earliest, fast
+   * - ``fetch_*``
+     - 18 in, 259 out
+     - 0.038
+     - 0.805
+     - 0.506
+     - 4.936
+     - 1.074
+   * - ``fill_*``
+     - 133 in, 42 out
+     - -0.219
+     - 1.205
+     - 0.632
+     - 3.393
+     - 1.002
+   * - ``cfg_*``
+     - 34 in, 34 out
+     - -0.001
+     - 0.908
+     - 0.488
+     - 3.952
+     - 1.146
+   * - ``rst_n``
+     - 1 in
+     - -0.309
+     - 0.715
+     - 0.452
+     -
+     -
+   * - ``scan_en``, ``scan_in``
+     - 9 in
+     - 0.391
+     - 1.256
+     - 0.628
+     -
+     -
+   * - ``scan_out``
+     - 8 out
+     -
+     -
+     -
+     - 4.118
+     - 1.126
+
+``make check-handoff-models`` compares every port of every model with the block's own timing at the same corner,
+in the router's timer, on the same database copy, SPEF and constraints with every port delay set to zero. The
+model sits in a wrapper of one instance and is read with ``cdu.lef``. The tolerance is 10 ps on each port's
+setup and hold slack, a twentieth of the setup uncertainty and a fifth of the hold uncertainty. The differences
+come from the load interpolation of the clock-to-output tables, whose points lie at 0.74 and 39 fF around the
+10 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (r08)
+     - Largest difference, setup side (ps)
+     - Largest difference, hold side (ps)
+     - Ports outside 10 ps
+   * - slow
+     - 5.2
+     - 1.5
+     - 0
+   * - typical
+     - 2.9
+     - 0.6
+     - 0
+   * - fast
+     - 2.2
+     - 0.5
+     - 0
+
+The input checks agree within 0.01 ps. ``fill_rresp[0]`` has no path on either side, because the unit does not
+read it.
+
+Note that the cell Liberty differs between sign-off and the hand-off views. The flow and these views read the
+kit's cell libraries (revision 0.1.4), while sign-off reads the older copy that the OpenROAD flow scripts'
+platform carries (revision 0.1.3). The SRAM models are the same apart from one capacitance limit. On r08 the
+worst ``func`` setup slack of ``cdu.v`` with the slow SPEF and ``cdu_func.sdc`` reads -0.061 ns with the kit's
+library and +0.059 ns with the platform's, where sign-off reported +0.059 ns. Hold at the fast corner reads
++0.031 ns and +0.063 ns. The models therefore carry the kit's timing, which misses setup at the slow corner by
+61 ps on the path from ``u_translation.request_entry[5]`` to ``u_fetch_queue.head_status[1]``.
+
+What was read back
+------------------
+
+``make handoff-check`` ran on the r08 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -250,39 +561,45 @@ repeated:
 
    * - View
      - Check
-     - Result
-   * - ``cdu.gds``
-     - KLayout: top cell, outline on the place-and-route boundary, pin labels
-     - one top cell ``cdu``, L of 3.0841 mm2, 559 labels for 539 signal pins and the 20 taps
+     - Result (r08)
+   * - all
+     - the copies of the final database, DEF and GDS equal the flow's
+     - equal
    * - ``cdu.lef``
-     - OpenROAD ``read_lef``, and KLayout: obstruction area per layer, the notch, pins under obstructions, open
-       path from each signal pin to the outline
-     - read by both; the L less the pin openings obstructed on each of the six layers (3.0806 to
-       3.0841 mm2), none in the notch, no pin covered, every pin open to the outline
+     - read in the router with the final DEF (``scripts/lef_readback.tcl``), then compared in
+       ``scripts/check_handoff_lef.py``: size, origin and L outline; every pin's name, direction, use, layer,
+       rectangles and edge; ten supply pins per rail; obstructions on Metal1 to Metal5 and TopMetal1 inside the
+       L, over no pin, open only within 2 um of a pin, and with no GDS metal or fill in an opening apart from the
+       pin's own wires; a label of the pin's name on every pin shape of the GDS
+     - 16 of 16 checks pass; 541 pins, 258 on the notch floor and 175 on the south edge in Metal4, 19 on the
+       notch west edge and 87 on the west edge in Metal3, 5 taps per rail on each of the south and west edges
    * - ``cdu_*.lib``
-     - OpenROAD: the model under a wrapper of one instance, with propagated clock and 5% cell-delay derate,
-       against the block's own timing with the same port delays
-     - input checks within 0.1 ps, outputs within 1.2 ps, at all three corners
-   * - ``cdu.v``
-     - Yosys: read and linked against the kit's Liberty; compared with the flow's final netlist
-     - 70,191 cells, all known; equal to the flow's netlist without its fill and decap cells
-   * - ``cdu.spef``, ``cdu_*.sdc``
-     - OpenSTA: netlist, SPEF and each mode's SDC at the slow corner, against the router's timer
-     - same worst slack in both (``func`` setup +0.03 ns, hold +0.22 ns; ``shift`` setup +11.88 ns); only the
-       outputs of spare cells and of 19 unloaded clock buffers have no parasitics
+     - model against the block at each corner, port by port (above)
+     - every port within 10 ps
+   * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
+     - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
+       no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
+     - 6 sessions clean; ``func`` setup -0.061, 1.433 and 2.005 ns and hold 0.226, 0.110 and 0.031 ns at slow,
+       typical and fast; ``shift`` setup 11.399 ns at slow
    * - ``cdu_scan.def``
-     - chain order against the scan shift simulation's own trace of ``cdu.v``; OpenROAD ``read_def`` of the final
-       DEF with the section added, and ``write_def``
-     - all eight chains equal, flop by flop; read and written back unchanged
-   * - ``scan_shift.log``, ``bist.log``
-     - the runs pass, and a faulty dictionary model makes the ``bist`` run on ``cdu.v`` fail
-     - pass; the faulty run fails on the status packet
+     - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
+     - eight chains, 10,162 flops, equal flop by flop
+   * - ``scan_shift.log``, ``bist.log``, ``bist_fault.log``
+     - verdicts of the three runs on ``cdu.v``
+     - all pass
+
+Each check was seen to fail once on a bad input: the LEF check on a copy of ``cdu.lef`` with
+``fetch_req_addr[0]`` moved up by 0.4 um, the model check with the fast model's port slacks given as the slow
+model's, the read-back of the constraints on a copy of ``cdu_func.sdc`` without the output delay of
+``fetch_rsp_data[7]`` and on a copy of the slow SPEF without one net, and the scan check on a copy of
+``cdu_scan.def`` with two flops of ``chain3`` swapped.
 
 Not checked:
 
 * No chip exists yet, so the abstract has not been placed and routed against, and the models have not been
   compared with flat timing of a chip.
-* The decks were not run by ``make handoff``. DRC and LVS of the filled GDS are the sign-off command's (Catania-CDU
-  sign-off), and ``cdu_power.v`` has not been through an LVS of its own.
-* The models and SPEF are not compared with the sign-off command's parasitics.
+* The decks were not run by ``make handoff`` or ``make handoff-check``. DRC and LVS of the filled GDS are the
+  sign-off command's (Catania-CDU sign-off), and ``cdu_power.v`` has not been through an LVS of its own.
+* The models were compared at zero input slew on the data pins and a sharp clock edge only, which are the first
+  points of their tables.
 * The antenna figures on the LEF pins are the router's and were not checked against the kit's rules.
