@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flo
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/report.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/report.tcl
-ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl flow/critical_nets.tcl scripts/scale_rules.py
 FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
 
 define stamp

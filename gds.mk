@@ -15,15 +15,50 @@ $(GDS_DIR)/6_final_unfilled.gds: $(FLOW_DIR)/6_final.def flow/gds_stream.py
 		{ tail -20 $(GDS_DIR)/stream.log; exit 1; }
 	tail -8 $(GDS_DIR)/stream.log
 
-$(GDS_DIR)/6_final.gds: $(GDS_DIR)/6_final_unfilled.gds flow/fill_density.py
-	$(GDS_PYTHON) flow/fill_density.py --input $< --output $@ --threads $(THREADS) > $(GDS_DIR)/fill.log 2>&1 || \
+# The first fill keeps clear of the nets that the routed stage lists. It is timed with the fill tied to ground,
+# and the second fill, the one signed off, also keeps clear of the nets that the first brought near failing.
+FILL = $(GDS_PYTHON) flow/fill_density.py --threads $(THREADS)
+FILL_TIMING = $(call layout,flow/fill_timing.tcl,$(FLOW_SDC),$(FLOW_DIR))
+
+$(GDS_DIR)/first/6_first.gds: $(GDS_DIR)/6_final_unfilled.gds $(FLOW_DIR)/5_route_critical.txt flow/fill_density.py
+	@mkdir -p $(dir $@)
+	$(FILL) --metal-only --input $< --critical $(FLOW_DIR)/5_route_critical.txt --output $@ > $(dir $@)fill.log 2>&1 || \
+		{ tail -20 $(dir $@)fill.log; exit 1; }
+
+$(GDS_DIR)/first/critical.txt: $(GDS_DIR)/first/6_first.gds $(FLOW_DIR)/6_final.def flow/fill_boxes.py \
+		flow/fill_timing.tcl flow/critical_nets.tcl
+	$(GDS_PYTHON) flow/fill_boxes.py $< $(dir $@)fill_boxes.txt > $(dir $@)fill_boxes.log
+	FILL_TIMING_DIR=$(dir $@) FILL_BOXES=$(dir $@)fill_boxes.txt FILL_CRITICAL=$@.new $(FILL_TIMING) \
+		> $(dir $@)timing.log 2>&1 || { tail -5 $(dir $@)timing.log; exit 1; }
+	cat $(FLOW_DIR)/5_route_critical.txt $@.new > $@
+	rm $@.new
+	grep "^fill timing\|^critical wires" $(dir $@)timing.log
+
+$(GDS_DIR)/6_final.gds: $(GDS_DIR)/6_final_unfilled.gds $(GDS_DIR)/first/critical.txt flow/fill_density.py
+	$(FILL) --input $< --critical $(GDS_DIR)/first/critical.txt --output $@ > $(GDS_DIR)/fill.log 2>&1 || \
 		{ tail -20 $(GDS_DIR)/fill.log; exit 1; }
 	cat $(GDS_DIR)/fill.log
+
+# TIMING WITH FILL
+# The routed database is timed again with the fill of the GDS drawn in and tied to ground, the most that it can
+# load the wires, and both setup and hold must stay met.
+.PHONY: fill-timing
+fill-timing: $(GDS_DIR)/fill_timing/summary.txt
+
+$(GDS_DIR)/fill_boxes.txt: $(GDS_DIR)/6_final.gds flow/fill_boxes.py
+	$(GDS_PYTHON) flow/fill_boxes.py $< $@
+
+$(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_final.def flow/fill_timing.tcl \
+		flow/critical_nets.tcl
+	@mkdir -p $(dir $@)
+	FILL_TIMING_DIR=$(dir $@) FILL_BOXES=$< $(FILL_TIMING) > $(dir $@)run.log 2>&1 || \
+		{ rm -f $@; tail -5 $(dir $@)run.log; exit 1; }
+	grep "^fill timing" $(dir $@)run.log
 
 # SIGN-OFF
 # The whole run reads the routed DEF and the filled GDS, and takes about half an hour.
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
-	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows
+	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
 	tests/xcheck/run.sh
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh

@@ -22,15 +22,23 @@ TRANS_KEEP_TOP = 4.9
 # METAL FILL SETTINGS
 # Free space is cut into pieces, first by lines across the routing direction, so that the gaps between parallel
 # wires stay whole. Piece size and gap set the density in open areas. Metal2 and Metal3 take the largest pieces
-# at the smallest gap (85% of open area), because their wires leave little room. The other layers take 65% or
-# less, which keeps Metal4 and Metal5 clear of the maximum of 60% over the die.
+# at the smallest gap (85% of open area), because their wires leave little room. Metal4 takes 69%, which makes
+# up for what the critical wires keep clear, and Metal1 and Metal5 less, which keeps them clear of the maximum
+# of 60% over the die.
 METAL_LAYERS = {
     "Metal1": {"layer": 8, "cut": "vertical", "size": 5.0, "gap": 1.2, "macro": True},
     "Metal2": {"layer": 10, "cut": "horizontal", "size": 5.0, "gap": 0.42, "macro": True},
     "Metal3": {"layer": 30, "cut": "vertical", "size": 5.0, "gap": 0.42, "macro": True},
-    "Metal4": {"layer": 50, "cut": "horizontal", "size": 3.0, "gap": 1.5, "macro": True},
+    "Metal4": {"layer": 50, "cut": "horizontal", "size": 5.0, "gap": 1.0, "macro": True},
     "Metal5": {"layer": 67, "cut": "vertical", "size": 3.0, "gap": 2.0, "macro": False},
 }
+
+# CRITICAL WIRES
+# Fill keeps farther from the wires of the critical nets across the gap on their own layer, and off their
+# footprint on the layers above and below. The list holds the clock nets, the nets near failing at the routed
+# stage, and those of every path that a first fill, tied to ground, brought near failing.
+CRITICAL_KEEP = 1.0
+CRITICAL_KEEP_ADJACENT = 0.2
 
 # TOP METAL AND ACTIV PATTERNS
 # These layers take plain boxes, largest first, into what the earlier boxes left. Sizes, spacings and keep-out
@@ -194,7 +202,30 @@ def piece_faults(pieces, width, space):
     return pieces.interacting(faults)
 
 
-def metal_fill(layout, top, name):
+def critical_regions(path):
+    regions = {name: db.Region() for name in METAL_LAYERS}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 6 or fields[0] not in regions:
+                sys.exit(f"{path}:{number}: unreadable line")
+            regions[fields[0]].insert(db.Box(*[micron(float(value)) for value in fields[1:5]]))
+    if all(region.is_empty() for region in regions.values()):
+        sys.exit(f"{path}: no critical wires")
+    return regions
+
+
+def critical_keep(critical, name):
+    names = list(METAL_LAYERS)
+    index = names.index(name)
+    keep = critical[name].sized(micron(CRITICAL_KEEP))
+    for neighbour in names[max(index - 1, 0):index + 2]:
+        if neighbour != name:
+            keep += critical[neighbour].sized(micron(CRITICAL_KEEP_ADJACENT))
+    return keep
+
+
+def metal_fill(layout, top, name, critical):
     spec = METAL_LAYERS[name]
     number = spec["layer"]
     width = micron(FILL_WIDTH)
@@ -213,6 +244,7 @@ def metal_fill(layout, top, name):
     allowed -= flat_region(layout, top, *NO_METAL_FILL)
     if spec["macro"]:
         allowed -= macro_region(top).sized(micron(METAL_KEEP))
+    allowed -= critical_keep(critical, name)
 
     # CUT INTO PIECES
     size = micron(spec["size"])
@@ -297,7 +329,7 @@ def top_metal_fill(layout, top, name):
 
 
 def fill_one(job):
-    name, source, folder = job
+    name, source, folder, critical_path = job
     start = time.time()
     layout = db.Layout()
     layout.read(source)
@@ -311,7 +343,7 @@ def fill_one(job):
         placed = top_metal_fill(layout, top, name)
     else:
         number = METAL_LAYERS[name]["layer"]
-        placed, repaired, dropped = metal_fill(layout, top, name)
+        placed, repaired, dropped = metal_fill(layout, top, name, critical_regions(critical_path))
 
     result = db.Layout()
     result.dbu = layout.dbu
@@ -328,6 +360,8 @@ def main():
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--critical", required=True, help="wires of the critical nets, from the routed stage")
+    parser.add_argument("--metal-only", action="store_true", help="fill Metal1 to Metal5 alone, for timing")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -339,9 +373,11 @@ def main():
     # FILL BY LAYER
     # The slowest layers go first, so that the pool ends with the quick ones.
     names = ["Metal2", "Activ", "Metal1", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    if args.metal_only:
+        names = [name for name in names if name in METAL_LAYERS]
     folder = tempfile.mkdtemp(prefix="fill_", dir=os.path.dirname(os.path.abspath(args.output)))
     with multiprocessing.Pool(min(args.threads, len(names))) as pool:
-        results = pool.map(fill_one, [(name, args.input, folder) for name in names])
+        results = pool.map(fill_one, [(name, args.input, folder, args.critical) for name in names])
 
     # MERGE INTO THE TOP CELL
     # The fill files hold a single cell named like the design's top, so reading them merges the shapes into it.

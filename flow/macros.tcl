@@ -102,11 +102,33 @@ set bank_width 784.48
 set bank_height 64.36
 set bank_x [expr {$box_width - $core_margin_x - $edge_passage - $bank_width}]
 set bank_y [snap_up [expr {$core_margin_y + $fill_rows_height}] $row_height]
+set bank_column_foot $bank_y
 set channel [expr {($notch_y - $core_margin_y - $bank_y - 4 * $bank_height) / 4}]
 if {$channel < $macro_pin_channel} {
     error "the line buffer channels would be [format %.1f $channel] um, short of $macro_pin_channel"
 }
+set channel_spans {}
 foreach bank {0 1 2 3} {
     place_sram [dict get $banks $bank] $bank_x $bank_y MX
+    set channel_bottom [expr {$bank_y + $bank_height}]
     set bank_y [snap_down [expr {$bank_y + $bank_height + $channel}] $row_height]
+    lappend channel_spans $channel_bottom [expr {min($bank_y, $notch_y - $core_margin_y)}]
 }
+
+# CHANNEL MOUTHS
+# The fetch queue sits by the request pins and spread over the west mouth of the top channel, the one passage
+# from the corridor to the line pins along the notch, and other logic filled the mouths below. The wires of
+# those cells overflowed the horizontal tracks there (57 at the first global route once the strap stacks were
+# gone). Soft blockages keep the placer's cells out of every mouth, while repair buffers may still stand in them.
+proc soft_blockage {x1 y1 x2 y2} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
+        [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]]
+    $blockage setSoft
+}
+foreach {bottom top} $channel_spans {
+    soft_blockage [expr {$bank_x - $mouth_blockage_west}] $bottom [expr {$bank_x + $mouth_blockage_east}] $top
+}
+
+# The wires of the lower banks climb the corridor along the column's west edge, where a gcell at the top bank's
+# corner overflowed, so the strip beside the column is kept clear of the placer's cells too.
+soft_blockage [expr {$bank_x - $mouth_blockage_west}] $bank_column_foot $bank_x [expr {$notch_y - $core_margin_y}]

@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 22.68 -spacing 10.34 -
 # stood at the west mouths of the bank channels, where its via stacks took the vertical tracks that the channel
 # wires turn into (global route overflow 387 there, 136 after the shift).
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 45.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail stack is kept to four cut columns, so that most of the Metal2 and Metal4 tracks under a strap stay
+# free between the rails. With full-width stacks a strap's columns kept two vertical tracks or fewer, and 11 gcell
+# edges overflowed at the first global route, most of them there (2 with four columns, run r09e).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
@@ -31,6 +34,35 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# CHANNEL MOUTHS
+# A TopMetal1 strap over the west end of the line buffer column takes, with the stacks on every rail beneath it,
+# all vertical tracks of Metal2 and Metal4 across its width at the west mouths of the channels, where the wires
+# of the lower banks climb to the line pins (global route overflow 204, run r08). Stacks on straps that come
+# within the clearance of the column's west edge are removed between its foot and the notch, up to the Metal5
+# pads of the top vias, which also join the Metal5 straps. The rails are fed from the next strap of their net,
+# 100 um on.
+set mouth_left [expr {round(($bank_x - $mouth_clearance) * 1000)}]
+set mouth_right [expr {round(($bank_x + $mouth_clearance) * 1000)}]
+set mouth_bottom [expr {round($bank_column_foot * 1000)}]
+set mouth_top [expr {round($notch_y * 1000)}]
+set removed 0
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getBottomLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x < $mouth_left || $x > $mouth_right || $y < $mouth_bottom || $y > $mouth_top} continue
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "channel mouths: $removed rail vias removed under the straps at the line buffer column's west edge"
 
 # TAPS
 # Five TopMetal1 pins a rail on the south edge and five on the west edge, where the chip's TopMetal2 straps come

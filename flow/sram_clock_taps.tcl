@@ -57,7 +57,9 @@ foreach inst [$block getInsts] {
     }
     if {[llength $captures] == 0} { error "no capture registers behind [$inst getName]" }
     set capture_arrival [tcl::mathfunc::min {*}[lmap iterm $captures { clock_arrival $iterm }]]
-    set target [expr {$capture_arrival - $sram_clock_lead}]
+    set lead $sram_clock_lead
+    if {[string match $entry_macro_pattern [$inst getName]]} { set lead $entry_clock_lead }
+    set target [expr {$capture_arrival - $lead}]
 
     # Walk up from the macro's own net and keep the net whose arrival is nearest the target.
     set net [[lindex $clock_pins 0] getNet]

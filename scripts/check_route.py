@@ -11,6 +11,8 @@ BARS = [
     ("unrouted_nets", "routing", lambda value: value == 0, "unrouted nets"),
     ("setup_wns_ns", "slack", lambda value: value >= 0, "setup slack (ns)"),
     ("hold_wns_ns", "slack", lambda value: value >= 0, "hold slack (ns)"),
+    ("global_route_overflow", "global_route_overflow", lambda value: value == 0,
+     "gcell edges short of tracks at the first global route"),
 ]
 
 
@@ -25,6 +27,8 @@ def pending_checks(path):
         parts = key[0].split(":")
         if len(parts) >= 2 and parts[0] in ("cdu", "*"):
             checks.add(parts[1])
+        elif len(parts) == 1:
+            checks.add(parts[0])
     return checks
 
 
@@ -57,7 +61,7 @@ def main():
         if holds(value):
             print(f"PASS  {label}: {value:g}")
         elif check in listed:
-            print(f"OPEN  {label}: {value:g}, listed under cdu:{check} in {arguments.pending}")
+            print(f"OPEN  {label}: {value:g}, listed as {check} in {arguments.pending}")
         else:
             print(f"FAIL  {label}: {value:g}")
             failed += 1
