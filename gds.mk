@@ -3,6 +3,7 @@ THREADS ?= 8
 GDS_DIR ?= build/gds
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG ?= signoff/cdu.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: gds signoff
 
@@ -62,4 +63,4 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/xcheck/run.sh
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
