@@ -5,7 +5,7 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r08 unless a line names another run.
+views of run r09 unless a line names another run.
 
 Views
 -----
@@ -46,14 +46,14 @@ Views
      - ``tests/scan``, the bench's ``bist`` run, ``tests/bist_fault``
 
 The netlists, parasitics, constraints and models all come from the same copy of the final stage, and the GDS is
-streamed from the DEF of that stage. On r08 with four threads ``make handoff`` took 57 s on a GDS that ``make
-gds`` had already built, and ``make handoff-check`` took 16 s.
+streamed from the DEF of that stage. On r09 with four threads ``make handoff`` took 1 min 4 s on a GDS that
+``make gds`` had already built, and ``make handoff-check`` took 19 s.
 
 Outline and placement
 ---------------------
 
-The bounding box is 2,189.76 x 1,878.66 um with the origin at its southwest corner. The notch is 1,089.6 x
-945.0 um, so its west edge lies at x = 1,100.16 um and its floor at y = 933.66 um. The L covers 3.0841 mm2.
+The bounding box is 2,200.32 x 1,890.0 um with the origin at its southwest corner. The notch is 1,089.6 x
+945.0 um, so its west edge lies at x = 1,110.72 um and its floor at y = 945.0 um. The L covers 3.1289 mm2.
 The LEF gives the box as ``SIZE`` and the L as a polygon on the OVERLAP layer, so the fetch unit may be placed
 in the notch.
 
@@ -66,7 +66,8 @@ outline.
 Pins
 ----
 
-Signal pins are 0.2 x 1.0 um, on Metal3 along vertical edges and on Metal4 along horizontal edges.
+Signal pins are 0.2 x 1.0 um, on Metal3 along vertical edges and on Metal4 along horizontal edges. Positions
+are those of the pins' south or west sides.
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +78,17 @@ Signal pins are 0.2 x 1.0 um, on Metal3 along vertical edges and on Metal4 along
      - Order
    * - fetch request
      - notch west edge, Metal3
-     - y = 939.4 to 1,015.0
+     - y = 950.8 to 1,026.4
      - ``fetch_req_addr[0]`` nearest the inner corner up to ``[16]``, then ``fetch_req_ready`` and
        ``fetch_req_valid``
    * - fetch response
      - notch floor, Metal4
-     - x = 1,106.3 to 2,081.7
+     - x = 1,116.9 to 2,092.2
      - ``fetch_rsp_valid`` and ``fetch_rsp_error`` at the inner corner, then ``fetch_rsp_data[0]`` to ``[255]``
-       eastward from x = 1,347.4
+       eastward from x = 1,357.8
    * - fill
      - south edge, Metal4
-     - x = 1,347.3 to 2,098.9
+     - x = 1,357.8 to 2,109.5
      - ``fill_rdata``, ``fill_rresp``, ``fill_rlast``, ``fill_rvalid``, ``fill_rready``, then the read address
        channel
    * - configuration, clock, reset, scan
@@ -101,7 +102,8 @@ the pin grown by its layer's largest spacing (0.6 um on Metal1 to Metal5, 1.64 u
 the outline, so the chip's wires reach every pin from outside. Other nets' wires and fill can stand inside that
 distance, because the least spacing is 0.21 um on Metal3 and Metal4. Those shapes are read from the filled GDS
 and obstructed again inside the openings. In r08 this covered 1 wire and 97 fill pieces on Metal3 and 12 wires
-and 380 fill pieces on Metal4. TopMetal2 is free in the LEF.
+and 380 fill pieces on Metal4. These counts were not re-measured on r09, where the LEF check found no metal or
+fill of other nets left open in any opening. TopMetal2 is free in the LEF.
 
 Clocking
 --------
@@ -113,7 +115,8 @@ its pin. Time the block with propagated clocks. The models carry the insertion d
 ``make handoff-clocks`` measures the arrival of the clock edge from the ``clk`` pin, with the per-corner SPEF, a
 sharp edge at the pin and no OCV. Each SRAM takes its clock from a tree net about 0.3 ns ahead of the registers
 that capture its read data, which gives the read path that time against the macro's long clock-to-output. The
-SRAM clock pins are therefore a group of their own.
+two translation entry macros take a lead of 0.15 ns only, because their enable and address come from the lookup
+logic and need part of that time themselves. The SRAM clock pins are therefore a group of their own.
 
 .. list-table::
    :header-rows: 1
@@ -127,49 +130,49 @@ SRAM clock pins are therefore a group of their own.
      - Spread (ns)
    * - slow, 1.08 V, 125 C
      - registers
-     - 10,305
-     - 1.521
-     - 1.636
-     - 1.853
-     - 0.331
+     - 10,306
+     - 1.439
+     - 1.573
+     - 1.745
+     - 0.306
    * - slow, 1.08 V, 125 C
      - SRAMs
      - 22
-     - 1.021
-     - 1.390
-     - 1.724
-     - 0.703
+     - 1.018
+     - 1.300
+     - 1.471
+     - 0.453
    * - typical, 1.2 V, 25 C
      - registers
-     - 10,305
-     - 1.019
-     - 1.090
-     - 1.257
-     - 0.239
+     - 10,306
+     - 0.942
+     - 1.029
+     - 1.153
+     - 0.211
    * - typical, 1.2 V, 25 C
      - SRAMs
      - 22
-     - 0.718
-     - 0.950
-     - 1.171
-     - 0.454
+     - 0.670
+     - 0.860
+     - 0.967
+     - 0.297
    * - fast, 1.32 V, -40 C
      - registers
-     - 10,305
-     - 0.718
-     - 0.778
-     - 0.917
-     - 0.199
+     - 10,306
+     - 0.663
+     - 0.720
+     - 0.818
+     - 0.155
    * - fast, 1.32 V, -40 C
      - SRAMs
      - 22
-     - 0.538
-     - 0.696
-     - 0.855
-     - 0.317
+     - 0.473
+     - 0.611
+     - 0.690
+     - 0.217
 
-The registers include the 143 spare flops. The largest register arrival at the slow corner equals the model's
-``max_clock_tree_path`` at zero clock slew (1.853 ns).
+The registers include the 144 spare flops. The largest register arrival at the slow corner equals the model's
+``max_clock_tree_path`` at zero clock slew (1.745 ns).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +249,7 @@ The chip's test controller drives them as follows:
 * drop ``scan_en`` for the capture cycles, which run at speed in the ``func`` mode,
 * shift the response out while the next pattern goes in.
 
-Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 143 spare flops are in no chain.
+Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 144 spare flops are in no chain.
 ``cdu_scan.def`` gives each chain with its own partition (``chain0`` to ``chain7``), ``START PIN scan_in[k]``,
 ``STOP PIN scan_out[k]`` and its flops in shift order (``ORDERED``, ``SCD`` in and ``Q`` out). The buffers and
 inverter pairs on the chain nets are not listed, and no chain inverts.
@@ -264,11 +267,11 @@ configuration link (Catania-CDU interface, Memory test):
 .. list-table::
    :header-rows: 1
 
-   * - Run on ``cdu.v`` (r08)
+   * - Run on ``cdu.v`` (r09)
      - Result
    * - scan shift (``scan_shift.log``)
      - chains of 1,271, 1,271 and six of 1,270 flops, 10,162 in all; a pattern through every chain in 2,830 shift
-       cycles with no mismatch; ``scan_en`` tree of 2,503 buffers in 18 levels reaching all 10,178 SCE pins
+       cycles with no mismatch; ``scan_en`` tree of 2,676 buffers in 17 levels reaching all 10,178 SCE pins
    * - memory test (``bist.log``)
      - finished between cycles 2,520 and 2,584 after its start, result ``000000``, bench passes
    * - faulty macros (``bist_fault.log``)
@@ -307,10 +310,10 @@ pins with TopVia2.
      - West edge, x (um)
      - West edge, y of the pin's south side (um)
    * - ``VDD``
-     - 243.84, 643.84, 1,043.84, 1,543.84, 1,943.84
+     - 243.84, 643.84, 1,143.84, 1,543.84, 1,943.84
      - 9.28 to 19.28 (first two), 6.93 to 16.93
      - 43.84 to 53.84
-     - 182.87, 558.60, 934.33, 1,310.06, 1,685.79
+     - 184.00, 562.00, 940.00, 1,318.00, 1,696.00
    * - ``VSS``
      - 193.84, 693.84, 1,093.84, 1,493.84, 1,993.84
      - 4.78 to 14.78 (first two), 3.15 to 13.15
@@ -324,7 +327,7 @@ per tap from the south edge.
 
 The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
 branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
-the two levels. Sign-off r08 took the drop from ideal supplies on the 10 pins of each rail, at 91.9 mW in the
+the two levels. Sign-off r09 took the drop from ideal supplies on the 10 pins of each rail, at 88.9 mW in the
 branch-miss window at the typical corner. Drop is linear in current, which gives the block's share at 1.25 times
 that power:
 
@@ -332,20 +335,20 @@ that power:
    :header-rows: 1
 
    * - Rail
-     - Block at the window's power (r08)
+     - Block at the window's power (r09)
      - Block at 1.25 times the power
      - Left for the chip down to the pins
    * - ``VDD``
-     - 6.26 mV (0.52%)
-     - 7.83 mV (0.65%)
-     - 16.17 mV (1.35%)
+     - 7.42 mV (0.62%)
+     - 9.28 mV (0.77%)
+     - 14.72 mV (1.23%)
    * - ``VSS``
-     - 6.18 mV (0.52%)
-     - 7.73 mV (0.64%)
-     - 16.27 mV (1.36%)
+     - 7.64 mV (0.64%)
+     - 9.55 mV (0.80%)
+     - 14.45 mV (1.20%)
 
 The percentages are of 1.2 V. The chip's grid must hold its own drop from the pads to the TopMetal2 straps over
-the pins to 1.35% of the supply on each rail. The block's figure stops at the macros' supply pins, because the
+the pins to 1.20% of the supply on each rail. The block's figure stops at the macros' supply pins, because the
 SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that rests on the
 kit's own macro design.
 
@@ -354,9 +357,9 @@ Fill
 
 The GDS holds the block's own fill on every layer, on datatype 22. The kit's density deck judges 800 um windows
 over the bounding box and counts the notch as empty, so six rules fail on the windows that lie mostly in the
-notch (sign-off r08, Catania-CDU sign-off). These windows must be judged at chip level, with the fetch unit and
+notch (sign-off r09, Catania-CDU sign-off). These windows must be judged at chip level, with the fetch unit and
 its own fill in the notch. ``make check-fill-windows`` judges every window of the same grid over its part inside
-the outline. On the r08 GDS 18 of the 20 windows have a part inside, and none is out of range:
+the outline. On the r09 GDS 18 of the 20 windows have a part inside, and none is out of range:
 
 .. list-table::
    :header-rows: 1
@@ -367,41 +370,41 @@ the outline. On the r08 GDS 18 of the 20 windows have a part inside, and none is
      - Limits (%)
      - Windows failed over the whole window
    * - Activ
-     - 37.00
-     - 39.04
+     - 36.62
+     - 39.03
      - 25 to 65
      - 4
    * - Metal1
-     - 42.42
-     - 45.52
+     - 42.04
+     - 44.57
      - 25 to 75
      - 4
    * - Metal2
-     - 35.73
-     - 42.05
+     - 32.51
+     - 39.98
      - 25 to 75
      - 4
    * - Metal3
-     - 35.60
-     - 42.18
+     - 31.80
+     - 39.35
      - 25 to 75
      - 6
    * - Metal4
-     - 31.99
-     - 42.07
+     - 31.01
+     - 50.76
      - 25 to 75
      - 4
    * - Metal5
-     - 37.50
-     - 50.74
+     - 33.34
+     - 49.18
      - 25 to 75
      - 4
 
-The windows in question are those at (800, 800), (1200, 800), (800, 1078.66) and (1389.76, 800) um, with 48%,
-16.7%, 37.5% and 16.7% of their area inside the block, and on Metal3 also the two at y = 400 um. The fetch unit's
-fill must bring these windows into range at chip level.
+The windows in question are those at (800, 800), (1200, 800), (800, 1090) and (1400.32, 800) um, with 49.9%,
+18.1%, 38.8% and 18.1% of their area inside the block, and on Metal3 also the two at y = 400 um, with 68.1% of
+theirs inside. The fetch unit's fill must bring these windows into range at chip level.
 
-Note that the TopMetal2 fill covers 47.3% of the block although TopMetal2 is free in the LEF. The chip must cut
+Note that the TopMetal2 fill covers 47.4% of the block although TopMetal2 is free in the LEF. The chip must cut
 the fill out under its straps and their spacing before its own DRC (Catania-CDU sign-off, Fill).
 
 Fill port
@@ -452,7 +455,7 @@ Use the models as follows:
 Sign-off times the slow corner on the nominal extraction with all capacitance scaled by 1.12, the typical
 corner at 1.0 and the fast corner at 0.88. The hand-off SPEF is extracted the same way, in OpenROAD on the final
 DEF with the flow's rules file and the technology LEF's cut resistances, and each corner's file carries its
-scale in its header (``*C_UNIT 1.12 PF`` at slow, ``*C_UNIT 0.88 PF`` at fast). The r08 files are equal to the
+scale in its header (``*C_UNIT 1.12 PF`` at slow, ``*C_UNIT 0.88 PF`` at fast). The r09 files are equal to the
 sign-off run's own extraction of the same layout, line for line below the header. Each model is written on its
 own corner's file.
 
@@ -471,37 +474,37 @@ the clock uncertainty, are:
      - Clock to output, earliest, fast
    * - ``fetch_*``
      - 18 in, 259 out
-     - 0.038
-     - 0.805
-     - 0.506
-     - 4.936
-     - 1.074
+     - -0.211
+     - 1.041
+     - 0.528
+     - 4.668
+     - 0.926
    * - ``fill_*``
      - 133 in, 42 out
-     - -0.219
-     - 1.205
-     - 0.632
-     - 3.393
-     - 1.002
+     - -0.209
+     - 1.075
+     - 0.516
+     - 2.627
+     - 0.872
    * - ``cfg_*``
      - 34 in, 34 out
-     - -0.001
-     - 0.908
-     - 0.488
-     - 3.952
-     - 1.146
+     - -0.031
+     - 0.777
+     - 0.418
+     - 3.786
+     - 1.091
    * - ``rst_n``
      - 1 in
-     - -0.309
-     - 0.715
-     - 0.452
+     - -0.237
+     - 0.625
+     - 0.358
      -
      -
    * - ``scan_en``, ``scan_in``
      - 9 in
-     - 0.391
-     - 1.256
-     - 0.628
+     - 0.956
+     - 1.104
+     - 0.555
      -
      -
    * - ``scan_out``
@@ -509,34 +512,34 @@ the clock uncertainty, are:
      -
      -
      -
-     - 4.118
-     - 1.126
+     - 3.850
+     - 1.061
 
 ``make check-handoff-models`` compares every port of every model with the block's own timing at the same corner,
 in the router's timer, on the same database copy, SPEF and constraints with every port delay set to zero. The
 model sits in a wrapper of one instance and is read with ``cdu.lef``. The tolerance is 10 ps on each port's
 setup and hold slack, a twentieth of the setup uncertainty and a fifth of the hold uncertainty. The differences
-come from the load interpolation of the clock-to-output tables, whose points lie at 0.74 and 39 fF around the
-10 fF load:
+come from the load interpolation of the clock-to-output tables, which hold no point at the 10 fF load. The
+largest difference (``cfg_out_data[19]`` at slow) falls between table points at 2.0 and 23.4 fF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (r08)
+   * - Corner (r09)
      - Largest difference, setup side (ps)
      - Largest difference, hold side (ps)
      - Ports outside 10 ps
    * - slow
-     - 5.2
-     - 1.5
+     - 3.4
+     - 2.6
      - 0
    * - typical
-     - 2.9
-     - 0.6
+     - 2.1
+     - 0.8
      - 0
    * - fast
-     - 2.2
-     - 0.5
+     - 1.1
+     - 0.8
      - 0
 
 The input checks agree within 0.01 ps. ``fill_rresp[0]`` has no path on either side, because the unit does not
@@ -544,16 +547,18 @@ read it.
 
 Note that the cell Liberty differs between sign-off and the hand-off views. The flow and these views read the
 kit's cell libraries (revision 0.1.4), while sign-off reads the older copy that the OpenROAD flow scripts'
-platform carries (revision 0.1.3). The SRAM models are the same apart from one capacitance limit. On r08 the
-worst ``func`` setup slack of ``cdu.v`` with the slow SPEF and ``cdu_func.sdc`` reads -0.061 ns with the kit's
-library and +0.059 ns with the platform's, where sign-off reported +0.059 ns. Hold at the fast corner reads
-+0.031 ns and +0.063 ns. The models therefore carry the kit's timing, which misses setup at the slow corner by
-61 ps on the path from ``u_translation.request_entry[5]`` to ``u_fetch_queue.head_status[1]``.
+platform carries (revision 0.1.3). The SRAM models are the same apart from one capacitance limit. On r09 the
+worst ``func`` setup slack of ``cdu.v`` with the slow SPEF and ``cdu_func.sdc`` reads +0.119 ns with the kit's
+library, where sign-off reported +0.173 ns, and hold at the fast corner reads +0.039 ns, where sign-off reported
++0.065 ns. The same reading with the platform's library was not re-measured on r09. On r08 it gave sign-off's own
+figures (+0.059 ns setup and +0.063 ns hold, against -0.061 ns and +0.031 ns with the kit's library). The models
+therefore carry the kit's timing, which on r09 meets setup at the slow corner by 119 ps and hold at the fast
+corner by 39 ps, 54 ps and 26 ps less than sign-off.
 
 What was read back
 ------------------
 
-``make handoff-check`` ran on the r08 views, and every check below passed.
+``make handoff-check`` ran on the r09 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +566,7 @@ What was read back
 
    * - View
      - Check
-     - Result (r08)
+     - Result (r09)
    * - all
      - the copies of the final database, DEF and GDS equal the flow's
      - equal
@@ -579,8 +584,8 @@ What was read back
    * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
      - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
        no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
-     - 6 sessions clean; ``func`` setup -0.061, 1.433 and 2.005 ns and hold 0.226, 0.110 and 0.031 ns at slow,
-       typical and fast; ``shift`` setup 11.399 ns at slow
+     - 6 sessions clean; ``func`` setup 0.119, 1.553 and 2.075 ns and hold 0.201, 0.141 and 0.039 ns at slow,
+       typical and fast; ``shift`` setup 11.600 ns at slow
    * - ``cdu_scan.def``
      - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
      - eight chains, 10,162 flops, equal flop by flop
