@@ -71,10 +71,14 @@ The trial synthesis gave 0.877 mm2 of cells, and at the specification's starting
 * two core margins of 3.84 um,
 
 which is 2,189.76 um on the site grid. With the notch at a quarter of the box, 0.75 x W x H less the margins
-gives the core, so H is 1,878.66 um (497 rows). The notch is 1,089.6 x 945.0 um (25.0% of the box), which puts
-the notch floor at y = 933.66 um and its west edge at x = 1,100.16 um. The core is 3.053 mm2, and with the
-present netlist the utilization is 56.6%, which the floorplan check measures from the netlist at every run.
-After scan insertion, port buffers, repair and the clock tree the placed cells take 1.19 mm2.
+gives the core, so H was 1,878.66 um (497 rows), a utilization of 56.6% with the frozen netlist. Once the
+channel mouths of the line buffer were kept free of cells (see Power grid and Trials), the arm, elbow and fill
+regions reached their 60% budget at that size. The box therefore grew by 22 sites and 3 rows to 2,200.32 x
+1,890.0 um (4,158,605 um2, inside the outline goal of 4,160,000 um2), and the extra width went into the street,
+so every macro group keeps its place relative to its edges. The notch stays 1,089.6 x 945.0 um (24.8% of the
+box), with its floor at y = 945.0 um and its west edge at x = 1,110.72 um. The core is 3.098 mm2, and the
+utilization is 55.8%, which the floorplan check measures from the netlist at every run (run r09). After scan
+insertion, port buffers, repair and the clock tree the placed cells take 1.14 mm2.
 
 Note that the sizes hold for this netlist only. A change of the RTL that moves the cell area by more than about
 3% takes the utilization out of its tolerance of 1.5 points, and the outline is then derived again.
@@ -120,15 +124,15 @@ the fill master, so it can sit farthest from that path.
   run from bit 0 eastward, so the bits of the top bank stand right over it and those of the lowest bank at the
   west end, where their wires climb the corridor. Under bank 0 lie 253 um of fill rows, which hold the fill
   master and the aligner next to the fill pins. The height left up to the notch floor is shared evenly, which
-  gives channels of 102 um and 110 um on top. The top channel holds the output registers under the line pins.
+  gives channels of 105.7 um and 109.5 um on top (run r09). The top channel holds the output registers under the line pins.
 
 The floorplan rules hold, and the floorplan check tests each of them on the placed DEF:
 
-* No macro lies in the waist (x = 0 to 1,100, y = 730 to 1,430). The dictionary stack ends at y = 727, 206 um
+* No macro lies in the waist (x = 0 to 1,111, y = 730 to 1,430). The dictionary stack ends at y = 727, 218 um
   below the notch floor, and the translation stack's channel starts at y = 1,430.
-* Every pin edge faces at least 100 um of rows (bands of 120 um, channels of 102 um, the waist).
+* Every pin edge faces at least 100 um of rows (bands of 120 um, channels of 105.7 um, the waist).
 * Each stack has a corridor of 200 um on one side: east of the dictionary stack (x = 1,016 to 1,216), east of
-  the translation stack (x = 848 to 1,048) and west of the line buffer (x = 1,141 to 1,341).
+  the translation stack (x = 848 to 1,048) and west of the line buffer (x = 1,152 to 1,352).
 * Macros stand in R0 or MX, flush with the core edge (the lowest dictionary strip, the upper translation macro)
   or at least 40 um from it.
 * Every two macros stand at least 1.8 um apart.
@@ -194,61 +198,62 @@ out the whole L.
      - 0 to 1,011, 0 to 367
      - lanes 0 to 3, line assembler
      - 0.147
-     - 2,960
-     - 0.064
-     - 48.7%
+     - 2,822
+     - 0.062
+     - 47.2%
    * - lanes north
      - 0 to 1,011, 367 to 730
      - lanes 4 to 7, translation
      - 0.144
-     - 2,850
-     - 0.062
-     - 48.1%
+     - 2,773
+     - 0.061
+     - 47.3%
    * - elbow
-     - 0 to 1,011, 730 to 934
+     - 0 to 1,011, 730 to 945
      - translation, fetch queue
-     - 0.206
-     - 6,756
-     - 0.109
-     - 58.1%
+     - 0.217
+     - 7,105
+     - 0.115
+     - 57.7%
    * - arm
-     - 0 to 1,100, 934 to 1,430
+     - 0 to 1,111, 945 to 1,430
      - translation, line tags
-     - 0.546
-     - 17,623
-     - 0.297
-     - 59.5%
+     - 0.539
+     - 17,581
+     - 0.292
+     - 59.3%
    * - translation
-     - 0 to 1,100, 1,430 to 1,879
+     - 0 to 1,111, 1,430 to 1,890
      - translation, line tags
-     - 0.307
-     - 8,237
-     - 0.148
-     - 53.1%
+     - 0.325
+     - 8,746
+     - 0.157
+     - 53.3%
    * - street
-     - 1,011 to 1,341, 257 to 934
+     - 1,011 to 1,352, 257 to 945
      - fetch queue, lanes 4 to 7, slot locator
-     - 0.222
-     - 7,581
-     - 0.116
-     - 57.5%
+     - 0.233
+     - 7,748
+     - 0.119
+     - 56.1%
    * - line buffer
-     - 1,341 to 2,190, 257 to 934
+     - 1,352 to 2,200, 257 to 945
      - line assembler, fill master, line aligner
-     - 0.372
-     - 9,350
-     - 0.175
-     - 52.0%
+     - 0.382
+     - 9,308
+     - 0.173
+     - 50.4%
    * - fill
-     - 1,011 to 2,190, 0 to 257
+     - 1,011 to 2,200, 0 to 257
      - line aligner, fill master, slot locator
-     - 0.302
-     - 10,466
-     - 0.163
-     - 58.8%
+     - 0.305
+     - 10,515
+     - 0.162
+     - 58.1%
 
-Placement runs at a target density of 0.54, which keeps the arm, the densest region, under the limit. At 0.55
-the arm reached 60.6% once the ports had buffers.
+The table gives run r09. Placement runs at a target density of 0.54, which keeps the arm, the densest region,
+under the limit. At 0.55 the arm reached 60.6% once the ports had buffers, and on the old outline with the
+channel mouths closed it reached 61.0% at 0.54 and 60.5% at 0.53.
 
 Pins
 ----
@@ -302,7 +307,8 @@ TopMetal2 straps.
      - horizontal
      - 0.44
      - 3.78 (every row)
-     - cell rails, stacked vias up to TopMetal1 under every TopMetal1 strap
+     - cell rails, stacked vias of four cut columns up to TopMetal1 under every TopMetal1 strap, except under
+       the strap at the line buffer column's west edge
    * - Metal5
      - horizontal
      - 1.0
@@ -330,9 +336,17 @@ grid meets it only if that window draws less than about 91 mA. The estimate is n
 window's power comes from the workload run, which was not available here, and the SRAM power comes from their
 slow-corner models.
 
-The sign-off run takes its activity from the workload's branch-miss window (91.9 mW at the typical corner) and
-reads 6.26 mV on VDD and 6.18 mV on VSS, 0.52% against the limit of 1.6% (run r08). Both figures rest on the
-SRAMs' own power models.
+The sign-off run takes its activity from the workload's branch-miss window (88.9 mW at the typical corner)
+and reads 7.42 mV on VDD and 7.64 mV on VSS, 0.64% against the limit of 1.6% (run r09; 0.52% on r08). Both figures rest on the SRAMs' own power
+models.
+
+The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
+rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where
+the wires of the lower banks climb to the line pins. Between the column's foot and the notch that strap has no
+rail stacks, and those rails are fed from the next strap of their net, 100 um on. Every other rail stack keeps
+four cut columns, which leaves most tracks under a strap free between the rails. Soft placement blockages keep
+the placer's cells out of each channel's west mouth (10 um west to 30 um east of the column) and out of a 10 um
+strip along the column's west edge, so that the mouths keep their tracks for the wires that pass them.
 
 Trials
 ------
@@ -428,30 +442,33 @@ closed this floorplan with no violation.
      - placement density 0.55 to 0.54
      - 66
      - +0.088
-   * - 15, this floorplan
+   * - 15
      - met after routing (sign-off +0.059 ns), no router violation
      -
      - 162
      - +0.085
+   * - r09, this floorplan
+     - met after routing (sign-off +0.173 ns), 5 gcell edges over at the first global route
+     - rail stacks off the mouth strap, four-column stacks, soft blockages over the mouths, box 2,200.32 x
+       1,890.0 um
+     - 2
+     - -0.168 (+0.017 after the tree)
 
 .. image:: images/cdu_congestion.png
    :width: 640
 
-The map shows the gcells over capacity after placement of trial 11. What is left lies mostly in the passage west
-of the upper high strip, with a few gcells at the west mouth of the second bank channel. Each spot is where cells
-in a band or channel reach cells outside it. In trial 15 the overflow lies at the west mouths of the upper bank
-channels, under the TopMetal1 strap at x = 1,344 to 1,354, whose via stacks on every rail take about a quarter
-of the horizontal tracks there. The map has not been drawn again since trial 11.
+The map shows the gcells over capacity at the first global route of the route stage of run r09, drawn on its
+placement: 5 gcell edges, each over by one or two tracks, at the foot and the top of the line buffer column's
+west edge and at the first VSS strap in the channel above bank 2. In trial 15 (r08) the overflow lay at the west
+mouths of the upper bank channels, under the TopMetal1 strap at x = 1,344 to 1,354, whose via stacks on every
+rail took the vertical tracks there, and in trial 11 in the passage west of the upper high strip. Each spot was
+where cells in a band or channel reach cells outside it.
 
 Open items
 ----------
 
-* The global router keeps a small overflow: 162 tracks after placement, 195 after the clock tree and 204 at
-  the start of the route stage, at the west mouths of the upper bank channels under a TopMetal1 strap. The
+* The global router keeps 5 gcell edges over at the first global route of the route stage (204 on r08). The
   detailed router closes with no violation, but the target of zero is not met.
-* The flow repairs on the nominal extraction, and sign-off has read setup 0.2 to 0.3 ns worse on the same
-  routes. The routed repair aims 0.3 ns above zero to cover this, which is a margin and not a model of the
-  slow corner's wires.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells

@@ -98,9 +98,28 @@ of the stage's database, macros not counted.
      - 0 (router)
      -
      - prefix_sum_trial.rst
+   * - r09a to r09q
+     - detailed route, trials of corner timing, channel mouths, fill and outline (some with sign-off's slack check)
+     - -0.451 to +0.144 (flow)
+     - 0 to -187.3
+     - +0.033 to +0.072 (flow)
+     - 1 to 57 (first route)
+     - 0 (router)
+     - 1.190 to 1.212
+     - r09_closure.rst
+   * - r09
+     - whole ``make signoff`` from a clean checkout, OPEN on the notch windows and the overflow row
+     - +0.173 (sign-off); +0.136 (flow)
+     - 0
+     - +0.065 (sign-off)
+     - 5 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.201
+     - r09_closure.rst
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit b1f58e2, the RTL of run r08. A later change of ``rtl/`` needs a reason from a
-report, a review or a failing test, and is recorded here with that reason and its run.
+report, a review or a failing test, and is recorded here with that reason and its run. Run r09 made no change
+of ``rtl/``.

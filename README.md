@@ -4,71 +4,120 @@ Catania-CDU is the code decompression unit of a servo-drive SoC's VLIW DSP core,
 core's fetch unit asks for 256-bit lines of eight 32-bit slots. The unit answers from a 64-line expanded-line
 buffer, or reads the compressed line from the code flash over a 128-bit AXI4 read master, decodes it in eight
 lanes with private dictionary copies and returns it. A direct-mapped translation cache maps each group of 16 lines
-to its flash address. The block is one flat level, `cdu`, an L-shaped outline of 2,190 x 1,879 um with the core's
-fetch unit in the notch, with about 54,000 synthesized cells and 22 SRAM macros.
+to its flash address. The block is one flat level, `cdu`, an L-shaped outline of 2,200.32 x 1,890.0 um with the
+core's fetch unit in the notch, with 54,191 synthesized cells and 22 SRAM macros.
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** The whole sign-off run r08 ends SIGNOFF OPEN: every check passes in both
-modes except DRC, which fails six density rules on the 800 um fill windows that lie in the notch. The kit's
-density deck judges those windows over their whole area, empty notch included, so they are listed in
-`signoff/pending` as a fault of the command ("tool:"). Our own check of the same windows over the part inside
-the outline stands in for them (see below). The RTL is frozen at commit b1f58e2.
+**The design is not signed off.** The whole sign-off run r09, `make signoff` from a clean checkout of commit
+0bf7ef3, ends SIGNOFF OPEN: every check passes in both modes except DRC, which fails six density rules on the
+800 um fill windows that lie in the notch. The kit's density deck judges those windows over their whole area,
+empty notch included, so they are listed in `signoff/pending` as a fault of the command ("tool:"), and our own
+check of the same windows over the part inside the outline stands in for them. The project's own target of no
+global-route overflow before detailed routing is missed by 5 gcell edges (listed as well). The RTL is frozen at
+commit b1f58e2. Release 1.0 is described below.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). r08 is the layout at commit 2209a59, judged by the
-whole `signoff run signoff/cdu.toml --record` in both modes on the routed DEF and the filled GDS. "Bench" is the
-sign-off command's bench check on the RTL of that commit.
+Figures name the run that made them (records in `runs/`). r09 is the layout of commit 0bf7ef3, built from an
+empty build folder with eight threads and judged by the whole `signoff run signoff/cdu.toml --record` in both
+modes on the routed DEF and the filled GDS. "Bench" is the sign-off command's bench check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.059 ns (sign-off) | r08 | met |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.064 ns (fast corner) | r08 | met |
-| Scan shift at 40 MHz in its own mode | WNS >= 0 | +12.20 ns setup, +0.064 ns hold | r08 | met |
-| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r08 | met |
-| Hit latency | <= 5 cycles | 5 | bench, r08 | met |
-| Miss latency, translation cached | <= 11 cycles | 10 | bench, r08 | met |
-| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r08 | met |
-| Starting utilization | 56% | 56.6% of the L core | r08, floorplan check | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routing check passes with Metal5 as top layer | r08 | met |
-| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.52% (6.26 mV) at 91.9 mW | r08 | met |
-| Antenna violations | 0 | 0 | r08 | met |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on 4 to 6 windows each, all in the notch | r08 | open (tool) |
-| Decap | >= 5% of row area | 5.58% (8,909 decap cells) | r08 | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r08 | met |
-| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r08 | met |
-| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro run fails as it must | r08, `tests/bist_fault` | met |
-| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r08 | met |
-| Size | about 105,000 cells | 54,191 synthesized cells at eight lanes | r08 | see below |
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.173 ns (sign-off) | r09 | met |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.065 ns (fast corner) | r09 | met |
+| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.108 ns setup, +0.092 ns hold | r09, `make fill-timing` | met |
+| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.79 ns setup, +0.065 ns hold | r09 | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r09 | met |
+| Hit latency | <= 5 cycles | 5 | bench, r09 | met |
+| Miss latency, translation cached | <= 11 cycles | 10 | bench, r09 | met |
+| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r09 | met |
+| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | r09 | met |
+| Starting utilization | 56% | 55.8% of the L core | r09, floorplan check | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routing check passes with Metal5 as top layer | r09 | met |
+| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.64% (7.64 mV on VSS, 7.42 mV on VDD) at 88.9 mW | r09 | met |
+| Antenna violations | 0 | 0 | r09 | met |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch | r09 | open (tool) |
+| Global-route overflow before detailed routing | 0 | 5 gcell edges (204 on r08); the detailed router closes them | r09 | open |
+| Decap | >= 5% of row area | 5.54% (9,299 decap cells) | r09 | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r09 | met |
+| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r09 | met |
+| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r09, `tests/bist_fault` | met |
+| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r09 | met |
+| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes | r09 | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis
 gives 54,191, because one-hot slot starts keep each lane to a 15-way select (about 600 cells against the estimate
 of 8,750). Eight lanes is the setting nearest the estimate, and no logic is added to reach a size.
 
-Verification (run r08): 11 bench runs pass on the RTL and in gate simulation of the synthesized and final
+Clock insertion delay from the `clk` pin (r09, `make handoff-clocks`, per-corner parasitics, no OCV):
+
+| Corner | Registers (10,306): min / mean / max | Skew | SRAM clock pins (22): min / mean / max | Spread |
+|---|---|---|---|---|
+| slow, 1.08 V, 125 C | 1.439 / 1.573 / 1.745 ns | 0.306 ns | 1.018 / 1.300 / 1.471 ns | 0.453 ns |
+| typical, 1.2 V, 25 C | 0.942 / 1.029 / 1.153 ns | 0.211 ns | 0.670 / 0.860 / 0.967 ns | 0.297 ns |
+| fast, 1.32 V, -40 C | 0.663 / 0.720 / 0.818 ns | 0.155 ns | 0.473 / 0.611 / 0.690 ns | 0.217 ns |
+
+Each SRAM takes its clock about 0.3 ns ahead of the registers that capture its read data (0.15 ns for the two
+translation entry macros), so the SRAM pins form a group of their own. The registers include the 144 spare
+flops.
+
+Verification (run r09): 11 bench runs pass on the RTL and in gate simulation of the synthesized and final
 netlists; mutants 29 of 30 over all modules and 18 of 20 in control logic; coverage 100% of lines and 99.7% of
 branches; the four-state reset check finds no unknown control output; the final netlist is proved equal to the
-synthesized netlist, and to the RTL for 10,153 of 10,162 registers, the other 9 resting on 64 random runs of
-20,000 cycles.
+synthesized netlist, and by the sign-off command to the RTL for 10,153 of 10,162 registers, the other 9
+(`u_translation.s2_prefix[1]` to `[9]`, a sum of fifteen lengths) resting on 64 random runs of 20,000 cycles.
+The project's own equivalence proof of the final netlist against the RTL (`make equivalence-final`, in CI)
+covers every register.
 
-Open items, each in `signoff/pending` with its figure:
+What is closed, what is open:
 
-- the six density rules on the notch windows (tool). The deck's figure over each window wholly inside the die
-  passes, and so does `make check-fill-windows`, which judges every window over its part inside the outline;
-- global-route overflow of 204 at the start of routing, against a target of 0. The detailed router closes it
-  with no violation.
+- Closed: setup and hold at every corner in both modes, also with the fill counted; port budgets; electrical
+  limits; LVS; antennas; IR drop; power; equivalence; bench, mutants and coverage; scan and memory test on the
+  final netlist.
+- Open (tool): the six density rules on the notch windows. `make check-fill-windows` judges every window over
+  its part inside the outline and passes (lowest window Metal4 at 31.01%, limit 25%).
+- Open: 5 gcell edges over capacity at the first global route, against a target of 0 (`runs/r09_closure.rst`
+  gives the three fixes that took it from 204 and what limits it now).
 
-Weaknesses that no check shows yet: timing is extracted from the DEF and does not see the metal fill, which
-comes to 0.42 um from signal wires; the routed repair closes setup with a margin of 0.3 ns for the difference
-between the flow's extraction and sign-off's; the SRAMs are black boxes to DRC, and the kit's deck reports NW.b1
-markers inside a dictionary macro even when it stands alone.
+Weaknesses that no check shows: the fill bound ties the fill to ground, so its real effect is bounded and not
+extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
+flow reads, so the sign-off figures rest on the older revision (the flow's worst setup with the kit's is
++0.136 ns); the SRAMs are black boxes to DRC, and the kit's deck reports NW.b1 markers inside a dictionary macro
+even when it stands alone.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its RTL, constraints, scripts and settings are those of commit 0bf7ef3, and the
+tagged commit adds only the records of run r09: documents, the run record and `runs/signoff.csv`, which the run
+itself wrote.
+
+- **Sign-off run.** `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of 0bf7ef3 with an
+  empty build folder, 46 minutes: `SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`. The report lines
+  are in `doc/signoff.rst` and `runs/r09_closure.rst`.
+- **Hand-off.** `make handoff`, `make handoff-check` and `make handoff-clocks` on the same build: the filled
+  GDS, the LEF abstract, a timing model and a SPEF per corner, the SDC of each mode, the netlists and the scan
+  definitions. Every read-back check passes: the LEF against the final DEF (16 of 16 checks), the timing models
+  against the block's own timing within 10 ps, the netlist with its SPEF and SDC in all six mode and corner
+  sessions, and the scan DEF against the netlist (8 chains, 10,162 flops). On the hand-off netlist the scan
+  shift passes through every chain, the memory test passes and the three faulty-macro runs fail as they must.
+  `doc/integration.rst` gives the figures.
+- **Signed off.** Every check but DRC: timing in both modes at every corner, clocks, port budgets, electrical
+  limits, power and IR drop, equivalence, bench, coverage, mutants, gate simulation, crossings, placement,
+  routing, antennas, the supply grid, LVS and the outline goal.
+- **Not signed off.** The six density rules AFil.g2 and M1Fil.h to M5Fil.h on the windows over the notch, a
+  fault of the kit's deck ("tool:" rows in `signoff/pending`). `make check-fill-windows` stands in and passes:
+  every window is at 31.01% or more over its part inside the die (limit 25%). The fetch unit's own fill in the
+  notch decides these windows at chip level.
+- **Listed misses.** The project's target of no global-route overflow before detailed routing (5 gcell edges,
+  `signoff/pending`), and the weaknesses above.
 
 ## RTL freeze
 
 The RTL is frozen at commit b1f58e2 (run r08). The last change before the freeze registered the cut slot in
 each lane, for the setup miss of runs r06 and r07. A later RTL change needs a reason from a report, a review or
-a failing test, and is recorded in `runs/runs.rst`.
+a failing test, and is recorded in `runs/runs.rst`. No RTL change was made for r09.
 
 ## Layout of the repository
 
@@ -79,10 +128,10 @@ a failing test, and is recorded in `runs/runs.rst`.
 | `model/` | reference model of the line format |
 | `tests/` | generated cases, unit tests, four-state check, faulty-macro and lane-count runs |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | floorplan, pins, power grid, placement, clock tree, routing and final stages |
-| `scripts/` | floorplan and routing checks, CI driver |
+| `flow/` | floorplan, pins, power grid, placement, clock tree, routing, final stages, fill and its timing |
+| `scripts/` | floorplan, routing, fill-window and hand-off checks, CI driver |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, verification, design review |
+| `doc/` | specification, interface, floorplan, verification, sign-off, integration, design review |
 | `runs/` | table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -95,9 +144,11 @@ The test command is
 which runs the reference model check, the unit tests, the bench and mutants through the sign-off command, the
 four-state reset check and the flow at full size through detailed routing, with the floorplan and routing checks,
 the sign-off command's early run on the placed design and the equivalence proof of the final netlist against the
-RTL. `make signoff` builds everything to the filled GDS, runs the project's own checks and then the whole
-sign-off command (about 45 minutes, most of it the DRC deck). `make handoff` builds the views for chip
-integration (see `doc/integration.rst`). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final`. Build results go to `build/`.
+RTL. `make signoff` builds everything to the filled GDS, runs the project's own checks (among them
+`check-fill-windows` and `fill-timing`) and then the whole sign-off command; `SIGNOFF_FLAGS=--record` records
+its figures in `runs/signoff.csv`. `make handoff` builds the views for chip integration and `make handoff-check`
+reads them back (see `doc/integration.rst`). Single stages are `make synth`, `floorplan`, `place`, `cts`,
+`route`, `final`, `gds`. Build results go to `build/`.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3 and GNU make, and the IHP SG13G2
