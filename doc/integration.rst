@@ -515,6 +515,12 @@ the clock uncertainty, are:
      - 3.850
      - 1.061
 
+Note that the output buffers of ``scan_out[1]``, ``scan_out[6]`` and ``scan_out[7]`` stand 195 to 590 um (along
+the wire's x and y) from their pins on the west edge, and that of ``scan_out[0]`` 105 um (run r09), so the models
+give those four outputs a pin capacitance of 19.7 to 92.3 fF at the slow corner, where every other output stays
+at 7.3 fF or less. The wire lies inside the block and is timed with it, and the shift path keeps
+more than 11 ns of slack, but a chip-level tool that reads these pins should expect that load.
+
 ``make check-handoff-models`` compares every port of every model with the block's own timing at the same corner,
 in the router's timer, on the same database copy, SPEF and constraints with every port delay set to zero. The
 model sits in a wrapper of one instance and is read with ``cdu.lef``. The tolerance is 10 ps on each port's

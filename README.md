@@ -85,7 +85,8 @@ Weaknesses that no check shows: the fill bound ties the fill to ground, so its r
 extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
 flow reads, so the sign-off figures rest on the older revision (the flow's worst setup with the kit's is
 +0.136 ns); the SRAMs are black boxes to DRC, and the kit's deck reports NW.b1 markers inside a dictionary macro
-even when it stands alone.
+even when it stands alone; the output buffers of three `scan_out` ports stand 195 to 590 um from their pins,
+which leaves up to 92 fF of wire inside the block on those pins (`doc/integration.rst`).
 
 ## Release 1.0
 
