@@ -45,7 +45,7 @@ modes on the routed DEF and the filled GDS. "Bench" is the sign-off command's be
 | Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r09 | met |
 | Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r09, `tests/bist_fault` | met |
 | Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r09 | met |
-| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes | r09 | met |
+| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes (49,164 without buffers and ties, as the size check counts) | r09 | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis
 gives 54,191, because one-hot slot starts keep each lane to a 15-way select (about 600 cells against the estimate
