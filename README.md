@@ -90,9 +90,9 @@ which leaves up to 92 fF of wire inside the block on those pins (`doc/integratio
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. Its RTL, constraints, scripts and settings are those of commit 0bf7ef3, and the
-tagged commit adds only the records of run r09: documents, the run record and `runs/signoff.csv`, which the run
-itself wrote.
+Release 1.0 is tagged `v1.0`. Its RTL, constraints, scripts and settings are those of commit 0bf7ef3. The
+commits after it up to the tag change only documents and records of run r09: the README, `doc/`, the run record
+and `runs/signoff.csv`, which the run itself wrote.
 
 - **Sign-off run.** `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of 0bf7ef3 with an
   empty build folder, 46 minutes: `SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`. The report lines
