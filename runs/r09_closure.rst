@@ -243,7 +243,8 @@ The five edges left on r09 lie at the foot and the top of the column's west edge
 878) and at the first VSS strap in the channel above bank 2 (1,390, 727 and 936), each by one or two tracks
 against the capacity that the layer adjustment of 0.05 leaves. The detailed router closes them with no
 violation. The target of zero is missed; the row stays in ``signoff/pending`` with this figure, and
-``scripts/check_route.py`` now bars the count in CI.
+``scripts/check_route.py`` now bars the count in CI (with the row taken out of the pending list it fails on r09's
+summary).
 
 SRAM input paths
 ----------------
