@@ -233,8 +233,9 @@ The count is of gcell edges short of tracks in the congestion report of the rout
 From r09k on, the floorplan check failed: the arm reached 61.2% of its rows (limit 60%), and the elbow and fill
 regions stood at 59.8%. Placement-only trials that each left out one of the three overflow fixes put the arm at 60.3% to
 61.0%, against 59.5% on r08: about 0.5% of cell area more, the fetch queue's cells and the buffers on its paths.
-A lower placement density (0.53, r09n) left the arm at 60.5% and routed setup at -0.451 ns, and a partial
-blockage over the arm during global placement pushed the elbow and fill regions over instead. The outline had
+A lower placement density (0.53, r09n) left the arm at 60.5% and routed setup at -0.451 ns. A partial
+blockage over the arm during global placement pushed the elbow and fill regions over at 90% of the arm's
+capacity, and at 97% it passed every region but left 12 edges over at the first route. The outline had
 room for that: at 2,189.76 x 1,878.66 um the frozen netlist started at 56.6%, and the locked goal is the box of
 56%. r09p grows the box by 22 sites and 3 rows, to 4,158,605 um2 and 55.8%, which brings every region to 59.3%
 or less.
