@@ -2,6 +2,7 @@ include tools/tools.mk
 include gds.mk
 include handoff.mk
 include fill_windows.mk
+include eco.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
