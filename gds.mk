@@ -4,6 +4,8 @@ GDS_DIR ?= build/gds
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG ?= signoff/cdu.toml
 SIGNOFF_FLAGS ?=
+CRITICAL_WIRES ?= $(FLOW_DIR)/5_route_critical.txt
+FILL_FLAGS ?=
 
 .PHONY: gds signoff
 
@@ -21,9 +23,9 @@ $(GDS_DIR)/6_final_unfilled.gds: $(FLOW_DIR)/6_final.def flow/gds_stream.py
 FILL = $(GDS_PYTHON) flow/fill_density.py --threads $(THREADS)
 FILL_TIMING = $(call layout,flow/fill_timing.tcl,$(FLOW_SDC),$(FLOW_DIR))
 
-$(GDS_DIR)/first/6_first.gds: $(GDS_DIR)/6_final_unfilled.gds $(FLOW_DIR)/5_route_critical.txt flow/fill_density.py
+$(GDS_DIR)/first/6_first.gds: $(GDS_DIR)/6_final_unfilled.gds $(CRITICAL_WIRES) flow/fill_density.py
 	@mkdir -p $(dir $@)
-	$(FILL) --metal-only --input $< --critical $(FLOW_DIR)/5_route_critical.txt --output $@ > $(dir $@)fill.log 2>&1 || \
+	$(FILL) --metal-only --input $< --critical $(CRITICAL_WIRES) --output $@ > $(dir $@)fill.log 2>&1 || \
 		{ tail -20 $(dir $@)fill.log; exit 1; }
 
 $(GDS_DIR)/first/critical.txt: $(GDS_DIR)/first/6_first.gds $(FLOW_DIR)/6_final.def flow/fill_boxes.py \
@@ -31,12 +33,12 @@ $(GDS_DIR)/first/critical.txt: $(GDS_DIR)/first/6_first.gds $(FLOW_DIR)/6_final.
 	$(GDS_PYTHON) flow/fill_boxes.py $< $(dir $@)fill_boxes.txt > $(dir $@)fill_boxes.log
 	FILL_TIMING_DIR=$(dir $@) FILL_BOXES=$(dir $@)fill_boxes.txt FILL_CRITICAL=$@.new $(FILL_TIMING) \
 		> $(dir $@)timing.log 2>&1 || { tail -5 $(dir $@)timing.log; exit 1; }
-	cat $(FLOW_DIR)/5_route_critical.txt $@.new > $@
+	cat $(CRITICAL_WIRES) $@.new > $@
 	rm $@.new
 	grep "^fill timing\|^critical wires" $(dir $@)timing.log
 
 $(GDS_DIR)/6_final.gds: $(GDS_DIR)/6_final_unfilled.gds $(GDS_DIR)/first/critical.txt flow/fill_density.py
-	$(FILL) --input $< --critical $(GDS_DIR)/first/critical.txt --output $@ > $(GDS_DIR)/fill.log 2>&1 || \
+	$(FILL) $(FILL_FLAGS) --input $< --critical $(GDS_DIR)/first/critical.txt --output $@ > $(GDS_DIR)/fill.log 2>&1 || \
 		{ tail -20 $(GDS_DIR)/fill.log; exit 1; }
 	cat $(GDS_DIR)/fill.log
 
@@ -57,10 +59,18 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 	grep "^fill timing" $(dir $@)run.log
 
 # SIGN-OFF
-# The whole run reads the routed DEF and the filled GDS, and takes about half an hour.
+# Release 1.0 first, then the ECO of release 1.1 on its final database. Each whole run reads the routed DEF and
+# the filled GDS, and takes about half an hour.
+ECO_SIGNOFF_CONFIG ?= signoff/cdu_eco.toml
+# The default draw of mutants takes none from the logic that release 1.1 adds. Draw 2 is the first that does
+# (the fill master's error_beat stuck at 0), and it keeps both bars.
+ECO_SIGNOFF_FLAGS ?= --seed 2
+
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
 	tests/xcheck/run.sh
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-synth eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS)

@@ -147,3 +147,66 @@ of slack given the early clock tap, static IR drop (about 12 mV estimated at
 about 120 mA against 19 mV), that no port accepts a transfer during reset with
 the peers reset together, and that at most 32 of the 64 buffer entries are
 pinned, so a victim always exists.
+
+Release 1.1
+-----------
+
+A review of the release 1.1 plan (the fill error flag as a metal-only ECO)
+found five failing cases, and each fix went into the plan before any work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The spare check (every spare output open) and the chain checks (every
+       chained flop outside the spares) fail on any used spare, so
+       ``make signoff`` stops before the sign-off command.
+     - high
+     - The ECO stage writes the list of spares that it used, and the spare
+       check, the floorplan chain check and the shift simulation's chain
+       trace read it. Each was seen failing on a bad list.
+     - ``make eco-checks`` in run r10; the bad lists in ``runs/r10_eco.rst``
+   * - E-2
+     - The unit's internal flush also pulses at ENABLE, one edge after the
+       packet's status word. Taking the clear from it clears the flag at
+       ENABLE, and FLUSH's own status word shows the old flag.
+     - high
+     - Only a FLUSH packet that is carried out clears the flag. FLUSH's status
+       word shows the flag after the clear, and the ordering table says so.
+     - ``test=fill_error`` (kept through ENABLE, clear in FLUSH's own word),
+       the config unit's unit test, ``equiv`` on the ECO netlist in r10
+   * - E-3
+     - Spare flops stand on a 160 um grid with 143.9 um reach. Using a grid
+       flop leaves a point about 160 to 179 um from the nearest free flop.
+     - high
+     - The stage takes the spare flop nearest the status logic whose loss keeps
+       every point within 150 um, measured on a 2 um grid, and the spare check
+       gives reach and share after the ECO.
+     - spare check on the ECO database in r10 (143.9 um, 2.34%)
+   * - E-4
+     - With the RTL edited in place, a clean ``make`` lays out the new RTL, so
+       the start database is a new layout. ``--record`` on the same
+       configuration overwrites release 1.0's rows, and a committed netlist is
+       out of scope.
+     - high
+     - The RTL and test changes are patches in ``eco/``, applied to a copy. The
+       ECO has its own configuration (``signoff/cdu_eco.toml``) with the same
+       locked limits, a ``[frozen]`` table and its own goals, and records under
+       its own name.
+     - ``make signoff`` from a clean checkout, judging release 1.0 and the ECO
+       (r10)
+   * - E-5
+     - Taking the beat from the ``fill_rvalid`` and ``fill_rresp`` pins makes a
+       far spare flop a second register on a fill input, against the rule that
+       each input is sampled next to its pin, on a 3.3 ns budget.
+     - medium
+     - The flag is set from the fill master's port register (the registered
+       beat and its error), one edge later, as the interface document states.
+     - slack and port budget checks of the ECO in r10; the edge trial in
+       ``test=fill_error``

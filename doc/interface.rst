@@ -263,9 +263,28 @@ Status word:
    * - ``[21:0]``
      - STATUS and all other commands: ``[21]`` every macro passed the last
        test (0 until a test has finished), ``[20]`` high dictionary loaded, ``[19]`` low dictionary loaded,
-       ``[18:0]`` zero. BIST_RESULT: failure bit of each macro (below).
+       ``[18]`` fill error seen (release 1.1, zero in release 1.0), ``[17:0]`` zero. BIST_RESULT: failure
+       bit of each macro (below).
 
 The state bits show the state after the packet has been carried out.
+
+Fill error flag
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds bit 18, fill error seen, so that the chip's supervisor can see
+over the configuration link that the flash returned an error. The flag is set
+by every fill beat with RRESP SLVERR or DECERR, line data and translation entries
+alike, also where no fetch response shows the error (a beat past a line's
+decoded end). It is cleared by reset and by a FLUSH packet that is carried out.
+Nothing else changes it: the flush at ENABLE, a refused FLUSH and traffic leave
+it as it is. BIST_RESULT keeps bit 18 as the failure bit of line-buffer macro 0.
+
+Take edge ``b`` as the edge at which the fill port takes the errored beat
+(``fill_rvalid`` and ``fill_rready`` high). The beat is then in the fill
+master's port register, and the flag is set at edge ``b+1``. A status word
+shows the state after the edge that loads it into the output register (the edge
+after which ``cfg_out_valid`` is high with that word), so every word loaded at
+edge ``b+1`` or later shows the flag, and a word loaded at edge ``b`` does not.
 
 BIST_RESULT bit order: bit ``2k`` is lane ``k``'s high dictionary and bit
 ``2k+1`` its low dictionary (bits 0 to 15), bits 16 and 17 are the translation
@@ -333,6 +352,22 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Refused with result 1.
    * - Two packets
      - Carried out and answered in order.
+   * - Errored fill beat and the building of a status word in the same cycle
+       (release 1.1)
+     - The word is loaded at edge ``b+1``, the edge that sets the flag, and
+       shows bit 18 set.
+   * - First status word after reset (release 1.1)
+     - Bit 18 is clear, also for a word that is taken in the first cycle after
+       reset ends.
+   * - FLUSH carried out while the fill error flag is set (release 1.1)
+     - The flag is cleared, and FLUSH's own status word shows bit 18 clear, as
+       its state bits show the state after the packet.
+   * - FLUSH refused while the fill error flag is set (release 1.1)
+     - The flag stays set, and the status word (result 1) shows it.
+   * - Errored fill beat in the cycle in which a FLUSH is carried out
+       (release 1.1)
+     - The beat wins and the flag stays set. This cannot happen at the ports,
+       because FLUSH is taken only while idle, with no fill read outstanding.
 
 Reset
 -----

@@ -97,7 +97,8 @@ Units
        outstanding, no 4 KB crossing. Lines that follow each other in flash are
        merged into one stream, split into bursts at 16 beats and at 4 KB
        boundaries. Entry beats go to the translation unit, line beats to the line
-       aligner. RRESP travels with every beat.
+       aligner. RRESP travels with every beat. From release 1.1 the port
+       register's beat and its error also go to the configuration unit.
    * - ``line_aligner``
      - Cuts each line's bytes out of the beat stream into a 272-bit window with
        one error bit per byte.
@@ -115,7 +116,8 @@ Units
        registers next to the fetch pins.
    * - ``config_unit``
      - Configuration packets, dictionary loads (written to every lane's copy),
-       table base, enable, disable, flush, status.
+       table base, enable, disable, flush, status, and from release 1.1 the fill
+       error flag of the status word.
    * - ``memory_bist``
      - March C- over all macros through their BIST ports, in three groups by
        shape, with a failure bit per macro.
@@ -219,6 +221,11 @@ beats:
      - 1
      - Low for line 15 read as 34 bytes. The next descriptor is then never
        contiguous.
+
+Fill master to configuration unit (release 1.1): ``error_beat``, high while the
+port register holds a valid beat whose RRESP was SLVERR or DECERR. It comes from
+the port register alone, so the fill inputs keep their one port register and
+their budget.
 
 Line aligner to slot locator: ``window_valid``, ``window_data[271:0]`` (line
 byte ``b`` at bits ``[8b+7:8b]``), ``window_byte_error[33:0]``,
@@ -368,3 +375,15 @@ Power and test
   within 150 um of every point of the core.
 * The memory test covers all 22 macros and reports a failure bit for each. It
   must pass on the final netlist, and a run with a faulty macro model must fail.
+
+Releases
+--------
+
+* Release 1.0 is the layout of the frozen RTL.
+* Release 1.1 adds the fill error flag (status bit 18 in the interface
+  document) as a change of the metal and via layers alone, on the spare cells of
+  release 1.0. Its RTL, bench and model are those of release 1.0 with the
+  patches in ``eco/``. Every cell keeps its place and size, and the spares that
+  the change connects stop counting as spares, so the free ones must still make
+  up 2% of instances and keep a spare flop within 150 um of every point of the
+  core.

@@ -44,26 +44,24 @@ diff -ruN a/rtl/config_unit.sv b/rtl/config_unit.sv
  );
  
    localparam logic [3:0] ENABLE      = 4'h1;
-@@ -257,6 +260,24 @@
+@@ -257,6 +260,22 @@
      dict_write_data    <= word[15:0];
    end
  
 +  // FILL ERROR FLAG
 +  // Only a FLUSH packet that is carried out clears the flag, not the flush at
 +  // ENABLE. An errored beat in the same cycle wins, so that no error is lost.
++  // The status word takes the next value with the reset in it, which is what
++  // the register loads.
 +  logic fill_error_seen;
 +  logic fill_error_clear;
 +  logic fill_error_next;
 +
 +  assign fill_error_clear = consume && is_command && command == FLUSH && command_allowed;
-+  assign fill_error_next  = fill_error_beat || fill_error_seen && !fill_error_clear;
++  assign fill_error_next  = !reset_q && (fill_error_beat || fill_error_seen && !fill_error_clear);
 +
 +  always_ff @(posedge clk) begin
-+    if (reset_q) begin
-+      fill_error_seen <= 1'b0;
-+    end else begin
-+      fill_error_seen <= fill_error_next;
-+    end
++    fill_error_seen <= fill_error_next;
 +  end
 +
    // STATUS WORD

@@ -362,6 +362,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--critical", required=True, help="wires of the critical nets, from the routed stage")
     parser.add_argument("--metal-only", action="store_true", help="fill Metal1 to Metal5 alone, for timing")
+    parser.add_argument("--activ-from", help="filled GDS whose Activ fill is kept, for a metal-only change")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -375,6 +376,8 @@ def main():
     names = ["Metal2", "Activ", "Metal1", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
     if args.metal_only:
         names = [name for name in names if name in METAL_LAYERS]
+    if args.activ_from:
+        names.remove("Activ")
     folder = tempfile.mkdtemp(prefix="fill_", dir=os.path.dirname(os.path.abspath(args.output)))
     with multiprocessing.Pool(min(args.threads, len(names))) as pool:
         results = pool.map(fill_one, [(name, args.input, folder, args.critical) for name in names])
@@ -389,6 +392,21 @@ def main():
     os.rmdir(folder)
     if len(layout.top_cells()) != 1:
         sys.exit("merging the fill made a second top cell")
+
+    # KEPT ACTIV FILL
+    # A metal-only change keeps the base layers, so the Activ fill is copied shape for shape from the GDS that
+    # it changes. The cells under it are the same, which the caller checks.
+    if args.activ_from:
+        base = db.Layout()
+        base.read(args.activ_from)
+        if base.dbu != layout.dbu or base.top_cell().name != top.name:
+            sys.exit(f"{args.activ_from} has another top cell or unit")
+        kept = db.Region(base.top_cell().begin_shapes_rec(base.layer(1, FILL_DATATYPE)))
+        if kept.is_empty():
+            sys.exit(f"{args.activ_from} has no Activ fill")
+        top.shapes(layout.layer(1, FILL_DATATYPE)).insert(kept)
+        print(f"{'Activ':10s} {kept.count():9d} shapes  {100 * kept.area() * layout.dbu ** 2 / die_area:5.1f}% of the "
+              f"die kept from {args.activ_from}")
 
     # The L-shaped die outline is copied to the place-and-route boundary, which the density rules take as
     # the chip area. Without it they divide by the bounding box, notch included.

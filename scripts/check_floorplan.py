@@ -163,6 +163,19 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_used_spares(path):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) > 1:
+                raise ValueError(f"{path} line {number} holds more than one name: {line.strip()}")
+            names.append(words[0])
+    return names
+
+
 def read_netlist_masters(path):
     counts = defaultdict(int)
     pattern = re.compile(r"^\s*((?:sg13g2|RM_IHPSG13)\w*)\s+\S+\s*\(")
@@ -513,7 +526,7 @@ def check_regions(report, design, sizes, settings, boxes):
                  else f"over the limit: {', '.join(dense)}")
 
 
-def check_chains(report, design):
+def check_chains(report, design, used=None):
     drivers = {}
     sinks = defaultdict(list)
     ports = defaultdict(set)
@@ -572,10 +585,32 @@ def check_chains(report, design):
                  else f"chains {broken} do not run from scan_in to scan_out (lengths {lengths})")
     flops = sum(1 for name, component in design["components"].items()
                 if component["master"].startswith("sg13g2_sdf") and not name.startswith("spare_"))
+
+    # USED SPARE FLOPS
+    # A spare flop that the ECO connected is a scan flop like any other. Free spare flops stay out of the chains.
+    left_out = "spares left out"
+    if used is not None:
+        spares = {name for name in design["components"] if name.startswith(("spare_flop_", "spare_gate_"))}
+        unknown = sorted(set(used) - spares)
+        report.check("used spare list", not unknown, f"{len(set(used))} names, each a spare flop or gate of the DEF"
+                     if not unknown else f"{len(unknown)} names are no spare flop or gate of the DEF, such as "
+                     f"{', '.join(unknown[:4])}")
+        used_flops = {name for name in set(used) & spares
+                      if design["components"][name]["master"].startswith("sg13g2_sdf")}
+        missing = sorted(used_flops - chained)
+        free = sorted(name for name in chained if name.startswith("spare_") and name not in used_flops)
+        report.check("used spare flops in chains", not missing and not free,
+                     f"{len(used_flops)} used spare flops in chains, no free spare flop in a chain"
+                     if not missing and not free
+                     else f"{len(missing)} used spare flops outside the chains {missing[:4]}, "
+                     f"{len(free)} free spare flops in a chain {free[:4]}")
+        flops += len(used_flops)
+        left_out = f"{len(used_flops)} used spare flops counted, free spares left out"
+
     plain = sum(1 for component in design["components"].values() if re.match(r"sg13g2_df", component["master"]))
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1 and sum(lengths) == flops
     report.check("scan balance", balanced and plain == 0,
-                 f"{sum(lengths)} of {flops} scan flops in chains (spares left out), lengths within one, "
+                 f"{sum(lengths)} of {flops} scan flops in chains ({left_out}), lengths within one, "
                  f"{plain} flops without scan")
 
 
@@ -586,7 +621,15 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings file")
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
     parser.add_argument("--no-chains", action="store_true", help="skip the scan chain checks (floorplan DEF)")
+    parser.add_argument("--used-spares", help="spare instances that an ECO connected, one a line")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="only the scan chain checks, for a final DEF whose fill and decap the others count")
     arguments = parser.parse_args()
+    if arguments.used_spares and arguments.no_chains:
+        parser.error("--used-spares only applies to the scan chain checks")
+    if arguments.chains_only and arguments.no_chains:
+        parser.error("--chains-only and --no-chains leave nothing to check")
+    used = None if arguments.used_spares is None else read_used_spares(arguments.used_spares)
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -596,6 +639,10 @@ def main():
     design = read_def(arguments.def_path)
 
     report = Report()
+    if arguments.chains_only:
+        check_chains(report, design, used)
+        print(f"floorplan check: {report.failures} failed")
+        return 1 if report.failures else 0
     outline = check_outline(report, design, settings)
     core = core_outline(settings, outline)
     check_utilization(report, design, sizes, arguments.netlist, settings, core)
@@ -606,7 +653,7 @@ def main():
     check_routing(report, design, settings, arguments.flow)
     check_regions(report, design, sizes, settings, boxes)
     if not arguments.no_chains:
-        check_chains(report, design)
+        check_chains(report, design, used)
 
     print(f"floorplan check: {report.failures} failed")
     return 1 if report.failures else 0

@@ -36,7 +36,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--bars", help="comma-separated figures to hold, for a stage that has only these")
     arguments = parser.parse_args()
+    bars = BARS
+    if arguments.bars:
+        names = arguments.bars.split(",")
+        unknown = [name for name in names if name not in {bar[0] for bar in BARS}]
+        if unknown:
+            print(f"FAIL  no bar for {', '.join(unknown)}")
+            return 1
+        bars = [bar for bar in BARS if bar[0] in names]
 
     summary = Path(arguments.summary)
     if not summary.exists():
@@ -52,7 +61,7 @@ def main():
 
     listed = pending_checks(Path(arguments.pending))
     failed = 0
-    for name, check, holds, label in BARS:
+    for name, check, holds, label in bars:
         if name not in figures:
             print(f"FAIL  {label}: {name} is missing from {summary}")
             failed += 1

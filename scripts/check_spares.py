@@ -78,6 +78,19 @@ def read_def(path):
     return units, die, components, connections
 
 
+def read_used_spares(path):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) > 1:
+                raise ValueError(f"{path} line {number} holds more than one name: {line.strip()}")
+            names.append(words[0])
+    return names
+
+
 def inside(polygon, xs, ys):
     # Even-odd rule on the vertical edges of a rectilinear outline.
     count = numpy.zeros(xs.shape, dtype=bool)
@@ -115,7 +128,9 @@ def largest_distance(die, flops):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
+    parser.add_argument("--used-spares", help="spare instances that an ECO connected, one a line")
     arguments = parser.parse_args()
+    listed = None if arguments.used_spares is None else read_used_spares(arguments.used_spares)
 
     lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
                        "sg13g2_stdcell.lef")
@@ -134,10 +149,27 @@ def main():
     spares = {name: components[name] for name in logic if SPARE_NAME.match(name)}
     flops = {name: place for name, place in spares.items() if name.startswith("spare_flop_")}
     gates = {name: place for name, place in spares.items() if name.startswith("spare_gate_")}
+
+    # USED SPARES
+    # Spares that the ECO connected count as logic from here on, so they leave the share and the reach.
+    taken = {}
+    if listed is not None:
+        unknown = sorted({name for name in listed if name not in flops and name not in gates})
+        report("used spare list", not unknown,
+               f"{len(set(listed))} names in {arguments.used_spares}, each a spare flop or gate of the DEF"
+               if not unknown else f"{len(unknown)} names are no spare flop or gate of the DEF, such as "
+               f"{', '.join(unknown[:4])}")
+        taken = {name: flops.get(name) or gates.get(name) for name in sorted(set(listed)) if name not in unknown}
+        for name, (master, x, y) in taken.items():
+            print(f"INFO  used spare {name}: {master} at ({x / units:.2f}, {y / units:.2f})")
+        flops = {name: place for name, place in flops.items() if name not in taken}
+        gates = {name: place for name, place in gates.items() if name not in taken}
+
     share = (len(flops) + len(gates)) / len(logic) if logic else 0.0
+    after = "" if listed is None else f", {len(taken)} used spares left out"
     report("spare share", share >= SPARE_SHARE,
            f"{len(gates)} gates and {len(flops)} flops in {len(logic)} instances without fill, decap and "
-           f"diodes = {100 * share:.2f}% (at least {100 * SPARE_SHARE:.0f}%)")
+           f"diodes = {100 * share:.2f}% (at least {100 * SPARE_SHARE:.0f}%){after}")
 
     # TIED INPUTS AND OPEN OUTPUTS
     used = []
@@ -157,6 +189,23 @@ def main():
     report("spare inputs", not floating, "every spare input is tied" if not floating
            else f"{len(floating)} spare inputs are open, such as {', '.join(floating[:4])}")
 
+    if listed is not None:
+        idle = []
+        open_inputs = []
+        for name, (master, _, _) in taken.items():
+            pins = directions.get(master)
+            if not pins:
+                raise ValueError(f"{master} of {name} is not in the cell LEF")
+            connected = connections.get(name, set())
+            if not any(direction == "OUTPUT" and pin in connected for pin, direction in pins.items()):
+                idle.append(name)
+            open_inputs += [f"{name}/{pin}" for pin, direction in pins.items()
+                            if direction == "INPUT" and pin not in connected]
+        report("used spare outputs", not idle, f"each of the {len(taken)} used spares drives a net" if not idle
+               else f"{len(idle)} listed spares drive no net, such as {', '.join(idle[:4])}")
+        report("used spare inputs", not open_inputs, "every input of a used spare is connected" if not open_inputs
+               else f"{len(open_inputs)} inputs of used spares are open, such as {', '.join(open_inputs[:4])}")
+
     # REACH OF A SPARE FLOP
     if not flops:
         report("spare flop reach", False, "no spare flops")
@@ -166,8 +215,9 @@ def main():
             width, height = sizes[master]
             centres.append((x / units + width / 2, y / units + height / 2))
         distance, (worst_x, worst_y) = largest_distance(die, centres)
+        kind = "spare flop" if listed is None else "free spare flop"
         report("spare flop reach", distance <= FLOP_REACH_UM,
-               f"every point of the outline within {distance:.1f} um of a spare flop, farthest at "
+               f"every point of the outline within {distance:.1f} um of a {kind}, farthest at "
                f"({worst_x:.0f}, {worst_y:.0f}) (at most {FLOP_REACH_UM:.0f} um)")
 
     print(f"spare check: {failures} failed")

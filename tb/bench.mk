@@ -5,7 +5,8 @@ PYTHON ?= python3
 include $(ROOT)/tools/sim.mk
 
 # SOURCES
-design_list = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+DESIGN ?= design.json
+design_list = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

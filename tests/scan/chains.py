@@ -41,6 +41,19 @@ def read_netlist(path):
     return instances, loads, aliases
 
 
+def read_used_spares(path):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) > 1:
+                raise ValueError(f"{path} line {number} holds more than one name: {line.strip()}")
+            names.append(words[0])
+    return names
+
+
 def next_stage(net, end, instances, loads):
     # The next scan flop or the scan output behind a net, through the buffers and inverters that repair added.
     frontier = [(net, 0)]
@@ -88,6 +101,7 @@ def scan_enable_tree(instances, loads):
     depth = 0
     widest = 0
     enables = defaultdict(int)
+    reached = set()
     level = ["scan_en"]
     while level:
         following = []
@@ -100,17 +114,21 @@ def scan_enable_tree(instances, loads):
                     following.append(pins.get("X", pins.get("Y")))
                 else:
                     enables[pin] += 1
+                    if pin == "SCE":
+                        reached.add(name)
         if following:
             depth += 1
         level = following
-    return buffers, depth, widest, dict(enables)
+    return buffers, depth, widest, dict(enables), reached
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", required=True, help="file for the chain lengths")
+    parser.add_argument("--used-spares", help="spare instances that an ECO connected, one a line")
     arguments = parser.parse_args()
+    used = None if arguments.used_spares is None else set(read_used_spares(arguments.used_spares))
 
     instances, loads, aliases = read_netlist(arguments.netlist)
     failures = 0
@@ -132,19 +150,47 @@ def main():
                else f"{len(flops)} flops, then {problem}")
     scan_flops = [name for name, (master, _) in instances.items()
                   if SCAN_FLOPS.match(master) and not SPARE.match(name)]
+
+    # USED SPARE FLOPS
+    # A spare flop that the ECO connected joins the scan flops. Free spare flops stay out of the chains.
+    used_flops = set()
+    left_out = "spare flops left out"
+    if used is not None:
+        spares = {name for name in instances if name.startswith(("spare_flop_", "spare_gate_"))}
+        unknown = sorted(used - spares)
+        report("used spare list", not unknown, f"{len(used)} names, each a spare flop or gate of the netlist"
+               if not unknown else f"{len(unknown)} names are no spare flop or gate of the netlist, such as "
+               f"{', '.join(unknown[:4])}")
+        used_flops = {name for name in used & spares if SCAN_FLOPS.match(instances[name][0])}
+        missing = sorted(used_flops - chained)
+        free = sorted(name for name in chained if SPARE.match(name) and name not in used_flops)
+        report("used spare flops in chains", not missing and not free,
+               f"{len(used_flops)} used spare flops in chains, no free spare flop in a chain"
+               if not missing and not free
+               else f"{len(missing)} used spare flops outside the chains {missing[:4]}, "
+               f"{len(free)} free spare flops in a chain {free[:4]}")
+        scan_flops += sorted(used_flops)
+        left_out = f"{len(used_flops)} used spare flops counted, free spare flops left out"
     report("chain balance", max(lengths) - min(lengths) <= 1 and len(chained) == len(scan_flops),
            f"lengths {min(lengths)} to {max(lengths)}, {len(chained)} of {len(scan_flops)} scan flops in chains "
-           f"(spare flops left out)")
+           f"({left_out})")
 
     # SCAN ENABLE TREE
-    buffers, depth, widest, enables = scan_enable_tree(instances, loads)
+    buffers, depth, widest, enables, reached = scan_enable_tree(instances, loads)
     report("scan_en tree", buffers > 0 and widest <= FANOUT_LIMIT,
            f"{buffers} buffers in {depth} levels, largest fanout {widest}, drives "
            + ", ".join(f"{count} {pin}" for pin, count in sorted(enables.items())))
     sce_pins = sum(1 for name, (master, pins) in instances.items()
-                   if SCAN_FLOPS.match(master) and not SPARE.match(name))
+                   if SCAN_FLOPS.match(master) and not SPARE.match(name)) + len(used_flops)
+    outside = "outside the spares" if used is None else "with the used spares"
     report("scan_en reach", enables.get("SCE", 0) >= sce_pins,
-           f"{enables.get('SCE', 0)} SCE pins reached, {sce_pins} scan flops outside the spares")
+           f"{enables.get('SCE', 0)} SCE pins reached, {sce_pins} scan flops {outside}")
+    if used is not None:
+        unreached = sorted(used_flops - reached)
+        report("used spare scan_en", not unreached,
+               f"the SCE pin of each of the {len(used_flops)} used spare flops is on the scan_en tree"
+               if not unreached else f"{len(unreached)} used spare flops without scan_en, such as "
+               f"{', '.join(unreached[:4])}")
 
     with open(arguments.plusargs, "w") as handle:
         handle.write(" ".join(f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)) + "\n")

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: tests/scan/run.sh [NETLIST], with the final netlist of the flow as the default.
+# Usage: tests/scan/run.sh [NETLIST], with the final netlist of the flow as the default. USED_SPARES names the
+# list of spares that an ECO connected.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 netlist=$(realpath "${1:-$root/build/flow/6_final.v}")
@@ -12,7 +13,7 @@ fi
 
 # TRACE
 # The simulation runs even when the trace fails, so that a broken chain shows in both.
-python3 "$here/chains.py" "$netlist" --plusargs "$build/plusargs.txt"
+python3 "$here/chains.py" "$netlist" --plusargs "$build/plusargs.txt" ${USED_SPARES:+--used-spares "$USED_SPARES"}
 traced=$?
 [ -s "$build/plusargs.txt" ] || exit 1
 
