@@ -123,8 +123,8 @@ ECO_HANDOFF_MAKE = USED_SPARES=$(abspath $(ECO_FLOW))/used_spares.txt DESIGN=$(E
 eco-handoff: eco-gds $(ECO_DIR)/design.json
 	$(ECO_HANDOFF_MAKE) handoff
 
-# The ECO changes no pin, obstruction or outline, so its LEF must equal release 1.0's.
+# The ECO changes no pin, obstruction or outline, so its LEF must equal release 1.0's. The database read back
+# from DEF lists the supply pins first, so the two are compared pin by pin.
 eco-handoff-check: $(HANDOFF_DIR)/cdu.lef
 	$(ECO_HANDOFF_MAKE) handoff-check
-	cmp $(HANDOFF_DIR)/cdu.lef $(ECO_HANDOFF)/cdu.lef
-	@echo "release 1.1 LEF equals release 1.0's"
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF_DIR)/cdu.lef $(ECO_HANDOFF)/cdu.lef

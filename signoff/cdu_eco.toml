@@ -16,13 +16,13 @@ layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via
 except = [
     "u_fill_master.error_beat*", "u_config_unit.fill_error_*", "u_config_unit.status_bit_18", "spare_tie_*",
     "u_fill_master.port_valid", "u_fill_master.port_error", "u_config_unit.word[29]", "u_config_unit._0070_",
-    "u_config_unit._0174_", "u_config_unit._0175_", "u_config_unit._0185_", "u_config_unit._0261_", "net30346",
-    "net7279", "_0221_", "net22727", "u_line_assembler.hub_line[65]",
+    "u_config_unit._0174_", "u_config_unit._0175_", "u_config_unit._0085_", "net6079", "u_config_unit._0261_",
+    "net30346", "net7279", "_0221_", "net22727", "u_line_assembler.hub_line[65]",
 ]
 reason = """release 1.1 is a metal and via change on the spare cells of release 1.0. The ECO stage routes only the nets \
 whose pins changed, which the list names: the new nets of the flag, the tie nets that the used spares left, the \
-fill master's port register outputs, the config unit's reset, command and flush terms, the idle term's quiet \
-input, the BIST_RESULT select and failure bit 18 that moved to the status mux, the scan_en leaf and the scan \
+fill master's port register outputs, the config unit's inverted reset, command bit 29, the command decode, the \
+inputs of the consumption and idle terms, the BIST_RESULT select and failure bit 18 that moved to the status mux, the scan_en leaf and the scan \
 chain net that the flag's flop joins. Every other net keeps its wiring"""
 
 [[macro]]
