@@ -128,3 +128,10 @@ eco-handoff: eco-gds $(ECO_DIR)/design.json
 eco-handoff-check: $(HANDOFF_DIR)/cdu.lef
 	$(ECO_HANDOFF_MAKE) handoff-check
 	$(PYTHON) scripts/compare_lef.py $(HANDOFF_DIR)/cdu.lef $(ECO_HANDOFF)/cdu.lef
+
+# PICTURE
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/6_final.def
+	mkdir -p doc/images
+	$(PYTHON) flow/draw_eco.py --def $< --nets $(ECO_FLOW)/eco_nets.txt --spares $(ECO_FLOW)/used_spares.txt \
+		--output doc/images/cdu_eco.png

@@ -5,7 +5,30 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r09 unless a line names another run.
+views of run r09 unless a line names another run. Run r10 rebuilt release 1.0 with a final DEF equal to r09's.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the block's function in one place: status bit 18 of the configuration link now reports
+that the flash returned an error on a fill read (Catania-CDU interface, Fill error flag). The chip's supervisor
+reads it with a STATUS packet and clears it with FLUSH. Nothing else changes for the chip:
+
+* ports, pin shapes, pin order, outline, obstructions and supply taps are those of release 1.0, and
+  ``make eco-handoff-check`` compares the two LEF files pin by pin and finds them equal;
+* the change is on the metal and via layers alone, on spare cells of release 1.0, so the base layers and the
+  Activ fill are release 1.0's, and the metal fill was drawn again;
+* one spare flop joined scan chain 2, which now holds 1,271 flops like chains 0 and 1; ``cdu_scan.def`` of
+  release 1.1 lists it, and 143 spare flops stay out of the chains;
+* the clock tree is unchanged, because the spare flop was already one of its sinks.
+
+``make eco-handoff`` builds the views of release 1.1 into ``build/eco/handoff``, with the same files and
+read-back checks as release 1.0 (run r10). All pass: the LEF against the final DEF (16 of 16 checks), the timing
+models against the block's own timing within 10 ps (largest difference 3.4 ps, as in release 1.0), the SDC of
+both modes in all six mode and corner sessions, and the scan DEF against the netlist (8 chains, 10,163 flops).
+On the release 1.1 netlist the scan shift passes through every chain, and the memory test passes and the three
+faulty-macro runs fail as they must, with release 1.1's bench. The clock insertion figures are release 1.0's
+within 1 ps (slow corner: registers 1.439 / 1.574 / 1.745 ns, SRAM pins 1.018 / 1.301 / 1.471 ns).
 
 Views
 -----
@@ -249,7 +272,8 @@ The chip's test controller drives them as follows:
 * drop ``scan_en`` for the capture cycles, which run at speed in the ``func`` mode,
 * shift the response out while the next pattern goes in.
 
-Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 144 spare flops are in no chain.
+Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 144 spare flops are in no chain
+(release 1.1: 143, and chain 2 holds the fill error flag's flop).
 ``cdu_scan.def`` gives each chain with its own partition (``chain0`` to ``chain7``), ``START PIN scan_in[k]``,
 ``STOP PIN scan_out[k]`` and its flops in shift order (``ORDERED``, ``SCD`` in and ``Q`` out). The buffers and
 inverter pairs on the chain nets are not listed, and no chain inverts.

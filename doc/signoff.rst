@@ -4,7 +4,16 @@ Catania-CDU sign-off
 Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` streams
 ``build/flow/6_final.def`` into ``build/gds/6_final_unfilled.gds`` and adds the metal and active fill to give
 ``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
-``signoff/cdu.toml``. Rows for every check that still fails stand in ``signoff/pending``.
+``signoff/cdu.toml``. Rows for every check that still fails stand in ``signoff/pending``. It then builds release
+1.1, the ECO on release 1.0's final database, and runs the command on ``signoff/cdu_eco.toml``, which includes
+the same locked limits, compares the layout with release 1.0's (``[frozen]``) and draws mutants with
+``--seed 2`` (Catania-CDU verification, Release 1.1). Release 1.1's GDS keeps release 1.0's Activ fill and
+draws the metal fill again in the same two passes.
+
+Run r10 (``make signoff`` from a clean checkout of commit 3abe384, 69 minutes) gave release 1.0 the figures of
+r09 below, and release 1.1 ``SIGNOFF OPEN cdu_eco (not signed off): 29 passed; open: drc``, with the same six
+density rules on the notch windows open, frozen passing with no cell added, removed, resized or moved and 45
+nets rerouted, setup +0.173 ns and hold +0.068 ns. ``runs/r10_eco.rst`` has its report lines.
 
 The last whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ends ``SIGNOFF
 OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's

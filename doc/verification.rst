@@ -431,3 +431,67 @@ Results of the last runs, on the RTL at commit b1f58e2:
    * - ``tests/xcheck/run.sh``
      - 6,607 edges judged, none with an unknown control output, 109
        responses (4 with the error), 19 status words
+
+Release 1.1
+-----------
+
+Release 1.1 adds status bit 18, the fill error flag (Catania-CDU interface, Fill
+error flag). Its bench and model changes are ``eco/bench.patch``, applied with
+the RTL patch to a copy of the sources (``make eco-source``), and the sign-off
+configuration ``signoff/cdu_eco.toml`` reads that copy.
+
+* The model gains the flag, stepped one edge at a time, and the bit 21 to 0
+  field of every status word. ``tests/test_model.py`` has five more tests of it.
+* Every run checks bit 18 of every status word but BIST_RESULT's against the
+  flag as it stands after the edge that loaded the word, from every fill beat
+  taken with RRESP bit 1 set. Bits 17 to 0 are still checked as zero.
+* ``+test=fill_error``, the twelfth run, sets the flag by an errored line beat,
+  an errored translation entry and an errored beat past line 15's decoded end
+  (the line itself is returned without error), keeps it through DISABLE,
+  ENABLE, traffic, a refused FLUSH and the memory test (BIST_RESULT bit 18
+  stays 0), and clears it by FLUSH and by reset: reset alone, reset in the
+  middle of traffic, and a STATUS whose word is taken in the first cycle after
+  reset ends. It moves an errored beat against a stream of STATUS packets one
+  cycle at a time until one word is loaded at the beat's edge ``b`` (bit 18
+  clear) and one at ``b+1`` (bit 18 set), and fails if 16 trials do not give
+  both.
+* The config unit's unit test drives ``fill_error_beat`` and checks the flag
+  set, kept through ENABLE and a refused FLUSH, cleared only by a FLUSH that is
+  carried out, and an errored beat at the FLUSH's load edge winning over it.
+  The fill master's unit test checks the new ``error_beat`` output.
+
+Faults planted by hand in a scratch copy of the patched RTL, each caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs
+   * - A refused FLUSH clears the flag
+     - random seeds 1 and 2, fill_error; config unit unit test
+   * - ENABLE clears the flag
+     - random seeds 1 and 2, errors, translation, fill_error; config unit unit
+       test
+   * - Entry beats never set the flag
+     - random seed 2, fill_error; fill master unit test
+   * - A FLUSH wins over a beat in the same cycle
+     - config unit unit test (the case cannot arise at the ports)
+   * - The flag is set one edge early
+     - fill_error (the edge trial)
+   * - The flag is set one edge late
+     - random seeds 1 and 2, fill_error
+   * - The flag is ORed into BIST_RESULT bit 18
+     - random seed 2, fill_error
+
+Release 1.0's bench fails on the patched RTL, as it must: random seeds 1 and 2,
+errors and translation read bit 18 set where they expect 0.
+
+The default mutant draw on the patched RTL draws no mutant in the new logic
+(29 of 30 and 18 of 20 caught, the three survivors above). Draw 2 (``--seed 2``)
+is the first that does, the fill master's ``error_beat`` stuck at 0, caught by
+``test=errors``, and keeps both bars (27 of 30, 18 of 20), so the ECO's
+sign-off runs with it. Draw 3 misses the bar over all modules with 24 of 30:
+its six survivors all lie in release 1.0 logic (``clock_gate``, ``memory_bist``,
+``line_tags``, ``slot_locator`` and ``fill_master``), and no test was added for
+them. Coverage on the patched RTL is 100% of lines and 99.74% of branches, the
+new logic fully reached.

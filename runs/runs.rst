@@ -116,10 +116,31 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.201
      - r09_closure.rst
+   * - r10a to r10h
+     - release 1.1 ECO stage trials on release 1.0's final database (flow timing, some with sign-off's frozen
+       check)
+     - -3.480 to +0.136 (flow)
+     -
+     - +0.033 to +0.040 (flow)
+     -
+     - 0 to 2 (router, at spare pins)
+     - 1.201
+     - r10_eco.rst
+   * - r10
+     - whole ``make signoff`` from a clean checkout: release 1.0 again (equal to r09), then the ECO of release
+       1.1, both OPEN on the notch windows
+     - +0.173 (sign-off, both releases); +0.136 (flow)
+     - 0
+     - +0.065 (1.0), +0.068 (1.1) (sign-off)
+     - 5 (first route, release 1.0)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.201
+     - r10_eco.rst
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit b1f58e2, the RTL of run r08. A later change of ``rtl/`` needs a reason from a
 report, a review or a failing test, and is recorded here with that reason and its run. Run r09 made no change
-of ``rtl/``.
+of ``rtl/``. Release 1.1 leaves ``rtl/`` as it is: its change is the patch ``eco/rtl.patch``, applied to a copy
+(run r10).

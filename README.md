@@ -9,43 +9,46 @@ core's fetch unit in the notch, with 54,191 synthesized cells and 22 SRAM macros
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** The whole sign-off run r09, `make signoff` from a clean checkout of commit
-0bf7ef3, ends SIGNOFF OPEN: every check passes in both modes except DRC, which fails six density rules on the
-800 um fill windows that lie in the notch. The kit's density deck judges those windows over their whole area,
-empty notch included, so they are listed in `signoff/pending` as a fault of the command ("tool:"), and our own
-check of the same windows over the part inside the outline stands in for them. The project's own target of no
-global-route overflow before detailed routing is missed by 5 gcell edges (listed as well). The RTL is frozen at
-commit b1f58e2. Release 1.0 is described below.
+**The design is not signed off.** Run r10, `make signoff` from a clean checkout of commit 3abe384, rebuilds
+release 1.0 (the layout of r09, equal byte for byte) and release 1.1, a metal-only ECO that adds a flash-read
+error flag to the status word on the spare cells of release 1.0. Both end SIGNOFF OPEN: every check passes in
+both modes except DRC, which fails six density rules on the 800 um fill windows that lie in the notch. The kit's
+density deck judges those windows over their whole area, empty notch included, so they are listed in
+`signoff/pending` as a fault of the command ("tool:"), and our own check of the same windows over the part inside
+the outline stands in for them. The project's own target of no global-route overflow before detailed routing is
+missed by 5 gcell edges (listed as well). The RTL of release 1.0 is frozen at commit b1f58e2; release 1.1 is that
+RTL with the patches in `eco/`. Both releases are described below.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). r09 is the layout of commit 0bf7ef3, built from an
 empty build folder with eight threads and judged by the whole `signoff run signoff/cdu.toml --record` in both
-modes on the routed DEF and the filled GDS. "Bench" is the sign-off command's bench check on the RTL.
+modes on the routed DEF and the filled GDS. r10 rebuilt it with the same figures and then judged release 1.1 by
+`signoff run signoff/cdu_eco.toml --seed 2 --record`, whose figures stand in the last column but one. "Bench" is the sign-off command's bench check on the RTL.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.173 ns (sign-off) | r09 | met |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.065 ns (fast corner) | r09 | met |
-| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.108 ns setup, +0.092 ns hold | r09, `make fill-timing` | met |
-| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.79 ns setup, +0.065 ns hold | r09 | met |
-| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r09 | met |
-| Hit latency | <= 5 cycles | 5 | bench, r09 | met |
-| Miss latency, translation cached | <= 11 cycles | 10 | bench, r09 | met |
-| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r09 | met |
-| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | r09 | met |
-| Starting utilization | 56% | 55.8% of the L core | r09, floorplan check | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routing check passes with Metal5 as top layer | r09 | met |
-| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.64% (7.64 mV on VSS, 7.42 mV on VDD) at 88.9 mW | r09 | met |
-| Antenna violations | 0 | 0 | r09 | met |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch | r09 | open (tool) |
-| Global-route overflow before detailed routing | 0 | 5 gcell edges (204 on r08); the detailed router closes them | r09 | open |
-| Decap | >= 5% of row area | 5.54% (9,299 decap cells) | r09 | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r09 | met |
-| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r09 | met |
-| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r09, `tests/bist_fault` | met |
-| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r09 | met |
-| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes (49,164 without buffers and ties, as the size check counts) | r09 | met |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (r10) | State |
+|---|---|---|---|---|---|
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.173 ns (sign-off) | r09 | +0.173 ns (sign-off) | met |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.065 ns (fast corner) | r09 | +0.068 ns (fast corner) | met |
+| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.108 ns setup, +0.092 ns hold | r09, `make fill-timing` | +0.108 ns setup, +0.094 ns hold | met |
+| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.79 ns setup, +0.065 ns hold | r09 | +11.79 ns setup, +0.068 ns hold | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r09 | sdc, clocks and slack pass | met |
+| Hit latency | <= 5 cycles | 5 | bench, r09 | 5 | met |
+| Miss latency, translation cached | <= 11 cycles | 10 | bench, r09 | 10 | met |
+| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r09 | 83.33 | met |
+| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | r09 | unchanged (frozen) | met |
+| Starting utilization | 56% | 55.8% of the L core | r09, floorplan check | unchanged | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | r09 | routing check passes | met |
+| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.64% (7.64 mV on VSS, 7.42 mV on VDD) at 88.9 mW | r09 | 0.64% at 88.93 mW | met |
+| Antenna violations | 0 | 0 | r09 | 0 | met |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch | r09 | LVS clean; DRC fails the same six rules | open (tool) |
+| Global-route overflow before detailed routing | 0 | 5 gcell edges (204 on r08); the detailed router closes them | r09 | release 1.0's global route is not redone | open |
+| Decap | >= 5% of row area | 5.54% (9,299 decap cells) | r09 | unchanged (frozen) | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r09 | 2.34%, 143.9 um, 17 spares used | met |
+| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r09 | 1,270 to 1,271 flops, flag flop in chain 2, shift passes | met |
+| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r09, `tests/bist_fault` | passes; faulty-macro runs fail | met |
+| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r09 | electrical check passes | met |
+| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes (49,164 without buffers and ties, as the size check counts) | r09 | 53,978 cells of the patched RTL (reference only) | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis
 gives 54,191, because one-hot slot starts keep each lane to a 15-way select (about 600 cells against the estimate
@@ -69,7 +72,10 @@ branches; the four-state reset check finds no unknown control output; the final 
 synthesized netlist, and by the sign-off command to the RTL for 10,153 of 10,162 registers, the other 9
 (`u_translation.s2_prefix[1]` to `[9]`, a sum of fifteen lengths) resting on 64 random runs of 20,000 cycles.
 The project's own equivalence proof of the final netlist against the RTL (`make equivalence-final`, in CI)
-covers every register.
+covers every register. Release 1.1 (run r10): 12 bench runs pass, the twelfth (`test=fill_error`) on the new
+flag, also in gate simulation; mutants of draw 2, the first that takes one in the new logic, 27 of 30 and 18 of
+20; coverage 100% of lines and 99.74% of branches; `make equivalence-eco` proves every register of the ECO
+netlist against the patched RTL.
 
 What is closed, what is open:
 
@@ -114,6 +120,44 @@ and `runs/signoff.csv`, which the run itself wrote.
 - **Listed misses.** The project's target of no global-route overflow before detailed routing (5 gcell edges,
   `signoff/pending`), and the weaknesses above.
 
+## Release 1.1
+
+Release 1.1 adds status bit 18, fill error seen, to the configuration link. Until now an errored fill beat
+(RRESP SLVERR or DECERR) reached only the fetch responses that used it, and the chip's supervisor, which talks to
+the unit only over the configuration link, could not see an error that no fetch response shows, such as one on a
+beat past a line's decoded end. The flag is set by every errored beat in the fill master's port register, line
+data and translation entries alike, one edge after the fill port takes the beat, and cleared by reset and by a
+FLUSH that is carried out (Catania-CDU interface, Fill error flag). BIST_RESULT keeps bit 18 as line-buffer macro
+0's failure bit.
+
+The change is an ECO on release 1.0's final database, on the metal and via layers alone:
+
+- **Sources.** `eco/rtl.patch` and `eco/bench.patch` change a copy of the frozen RTL, bench and model, which
+  `make eco-source` makes under `build/eco`. Release 1.0's sources and scripts are as they were, and `make`
+  still rebuilds release 1.0's database from a clean checkout. The patched RTL is synthesized only as the
+  reference of the equivalence checks.
+- **ECO stage.** `make eco` (`flow/eco.tcl`, `flow/eco_final.tcl`) finds the nets that it changes by query,
+  connects 16 spare gates and one spare flop, frees their tie connections and routes only the 45 nets whose
+  pins changed, holding every other net's wiring as it was. The cells, their places and the nets, with the
+  slack of every path through them, are in `runs/r10_eco.rst`, and `doc/images/cdu_eco.png` shows them.
+- **What stays.** No cell was added, removed, resized or moved, the clock tree, pins, outline and base layers
+  are release 1.0's (the sign-off command's frozen check), the Activ fill is copied from release 1.0 and the
+  metal fill was drawn again. The spares left are 2.34% of instances with a free spare flop within 143.9 um of
+  every point of the die. The flag's flop joined scan chain 2, so the chains hold 1,270 to 1,271 flops.
+- **Sign-off.** Run r10 judged release 1.1 by `signoff/cdu_eco.toml`, which includes the same locked limits
+  and adds a `[frozen]` table and goals of zero cells added, removed, resized and moved: `SIGNOFF OPEN cdu_eco
+  (not signed off): 29 passed; open: drc`. Setup +0.173 ns, hold +0.068 ns, 88.93 mW, IR drop 0.64%; the
+  netlist is proved equal to the patched RTL's synthesis and to the patched RTL (the same 9 points on random
+  runs as release 1.0, covered by `make equivalence-eco`). Its figures stand in `runs/signoff.csv` under
+  `cdu_eco`, and release 1.0's rows did not move.
+- **Hand-off.** `make eco-handoff` and `make eco-handoff-check` on r10's build: every read-back check passes, and
+  the LEF equals release 1.0's pin by pin. The ports, pins, outline and supply taps do not change for the chip
+  (`doc/integration.rst`).
+- **Open.** The same six density rows as release 1.0 ("tool:"), and the global-route overflow of release 1.0's
+  layout, which the ECO does not change. `runs/r10_eco.rst` lists what was not checked and the weaknesses of
+  the ECO: the chosen mutant draw, the frozen table's list of changed nets by name, and the stage's own estimate
+  of a spare pin's room for a via.
+
 ## RTL freeze
 
 The RTL is frozen at commit b1f58e2 (run r08). The last change before the freeze registered the cut slot in
@@ -133,6 +177,7 @@ a failing test, and is recorded in `runs/runs.rst`. No RTL change was made for r
 | `scripts/` | floorplan, routing, fill-window and hand-off checks, CI driver |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, floorplan, verification, sign-off, integration, design review |
+| `eco/` | patches of the RTL, bench and model of release 1.1 on the frozen sources |
 | `runs/` | table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -150,6 +195,13 @@ RTL. `make signoff` builds everything to the filled GDS, runs the project's own 
 its figures in `runs/signoff.csv`. `make handoff` builds the views for chip integration and `make handoff-check`
 reads them back (see `doc/integration.rst`). Single stages are `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`. Build results go to `build/`.
+
+`make signoff` then builds release 1.1 on release 1.0's final database: `make eco-source` applies `eco/*.patch`
+to a copy of the sources under `build/eco/source`, `make eco-synth` synthesizes the patched RTL as the reference
+of the equivalence checks, `make eco` runs the ECO stage, `make eco-checks` streams and fills its GDS and runs
+the project's checks on it, and the sign-off command judges `signoff/cdu_eco.toml`. `make eco-handoff` and
+`make eco-handoff-check` build and read back its views under `build/eco/handoff`, and `make eco-image` draws the
+ECO onto the layout.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3 and GNU make, and the IHP SG13G2
