@@ -130,6 +130,8 @@ data and translation entries alike, one edge after the fill port takes the beat,
 FLUSH that is carried out (Catania-CDU interface, Fill error flag). BIST_RESULT keeps bit 18 as line-buffer macro
 0's failure bit.
 
+Release 1.1 is tagged `v1.1`. Its sources, patches, scripts and settings are those of commit 3abe384, which run
+r10 built; the commits after it add the script of the ECO's picture and change documents and run records only.
 The change is an ECO on release 1.0's final database, on the metal and via layers alone:
 
 - **Sources.** `eco/rtl.patch` and `eco/bench.patch` change a copy of the frozen RTL, bench and model, which
