@@ -135,8 +135,10 @@ r10 built; the commits after it add the script of the ECO's picture and change d
 The change is an ECO on release 1.0's final database, on the metal and via layers alone:
 
 - **Sources.** `eco/rtl.patch` and `eco/bench.patch` change a copy of the frozen RTL, bench and model, which
-  `make eco-source` makes under `build/eco`. Release 1.0's sources and scripts are as they were, and `make`
-  still rebuilds release 1.0's database from a clean checkout. The patched RTL is synthesized only as the
+  `make eco-source` makes under `build/eco`. Release 1.0's RTL, bench and layout scripts are as they were. The
+  fill, check and make scripts that the ECO shares with release 1.0 gained options that leave release 1.0's build
+  as it was, and `make` still rebuilds release 1.0's database from a clean checkout (r10's final DEF equals
+  r09's byte for byte). The patched RTL is synthesized only as the
   reference of the equivalence checks.
 - **ECO stage.** `make eco` (`flow/eco.tcl`, `flow/eco_final.tcl`) finds the nets that it changes by query,
   connects 16 spare gates and one spare flop, frees their tie connections and routes only the 45 nets whose
