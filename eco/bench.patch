@@ -91,7 +91,7 @@ diff -ruN a/tb/cdu_tb.sv b/tb/cdu_tb.sv
      .core_in_flight   (core_in_flight),
      .core_oldest_accept (core_oldest_accept),
      .port_may_be_open (port_may_be_open)
-@@ -357,11 +358,14 @@
+@@ -457,11 +458,14 @@
  
      // The first packet after reset must be taken in the first cycle after the
      // unit leaves reset, three edges after rst_n is sampled high.
@@ -106,7 +106,7 @@ diff -ruN a/tb/cdu_tb.sv b/tb/cdu_tb.sv
        if (cfg.command_cycles[id] != release_cycle + 3)
          fail($sformatf("first packet after reset taken at cycle %0d, expected %0d",
                         cfg.command_cycles[id], release_cycle + 3));
-@@ -1435,6 +1439,202 @@
+@@ -1630,6 +1634,202 @@
        quiesce();
      endtask
  
@@ -309,7 +309,7 @@ diff -ruN a/tb/cdu_tb.sv b/tb/cdu_tb.sv
    endclass
  
    // RUN
-@@ -1460,6 +1660,7 @@
+@@ -1655,6 +1855,7 @@
        "dr9":         tests.test_dr9();
        "translation": tests.test_translation();
        "positions":   tests.test_positions();

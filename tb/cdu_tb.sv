@@ -227,6 +227,8 @@ module cdu_tb;
 
   // WORKLOAD WINDOW
   typedef enum int {WINDOW_OFF, WINDOW_ARMED, WINDOW_ACTIVE, WINDOW_DONE} window_t;
+  localparam int WINDOW_MIN_CYCLES = 500;
+
   window_t     window_state = WINDOW_OFF;
   bit          window_request = 1'b0;
   logic [31:0] window_first_beat = '0;
@@ -263,6 +265,104 @@ module cdu_tb;
         if (beat_taken && beat_address == window_last_beat) begin
           window_state     <= WINDOW_DONE;
           window_end_cycle <= cycle;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // HIT LOOP WINDOW
+  // Opens at the first accept of the loop, with nothing in flight before it,
+  // and closes at the response of its last request.
+  window_t     loop_state = WINDOW_OFF;
+  bit          loop_request = 1'b0;
+  int unsigned loop_requests = 0;
+  int unsigned loop_accepts = 0;
+  int unsigned loop_responses = 0;
+  int unsigned loop_ready_low = 0;
+  int unsigned loop_start_cycle = 0;
+  int unsigned loop_end_cycle = 0;
+  real         loop_start_ns = 0.0;
+  real         loop_end_ns = 0.0;
+
+  always @(posedge clk) begin
+    case (loop_state)
+      WINDOW_OFF:
+        if (loop_request && fetch_req_valid && fetch_req_ready) begin
+          loop_state       <= WINDOW_ACTIVE;
+          loop_start_cycle <= cycle;
+          loop_start_ns    <= $realtime;
+          loop_accepts     <= 1;
+        end
+      WINDOW_ACTIVE: begin
+        if (beat_taken)
+          fail($sformatf("hit loop window: fill beat %08h read at cycle %0d", beat_address, cycle));
+        if (fetch_rsp_valid && fetch_rsp_error)
+          fail($sformatf("hit loop window: response at cycle %0d carries the error", cycle));
+        if (loop_accepts < loop_requests) begin
+          if (!fetch_req_valid)
+            fail($sformatf("hit loop window: no request offered at cycle %0d", cycle));
+          if (!fetch_req_ready)
+            loop_ready_low <= loop_ready_low + 1;
+        end
+        if (fetch_req_valid && fetch_req_ready)
+          loop_accepts <= loop_accepts + 1;
+        if (fetch_rsp_valid) begin
+          loop_responses <= loop_responses + 1;
+          if (loop_responses + 1 == loop_requests) begin
+            loop_state     <= WINDOW_DONE;
+            loop_end_cycle <= cycle;
+            loop_end_ns    <= $realtime;
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // QUIET WINDOW
+  // The data outputs, fill_rready and scan_out are free while nothing is asked
+  // of the unit, so only transfers and rising valid outputs are judged. Each
+  // edge after the opening one is judged, the rise against the edge before.
+  window_t     quiet_state = WINDOW_OFF;
+  bit          quiet_request = 1'b0;
+  int unsigned quiet_length = 0;
+  int unsigned quiet_start_cycle = 0;
+  int unsigned quiet_end_cycle = 0;
+  real         quiet_start_ns = 0.0;
+  real         quiet_end_ns = 0.0;
+  logic [2:0]  quiet_valids = '0;                   // fetch_rsp_valid, fill_arvalid, cfg_out_valid
+
+  always @(posedge clk) begin
+    case (quiet_state)
+      WINDOW_OFF:
+        if (quiet_request) begin
+          quiet_state       <= WINDOW_ACTIVE;
+          quiet_start_cycle <= cycle;
+          quiet_start_ns    <= $realtime;
+          quiet_valids      <= {fetch_rsp_valid, fill_arvalid, cfg_out_valid};
+        end
+      WINDOW_ACTIVE: begin
+        if (fetch_req_valid && fetch_req_ready)
+          fail($sformatf("quiet window: fetch request taken at cycle %0d", cycle));
+        if (fetch_rsp_valid)
+          fail($sformatf("quiet window: fetch response at cycle %0d", cycle));
+        if (fill_arvalid && fill_arready)
+          fail($sformatf("quiet window: read address %08h taken at cycle %0d", fill_araddr, cycle));
+        if (fill_rvalid && fill_rready)
+          fail($sformatf("quiet window: fill beat taken at cycle %0d", cycle));
+        if (cfg_in_valid && cfg_in_ready)
+          fail($sformatf("quiet window: configuration word taken at cycle %0d", cycle));
+        if (cfg_out_valid && cfg_out_ready)
+          fail($sformatf("quiet window: status word taken at cycle %0d", cycle));
+        if ({fetch_rsp_valid, fill_arvalid, cfg_out_valid} & ~quiet_valids)
+          fail($sformatf("quiet window: valid output rose at cycle %0d: fetch_rsp_valid %0b fill_arvalid %0b cfg_out_valid %0b",
+                         cycle, fetch_rsp_valid, fill_arvalid, cfg_out_valid));
+        quiet_valids <= {fetch_rsp_valid, fill_arvalid, cfg_out_valid};
+        if (cycle - quiet_start_cycle == quiet_length) begin
+          quiet_state     <= WINDOW_DONE;
+          quiet_end_cycle <= cycle;
+          quiet_end_ns    <= $realtime;
         end
       end
       default: ;
@@ -648,6 +748,9 @@ module cdu_tb;
       $display("workload: %0d lines of %0d bytes in %0d cycles, %0d beats in %0d cycles of fill",
                window_count, params[12], span, window_beats, window_end_cycle - window_start_cycle + 1);
       $display("FIGURE lines_per_100_cycles %0.2f", rate);
+      check_stream(window_first, window_last, span);
+      $display("FIGURE stream_start_ns %0.1f", core.response_time[17'(window_first - 1)]);
+      $display("FIGURE stream_end_ns %0.1f", core.response_time[17'(window_last)]);
 
       // Taken branches to lines long gone from the buffer, translations cached.
       // A stride of 397 lines over the first 36 groups of the run never
@@ -659,6 +762,98 @@ module cdu_tb;
       wait_done();
       $display("FIGURE branch_miss_end_ns %0.1f", $realtime);
       $display("workload: 128 taken branches in %0.1f ns", $realtime - branch_start_ns);
+
+      hit_loop(line_of(180, 0), 32, 20);
+      quiet_window(600);
+    endtask
+
+    // The responses between the two edges that the throughput figure spans
+    // must be exactly the window's lines, in order, and the lines must
+    // compress to no better than 60%.
+    function void check_stream(input int unsigned first, input int unsigned last, input int unsigned span);
+      int unsigned previous = core.response_order[17'(first - 1)];
+      int unsigned bytes = line_start(17'(last)) + line_length(17'(last)) - line_start(17'(first));
+      int unsigned count = last - first + 1;
+
+      if (span < WINDOW_MIN_CYCLES)
+        fail($sformatf("stream window: %0d cycles, under %0d", span, WINDOW_MIN_CYCLES));
+      for (int unsigned line = first; line <= last; line++) begin
+        if (!core.response_order.exists(17'(line)) || core.response_order[17'(line)] != previous + line - first + 1) begin
+          fail($sformatf("stream window: line %05h is not response %0d of the run", line, previous + line - first + 1));
+          break;
+        end
+      end
+      if (100 * bytes < 60 * 32 * count)
+        fail($sformatf("stream window: %0d lines in %0d bytes, under 60%% of their expanded size", count, bytes));
+      $display("stream window: responses %0d to %0d of the run, %0d lines in %0d bytes",
+               previous + 1, previous + count, count, bytes);
+    endfunction
+
+    // HIT LOOP
+    // Back-to-back misses may evict each other, so the loop's lines are first
+    // fetched in passes, with nothing else in flight, until a whole pass reads
+    // no fill beat.
+    task hit_loop(input logic [16:0] first, input int lines, input int passes);
+      int unsigned beats_before;
+      int          priming = 0;
+
+      do begin
+        wait_done();
+        while (flash_outstanding != 0)
+          @(negedge clk);
+        if (priming == 8) begin
+          fail("hit loop window: loop lines still read from flash after 8 priming passes");
+          return;
+        end
+        priming++;
+        beats_before = flash.beat_count;
+        for (int i = 0; i < lines; i++)
+          fetch(first + 17'(i));
+        wait_done();
+        while (flash_outstanding != 0)
+          @(negedge clk);
+      end while (flash.beat_count != beats_before);
+
+      loop_requests = lines * passes;
+      loop_request  = 1'b1;
+      for (int pass = 0; pass < passes; pass++)
+        for (int i = 0; i < lines; i++)
+          fetch(first + 17'(i), EXPECT_HIT);
+      wait_done();
+
+      if (loop_state != WINDOW_DONE)
+        fail("hit loop window never completed");
+      else if (loop_end_cycle - loop_start_cycle < WINDOW_MIN_CYCLES)
+        fail($sformatf("hit loop window: %0d cycles, under %0d", loop_end_cycle - loop_start_cycle, WINDOW_MIN_CYCLES));
+      $display("hit loop: %0d lines primed in %0d passes, %0d requests in %0d cycles, fetch_req_ready low in %0d",
+               lines, priming, loop_requests, loop_end_cycle - loop_start_cycle, loop_ready_low);
+      $display("FIGURE hit_loop_start_ns %0.1f", loop_start_ns);
+      $display("FIGURE hit_loop_end_ns %0.1f", loop_end_ns);
+    endtask
+
+    // QUIET
+    // Enabled and warm, with no request, packet or read left. A STATUS first
+    // confirms the port is open.
+    task quiet_window(input int unsigned length);
+      logic [31:0] status;
+
+      wait_done();
+      command(CMD_STATUS, '0, RESULT_DONE, status);
+      wait_all();
+      while (flash_outstanding != 0)
+        @(negedge clk);
+      if (!status[BIT_ENABLED])
+        fail($sformatf("quiet window: status %08h shows the unit disabled", status));
+
+      quiet_length  = length;
+      quiet_request = 1'b1;
+      while (quiet_state != WINDOW_DONE)
+        @(negedge clk);
+      if (quiet_length < WINDOW_MIN_CYCLES)
+        fail($sformatf("quiet window: %0d cycles, under %0d", quiet_length, WINDOW_MIN_CYCLES));
+      $display("quiet: %0d cycles without a transfer", quiet_end_cycle - quiet_start_cycle);
+      $display("FIGURE quiet_start_ns %0.1f", quiet_start_ns);
+      $display("FIGURE quiet_end_ns %0.1f", quiet_end_ns);
     endtask
 
     // RANDOM TRAFFIC WITH WAIT STATES

@@ -53,6 +53,8 @@ module core_model
   accepted_t   pending[$];
   int unsigned beat_cycle     [logic [31:0]];
   int unsigned response_cycle [logic [16:0]];
+  real         response_time  [logic [16:0]];
+  int unsigned response_order [logic [16:0]];      // number of the response in the run
   int unsigned accept_count      = 0;
   int unsigned response_count    = 0;
   int unsigned error_count       = 0;
@@ -262,6 +264,8 @@ module core_model
     address = entry.request.address;
     data_address = entry.request.check == CHECK_DATA_OF ? entry.request.data_address : address;
     response_cycle[address] = cycle;
+    response_time[address]  = $realtime;
+    response_order[address] = response_count;
     if (fetch_rsp_error)
       error_count++;
 
