@@ -107,7 +107,8 @@ covers.
        window (1,040 lines, 19,968 bytes) an assertion requires a fill beat in
        every cycle, and every beat must follow the one before it, so no beat
        is read twice, group joins included. Then 128 taken branches that miss
-       the buffer.
+       the buffer, a loop of hits over 32 lines and a quiet stretch with the
+       unit enabled (see Workload windows).
      - Catania-CDU specification, Throughput; DR-1
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 2,400 requests (sequential runs, repeats of the last 48, random lines,
@@ -180,8 +181,10 @@ covers.
        singly after a flush, and all again in reverse order.
      - Catania-CDU specification, Formats (compressed line)
 
-Together the runs take about 1.3 s in Verilator on the RTL, after a build of
-about 15 s. The sign-off bench check took 12 s with its build.
+Together the runs take about 1 s in Verilator on the RTL, after a build of
+about 10 s. The sign-off bench check took 11 to 13 s with its build, for the
+11 runs of release 1.0 and for the 12 of release 1.1 (bench, this commit,
+against a budget of 40 s).
 
 Figures
 -------
@@ -210,9 +213,143 @@ largest value.
      - basic and other runs with an uncontended miss, from the edge that takes
        the beat holding the line's last byte
      - at most 11
+   * - ``stream_start_ns``, ``stream_end_ns``
+     - workload, the edges that ``lines_per_100_cycles`` spans
+     - window of at least 500 cycles
    * - ``branch_miss_start_ns``, ``branch_miss_end_ns``
      - workload, around the 128 taken branches
      - power window for the IR-drop limit
+   * - ``hit_loop_start_ns``, ``hit_loop_end_ns``
+     - workload, from the first accept of the hit loop to its last response
+     - window of at least 500 cycles
+   * - ``quiet_start_ns``, ``quiet_end_ns``
+     - workload, the quiet stretch
+     - window of at least 500 cycles
+
+Workload windows
+----------------
+
+The workload run measures four windows, one after the other. The branch-miss
+window is the power window of the IR-drop limit and is read by name by the
+sign-off configuration, so the hit loop and the quiet stretch come after it and
+leave its cycles unchanged. Times are those of rising clock edges, except for
+the branch-miss window, which starts and ends at falling edges of the test
+program. Every window but the branch-miss one must last at least 500 cycles,
+or the run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 8 54
+
+   * - Window
+     - Start (ns)
+     - End (ns)
+     - Cycles
+     - What the bench asserts
+   * - stream
+     - 14,728.1
+     - 22,528.1
+     - 1,248
+     - The responses after the start edge up to the end edge are exactly the
+       1,040 window lines, in order, with no other response among them. The
+       window's lines take 19,968 bytes, no fewer than 60% of their expanded
+       size. The fill-beat assertion above holds over the same stream.
+   * - branch miss
+     - 23,018.8
+     - 28,037.5
+     - 803
+     - Only the checks of every run. The window is left exactly as it was.
+   * - hit loop
+     - 28,959.4
+     - 32,984.4
+     - 644
+     - No fill beat is read, no response carries the error, and every
+       response is a hit by the core model's reading of the beats. A request
+       is offered in every cycle until all 640 are taken.
+   * - quiet
+     - 33,028.1
+     - 36,778.1
+     - 600
+     - No transfer on any port (fetch request and response, read address,
+       fill beat, configuration word, status word), and no rise of
+       ``fetch_rsp_valid``, ``fill_arvalid`` or ``cfg_out_valid``.
+
+Figures are from the bench at this commit, identical in Poppy and in Verilator
+and on the release 1.1 RTL.
+
+* The stream window runs from the edge that shows the response of the line
+  before the window to the edge that shows the response of the window's last
+  line, the cycles of ``lines_per_100_cycles``.
+* The hit loop runs over lines 0 to 31 of group 180. The interface does not say
+  which lines back-to-back misses keep in the buffer, so the bench first fetches
+  the 32 lines in passes, each with nothing else in flight, until a whole pass
+  reads no fill beat. More than 8 such passes fail the run, and 2 are needed
+  today. The window then takes 20 passes (640 requests) back to back.
+  ``fetch_req_ready`` stays high throughout, so a request is taken in each of
+  640 cycles and the last one is answered 5 cycles later.
+* The quiet stretch opens once a STATUS packet has been answered with the
+  enabled bit set and nothing is in flight, waiting or outstanding on any port.
+  The buffer and the translations hold the hit loop's lines. Note that this is
+  not the interface's idle state (status bit 24), which needs the unit
+  disabled. The data outputs, ``fill_rready``, ``fetch_req_ready``,
+  ``cfg_in_ready`` and ``scan_out`` are not judged, because the interface does
+  not fix them in this state.
+
+Inside a merged stream the ports cannot tell a hit from a miss, because a line
+that hits still has its first and last beats read for its neighbours. The
+stream check therefore rests on the response order and on the fill-beat
+assertion, which requires every beat from the first line's start to the last
+line's end to be read once, in order, one per cycle.
+
+Each window check was run once on a bad input and seen to fail. The bad inputs
+were edits to a scratch copy of ``tb/cdu_tb.sv`` outside the repository, run
+with ``tb/bench.mk`` in Poppy and in Verilator (``SIMULATOR=verilator``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Check
+     - Bad input
+     - Seen failing
+   * - Stream responses in order, no other response
+     - Line 0x658 requested a second time inside the stream
+     - ``line 00658 is not response 802 of the run`` in Poppy. In Verilator the
+       fill-beat assertion stops the run first.
+   * - Stream compression no better than 60%
+     - The bound raised to 70%
+     - ``1040 lines in 19968 bytes, under 60% of their expanded size``
+   * - Every window at least 500 cycles
+     - The bound raised to 1,300 cycles
+     - stream (1,248), hit loop (644) and quiet (600) each fail
+   * - At most 8 priming passes
+     - SLVERR armed on the first beat of loop line 3, which is then never
+       installed
+     - ``loop lines still read from flash after 8 priming passes``
+   * - No fill beat in the hit loop
+     - Line 31 left out of the priming passes
+     - ``hit loop window: fill beat 00010060 read``
+   * - No errored response in the hit loop
+     - As above, with SLVERR armed on line 31's first beat
+     - ``hit loop window: response at cycle 4688 carries the error``
+   * - Every hit-loop response a hit
+     - As above
+     - ``line 00b5f should have been a hit but was read from flash``
+   * - A request offered in every hit-loop cycle
+     - Request gaps of 10%
+     - ``hit loop window: no request offered``
+   * - Hit loop completed
+     - One request fewer issued than the window counts
+     - ``hit loop window never completed``
+   * - Unit enabled before the quiet stretch
+     - DISABLE sent before its STATUS
+     - ``quiet window: status 71180000 shows the unit disabled``
+   * - No transfer and no rising valid in the quiet stretch
+     - A fetch of line 0x0BE3 (not in the buffer) and a STATUS packet 100
+       cycles into the window
+     - fetch request, configuration word, status word, read address, fill beat
+       and fetch response each reported, and rises of ``cfg_out_valid``,
+       ``fill_arvalid`` and ``fetch_rsp_valid``
 
 Replacement model
 -----------------
@@ -438,7 +575,8 @@ Release 1.1
 Release 1.1 adds status bit 18, the fill error flag (Catania-CDU interface, Fill
 error flag). Its bench and model changes are ``eco/bench.patch``, applied with
 the RTL patch to a copy of the sources (``make eco-source``), and the sign-off
-configuration ``signoff/cdu_eco.toml`` reads that copy.
+configuration ``signoff/cdu_eco.toml`` reads that copy. The patch leaves the
+workload run as it is, so release 1.1's bench measures the same four windows.
 
 * The model gains the flag, stepped one edge at a time, and the bit 21 to 0
   field of every status word. ``tests/test_model.py`` has five more tests of it.
