@@ -9,8 +9,12 @@ simulate = mkdir -p $(SIM_BUILD) && \
     > $(SIM_BUILD)/$(1)$(subst =,,$(3)).log && \
   $(SIM_BUILD)/$(1)$(subst =,,$(3))/run $(4)
 netlist_options = $(error gate-level runs with the kit's cell models need SIMULATOR=poppy)
+dump_tops = $(error the activity dump needs SIMULATOR=poppy)
 else
 simulate = poppy sim --threads 4 --timescale 1ns/1ps --top $(1) $(addprefix -pvalue+,$(3)) $(2) $(4)
 # Gate-level runs take the kit's cell models without their specify blocks, whose delays are all zero.
 netlist_options = -nospecify
+# A dump module runs as a second top beside the bench, and unpacked arrays are dumped too, since many registers
+# are arrays. $(call dump_tops,BENCH TOP,DUMP MODULE)
+dump_tops = $(1) --top $(2) +vcd_arrays
 endif
