@@ -3,6 +3,7 @@ include gds.mk
 include handoff.mk
 include fill_windows.mk
 include eco.mk
+include activity.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

@@ -1,0 +1,53 @@
+# RTL ACTIVITY
+# The workload run of the bench on the RTL dumps the unit's values, and the analysis reads the dump with the final
+# netlist, the per-instance power of each window and the sign-off's endpoint slacks. Release 1.1 runs the patched
+# copy of the sources. A window is a name whose FIGURE lines the run prints, or NAME=START_NS:END_NS. Another run of
+# the bench can be given in ACTIVITY_RUN, with windows by time.
+ACTIVITY_RELEASE ?= 1.1
+ACTIVITY_DIR ?= build/activity/$(ACTIVITY_RELEASE)
+ACTIVITY_WINDOWS ?= branch_miss
+ACTIVITY_RUN ?= +test=workload
+ACTIVITY_POWER ?= build/power/$(ACTIVITY_RELEASE)/{window}/instances.tsv
+
+ifeq ($(ACTIVITY_RELEASE),1.0)
+ACTIVITY_DESIGN ?= design.json
+ACTIVITY_NETLIST ?= $(FLOW_DIR)/6_final.v
+ACTIVITY_SLACK ?= build/signoff/cdu/timing/func/slow_1p08V_125C/sta.tsv
+ACTIVITY_HANDOFF ?= $(HANDOFF_DIR)
+else
+ACTIVITY_DESIGN ?= $(ECO_DIR)/design.json
+ACTIVITY_NETLIST ?= $(ECO_FLOW)/6_final.v
+ACTIVITY_SLACK ?= build/signoff/cdu_eco/timing/func/slow_1p08V_125C/sta.tsv
+ACTIVITY_HANDOFF ?= $(ECO_HANDOFF)
+endif
+
+.PHONY: rtl-activity activity-run activity-gates
+
+# The bench writes no file, so the dump module of tests/power runs beside it. The design description is read when
+# the recipe runs, because release 1.1's copy may not exist when make starts.
+activity-run: $(ACTIVITY_DESIGN)
+	@mkdir -p $(ACTIVITY_DIR)
+	rm -f $(ACTIVITY_DIR)/workload.vcd
+	bench=$$($(PYTHON) -c 'import json; \
+		print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(ACTIVITY_DESIGN)"))["bench"]["files"]))'); \
+	$(MAKE) --no-print-directory -f tb/bench.mk run DESIGN=$(ACTIVITY_DESIGN) BUILD=$(abspath $(ACTIVITY_DIR)) \
+		LOG=$(abspath $(ACTIVITY_DIR))/workload.log TOP='$$(call dump_tops,cdu_tb,activity_dump)' \
+		BENCH="$$bench $(CURDIR)/tests/power/activity_dump.sv" \
+		RUN="$(ACTIVITY_RUN) +activity_vcd=$(abspath $(ACTIVITY_DIR))/workload.vcd"
+	test -s $(ACTIVITY_DIR)/workload.vcd
+
+rtl-activity: activity-run
+	$(PYTHON) scripts/rtl_activity.py --log $(ACTIVITY_DIR)/workload.log --vcd $(ACTIVITY_DIR)/workload.vcd \
+		--netlist $(ACTIVITY_NETLIST) --power-pattern '$(ACTIVITY_POWER)' $(if $(ACTIVITY_SLACK),--slack $(ACTIVITY_SLACK)) \
+		$(addprefix --window ,$(ACTIVITY_WINDOWS)) --output $(ACTIVITY_DIR)
+
+# CLOCK GATE LEAD
+# The clock arrival at each clock gate of the layout against the mean arrival at its flops, at the slow corner.
+activity-gates:
+	@mkdir -p $(ACTIVITY_DIR)
+	HANDOFF_CORNER=slow_1p08V_125C GATE_DB=$(ACTIVITY_HANDOFF)/work/6_final.odb \
+		GATE_SPEF=$(ACTIVITY_HANDOFF)/cdu_slow_1p08V_125C.spef GATE_SDC=$(ACTIVITY_HANDOFF)/cdu_func.sdc \
+		GATE_REPORT=$(abspath $(ACTIVITY_DIR))/gates.tsv \
+		$(call layout,scripts/gate_timing.tcl,$(FLOW_SDC),$(ACTIVITY_DIR)) > $(ACTIVITY_DIR)/gates.log 2>&1 || \
+		{ tail -20 $(ACTIVITY_DIR)/gates.log; exit 1; }
+	cat $(ACTIVITY_DIR)/gates.tsv

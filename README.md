@@ -207,6 +207,12 @@ the project's checks on it, and the sign-off command judges `signoff/cdu_eco.tom
 `make eco-handoff-check` build and read back its views under `build/eco/handoff`, and `make eco-image` draws the
 ECO onto the layout.
 
+`make rtl-activity` runs the bench's workload on the RTL of release 1.1 with a value-change dump of the unit and
+writes, for each power window, the clock power and load duty of every register bank, the macro enables and
+their used reads, and the toggle rates of the wide buses, under `build/activity/1.1` (`runs/r11_power_baseline.rst`).
+`ACTIVITY_WINDOWS`, `ACTIVITY_POWER`, `ACTIVITY_NETLIST` and `ACTIVITY_SLACK` name the windows and the tables it
+reads. `make activity-gates` reports the clock lead of the existing clock gates.
+
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3 and GNU make, and the IHP SG13G2
 PDK under `$PDK_ROOT`.
