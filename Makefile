@@ -4,6 +4,7 @@ include handoff.mk
 include fill_windows.mk
 include eco.mk
 include activity.mk
+include power.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

@@ -27,6 +27,7 @@ step() {
 # MODEL AND UNITS
 step model python3 tests/test_model.py
 step unit tests/unit/run.sh all
+step power-activity python3 tests/power/test_activity.py
 
 # BENCH, MUTANTS AND COVERAGE
 step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants,coverage
