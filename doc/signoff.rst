@@ -268,6 +268,402 @@ need 140% there, so no fill can clear them. On the first fill of run r05 the scr
 its ratios matched the deck's own report to 0.01%, and it failed that fill, which was short inside the die on
 Metal2 and Metal3. It also fails a copy of the r08 GDS with the Metal2 fill taken out of one window (24.38%).
 
+Power by window, unit and kind
+------------------------------
+
+Sign-off gives one figure for the power of the branch-miss window. ``make power-report`` (release 1.0) and ``make
+eco-power-report`` (release 1.1) break the power of the same final layout down by window, unit and kind
+(``power.mk``). Each writes ``build/power/1.0`` or ``build/power/1.1``: ``report.txt`` and ``totals.csv``, and
+for each window ``units.csv``, ``kinds.csv``, ``components.csv`` and ``instances.tsv``. The last holds one row
+per cell with the columns ``instance``, ``cell``, ``unit``, ``kind``, ``internal_w``, ``switching_w`` and
+``leakage_w``. The targets are run by hand after ``make signoff``, and by default they read the files that the
+sign-off run read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Release 1.0
+     - Release 1.1
+   * - Final layout and netlist
+     - ``build/flow/6_final.def`` and ``.v`` (``POWER_DEF``, ``POWER_NETLIST``)
+     - ``build/eco/flow/6_final.def`` and ``.v`` (``ECO_POWER_DEF``, ``ECO_POWER_NETLIST``)
+   * - Typical parasitics, extracted by the sign-off command
+     - ``build/signoff/cdu/parasitics/typ_1p20V_25C.spef`` (``POWER_SPEF``)
+     - ``build/signoff/cdu_eco/parasitics/typ_1p20V_25C.spef`` (``ECO_POWER_SPEF``)
+   * - Sign-off figure to compare with
+     - ``build/signoff/cdu/report.json`` (``POWER_SIGNOFF_REPORT``)
+     - ``build/signoff/cdu_eco/report.json`` (``ECO_POWER_SIGNOFF_REPORT``)
+   * - Testbench
+     - ``tb/``
+     - the patched copy in ``build/eco/source``
+
+Both read the platform's cell Liberty at ``typ_1p20V_25C``, which is the copy that sign-off reads (revision
+0.1.3), copies of the kit's typical SRAM Liberty (see below) and ``constraints/cdu_func.sdc`` with propagated
+clocks. The timer is OpenROAD's, in one session of four threads (``scripts/power_report.tcl``).
+
+Activity
+~~~~~~~~
+
+The workload run of the testbench (``+test=workload``) runs twice on the final netlist, with the kit's cell and
+SRAM models and no delays. A window NAME is given by name in ``POWER_WINDOWS`` (default ``branch_miss``) and
+read from the FIGURE lines ``NAME_start_ns`` and ``NAME_end_ns`` of the first run. The second run compiles
+``tests/power/power_dump.sv`` beside the bench as a second top. That module dumps the unit's own nets over
+those windows alone, from 1 ns before each start to 1 ns after each end, so the bench itself writes no file.
+``scripts/power_activity.py`` then counts for each net and window:
+
+- a toggle at every change to a value other than the net's last known value, when it falls after the window's
+  start and no later than its end, so that 0, x, 1 is one toggle and 0, x, 0 is none
+- the time at one over the time at a known value, as the static probability
+
+Both runs start the cell flip-flops from a random state of seed 1 and the registers of the SRAM models from
+zero (``POWER_START``, which also takes ``zero``). From the simulator's four-state start, 5,637 nets stay
+unknown for part or all of the branch-miss window, most of them behind translation tags that the workload never
+writes, the line buffer's read data, which it never reads, and the memory test's state.
+
+SRAM Liberty
+~~~~~~~~~~~~
+
+Sign-off's power check reads copies of the SRAM Liberty that differ from the kit's in one arc. The read data
+(``A_DOUT``) arc from ``A_CLK`` is combinational there, and ``rising_edge`` in the kit. The kit's cell has no
+flip-flop group, so with a ``rising_edge`` arc the timer takes ``A_DOUT`` for a register output that it cannot
+derive an activity for. It then drops the simulated activity of the read data nets, and their 640 driver pins
+and the 640 data pins of the flops that capture them keep an unknown activity, which counts as zero. That loses
+0.024 mW of switching and 0.111 mW of flop internal power (88.822 mW instead of 88.958 mW, r10 build).
+
+Sign-off reads its copies without any clock defined. This report reads the functional constraints, and there a
+combinational arc from ``A_CLK`` carries the clock onto the read data nets, where the timer uses the clock's
+activity of two toggles a cycle whatever is annotated (95.951 mW, r10 build). ``scripts/power_liberty.py``
+therefore writes copies of the kit's three typical files to ``build/power/RELEASE/liberty``, in which the read
+data arc is combinational and related to ``A_MEN``, with the same tables. It fails unless it finds exactly one
+such arc in each file. The copies are read by this report alone and never for timing.
+
+Annotation
+~~~~~~~~~~
+
+Every pin of a net takes that net's activity. On the r10 build the report annotates 69,326 nets (69,343 in
+release 1.1) and no net is left without activity. The timer keeps the clock's own activity, two toggles a cycle
+at duty 0.5, on the clock network ahead of the clock gates whatever is annotated there. These 11,230 pins are
+accepted only because the simulation gives each of their nets the same activity within 0.1%, and any other pin
+that does not take the simulated activity fails the report. Past the clock gates the simulated activity holds,
+which matters because the gated clocks of the translation tag banks do not toggle in the branch-miss window.
+The 1,656 outputs of spare cells that have no net (1,639 in release 1.1) take no activity and are left out.
+
+Partition by unit
+~~~~~~~~~~~~~~~~~
+
+Synthesis builds each unit in place, so every cell name starts with its unit's path, and the layout stages add
+cells at the top level under names of their own. Every cell falls in the first row whose rule it matches, in
+this order, so that no cell counts twice and the rows add up to the total:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Rule
+   * - dictionary macros, line macros, translation entry macros
+     - cell ``RM_IHPSG13_1P_256x16_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - spare cells
+     - ``spare_*``
+   * - clock tree
+     - ``clkbuf_*``
+   * - port buffers
+     - ``input<n>``, ``output<n>``, ``scan_out_<n>_buffer``
+   * - repair buffers
+     - ``rebuffer<n>``, ``hold<n>``, ``fanout<n>``, ``load_slew<n>``, ``max_cap<n>``, ``split<n>``, ``wire<n>``
+   * - decode lane 0 to 7
+     - ``g_lane[i].*``
+   * - slot distributor
+     - ``u_slot_locator.g_distributed.u_slot_distributor.*``
+   * - slot locator
+     - ``u_slot_locator.*``
+   * - line aligner, line assembler, fetch queue, line tags, translation, fill master, config unit, memory BIST
+     - ``u_line_aligner.*``, ``u_line_assembler.*``, ``u_fetch_queue.*``, ``u_line_tags.*``, ``u_translation.*``,
+       ``u_fill_master.*``, ``u_config_unit.*``, ``u_memory_bist.*``
+   * - ties, decap, fill, antenna diodes
+     - cell ``sg13g2_tiehi`` or ``sg13g2_tielo``, ``sg13g2_decap_*``, ``sg13g2_fill_*``, ``sg13g2_antenna*``
+   * - top-level logic
+     - every other cell
+
+The macros are matched first, so a lane's row holds its logic without its two dictionaries. Scan flops carry the
+name of the register that they replaced and count in their unit. The clock gates of the tag banks count in the
+translation and line tags rows. At eight lanes the slot locator takes its direct path and has no slot
+distributor, so that row is empty. The spare cells include their tie cells, and in release 1.1 the 17 spares
+that the ECO connected.
+
+Partition by kind
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Contents
+   * - clock network
+     - internal and switching power of the cells that drive a clock (2,081 clock buffers and inverters and 16
+       clock gates), so with the wire and the clock pins of every clock net
+   * - register internal
+     - internal power of the 10,306 flip-flops, their clock pins included
+   * - combinational logic and data nets
+     - internal power of every other cell, and the switching power of every data net
+   * - macros
+     - internal power of the 22 SRAMs
+   * - leakage
+     - leakage of every cell
+
+The switching power of a net is counted at its driver. The switching of register outputs and SRAM read data is
+data-net switching and goes to the combinational logic and data nets row. The nets driven by input ports have
+no driver inside the block and carry no switching power, as in sign-off's figure. A third table gives internal,
+switching and leakage power for each group of cells.
+
+Checks
+~~~~~~
+
+The report fails, and writes neither ``report.txt`` nor any table, when
+
+- the final netlist, DEF or SPEF is missing or empty, or a window has no FIGURE lines
+- the dump is missing or empty, does not cover a window, was made in a run that printed other windows, or leaves
+  a net unknown for any part of a window
+- a window's activity file is missing or empty when the timer starts
+- a net of the design finds no activity, or a pin takes other than the simulated activity, the clock pins above
+  aside
+- the cells do not add up to the timer's total within 0.01% (the timer's design total leaves out about 3 uW that
+  its per-cell figures hold)
+- the total of the branch-miss window lies more than ``POWER_TOLERANCE`` (3%) from ``power_mw`` in the sign-off
+  report of the same release, or that report is missing
+
+``make power-report-bad-inputs`` (``tests/power/bad_inputs.sh``) runs each check once on a bad input, starting
+from a finished report of release 1.0, and passes only when every case fails with its own message. On the r10
+build all 11 cases failed as they must, in 1 min 55 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Message
+   * - ``empty_dump``, ``missing_dump``
+     - an empty dump, no dump
+     - ``empty.vcd is empty``, ``none.vcd does not exist``
+   * - ``window_outside_dump``
+     - the window moved to 40,000 to 45,000 ns
+     - ``the dump does not cover 40000 to 45000 ns``
+   * - ``other_window``
+     - the dump asked for 23,000 to 28,000 ns
+     - ``is not the one that the dump was asked to cover``
+   * - ``unknown_window``
+     - a window that the run does not print
+     - ``the run prints no FIGURE no_such_window_start_ns``
+   * - ``unknown_nets``
+     - a dump from the four-state start
+     - ``5637 nets are unknown for part of the window``
+   * - ``no_activity``
+     - no activity file
+     - ``window branch_miss has no activity``
+   * - ``missing_net``
+     - one net taken out of the activity file
+     - ``1 nets find no activity, such as cfg_in_ready``
+   * - ``kit_liberty``
+     - the kit's SRAM Liberty
+     - ``1280 pins take a default activity``
+   * - ``signoff_difference``
+     - a tolerance of 0.01%
+     - ``88.961 mW lies +0.04% from sign-off's 88.921 mW``
+   * - ``no_signoff_report``
+     - no sign-off report
+     - ``no sign-off report at ... to compare with``
+
+``tests/power/test_activity.py``, in CI, holds the converter to the counting rules above on small dumps. It
+failed all but two of its 12 checks when its windows were given in the wrong unit.
+
+Results on the r10 build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch-miss window runs from 23,018.8 to 28,037.5 ns (803 cycles). Each release took about one minute:
+16 s for the two runs and the activity, 41 to 46 s for the timer, and 2 s for the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - This report (mW)
+     - Sign-off ``power_mw``, r10 (mW)
+     - Difference
+     - Flip-flops started at zero (mW)
+   * - 1.0
+     - 88.961
+     - 88.921
+     - +0.040 mW (+0.04%)
+     - 88.920
+   * - 1.1
+     - 88.969
+     - 88.929
+     - +0.040 mW (+0.04%)
+     - 88.929
+
+Every flip-flop toggles as in sign-off's run within one toggle. The difference lies in 854 nets that toggle
+here and stand still in sign-off's run, in the translation unit (0.021 mW) and in repair buffers (0.017 mW). They
+follow the lookup address through the logic that selects among the tag flops. Of the 1,849 tag flops that the
+workload never writes, 517 start at one here and 80 in sign-off's run, so here that logic sees different values
+far more often. With ``POWER_START=zero`` every net's toggle count matches sign-off's within one
+and the totals fall to 88.920 and 88.929 mW. Seeds 2 and 3 give 88.958 and 88.961 mW for release 1.0. We keep a
+random start, because the flip-flops of the chip start in no known state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (branch-miss window)
+     - Cells
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - dictionary macros
+     - 16
+     - 0.931
+     - 0.931
+   * - line macros
+     - 4
+     - 1.522
+     - 1.522
+   * - translation entry macros
+     - 2
+     - 2.143
+     - 2.143
+   * - spare cells
+     - 2,322
+     - 0.990
+     - 0.991
+   * - clock tree
+     - 2,081
+     - 23.916
+     - 23.922
+   * - port buffers
+     - 544
+     - 0.116
+     - 0.116
+   * - repair buffers
+     - 16,370
+     - 4.695
+     - 4.697
+   * - decode lanes 0 to 7
+     - 489 to 839 each
+     - 1.350 to 1.438 each, 11.185 in all
+     - the same
+   * - slot distributor
+     - 0
+     - 0
+     - 0
+   * - slot locator
+     - 1,245
+     - 4.838
+     - 4.838
+   * - line aligner
+     - 5,533
+     - 5.636
+     - 5.636
+   * - line assembler
+     - 2,987
+     - 5.775
+     - 5.775
+   * - fetch queue
+     - 5,042
+     - 2.651
+     - 2.652
+   * - line tags
+     - 8,048
+     - 2.884
+     - 2.884
+   * - translation
+     - 15,240
+     - 12.809
+     - 12.809
+   * - fill master
+     - 4,677
+     - 7.244
+     - 7.244
+   * - config unit
+     - 533
+     - 1.046
+     - 1.046
+   * - memory BIST
+     - 254
+     - 0.564
+     - 0.564
+   * - ties, decap, fill, antenna diodes
+     - 1, 9,049, 90,700, 6
+     - 0.000, 0.007, 0.000, 0.000
+     - the same
+   * - top-level logic
+     - 22
+     - 0.007
+     - 0.007
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (branch-miss window)
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - clock network
+     - 23.956
+     - 23.961
+   * - register internal
+     - 51.282
+     - 51.282
+   * - combinational logic and data nets
+     - 9.127
+     - 9.131
+   * - macros
+     - 4.571
+     - 4.571
+   * - leakage
+     - 0.024
+     - 0.024
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells, release 1.0
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+   * - clock network (2,097)
+     - 10.997
+     - 12.959
+     - 0.001
+   * - flip-flops (10,306)
+     - 51.282
+     - 1.164
+     - 0.007
+   * - SRAMs (22)
+     - 4.571
+     - 0.024
+     - 0.001
+   * - other cells (157,498)
+     - 1.697
+     - 6.243
+     - 0.014
+   * - total
+     - 68.547 (77.1%)
+     - 20.389 (22.9%)
+     - 0.024
+
+Internal power of the flip-flops is 58% of the window's power, and most of it is clocking. A flip-flop whose
+output stays still in the window draws 3.9 uW on average (4,206 of them), and one whose output changes 5.7 uW
+(5,956). Release 1.1 adds 0.008 mW over 497 cells, as sign-off also finds. Of this, 0.005 mW is switching in the
+clock tree, because sign-off's extraction of release 1.1 gives some clock nets more capacitance although their
+wiring is release 1.0's (``clknet_8_214__f_clk`` 0.167 pF against 0.160 pF).
+
+What the report leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The simulation has no delays, so glitches are not counted, as in sign-off's figure.
+- The copies of the SRAM Liberty index the read data slew by the transition at ``A_MEN`` instead of ``A_CLK``.
+  Only the data pin power of the capturing flops depends on that slew.
+- Only the typical corner is reported.
+- The windows ``stream``, ``hit_loop`` and ``quiet`` are taken by name once the testbench prints their FIGURE
+  lines. They have not been run.
+
 Earlier runs
 ------------
 
