@@ -480,8 +480,9 @@ failed all but two of its 12 checks when its windows were given in the wrong uni
 Results on the r10 build
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The branch-miss window runs from 23,018.8 to 28,037.5 ns (803 cycles). Each release took about one minute:
-16 s for the two runs and the activity, 41 to 46 s for the timer, and 2 s for the tables.
+The branch-miss window runs from 23,018.8 to 28,037.5 ns (803 cycles). Each release took about one minute (58 s
+for release 1.0, 64 s for release 1.1): 14 to 17 s for the two runs and the activity, 41 to 46 s for the timer
+and 2 s for the tables.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +663,9 @@ What the report leaves out
   Only the data pin power of the capturing flops depends on that slew.
 - Only the typical corner is reported.
 - The windows ``stream``, ``hit_loop`` and ``quiet`` are taken by name once the testbench prints their FIGURE
-  lines. They have not been run.
+  lines, and have not been run. Two windows in one report were tried on the r10 build with a window of 5,000 to
+  6,000 ns added to a copy of the run's log: both were reported (79.753 mW there), and the branch-miss figures
+  did not move.
 
 Earlier runs
 ------------
