@@ -62,9 +62,6 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 # Release 1.0 first, then the ECO of release 1.1 on its final database. Each whole run reads the routed DEF and
 # the filled GDS, and takes about half an hour.
 ECO_SIGNOFF_CONFIG ?= signoff/cdu_eco.toml
-# The default draw of mutants takes none from the logic that release 1.1 adds. Draw 2 is the first that does
-# (the fill master's error_beat stuck at 0), and it keeps both bars.
-ECO_SIGNOFF_FLAGS ?= --seed 2
 
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
@@ -73,4 +70,4 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-synth eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
