@@ -96,9 +96,9 @@ $(HANDOFF_DIR)/bist.log: $(HANDOFF_DIR)/cdu.v tb/bench.mk $(wildcard tb/*.sv)
 		RTL='$$(netlist_options) $(abspath $<)'
 	cp $(HANDOFF_WORK)/bist/run.log $@
 
-# The faulty dictionary model on the same netlist: the run passes only when the result names exactly the
-# faulty macros.
-$(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh tests/bist_fault/dictionary_macro_stuck.v \
+# The faulty macro models on the same netlist: the run passes only when the result names exactly the faulty
+# macros.
+$(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh tests/bist_fault/macro_stuck.v \
 		tb/bench.mk $(wildcard tb/*.sv)
 	BUILD=$(abspath $(HANDOFF_WORK))/bist_fault RTL='$$(netlist_options) $(abspath $<)' tests/bist_fault/run.sh \
 		> $@.new 2>&1 || { cat $@.new; exit 1; }

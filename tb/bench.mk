@@ -11,8 +11,7 @@ design_list = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; d = json.load(ope
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-DICTIONARY_MODEL ?= $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
-MACRO_MODELS ?= +define+FUNCTIONAL $(DICTIONARY_MODEL) \
+MACRO_MODELS ?= +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -646,6 +646,8 @@ module cdu_tb;
           entry_held[i] = 1'b0;
       end
 
+      replacement_back_to_back();
+
       // Close the port
       quiesce();
       command(CMD_BIST_RESULT, '0, RESULT_DONE, status);
@@ -707,6 +709,79 @@ module cdu_tb;
 
     task replacement_single(input logic [16:0] line);
       single(line, replacement_access(line) ? EXPECT_HIT : EXPECT_MISS);
+    endtask
+
+    // A line goes into the given entry, as a miss that took it would.
+    function void replacement_place(input logic [16:0] line, input int entry);
+      entry_used[entry] = 1'b1;
+      entry_line[entry] = line;
+      for (int node = entry + 64; node > 1; node /= 2)
+        tree_node[node / 2] = node % 2 == 0;
+    endfunction
+
+    // Hit on an entry below the other child of the node above node, which
+    // turns that node towards node.
+    task replacement_turn(input int node);
+      int sibling = node ^ 1;
+      while (sibling < 64)
+        sibling = 2 * sibling;
+      replacement_single(entry_line[sibling - 64]);
+    endtask
+
+    // A HIT FOLLOWED AT ONCE BY A MISS
+    // Hits set the tree so that entry x ^ 1 is the pseudo-LRU entry, x the
+    // next, and x ^ 32 the first of the other half. Then x is hit and a new
+    // line misses in the next cycle. The request for x is in flight, so x
+    // must survive. The documents leave open whether the miss sees the tree
+    // update of the hit, so its victim may be x ^ 1 (not seen) or x ^ 32
+    // (seen). A request for the line in x ^ 1 tells them apart, and the model
+    // goes on with the one that it shows. Every x is tried, so every entry
+    // takes each part whatever the tree held after the last flush.
+    task replacement_back_to_back();
+      logic [16:0] hit_line;
+      logic [16:0] new_line;
+      logic [16:0] first_line;
+      logic [16:0] other_line;
+      int          first;
+      int          other;
+      bit          first_evicted;
+      int          seen_first = 0;
+
+      for (int x = 0; x < 64; x++) begin
+        first = x ^ 1;
+        other = x ^ 32;
+
+        // Tree towards x ^ 1 in the half of x, towards x ^ 32 in the other half
+        replacement_single(entry_line[x]);
+        for (int level = 2; level < 6; level++)
+          replacement_turn((x + 64) >> (level - 1));
+        replacement_single(entry_line[other ^ 1]);
+        for (int level = 2; level < 6; level++)
+          replacement_turn((other + 64) >> (level - 1));
+
+        hit_line   = entry_line[x];
+        first_line = entry_line[first];
+        other_line = entry_line[other];
+        do
+          new_line = line_of(60, 2 * $urandom_range(95));
+        while (replacement_holds(new_line));
+
+        fetch(hit_line, EXPECT_HIT);
+        fetch(new_line, EXPECT_MISS);
+        wait_done();
+        void'(replacement_access(hit_line));
+
+        flash.clear_log();
+        single(first_line);
+        first_evicted = flash.reads_of(first_beat(first_line)) != 0;
+        replacement_place(new_line, first_evicted ? first : other);
+        void'(replacement_access(first_line));
+        seen_first += int'(first_evicted);
+
+        replacement_single(hit_line);
+        replacement_single(other_line);
+      end
+      $display("basic: 64 hits followed by a miss, victim the pseudo-LRU entry before the hit in %0d", seen_first);
     endtask
 
     // WORKLOAD: SEQUENTIAL MISS STREAM, THEN TAKEN BRANCHES
@@ -1096,7 +1171,75 @@ module cdu_tb;
       enable();
       single(line_of(120, 5), EXPECT_MISS);
       single(line_of(121, 7), EXPECT_MISS);
+
+      length_against_every_end();
+      failing_line_stream();
       quiesce();
+    endtask
+
+    // Each decoded length from 18 to 34 bytes meets a stored length one byte
+    // off. Every line sits in a group of its own, so the lines before it keep
+    // their starts.
+    task length_against_every_end();
+      logic [127:0] entry;
+      logic [16:0]  chosen[$];
+      bit           group_taken[int];
+      bit           found;
+      int           group;
+      int           stored;
+      int           used[11] = '{70, 80, 81, 90, 95, 100, 101, 110, 120, 121, 200};
+
+      quiesce();
+      clear_arms();
+      foreach (used[i])
+        group_taken[used[i]] = 1'b1;
+      for (int length = MIN_LINE_BYTES; length <= MAX_LINE_BYTES; length++) begin
+        found = 1'b0;
+        for (int step = 0; step < 256 && !found; step++) begin
+          group = (140 + step) % 256;
+          if (group_taken.exists(group))
+            continue;
+          for (int k = 0; k < 15 && !found; k++) begin
+            if (!core.line_errors[line_of(group, k)] && line_length(line_of(group, k)) == length) begin
+              found = 1'b1;
+              group_taken[group] = 1'b1;
+              chosen.push_back(line_of(group, k));
+              entry  = entry_of(line_of(group, k));
+              stored = length < MAX_LINE_BYTES ? length + 1 : length - 1;
+              entry[32 + 6 * k +: 6] = 6'(stored);
+              flash.patch_beat(entry_address(line_of(group, k)), entry);
+            end
+          end
+        end
+        if (!found)
+          fail($sformatf("no line of %0d bytes with a stored length in the case", length));
+      end
+      enable();
+      foreach (chosen[i])
+        fetch_checked(chosen[i], CHECK_ERROR);
+      wait_done();
+      quiesce();
+      clear_arms();
+      enable();
+      $display("errors: %0d decoded lengths against a stored length one byte off", chosen.size());
+    endtask
+
+    // Thirty requests for one failing line in thirty cycles, so that one of
+    // them is looked up in the cycle in which the line fails. Each round takes
+    // a new victim, and the rounds move through the tree.
+    task failing_line_stream();
+      quiesce();
+      clear_arms();
+      arm_beat(first_beat(line_of(110, 6)) + BEAT_BYTES, RESP_SLVERR);
+      enable();
+      for (int round = 0; round < 8; round++) begin
+        for (int i = 0; i < 30; i++)
+          fetch(line_of(262, round));
+        wait_done();
+        for (int i = 0; i < 30; i++)
+          fetch(line_of(110, 6));
+        wait_done();
+      end
     endtask
 
     // CONFIGURATION PACKETS IN MID-TRAFFIC
@@ -1472,6 +1615,80 @@ module cdu_tb;
         wait_done();
       end
       quiesce();
+
+      lines_past_flash();
+      held_streams();
+    endtask
+
+    // Two lines 2^n beats apart for n from 13 to 27, the one past the end of
+    // flash a line 15 whose group's entry is patched to put it there. Every
+    // beat of that line is answered with DECERR. The line in flash goes first
+    // and the far one starts at the beat after its end plus 2^n, or the far
+    // one goes first and ends at the beat before the near one's start plus
+    // 2^n. The second is requested while the first waits for the address
+    // channel.
+    task lines_past_flash();
+      logic [127:0] entry;
+      logic [31:0]  start;
+      logic [16:0]  near[2][28];
+      logic [16:0]  far[2][28];
+
+      for (int bit_index = 13; bit_index < 28; bit_index++) begin
+        near[0][bit_index] = line_of(170 + bit_index - 13, 3);
+        far[0][bit_index]  = line_of(241 + bit_index - 13, 15);
+        near[1][bit_index] = line_of(185 + bit_index - 13, 5);
+        far[1][bit_index]  = line_of(214 + bit_index - 13, 15);
+        for (int order = 0; order < 2; order++) begin
+          if (order == 0)
+            start = last_beat(near[0][bit_index]) + BEAT_BYTES + (BEAT_BYTES << bit_index);
+          else
+            start = first_beat(near[1][bit_index]) + (BEAT_BYTES << bit_index) - MAX_LINE_BYTES;
+          entry = entry_of(far[order][bit_index]);
+          entry[31:0] = start - (line_start(far[order][bit_index]) - entry[31:0]);
+          flash.patch_beat(entry_address(far[order][bit_index]), entry);
+        end
+      end
+      enable();
+      for (int bit_index = 13; bit_index < 28; bit_index++) begin
+        for (int order = 0; order < 2; order++) begin
+          single(near[order][bit_index] & ~17'hF);
+          fetch_checked(far[order][bit_index] & ~17'hF, CHECK_ERROR);
+          wait_done();
+          flash.ar_stall_percent = 100;
+          fetch(line_of(231 + order, bit_index - 13));
+          if (order == 0)
+            fetch(near[0][bit_index]);
+          else
+            fetch_checked(far[1][bit_index], CHECK_ERROR);
+          repeat (12) @(negedge clk);
+          if (order == 0)
+            fetch_checked(far[0][bit_index], CHECK_ERROR);
+          else
+            fetch(near[1][bit_index]);
+          repeat (30) @(negedge clk);
+          flash.ar_stall_percent = 0;
+          wait_done();
+        end
+      end
+      quiesce();
+      clear_arms();
+    endtask
+
+    // Whole groups whose entries are cached, requested while the address
+    // channel is held, so that a burst grows to 16 beats and the next line
+    // must start another.
+    task held_streams();
+      enable();
+      for (int group = 137; group < 161; group++) begin
+        single(line_of(group, 0));
+        flash.ar_stall_percent = 100;
+        for (int k = 1; k < 16; k++)
+          fetch(line_of(group, k));
+        repeat (60) @(negedge clk);
+        flash.ar_stall_percent = 0;
+        wait_done();
+      end
+      quiesce();
     endtask
 
     bit apart_used [int];
@@ -1608,7 +1825,96 @@ module cdu_tb;
             expect_reads(entry_address(line), 1, "entry whose set group 256 + x took");
         end
       end
+
+      every_set_kept();
+      own_set_written();
+      line_15_from_cached_entry();
       quiesce();
+    endtask
+
+    // Groups 0 to 255 take one set each, and a second line of each group
+    // reads no entry.
+    task every_set_kept();
+      quiesce();
+      enable();
+      for (int group = 0; group < 256; group++)
+        fetch(line_of(group, 1));
+      wait_done();
+      flash.clear_log();
+      for (int group = 0; group < 256; group++)
+        fetch(line_of(group, 2));
+      wait_done();
+      for (int group = 0; group < 256; group++)
+        expect_reads(entry_address(line_of(group, 0)), 0, "entry of a group whose set no other group took");
+    endtask
+
+    // A tag write changes its own set only. With the table base at zero,
+    // group 16 + x reads the entry of group x, and groups 256 + 32b + 9 for b
+    // from 1 to 7 read erased flash, which is patched with copies of other
+    // groups' entries. In every bank a group of tag 0 and then one of tag 1
+    // go in, and the first must still be cached.
+    task own_set_written();
+      logic [16:0] first;
+      logic [16:0] second;
+      logic [16:0] second_data;
+
+      quiesce();
+      for (int bank = 1; bank < 8; bank++)
+        flash.patch_beat(32'(16 * (256 + 32 * bank + 9)), entry_of(line_of(150 + bank, 0)));
+      set_table_base('0);
+      enable();
+      for (int bank = 0; bank < 8; bank++) begin
+        first       = line_of(32 * bank + 20, 3);
+        second      = line_of(256 + 32 * bank + 9, 6);
+        second_data = bank == 0 ? line_of(249, 6) : line_of(150 + bank, 6);
+        single_checked(first, line_of(32 * bank + 4, 3));
+        single_checked(second, second_data);
+        flash.clear_log();
+        single_checked(first + 1, line_of(32 * bank + 4, 4));
+        expect_reads(32'(16 * (32 * bank + 20)), 0, $sformatf("entry of tag 0 in bank %0d after a write of tag 1", bank));
+      end
+      quiesce();
+      clear_arms();
+      set_table_base(table_base);
+    endtask
+
+    task single_checked(input logic [16:0] line, input logic [16:0] data_line);
+      wait_done();
+      while (flash_outstanding != 0)
+        @(negedge clk);
+      fetch_checked(line, CHECK_DATA_OF, data_line);
+      wait_done();
+    endtask
+
+    // Line 15 whose group and next group are cached, but not among the two
+    // recent entries. The length comes from the next base, so no beat past the
+    // line is read.
+    task line_15_from_cached_entry();
+      logic [16:0] line;
+      logic [31:0] start;
+      int          groups[$];
+
+      for (int group = 100; group < 136 && groups.size() < 6; group++) begin
+        line  = line_of(group, 15);
+        start = line_start(line);
+        if (line_start(line_of(group + 1, 0)) == start + 32'(line_length(line))
+            && last_beat(line) != ((start + MAX_LINE_BYTES - 1) & ~32'hF))
+          groups.push_back(group);
+      end
+      if (groups.size() < 6)
+        fail($sformatf("only %0d lines 15 of groups 100 to 135 end a beat before a 34-byte read", groups.size()));
+      foreach (groups[i]) begin
+        line = line_of(groups[i], 15);
+        quiesce();
+        enable();
+        single(line_of(groups[i] + 1, 3));
+        single(line_of(groups[i], 3));
+        single(line_of(groups[i] + 40, 3));
+        single(line_of(groups[i] + 60, 3));
+        flash.clear_log();
+        single(line, EXPECT_MISS);
+        expect_reads(last_beat(line) + BEAT_BYTES, 0, "beat past a line 15 whose next entry is cached");
+      end
     endtask
 
     // EVERY SLOT POSITION
