@@ -6,8 +6,9 @@ Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` stre
 ``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
 ``signoff/cdu.toml``. Rows for every check that still fails stand in ``signoff/pending``. It then builds release
 1.1, the ECO on release 1.0's final database, and runs the command on ``signoff/cdu_eco.toml``, which includes
-the same locked limits, compares the layout with release 1.0's (``[frozen]``) and draws mutants with
-``--seed 2`` (Catania-CDU verification, Release 1.1). Release 1.1's GDS keeps release 1.0's Activ fill and
+the same locked limits and compares the layout with release 1.0's (``[frozen]``). Both releases are judged
+with the default mutant draw, and ``make mutant-draws`` runs draws 2 to 4 on both RTLs outside sign-off
+(Catania-CDU verification, Mutants). Release 1.1's GDS keeps release 1.0's Activ fill and
 draws the metal fill again in the same two passes.
 
 Run r10 (``make signoff`` from a clean checkout of commit 3abe384, 69 minutes) gave release 1.0 the figures of

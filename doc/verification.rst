@@ -98,7 +98,9 @@ covers.
        With the flash held, exactly 32 requests are taken. Then replacement
        after a flush against a tree pseudo-LRU model: 364 requests one at a
        time, and 30 rounds of 8 to 19 requests held in flight behind a miss,
-       each predicted as a hit or a miss (see Replacement model).
+       each predicted as a hit or a miss. Last, for every entry of the model,
+       a hit on it followed in the next cycle by a miss (see Replacement
+       model).
      - Catania-CDU interface, Fetch port and Ordering and contention
        (Eviction)
    * - ``+test=workload``
@@ -126,8 +128,14 @@ covers.
        beat, errors inside a merged stream and on the beat that joins two
        groups. DECERR past the end of flash and SLVERR past the decoded end of
        a line 15 read as 34 bytes, which must not flag the line. Stored
-       lengths one byte long and one byte short.
-     - DR-7, R2-1, R2-4
+       lengths one byte long and one byte short, and then every decoded
+       length from 18 to 34 bytes against a stored length one byte off, each
+       in a group of its own. Thirty requests in thirty cycles for one
+       failing line, in eight rounds each for a line with an erased entry and
+       a line with an errored beat, so that a request is looked up in the
+       cycle in which its line fails.
+     - DR-7, R2-1, R2-4; Catania-CDU specification, Formats (translation
+       table)
    * - ``+test=config``
      - ENABLE refused before the dictionaries are loaded. DISABLE with 32
        requests in flight and the flash held, then ENABLE, FLUSH, TABLE_BASE,
@@ -162,7 +170,12 @@ covers.
        successor starts inside a beat. Then eight pairs of lines apart in
        flash, the second starting 1, 2, 4 up to 128 beats past the end of the
        first, requested 12 cycles apart while a read of another page holds
-       the address channel. Each line must come back with its own data.
+       the address channel. Each line must come back with its own data. The
+       same with lines 2^n beats apart for n from 13 to 27, one of them a line
+       15 whose entry is patched to put it past the end of flash, in both
+       orders, where the far line must carry the error. Then 24 groups whose
+       entries are cached, each requested whole while the address channel is
+       held, so that bursts fill to 16 beats.
      - DR-9; Catania-CDU interface, Fill port
    * - ``+test=translation``
      - Groups G and G + 256 in turn, singly and back to back. Line 15 with the
@@ -173,7 +186,12 @@ covers.
        while the address channel is held: the beat they share is read once.
        Groups 32b + x (b from 0 to 7, x from 0 to 13), then groups 256 to 269:
        a group whose set was not taken is looked up again without an entry
-       read, and groups 0 to 3 read their entries again.
+       read, and groups 0 to 3 read their entries again. A line of each of
+       groups 0 to 255 and then another line of each, which reads no entry.
+       With the table base at zero and patched entries, a group of tag 0 and
+       then one of tag 1 in each bank of 32 sets, after which the first reads
+       no entry. Line 15 whose group and next group are cached but not among
+       the two recent entries, which must read no beat past its end.
      - Catania-CDU specification, Formats (translation table) and Units
        (translation)
    * - ``+test=positions``
@@ -181,10 +199,9 @@ covers.
        singly after a flush, and all again in reverse order.
      - Catania-CDU specification, Formats (compressed line)
 
-Together the runs take about 1 s in Verilator on the RTL, after a build of
-about 10 s. The sign-off bench check took 11 to 13 s with its build, for the
-11 runs of release 1.0 and for the 12 of release 1.1 (bench, this commit,
-against a budget of 40 s).
+Together the runs take about 1.2 s in Verilator on the RTL, after a build of
+about 13 s. The sign-off bench check took 14 s with its build on both releases,
+against a budget of 40 s (bench, this commit).
 
 Figures
 -------
@@ -370,8 +387,18 @@ miss, which the core model then checks from the beats read.
   first request of a round misses, so no request of the round is answered
   before the round ends. Requests are issued four cycles apart. The documents
   do not say how soon a lookup sees the tree update and the entries in flight
-  of the lookup before it, so the model is not applied to back-to-back
+  of the lookup before it, so the model predicts no other back-to-back
   lookups.
+* The last part takes each entry x of the model in turn. Single hits set the
+  tree so that x ^ 1 is the pseudo-LRU entry, x the one after it and x ^ 32
+  the first of the other half. Then x is hit and a line that is not in the
+  buffer misses in the next cycle. The request for x is in flight at that
+  miss, so x must survive, and its next request must hit. Whether the miss
+  sees the tree update of the hit is open, so its victim may be x ^ 1 (not
+  seen) or x ^ 32 (seen). A request for the line in x ^ 1 tells them apart,
+  and the model goes on with the victim that it shows. Each physical entry
+  takes every role once, whatever the tree held at the flush. The RTL takes
+  x ^ 32 in all 64.
 
 Decisions where the documents are open
 --------------------------------------
@@ -394,30 +421,260 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
-bars are 26 and 14 caught. The figures below are from
-``signoff run signoff/cdu.toml --only mutants`` before the changes to the
-bench described in this section, and from
-``signoff run signoff/cdu.toml --only design,bench,mutants,coverage`` after
-them, in which every check run passed.
+bars are 26 and 14 caught. ``make signoff`` and CI judge both releases with
+the default draw. ``make mutant-draws`` (``mutants.mk``) runs draws 2, 3 and 4
+on both RTLs, each as ``signoff run CONFIG --only mutants --seed N`` into its
+own folder under ``build/mutants`` (for example ``cdu_eco_seed3``), after
+``make eco-source`` for release 1.1. It prints the counts and the survivors of
+every draw and fails if any draw failed. ``make -j2 mutant-draws`` runs two
+draws side by side. Note that ``--seed`` also moves the other sampled points
+of a whole run, which ``--only mutants`` leaves out. A draw also fails when its
+exit status, its ``report.json`` or the mutant check in it is missing. The
+target was seen to fail on draws 3 and 4 before the checks below and on draw 4
+after them, and on a draw folder without ``report.json``.
+
+The counts below are from the wt-mutants build, before and after the checks
+that this section adds. Both releases drew the same mutants with the same
+verdicts in every draw, except that draw 2 on release 1.1 also takes the fill
+master's ``error_beat`` stuck at 0, which the errors run catches.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Bar
-     - Caught before
-     - Caught after
-   * - All modules
-     - 26 of 30
-     - 25 of 30 (2 others proved equivalent)
+     - All modules, before
+     - Control, before
+     - All modules, after
+     - Control, after
+   * - default
      - 29 of 30
-   * - Control logic
-     - 14 of 20
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+   * - 2
+     - 27 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+   * - 3
+     - 24 of 30 (fails)
      - 16 of 20
+     - 26 of 30
+     - 18 of 20
+   * - 4
+     - 20 of 30 (fails)
+     - 18 of 20
+     - 25 of 30 (fails)
      - 18 of 20
 
-Six of the nine survivors showed a behaviour that the bench did not
-observe. The check added for each follows the documents:
+Draw 4 still misses the bar over all modules by one, so ``make mutant-draws``
+fails on ``cdu_seed4`` and ``cdu_eco_seed4``. Its five survivors over all
+modules are listed below, and none of them changes a port in a way that the
+documents fix.
+
+Mutants that the command proves to change no output, or sets aside as
+changing only a macro's pins while idle, are not counted and are not
+survivors:
+
+* default: 0 and 12 equivalent (``fill_master`` ``contiguous`` and a tag bank
+  clock-gate enable held high),
+* draw 2: 6, 12 and 16 equivalent, 15 and 21 set aside,
+* draw 3: none,
+* draw 4: 14 and 18 equivalent, 11, 13, 93 and 104 set aside.
+
+Survivors
+~~~~~~~~~
+
+Every survivor of the eight draws, by draw and number (release 1.0's
+numbering, which release 1.1 shares), with its answer. "Stays" means that
+no check at the ports can reach it, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Draw
+     - Place and change
+     - Answer
+   * - default 30
+     - ``line_tags``, bit 26 of the reset value of ``second_onehot`` inverted
+     - Stays. The register takes its next value at the first edge after
+       reset and is read only by a lookup, which cannot come before the
+       fetch port opens.
+   * - default 98
+     - ``fill_master``, ``build_valid`` left out of ``quiet``
+     - Stays. A burst is built only for a line whose request is in flight,
+       so the fetch queue is never quiet while a build is open.
+   * - default 107
+     - ``memory_bist``, dictionary write enable high in every march operation
+     - ``tests/bist_fault``, stuck cell in lane 2's high dictionary
+   * - 2: 0, 3: 27, 4: 31
+     - ``decode_lane``, a dictionary read enable high in every cycle (lane 7
+       low, lanes 0 to 3 both, lane 5 both)
+     - Stays. The extra reads go to data that no slot takes, a read during a
+       dictionary load returns the written word, and ``fetch_rsp_data``
+       changes only with ``fetch_rsp_valid``.
+   * - 2: 5
+     - ``slot_locator``, stored length not compared for a decoded length of
+       26 bytes
+     - errors, every decoded length against a stored length one byte off
+   * - 2: 10
+     - ``sram_line``, BIST write enable of line-buffer macro 0 held high
+     - ``tests/bist_fault``, stuck cell in line-buffer macro 0 (new)
+   * - 2: 90, 3: 96
+     - ``line_aligner``, buffer error bits loaded in every cycle, or buffer
+       byte 30 loaded when a line ends
+     - Stays. Only bytes at or past the buffered count change, and those
+       are loaded again before they are used.
+   * - 2: 91
+     - ``cdu``, idle without the aligner's empty term
+     - Stays. A line is in the aligner only while its request is in flight,
+       so the fetch queue is not quiet then.
+   * - 3: 14
+     - ``clock_gate``, tag bank 2 of the translation clocked on the falling
+       edge
+     - Stays. The tag is written half a cycle early, in the cycle of the
+       install, and no lookup reads the tags in that cycle.
+   * - 3: 16
+     - ``memory_bist``, the first march element writes every word twice
+     - Stays. The test takes 256 more cycles but still ends within the 3,000
+       cycles that the interface allows, and the result is the same.
+   * - 3: 22, 3: 26, 4: 30
+     - ``line_tags``, the choice between the two victim candidates, or the
+       second candidate (bit 0 of ``first_onehot`` in ``swap``, entry 32
+       never available as the second, one term of ``chosen_second``
+       inverted)
+     - basic, a hit followed at once by a miss for every entry
+   * - 3: 28
+     - ``fill_master``, the end of the last line also loaded by entry reads
+     - Stays. A line that follows another in flash is then read from its
+       own start when an entry read went out between them, and the
+       interface does not say whether such lines go out back to back. A
+       line is taken as following an entry read only where it starts at that
+       entry's address plus a length from an unrelated cache slot.
+   * - 3: 92
+     - ``fetch_queue``, the head taken as done by any line
+     - Stays. Lines finish in the order of their misses, so the head is never
+       waiting while another line finishes.
+   * - 3: 100
+     - ``translation``, a tag write in bank 4 writes all 32 sets
+     - translation, a tag write changes its own set only
+   * - 3: 108
+     - ``translation``, line 15 does not wait for a cached next entry that is
+       not among the recent entries
+     - translation, line 15 with its next entry cached reads no beat past
+       its end
+   * - 4: 1
+     - ``line_aligner``, error bit of window byte 7 masked for lines of known
+       length
+     - Stays. No beat brings byte 7 alone, and the bytes beside it carry the
+       same error.
+   * - 4: 2
+     - ``translation``, bit 4 of one set's tag read as 1 (``set_tag[194]``
+       as the command names it, tag bank 6 set 25 in its netlist, which is
+       set 217)
+     - translation, every set keeps its entry
+   * - 4: 5
+     - ``fetch_queue``, a request that finds its line pending misses the
+       line's failure in the same cycle (bit 3 of the entry)
+     - errors, thirty requests in thirty cycles for a failing line
+   * - 4: 7
+     - ``line_tags``, failed entry 7 becomes invalid while requests still
+       refer to it
+     - Stays. Failed and invalid entries behave alike at every output.
+   * - 4: 19
+     - ``fill_master``, address bit 25 left out of the page compare
+     - dr9, lines 2^n beats apart past the end of flash
+   * - 4: 27
+     - ``fill_master``, the room of an open burst not limited by its 16 beats
+     - dr9, whole groups requested while the address channel is held
+   * - 4: 28
+     - ``memory_bist``, translation macro write enable inverted
+     - ``tests/bist_fault``, stuck cell in the translation macro of entry
+       bits 63 to 0 (new)
+   * - 4: 32
+     - ``translation``, a prefetch of the next entry may take the slot of the
+       head's group
+     - Stays. The head's group is then read from the macro again, which only
+       delays later lookups. No output value and no latency that the
+       interface limits changes, and the workload window still takes a beat
+       in every cycle.
+   * - 4: 96
+     - ``fill_master``, ``quiet`` from the port register alone
+     - Stays. Every outstanding read belongs to a request in flight, so the
+       fetch queue is not quiet while one is outstanding.
+   * - 4: 102
+     - ``fill_master``, an open burst closed when no line waits instead of
+       when the next line does not follow
+     - Stays. Only the burst lengths and issue times change. A line that
+       follows another still starts at the beat after it, so no beat is read
+       twice, and the workload window still takes a beat in every cycle.
+
+The three memory-test survivors show only with a faulty macro, because a
+macro that writes and reads in one cycle returns the written word. Each was
+applied by hand to a copy of the RTL in ``build/mutants/bist_fault`` and
+``tests/bist_fault/run.sh`` was run on it with ``RTL`` pointing at the copy.
+Each failed on exactly the case named above, with the result bit of the
+faulty macro clear, and passed every other case.
+
+Checks added and seen failing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check below follows from the interface or the specification and reads
+only the ports. Each fails on the survivor that it answers: the draws after
+the change list those mutants as caught by the run named, and
+``mutants/runs/NUMBER.log.cmd`` in the draw's folder repeats the failing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Check
+     - Run
+     - Failure seen on the mutant
+   * - A hit followed in the next cycle by a miss, for every entry, with
+       either victim that the documents allow and the hit line kept
+     - basic
+     - 3: 22 and 26 and 4: 30, a line predicted as a hit or a miss read the
+       other way
+   * - Every decoded length against a stored length one byte off
+     - errors
+     - 2: 5, the 26-byte line answered without the error
+   * - Thirty requests in thirty cycles for one failing line
+     - errors
+     - 4: 5, five requests never answered
+   * - Every set keeps its entry
+     - translation
+     - 4: 2, the entry of group 217 read again
+   * - A tag write changes its own set only
+     - translation
+     - 3: 100, the entry of the tag 0 group in bank 4 read again
+   * - Line 15 with its group and next group cached reads no beat past its
+       end
+     - translation
+     - 3: 108, the beat after line 15 read
+   * - Lines 2^n beats apart past the end of flash
+     - dr9
+     - 4: 19, the line in flash answered with the error
+   * - Whole groups requested while the address channel is held
+     - dr9
+     - 4: 27, reads of 17 and 18 beats
+   * - Stuck cells in translation macro 0 and line-buffer macro 0
+     - ``tests/bist_fault``
+     - 4: 28 and 2: 10, result bit 16 or 18 clear
+
+While writing these checks we found that the Verilator release on this
+machine (5.046) can lose a change to a local variable made inside a loop of a
+class task when the loop holds both ``continue`` and a timing control. The new
+checks avoid that form. The two older loops of that form (the joins in the
+translation run and the pairs apart in the dr9 run) were checked by printing
+their counters, which were right.
+
+Earlier checks
+~~~~~~~~~~~~~~
+
+The default draw first caught 25 of 30 and 16 of 20. These checks were added
+then, each for a survivor that the bench did not observe:
 
 .. list-table::
    :header-rows: 1
@@ -446,21 +703,6 @@ observe. The check added for each follows the documents:
    * - ``translation`` tag bank write enable inverted
      - Entries of sets that no other group took are not read again
      - translation
-
-Three mutants still survive:
-
-* ``line_tags``, bit 26 of the reset value of ``second_onehot``. The register
-  is loaded with its next value at the first edge after reset, and it is read
-  only by a lookup, which cannot come before the fetch port opens. The
-  mutant changes no output.
-* ``fill_master``, ``build_valid`` left out of ``quiet``. A burst is built only
-  for a line whose request is in flight, so the fetch queue is never quiet
-  while a build is open and the unit's idle bit does not change.
-* ``memory_bist``, the dictionary write enable held high through the march.
-  The macros write through to the read data, so every read returns the
-  pattern just written and the test passes on any array. A fault-free macro
-  model cannot show this. The stuck-cell case of ``tests/bist_fault`` fails
-  on a copy of ``rtl/memory_bist.sv`` with this change.
 
 Coverage
 --------
@@ -516,14 +758,18 @@ bad input and seen to fail, as listed.
      - What it runs and checks
      - Seen to fail on
    * - ``tests/bist_fault/run.sh``
-     - The bist run with our own model of ``RM_IHPSG13_1P_256x16_c2_bm_bist``,
-       with one data bit stuck at 0 in every instance whose path contains
-       ``+fault_instance``. The result must name exactly those macros: lane
-       5's low dictionary with read data bit 5 stuck (bit 11), every high
-       dictionary (bits 0, 2 to 14), and lane 2's high dictionary with bit 9
-       of word 77 stuck in the array (bit 4).
-     - an expected result of zero with a fault, and the stuck cell with a
-       copy of ``rtl/memory_bist.sv`` that writes during every march read
+     - The bist run with our own models of the three macros
+       (``tests/bist_fault/macro_stuck.v``), with one data bit stuck at 0 in
+       every instance whose path contains ``+fault_instance``. The result
+       must name exactly those macros: lane 5's low dictionary with read data
+       bit 5 stuck (bit 11), every high dictionary (bits 0, 2 to 14), lane
+       2's high dictionary with bit 9 of word 77 stuck in the array (bit 4),
+       the translation macro of entry bits 63 to 0 with bit 33 of word 200
+       stuck (bit 16), and line-buffer macro 0 with bit 50 of word 37 stuck
+       (bit 18).
+     - an expected result of zero with a fault, and each stuck cell with a
+       copy of the RTL that holds that group's BIST write enable high in
+       every march operation, or inverts it (see Mutants)
    * - ``tests/lanes/run.sh``
      - basic and both random seeds at 4 and 6 lanes, from a copy of the top
        with its default ``LANES`` changed, since the bench never overrides a
@@ -562,7 +808,8 @@ Results of the last runs, on the RTL at commit b1f58e2:
    * - Script
      - Result
    * - ``tests/bist_fault/run.sh``
-     - 3 of 3 faults found, each with exactly the expected result bits
+     - 5 of 5 faults found, each with exactly the expected result bits
+       (wt-mutants build)
    * - ``tests/lanes/run.sh``
      - 6 of 6 runs pass at 4 and 6 lanes, miss latency 11 cycles at both
    * - ``tests/xcheck/run.sh``
@@ -624,12 +871,8 @@ Faults planted by hand in a scratch copy of the patched RTL, each caught:
 Release 1.0's bench fails on the patched RTL, as it must: random seeds 1 and 2,
 errors and translation read bit 18 set where they expect 0.
 
-The default mutant draw on the patched RTL draws no mutant in the new logic
-(29 of 30 and 18 of 20 caught, the three survivors above). Draw 2 (``--seed 2``)
-is the first that does, the fill master's ``error_beat`` stuck at 0, caught by
-``test=errors``, and keeps both bars (27 of 30, 18 of 20), so the ECO's
-sign-off runs with it. Draw 3 misses the bar over all modules with 24 of 30:
-its six survivors all lie in release 1.0 logic (``clock_gate``, ``memory_bist``,
-``line_tags``, ``slot_locator`` and ``fill_master``), and no test was added for
-them. Coverage on the patched RTL is 100% of lines and 99.74% of branches, the
+The ECO's sign-off uses the default draw, as release 1.0's does. That draw
+takes no mutant in the new logic. Draw 2, which ``make mutant-draws`` runs,
+takes the fill master's ``error_beat`` stuck at 0, and the errors run catches
+it. No draw leaves a survivor in the new logic (see Mutants). Coverage on the patched RTL is 100% of lines and 99.74% of branches, the
 new logic fully reached.
