@@ -5,7 +5,7 @@
 # the bench can be given in ACTIVITY_RUN, with windows by time.
 ACTIVITY_RELEASE ?= 1.1
 ACTIVITY_DIR ?= build/activity/$(ACTIVITY_RELEASE)
-ACTIVITY_WINDOWS ?= branch_miss
+ACTIVITY_WINDOWS ?= branch_miss stream hit_loop quiet
 ACTIVITY_RUN ?= +test=workload
 ACTIVITY_POWER ?= build/power/$(ACTIVITY_RELEASE)/{window}/instances.tsv
 

@@ -1,5 +1,5 @@
 POWER_DIR ?= build/power
-POWER_WINDOWS ?= branch_miss
+POWER_WINDOWS ?= branch_miss stream hit_loop quiet
 POWER_SIGNOFF_WINDOW ?= branch_miss
 POWER_TOLERANCE ?= 3
 POWER_THREADS ?= 4
