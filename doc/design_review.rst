@@ -210,3 +210,66 @@ found five failing cases, and each fix went into the plan before any work.
        beat and its error), one edge later, as the interface document states.
      - slack and port budget checks of the ECO in r10; the edge trial in
        ``test=fill_error``
+
+Power baseline ahead of release 2.0
+-----------------------------------
+
+The plan for the power baseline (three more bench windows, a power report by
+unit and kind, and the mutant draws answered before the bench is held fixed for
+release 2.0) was reviewed in the same way. It changes no RTL and no layout. Five
+failing cases were found, and each fix went into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - A hit loop that opens at once reads fill beats, because the interface
+       leaves open which lines back-to-back misses keep in the buffer, so the
+       window would not measure hits.
+     - high
+     - The window primes its own lines: whole passes over the loop's lines with
+       nothing else in flight, until one pass reads no fill beat, within a bound.
+       Inside the window a fill beat or a response that is not a hit fails the
+       run.
+     - ``test=workload`` (hit loop window), r11
+   * - P-2
+     - A quiet window that asserts the data outputs, ``fill_rready`` or
+       ``scan_out`` constant holds the design to more than the interface fixes,
+       and a later power change that lets them move would fail a bench that is
+       meant to stay fixed. Calling it idle confuses it with the disabled state
+       (STATUS bit 24).
+     - medium
+     - The window asserts only that no port transfers and no valid output rises.
+       It is named quiet, not idle.
+     - ``test=workload`` (quiet window), r11
+   * - P-3
+     - Rows by instance path overlap: the decode lanes hold their dictionary
+       macros, the slot locator holds the slot distributor, and clock and repair
+       buffers carry no unit's path, so the table counts some power twice and
+       leaves some out.
+     - high
+     - The units are matched in a fixed order as a partition (macros by kind,
+       spares, clock tree and top-level buffers, then each unit), with named rows
+       for what is left, and the report fails unless the rows sum to the total.
+     - ``make power-report`` and ``make eco-power-report``, r11
+   * - P-4
+     - Locking the bench now, with release 1.1 still built through patches in
+       ``eco/``, stops both releases from building whenever a later fix touches
+       the bench.
+     - medium
+     - The bench lock is left to release 2.0. This job completes the bench and
+       keeps both releases building, with both final DEFs equal to r10's.
+     - ``make signoff`` from a clean checkout, r11
+   * - P-5
+     - Memory BIST mutants that only a faulty macro shows would call for a new
+       bench run, and the bench is at the command's limit of twelve runs.
+     - medium
+     - Such survivors stay answered by ``tests/bist_fault``, which ``make
+       signoff`` runs, and every new check goes into an existing run.
+     - ``tests/bist_fault`` in r11, the mutant draws
