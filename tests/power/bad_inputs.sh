@@ -35,10 +35,15 @@ expect_failure() {
   fi
 }
 
-# Copies of the report's activity for the stages that follow the simulation.
+# Copies of the report's activity for the stages that follow the simulation, for every window of the report,
+# since the analysis reads each window that POWER_WINDOWS names. The cases spoil the branch-miss window alone.
 copy_activity() {
-  mkdir -p "$scratch/$1/1.0/$window"
-  cp "$report/$window/activity.tsv" "$report/$window/activity_summary.txt" "$scratch/$1/1.0/$window/"
+  for folder in "$report"/*/; do
+    [ -s "$folder/activity.tsv" ] || continue
+    name=$(basename "$folder")
+    mkdir -p "$scratch/$1/1.0/$name"
+    cp "$folder/activity.tsv" "$folder/activity_summary.txt" "$scratch/$1/1.0/$name/"
+  done
 }
 
 edges=$(python3 scripts/power_activity.py edges --log "$simulation/dump.log" --window $window)
