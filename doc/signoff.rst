@@ -16,6 +16,12 @@ r09 below, and release 1.1 ``SIGNOFF OPEN cdu_eco (not signed off): 29 passed; o
 density rules on the notch windows open, frozen passing with no cell added, removed, resized or moved and 45
 nets rerouted, setup +0.173 ns and hold +0.068 ns. ``runs/r10_eco.rst`` has its report lines.
 
+Run r11 (``make signoff`` from a clean checkout of commit 0aca0d4, 85 minutes) rebuilt both layouts, equal byte
+for byte to r10's, and judged them with the bench's four workload windows and the default mutant draw for both
+releases: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`` and ``SIGNOFF OPEN cdu_eco (not signed
+off): 29 passed; open: drc``, with every figure of r10 and the six density rules failing again on the same
+windows. ``runs/r11_power_baseline.rst`` has the power reports of that build.
+
 The last whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ends ``SIGNOFF
 OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
 density rules on the 800 um windows that lie in the notch:
@@ -435,8 +441,12 @@ The report fails, and writes neither ``report.txt`` nor any table, when
   report of the same release, or that report is missing
 
 ``make power-report-bad-inputs`` (``tests/power/bad_inputs.sh``) runs each check once on a bad input, starting
-from a finished report of release 1.0, and passes only when every case fails with its own message. On the r10
-build all 11 cases failed as they must, in 1 min 55 s:
+from a finished report of release 1.0, and passes only when every case fails with its own message. The cases
+that run the analysis copy the activity of every window of that report and spoil the branch-miss window's. On
+run r11's build all 11 cases failed as they must, in 3 min 56 s. The script of commit 0aca0d4 copied the
+branch-miss window's activity alone, and once the report read four windows by default, ``missing_net`` and
+``kit_liberty`` failed on the stream window's missing activity instead of their own message, so the target
+failed on r11's build (9 passed, 2 failed) until the script copied every window. The messages:
 
 .. list-table::
    :header-rows: 1
@@ -478,21 +488,24 @@ build all 11 cases failed as they must, in 1 min 55 s:
 ``tests/power/test_activity.py``, in CI, holds the converter to the counting rules above on small dumps. It
 failed all but two of its 12 checks when its windows were given in the wrong unit.
 
-Results on the r10 build
-~~~~~~~~~~~~~~~~~~~~~~~~
+Results of run r11
+~~~~~~~~~~~~~~~~~~
 
-The branch-miss window runs from 23,018.8 to 28,037.5 ns (803 cycles). Each release took about one minute (58 s
-for release 1.0, 64 s for release 1.1): 14 to 17 s for the two runs and the activity, 41 to 46 s for the timer
-and 2 s for the tables.
+The report covers the four windows of the workload run. With all four, each release took about three minutes
+(3 min 04 s for release 1.0, 3 min 15 s for release 1.1, run r11). On the r10 build, with the branch-miss
+window alone, each took about one minute: 14 to 17 s for the two runs and the activity, 41 to 46 s for the
+timer and 2 s for the tables. Run r11 gives the same branch-miss figures as that single-window report, to the
+last digit. The tables below are the branch-miss window's; ``runs/r11_power_baseline.rst`` gives all four
+windows.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - This report (mW)
-     - Sign-off ``power_mw``, r10 (mW)
+     - Sign-off ``power_mw``, r11 (mW)
      - Difference
-     - Flip-flops started at zero (mW)
+     - Flip-flops started at zero, r10 build (mW)
    * - 1.0
      - 88.961
      - 88.921
@@ -663,10 +676,8 @@ What the report leaves out
 - The copies of the SRAM Liberty index the read data slew by the transition at ``A_MEN`` instead of ``A_CLK``.
   Only the data pin power of the capturing flops depends on that slew.
 - Only the typical corner is reported.
-- The windows ``stream``, ``hit_loop`` and ``quiet`` are taken by name once the testbench prints their FIGURE
-  lines, and have not been run. Two windows in one report were tried on the r10 build with a window of 5,000 to
-  6,000 ns added to a copy of the run's log: both were reported (79.753 mW there), and the branch-miss figures
-  did not move.
+- Only the branch-miss window has a sign-off figure to compare with. The other three windows rest on the same
+  netlist, parasitics, Liberty and counting rules, and on the same checks of their activity.
 
 Earlier runs
 ------------

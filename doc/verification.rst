@@ -291,8 +291,8 @@ or the run fails.
        fill beat, configuration word, status word), and no rise of
        ``fetch_rsp_valid``, ``fill_arvalid`` or ``cfg_out_valid``.
 
-Figures are from the bench at this commit, identical in Poppy and in Verilator
-and on the release 1.1 RTL.
+Figures are from the bench at commit 0aca0d4 (run r11), identical in the
+default simulator and in Verilator and on the release 1.1 RTL.
 
 * The stream window runs from the edge that shows the response of the line
   before the window to the edge that shows the response of the window's last
@@ -320,7 +320,8 @@ line's end to be read once, in order, one per cycle.
 
 Each window check was run once on a bad input and seen to fail. The bad inputs
 were edits to a scratch copy of ``tb/cdu_tb.sv`` outside the repository, run
-with ``tb/bench.mk`` in Poppy and in Verilator (``SIMULATOR=verilator``).
+with ``tb/bench.mk`` in the default simulator and in Verilator
+(``SIMULATOR=verilator``).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,8 @@ with ``tb/bench.mk`` in Poppy and in Verilator (``SIMULATOR=verilator``).
      - Seen failing
    * - Stream responses in order, no other response
      - Line 0x658 requested a second time inside the stream
-     - ``line 00658 is not response 802 of the run`` in Poppy. In Verilator the
+     - ``line 00658 is not response 802 of the run`` in the default
+       simulator. In Verilator the
        fill-beat assertion stops the run first.
    * - Stream compression no better than 60%
      - The bound raised to 70%
@@ -433,8 +435,10 @@ exit status, its ``report.json`` or the mutant check in it is missing. The
 target was seen to fail on draws 3 and 4 before the checks below and on draw 4
 after them, and on a draw folder without ``report.json``.
 
-The counts below are from the wt-mutants build, before and after the checks
-that this section adds. Both releases drew the same mutants with the same
+The counts after the checks that this section adds are from run r11 (``make
+signoff`` for the default draw, ``make mutant-draws`` for draws 2 to 4, from a
+clean checkout of commit 0aca0d4). The counts before are the same draws on the
+bench without those checks. Both releases drew the same mutants with the same
 verdicts in every draw, except that draw 2 on release 1.1 also takes the fill
 master's ``error_beat`` stuck at 0, which the errors run catches.
 
@@ -809,7 +813,7 @@ Results of the last runs, on the RTL at commit b1f58e2:
      - Result
    * - ``tests/bist_fault/run.sh``
      - 5 of 5 faults found, each with exactly the expected result bits
-       (wt-mutants build)
+       (run r11)
    * - ``tests/lanes/run.sh``
      - 6 of 6 runs pass at 4 and 6 lanes, miss latency 11 cycles at both
    * - ``tests/xcheck/run.sh``

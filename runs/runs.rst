@@ -136,6 +136,17 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.201
      - r10_eco.rst
+   * - r11
+     - whole ``make signoff`` from a clean checkout with the four workload windows and the default mutant draw
+       for both releases (both DEFs equal to r10's), then the power reports, RTL activity, hand-off and mutant
+       draws 2 to 4 of both releases
+     - +0.173 (sign-off, both releases); +0.136 (flow)
+     - 0
+     - +0.065 (1.0), +0.068 (1.1) (sign-off)
+     - 5 (first route, release 1.0)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.201
+     - r11_power_baseline.rst
 
 RTL freeze
 ----------
@@ -143,4 +154,4 @@ RTL freeze
 The RTL is frozen at commit b1f58e2, the RTL of run r08. A later change of ``rtl/`` needs a reason from a
 report, a review or a failing test, and is recorded here with that reason and its run. Run r09 made no change
 of ``rtl/``. Release 1.1 leaves ``rtl/`` as it is: its change is the patch ``eco/rtl.patch``, applied to a copy
-(run r10).
+(run r10). Run r11 made no change of ``rtl/``, ``eco/rtl.patch`` or the layout scripts.

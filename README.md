@@ -9,52 +9,59 @@ core's fetch unit in the notch, with 54,191 synthesized cells and 22 SRAM macros
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** Run r10, `make signoff` from a clean checkout of commit 3abe384, rebuilds
+**The design is not signed off.** Run r11, `make signoff` from a clean checkout of commit 0aca0d4, rebuilds
 release 1.0 (the layout of r09, equal byte for byte) and release 1.1, a metal-only ECO that adds a flash-read
-error flag to the status word on the spare cells of release 1.0. Both end SIGNOFF OPEN: every check passes in
-both modes except DRC, which fails six density rules on the 800 um fill windows that lie in the notch. The kit's
-density deck judges those windows over their whole area, empty notch included, so they are listed in
-`signoff/pending` as a fault of the command ("tool:"), and our own check of the same windows over the part inside
-the outline stands in for them. The project's own target of no global-route overflow before detailed routing is
-missed by 5 gcell edges (listed as well). The RTL of release 1.0 is frozen at commit b1f58e2; release 1.1 is that
-RTL with the patches in `eco/`. Both releases are described below.
+error flag to the status word on the spare cells of release 1.0 (equal byte for byte to r10's). Both end SIGNOFF
+OPEN: every check passes in both modes except DRC, which fails six density rules on the 800 um fill windows that
+lie in the notch. The kit's density deck judges those windows over their whole area, empty notch included, so
+they are listed in `signoff/pending` as a fault of the command ("tool:"), and our own check of the same windows
+over the part inside the outline stands in for them. r11 ran the density rules again and they fail on the same
+windows. The project's own target of no global-route overflow before detailed routing is missed by 5 gcell edges
+(listed as well). The RTL of release 1.0 is frozen at commit b1f58e2; release 1.1 is that RTL with the patches in
+`eco/`. Both releases are described below, and the power baseline of both, by window, unit and kind, under
+Power.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). r09 is the layout of commit 0bf7ef3, built from an
 empty build folder with eight threads and judged by the whole `signoff run signoff/cdu.toml --record` in both
-modes on the routed DEF and the filled GDS. r10 rebuilt it with the same figures and then judged release 1.1 by
-`signoff run signoff/cdu_eco.toml --seed 2 --record`, whose figures stand in the last column but one. "Bench" is the sign-off command's bench check on the RTL.
+modes on the routed DEF and the filled GDS. r10 (commit 3abe384) rebuilt it and judged release 1.1 by `signoff
+run signoff/cdu_eco.toml`. r11 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+0aca0d4 with an empty build folder: the same two layouts, byte for byte, judged again with the bench's four
+workload windows and with the default mutant draw for both releases. Every figure of the release 1.0 column that
+r11 judged is r11's and equal to r09's; the last column but one is release 1.1 in r11. "Bench" is the sign-off
+command's bench check on the RTL.
 
-| Target | Limit | Release 1.0 | Run | Release 1.1 (r10) | State |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (r11) | State |
 |---|---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.173 ns (sign-off) | r09 | +0.173 ns (sign-off) | met |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.065 ns (fast corner) | r09 | +0.068 ns (fast corner) | met |
-| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.108 ns setup, +0.092 ns hold | r09, `make fill-timing` | +0.108 ns setup, +0.094 ns hold | met |
-| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.79 ns setup, +0.065 ns hold | r09 | +11.79 ns setup, +0.068 ns hold | met |
-| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r09 | sdc, clocks and slack pass | met |
-| Hit latency | <= 5 cycles | 5 | bench, r09 | 5 | met |
-| Miss latency, translation cached | <= 11 cycles | 10 | bench, r09 | 10 | met |
-| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r09 | 83.33 | met |
-| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | r09 | unchanged (frozen) | met |
-| Starting utilization | 56% | 55.8% of the L core | r09, floorplan check | unchanged | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | r09 | routing check passes | met |
-| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.64% (7.64 mV on VSS, 7.42 mV on VDD) at 88.9 mW | r09 | 0.64% at 88.93 mW | met |
-| Antenna violations | 0 | 0 | r09 | 0 | met |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch | r09 | LVS clean; DRC fails the same six rules | open (tool) |
-| Global-route overflow before detailed routing | 0 | 5 gcell edges (204 on r08); the detailed router closes them | r09 | release 1.0's global route is not redone | open |
-| Decap | >= 5% of row area | 5.54% (9,299 decap cells) | r09 | unchanged (frozen) | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r09 | 2.34%, 143.9 um, 17 spares used | met |
-| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r09 | 1,270 to 1,271 flops, flag flop in chain 2, shift passes | met |
-| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r09, `tests/bist_fault` | passes; faulty-macro runs fail | met |
-| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r09 | electrical check passes | met |
-| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes (49,164 without buffers and ties, as the size check counts) | r09 | 53,978 cells of the patched RTL (reference only) | met |
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.173 ns (sign-off) | r11 | +0.173 ns (sign-off) | met |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.065 ns (fast corner) | r11 | +0.068 ns (fast corner) | met |
+| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.108 ns setup, +0.092 ns hold | r11, `make fill-timing` | +0.108 ns setup, +0.094 ns hold | met |
+| Scan shift at 40 MHz in its own mode | WNS >= 0 | +11.79 ns setup, +0.065 ns hold | r11 | +11.79 ns setup, +0.068 ns hold | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass | r11 | sdc, clocks and slack pass | met |
+| Hit latency | <= 5 cycles | 5 | bench, r11 | 5 | met |
+| Miss latency, translation cached | <= 11 cycles | 10 | bench, r11 | 10 | met |
+| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window | bench, r11 | 83.33 | met |
+| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | r11 | unchanged (frozen) | met |
+| Starting utilization | 56% | 55.8% of the L core | r11, floorplan check | unchanged | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | r11 | routing check passes | met |
+| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.64% (7.64 mV on VSS, 7.42 mV on VDD) at 88.92 mW | r11 | 0.64% at 88.93 mW | met |
+| Antenna violations | 0 | 0 | r11 | 0 | met |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch | r11 | LVS clean; DRC fails the same six rules | open (tool) |
+| Global-route overflow before detailed routing | 0 | 5 gcell edges (204 on r08, 5 on r09); the detailed router closes them | r11 | release 1.0's global route is not redone | open |
+| Decap | >= 5% of row area | 5.54% (9,299 decap cells) | r09 (r11's DEF is the same) | unchanged (frozen) | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.36%, 143.9 um | r11 | 2.34%, 143.9 um, 17 spares used | met |
+| Full scan, eight balanced chains | within one flop | 1,270 to 1,271 flops, shift simulation passes on every chain | r11 | 1,270 to 1,271 flops, flag flop in chain 2, shift passes | met |
+| Memory BIST on the final netlist | passes; fails on a faulty macro | bist run passes in gate simulation of the final netlist; the faulty-macro runs fail as they must | r11, `tests/bist_fault` | passes; faulty-macro runs fail | met |
+| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | r11 | electrical check passes | met |
+| Size | cells <= 110,000 | 54,191 synthesized cells at eight lanes (49,164 without buffers and ties, as the size check counts) | r11 | 53,978 cells of the patched RTL (reference only) | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis
 gives 54,191, because one-hot slot starts keep each lane to a 15-way select (about 600 cells against the estimate
 of 8,750). Eight lanes is the setting nearest the estimate, and no logic is added to reach a size.
 
-Clock insertion delay from the `clk` pin (r09, `make handoff-clocks`, per-corner parasitics, no OCV):
+Clock insertion delay from the `clk` pin (r09, `make handoff-clocks`, per-corner parasitics, no OCV; r11's hand-off check
+prints the same figures):
 
 | Corner | Registers (10,306): min / mean / max | Skew | SRAM clock pins (22): min / mean / max | Spread |
 |---|---|---|---|---|
@@ -66,16 +73,20 @@ Each SRAM takes its clock about 0.3 ns ahead of the registers that capture its r
 translation entry macros), so the SRAM pins form a group of their own. The registers include the 144 spare
 flops.
 
-Verification (run r09): 11 bench runs pass on the RTL and in gate simulation of the synthesized and final
-netlists; mutants 29 of 30 over all modules and 18 of 20 in control logic; coverage 100% of lines and 99.7% of
-branches; the four-state reset check finds no unknown control output; the final netlist is proved equal to the
-synthesized netlist, and by the sign-off command to the RTL for 10,153 of 10,162 registers, the other 9
-(`u_translation.s2_prefix[1]` to `[9]`, a sum of fifteen lengths) resting on 64 random runs of 20,000 cycles.
-The project's own equivalence proof of the final netlist against the RTL (`make equivalence-final`, in CI)
-covers every register. Release 1.1 (run r10): 12 bench runs pass, the twelfth (`test=fill_error`) on the new
-flag, also in gate simulation; mutants of draw 2, the first that takes one in the new logic, 27 of 30 and 18 of
-20; coverage 100% of lines and 99.74% of branches; `make equivalence-eco` proves every register of the ECO
-netlist against the patched RTL.
+Verification (run r11): 11 bench runs pass on the RTL of release 1.0 and 12 on release 1.1, the twelfth
+(`test=fill_error`) on the new flag, on the RTL and in gate simulation of the synthesized and final netlists.
+The workload run measures four windows, each asserted to be what it says (Catania-CDU verification, Workload
+windows): the sequential stream, the branch misses that set the power limit, a hit loop over lines that it
+primes itself, and a quiet stretch with the unit enabled and nothing in flight. Mutants of the default draw, which
+now judges both releases: 29 of 30 over all modules and 18 of 20 in control logic on each. `make mutant-draws`
+runs draws 2 to 4 on both RTLs: draws 2 and 3 meet both bars (28 and 26 of 30, 18 of 20), draw 4 misses the
+all-modules bar with 25 of 30, and every survivor of the eight draws is listed with its answer in
+`doc/verification.rst`. Coverage 100% of lines and 99.74% of branches on both. The four-state reset check finds
+no unknown control output; the final netlist is proved equal to the synthesized netlist, and by the sign-off
+command to the RTL for 10,153 of 10,162 registers, the other 9 (`u_translation.s2_prefix[1]` to `[9]`, a sum of
+fifteen lengths) resting on 20,000 random cycles. The project's own equivalence proof of the final
+netlist against the RTL (`make equivalence-final`, in CI) covers every register, and `make equivalence-eco`
+proves every register of the ECO netlist against the patched RTL (run r10).
 
 What is closed, what is open:
 
@@ -86,6 +97,9 @@ What is closed, what is open:
   its part inside the outline and passes (lowest window Metal4 at 31.01%, limit 25%).
 - Open: 5 gcell edges over capacity at the first global route, against a target of 0 (`runs/r09_closure.rst`
   gives the three fixes that took it from 204 and what limits it now).
+- Open: mutant draw 4 misses the all-modules bar by one on both RTLs (25 of 30, bar 26). Its five survivors
+  are listed with their answers; one is caught by the faulty-macro runs of `tests/bist_fault`, and no port
+  check reaches the other four.
 
 Weaknesses that no check shows: the fill bound ties the fill to ground, so its real effect is bounded and not
 extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
@@ -150,17 +164,44 @@ The change is an ECO on release 1.0's final database, on the metal and via layer
   every point of the die. The flag's flop joined scan chain 2, so the chains hold 1,270 to 1,271 flops.
 - **Sign-off.** Run r10 judged release 1.1 by `signoff/cdu_eco.toml`, which includes the same locked limits
   and adds a `[frozen]` table and goals of zero cells added, removed, resized and moved: `SIGNOFF OPEN cdu_eco
-  (not signed off): 29 passed; open: drc`. Setup +0.173 ns, hold +0.068 ns, 88.93 mW, IR drop 0.64%; the
+  (not signed off): 29 passed; open: drc`, with mutant draw 2. Run r11 judged it again with the default draw,
+  which now judges both releases, and the bench's four windows, with the same verdict and figures. Setup +0.173 ns, hold +0.068 ns, 88.93 mW, IR drop 0.64%; the
   netlist is proved equal to the patched RTL's synthesis and to the patched RTL (the same 9 points on random
   runs as release 1.0, covered by `make equivalence-eco`). Its figures stand in `runs/signoff.csv` under
   `cdu_eco`, and release 1.0's rows did not move.
-- **Hand-off.** `make eco-handoff` and `make eco-handoff-check` on r10's build: every read-back check passes, and
+- **Hand-off.** `make eco-handoff` and `make eco-handoff-check` on r10's build, and again on r11's: every read-back check passes, and
   the LEF equals release 1.0's pin by pin. The ports, pins, outline and supply taps do not change for the chip
   (`doc/integration.rst`).
 - **Open.** The same six density rows as release 1.0 ("tool:"), and the global-route overflow of release 1.0's
   layout, which the ECO does not change. `runs/r10_eco.rst` lists what was not checked and the weaknesses of
-  the ECO: the chosen mutant draw, the frozen table's list of changed nets by name, and the stage's own estimate
-  of a spare pin's room for a via.
+  the ECO: the frozen table's list of changed nets by name and the stage's own estimate of a spare pin's room
+  for a via. The mutant draw that r10 chose for it (draw 2) is no longer chosen per release: the default draw
+  judges both, and `make mutant-draws` runs draws 2 to 4.
+
+## Power
+
+`make power-report` (release 1.0) and `make eco-power-report` (release 1.1) break the power of the final layout
+down by window, unit and kind, from gate-level simulation of the workload run over each window, with the
+sign-off's netlist, typical parasitics and cell Liberty (Catania-CDU sign-off, Power by window, unit and kind).
+Figures of run r11, commit 0aca0d4, typical corner:
+
+| Window | Cycles | Release 1.0 (mW) | Release 1.1 (mW) | Clock network | Register internal | Logic and data nets | Macros | Leakage |
+|---|---|---|---|---|---|---|---|---|
+| Stream (sequential misses) | 1,248 | 158.559 | 158.575 | 15.3% | 37.9% | 16.0% | 30.7% | 0.02% |
+| Branch miss (the power limit's window) | 803 | 88.961 | 88.969 | 26.9% | 57.6% | 10.3% | 5.1% | 0.03% |
+| Hit loop | 644 | 112.693 | 112.698 | 21.2% | 50.2% | 6.6% | 22.0% | 0.02% |
+| Quiet (enabled, nothing in flight) | 600 | 78.728 | 78.733 | 30.3% | 69.6% | 0.0% | 0.0% | 0.03% |
+
+The shares by kind are release 1.1's; release 1.0's differ by less than 0.01 point. The branch-miss totals lie
+0.040 mW (+0.04%) above the sign-off's 88.921 and 88.929 mW, because the gate-level runs start the flip-flops
+from a random state and 1,849 tag flops that the workload never writes start otherwise than in sign-off's run.
+The largest rows by unit in the branch-miss window are the clock tree (23.92 mW), the translation unit (12.81),
+the fill master (7.24), the line assembler (5.78) and the line aligner (5.64). Clocking registers that hold is
+most of the power: the quiet window, with no work, spends 78.7 mW. `runs/r11_power_baseline.rst` gives the
+tables of every window, the register banks by clock power with their load duty, the macro enables and used
+reads, the wide buses, and the candidate changes for release 2.0 with their estimated savings (about 47 mW of
+the branch-miss window's 89 mW for the drafted clock gates, more with a gate at the clock root while quiet) and
+their timing and test cost. No design change was made for them.
 
 ## RTL freeze
 
@@ -212,6 +253,13 @@ writes, for each power window, the clock power and load duty of every register b
 their used reads, and the toggle rates of the wide buses, under `build/activity/1.1` (`runs/r11_power_baseline.rst`).
 `ACTIVITY_WINDOWS`, `ACTIVITY_POWER`, `ACTIVITY_NETLIST` and `ACTIVITY_SLACK` name the windows and the tables it
 reads. `make activity-gates` reports the clock lead of the existing clock gates.
+
+`make power-report` and `make eco-power-report`, run after `make signoff`, write the power of each window by
+unit, kind and cell group under `build/power/1.0` and `build/power/1.1` (`POWER_WINDOWS` names the windows,
+`POWER_START` the flip-flops' start state). `make rtl-activity` reads release 1.1's per-instance tables from the
+second. `make power-report-bad-inputs` runs each check of the report once on a bad input and passes only when
+every case fails. `make mutant-draws` runs the sign-off command's mutant check with draws 2, 3 and 4 on both
+RTLs, each into its own folder under `build/mutants`, and fails when any draw misses a bar (today draw 4).
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3 and GNU make, and the IHP SG13G2
