@@ -29,8 +29,9 @@ modes on the routed DEF and the filled GDS. r10 (commit 3abe384) rebuilt it and 
 run signoff/cdu_eco.toml`. r11 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 0aca0d4 with an empty build folder: the same two layouts, byte for byte, judged again with the bench's four
 workload windows and with the default mutant draw for both releases. Every figure of the release 1.0 column that
-r11 judged is r11's and equal to r09's; the last column but one is release 1.1 in r11. "Bench" is the sign-off
-command's bench check on the RTL.
+r11 judged is r11's and equal to r09's; the last column but one is release 1.1 in r11. The commits after
+0aca0d4 change documents, run records, the reasons in `signoff/pending` and the bad-input cases of the power
+report only. "Bench" is the sign-off command's bench check on the RTL.
 
 | Target | Limit | Release 1.0 | Run | Release 1.1 (r11) | State |
 |---|---|---|---|---|---|
