@@ -2,7 +2,6 @@ include tools/tools.mk
 include gds.mk
 include handoff.mk
 include fill_windows.mk
-include eco.mk
 include activity.mk
 include power.mk
 include mutants.mk

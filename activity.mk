@@ -1,30 +1,23 @@
 # RTL ACTIVITY
 # The workload run of the bench on the RTL dumps the unit's values, and the analysis reads the dump with the final
-# netlist, the per-instance power of each window and the sign-off's endpoint slacks. Release 1.1 runs the patched
-# copy of the sources. A window is a name whose FIGURE lines the run prints, or NAME=START_NS:END_NS. Another run of
-# the bench can be given in ACTIVITY_RUN, with windows by time.
-ACTIVITY_RELEASE ?= 1.1
+# netlist, the per-instance power of each window and the sign-off's endpoint slacks. A window is a name whose
+# FIGURE lines the run prints, or NAME=START_NS:END_NS. Another run of the bench can be given in ACTIVITY_RUN,
+# with windows by time.
+ACTIVITY_RELEASE ?= 2.0
 ACTIVITY_DIR ?= build/activity/$(ACTIVITY_RELEASE)
 ACTIVITY_WINDOWS ?= branch_miss stream hit_loop quiet
 ACTIVITY_RUN ?= +test=workload
 ACTIVITY_POWER ?= build/power/$(ACTIVITY_RELEASE)/{window}/instances.tsv
 
-ifeq ($(ACTIVITY_RELEASE),1.0)
 ACTIVITY_DESIGN ?= design.json
 ACTIVITY_NETLIST ?= $(FLOW_DIR)/6_final.v
 ACTIVITY_SLACK ?= build/signoff/cdu/timing/func/slow_1p08V_125C/sta.tsv
 ACTIVITY_HANDOFF ?= $(HANDOFF_DIR)
-else
-ACTIVITY_DESIGN ?= $(ECO_DIR)/design.json
-ACTIVITY_NETLIST ?= $(ECO_FLOW)/6_final.v
-ACTIVITY_SLACK ?= build/signoff/cdu_eco/timing/func/slow_1p08V_125C/sta.tsv
-ACTIVITY_HANDOFF ?= $(ECO_HANDOFF)
-endif
 
 .PHONY: rtl-activity activity-run activity-gates
 
 # The bench writes no file, so the dump module of tests/power runs beside it. The design description is read when
-# the recipe runs, because release 1.1's copy may not exist when make starts.
+# the recipe runs.
 activity-run: $(ACTIVITY_DESIGN)
 	@mkdir -p $(ACTIVITY_DIR)
 	rm -f $(ACTIVITY_DIR)/workload.vcd

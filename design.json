@@ -58,7 +58,8 @@
       "+test=reset",
       "+test=dr9",
       "+test=translation",
-      "+test=positions"
+      "+test=positions",
+      "+test=fill_error"
     ]
   },
   "spec": "doc/specification.rst",

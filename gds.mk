@@ -59,9 +59,7 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 	grep "^fill timing" $(dir $@)run.log
 
 # SIGN-OFF
-# Release 1.0 first, then the ECO of release 1.1 on its final database. Each whole run reads the routed DEF and
-# the filled GDS, and takes about half an hour.
-ECO_SIGNOFF_CONFIG ?= signoff/cdu_eco.toml
+# The whole run reads the routed DEF and the filled GDS, and takes about 45 minutes.
 
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
@@ -69,5 +67,3 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-synth eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

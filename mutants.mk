@@ -1,13 +1,13 @@
 MUTANT_DIR ?= build/mutants
 MUTANT_SEEDS ?= 2 3 4
 MUTANT_CORES ?= 4
-MUTANT_DRAWS = $(foreach seed,$(MUTANT_SEEDS),cdu_seed$(seed) cdu_eco_seed$(seed))
+MUTANT_DRAWS = $(foreach seed,$(MUTANT_SEEDS),cdu_seed$(seed))
 
 .PHONY: mutant-draws
 
 # OTHER MUTANT DRAWS
-# Sign-off judges both releases with the default draw. These draws take other mutants from both RTLs, so that
-# the bench is held to more than one sample. Every draw runs to its end and the target fails afterwards if any
+# Sign-off judges the RTL with the default draw. These draws take other mutants from it, so that the bench is
+# held to more than one sample. Every draw runs to its end and the target fails afterwards if any
 # one failed, so that a single call shows all of their counts. make -j2 runs two draws side by side.
 mutant-draws: $(addprefix mutant-draw-,$(MUTANT_DRAWS))
 	@failed=""; \
@@ -17,10 +17,8 @@ mutant-draws: $(addprefix mutant-draw-,$(MUTANT_DRAWS))
 	if [ -n "$$failed" ]; then echo "mutant draws failed:$$failed"; exit 1; fi; \
 	echo "mutant draws passed: $(MUTANT_DRAWS)"
 
-# A draw is named after its configuration and seed (cdu_eco_seed3). The run's exit status goes into a file
-# beside its folder, where the summary above reads it.
-$(addprefix mutant-draw-,$(filter cdu_eco_%,$(MUTANT_DRAWS))): $(ECO_DIR)/design.json
-
+# A draw is named after its configuration and seed (cdu_seed3). The run's exit status goes into a file beside
+# its folder, where the summary above reads it.
 mutant-draw-%: FORCE
 	@mkdir -p $(MUTANT_DIR)
 	@rm -f $(MUTANT_DIR)/$*.status

@@ -7,16 +7,12 @@ POWER_START ?= 1
 POWER_STEPS ?= simulation analysis tables
 
 # INPUTS
-# By default each release reads what its sign-off run read: the final DEF and netlist, and the typical SPEF that
+# By default the report reads what the sign-off run read: the final DEF and netlist, and the typical SPEF that
 # the sign-off command extracted.
 POWER_NETLIST ?= $(FLOW_DIR)/6_final.v
 POWER_DEF ?= $(FLOW_DIR)/6_final.def
 POWER_SPEF ?= build/signoff/cdu/parasitics/typ_1p20V_25C.spef
 POWER_SIGNOFF_REPORT ?= build/signoff/cdu/report.json
-ECO_POWER_NETLIST ?= $(ECO_FLOW)/6_final.v
-ECO_POWER_DEF ?= $(ECO_FLOW)/6_final.def
-ECO_POWER_SPEF ?= build/signoff/cdu_eco/parasitics/typ_1p20V_25C.spef
-ECO_POWER_SIGNOFF_REPORT ?= build/signoff/cdu_eco/report.json
 
 # The platform's technology LEF holds the via rule that the final DEF names. The cell Liberty is the platform's
 # copy, which sign-off reads, and the SRAMs take run-time copies of the kit's files (scripts/power_liberty.py).
@@ -27,25 +23,19 @@ POWER_CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1
 POWER_MACRO_LIBERTY = $(foreach master,$(SRAM_MASTERS),$(PDK_LIBS)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
 POWER_SESSION_LIBERTY = $(POWER_CELL_LIBERTY) $(addprefix $(power_folder)/liberty/,$(notdir $(POWER_MACRO_LIBERTY)))
 
-.PHONY: power-report eco-power-report power-report-bad-inputs
+.PHONY: power-report power-report-bad-inputs
 
-power-report: power_release = 1.0
+POWER_RELEASE ?= 2.0
+
+power-report: power_release = $(POWER_RELEASE)
 power-report: power_netlist = $(POWER_NETLIST)
 power-report: power_def = $(POWER_DEF)
 power-report: power_spef = $(POWER_SPEF)
 power-report: power_signoff = $(POWER_SIGNOFF_REPORT)
 power-report: power_design = design.json
 
-eco-power-report: $(ECO_DIR)/design.json
-eco-power-report: power_release = 1.1
-eco-power-report: power_netlist = $(ECO_POWER_NETLIST)
-eco-power-report: power_def = $(ECO_POWER_DEF)
-eco-power-report: power_spef = $(ECO_POWER_SPEF)
-eco-power-report: power_signoff = $(ECO_POWER_SIGNOFF_REPORT)
-eco-power-report: power_design = $(ECO_DIR)/design.json
-
-power-report eco-power-report: power_folder = $(POWER_DIR)/$(power_release)
-power-report eco-power-report: power_bench = $(MAKE) --no-print-directory -f tb/bench.mk run DESIGN=$(power_design) \
+power-report: power_folder = $(POWER_DIR)/$(power_release)
+power-report: power_bench = $(MAKE) --no-print-directory -f tb/bench.mk run DESIGN=$(power_design) \
 	POWER_START=$(POWER_START) BUILD=$(abspath $(power_folder))/simulation
 
 # SIMULATION
@@ -96,14 +86,14 @@ $(PYTHON) scripts/power_tables.py --folder $(power_folder) --release $(power_rel
 endef
 
 # POWER_STEPS leaves out steps, and a later step reads what the earlier ones left in the release's folder.
-power-report eco-power-report:
+power-report:
 	$(if $(filter simulation,$(POWER_STEPS)),$(power_simulation))
 	$(if $(filter analysis,$(POWER_STEPS)),$(power_analysis))
 	$(if $(filter tables,$(POWER_STEPS)),$(power_tables))
 
-# Each check of the report is run once on a bad input and must fail. The cases start from release 1.0's report
+# Each check of the report is run once on a bad input and must fail. The cases start from the finished report
 # and work on copies in their own folder.
 power-report-bad-inputs:
-	tests/power/bad_inputs.sh $(POWER_DIR)/1.0 $(POWER_DIR)/bad_inputs \
+	tests/power/bad_inputs.sh $(POWER_DIR)/$(POWER_RELEASE) $(POWER_DIR)/bad_inputs POWER_RELEASE=$(POWER_RELEASE) \
 		POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
 		POWER_SIGNOFF_REPORT=$(POWER_SIGNOFF_REPORT) POWER_WINDOWS="$(POWER_WINDOWS)"

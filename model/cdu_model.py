@@ -21,6 +21,24 @@ ADDRESS_MASK = 0xFFFFFFFF
 ERASED_BYTE = 0xFF
 ERROR = "error"
 
+# CONFIGURATION LINK
+ENABLE = 0x1
+DISABLE = 0x2
+FLUSH = 0x3
+TABLE_BASE = 0x4
+DICT_LOAD = 0x5
+BIST_START = 0x6
+STATUS = 0x7
+BIST_RESULT = 0x8
+DONE = 0
+REFUSED = 1
+UNKNOWN = 2
+RESP_OKAY = 0
+RESP_EXOKAY = 1
+RESP_SLVERR = 2
+RESP_DECERR = 3
+FILL_ERROR_BIT = 18
+
 Translation = namedtuple("Translation", "start length error")
 
 
@@ -210,6 +228,40 @@ def expected_response(address, flash, table_base, dict_high, dict_low, next_cach
     if translation.length is not None and length != translation.length:
         raise ImageError(f"line {address:#x} decodes to {length} bytes, its entry gives {translation.length}")
     return join_line(slots)
+
+
+# FILL ERROR FLAG
+
+def errored_response(response):
+    return bool(response & 2)
+
+
+class FillErrorFlag:
+    # The flag is advanced one clock edge at a time. A beat taken at edge b sets it at edge b + 1, so a status
+    # word loaded at edge b does not show that beat and one loaded at b + 1 does. Line, entry and over-read
+    # beats count alike.
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.seen = False
+        self.arriving = False
+
+    def edge(self, response=None, answered=None):
+        # response: RRESP of a fill beat taken at this edge. answered: (command, result) of the status word
+        # loaded at this edge. Returns the flag after the edge, which that status word shows.
+        flush = answered is not None and answered == (FLUSH, DONE)
+        self.seen = self.arriving or (self.seen and not flush)
+        self.arriving = response is not None and errored_response(response)
+        return self.seen
+
+
+def status_detail(command, fill_error, bist_failures=0, bist_finished=False, loaded_high=False, loaded_low=False):
+    # Bits [21:0] of a status word. BIST_RESULT keeps line-buffer macro 0's failure bit in bit 18.
+    if command == BIST_RESULT:
+        return bist_failures & 0x3FFFFF
+    passed = bist_finished and bist_failures == 0
+    return passed << 21 | loaded_high << 20 | loaded_low << 19 | bool(fill_error) << FILL_ERROR_BIT
 
 
 # COMPRESSOR

@@ -116,6 +116,7 @@ module cdu #(
   logic         fetch_quiet;
   logic         translation_quiet;
   logic         fill_quiet;
+  logic         fill_error_beat;
   logic         aligner_empty;
   logic         locator_empty;
   logic         assembler_empty;
@@ -266,7 +267,8 @@ module cdu #(
     .entry_beat_valid       (entry_beat_valid),
     .entry_beat_data        (entry_beat_data),
     .entry_beat_error       (entry_beat_error),
-    .quiet                  (fill_quiet)
+    .quiet                  (fill_quiet),
+    .error_beat             (fill_error_beat)
   );
 
   // ---------------------------------------------------------------------------
@@ -419,7 +421,8 @@ module cdu #(
     .bist_start         (bist_start),
     .bist_running       (bist_running),
     .bist_finished      (bist_finished),
-    .bist_failures      (bist_failures)
+    .bist_failures      (bist_failures),
+    .fill_error_beat    (fill_error_beat)
   );
 
   memory_bist #(

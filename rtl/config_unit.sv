@@ -28,7 +28,10 @@ module config_unit (
   output logic        bist_start,
   input  logic        bist_running,
   input  logic        bist_finished,
-  input  logic [21:0] bist_failures
+  input  logic [21:0] bist_failures,
+
+  // FILL ERRORS
+  input  logic        fill_error_beat
 );
 
   localparam logic [3:0] ENABLE      = 4'h1;
@@ -257,6 +260,22 @@ module config_unit (
     dict_write_data    <= word[15:0];
   end
 
+  // FILL ERROR FLAG
+  // Only a FLUSH packet that is carried out clears the flag, not the flush at
+  // ENABLE. An errored beat in the same cycle wins, so that no error is lost.
+  // The status word takes the next value with the reset in it, which is what
+  // the register loads.
+  logic fill_error_seen;
+  logic fill_error_clear;
+  logic fill_error_next;
+
+  assign fill_error_clear = consume && is_command && command == FLUSH && command_allowed;
+  assign fill_error_next  = !reset_q && (fill_error_beat || fill_error_seen && !fill_error_clear);
+
+  always_ff @(posedge clk) begin
+    fill_error_seen <= fill_error_next;
+  end
+
   // STATUS WORD
   // The state bits show the state after the packet, so they come from the
   // next-state values. A memory test counts as running from its start pulse.
@@ -271,7 +290,7 @@ module config_unit (
     if (answered_command == BIST_RESULT) begin
       detail = bist_failures;
     end else begin
-      detail = {bist_finished && bist_failures == '0, loaded_high_next, loaded_low_next, 19'd0};
+      detail = {bist_finished && bist_failures == '0, loaded_high_next, loaded_low_next, fill_error_next, 18'd0};
     end
   end
 

@@ -45,7 +45,8 @@ module fill_master (
   output logic [127:0] entry_beat_data,
   output logic         entry_beat_error,
 
-  output logic         quiet
+  output logic         quiet,
+  output logic         error_beat                  // the port register holds an errored beat
 );
 
   localparam int DESC_DEPTH  = 32;
@@ -403,6 +404,10 @@ module fill_master (
   end
 
   assign quiet = outstanding == '0 && !build_valid && !run_valid && desc_count == '0 && !out_valid;
+
+  // Every beat is loaded into the port register, line data, entry data and
+  // beats past a line's end alike, so the error flag is taken from there.
+  assign error_beat = port_valid && port_error;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset_q !== 1'b0)

@@ -33,14 +33,6 @@ step power-activity python3 tests/power/test_activity.py
 step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants,coverage
 step xcheck tests/xcheck/run.sh
 
-# RELEASE 1.1 SOURCES
-# The patches of eco/ on a copy of the sources, its model and unit tests, and the bench of the ECO's
-# configuration.
-step eco-source make eco-source
-step eco-model python3 build/eco/source/tests/test_model.py
-step eco-unit build/eco/source/tests/unit/run.sh all
-step eco-function signoff run signoff/cdu_eco.toml --only lock,design,bench --out build/ci/eco_function
-
 # LAYOUT
 step flow make ci-flow
 

@@ -137,6 +137,7 @@ module cdu_tb;
     .cfg_out_ready    (cfg_out_ready),
     .cfg_out_data     (cfg_out_data),
     .quiet            (quiet),
+    .error_beat       (beat_taken && fill_rresp[1]),
     .core_in_flight   (core_in_flight),
     .core_oldest_accept (core_oldest_accept),
     .port_may_be_open (port_may_be_open)
@@ -457,11 +458,14 @@ module cdu_tb;
 
     // The first packet after reset must be taken in the first cycle after the
     // unit leaves reset, three edges after rst_n is sampled high.
+    logic [31:0] after_reset_status;
+
     task check_after_reset();
       logic [31:0] status;
       int          id;
       id = send(CMD_STATUS, '0, RESULT_DONE);
       wait_status(id, status);
+      after_reset_status = status;
       if (cfg.command_cycles[id] != release_cycle + 3)
         fail($sformatf("first packet after reset taken at cycle %0d, expected %0d",
                        cfg.command_cycles[id], release_cycle + 3));
@@ -1936,6 +1940,202 @@ module cdu_tb;
       quiesce();
     endtask
 
+    // FILL ERROR FLAG
+    function void check_flag(input logic [31:0] status, input bit expected, input string what);
+      if (status[BIT_FILL_ERROR] !== expected)
+        fail($sformatf("%s: status %08h shows fill error %0b, expected %0b", what, status, status[BIT_FILL_ERROR],
+                       expected));
+    endfunction
+
+    task expect_fill_error(input bit expected, input string what);
+      logic [31:0] status;
+      command(CMD_STATUS, '0, RESULT_DONE, status);
+      check_flag(status, expected, what);
+    endtask
+
+    task flush_flag();
+      logic [31:0] status;
+      quiesce();
+      clear_arms();
+      command(CMD_FLUSH, '0, RESULT_DONE, status);
+      check_flag(status, 1'b0, "FLUSH");
+    endtask
+
+    // Each trial holds an errored beat back while STATUS packets stream, and
+    // lets it go a cycle later than the trial before. Status words are loaded
+    // a few edges apart, so the trials place one at the beat's edge and one
+    // an edge after it.
+    task fill_error_edge();
+      logic [31:0] status;
+      logic [16:0] line = line_of(36, 8);
+      int          ids[$];
+      int          offset;
+      int unsigned beats_before;
+      bit          seen_at_beat = 1'b0;
+      bit          seen_after = 1'b0;
+      int          trials = 0;
+
+      for (int trial = 0; trial < 16 && !(seen_at_beat && seen_after); trial++) begin
+        trials++;
+        flush_flag();
+        arm_beat(first_beat(line), RESP_SLVERR);
+        enable();
+        single(line_of(36, 1));
+        flash.hold_data = 1'b1;
+        fetch(line);
+        while (flash.bursts.size() == 0)
+          @(negedge clk);
+        repeat (flash.first_beat_cycles + 2) @(negedge clk);
+        ids.delete();
+        for (int i = 0; i < 6; i++)
+          ids.push_back(send(CMD_STATUS, '0, RESULT_DONE));
+        repeat (4 + trial) @(negedge clk);
+        beats_before = cfg.error_beat_count;
+        flash.hold_data = 1'b0;
+        wait_done();
+        wait_all();
+        if (cfg.error_beat_count != beats_before + 1) begin
+          fail($sformatf("edge trial %0d: %0d errored beats taken, expected 1", trial,
+                         cfg.error_beat_count - beats_before));
+          continue;
+        end
+        foreach (ids[i]) begin
+          offset = int'(cfg.load_cycles[ids[i]]) - int'(cfg.error_beat_cycle);
+          check_flag(cfg.statuses[ids[i]], offset >= 1,
+                     $sformatf("edge trial %0d, STATUS loaded %0d edges after the errored beat", trial, offset));
+          if (offset >= -1 && offset <= 2)
+            $display("edge trial %0d: errored beat at edge %0d, STATUS loaded at edge %0d shows %0b", trial,
+                     cfg.error_beat_cycle, cfg.load_cycles[ids[i]], cfg.statuses[ids[i]][BIT_FILL_ERROR]);
+          seen_at_beat |= offset == 0;
+          seen_after   |= offset == 1;
+        end
+      end
+      $display("fill error edge: %0d trials, %0d errored beats taken in all", trials, cfg.error_beat_count);
+      if (!seen_at_beat || !seen_after)
+        fail($sformatf("edge trials: status word at the beat's edge %0s, one edge after %0s",
+                       seen_at_beat ? "seen" : "never seen", seen_after ? "seen" : "never seen"));
+    endtask
+
+    task test_fill_error();
+      logic [31:0] status;
+      logic [16:0] line;
+      logic [31:0] beat;
+      logic [31:0] start;
+      int          found;
+      int unsigned beats_before;
+
+      apply_reset(5);
+      check_after_reset();
+      check_flag(after_reset_status, 1'b0, "first STATUS after power-up reset");
+      configure();
+
+      // Clean traffic leaves the flag clear
+      stream(30, 32);
+      wait_done();
+      expect_fill_error(1'b0, "after traffic without errors");
+
+      // An errored line beat, kept by every packet but a FLUSH carried out
+      quiesce();
+      line = line_of(34, 6);
+      arm_beat(first_beat(line) + BEAT_BYTES, RESP_SLVERR);
+      enable();
+      single(line);
+      expect_fill_error(1'b1, "after an errored line beat");
+      command(CMD_DISABLE, '0, RESULT_DONE, status);
+      check_flag(status, 1'b1, "DISABLE");
+      wait_idle();
+      clear_arms();
+      set_table_base(table_base);
+      load_dictionaries();
+      command(CMD_BIST_RESULT, '0, RESULT_DONE, status);
+      if (status[BIT_FILL_ERROR] !== 1'b0)
+        fail($sformatf("BIST_RESULT %08h shows the fill error flag in macro 0's failure bit", status));
+      command(4'hA, '0, RESULT_UNKNOWN, status);
+      check_flag(status, 1'b1, "unknown command");
+      command(CMD_ENABLE, '0, RESULT_DONE, status);
+      check_flag(status, 1'b1, "ENABLE");
+      expect_fill_error(1'b1, "after ENABLE");
+      stream(40, 48);
+      wait_done();
+      command(CMD_FLUSH, '0, RESULT_REFUSED, status);
+      check_flag(status, 1'b1, "FLUSH refused while enabled");
+      expect_fill_error(1'b1, "after traffic and a refused FLUSH");
+      flush_flag();
+      expect_fill_error(1'b0, "after FLUSH");
+
+      // An errored translation entry beat alone
+      line = line_of(80, 2);
+      arm_beat(entry_address(line), RESP_SLVERR);
+      enable();
+      single(line);
+      expect_fill_error(1'b1, "after an errored entry beat");
+      flush_flag();
+
+      // An errored beat past the decoded end of line 15, whose line is returned without the error
+      found = -1;
+      for (int group = 0; group < 63 && found < 0; group += 2) begin
+        start = line_start(line_of(group, 15));
+        beat  = last_beat(line_of(group, 15)) + BEAT_BYTES;
+        if (beat < start + MAX_LINE_BYTES)
+          found = group;
+      end
+      if (found < 0) begin
+        fail("no line 15 with a whole beat in its over-read");
+      end else begin
+        arm_beat(beat, RESP_SLVERR);
+        enable();
+        flash.clear_log();
+        beats_before = core.error_count;
+        single(line_of(found, 15), EXPECT_MISS);
+        expect_reads(beat, 1, "beat past the decoded end of line 15");
+        if (core.error_count != beats_before)
+          fail("line 15 answered with the error of a beat past its decoded end");
+        expect_fill_error(1'b1, "after an errored beat past a line's decoded end");
+        flush_flag();
+      end
+
+      // The exact edge
+      fill_error_edge();
+
+      // A memory test keeps the flag, and BIST_RESULT keeps macro 0's bit
+      quiesce();
+      clear_arms();
+      command(CMD_BIST_START, '0, RESULT_DONE, status);
+      check_flag(status, 1'b1, "BIST_START");
+      wait_bist_done();
+      command(CMD_BIST_RESULT, '0, RESULT_DONE, status);
+      if (status[BIT_FILL_ERROR] !== 1'b0)
+        fail($sformatf("BIST_RESULT %08h shows the fill error flag in macro 0's failure bit", status));
+      expect_fill_error(1'b1, "after a memory test");
+
+      // Reset alone clears the flag, also for a STATUS taken in the first cycle after it
+      apply_reset(3);
+      check_after_reset();
+      check_flag(after_reset_status, 1'b0, "first STATUS after a reset");
+
+      // Reset in mid-traffic with errored beats
+      configure(1'b0);
+      for (int k = 0; k < 16; k += 3)
+        arm_beat(last_beat(line_of(52, k)), RESP_DECERR);
+      enable();
+      beats_before = cfg.error_beat_count;
+      stream(50, 96);
+      while (cfg.error_beat_count == beats_before)
+        @(negedge clk);
+      expect_fill_error(1'b1, "in traffic with errored beats");
+      if (core.in_flight == 0)
+        fail("traffic ended before the reset");
+      restart("traffic with errored beats");
+      check_flag(after_reset_status, 1'b0, "first STATUS after a reset in mid-traffic");
+      clear_arms();
+      configure(1'b0);
+      open_with_fetch(line_of(50, 0));
+      stream(50, 32);
+      wait_done();
+      expect_fill_error(1'b0, "after traffic without errors");
+      quiesce();
+    endtask
+
   endclass
 
   // RUN
@@ -1961,6 +2161,7 @@ module cdu_tb;
       "dr9":         tests.test_dr9();
       "translation": tests.test_translation();
       "positions":   tests.test_positions();
+      "fill_error":  tests.test_fill_error();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

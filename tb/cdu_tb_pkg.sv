@@ -27,6 +27,7 @@ package cdu_tb_pkg;
   localparam int BIT_BIST_PASSED  = 21;
   localparam int BIT_HIGH_LOADED  = 20;
   localparam int BIT_LOW_LOADED   = 19;
+  localparam int BIT_FILL_ERROR   = 18;       // BIST_RESULT: line-buffer macro 0 failed
 
   // FLASH AND LINES
   localparam int BEAT_BYTES      = 16;

@@ -16,6 +16,7 @@ module cfg_driver
   input  logic [31:0] cfg_out_data,
 
   input  logic        quiet,               // nothing in flight or outstanding for a while
+  input  logic        error_beat,          // fill beat taken with SLVERR or DECERR
   input  int          core_in_flight,
   input  int unsigned core_oldest_accept,
   output logic        port_may_be_open
@@ -52,6 +53,7 @@ module cfg_driver
   logic [31:0] statuses     [int];
   int unsigned status_cycles[int];
   int unsigned command_cycles[int];
+  int unsigned load_cycles  [int];
   int          next_id        = 0;
   bit          word_taken     = 1'b0;
   bit          status_taken   = 1'b0;
@@ -61,6 +63,10 @@ module cfg_driver
   int          out_wait_edges = 0;
   logic [31:0] held_out_data  = '0;
   int          enable_packets = 0;
+  int unsigned word_load_cycle = 0;
+  bit          word_fill_error = 1'b0;
+  int unsigned status_load_cycle = 0;
+  bit          status_fill_error = 1'b0;
 
   // MODEL OF THE UNIT
   bit          enabled           = 1'b0;
@@ -70,6 +76,17 @@ module cfg_driver
   bit          bist_done         = 1'b0;
   int unsigned bist_start_cycle  = 0;
   int unsigned bist_finish_cycle = 0;
+
+  // FILL ERROR FLAG
+  // A beat taken at edge b sets the flag at edge b + 1, and a FLUSH that is
+  // carried out clears it at the edge that loads its status word. The model
+  // runs one edge behind the link, because a FLUSH is only seen to be carried
+  // out once its word appears.
+  bit          fill_error         = 1'b0;       // after the edge before the last one sampled
+  bit          error_beat_last    = 1'b0;
+  bit          error_beat_before  = 1'b0;
+  int unsigned error_beat_cycle   = 0;
+  int unsigned error_beat_count   = 0;
 
   initial begin
     cfg_in_valid     = 1'b0;
@@ -86,6 +103,9 @@ module cfg_driver
     bist_done         = 1'b0;
     bist_start_cycle  = 0;
     bist_finish_cycle = 0;
+    fill_error        = 1'b0;
+    error_beat_last   = 1'b0;
+    error_beat_before = 1'b0;
   endfunction
 
   // CONTROL FROM THE TESTS
@@ -156,7 +176,26 @@ module cfg_driver
       end
       out_waiting    = 1'b0;
       out_wait_edges = 0;
+      fill_error        = 1'b0;
+      error_beat_last   = 1'b0;
+      error_beat_before = 1'b0;
     end else begin
+      // Fill error flag after the edge before this one
+      if (cfg_out_valid && !out_waiting) begin
+        fill_error = error_beat_before
+                     || fill_error && !(cfg_out_data[31:28] == CMD_FLUSH && cfg_out_data[27:26] == 2'(RESULT_DONE));
+        word_load_cycle = cycle - 1;
+        word_fill_error = fill_error;
+      end else begin
+        fill_error = error_beat_before || fill_error;
+      end
+      error_beat_before = error_beat_last;
+      error_beat_last   = error_beat;
+      if (error_beat) begin
+        error_beat_cycle = cycle;
+        error_beat_count++;
+      end
+
       if (out_waiting) begin
         if (!cfg_out_valid)
           fail("cfg_out_valid fell before cfg_out_ready");
@@ -187,9 +226,11 @@ module cfg_driver
       end
 
       if (cfg_out_valid && cfg_out_ready) begin
-        status_taken = 1'b1;
-        status_word  = cfg_out_data;
-        status_cycle = cycle;
+        status_taken      = 1'b1;
+        status_word       = cfg_out_data;
+        status_cycle      = cycle;
+        status_load_cycle = word_load_cycle;
+        status_fill_error = word_fill_error;
       end
       if ($isunknown(cfg_out_valid) || (cfg_out_valid && $isunknown(cfg_out_data)))
         fail("status port carries unknown bits");
@@ -267,6 +308,7 @@ module cfg_driver
     packet = packets.pop_front();
     statuses[packet.id] = status;
     status_cycles[packet.id] = received_cycle;
+    load_cycles[packet.id] = status_load_cycle;
     if (packet.words_left == packet.word_count) begin
       fail($sformatf("status word %08h before the command word of packet %0d was taken", status, packet.id));
       return;
@@ -361,7 +403,11 @@ module cfg_driver
         check_field(packet, status, "all macros passed", 32'(status[BIT_BIST_PASSED]), 32'(bist_fail_expected == '0));
       check_field(packet, status, "high dictionary loaded", 32'(status[BIT_HIGH_LOADED]), 32'(high_loaded));
       check_field(packet, status, "low dictionary loaded", 32'(status[BIT_LOW_LOADED]), 32'(low_loaded));
-      check_field(packet, status, "bits 18 to 0", 32'(status[18:0]), 32'(19'd0));
+      if (status[BIT_FILL_ERROR] !== status_fill_error)
+        fail($sformatf("%s (packet %0d, status loaded at edge %0d) status %08h: fill error is %0b, expected %0b (last errored beat at edge %0d)",
+                       name_of(packet.code), packet.id, status_load_cycle, status, status[BIT_FILL_ERROR],
+                       status_fill_error, error_beat_cycle));
+      check_field(packet, status, "bits 17 to 0", 32'(status[17:0]), 32'(18'd0));
     end
   endfunction
 

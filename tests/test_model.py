@@ -183,6 +183,75 @@ def test_compressor_rejects_bad_layouts():
         raise AssertionError(f"layout {bases} accepted")
 
 
+# FILL ERROR FLAG
+
+def flag_after(events):
+    # events: one (response, answered) pair for each edge, from reset on. Returns the flag after every edge.
+    flag = model.FillErrorFlag()
+    return [flag.edge(response, answered) for response, answered in events]
+
+
+def test_fill_error_responses():
+    for response, errored in ((model.RESP_OKAY, False), (model.RESP_EXOKAY, False),
+                              (model.RESP_SLVERR, True), (model.RESP_DECERR, True)):
+        flag = model.FillErrorFlag()
+        assert flag.edge(response) is False
+        assert flag.edge() is errored, response
+        assert flag.edge() is errored, response
+
+
+def test_fill_error_edge():
+    # Beat at edge 3: a word loaded at edge 3 shows 0, one loaded at edge 4 shows 1
+    events = [(None, None)] * 8
+    events[3] = (model.RESP_SLVERR, None)
+    assert flag_after(events) == [False] * 4 + [True] * 4
+
+    # A FLUSH loaded at edge 4 meets the beat and loses, one at edge 3 clears before it
+    events[4] = (None, (model.FLUSH, model.DONE))
+    assert flag_after(events) == [False] * 4 + [True] * 4
+    events[4] = (None, None)
+    events[3] = (model.RESP_SLVERR, (model.FLUSH, model.DONE))
+    assert flag_after(events) == [False] * 4 + [True] * 4
+    events[5] = (None, (model.FLUSH, model.DONE))
+    assert flag_after(events) == [False] * 4 + [True] + [False] * 3
+
+
+def test_fill_error_kept():
+    kept = [(code, model.DONE) for code in (model.ENABLE, model.DISABLE, model.STATUS, model.TABLE_BASE,
+                                            model.DICT_LOAD, model.BIST_START, model.BIST_RESULT)]
+    kept += [(code, model.REFUSED) for code in (model.FLUSH, model.ENABLE, model.TABLE_BASE, model.DICT_LOAD,
+                                                model.BIST_START)]
+    kept += [(0x0, model.UNKNOWN), (0xF, model.UNKNOWN)]
+    for answered in kept:
+        events = [(model.RESP_DECERR, None), (None, None), (None, answered), (model.RESP_OKAY, None), (None, None)]
+        assert flag_after(events) == [False, True, True, True, True], answered
+
+
+def test_fill_error_cleared():
+    flag = model.FillErrorFlag()
+    flag.edge(model.RESP_SLVERR)
+    assert flag.edge() and flag.edge()
+    assert flag.edge(answered=(model.FLUSH, model.DONE)) is False
+    assert flag.edge() is False
+
+    # Reset drops the flag and a beat taken at the edge before it
+    flag.edge(model.RESP_SLVERR)
+    assert flag.edge(model.RESP_DECERR)
+    flag.reset()
+    assert flag.edge() is False
+    assert flag.edge() is False
+
+
+def test_status_detail():
+    for fill_error in (False, True):
+        detail = model.status_detail(model.STATUS, fill_error, 0, True, True, False)
+        assert detail == (1 << 21 | 1 << 20 | fill_error << 18), (fill_error, hex(detail))
+        for failures in (0, 1 << 18, 0x3FFFFF, 0x000081):
+            assert model.status_detail(model.BIST_RESULT, fill_error, failures, True) == failures
+    assert model.status_detail(model.FLUSH, True, 1 << 18, True) == 1 << 18
+    assert model.status_detail(model.DISABLE, False, 1 << 18, True) == 0
+
+
 # COMMITTED CASES
 
 def test_cases_regenerate_identically():

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Usage: tests/power/bad_inputs.sh REPORT_FOLDER SCRATCH_FOLDER [MAKE VARIABLES], where REPORT_FOLDER holds a
-# finished power report of release 1.0 and the make variables are those that made it.
+# finished power report and the make variables are those that made it.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 report=$1
+release=$(basename "$report")
 scratch=$2
 shift 2
 window=branch_miss
@@ -41,8 +42,8 @@ copy_activity() {
   for folder in "$report"/*/; do
     [ -s "$folder/activity.tsv" ] || continue
     name=$(basename "$folder")
-    mkdir -p "$scratch/$1/1.0/$name"
-    cp "$folder/activity.tsv" "$folder/activity_summary.txt" "$scratch/$1/1.0/$name/"
+    mkdir -p "$scratch/$1/$release/$name"
+    cp "$folder/activity.tsv" "$folder/activity_summary.txt" "$scratch/$1/$release/$name/"
   done
 }
 
@@ -81,12 +82,12 @@ expect_failure unknown_nets "unknown for part of the window" sh -c "
     --edges $edges --window $window --output $scratch/unknown_nets"
 
 # ANALYSIS
-mkdir -p "$scratch/no_activity/1.0/$window"
+mkdir -p "$scratch/no_activity/$release/$window"
 expect_failure no_activity "has no activity" \
   make --no-print-directory power-report POWER_DIR="$scratch/no_activity" POWER_STEPS=analysis "$@"
 
 copy_activity missing_net
-sed -i '3d' "$scratch/missing_net/1.0/$window/activity.tsv"
+sed -i '3d' "$scratch/missing_net/$release/$window/activity.tsv"
 expect_failure missing_net "nets find no activity" \
   make --no-print-directory power-report POWER_DIR="$scratch/missing_net" POWER_STEPS="analysis tables" "$@"
 
@@ -101,13 +102,13 @@ expect_failure kit_liberty "pins take a default activity" \
 
 # TABLES
 mkdir -p "$scratch/tables"
-cp -r "$report" "$scratch/tables/1.0"
+cp -r "$report" "$scratch/tables/$release"
 expect_failure signoff_difference "from sign-off's" \
   make --no-print-directory power-report POWER_DIR="$scratch/tables" POWER_STEPS=tables POWER_TOLERANCE=0.01 "$@"
 expect_failure no_signoff_report "no sign-off report" \
   make --no-print-directory power-report POWER_DIR="$scratch/tables" POWER_STEPS=tables "$@" \
   POWER_SIGNOFF_REPORT="$scratch/none.json"
-[ -e "$scratch/tables/1.0/report.txt" ] && { echo "FAIL  a failed report left report.txt"; failed=$((failed + 1)); }
+[ -e "$scratch/tables/$release/report.txt" ] && { echo "FAIL  a failed report left report.txt"; failed=$((failed + 1)); }
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

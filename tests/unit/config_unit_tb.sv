@@ -25,6 +25,7 @@ module config_unit_tb;
   logic        bist_running = 1'b0;
   logic        bist_finished = 1'b0;
   logic [21:0] bist_failures = '0;
+  logic        fill_error_beat = 1'b0;
 
   config_unit u_config_unit (.*);
 
@@ -83,6 +84,50 @@ module config_unit_tb;
       end else begin
         cfg_in_valid <= 1'b0;
       end
+    end
+  end
+
+  // FILL ERROR FLAG MODEL
+  // An errored beat sampled at an edge sets the flag at that edge, and a
+  // FLUSH that is carried out clears it at the edge that loads its status
+  // word, unless a beat is sampled at the same edge. The model runs an edge
+  // behind, because a FLUSH is only known to be carried out once its word
+  // appears.
+  logic        flag_model;
+  logic        beat_before;
+  logic        out_waiting;
+  logic        word_flag;
+  int          word_load_cycle;
+  int          flush_load_cycle;
+  logic [31:0] flush_status;
+  int          words_loaded;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      flag_model  = 1'b0;
+      beat_before = 1'b0;
+      out_waiting = 1'b0;
+    end else begin
+      if (cfg_out_valid && !out_waiting) begin
+        flag_model = beat_before || flag_model && !(cfg_out_data[31:26] == {FLUSH, 2'd0});
+        word_flag       = flag_model;
+        word_load_cycle = cycle - 1;
+        if (cfg_out_data[31:28] == FLUSH) begin
+          flush_load_cycle = cycle - 1;
+          flush_status     = cfg_out_data;
+        end
+        if (cfg_out_data[31:28] == BIST_RESULT ? cfg_out_data[18] !== bist_failures[18]
+                                               : cfg_out_data[18] !== word_flag) begin
+          fail($sformatf("status %h loaded at cycle %0d: bit 18 is %b, expected %b", cfg_out_data,
+                         word_load_cycle, cfg_out_data[18],
+                         cfg_out_data[31:28] == BIST_RESULT ? bist_failures[18] : word_flag));
+        end
+        words_loaded++;
+      end else begin
+        flag_model = beat_before || flag_model;
+      end
+      beat_before = fill_error_beat;
+      out_waiting = cfg_out_valid && !cfg_out_ready;
     end
   end
 
@@ -190,7 +235,7 @@ module config_unit_tb;
       if (bist_left == 0) begin
         bist_running  <= 1'b0;
         bist_finished <= 1'b1;
-        bist_failures <= 22'h00_0081;
+        bist_failures <= 22'h04_0081;
       end
     end
   end
@@ -201,7 +246,8 @@ module config_unit_tb;
   // Expect a status word: command, result, then the state bits [25:19] as
   // given, where a negative value leaves them unchecked.
   task automatic packet(input logic [3:0] code, input logic [1:0] result, input int state = -1,
-                        input int data_words = 0, input logic [27:0] argument = '0, input logic [31:0] data = '0);
+                        input int data_words = 0, input logic [27:0] argument = '0, input logic [31:0] data = '0,
+                        input int flag = -1);
     logic [31:0] mask;
     logic [31:0] value;
     words.push_back({code, argument});
@@ -213,6 +259,10 @@ module config_unit_tb;
     if (state >= 0) begin
       mask  |= 32'h03f8_0000;
       value |= 32'(state) << 19;
+    end
+    if (flag >= 0) begin
+      mask  |= 32'h0004_0000;
+      value |= 32'(flag) << 18;
     end
     expected_value.push_back(value);
     expected_mask.push_back(mask);
@@ -229,6 +279,45 @@ module config_unit_tb;
       fail($sformatf("%0d words and %0d status words left", words.size(), expected_value.size()));
     end
     repeat (3) @(posedge clk);
+  endtask
+
+  // One errored beat, sampled at the next edge.
+  task automatic error_beat();
+    @(negedge clk);
+    fill_error_beat = 1'b1;
+    @(negedge clk);
+    fill_error_beat = 1'b0;
+  endtask
+
+  // A FLUSH whose command word is taken with a beat sampled at the edge
+  // that loads its status word, or an edge either side of it. Only the beat
+  // at that edge survives the FLUSH.
+  task automatic flush_against_beat(input int offset);
+    int accept_cycle;
+    int beat_cycle;
+    words.push_back({FLUSH, 28'd0});
+    expected_value.push_back({FLUSH, 2'd0, 26'd0});
+    expected_mask.push_back(32'hfc00_0000);
+    while (!(cfg_in_valid && cfg_in_ready && cfg_in_data[31:28] == FLUSH)) begin
+      @(negedge clk);
+    end
+    accept_cycle = cycle;
+    // The word is taken at the next edge and its status word loaded at the one after.
+    repeat (1 + offset) @(negedge clk);
+    fill_error_beat = 1'b1;
+    beat_cycle = cycle;
+    @(negedge clk);
+    fill_error_beat = 1'b0;
+    settle();
+    if (flush_load_cycle != beat_cycle - offset) begin
+      fail($sformatf("FLUSH taken at cycle %0d loaded its status word at %0d, expected %0d", accept_cycle,
+                     flush_load_cycle, beat_cycle - offset));
+    end
+    if (flush_status[18] !== (offset == 0)) begin
+      fail($sformatf("FLUSH with a beat %0d edges after its word: bit 18 is %b", offset, flush_status[18]));
+    end
+    packet(STATUS, 2'd0, -1, 0, '0, '0, offset >= 0);
+    settle();
   endtask
 
   // State bits [25:19]: enabled, idle, running, finished, passed, loaded high, loaded low.
@@ -315,6 +404,29 @@ module config_unit_tb;
       fail($sformatf("%0d flushes after the idle FLUSH, expected 2", flushes));
     end
 
+    // FILL ERROR FLAG: SET, THEN KEPT BY EVERY PACKET BUT A FLUSH CARRIED OUT
+    packet(STATUS, 2'd0, state_bits(0, 1, 0, 0, 0, 1, 1), 0, '0, '0, 0);
+    settle();
+    error_beat();
+    repeat (2) error_beat();
+    packet(STATUS, 2'd0, state_bits(0, 1, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    packet(TABLE_BASE, 2'd0, -1, 1, '0, 32'h1234_5678, 1);
+    packet(4'h9, 2'd2, -1, 0, '0, '0, 1);
+    packet(BIST_RESULT, 2'd0, -1, 0, '0, '0, 0);
+    packet(ENABLE, 2'd0, state_bits(1, 0, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    packet(FLUSH, 2'd1, state_bits(1, 0, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    packet(STATUS, 2'd0, state_bits(1, 0, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    packet(DISABLE, 2'd0, state_bits(0, 1, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    settle();
+    if (flushes != 3) begin
+      fail($sformatf("%0d flushes after the second ENABLE, expected 3", flushes));
+    end
+    dict_writes   = 0;
+    expect_select = 1'b0;
+    packet(DICT_LOAD, 2'd0, state_bits(0, 1, 0, 0, 0, 1, 1), 256, 28'd0, '0, 1);
+    packet(STATUS, 2'd0, state_bits(0, 1, 0, 0, 0, 1, 1), 0, '0, '0, 1);
+    settle();
+
     // MEMORY TEST
     packet(BIST_START, 2'd0, state_bits(0, 0, 1, 0, 0, 0, 0));
     packet(STATUS, 2'd0, state_bits(0, 0, 1, 0, 0, 0, 0));
@@ -327,6 +439,24 @@ module config_unit_tb;
     packet(ENABLE, 2'd1, state_bits(0, 1, 0, 1, 0, 0, 0));
     settle();
 
+    // FILL ERROR FLAG: CLEARED BY A FLUSH CARRIED OUT
+    packet(STATUS, 2'd0, -1, 0, '0, '0, 1);
+    packet(FLUSH, 2'd0, state_bits(0, 1, 0, 1, 0, 0, 0), 0, '0, '0, 0);
+    packet(STATUS, 2'd0, -1, 0, '0, '0, 0);
+    packet(BIST_RESULT, 2'd0, -1, 0, '0, '0, 1);
+    settle();
+    if (flushes != 4) begin
+      fail($sformatf("%0d flushes after the FLUSH that clears the flag, expected 4", flushes));
+    end
+
+    // FILL ERROR FLAG: A BEAT AGAINST A FLUSH
+    for (int offset = -1; offset <= 1; offset++) begin
+      error_beat();
+      flush_against_beat(offset);
+    end
+    packet(FLUSH, 2'd0, -1, 0, '0, '0, 0);
+    settle();
+
     // BACK-PRESSURE ON THE STATUS WORDS
     ready_percent = 20;
     for (int i = 0; i < 20; i++) begin
@@ -334,11 +464,26 @@ module config_unit_tb;
       packet(BIST_RESULT, 2'd0);
     end
     settle();
-    if (last_status[21:0] != 22'h00_0081) begin
+    if (last_status[21:0] != 22'h04_0081) begin
       fail($sformatf("BIST_RESULT reported %h", last_status[21:0]));
     end
 
-    $display("config_unit_tb: %0d status words", statuses);
+    // FILL ERROR FLAG: CLEARED BY RESET
+    error_beat();
+    packet(STATUS, 2'd0, -1, 0, '0, '0, 1);
+    settle();
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    repeat (3) @(posedge clk);
+    if (!cfg_in_ready) begin
+      fail("cfg_in_ready low in the first cycle after the second reset");
+    end
+    packet(STATUS, 2'd0, state_bits(0, 1, 0, 0, 0, 0, 0), 0, '0, '0, 0);
+    settle();
+
+    $display("config_unit_tb: %0d status words", words_loaded);
     if (errors == 0) begin
       $display("config_unit_tb: PASS");
     end

@@ -41,6 +41,7 @@ module fill_master_tb;
   logic [127:0] entry_beat_data;
   logic         entry_beat_error;
   logic         quiet;
+  logic         error_beat;
 
   fill_master u_fill_master (.*);
 
@@ -80,7 +81,7 @@ module fill_master_tb;
   logic [27:0] burst_first [$];
   int          burst_beats [$];
   int          burst_due   [$];
-  bit          error_beat  [logic [27:0]];
+  bit          errored_beats [logic [27:0]];
   int          beat_in_burst;
   int          outstanding;
   int          most_outstanding;
@@ -128,10 +129,37 @@ module fill_master_tb;
       if (burst_first.size() != 0 && cycle + 1 >= burst_due[0] && !stall()) begin
         fill_rvalid <= 1'b1;
         fill_rdata  <= beat_pattern(burst_first[0] + 28'(beat_in_burst));
-        fill_rresp  <= error_beat.exists(burst_first[0] + 28'(beat_in_burst)) ? 2'b10 : 2'b00;
+        fill_rresp  <= errored_beats.exists(burst_first[0] + 28'(beat_in_burst)) ? 2'b10 : 2'b00;
         fill_rlast  <= beat_in_burst == burst_beats[0] - 1;
       end else begin
         fill_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ERROR BEAT OUTPUT
+  // error_beat is high in the cycle after an errored beat is taken, and
+  // stays high only while the port register holds that beat.
+  logic last_taken_errored;
+  logic taken_before;
+  int   error_beats_taken;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_taken_errored = 1'b0;
+      taken_before       = 1'b0;
+      error_beats_taken  = 0;
+    end else begin
+      if (taken_before && last_taken_errored && error_beat !== 1'b1) begin
+        fail("error_beat low in the cycle after an errored beat was taken");
+      end
+      if (error_beat !== 1'b0 && !last_taken_errored) begin
+        fail($sformatf("error_beat is %b, but the last beat taken had no error", error_beat));
+      end
+      taken_before = fill_rvalid && fill_rready;
+      if (taken_before) begin
+        last_taken_errored = fill_rresp[1];
+        error_beats_taken += int'(fill_rresp[1]);
       end
     end
   end
@@ -239,7 +267,7 @@ module fill_master_tb;
           if (beat_data != beat_pattern(expected_beats[0])) begin
             fail($sformatf("line beat %0d: data of beat %h, expected beat %h", line_beats, beat_data[31:0], expected_beats[0]));
           end
-          if (beat_error != error_beat.exists(expected_beats[0])) begin
+          if (beat_error != errored_beats.exists(expected_beats[0])) begin
             fail($sformatf("line beat %h: error bit %b", expected_beats[0], beat_error));
           end
           if (deliveries.exists(expected_beats[0])) begin
@@ -260,7 +288,7 @@ module fill_master_tb;
         if (expected_entry_beats.size() == 0 || entry_beat_data != beat_pattern(expected_entry_beats[0])) begin
           fail($sformatf("entry beat %h not expected", entry_beat_data[31:0]));
         end else begin
-          if (entry_beat_error != error_beat.exists(expected_entry_beats[0])) begin
+          if (entry_beat_error != errored_beats.exists(expected_entry_beats[0])) begin
             fail($sformatf("entry beat %h: error bit %b", expected_entry_beats[0], entry_beat_error));
           end
           void'(expected_entry_beats.pop_front());
@@ -395,8 +423,8 @@ module fill_master_tb;
     end
 
     // ERRORED BEATS
-    error_beat[28'h0004_010] = 1'b1;
-    error_beat[28'h0000_235] = 1'b1;
+    errored_beats[28'h0004_010] = 1'b1;
+    errored_beats[28'h0000_235] = 1'b1;
     requests.push_back(line_request(20, 32'h0004_00f8, 19));
     requests.push_back(line_request(21, 32'h0004_010b, 18));
     requests.push_back(entry_request(32'h0000_2350));
@@ -404,6 +432,9 @@ module fill_master_tb;
     wait_drained(500);
 
     repeat (10) @(posedge clk);
+    if (error_beats_taken < 2) begin
+      fail($sformatf("%0d errored beats taken, expected the line beat and the entry beat", error_beats_taken));
+    end
     if (errors == 0) begin
       $display("fill_master_tb: %0d requests, %0d bursts, stalls %0d%%: PASS", requests.size(), bursts_issued,
                stall_percent);

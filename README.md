@@ -111,9 +111,9 @@ which leaves up to 92 fF of wire inside the block on those pins (`doc/integratio
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its RTL, constraints, scripts and settings are those of commit 0bf7ef3. The
-commits after it up to the tag change only documents and records of run r09: the README, `doc/`, the run record
-and `runs/signoff.csv`, which the run itself wrote.
+Release 1.0 is built from a checkout of commit 0bf7ef3, whose RTL, constraints, scripts and settings it is:
+`git checkout 0bf7ef3 && make THREADS=8 signoff`. The commits after it up to 8da5749 change only documents and
+records of run r09.
 
 - **Sign-off run.** `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout of 0bf7ef3 with an
   empty build folder, 46 minutes: `SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`. The report lines
@@ -145,8 +145,10 @@ data and translation entries alike, one edge after the fill port takes the beat,
 FLUSH that is carried out (Catania-CDU interface, Fill error flag). BIST_RESULT keeps bit 18 as line-buffer macro
 0's failure bit.
 
-Release 1.1 is tagged `v1.1`. Its sources, patches, scripts and settings are those of commit 3abe384, which run
-r10 built; the commits after it add the script of the ECO's picture and change documents and run records only.
+Release 1.1 is built from a checkout of commit 3abe384, whose sources, patches, scripts and settings it is and
+which run r10 built: `git checkout 3abe384 && make THREADS=8 signoff` rebuilds release 1.0 and then the ECO of
+release 1.1 on it. Main no longer holds the patches, the ECO stage or its sign-off configuration; its RTL and
+bench are release 1.1's with the patches folded in.
 The change is an ECO on release 1.0's final database, on the metal and via layers alone:
 
 - **Sources.** `eco/rtl.patch` and `eco/bench.patch` change a copy of the frozen RTL, bench and model, which
