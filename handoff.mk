@@ -187,6 +187,6 @@ handoff-clocks:
 	$(foreach corner,$(HANDOFF_CORNERS), \
 		HANDOFF_CORNER=$(corner) CLOCK_REPORT=$(HANDOFF_WORK)/clocks_$(corner).txt \
 		$(call readback,scripts/clock_insertion.tcl,clocks_$(corner)) &&) true
-	{ echo "corner           group       pins     min    mean     max  spread (ns)"; \
+	{ echo "corner           group        pins     min    mean     max  spread (ns)"; \
 		cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt); } > $(HANDOFF_REPORTS)/clocks.rpt
 	cat $(HANDOFF_REPORTS)/clocks.rpt

@@ -9,14 +9,47 @@ read_sdc $views/work/model_$corner.sdc
 # pin, and without the 5% OCV of the constraints, which the chip applies on its own side.
 unset_timing_derate
 
+# GATED REGISTERS
+# A register is gated when its clock comes from a clock gate's output through clock buffers alone.
+set gated {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set gate_output [$inst findITerm GCLK]
+    if {$gate_output eq "NULL"} continue
+    set nets [list [$gate_output getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                dict set gated [$sink getName] 1
+            }
+        }
+    }
+}
+
 # REGISTERS AND SRAMS
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13*"]
-set groups [dict create registers {} srams {}]
+set groups [dict create ungated {} gated {} srams {}]
 foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
     set cell [get_cells -of_objects $pin]
-    dict lappend groups [expr {[lsearch -exact $macros $cell] >= 0 ? "srams" : "registers"}] $arrival
+    if {[lsearch -exact $macros $cell] >= 0} {
+        set group srams
+    } elseif {[dict exists $gated [get_full_name $cell]]} {
+        set group gated
+    } else {
+        set group ungated
+    }
+    dict lappend groups $group $arrival
 }
 
 set out [open $::env(CLOCK_REPORT) w]

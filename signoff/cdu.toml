@@ -54,3 +54,10 @@ reason = "the lookup state has three codes, and the fourth is never written"
 what = "unread_input"
 names = ["fill_rresp[0]"]
 reason = "bit 0 of RRESP only tells OKAY from EXOKAY and SLVERR from DECERR, and the unit treats each pair alike"
+
+# POWER
+# Release 2.0 gates the clock by register bank. The branch-miss window sets the IR-drop limit, and release 1.1
+# took 88.93 mW in it (run r11).
+[[goal]]
+figure = "power_mw"
+max = 52.0
