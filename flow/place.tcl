@@ -35,7 +35,32 @@ estimate_parasitics -placement
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# SCAN PORT BUFFERS
+# A chain starts and ends wherever its flops stand, so the port buffers of the scan inputs and outputs are left
+# near those flops, up to 455 um from their pins in a trial of this flow. Each is moved to its pin here, and held
+# in place from then on, so that the long wire stays inside the block and the pin sees only the buffer.
+# Repair moves cells on its own, so the buffers are moved last and legalized again.
+set block [ord::get_db_block]
+set core_left [expr {int($core_margin_x * [$block getDbUnitsPerMicron])}]
+set scan_port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]] && ![string match {scan_in*} [$bterm getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        $buffer setLocation [expr {max([$pin xMin], $core_left)}] [$pin yMin]
+        $buffer setPlacementStatus PLACED
+        lappend scan_port_buffers $buffer
+    }
+}
+if {[llength $scan_port_buffers] != 16} { error "found [llength $scan_port_buffers] scan port buffers, not 16" }
+
+detailed_placement
 check_placement
+foreach buffer $scan_port_buffers {
+    $buffer setPlacementStatus FIRM
+}
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

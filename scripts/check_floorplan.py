@@ -18,6 +18,7 @@ PIN_LAYERS = {"Metal3", "Metal4"}
 CHAIN_COUNT = 8
 UTILIZATION_TOLERANCE = 1.5
 OPEN_ROWS_BEHIND_PIN = 100.0
+PORT_BUFFER_REACH = 30.0
 
 
 class Report:
@@ -434,6 +435,33 @@ def check_pins(report, design, settings, outline, boxes):
                  else f"{len(behind)} pins, such as {', '.join(behind[:4])}")
 
 
+def check_port_buffers(report, design):
+    # The cell on each signal pin's net, the port's own buffer, stands next to the pin.
+    scale = float(design["units"])
+    far = []
+    unread = []
+    checked = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None or name == "clk":
+            continue
+        net = design["nets"].get(pin["net"])
+        cells = [instance for instance, _ in net["connections"] if instance in design["components"]] if net else []
+        if not cells:
+            unread.append(name)
+            continue
+        checked += 1
+        x, y = pin["x"] / scale, pin["y"] / scale
+        for instance in cells:
+            component = design["components"][instance]
+            distance = abs(component["x"] / scale - x) + abs(component["y"] / scale - y)
+            if distance > PORT_BUFFER_REACH:
+                far.append(f"{name} {instance} {distance:.0f} um")
+    report.check("port buffers by their pins", not far,
+                 f"the cells on {checked} signal pins stand within {PORT_BUFFER_REACH:.0f} um of them, "
+                 f"{len(unread)} pins without a cell ({', '.join(unread)})" if not far
+                 else f"{len(far)} farther: {', '.join(far)}")
+
+
 def check_supply(report, design, settings):
     top = settings.get("supply_top_layer")
     report.check("supply top layer setting", top == "TopMetal1", f"supply_top_layer is {top}")
@@ -648,6 +676,7 @@ def main():
     check_utilization(report, design, sizes, arguments.netlist, settings, core)
     boxes = check_macros(report, design, sizes, pin_edges, settings, core)
     check_pins(report, design, settings, outline, boxes)
+    check_port_buffers(report, design)
     check_supply(report, design, settings)
     check_taps(report, arguments.def_path, settings)
     check_routing(report, design, settings, arguments.flow)
