@@ -5,6 +5,7 @@ include fill_windows.mk
 include activity.mk
 include power.mk
 include mutants.mk
+include gates.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

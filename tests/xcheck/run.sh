@@ -28,3 +28,6 @@ fi
 unset SIMULATOR
 make --no-print-directory -f "$root/tb/bench.mk" run BUILD="$build" TOP=xcheck_tb RTL="$rtl" \
   BENCH="$root/tb/cdu_tb_pkg.sv $root/tb/flash_model.sv $here/xcheck_tb.sv" RUN="" LOG="$build/xcheck.log"
+status=$?
+grep "^xcheck:" "$build/xcheck.log"
+exit $status

@@ -139,6 +139,12 @@ module xcheck_tb;
     end
   end
 
+  // CLOCK GATES
+  // Every clock_gate instance carries a clock_gate_check, which counts itself here.
+  int unsigned gates_bound = 0;
+  int unsigned gates_checked = 0;
+  int unsigned gate_unknown_samples = 0;
+
   // FETCH PORT
   logic [16:0] requests[$];
   int unsigned accepted = 0;
@@ -330,7 +336,12 @@ module xcheck_tb;
              judged_edges, unknown_edges, total_responses, errors, statuses);
     if (total_responses < 100 || errors == 0)
       $error("XCHECK: the traffic did not run as planned");
-    if (unknown_edges == 0 && start_unknown && failures == 0)
+    $display("xcheck: %0d clock gates checked, %0d unknown enable or gated clock samples",
+             gates_checked, gate_unknown_samples);
+    if (gates_checked == 0 || gates_checked != gates_bound)
+      $error("XCHECK: %0d clock gates in the design, %0d of them checked", gates_bound, gates_checked);
+    if (unknown_edges == 0 && gate_unknown_samples == 0 && gates_checked != 0 && gates_checked == gates_bound &&
+        start_unknown && failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -338,3 +349,54 @@ module xcheck_tb;
   end
 
 endmodule
+
+// Enable and gated clock of one clock gate, judged from the same edge as the control outputs. The enable is
+// taken at the rising edge, before the flops behind it move. The gated clock is taken 1 ns into the high
+// phase, because an unknown latch shows on it only while clk is high, and at every change.
+module clock_gate_check (
+  input logic clk,
+  input logic enable,
+  input logic gated_clk
+);
+
+  bit    counted = 1'b0;
+  string gate_path;
+
+  initial begin
+    gate_path = $sformatf("%m");
+    xcheck_tb.gates_bound++;
+  end
+
+  task automatic report(input int unsigned edge_number, input string what);
+    xcheck_tb.gate_unknown_samples++;
+    if (xcheck_tb.gate_unknown_samples <= 10)
+      $error("XCHECK gate %s edge %0d: %s, enable %b gated_clk %b", gate_path, edge_number, what, enable, gated_clk);
+  endtask
+
+  // At a rising edge the bench's counter still holds the previous edge's number.
+  always @(posedge clk) begin
+    if (xcheck_tb.first_low_edge != 0 && xcheck_tb.edge_count + 1 >= xcheck_tb.first_low_edge + 3) begin
+      if (!counted) begin
+        counted = 1'b1;
+        xcheck_tb.gates_checked++;
+      end
+      if ($isunknown(enable))
+        report(xcheck_tb.edge_count + 1, "at the edge");
+      #1ns;
+      if ($isunknown(gated_clk))
+        report(xcheck_tb.edge_count, "in the high phase");
+    end
+  end
+
+  always @(gated_clk) begin
+    if (counted && $isunknown(gated_clk))
+      report(xcheck_tb.edge_count, "on a change");
+  end
+
+endmodule
+
+bind clock_gate clock_gate_check u_clock_gate_check (
+  .clk       (clk),
+  .enable    (enable),
+  .gated_clk (gated_clk)
+);
