@@ -158,6 +158,7 @@ module cdu #(
   fetch_queue u_fetch_queue (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .fetch_req_valid (fetch_req_valid),
     .fetch_req_ready (fetch_req_ready),
     .fetch_req_addr  (fetch_req_addr),
@@ -237,6 +238,7 @@ module cdu #(
   fill_master u_fill_master (
     .clk                    (clk),
     .reset                  (reset),
+    .test_enable            (scan_en),
     .fill_arvalid           (fill_arvalid),
     .fill_arready           (fill_arready),
     .fill_araddr            (fill_araddr),
@@ -295,6 +297,7 @@ module cdu #(
   line_aligner u_line_aligner (
     .clk                    (clk),
     .reset                  (reset),
+    .test_enable            (scan_en),
     .beat_valid             (beat_valid),
     .beat_ready             (beat_ready),
     .beat_data              (beat_data),
@@ -321,6 +324,7 @@ module cdu #(
   ) u_slot_locator (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_en),
     .window_valid        (window_valid),
     .window_ready        (window_ready),
     .window_data         (window_data),
@@ -347,6 +351,7 @@ module cdu #(
     ) u_lane (
       .clk                (clk),
       .reset              (reset),
+      .test_enable        (scan_en),
       .slot_valid         (lane_valid[k]),
       .slot_window        (lane_window[k]),
       .slot_start         (lane_start[k]),
@@ -371,6 +376,7 @@ module cdu #(
   ) u_line_assembler (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .line_valid      (line_valid),
     .line_entry      (line_entry),
     .line_error      (line_error),
@@ -403,6 +409,7 @@ module cdu #(
   config_unit u_config_unit (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
     .cfg_in_valid       (cfg_in_valid),
     .cfg_in_ready       (cfg_in_ready),
     .cfg_in_data        (cfg_in_data),
@@ -430,6 +437,7 @@ module cdu #(
   ) u_memory_bist (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_en),
     .start               (bist_start),
     .running             (bist_running),
     .finished            (bist_finished),
