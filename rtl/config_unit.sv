@@ -2,6 +2,7 @@
 module config_unit (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   // CONFIGURATION LINK
   input  logic        cfg_in_valid,

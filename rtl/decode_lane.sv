@@ -5,6 +5,7 @@ module decode_lane #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
 
   // SLOT FROM THE LOCATOR (EDGE 3)
   input  logic         slot_valid,
@@ -125,6 +126,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_high (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (slot_read_valid && !high_raw),
     .write_enable (load_high),
     .address      (load_high ? load_address : high_index),
@@ -141,6 +143,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_low (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (slot_read_valid && !low_raw),
     .write_enable (load_low),
     .address      (load_low ? load_address : low_index),

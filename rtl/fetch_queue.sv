@@ -2,6 +2,7 @@
 module fetch_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   // FETCH REQUESTS
   input  logic        fetch_req_valid,

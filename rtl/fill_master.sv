@@ -2,6 +2,7 @@
 module fill_master (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
 
   // FILL PORT
   output logic         fill_arvalid,

@@ -2,6 +2,7 @@
 module line_aligner (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
 
   // FILL BEATS
   input  logic         beat_valid,

@@ -4,6 +4,7 @@ module line_assembler #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   test_enable,
 
   // LINE RECORD FROM THE LOCATOR (EDGE 3)
   input  logic                   line_valid,
@@ -187,6 +188,7 @@ module line_assembler #(
   for (genvar m = 0; m < 4; m++) begin : g_bank
     sram_line u_line_ram (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (buffer_read),
       .write_enable (buffer_write),
       .address      (buffer_address),

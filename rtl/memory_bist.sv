@@ -4,6 +4,7 @@ module memory_bist #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               test_enable,
 
   input  logic               start,
   output logic               running,
@@ -137,11 +138,11 @@ module memory_bist #(
   // The same operation goes to all three groups. The line buffer has 64
   // words and takes part only while the address is below 64.
   logic march;
-  logic test_enable;
+  logic test_active;
   logic pattern;
 
   assign march       = state == MARCH;
-  assign test_enable = state != IDLE;
+  assign test_active = state != IDLE;
   assign pattern     = operation_write ? element != 3'd0 && !read_value : read_value;
 
   always_ff @(posedge clk) begin
@@ -159,15 +160,15 @@ module memory_bist #(
       line_bist_read    <= 1'b0;
       line_bist_clear   <= 1'b0;
     end else begin
-      dict_bist_enable  <= test_enable;
+      dict_bist_enable  <= test_active;
       dict_bist_write   <= march && operation_write;
       dict_bist_read    <= march && !operation_write;
       dict_bist_clear   <= state == CLEAR;
-      entry_bist_enable <= test_enable;
+      entry_bist_enable <= test_active;
       entry_bist_write  <= march && operation_write;
       entry_bist_read   <= march && !operation_write;
       entry_bist_clear  <= state == CLEAR;
-      line_bist_enable  <= test_enable;
+      line_bist_enable  <= test_active;
       line_bist_write   <= march && operation_write && address[7:6] == 2'd0;
       line_bist_read    <= march && !operation_write && address[7:6] == 2'd0;
       line_bist_clear   <= state == CLEAR;

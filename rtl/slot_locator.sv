@@ -4,6 +4,7 @@ module slot_locator #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    test_enable,
 
   // WINDOW FROM THE LINE ALIGNER
   input  logic                    window_valid,

@@ -3,6 +3,7 @@ module sram_bist_compare #(
   parameter int WIDTH = 16
 ) (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             bist_enable,
   input  logic             bist_read,
   input  logic             bist_pattern,

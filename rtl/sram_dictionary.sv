@@ -1,6 +1,7 @@
 // Dictionary macro of one decode lane.
 module sram_dictionary (
   input  logic        clk,
+  input  logic        test_enable,
 
   // FUNCTIONAL PORT
   input  logic        read_enable,
@@ -52,6 +53,7 @@ module sram_dictionary (
     .WIDTH (16)
   ) u_bist_compare (
     .clk          (clk),
+    .test_enable  (test_enable),
     .bist_enable  (bist_enable),
     .bist_read    (bist_read),
     .bist_pattern (bist_pattern),

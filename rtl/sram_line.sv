@@ -1,6 +1,7 @@
 // Line-buffer macro holding two slots of every line.
 module sram_line (
   input  logic        clk,
+  input  logic        test_enable,
 
   // FUNCTIONAL PORT
   input  logic        read_enable,
@@ -52,6 +53,7 @@ module sram_line (
     .WIDTH (64)
   ) u_bist_compare (
     .clk          (clk),
+    .test_enable  (test_enable),
     .bist_enable  (bist_enable),
     .bist_read    (bist_read),
     .bist_pattern (bist_pattern),

@@ -1,6 +1,7 @@
 // Translation-entry macro, one half of a 128-bit entry.
 module sram_translation (
   input  logic        clk,
+  input  logic        test_enable,
 
   // FUNCTIONAL PORT
   input  logic        read_enable,
@@ -52,6 +53,7 @@ module sram_translation (
     .WIDTH (64)
   ) u_bist_compare (
     .clk          (clk),
+    .test_enable  (test_enable),
     .bist_enable  (bist_enable),
     .bist_read    (bist_read),
     .bist_pattern (bist_pattern),
