@@ -3,6 +3,7 @@ module config_unit_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic test_enable = 1'b0;
 
   always #5 clk = !clk;
 

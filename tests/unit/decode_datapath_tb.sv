@@ -14,6 +14,7 @@ module decode_datapath_tb;
   // ---------------------------------------------------------------------------
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic test_enable = 1'b0;
 
   always #3.125 clk = !clk;
 

@@ -6,6 +6,7 @@ module fill_master_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic test_enable = 1'b0;
 
   always #5 clk = !clk;
 

@@ -5,6 +5,7 @@ module memory_bist_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic test_enable = 1'b0;
 
   always #5 clk = !clk;
 
