@@ -76,7 +76,19 @@ module decode_lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic slot_read_clock;
+    logic slot_read_gate_enable;
+
+    assign slot_read_gate_enable = slot_valid;
+
+    clock_gate u_slot_read_gate (
+      .clk         (clk),
+      .enable      (slot_read_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (slot_read_clock)
+    );
+
+    always_ff @(posedge slot_read_clock) begin
       slot_read <= slot;
     end
   end else begin : g_slot_direct
@@ -111,7 +123,19 @@ module decode_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic load_clock;
+  logic load_gate_enable;
+
+  assign load_gate_enable = dict_write_valid;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     load_select  <= dict_write_select;
     load_address <= dict_write_address;
     load_data    <= dict_write_data;
@@ -167,12 +191,52 @@ module decode_lane #(
   logic        low_raw_capture;
   logic [15:0] high_value_capture;
   logic [15:0] low_value_capture;
+  logic        capture_valid;                      // edge 5
+  logic        select_valid;                       // edge 6
 
+  // Stage valids
   always_ff @(posedge clk) begin
-    high_raw_read      <= high_raw;
-    low_raw_read       <= low_raw;
-    high_value_read    <= high_value;
-    low_value_read     <= low_value;
+    if (reset_q) begin
+      capture_valid <= 1'b0;
+      select_valid  <= 1'b0;
+    end else begin
+      capture_valid <= slot_read_valid;
+      select_valid  <= capture_valid;
+    end
+  end
+
+  logic half_read_clock;
+  logic half_read_gate_enable;
+
+  assign half_read_gate_enable = slot_read_valid;
+
+  clock_gate u_half_read_gate (
+    .clk         (clk),
+    .enable      (half_read_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (half_read_clock)
+  );
+
+  always_ff @(posedge half_read_clock) begin
+    high_raw_read   <= high_raw;
+    low_raw_read    <= low_raw;
+    high_value_read <= high_value;
+    low_value_read  <= low_value;
+  end
+
+  logic half_capture_clock;
+  logic half_capture_gate_enable;
+
+  assign half_capture_gate_enable = capture_valid;
+
+  clock_gate u_half_capture_gate (
+    .clk         (clk),
+    .enable      (half_capture_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (half_capture_clock)
+  );
+
+  always_ff @(posedge half_capture_clock) begin
     high_raw_capture   <= high_raw_read;
     low_raw_capture    <= low_raw_read;
     high_value_capture <= high_value_read;
@@ -180,7 +244,19 @@ module decode_lane #(
   end
 
   // HALF SELECT (EDGE 7)
-  always_ff @(posedge clk) begin
+  logic decoded_slot_clock;
+  logic decoded_slot_gate_enable;
+
+  assign decoded_slot_gate_enable = select_valid;
+
+  clock_gate u_decoded_slot_gate (
+    .clk         (clk),
+    .enable      (decoded_slot_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (decoded_slot_clock)
+  );
+
+  always_ff @(posedge decoded_slot_clock) begin
     decoded_slot[31:16] <= high_raw_capture ? high_value_capture : high_word;
     decoded_slot[15:0]  <= low_raw_capture ? low_value_capture : low_word;
   end

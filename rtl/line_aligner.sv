@@ -107,6 +107,39 @@ module line_aligner (
     end
   end
 
+  // CLOCK GATES
+  // Take and emit settle too late for a gate enable, so the gates open on
+  // the registered valids behind them. A beat is accepted only while a line
+  // is active, and a descriptor only while the queue holds one and no line
+  // is active or a beat waits.
+  logic beat_waiting;
+  logic descriptor_waiting;
+  logic line_clock;
+  logic line_gate_enable;
+  logic beat_clock;
+  logic beat_gate_enable;
+
+  assign beat_waiting       = beat_valid && line_active;
+  assign descriptor_waiting = line_desc_valid && (!line_active || beat_valid);
+
+  assign line_gate_enable = descriptor_waiting;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (line_clock)
+  );
+
+  assign beat_gate_enable = beat_waiting;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clock)
+  );
+
   // LINE CONTROL
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -129,7 +162,7 @@ module line_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clock) begin
     if (take) begin
       line_entry  <= line_desc_entry;
       line_length <= line_desc_length_known ? line_desc_length : 6'd34;
@@ -137,14 +170,20 @@ module line_aligner (
       for (int b = 0; b < WINDOW_BYTES; b++) begin
         line_mask[b] <= !line_desc_length_known || 6'(b) < line_desc_length;
       end
-      skip        <= line_desc_contiguous ? 4'd0 : line_desc_offset;
+    end
+  end
+
+  // Skip also clears on every accepted beat and is too small to gate.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      skip <= line_desc_contiguous ? 4'd0 : line_desc_offset;
     end else if (accept) begin
-      skip        <= 4'd0;
+      skip <= 4'd0;
     end
   end
 
   // BUFFER
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (emit) begin
       for (int i = 0; i < 15; i++) begin
         buffer_byte[i]  <= leftover_byte[i];
@@ -169,7 +208,7 @@ module line_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (emit) begin
       for (int b = 0; b < WINDOW_BYTES; b++) begin
         window_data[8*b +: 8] <= stream_byte[b];

@@ -107,7 +107,20 @@ module slot_locator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clocked while a window waits
+  logic stage2_clock;
+  logic stage2_gate_enable;
+
+  assign stage2_gate_enable = window_valid;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     if (advance) begin
       stage2_window  <= window_data;
       stage2_chain   <= early_chain[EARLY_BITS-1:1];
@@ -178,7 +191,20 @@ module slot_locator #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Clocked while stage 2 holds a line
+    logic group_clock;
+    logic group_gate_enable;
+
+    assign group_gate_enable = stage2_valid;
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
       group_low_window  <= stage2_window[135:0];
       group_high_window <= stage2_window[271:72];
       group_low_chain   <= chain[15:1];

@@ -44,7 +44,29 @@ module sram_dictionary (
   );
 
   // READ CAPTURE AT THE PINS
+  // The macro output changes only after a functional or memory-test read, so
+  // the capture is clocked in the cycle after either. A dictionary load
+  // leaves the output as it was.
+  logic read_issued;
+  logic bist_enabled;
+  logic read_data_clock;
+  logic read_data_gate_enable;
+
   always_ff @(posedge clk) begin
+    read_issued  <= read_enable;
+    bist_enabled <= bist_enable;
+  end
+
+  assign read_data_gate_enable = read_issued | bist_enabled;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= ram_data;
   end
 
