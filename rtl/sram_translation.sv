@@ -44,7 +44,28 @@ module sram_translation (
   );
 
   // READ CAPTURE AT THE PINS
+  // The memory test compares through this register, so its gate opens on a
+  // test as well as on the read of the last edge.
+  logic read_issued;                               // read sampled by the macro at the last edge
+  logic bist_enabled;
+  logic read_data_clock;
+  logic read_data_gate_enable;
+
   always_ff @(posedge clk) begin
+    read_issued  <= read_enable;
+    bist_enabled <= bist_enable;
+  end
+
+  assign read_data_gate_enable = read_issued | bist_enabled;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= ram_data;
   end
 

@@ -52,7 +52,8 @@ module translation (
   localparam logic [1:0] WAIT_ENTRY = 2'd1;
   localparam logic [1:0] FAILING    = 2'd2;
 
-  logic reset_q;
+  logic       reset_q;
+  logic [1:0] state;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
@@ -103,10 +104,35 @@ module translation (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      miss_data[miss_write] <= {miss_addr, miss_entry};
+  // ENTRIES
+  // The push comes late from the line tags, so it stays on the D side and each
+  // entry's gate opens on the decoded write pointer alone.
+  logic [MISS_DEPTH-1:0] miss_write_onehot;
+
+  assign miss_write_onehot = MISS_DEPTH'(1) << miss_write;
+
+  for (genvar k = 0; k < MISS_DEPTH; k++) begin : g_miss_entry
+    logic miss_data_clock;
+    logic miss_data_gate_enable;
+
+    assign miss_data_gate_enable = miss_write_onehot[k];
+
+    clock_gate u_miss_data_gate (
+      .clk         (clk),
+      .enable      (miss_data_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (miss_data_clock)
+    );
+
+    always_ff @(posedge miss_data_clock) begin
+      if (queue_push && miss_write == 5'(k)) begin
+        miss_data[k] <= {miss_addr, miss_entry};
+      end
     end
+  end
+
+  // HEAD
+  always_ff @(posedge clk) begin
     if (head_load) begin
       head_group      <= head_source[22:10];
       head_next_group <= head_source[22:10] + 13'd1;
@@ -125,7 +151,25 @@ module translation (
 
   assign install_set = head_group[7:0];
 
-  always_ff @(posedge clk) begin
+  // SET VALID BITS
+  // An install can only come while the entry is awaited, so that state opens
+  // the gate instead of the late entry beat.
+  logic entry_waiting;
+  logic set_valid_clock;
+  logic set_valid_gate_enable;
+
+  assign entry_waiting = state == WAIT_ENTRY;
+
+  assign set_valid_gate_enable = reset_q | flush | entry_waiting;
+
+  clock_gate u_set_valid_gate (
+    .clk         (clk),
+    .enable      (set_valid_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (set_valid_clock)
+  );
+
+  always_ff @(posedge set_valid_clock) begin
     if (reset_q || flush) begin
       set_valid <= '0;
     end else if (install) begin
@@ -198,7 +242,6 @@ module translation (
   // ---------------------------------------------------------------------------
   // LOOKUP
   // ---------------------------------------------------------------------------
-  logic [1:0]  state;
   logic        advance;
   logic        emit;
   logic [1:0]  emit_kind;
@@ -334,14 +377,53 @@ module translation (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      cache_group[fill_slot] <= fill_group;
-      cache_data[fill_slot]  <= fill_data;
-      for (int j = 0; j < 15; j++) begin
-        cache_legal[fill_slot][j] <= fill_data[32 + 6 * j +: 6] >= 6'd18 && fill_data[32 + 6 * j +: 6] <= 6'd34;
+  // RECENT SLOT GATES
+  // The install picks its slot late, so it opens the gates of both slots.
+  logic [1:0] read_fill;
+
+  assign read_fill[0] = read_pipe[1] && !read_slot;
+  assign read_fill[1] = read_pipe[1] && read_slot;
+
+  for (genvar s = 0; s < 2; s++) begin : g_recent_slot
+    logic cache_clock;
+    logic cache_gate_enable;
+
+    assign cache_gate_enable = read_fill[s] | entry_waiting;
+
+    clock_gate u_cache_gate (
+      .clk         (clk),
+      .enable      (cache_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (cache_clock)
+    );
+
+    always_ff @(posedge cache_clock) begin
+      if (fill_valid && fill_slot == 1'(s)) begin
+        cache_group[s] <= fill_group;
+        cache_data[s]  <= fill_data;
+        for (int j = 0; j < 15; j++) begin
+          cache_legal[s][j] <= fill_data[32 + 6 * j +: 6] >= 6'd18 && fill_data[32 + 6 * j +: 6] <= 6'd34;
+        end
       end
     end
+  end
+
+  // LOOKUP GATE
+  // Reads and emits come only with a valid head, so the head's valid opens the
+  // gate of the read registers and stage 1.
+  logic lookup_clock;
+  logic lookup_gate_enable;
+
+  assign lookup_gate_enable = head_valid;
+
+  clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     if (read_issue) begin
       read_group <= read_issue_group;
       read_slot  <= choose_slot(fill_keep_next ? head_next_group : head_group);
@@ -416,7 +498,7 @@ module translation (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clock) begin
     if (advance) begin
       s1_kind       <= emit_kind;
       s1_entry      <= head_entry;
@@ -479,7 +561,19 @@ module translation (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s2_clock;
+  logic s2_gate_enable;
+
+  assign s2_gate_enable = s1_valid;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s2_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
     if (advance) begin
       s2_kind               <= s1_kind == TOKEN_LINE && !s1_legal ? TOKEN_FAIL : s1_kind;
       s2_entry              <= s1_entry;
@@ -530,7 +624,19 @@ module translation (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clock;
+  logic out_gate_enable;
+
+  assign out_gate_enable = s2_valid;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     if (advance) begin
       out_kind             <= s2_kind;
       request_entry        <= s2_entry;
