@@ -45,6 +45,7 @@ module line_tags (
   logic [16:0] tag   [ENTRIES];
   logic [63:1] plru;                               // node n points right when set
   logic [63:0] touch_onehot;                       // entry looked up in the last cycle
+  logic        touch_valid;                        // a lookup in the last cycle
 
   // COMPARE
   logic [ENTRIES-1:0] match;
@@ -166,6 +167,28 @@ module line_tags (
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
+      touch_valid <= 1'b0;
+    end else begin
+      touch_valid <= lookup_valid;
+    end
+  end
+
+  // A lookup loads the touched entry, and the edge after it updates the tree
+  // and clears the touched entry again.
+  logic plru_clock;
+  logic plru_gate_enable;
+
+  assign plru_gate_enable = reset_q | lookup_valid | touch_valid;
+
+  clock_gate u_plru_gate (
+    .clk         (clk),
+    .enable      (plru_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (plru_clock)
+  );
+
+  always_ff @(posedge plru_clock) begin
+    if (reset_q) begin
       plru         <= '0;
       touch_onehot <= '0;
     end else begin
@@ -181,18 +204,50 @@ module line_tags (
   end
 
   // ENTRY STATES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (reset_q || flush) begin
-        state[i] <= INVALID;
-      end else if (miss_valid && victim == 6'(i)) begin
-        state[i] <= PENDING;
-      end else if (line_done_valid && line_done_entry == 6'(i)) begin
-        state[i] <= line_done_error ? FAILED : VALID;
-      end else if (line_fail_valid && line_fail_entry == 6'(i)) begin
-        state[i] <= FAILED;
-      end else if (state[i] == FAILED && !pinned[i]) begin
-        state[i] <= INVALID;
+  // Each group of eight entries opens its gate on every writer that can name
+  // one of them. A miss can only take one of the two registered candidates.
+  for (genvar b = 0; b < BANKS; b++) begin : g_state_bank
+    logic       state_clock;
+    logic       state_gate_enable;
+    logic       miss_in_bank;
+    logic       done_in_bank;
+    logic       fail_in_bank;
+    logic       failed_in_bank;
+    logic [7:0] entry_failed;
+    logic [1:0] bank_state [8];
+
+    for (genvar j = 0; j < 8; j++) begin : g_entry
+      assign entry_failed[j]  = bank_state[j] == FAILED;
+      assign state[8 * b + j] = bank_state[j];
+    end
+
+    assign miss_in_bank   = lookup_valid && (candidate_first[5:3] == 3'(b) || candidate_second[5:3] == 3'(b));
+    assign done_in_bank   = line_done_valid && line_done_entry[5:3] == 3'(b);
+    assign fail_in_bank   = line_fail_valid && line_fail_entry[5:3] == 3'(b);
+    assign failed_in_bank = |entry_failed;
+
+    assign state_gate_enable = reset_q | flush | miss_in_bank | done_in_bank | fail_in_bank | failed_in_bank;
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      for (int j = 0; j < 8; j++) begin
+        if (reset_q || flush) begin
+          bank_state[j] <= INVALID;
+        end else if (miss_valid && victim == 6'(8 * b + j)) begin
+          bank_state[j] <= PENDING;
+        end else if (line_done_valid && line_done_entry == 6'(8 * b + j)) begin
+          bank_state[j] <= line_done_error ? FAILED : VALID;
+        end else if (line_fail_valid && line_fail_entry == 6'(8 * b + j)) begin
+          bank_state[j] <= FAILED;
+        end else if (bank_state[j] == FAILED && !pinned[8 * b + j]) begin
+          bank_state[j] <= INVALID;
+        end
       end
     end
   end
