@@ -110,7 +110,19 @@ module fill_master (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic last_clock;
+  logic last_gate_enable;
+
+  assign last_gate_enable = request_valid;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
     if (request_take && !request_entry_read) begin
       last_known <= request_length_known;
       last_end   <= line_end;
@@ -126,10 +138,25 @@ module fill_master (
   logic        desc_push;
   logic        desc_pop;
 
-  assign desc_push = request_take && !request_entry_read;
-  assign desc_pop  = line_desc_valid && line_desc_ready;
+  logic [DESC_DEPTH-1:0] desc_write_select;
 
-  always_ff @(posedge clk) begin
+  assign desc_push         = request_take && !request_entry_read;
+  assign desc_pop          = line_desc_valid && line_desc_ready;
+  assign desc_write_select = DESC_DEPTH'(1) << desc_write;
+
+  logic desc_pointer_clock;
+  logic desc_pointer_gate_enable;
+
+  assign desc_pointer_gate_enable = request_valid | line_desc_valid | reset_q;
+
+  clock_gate u_desc_pointer_gate (
+    .clk         (clk),
+    .enable      (desc_pointer_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (desc_pointer_clock)
+  );
+
+  always_ff @(posedge desc_pointer_clock) begin
     if (reset_q) begin
       desc_read  <= '0;
       desc_write <= '0;
@@ -145,10 +172,31 @@ module fill_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_data[desc_write] <= {request_entry, contiguous, request_address[3:0], request_length, request_length_known};
+  // Each entry takes the clock only while the write pointer is on it. The
+  // push itself comes late from the translation's handshake, so it stays on
+  // the D side.
+  for (genvar k = 0; k < DESC_DEPTH; k++) begin : g_entry
+    logic [17:0] desc_entry;
+
+    logic desc_clock;
+    logic desc_gate_enable;
+
+    assign desc_gate_enable = desc_write_select[k];
+
+    clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (desc_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (desc_clock)
+    );
+
+    always_ff @(posedge desc_clock) begin
+      if (desc_push && desc_write_select[k]) begin
+        desc_entry <= {request_entry, contiguous, request_address[3:0], request_length, request_length_known};
+      end
     end
+
+    assign desc_data[k] = desc_entry;
   end
 
   assign line_desc_valid = desc_count != '0;
@@ -174,6 +222,7 @@ module fill_master (
 
   logic [2:0]  outstanding;                        // bursts issued and not yet completed
   logic [6:0]  beats_due;                          // beats issued and not yet taken
+  logic        out_valid;                          // a beat waits in the port or skid register
   logic        take;
   logic        taken;                              // a beat was taken in the last cycle
   logic        burst_done;
@@ -258,7 +307,29 @@ module fill_master (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic run_clock;
+  logic run_gate_enable;
+  logic build_clock;
+  logic build_gate_enable;
+
+  assign run_gate_enable   = request_valid | run_valid;
+  assign build_gate_enable = run_valid;
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (run_clock)
+  );
+
+  clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (build_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (build_clock)
+  );
+
+  always_ff @(posedge run_clock) begin
     if (request_take) begin
       run_entry_read <= request_entry_read;
       run_first      <= run_first_new;
@@ -269,7 +340,9 @@ module fill_master (
       run_count <= run_count - fit;
       run_room  <= page_room(fit_next);
     end
+  end
 
+  always_ff @(posedge build_clock) begin
     if (start_build || append) begin
       build_entry_read <= run_entry_read;
       build_first      <= start_build ? run_first : build_first;
@@ -298,7 +371,19 @@ module fill_master (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clock;
+  logic address_gate_enable;
+
+  assign address_gate_enable = build_valid;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     if (issue) begin
       fill_araddr <= {build_first, 4'd0};
       fill_arlen  <= 8'(build_count - 5'd1);
@@ -310,7 +395,19 @@ module fill_master (
   logic [1:0]           kind_read;
   logic [1:0]           kind_write;
 
-  always_ff @(posedge clk) begin
+  logic burst_clock;
+  logic burst_gate_enable;
+
+  assign burst_gate_enable = build_valid | out_valid | taken | reset_q;
+
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
     if (reset_q) begin
       kind_read   <= '0;
       kind_write  <= '0;
@@ -330,7 +427,7 @@ module fill_master (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clock) begin
     if (issue) begin
       kind_entry[kind_write] <= build_entry_read;
     end
@@ -351,7 +448,6 @@ module fill_master (
   logic         skid_error;
   logic         skid_last;
 
-  logic         out_valid;
   logic         out_last;
   logic         out_entry;
 
@@ -397,6 +493,24 @@ module fill_master (
       port_error <= fill_rresp[1];
       port_last  <= fill_rlast;
     end
+  end
+
+  // The skid register also copies the port register while neither holds a
+  // beat. Those copies are never read, because skid_valid is set only at an
+  // edge with port_valid high, so the gate opens on port_valid alone.
+  logic skid_clock;
+  logic skid_gate_enable;
+
+  assign skid_gate_enable = port_valid;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (skid_valid ? take : !take) begin
       skid_data  <= port_data;
       skid_error <= port_error;
