@@ -73,6 +73,24 @@ module config_unit (
     end
   end
 
+  // PACKET STATE CLOCK
+  // Behind the port register, state moves only on a taken word, on the
+  // answer of a waiting DISABLE and at the end of the flush, start and
+  // dictionary write pulses. The dictionary write registers also copy the
+  // word in other cycles, but only a copy made with a taken word is written.
+  logic disable_wait;
+  logic packet_clock;
+  logic packet_gate_enable;
+
+  assign packet_gate_enable = word_valid | disable_wait | flush | bist_start | dict_write_valid | reset_q;
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (packet_clock)
+  );
+
   // PACKET STATE
   logic [8:0]  words_left;                         // data words still to come
   logic [3:0]  packet_command;
@@ -102,7 +120,6 @@ module config_unit (
   // DISABLE clears the enable at once but is answered only once the fetch
   // port is closed, so that its idle bit cannot miss a request that is still
   // taken at the port. No word is taken while that answer waits.
-  logic disable_wait;
   logic disable_answer;
 
   assign closing        = is_command && command == DISABLE && fetch_open;
@@ -110,7 +127,7 @@ module config_unit (
   assign disable_answer = disable_wait && !fetch_open && !cfg_out_valid;
   assign status_load    = consume && answers && !closing || disable_answer;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     if (reset_q) begin
       disable_wait <= 1'b0;
     end else if (consume && closing) begin
@@ -203,7 +220,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     if (reset_q) begin
       words_left  <= '0;
       enabled     <= 1'b0;
@@ -235,7 +252,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     if (consume && is_command) begin
       packet_command <= command;
       packet_refused <= !command_allowed;
@@ -247,7 +264,7 @@ module config_unit (
   end
 
   // DICTIONARY WRITES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     if (reset_q) begin
       dict_write_valid <= 1'b0;
     end else begin
@@ -255,7 +272,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     dict_write_select  <= packet_select;
     dict_write_address <= dict_address;
     dict_write_data    <= word[15:0];
@@ -307,7 +324,7 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clock) begin
     if (status_load) begin
       cfg_out_data <= {answered_command, result, enabled_next, idle_next, running_next, bist_finished, detail};
     end

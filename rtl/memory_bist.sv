@@ -56,9 +56,29 @@ module memory_bist #(
     reset_q <= reset;
   end
 
+  // TEST CLOCK
+  // Every register here holds while the test is idle. The gate stays open
+  // for the edge after the return to idle, while running is still high,
+  // because that edge clears the running and macro BIST enable flags. It is
+  // also open while the clears are high, which ends the clear held in reset.
+  logic [1:0] state;
+  logic       test_active;
+
+  logic test_clock;
+  logic test_gate_enable;
+
+  assign test_active      = state != IDLE;
+  assign test_gate_enable = test_active | start | running | dict_bist_clear | reset_q;
+
+  clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (test_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (test_clock)
+  );
+
   // SEQUENCER
   // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0.
-  logic [1:0] state;
   logic [2:0] element;
   logic       second;                              // write of a read-write element
   logic [7:0] address;
@@ -76,7 +96,7 @@ module memory_bist #(
   assign operation_write = element == 3'd0 || (!single && second);
   assign read_value      = element == 3'd2 || element == 3'd4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clock) begin
     if (reset_q) begin
       state <= IDLE;
     end else begin
@@ -103,7 +123,7 @@ module memory_bist #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clock) begin
     case (state)
       CLEAR: begin
         element <= '0;
@@ -138,27 +158,28 @@ module memory_bist #(
   // The same operation goes to all three groups. The line buffer has 64
   // words and takes part only while the address is below 64.
   logic march;
-  logic test_active;
   logic pattern;
 
   assign march       = state == MARCH;
-  assign test_active = state != IDLE;
   assign pattern     = operation_write ? element != 3'd0 && !read_value : read_value;
 
-  always_ff @(posedge clk) begin
+  // The clears are held during reset. The wrappers' compare registers have
+  // no reset and are clocked only during a test or a clear, so this removes
+  // a power-up value that would otherwise be compared at the first test.
+  always_ff @(posedge test_clock) begin
     if (reset_q) begin
       dict_bist_enable  <= 1'b0;
       dict_bist_write   <= 1'b0;
       dict_bist_read    <= 1'b0;
-      dict_bist_clear   <= 1'b0;
+      dict_bist_clear   <= 1'b1;
       entry_bist_enable <= 1'b0;
       entry_bist_write  <= 1'b0;
       entry_bist_read   <= 1'b0;
-      entry_bist_clear  <= 1'b0;
+      entry_bist_clear  <= 1'b1;
       line_bist_enable  <= 1'b0;
       line_bist_write   <= 1'b0;
       line_bist_read    <= 1'b0;
-      line_bist_clear   <= 1'b0;
+      line_bist_clear   <= 1'b1;
     end else begin
       dict_bist_enable  <= test_active;
       dict_bist_write   <= march && operation_write;
@@ -175,7 +196,7 @@ module memory_bist #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clock) begin
     dict_bist_address  <= address;
     dict_bist_pattern  <= pattern;
     entry_bist_address <= address;
@@ -195,7 +216,7 @@ module memory_bist #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clock) begin
     if (reset_q) begin
       running  <= 1'b0;
       finished <= 1'b0;
