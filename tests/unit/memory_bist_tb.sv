@@ -54,6 +54,7 @@ module memory_bist_tb;
     for (genvar h = 0; h < 2; h++) begin : g_dict
       sram_dictionary u_dict (
         .clk          (clk),
+        .test_enable  (test_enable),
         .read_enable  (1'b0),
         .write_enable (1'b0),
         .address      (8'd0),
@@ -83,6 +84,7 @@ module memory_bist_tb;
   for (genvar i = 0; i < 2; i++) begin : g_entry
     sram_translation u_entry_ram (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (1'b0),
       .write_enable (1'b0),
       .address      (8'd0),
@@ -108,6 +110,7 @@ module memory_bist_tb;
   for (genvar m = 0; m < 4; m++) begin : g_bank
     sram_line u_line_ram (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (1'b0),
       .write_enable (1'b0),
       .address      (6'd0),
@@ -167,7 +170,7 @@ module memory_bist_tb;
     if (running || !finished) begin
       fail($sformatf("test still running after %0d cycles", cycles));
     end
-    if (failures != expected) begin
+    if (failures !== expected) begin
       fail($sformatf("failures %h, expected %h", failures, expected));
     end
     // March C-: 10 operations on each of 256 words, 5 of them writes.

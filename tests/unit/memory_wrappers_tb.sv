@@ -10,6 +10,7 @@ module memory_wrappers_tb;
   // ---------------------------------------------------------------------------
   // DESIGN
   // ---------------------------------------------------------------------------
+  logic        test_enable = 1'b0;
   logic        read_enable = 1'b0;
   logic        write_enable = 1'b0;
   logic [7:0]  address = '0;
@@ -28,6 +29,7 @@ module memory_wrappers_tb;
 
   sram_dictionary u_dictionary (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
     .address      (address),
@@ -44,6 +46,7 @@ module memory_wrappers_tb;
 
   sram_translation u_translation (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
     .address      (address),
@@ -60,6 +63,7 @@ module memory_wrappers_tb;
 
   sram_line u_line (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
     .address      (address[5:0]),
