@@ -73,7 +73,21 @@ module line_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every stage loads from the one before it, so the gate opens while any
+  // stage before the last holds a line.
+  logic record_clock;
+  logic record_gate_enable;
+
+  assign record_gate_enable = line_valid | record_valid[0] | record_valid[1] | record_valid[2];
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     record_entry[0] <= line_entry;
     record_error[0] <= line_error;
     for (int i = 1; i < RECORD_DEPTH; i++) begin
@@ -163,7 +177,19 @@ module line_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hub_clock;
+  logic hub_gate_enable;
+
+  assign hub_gate_enable = record_valid[LAST];
+
+  clock_gate u_hub_gate (
+    .clk         (clk),
+    .enable      (hub_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (hub_clock)
+  );
+
+  always_ff @(posedge hub_clock) begin
     if (record_valid[LAST]) begin
       hub_line        <= assembled;
       line_done_entry <= record_entry[LAST];
@@ -226,6 +252,9 @@ module line_assembler #(
     end
   end
 
+  // The response register stays on the free clock. Its error load comes from
+  // the fetch queue's head compare, and no registered superset of it reaches
+  // this unit.
   always_ff @(posedge clk) begin
     if (read_pipe[1]) begin
       fetch_rsp_data <= buffer_data;

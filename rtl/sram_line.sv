@@ -44,7 +44,27 @@ module sram_line (
   );
 
   // READ CAPTURE AT THE PINS
+  logic read_enable_q;
+  logic bist_enable_q;
+
   always_ff @(posedge clk) begin
+    read_enable_q <= read_enable;
+    bist_enable_q <= bist_enable;
+  end
+
+  logic capture_clock;
+  logic capture_gate_enable;
+
+  assign capture_gate_enable = read_enable_q | bist_enable_q;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     read_data <= ram_data;
   end
 
