@@ -187,15 +187,41 @@ module fetch_queue (
 
   assign head_next = advance ? head + 5'd1 : head;
 
-  // QUEUE REGISTERS
+  // QUEUE STATE REGISTERS
+  // The advance comes late from the head compare. It needs a resolved head
+  // or a line event, so the gate takes head_ready in its place.
+  logic head_ready;
+
+  assign head_ready = head_valid && head_status != WAITING;
+
+  logic queue_clock;
+  logic queue_gate_enable;
+
+  assign queue_gate_enable = request_valid | head_ready | line_done_valid | line_fail_valid | reset_q;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clock)
+  );
+
+  // The valid bits stay on the free clock. Behind the queue gate they grew
+  // the synthesized unit by about 440 cells.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
+    end
+  end
+
+  always_ff @(posedge queue_clock) begin
+    if (reset_q) begin
       head       <= '0;
       tail       <= '0;
       head_valid <= 1'b0;
     end else begin
-      slot_valid <= slot_valid_next;
       head       <= head_next;
       if (request_valid) begin
         tail <= tail + 5'd1;
@@ -204,13 +230,39 @@ module fetch_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clock) begin
     for (int i = 0; i < DEPTH; i++) begin
-      slot_entry[i]  <= slot_entry_next[i];
       slot_status[i] <= slot_status_next[i];
     end
     head_entry  <= slot_entry_next[head_next];
     head_status <= slot_status_next[head_next];
+  end
+
+  // ENTRY REGISTERS
+  logic [DEPTH-1:0] tail_write;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      tail_write[i] = request_valid && tail == 5'(i);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    logic entry_gate_enable;
+
+    assign entry_gate_enable = tail_write[i];
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      slot_entry[i] <= slot_entry_next[i];
+    end
   end
 
   // IN-FLIGHT COUNT AND READY
