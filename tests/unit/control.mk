@@ -25,7 +25,7 @@ CONTROL_TOP      := $(wildcard $(CONTROL_RTL)/*.sv)
 control: fetch_queue line_tags translation fill_master config_unit memory_bist cdu_smoke
 
 fetch_queue:
-	$(call simulate,fetch_queue_tb,$(CONTROL_RTL)/fetch_queue.sv $(UNIT)/fetch_queue_tb.sv)
+	$(call simulate,fetch_queue_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_RTL)/fetch_queue.sv $(UNIT)/fetch_queue_tb.sv)
 
 line_tags:
 	$(call simulate,line_tags_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_RTL)/line_tags.sv $(UNIT)/line_tags_tb.sv)
@@ -35,15 +35,15 @@ translation:
 	  $(UNIT)/translation_tb.sv)
 
 fill_master:
-	$(call simulate,fill_master_tb,$(CONTROL_RTL)/fill_master.sv $(UNIT)/fill_master_tb.sv)
-	$(call simulate,fill_master_tb,$(CONTROL_RTL)/fill_master.sv $(UNIT)/fill_master_tb.sv,,+stalls=30 +seed=7)
+	$(call simulate,fill_master_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_RTL)/fill_master.sv $(UNIT)/fill_master_tb.sv)
+	$(call simulate,fill_master_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_RTL)/fill_master.sv $(UNIT)/fill_master_tb.sv,,+stalls=30 +seed=7)
 
 config_unit:
-	$(call simulate,config_unit_tb,$(CONTROL_RTL)/config_unit.sv $(UNIT)/config_unit_tb.sv)
+	$(call simulate,config_unit_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_RTL)/config_unit.sv $(UNIT)/config_unit_tb.sv)
 
 memory_bist:
-	$(call simulate,memory_bist_tb,$(CONTROL_MODELS) $(CONTROL_WRAPPERS) $(CONTROL_RTL)/memory_bist.sv $(UNIT)/memory_bist_tb.sv)
-	$(call simulate,memory_bist_tb,$(CONTROL_MODELS) $(CONTROL_WRAPPERS) $(CONTROL_RTL)/memory_bist.sv $(UNIT)/memory_bist_tb.sv,,+fault=7)
+	$(call simulate,memory_bist_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_WRAPPERS) $(CONTROL_RTL)/memory_bist.sv $(UNIT)/memory_bist_tb.sv)
+	$(call simulate,memory_bist_tb,$(CONTROL_MODELS) $(CONTROL_GATE) $(CONTROL_WRAPPERS) $(CONTROL_RTL)/memory_bist.sv $(UNIT)/memory_bist_tb.sv,,+fault=7)
 
 cdu_smoke:
 	$(call simulate,cdu_smoke_tb,$(CONTROL_MODELS) $(CONTROL_TOP) $(UNIT)/cdu_smoke_tb.sv,,+case=$(ROOT)/tests/cases/main)

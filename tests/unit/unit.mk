@@ -11,9 +11,10 @@ MACROS := +define+FUNCTIONAL \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
 
-WRAPPERS := $(addprefix $(ROOT)/rtl/,sram_bist_compare.sv sram_dictionary.sv sram_translation.sv sram_line.sv)
+WRAPPERS := $(addprefix $(ROOT)/rtl/,clock_gate.sv sram_bist_compare.sv sram_dictionary.sv sram_translation.sv sram_line.sv)
 DATAPATH := $(WRAPPERS) $(addprefix $(ROOT)/rtl/,line_aligner.sv slot_locator.sv slot_distributor.sv \
   decode_lane.sv line_assembler.sv)
 
