@@ -1,6 +1,7 @@
 // Translation-entry macro, one half of a 128-bit entry.
 module sram_translation (
   input  logic        clk,
+  input  logic        test_enable,
 
   // FUNCTIONAL PORT
   input  logic        read_enable,
@@ -43,7 +44,28 @@ module sram_translation (
   );
 
   // READ CAPTURE AT THE PINS
+  // The memory test compares through this register, so its gate opens on a
+  // test as well as on the read of the last edge.
+  logic read_issued;                               // read sampled by the macro at the last edge
+  logic bist_enabled;
+  logic read_data_clock;
+  logic read_data_gate_enable;
+
   always_ff @(posedge clk) begin
+    read_issued  <= read_enable;
+    bist_enabled <= bist_enable;
+  end
+
+  assign read_data_gate_enable = read_issued | bist_enabled;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data <= ram_data;
   end
 
@@ -52,6 +74,7 @@ module sram_translation (
     .WIDTH (64)
   ) u_bist_compare (
     .clk          (clk),
+    .test_enable  (test_enable),
     .bist_enable  (bist_enable),
     .bist_read    (bist_read),
     .bist_pattern (bist_pattern),
