@@ -150,6 +150,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_high (
     .clk          (clk),
+    .reset        (reset_q),
     .test_enable  (test_enable),
     .read_enable  (slot_read_valid && !high_raw),
     .write_enable (load_high),
@@ -167,6 +168,7 @@ module decode_lane #(
 
   sram_dictionary u_dict_low (
     .clk          (clk),
+    .reset        (reset_q),
     .test_enable  (test_enable),
     .read_enable  (slot_read_valid && !low_raw),
     .write_enable (load_low),

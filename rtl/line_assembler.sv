@@ -214,6 +214,7 @@ module line_assembler #(
   for (genvar m = 0; m < 4; m++) begin : g_bank
     sram_line u_line_ram (
       .clk          (clk),
+      .reset        (reset_q),
       .test_enable  (test_enable),
       .read_enable  (buffer_read),
       .write_enable (buffer_write),

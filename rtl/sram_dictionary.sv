@@ -1,6 +1,7 @@
 // Dictionary macro of one decode lane.
 module sram_dictionary (
   input  logic        clk,
+  input  logic        reset,
   input  logic        test_enable,
 
   // FUNCTIONAL PORT
@@ -53,8 +54,13 @@ module sram_dictionary (
   logic read_data_gate_enable;
 
   always_ff @(posedge clk) begin
-    read_issued  <= read_enable;
-    bist_enabled <= bist_enable;
+    if (reset) begin
+      read_issued  <= 1'b0;
+      bist_enabled <= 1'b0;
+    end else begin
+      read_issued  <= read_enable;
+      bist_enabled <= bist_enable;
+    end
   end
 
   assign read_data_gate_enable = read_issued | bist_enabled;

@@ -1,6 +1,7 @@
 // Line-buffer macro holding two slots of every line.
 module sram_line (
   input  logic        clk,
+  input  logic        reset,
   input  logic        test_enable,
 
   // FUNCTIONAL PORT
@@ -44,18 +45,23 @@ module sram_line (
   );
 
   // READ CAPTURE AT THE PINS
-  logic read_enable_q;
-  logic bist_enable_q;
+  logic read_issued;
+  logic bist_enabled;
 
   always_ff @(posedge clk) begin
-    read_enable_q <= read_enable;
-    bist_enable_q <= bist_enable;
+    if (reset) begin
+      read_issued  <= 1'b0;
+      bist_enabled <= 1'b0;
+    end else begin
+      read_issued  <= read_enable;
+      bist_enabled <= bist_enable;
+    end
   end
 
   logic capture_clock;
   logic capture_gate_enable;
 
-  assign capture_gate_enable = read_enable_q | bist_enable_q;
+  assign capture_gate_enable = read_issued | bist_enabled;
 
   clock_gate u_capture_gate (
     .clk         (clk),

@@ -434,6 +434,7 @@ module translation (
   for (genvar i = 0; i < 2; i++) begin : g_entry
     sram_translation u_entry_ram (
       .clk          (clk),
+      .reset        (reset_q),
       .test_enable  (test_enable),
       .read_enable  (read_issue),
       .write_enable (install),

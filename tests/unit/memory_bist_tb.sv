@@ -54,6 +54,7 @@ module memory_bist_tb;
     for (genvar h = 0; h < 2; h++) begin : g_dict
       sram_dictionary u_dict (
         .clk          (clk),
+        .reset        (reset),
         .test_enable  (test_enable),
         .read_enable  (1'b0),
         .write_enable (1'b0),
@@ -84,6 +85,7 @@ module memory_bist_tb;
   for (genvar i = 0; i < 2; i++) begin : g_entry
     sram_translation u_entry_ram (
       .clk          (clk),
+      .reset        (reset),
       .test_enable  (test_enable),
       .read_enable  (1'b0),
       .write_enable (1'b0),
@@ -110,6 +112,7 @@ module memory_bist_tb;
   for (genvar m = 0; m < 4; m++) begin : g_bank
     sram_line u_line_ram (
       .clk          (clk),
+      .reset        (reset),
       .test_enable  (test_enable),
       .read_enable  (1'b0),
       .write_enable (1'b0),

@@ -10,6 +10,7 @@ module memory_wrappers_tb;
   // ---------------------------------------------------------------------------
   // DESIGN
   // ---------------------------------------------------------------------------
+  logic        reset = 1'b0;
   logic        test_enable = 1'b0;
   logic        read_enable = 1'b0;
   logic        write_enable = 1'b0;
@@ -29,6 +30,7 @@ module memory_wrappers_tb;
 
   sram_dictionary u_dictionary (
     .clk          (clk),
+    .reset        (reset),
     .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
@@ -46,6 +48,7 @@ module memory_wrappers_tb;
 
   sram_translation u_translation (
     .clk          (clk),
+    .reset        (reset),
     .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
@@ -63,6 +66,7 @@ module memory_wrappers_tb;
 
   sram_line u_line (
     .clk          (clk),
+    .reset        (reset),
     .test_enable  (test_enable),
     .read_enable  (read_enable),
     .write_enable (write_enable),
