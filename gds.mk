@@ -66,4 +66,5 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/xcheck/run.sh
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh
+	$(MAKE) --no-print-directory gate-tests
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -273,3 +273,75 @@ failing cases were found, and each fix went into the plan.
      - Such survivors stay answered by ``tests/bist_fault``, which ``make
        signoff`` runs, and every new check goes into an existing run.
      - ``tests/bist_fault`` in r11, the mutant draws
+
+Release 2.0
+-----------
+
+The plan of release 2.0, clock gates by register bank on new base layers, was
+read against the requirements, the power baseline of run r11 and the released
+RTL and specification. Each case was checked against the RTL before the plan
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The configuration word register loads whenever ``cfg_in_ready`` is high
+       and the fill port register whenever ``fill_rready`` is high. Behind a
+       gate with a registered enable, the gate is closed at the edge that takes
+       the first configuration word or the first beat of a burst, so the first
+       packet after reset is decoded from the power-up value and a beat is lost
+       with its RRESP.
+     - high
+     - Port registers stay ungated, and so does every flop whose next state
+       reads an input port directly (configuration word and its valid,
+       ``cfg_in_ready``, ``cfg_out_valid``, the fill port register,
+       ``port_valid``, ``fill_arvalid``).
+     - ``test=reset``, ``test=errors``, ``test=fill_error`` and the gate-closed
+       cases of ``make gate-tests``
+   * - R-2
+     - The fetch queue's slot status is written by the resolve of a line done
+       or failed for its entry, and the slot valid bit at the head. Gated on the
+       tail pointer, the third request for a line in flight stays waiting and is
+       never answered, and a freed slot is served again after the pointer wraps.
+     - high
+     - Only the entry data is gated on the tail. State written at more than one
+       place has every writer in its enable, or stays ungated.
+     - ``test=basic``, ``test=errors`` and the dropped-term cases of ``make
+       gate-tests``
+   * - R-3
+     - The memory test compares through the macro read captures, so capture
+       gates on the functional read alone never load during a test and good
+       macros fail. A memory-test gate open only while the test runs closes one
+       edge early, so the running and BIST enable flags stick and ENABLE is
+       refused.
+     - high
+     - Capture gates open on the registered read or on the wrapper's registered
+       BIST enable. The memory-test gate stays open for the edge after the test
+       returns to idle.
+     - ``test=bist`` on the RTL and the final netlist, ``tests/bist_fault``,
+       ENABLE after the memory test in ``test=config``
+   * - R-4
+     - No overflow at the first global route was never reached on release
+       1.0's outline (5 gcell edges after three fixes, regions at about 59.3%
+       of their 60% budget), and the gates, pointer decoders and enables add
+       about 1% of cell area, much of it in the hub and fill regions.
+     - high
+     - The first global route aims at no overflow and may not exceed 5 edges.
+       Each region's budget is checked with the gates at trial placement, and
+       queue entries share a gate in groups of four if a region goes over.
+     - Runs r12 and r13, ``make check-floorplan``
+   * - R-5
+     - A power goal of 60.0 mW is too loose: the drafted gates give about
+       45 mW with the port registers left ungated and the new valid and enable
+       logic counted.
+     - medium
+     - Goal ``power_mw`` at most 52.0 mW in the branch-miss window, about 7 mW
+       above the estimate.
+     - The sign-off power check in r13 and ``make power-report``

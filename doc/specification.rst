@@ -357,6 +357,347 @@ least one edge, and the port register and the unit stage each take one edge,
 so the minimum assertion is 2 + 1 = 3 cycles. Datapath registers have no
 reset.
 
+Clock gating
+------------
+
+From release 2.0 almost every register bank takes its clock through a clock
+gate, and only loads when its bank does. A gate is a ``clock_gate`` instance
+(the kit's ``sg13g2_slgcp_1``), with its test enable on ``scan_en`` through
+each unit's ``test_enable`` port, so every gate is open in scan shift. The RTL
+has 179 gates (the 16 tag-bank gates of release 1.0 and 163 new ones).
+
+Every gate follows these rules:
+
+* The bank keeps its own load condition on the D side, and the gate's enable
+  is a superset of every condition that loads the bank: the functional load,
+  the bank's synchronous reset, flush, dictionary loads, table-base writes,
+  memory BIST accesses and every other writer of the same state.
+* The enable is written as one OR of named terms, one term for each load
+  condition. ``make gate-tests`` closes each gate and drops each term that is
+  not the functional load on a copy of the RTL, and the bench must then fail
+  (Catania-CDU verification, Clock gate tests).
+* Enables come from registers that reset, or from registered valids with at
+  most a small decode, because a gate takes its clock about 0.8 ns ahead of
+  its flops. A load condition that comes late stays on the D side, and a
+  registered superset drives the gate (the queues' decoded write pointers, the
+  stages' registered valids).
+* Port registers stay on the free clock, and so does every flop whose next
+  state reads an input port: the configuration word register and its valid,
+  ``cfg_in_ready``, ``cfg_out_valid``, the fill port register, ``port_valid``
+  and ``fill_arvalid``. Their only exact enables are the port valids.
+* The read captures of the macros open on the read issued at the last edge or
+  on the wrapper's registered BIST enable, so the memory test compares through
+  them. The wrapper registers that hold these two take the unit's reset, so no
+  gate enable is unknown after reset.
+* The memory test gate stays open for the edge after the test returns to
+  idle, which clears the running and macro BIST enable flags.
+* No gate adds a cycle to any path. The latencies and the throughput of the
+  bench are those of release 1.1.
+
+The registers that stay on the free clock are the port registers above, the
+reset stages, the small valid and pointer registers that load in every cycle,
+the fetch queue's slot valid bits (behind a gate they cost about 440 cells),
+its pinned-entry mask, the response register ``fetch_rsp_data``, the
+translation unit's head registers and the line tags' candidate registers. The
+last four load from signals that come late in the cycle and have no registered
+superset nearby.
+
+.. list-table:: Clock gates of the decode pipeline
+   :header-rows: 1
+   :widths: 24 26 6 14 16 14
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Enable comes from
+     - Load conditions covered
+   * - ``u_line_aligner.u_line_gate``
+     - ``line_entry``, ``line_length``, ``line_known``, ``line_mask``
+     - 47
+     - ``descriptor_waiting``
+     - ``line_desc_valid`` and ``beat_valid`` of the fill master, ``line_active``
+     - descriptor taken
+   * - ``u_line_aligner.u_beat_gate``
+     - ``buffer_byte``, ``buffer_error``, ``window_data``, ``window_byte_error``, ``window_entry``,
+       ``window_length``, ``window_length_known``
+     - 616
+     - ``beat_waiting``
+     - ``beat_valid`` of the fill master, ``line_active``
+     - beat accepted, line emitted
+   * - ``u_slot_locator.u_stage2_gate``
+     - ``stage2_window``, ``stage2_chain``, ``stage2_end_bad``, ``stage2_entry``
+     - 319
+     - ``window_valid``
+     - aligner window register valid
+     - stage 2 advance with a window
+   * - ``u_slot_locator.g_direct.u_group_gate``
+     - ``group_low_window``, ``group_high_window``, ``group_low_chain``, ``group_high_chain``,
+       ``line_entry``, ``line_error``
+     - 406
+     - ``stage2_valid``
+     - locator stage 2 valid
+     - line in stage 2
+   * - ``g_lane[*].u_lane.g_slot_register.u_slot_read_gate`` (8)
+     - ``slot_read``
+     - 34 each
+     - ``slot_valid``
+     - locator group valid
+     - slot at edge 4
+   * - ``g_lane[*].u_lane.u_half_read_gate`` (8)
+     - ``high_raw_read``, ``low_raw_read``, ``high_value_read``, ``low_value_read``
+     - 34 each
+     - ``slot_read_valid``
+     - lane slot register valid
+     - slot at edge 5
+   * - ``g_lane[*].u_lane.u_half_capture_gate`` (8)
+     - ``high_raw_capture``, ``low_raw_capture``, ``high_value_capture``, ``low_value_capture``
+     - 34 each
+     - ``capture_valid``
+     - ``slot_read_valid`` one edge later
+     - slot at edge 6
+   * - ``g_lane[*].u_lane.u_decoded_slot_gate`` (8)
+     - ``decoded_slot``
+     - 32 each
+     - ``select_valid``
+     - ``capture_valid`` one edge later
+     - half select at edge 7
+   * - ``g_lane[*].u_lane.u_load_gate`` (8)
+     - ``load_select``, ``load_address``, ``load_data``
+     - 25 each
+     - ``dict_write_valid``
+     - configuration unit
+     - dictionary load
+   * - ``g_lane[*].u_lane.u_dict_high.u_read_data_gate``, ``u_dict_low.u_read_data_gate`` (16)
+     - ``read_data``
+     - 16 each
+     - ``read_issued``, ``bist_enabled``
+     - ``read_enable`` and ``bist_enable`` one edge later
+     - functional read, memory test read
+
+A dictionary load writes the macro without a read, and the macro's output
+holds, so the dictionary captures need no load term.
+
+.. list-table:: Clock gates of the line assembler, line macros and fetch queue
+   :header-rows: 1
+   :widths: 24 26 6 14 16 14
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Enable comes from
+     - Load conditions covered
+   * - ``u_line_assembler.u_record_gate``
+     - ``record_entry``, ``record_error`` (four stages)
+     - 28
+     - ``line_valid``, ``record_valid[0]``, ``record_valid[1]``, ``record_valid[2]``
+     - the locator's hub valid and the record valid stages
+     - each stage loading from the one before it
+   * - ``u_line_assembler.u_hub_gate``
+     - ``hub_line``, ``line_done_entry``, ``line_done_error``
+     - 263
+     - ``record_valid[LAST]``
+     - the last record valid stage
+     - hub load
+   * - ``u_line_assembler.g_bank[*].u_line_ram.u_capture_gate`` (4)
+     - ``read_data``
+     - 64 each
+     - ``read_issued``, ``bist_enabled``
+     - the read enable and the memory test enable of the last edge
+     - functional read, memory test read
+   * - ``u_fetch_queue.u_queue_gate``
+     - ``head``, ``tail``, ``head_valid``, ``slot_status``, ``head_entry``, ``head_status``
+     - 83
+     - ``request_valid``, ``head_ready``, ``line_done_valid``, ``line_fail_valid``, ``reset_q``
+     - request port register, head copy, the assembler's line done register, the translation's output
+       stage, reset stage
+     - tail write, advance of a resolved head, line done, line failed, reset
+   * - ``u_fetch_queue.g_entry_group[*].u_entry_gate`` (8)
+     - ``slot_entry`` of four entries
+     - 24 each
+     - ``tail_group_write[g]``
+     - request port register and the tail pointer's top three bits, decoded
+     - tail write into any of the four
+
+The entries of the fetch queue and of the translation's miss queue share a
+gate in groups of four. With one gate an entry, the hub's rows reached their
+60% density budget at trial placement and the translation unit spread into
+the lane band beside them (run r12).
+
+The head advances late, from the head compare. ``head_ready`` (a valid head
+whose status is no longer waiting) with the two line events is a registered
+superset of it.
+
+.. list-table:: Clock gates of the translation unit and the line tags
+   :header-rows: 1
+   :widths: 24 22 6 16 18 14
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Enable comes from
+     - Load conditions covered
+   * - ``u_translation.g_miss_group[*].u_miss_data_gate`` (8)
+     - ``miss_data`` of four entries
+     - 92 each
+     - ``miss_group_onehot[g]``
+     - the top three bits of the ``miss_write`` pointer, decoded
+     - push into any of the four, which stays on the D side
+   * - ``u_translation.u_set_valid_gate``
+     - ``set_valid``
+     - 256
+     - ``reset_q``, ``flush``, ``entry_waiting``
+     - reset stage, flush register of the configuration unit, ``state`` in ``WAIT_ENTRY``
+     - reset, flush, install
+   * - ``u_translation.g_recent_slot[*].u_cache_gate`` (2)
+     - ``cache_group[s]``, ``cache_data[s]``, ``cache_legal[s]``
+     - 150 each
+     - ``read_fill[s]``, ``entry_waiting``
+     - ``read_pipe[1]`` with ``read_slot``, ``state``
+     - read fill of the slot, install into either slot
+   * - ``u_translation.u_lookup_gate``
+     - stage 1 data, ``read_group``, ``read_slot``
+     - 198
+     - ``head_valid``
+     - head valid register
+     - stage 1 advance, read issue
+   * - ``u_translation.u_s2_gate``
+     - stage 2 data
+     - 97
+     - ``s1_valid``
+     - stage 1 valid register
+     - stage 2 advance
+   * - ``u_translation.u_out_gate``
+     - ``out_kind``, ``request_entry``, ``request_address``, ``request_length``, ``request_length_known``
+     - 47
+     - ``s2_valid``
+     - stage 2 valid register
+     - output register advance
+   * - ``u_translation.g_entry[*].u_entry_ram.u_read_data_gate`` (2)
+     - ``read_data``
+     - 64 each
+     - ``read_issued``, ``bist_enabled``
+     - ``read_enable`` and ``bist_enable`` registered in the wrapper
+     - functional read, memory test read
+   * - ``u_translation.g_tag_bank[*].u_clock_gate`` (8)
+     - ``bank_tag``, the tags of 32 sets
+     - 160 each
+     - ``bank_write``
+     - install with the set's top bits
+     - install (release 1.0)
+   * - ``u_line_tags.u_plru_gate``
+     - ``plru``, ``touch_onehot``
+     - 127
+     - ``reset_q``, ``lookup_valid``, ``touch_valid``
+     - reset stage, request port register valid of the fetch queue, touch valid register
+     - reset, touched entry load, tree update and touch clear
+   * - ``u_line_tags.g_state_bank[*].u_state_gate`` (8)
+     - ``bank_state``, the states of eight entries
+     - 16 each
+     - ``reset_q``, ``flush``, ``miss_in_bank``, ``done_in_bank``, ``fail_in_bank``, ``failed_in_bank``
+     - reset stage, flush register, candidate registers with ``lookup_valid``, line done register of the line
+       assembler, output register of the translation unit, the group's own states
+     - reset, flush, miss allocation, line done, line failed, release of a failed entry
+   * - ``u_line_tags.g_bank[*].u_clock_gate`` (8)
+     - ``bank_tag``, the tags of eight entries
+     - 136 each
+     - ``bank_write``
+     - ``miss_valid`` with the victim's top bits
+     - miss allocation (release 1.0)
+
+The set valid bits take ``entry_waiting`` for an install, whose entry beat
+comes late. Stage 1, stage 2 and the output register of the translation unit
+now hold their data while their valid is low, and every reader qualifies them
+with that valid.
+
+.. list-table:: Clock gates of the fill master, configuration unit and memory test
+   :header-rows: 1
+   :widths: 24 24 6 18 16 12
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Enable comes from
+     - Load conditions covered
+   * - ``u_fill_master.g_entry[*].u_desc_gate`` (32)
+     - ``g_entry[k].desc_entry``
+     - 18 each
+     - ``desc_write_select[k]``
+     - decode of ``desc_write``
+     - push at the tail
+   * - ``u_fill_master.u_last_gate``
+     - ``last_known``, ``last_end``, ``next_beat``
+     - 61
+     - ``request_valid``
+     - translation output register
+     - push of a line request
+   * - ``u_fill_master.u_desc_pointer_gate``
+     - ``desc_read``, ``desc_write``, ``desc_count``
+     - 16
+     - ``request_valid``, ``line_desc_valid``, ``reset_q``
+     - translation output register, ``desc_count``, reset stage
+     - push, pop, reset
+   * - ``u_fill_master.u_run_gate``
+     - ``run_entry_read``, ``run_first``, ``run_count``, ``run_room``
+     - 35
+     - ``request_valid``, ``run_valid``
+     - translation output register, ``run_valid``
+     - request taken, run added to a build
+   * - ``u_fill_master.u_build_gate``
+     - ``build_*``
+     - 47
+     - ``run_valid``
+     - ``run_valid``
+     - start, append and close of a build
+   * - ``u_fill_master.u_address_gate``
+     - ``fill_araddr``, ``fill_arlen``, ``kind_entry``
+     - 44
+     - ``build_valid``
+     - ``build_valid``
+     - burst issue
+   * - ``u_fill_master.u_burst_gate``
+     - ``kind_read``, ``kind_write``, ``outstanding``, ``beats_due``, ``taken``
+     - 15
+     - ``build_valid``, ``out_valid``, ``taken``, ``reset_q``
+     - ``build_valid``, ``port_valid`` or ``skid_valid``, ``taken``, reset stage
+     - issue, beat taken, end of a beat count, reset
+   * - ``u_fill_master.u_skid_gate``
+     - ``skid_data``, ``skid_error``, ``skid_last``
+     - 130
+     - ``port_valid``
+     - ``port_valid``
+     - beat moved to the skid register
+   * - ``u_config_unit.u_packet_gate``
+     - packet state, ``enabled``, ``loaded_*``, ``table_base``, ``flush``, ``bist_start``,
+       ``dict_write_*``, ``cfg_out_data``
+     - 115
+     - ``word_valid``, ``disable_wait``, ``flush``, ``bist_start``, ``dict_write_valid``, ``reset_q``
+     - the registers of the same names
+     - word taken, DISABLE answer, end of each pulse, reset
+   * - ``u_memory_bist.u_test_gate``
+     - sequencer, test port and result registers
+     - 78
+     - ``test_active``, ``start``, ``running``, ``dict_bist_clear``, ``reset_q``
+     - ``state``, the configuration unit's ``bist_start``, ``running``, ``dict_bist_clear``, reset stage
+     - test, start, edge after idle, end of the clear held in reset, reset
+   * - ``*.u_bist_compare.u_compare_gate`` (22)
+     - ``check_pipe``, ``expected_pipe``, ``bist_fail``
+     - 5 each
+     - ``bist_enable``, ``bist_clear``
+     - memory test port registers
+     - compare during the test, clear
+
+The skid register used to copy the port register in every idle cycle, and the
+dictionary write registers the configuration word. Those copies were never
+read, because the skid is valid only after an edge with ``port_valid`` high
+and a dictionary write only with ``dict_write_valid``, so their gates open on
+those alone. The memory test holds its three clears high during reset, because
+the compare registers have no reset and are clocked only during a test or a
+clear.
+
 Power and test
 --------------
 

@@ -239,19 +239,23 @@ module fetch_queue (
   end
 
   // ENTRY REGISTERS
-  logic [DEPTH-1:0] tail_write;
+  // Entries share a gate in groups of four, which keeps the gates and their
+  // decode out of the hub, whose rows were at their density budget.
+  localparam int GROUPS = DEPTH / 4;
+
+  logic [GROUPS-1:0] tail_group_write;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      tail_write[i] = request_valid && tail == 5'(i);
+    for (int g = 0; g < GROUPS; g++) begin
+      tail_group_write[g] = request_valid && tail[4:2] == 3'(g);
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar g = 0; g < GROUPS; g++) begin : g_entry_group
     logic entry_clock;
     logic entry_gate_enable;
 
-    assign entry_gate_enable = tail_write[i];
+    assign entry_gate_enable = tail_group_write[g];
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -260,8 +264,10 @@ module fetch_queue (
       .gated_clk   (entry_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
-      slot_entry[i] <= slot_entry_next[i];
+    for (genvar i = 4 * g; i < 4 * g + 4; i++) begin : g_entry
+      always_ff @(posedge entry_clock) begin
+        slot_entry[i] <= slot_entry_next[i];
+      end
     end
   end
 

@@ -105,17 +105,20 @@ module translation (
   end
 
   // ENTRIES
-  // The push comes late from the line tags, so it stays on the D side and each
-  // entry's gate opens on the decoded write pointer alone.
-  logic [MISS_DEPTH-1:0] miss_write_onehot;
+  // The push comes late from the line tags, so it stays on the D side. The
+  // entries share a gate in groups of four, which opens on the decoded write
+  // pointer alone and keeps the gates out of the crowded hub rows.
+  localparam int MISS_GROUPS = MISS_DEPTH / 4;
 
-  assign miss_write_onehot = MISS_DEPTH'(1) << miss_write;
+  logic [MISS_GROUPS-1:0] miss_group_onehot;
 
-  for (genvar k = 0; k < MISS_DEPTH; k++) begin : g_miss_entry
+  assign miss_group_onehot = MISS_GROUPS'(1) << miss_write[4:2];
+
+  for (genvar g = 0; g < MISS_GROUPS; g++) begin : g_miss_group
     logic miss_data_clock;
     logic miss_data_gate_enable;
 
-    assign miss_data_gate_enable = miss_write_onehot[k];
+    assign miss_data_gate_enable = miss_group_onehot[g];
 
     clock_gate u_miss_data_gate (
       .clk         (clk),
@@ -124,9 +127,11 @@ module translation (
       .gated_clk   (miss_data_clock)
     );
 
-    always_ff @(posedge miss_data_clock) begin
-      if (queue_push && miss_write == 5'(k)) begin
-        miss_data[k] <= {miss_addr, miss_entry};
+    for (genvar k = 4 * g; k < 4 * g + 4; k++) begin : g_miss_entry
+      always_ff @(posedge miss_data_clock) begin
+        if (queue_push && miss_write == 5'(k)) begin
+          miss_data[k] <= {miss_addr, miss_entry};
+        end
       end
     end
   end

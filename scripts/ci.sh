@@ -32,6 +32,7 @@ step power-activity python3 tests/power/test_activity.py
 # BENCH, MUTANTS AND COVERAGE
 step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants,coverage
 step xcheck tests/xcheck/run.sh
+step gate-tests make gate-tests
 
 # LAYOUT
 step flow make ci-flow
