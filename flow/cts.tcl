@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $build/3_place.odb
+run_hook optimization
 read_sdc $::env(FLOW_SDC)
 source $rc_settings
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer

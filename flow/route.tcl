@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $build/4_cts.odb
+run_hook optimization
 exec python3 scripts/scale_rules.py $extraction_rules $slow_capacitance_scale $slow_extraction_rules
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

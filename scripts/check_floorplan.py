@@ -18,7 +18,7 @@ PIN_LAYERS = {"Metal3", "Metal4"}
 CHAIN_COUNT = 8
 UTILIZATION_TOLERANCE = 1.5
 OPEN_ROWS_BEHIND_PIN = 100.0
-PORT_BUFFER_REACH = 30.0
+PORT_BUFFER_REACH = 50.0          # a buffer placed at its pin may be legalized a few rows away
 
 
 class Report:
