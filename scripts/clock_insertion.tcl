@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
             } else {
-                dict set gated [$sink getName] 1
+                dict set gated [string map {\\ ""} [$sink getName]] 1
             }
         }
     }
