@@ -132,3 +132,13 @@ foreach {bottom top} $channel_spans {
 # The wires of the lower banks climb the corridor along the column's west edge, where a gcell at the top bank's
 # corner overflowed, so the strip beside the column is kept clear of the placer's cells too.
 soft_blockage [expr {$bank_x - $mouth_blockage_west}] $bank_column_foot $bank_x [expr {$notch_y - $core_margin_y}]
+
+# NORTH LANE BAND
+# The translation unit fills the arm and spills into the west end of the north lane band, and from there its
+# wires reach the arm only through the passage along the west edge, since the strips block Metal1 to Metal4.
+# With the clock gates that passage overflowed (170 to 220 edges at the first global route of run r12). A soft
+# blockage over the band's west end keeps the spill out, and lane 4's cells keep the rest of its column.
+set north_band_bottom [expr {[lindex $strip_rows 2] + $dictionary_height}]
+set north_band_top [lindex $strip_rows 3]
+set north_band_west [expr {$core_margin_x + $edge_passage}]
+soft_blockage $north_band_west $north_band_bottom [expr {$north_band_west + $band_blockage_width}] $north_band_top

@@ -25,6 +25,7 @@ set edge_passage 60.0
 set mouth_clearance 12.0                ;# straps this close to the line buffer column lose their rail stacks
 set mouth_blockage_west 10.0           ;# soft blockages over the channel mouths, from the column's west edge
 set mouth_blockage_east 30.0
+set band_blockage_width 116.16          ;# west end of the north lane band, kept clear of the placer's cells
 
 # REGIONS
 # Rectangles that share out the core for the density budget, as x1 y1 x2 y2. Together they cover the L.

@@ -127,12 +127,19 @@ module translation (
       .gated_clk   (miss_data_clock)
     );
 
-    for (genvar k = 4 * g; k < 4 * g + 4; k++) begin : g_miss_entry
+    // A packed group keeps the entries plain registers. An array written
+    // under several gated clocks is read as a memory, which the mutant
+    // check's prover cannot model.
+    logic [3:0][22:0] group_data;
+
+    for (genvar i = 0; i < 4; i++) begin : g_miss_entry
       always_ff @(posedge miss_data_clock) begin
-        if (queue_push && miss_write == 5'(k)) begin
-          miss_data[k] <= {miss_addr, miss_entry};
+        if (queue_push && miss_write == 5'(4 * g + i)) begin
+          group_data[i] <= {miss_addr, miss_entry};
         end
       end
+
+      assign miss_data[4 * g + i] = group_data[i];
     end
   end
 
