@@ -264,10 +264,16 @@ module fetch_queue (
       .gated_clk   (entry_clock)
     );
 
-    for (genvar i = 4 * g; i < 4 * g + 4; i++) begin : g_entry
+    // A packed group, so that no array is written under several gated
+    // clocks, which the mutant check's prover reads as a memory.
+    logic [3:0][5:0] group_entry;
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
       always_ff @(posedge entry_clock) begin
-        slot_entry[i] <= slot_entry_next[i];
+        group_entry[i] <= slot_entry_next[4 * g + i];
       end
+
+      assign slot_entry[4 * g + i] = group_entry[i];
     end
   end
 

@@ -127,9 +127,8 @@ module translation (
       .gated_clk   (miss_data_clock)
     );
 
-    // A packed group keeps the entries plain registers. An array written
-    // under several gated clocks is read as a memory, which the mutant
-    // check's prover cannot model.
+    // A packed group keeps the entries plain registers, as for the recent
+    // slots below.
     logic [3:0][22:0] group_data;
 
     for (genvar i = 0; i < 4; i++) begin : g_miss_entry
@@ -409,15 +408,25 @@ module translation (
       .gated_clk   (cache_clock)
     );
 
+    // The slot's own registers, so that no array is written under two gated
+    // clocks, which the mutant check's prover reads as a memory.
+    logic [12:0]           recent_group;
+    logic [ENTRY_BITS-1:0] recent_data;
+    logic [14:0]           recent_legal;
+
     always_ff @(posedge cache_clock) begin
       if (fill_valid && fill_slot == 1'(s)) begin
-        cache_group[s] <= fill_group;
-        cache_data[s]  <= fill_data;
+        recent_group <= fill_group;
+        recent_data  <= fill_data;
         for (int j = 0; j < 15; j++) begin
-          cache_legal[s][j] <= fill_data[32 + 6 * j +: 6] >= 6'd18 && fill_data[32 + 6 * j +: 6] <= 6'd34;
+          recent_legal[j] <= fill_data[32 + 6 * j +: 6] >= 6'd18 && fill_data[32 + 6 * j +: 6] <= 6'd34;
         end
       end
     end
+
+    assign cache_group[s] = recent_group;
+    assign cache_data[s]  = recent_data;
+    assign cache_legal[s] = recent_legal;
   end
 
   // LOOKUP GATE
