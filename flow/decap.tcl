@@ -1,6 +1,7 @@
 # Decap cells fill the gaps of every row up to the share of row area that the settings ask for, spread evenly
 # along each row so that no region is left without them. The routed repair later takes out some decap to make
-# room for its buffers (0.2 points of the row area in the first routed run), so a margin is inserted on top.
+# room for its buffers and larger cells (0.2 points of the row area in the first routed run, up to 0.94 once it
+# spends area on period), so a margin is inserted on top.
 set block [ord::get_db_block]
 set decap [[ord::get_db] findMaster $decap_cell]
 set decap_width [$decap getWidth]

@@ -130,8 +130,9 @@ foreach {bottom top} $channel_spans {
 }
 
 # The wires of the lower banks climb the corridor along the column's west edge, where a gcell at the top bank's
-# corner overflowed, so the strip beside the column is kept clear of the placer's cells too.
-soft_blockage [expr {$bank_x - $mouth_blockage_west}] $bank_column_foot $bank_x [expr {$notch_y - $core_margin_y}]
+# corner overflowed, so the strip beside the column is kept clear of the placer's cells too. It runs on down to
+# the die's foot, where the fill rows under the column met the same wires (four edges of run r12).
+soft_blockage [expr {$bank_x - $mouth_blockage_west}] $core_margin_y $bank_x [expr {$notch_y - $core_margin_y}]
 
 # NORTH LANE BAND
 # The translation unit fills the arm and spills into the west end of the north lane band, and from there its

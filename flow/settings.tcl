@@ -93,7 +93,7 @@ set fill_setup_slack 0.15
 set fill_guard_slack 0.1
 set fill_share 0.0075
 set decap_cell sg13g2_decap_8
-set decap_margin 0.005
+set decap_margin 0.012                   ;# the routed repair took out up to 0.94 points of row area (run r12)
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
