@@ -200,8 +200,8 @@ covers.
      - Catania-CDU specification, Formats (compressed line)
 
 Together the runs take about 1.2 s in Verilator on the RTL, after a build of
-about 13 s. The sign-off bench check took 14 s with its build on both releases,
-against a budget of 40 s (bench, this commit).
+about 13 s. The sign-off bench check took 14 s with its build on release 2.0,
+against a budget of 40 s (run r12).
 
 Figures
 -------
@@ -292,7 +292,8 @@ or the run fails.
        ``fetch_rsp_valid``, ``fill_arvalid`` or ``cfg_out_valid``.
 
 Figures are from the bench at commit 0aca0d4 (run r11), identical in the
-default simulator and in Verilator and on the release 1.1 RTL.
+default simulator and in Verilator and on the release 1.1 RTL. The bench gives
+the same window edges on release 2.0 (run r12).
 
 * The stream window runs from the edge that shows the response of the line
   before the window to the edge that shows the response of the window's last
@@ -423,75 +424,74 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
-bars are 26 and 14 caught. ``make signoff`` and CI judge both releases with
-the default draw. ``make mutant-draws`` (``mutants.mk``) runs draws 2, 3 and 4
-on both RTLs, each as ``signoff run CONFIG --only mutants --seed N`` into its
-own folder under ``build/mutants`` (for example ``cdu_eco_seed3``), after
-``make eco-source`` for release 1.1. It prints the counts and the survivors of
-every draw and fails if any draw failed. ``make -j2 mutant-draws`` runs two
-draws side by side. Note that ``--seed`` also moves the other sampled points
-of a whole run, which ``--only mutants`` leaves out. A draw also fails when its
-exit status, its ``report.json`` or the mutant check in it is missing. The
-target was seen to fail on draws 3 and 4 before the checks below and on draw 4
-after them, and on a draw folder without ``report.json``.
+bars are 26 and 14 caught. ``make signoff`` and CI judge release 2.0 with the
+default draw of ``signoff/cdu.toml``. ``make mutant-draws`` (``mutants.mk``)
+runs draws 2, 3 and 4, each as ``signoff run signoff/cdu.toml --only mutants
+--seed N`` into its own folder under ``build/mutants`` (for example
+``cdu_seed3``). It prints the counts and the survivors of every draw and fails
+if any draw failed. ``make -j2 mutant-draws`` runs two draws side by side.
+Note that ``--seed`` also moves the other sampled points of a whole run, which
+``--only mutants`` leaves out. A draw also fails when its exit status, its
+``report.json`` or the mutant check in it is missing.
 
-The counts after the checks that this section adds are from run r11 (``make
-signoff`` for the default draw, ``make mutant-draws`` for draws 2 to 4, from a
-clean checkout of commit 0aca0d4). The counts before are the same draws on the
-bench without those checks. Both releases drew the same mutants with the same
-verdicts in every draw, except that draw 2 on release 1.1 also takes the fill
-master's ``error_beat`` stuck at 0, which the errors run catches.
+The mutant check runs the bench alone, and the bench is locked. A survivor is
+therefore answered by one of our own tests outside the bench (a unit test of
+``tests/unit`` or ``tests/bist_fault``), or it stays with a reason. These tests
+do not move the counts below.
+
+The counts are from run r12 on the release 2.0 RTL of commit d0f3325: the
+default draw from ``signoff run signoff/cdu.toml --only mutants`` and draws 2
+to 4 from ``make mutant-draws``. The counts of run r11 were taken on the
+release 1.0 and 1.1 RTL, before the clock gates, and do not apply to this RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - All modules, before
-     - Control, before
-     - All modules, after
-     - Control, after
+     - All modules
+     - Control
+     - Equivalent
+     - Set aside
    * - default
-     - 29 of 30
-     - 18 of 20
-     - 29 of 30
-     - 18 of 20
+     - 27 of 30
+     - 15 of 20
+     - 0, 103
+     - 17
    * - 2
      - 27 of 30
      - 18 of 20
-     - 28 of 30
-     - 18 of 20
+     - 7, 16, 111
+     - 19, 90, 105
    * - 3
-     - 24 of 30 (fails)
-     - 16 of 20
-     - 26 of 30
-     - 18 of 20
-   * - 4
-     - 20 of 30 (fails)
-     - 18 of 20
      - 25 of 30 (fails)
      - 18 of 20
+     - 26
+     - 13
+   * - 4
+     - 26 of 30
+     - 15 of 20
+     - 7, 24, 93, 94
+     - 111
 
-Draw 4 still misses the bar over all modules by one, so ``make mutant-draws``
-fails on ``cdu_seed4`` and ``cdu_eco_seed4``. Its five survivors over all
-modules are listed below, and none of them changes a port in a way that the
-documents fix.
-
-Mutants that the command proves to change no output, or sets aside as
-changing only a macro's pins while idle, are not counted and are not
-survivors:
-
-* default: 0 and 12 equivalent (``fill_master`` ``contiguous`` and a tag bank
-  clock-gate enable held high),
-* draw 2: 6, 12 and 16 equivalent, 15 and 21 set aside,
-* draw 3: none,
-* draw 4: 14 and 18 equivalent, 11, 13, 93 and 104 set aside.
+Draw 3 misses the bar over all modules by one mutant (25 against 26), so
+``make mutant-draws`` fails on ``cdu_seed3``. Draw 4 meets that bar exactly,
+and the default draw and draw 4 meet the control bar with one mutant to spare.
+Equivalent mutants are those that the command proves to change no output. It
+sets aside, without proof, those that change only a macro's idle pins, unused
+reads or word order, or scan mode, and draws others in their place. Neither
+kind is counted.
 
 Survivors
 ~~~~~~~~~
 
-Every survivor of the eight draws, by draw and number (release 1.0's
-numbering, which release 1.1 shares), with its answer. "Stays" means that
-no check at the ports can reach it, for the reason given.
+Every survivor of the four draws of run r12, by draw and number, with its
+answer. Each mutant was applied by hand to a copy of the RTL outside the
+repository, and the unit test of its unit (``tests/unit/run.sh TARGET``, with
+``decode_datapath`` for the datapath units and ``cdu_smoke`` for the top) was
+run on the copy, and ``tests/bist_fault/run.sh`` for 2: 12. The test named in
+the answer fails on the copy and passes on the RTL. "Stays" means that the unit
+test passes on the copy and no check at the ports can reach the mutant, for
+the reason given. Checks marked (new) are described below.
 
 .. list-table::
    :header-rows: 1
@@ -500,134 +500,193 @@ no check at the ports can reach it, for the reason given.
    * - Draw
      - Place and change
      - Answer
-   * - default 30
-     - ``line_tags``, bit 26 of the reset value of ``second_onehot`` inverted
-     - Stays. The register takes its next value at the first edge after
-       reset and is read only by a lookup, which cannot come before the
-       fetch port opens.
-   * - default 98
+   * - default 3
+     - ``memory_bist``, ``dict_bist_clear`` inverted
+     - ``memory_bist``, the run with a faulty lane 3 low dictionary
+       (``+fault=7``) reads result 000000. Also the test ports held in
+       reset (new).
+   * - default 13
+     - ``fill_master``, skid gate opened on ``port_valid`` inverted
+     - ``fill_master`` with stalls (``+stalls=30``), 17 beats never
+       delivered
+   * - default 29
+     - ``fill_master``, bit 3 of descriptor entry 2 (length bit 2) cleared in
+       every cycle in which the write pointer rests on the entry
+     - ``fill_master``, full descriptor queue (new), descriptor 610 read as
+       001a1 for 001a9
+   * - default 92
+     - ``memory_bist``, ``entry_bist_clear`` loaded from ``state == IDLE``
+       in place of ``state == CLEAR``
+     - ``memory_bist``, idle test ports and gates (new), 40 compare clock
+       edges in 20 idle cycles
+   * - default 99
      - ``fill_master``, ``build_valid`` left out of ``quiet``
-     - Stays. A burst is built only for a line whose request is in flight,
-       so the fetch queue is never quiet while a build is open.
-   * - default 107
-     - ``memory_bist``, dictionary write enable high in every march operation
-     - ``tests/bist_fault``, stuck cell in lane 2's high dictionary
-   * - 2: 0, 3: 27, 4: 31
-     - ``decode_lane``, a dictionary read enable high in every cycle (lane 7
-       low, lanes 0 to 3 both, lane 5 both)
+     - ``fill_master``, ``quiet`` while a read is due (new), quiet with an
+       entry beat due
+   * - default 100
+     - ``memory_bist``, ``entry_bist_clear`` not held in reset
+     - ``memory_bist``, test ports held in reset (new)
+   * - default 109
+     - ``fill_master``, descriptor entry 0 loaded in every cycle in which the
+       write pointer is on it
+     - ``fill_master``, full descriptor queue (new), descriptor 640 taken
+       with the waiting request's entry
+   * - default 110
+     - ``memory_bist``, dictionary write enable high in every march
+       operation
+     - ``memory_bist``, 2,560 dictionary writes counted for 1,280
+   * - 2: 0
+     - ``decode_lane``, lane 7's low dictionary read enable high in every
+       cycle
      - Stays. The extra reads go to data that no slot takes, a read during a
        dictionary load returns the written word, and ``fetch_rsp_data``
        changes only with ``fetch_rsp_valid``.
-   * - 2: 5
-     - ``slot_locator``, stored length not compared for a decoded length of
-       26 bytes
-     - errors, every decoded length against a stored length one byte off
-   * - 2: 10
+   * - 2: 12
      - ``sram_line``, BIST write enable of line-buffer macro 0 held high
-     - ``tests/bist_fault``, stuck cell in line-buffer macro 0 (new)
-   * - 2: 90, 3: 96
-     - ``line_aligner``, buffer error bits loaded in every cycle, or buffer
-       byte 30 loaded when a line ends
-     - Stays. Only bytes at or past the buffered count change, and those
-       are loaded again before they are used.
-   * - 2: 91
+     - ``tests/bist_fault``, stuck cell in line-buffer macro 0, result bit
+       18 clear
+   * - 2: 15
+     - ``sram_bist_compare``, compare gate of lane 5's low dictionary held
+       open
+     - ``memory_bist``, idle test ports and gates (new), 440 compare clock
+       edges in 20 idle cycles
+   * - 2: 92
      - ``cdu``, idle without the aligner's empty term
      - Stays. A line is in the aligner only while its request is in flight,
        so the fetch queue is not quiet then.
-   * - 3: 14
-     - ``clock_gate``, tag bank 2 of the translation clocked on the falling
-       edge
-     - Stays. The tag is written half a cycle early, in the cycle of the
-       install, and no lookup reads the tags in that cycle.
+   * - 2: 95
+     - ``line_tags``, tree gate opened on ``touch_valid`` inverted, which
+       also delays the tree update of a lookup that has no lookup after it
+     - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
+   * - 3: 0
+     - ``line_tags``, state gate of bank 1 held open (``done_in_bank``
+       term)
+     - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
    * - 3: 16
      - ``memory_bist``, the first march element writes every word twice
-     - Stays. The test takes 256 more cycles but still ends within the 3,000
-       cycles that the interface allows, and the result is the same.
-   * - 3: 22, 3: 26, 4: 30
-     - ``line_tags``, the choice between the two victim candidates, or the
-       second candidate (bit 0 of ``first_onehot`` in ``swap``, entry 32
-       never available as the second, one term of ``chosen_second``
-       inverted)
-     - basic, a hit followed at once by a miss for every entry
-   * - 3: 28
-     - ``fill_master``, the end of the last line also loaded by entry reads
-     - Stays. A line that follows another in flash is then read from its
-       own start when an entry read went out between them, and the
-       interface does not say whether such lines go out back to back. A
-       line is taken as following an entry read only where it starts at that
-       entry's address plus a length from an unrelated cache slot.
-   * - 3: 92
+     - ``memory_bist``, 1,536 dictionary writes counted for 1,280
+   * - 3: 24
+     - ``line_tags``, a failed translation in bank 7 leaves its entry VALID
+       in place of FAILED
+     - ``line_tags``, failed translation in every entry (new), the line
+       asked again hits entry 57
+   * - 3: 25
+     - ``line_tags``, state gate of bank 3 held open (``failed_in_bank``
+       term)
+     - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
+   * - 3: 31
+     - ``slot_locator``, ``group_low_valid`` high in every cycle after reset
+     - Stays. The valid only starts the dictionary reads and the slot,
+       capture and decoded-slot registers of lanes 0 to 3. The line
+       assembler takes their slots on the hub's own valid, and at that edge
+       the lanes hold the line's slots, so the extra decodes reach no
+       output. They cost power.
+   * - 3: 95
      - ``fetch_queue``, the head taken as done by any line
-     - Stays. Lines finish in the order of their misses, so the head is never
-       waiting while another line finishes.
-   * - 3: 100
-     - ``translation``, a tag write in bank 4 writes all 32 sets
-     - translation, a tag write changes its own set only
-   * - 3: 108
-     - ``translation``, line 15 does not wait for a cached next entry that is
-       not among the recent entries
-     - translation, line 15 with its next entry cached reads no beat past
-       its end
+     - ``fetch_queue``, request 27 passed through without its line
+   * - 3: 99
+     - ``line_aligner``, buffer byte 30 loaded when a line ends
+     - Stays. Only bytes at or past the buffered count change, and those
+       are loaded again before they are used.
    * - 4: 1
      - ``line_aligner``, error bit of window byte 7 masked for lines of known
        length
-     - Stays. No beat brings byte 7 alone, and the bytes beside it carry the
-       same error.
+     - Stays. Byte 7 of a line shares its beat with byte 6 or byte 8, both
+       inside every legal length, so the line is flagged all the same.
    * - 4: 2
-     - ``translation``, bit 4 of one set's tag read as 1 (``set_tag[194]``
-       as the command names it, tag bank 6 set 25 in its netlist, which is
-       set 217)
-     - translation, every set keeps its entry
-   * - 4: 5
-     - ``fetch_queue``, a request that finds its line pending misses the
-       line's failure in the same cycle (bit 3 of the entry)
-     - errors, thirty requests in thirty cycles for a failing line
-   * - 4: 7
-     - ``line_tags``, failed entry 7 becomes invalid while requests still
-       refer to it
-     - Stays. Failed and invalid entries behave alike at every output.
-   * - 4: 19
-     - ``fill_master``, address bit 25 left out of the page compare
-     - dr9, lines 2^n beats apart past the end of flash
-   * - 4: 27
-     - ``fill_master``, the room of an open burst not limited by its 16 beats
-     - dr9, whole groups requested while the address channel is held
-   * - 4: 28
-     - ``memory_bist``, translation macro write enable inverted
-     - ``tests/bist_fault``, stuck cell in the translation macro of entry
-       bits 63 to 0 (new)
-   * - 4: 32
-     - ``translation``, a prefetch of the next entry may take the slot of the
-       head's group
-     - Stays. The head's group is then read from the macro again, which only
-       delays later lookups. No output value and no latency that the
-       interface limits changes, and the workload window still takes a beat
-       in every cycle.
-   * - 4: 96
-     - ``fill_master``, ``quiet`` from the port register alone
-     - Stays. Every outstanding read belongs to a request in flight, so the
-       fetch queue is not quiet while one is outstanding.
-   * - 4: 102
-     - ``fill_master``, an open burst closed when no line waits instead of
-       when the next line does not follow
-     - Stays. Only the burst lengths and issue times change. A line that
-       follows another still starts at the beat after it, so no beat is read
-       twice, and the workload window still takes a beat in every cycle.
+     - ``line_tags``, a line done with an error leaves its bank 0 entry
+       INVALID in place of FAILED
+     - Stays. Neither state matches a lookup, and the victim choice skips
+       pinned entries in any state.
+   * - 4: 21
+     - ``line_tags``, a miss in bank 4 does not mark its entry PENDING
+     - ``line_tags``, a lookup beside the line's done strobe finds no
+       pending entry
+   * - 4: 25
+     - ``line_tags``, in bank 3 ``entry_failed[j]`` reads entry j ^ 2
+     - Stays. ``failed_in_bank`` is the OR of all eight flags, and the
+       changed index only reorders them, so the mutant is equivalent.
+   * - 4: 95
+     - ``memory_bist``, ``dict_bist_enable`` not reset
+     - ``memory_bist``, test ports held in reset (new)
+   * - 4: 98
+     - ``fill_master``, ``skid_last`` inverted
+     - ``fill_master`` with stalls (``+stalls=30``), 5 reads outstanding
+   * - 4: 100
+     - ``fill_master``, ``quiet`` from ``out_valid`` alone
+     - ``fill_master``, ``quiet`` while a read is due (new)
+   * - 4: 107
+     - ``fill_master``, descriptor entry 0 loaded in every cycle in which the
+       write pointer is on it (``desc_push`` term)
+     - ``fill_master``, full descriptor queue (new), descriptor 640 taken
+       with the waiting request's entry
+   * - 4: 109
+     - ``fill_master``, an open build closed in a cycle with no run waiting
+     - Stays. With no run waiting, ``run_first`` has advanced to the build's
+       next beat, so ``continues`` holds unless the build is already closed
+       (an entry read, 16 beats or a page end). The extra close then changes
+       nothing.
 
-The three memory-test survivors show only with a faulty macro, because a
-macro that writes and reads in one cycle returns the written word. Each was
-applied by hand to a copy of the RTL in ``build/mutants/bist_fault`` and
-``tests/bist_fault/run.sh`` was run on it with ``RTL`` pointing at the copy.
-Each failed on exactly the case named above, with the result bit of the
-faulty macro clear, and passed every other case.
+Of the 29 survivors, 8 were already caught by an existing test, 13 are caught
+by the checks below, and 8 stay.
 
-Checks added and seen failing
+Checks added in run r12
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check follows from the Catania-CDU specification (Internal interfaces,
+Clock gating) or the idle state of the Catania-CDU interface (Configuration
+link), and was seen failing on the mutants named. The checks on gated clocks
+hold a gate to its purpose. An enable wider than its bank's load conditions
+changes no output, so only the gated clock shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Check
+     - Unit test
+     - Failure seen on the mutant
+   * - From the second edge of reset, the three clears high and every other
+       test port signal low
+     - ``memory_bist``
+     - default 3 and 100, 4: 95, ``test ports not held in reset``
+   * - After reset and after each test, every test port signal low and no
+       edge on the memory-test gate or any of the 22 compare gates in 20
+       cycles
+     - ``memory_bist``
+     - default 92 and 2: 15, 40 and 440 edges
+   * - No edge on the tree gate or any state or tag bank gate in 20 cycles
+       with no lookup, line event or flush
+     - ``line_tags``
+     - 2: 95, 3: 0 and 3: 25, 20 edges each
+   * - Each of 32 lines fails its translation twice, each request must miss,
+       and the failures must reach all 64 entries
+     - ``line_tags``
+     - 3: 24, ``outcome HIT entry 57, expected MISS``
+   * - ``quiet`` low while a line beat, an entry beat or a descriptor is
+       due, and an entry read with nothing else in flight
+     - ``fill_master``
+     - default 99 and 4: 100, ``quiet with 0 beats, 1 entry beats and 0
+       descriptors due``
+   * - 64 line requests with descriptors held back until the queue is full,
+       then taken one at a time, so that the full queue's head rests on each
+       of the 32 entries
+     - ``fill_master``
+     - default 29, ``descriptor 610: 001a1, expected 001a9``; default 109
+       and 4: 107, ``descriptor 640: 3eb2d, expected 1eb2d``
+
+The idle check of the memory test also catches default 3, whose clear is high
+while idle. The unit tests take about 5 s in all and pass on the RTL of
+commit d0f3325.
+
+Bench checks added in run r11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each check below follows from the interface or the specification and reads
-only the ports. Each fails on the survivor that it answers: the draws after
-the change list those mutants as caught by the run named, and
-``mutants/runs/NUMBER.log.cmd`` in the draw's folder repeats the failing run.
+Run r11 answered the survivors of the release 1.0 and 1.1 RTL with checks in
+the bench, which is now locked. Draw numbers in this table are r11's. Each
+check follows from the interface or the specification and reads only the
+ports. Each fails on the survivor that it answers: r11's draws after the
+change listed those mutants as caught by the run named.
 
 .. list-table::
    :header-rows: 1
@@ -674,11 +733,11 @@ checks avoid that form. The two older loops of that form (the joins in the
 translation run and the pairs apart in the dr9 run) were checked by printing
 their counters, which were right.
 
-Earlier checks
-~~~~~~~~~~~~~~
+Earlier bench checks
+~~~~~~~~~~~~~~~~~~~~
 
-The default draw first caught 25 of 30 and 16 of 20. These checks were added
-then, each for a survivor that the bench did not observe:
+The default draw on release 1.0 first caught 25 of 30 and 16 of 20. These
+checks were added then, each for a survivor that the bench did not observe:
 
 .. list-table::
    :header-rows: 1
@@ -792,9 +851,16 @@ bad input and seen to fail, as listed.
        may be X or Z at any edge. The traffic loads the dictionaries, fetches
        merged misses, hits, a line 15 and failing lines, drains a DISABLE and
        runs a memory test. The run also fails when no control output was
-       unknown before reset acted, since the start was then not unknown.
+       unknown before reset acted, since the start was then not unknown. A
+       checker in every ``clock_gate`` instance fails on an unknown enable or
+       gated clock (see Clock gate tests).
      - a copy of ``rtl/fill_master.sv`` without the reset of ``fill_rready``
-       (``fill_rready`` unknown from the first judged edge on)
+       (``fill_rready`` unknown from the first judged edge on), and ``make
+       xcheck-gates-bad-input``
+   * - ``tests/unit/run.sh all``
+     - The unit tests of the decode datapath, the memory wrappers, the clock
+       gate cell and each control unit, every one against its own model.
+     - the mutant copies of Mutants, Survivors
 
 The scripts take the simulator from the project's simulator make include
 through ``tb/bench.mk``. ``tests/bist_fault`` and ``tests/lanes`` also run in
@@ -804,7 +870,7 @@ include's default simulator, which runs in four states. Every script takes
 ``tests/xcheck/run.sh`` take replacement RTL files as arguments, which is how
 the bad inputs above were run.
 
-Results of the last runs, on the RTL at commit b1f58e2:
+Results of the last runs, on the RTL at commit d0f3325 (run r12):
 
 .. list-table::
    :header-rows: 1
@@ -813,21 +879,175 @@ Results of the last runs, on the RTL at commit b1f58e2:
      - Result
    * - ``tests/bist_fault/run.sh``
      - 5 of 5 faults found, each with exactly the expected result bits
-       (run r11)
    * - ``tests/lanes/run.sh``
      - 6 of 6 runs pass at 4 and 6 lanes, miss latency 11 cycles at both
    * - ``tests/xcheck/run.sh``
      - 6,607 edges judged, none with an unknown control output, 109
-       responses (4 with the error), 19 status words
+       responses (4 with the error), 19 status words, 179 clock gates
+       checked with no unknown enable or gated clock sample
+   * - ``tests/unit/run.sh all``
+     - every unit test passes, about 5 s
+
+Clock gate tests
+----------------
+
+Release 2.0 clocks most banks through ``clock_gate`` instances, 179 in the RTL
+of commit d0f3325. Each enable must cover every condition that loads its bank
+(Catania-CDU specification, Clock gating). A missing term loses state only in
+the cycles of that term, which the runs of every check above may never meet,
+so we test each gate and each term on its own.
+
+``make gate-tests`` (``gates.mk``) reads the cases of ``tests/gates/*.cases``.
+A case names an RTL file, a gate instance, and either ``closed`` or one term of
+the gate's enable. For each case the harness copies ``rtl/``, ties the gate's
+enable to zero or replaces the one term by zero on the enable's assign line,
+and runs the twelve bench runs on the copy until one fails. A run still going
+after the bench's limit of 40 s counts as a hang and also catches the case.
+
+* The unchanged RTL runs first and must pass all twelve runs.
+* The unit starts from a random state (seed ``GATE_SEED``, default 1), so that
+  a dropped reset or flush term leaves its bank in a state that the bench can
+  see. The unit's own assertions are left out in these runs, because they are
+  judged at the first edge, before the reset stage has its value.
+* The harness refuses the whole list before any simulation when a case cannot
+  be applied exactly: an unknown file or instance, an enable without a
+  one-line assign, or a term found zero or several times.
+* A run that ends without a verdict, such as a compile error, fails the
+  target.
+* A case that no run catches fails the target unless ``tests/gates/survivors``
+  lists it with its reason. A listed case that is caught, or a listed name
+  that is no case, also fails the target, so the list stays true.
+
+There are 74 cases, one ``closed`` case for each gate or generate loop of gates
+and one case for each term other than the functional load. In run r12 the
+target took 261 s with four cases side by side and ended ``74 passed, 0
+failed``. 63 cases were caught, none of them by a hang, by these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases caught
+   * - basic
+     - 45
+   * - config
+     - 7
+   * - workload
+     - 3
+   * - reset
+     - 3
+   * - random seed 1
+     - 2
+   * - errors
+     - 2
+   * - fill_error
+     - 1
+
+The other 11 survive every run and are listed in ``tests/gates/survivors``
+with the reason that no port shows them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Why the bench cannot see it
+   * - ``fill_desc_pointer_reset``
+     - The descriptor count opens this gate in reset unless it starts at
+       zero. Only a start with a zero count and unequal pointers, about one in
+       64, leaves the pointers apart, and the seed is not one of them.
+   * - ``fill_burst_taken``
+     - A stale taken flag only delays the beat count of a short burst until
+       the gate next opens.
+   * - ``fill_skid_closed``
+     - At eight lanes the bench never fills the skid register. The fill
+       master's unit test with stalls fails with the gate closed.
+   * - ``config_packet_bist_start``
+     - The start pulse stays high until the next word, and a second start
+       does nothing.
+   * - ``config_packet_dict_write``
+     - The dictionary write repeats its last address and data.
+   * - ``bist_test_clear``
+     - The clear held in reset stays high until a test starts, which only
+       keeps the failure flags at zero. The memory test's unit test now fails
+       on it (idle test ports, 440 compare clock edges).
+   * - ``compare_clear``
+     - Every clear comes while the BIST enable already opens the gate.
+   * - ``set_valid_reset``, ``state_reset``
+     - ENABLE flushes these states before the fetch port opens, and no lookup
+       reads them before that.
+   * - ``plru_reset``
+     - Any tree value is a legal victim choice, and a touched entry left from
+       the start is cleared at the first lookup.
+   * - ``state_failed``
+     - FAILED and INVALID entries are alike at every output.
+
+Each check of the harness was run once on a bad input with ``make
+gate-tests-bad-inputs``, which runs the harness in
+``build/gates_bad_inputs``. Each input must fail with its own message, and the
+first six before any simulation. It printed (paths shortened):
+
+.. code-block:: text
+
+   PASS  missing_file: ERROR  missing_file.cases:1: rtl/line_tag.sv is not an RTL file of design.json
+   PASS  missing_instance: ERROR  missing_instance.cases:1: line_tags_closed: clock_gate instance g_bank[*].u_tags_gate found 0 times
+   PASS  missing_term: ERROR  missing_term.cases:1: line_tags_flush: term flush found 0 times in the assign of bank_write
+   PASS  doubled_term: ERROR  doubled_term.cases:1: line_tags_miss: term miss_valid found 2 times in the assign of bank_write
+   PASS  split_assign: ERROR  split_assign.cases:1: translation_install: the assign of enable bank_write does not end on its first line
+   PASS  no_assign: ERROR  no_assign.cases:1: line_tags_miss: enable bank_write has no assign statement beside its gate
+   PASS  survivor: line_tags_flush                          SURVIVED every run (flush dropped from bank_gate_enable)
+   PASS  caught_survivor: line_tags_closed                         caught by +test=basic, but listed as a survivor
+   PASS  failing_baseline: ERROR  baseline: the unchanged RTL fails +test=basic, +test=workload, +test=random +seed=2, +test=config, +test=translation
+   PASS  compile_error: line_tags_copies                         ERROR  run +test=basic gave no verdict, see compile_error/line_tags_copies/basic.log
+   bad inputs: 10 passed, 0 failed
+
+Four-state check of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/xcheck/run.sh`` binds a checker into every ``clock_gate`` instance.
+From the edge at which the control outputs are first judged, it fails when a
+gate's enable is unknown at a rising edge, or its gated clock is unknown 1 ns
+into the high phase or at any change. It prints the number of gates checked
+and fails if that is zero or differs from the number of instances. On the RTL
+of commit d0f3325 it printed:
+
+.. code-block:: text
+
+   xcheck: 179 clock gates checked, 0 unknown enable or gated clock samples
+
+``make xcheck-gates-bad-input`` runs it on a copy of ``rtl/line_tags.sv`` in
+which a register that is never reset also opens the tag bank gates, and passes
+only when the check fails on those gates. It printed (first lines):
+
+.. code-block:: text
+
+   XCHECK gate xcheck_tb.dut.u_line_tags.g_bank[0].u_clock_gate.u_clock_gate_check edge 4: at the edge, enable x gated_clk x
+   XCHECK gate xcheck_tb.dut.u_line_tags.g_bank[1].u_clock_gate.u_clock_gate_check edge 4: at the edge, enable x gated_clk x
+   XCHECK gate xcheck_tb.dut.u_line_tags.g_bank[2].u_clock_gate.u_clock_gate_check edge 4: at the edge, enable x gated_clk x
+   XCHECK gate xcheck_tb.dut.u_line_tags.g_bank[3].u_clock_gate.u_clock_gate_check edge 4: at the edge, enable x gated_clk x
+   PASS  xcheck bad input: the unreset gate enable was found
+
+Limits
+~~~~~~
+
+* One random start state is tried, so a term that matters only from some
+  start states can survive.
+* The bench's runs are the only stimulus of ``make gate-tests``. With the
+  unit's assertions left out, a dropped term is caught only by what the bench
+  sees at the ports.
+* A gate held open changes no output and is not tried here. The idle checks
+  of the ``memory_bist`` and ``line_tags`` unit tests cover the gates of those
+  units (see Mutants).
 
 Release 1.1
 -----------
 
 Release 1.1 adds status bit 18, the fill error flag (Catania-CDU interface, Fill
-error flag). Its bench and model changes are ``eco/bench.patch``, applied with
-the RTL patch to a copy of the sources (``make eco-source``), and the sign-off
-configuration ``signoff/cdu_eco.toml`` reads that copy. The patch leaves the
-workload run as it is, so release 1.1's bench measures the same four windows.
+error flag). It was made as a patch on release 1.0. The ``main`` branch now
+holds its RTL and bench, and release 2.0 builds on them. Releases 1.0 and 1.1
+are built from checkouts of commits 0bf7ef3 and 3abe384 (see the README).
+Release 1.1 left the workload run as it was, so its bench measures the same
+four windows.
 
 * The model gains the flag, stepped one edge at a time, and the bit 21 to 0
   field of every status word. ``tests/test_model.py`` has five more tests of it.
@@ -849,7 +1069,7 @@ workload run as it is, so release 1.1's bench measures the same four windows.
   carried out, and an errored beat at the FLUSH's load edge winning over it.
   The fill master's unit test checks the new ``error_beat`` output.
 
-Faults planted by hand in a scratch copy of the patched RTL, each caught:
+Faults planted by hand in a scratch copy of the release 1.1 RTL, each caught:
 
 .. list-table::
    :header-rows: 1
@@ -872,11 +1092,10 @@ Faults planted by hand in a scratch copy of the patched RTL, each caught:
    * - The flag is ORed into BIST_RESULT bit 18
      - random seed 2, fill_error
 
-Release 1.0's bench fails on the patched RTL, as it must: random seeds 1 and 2,
-errors and translation read bit 18 set where they expect 0.
+Release 1.0's bench fails on the release 1.1 RTL, as it must: random seeds 1
+and 2, errors and translation read bit 18 set where they expect 0.
 
-The ECO's sign-off uses the default draw, as release 1.0's does. That draw
-takes no mutant in the new logic. Draw 2, which ``make mutant-draws`` runs,
-takes the fill master's ``error_beat`` stuck at 0, and the errors run catches
-it. No draw leaves a survivor in the new logic (see Mutants). Coverage on the patched RTL is 100% of lines and 99.74% of branches, the
+In run r11 draw 2 took the fill master's ``error_beat`` stuck at 0, which the
+errors run caught, and no draw left a survivor in the logic of the flag.
+Coverage on the release 1.1 RTL was 100% of lines and 99.74% of branches, the
 new logic fully reached.

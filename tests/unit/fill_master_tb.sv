@@ -253,6 +253,7 @@ module fill_master_tb;
   int first_beat_cycle;
   int last_beat_cycle;
   int descriptors_taken;
+  bit hold_descriptors;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -312,7 +313,18 @@ module fill_master_tb;
       end
 
       beat_ready      <= !stall();
-      line_desc_ready <= !stall();
+      line_desc_ready <= !stall() && !hold_descriptors;
+    end
+  end
+
+  // IDLE
+  // The unit is idle only with no fill read outstanding, so quiet must stay
+  // low until every taken request has delivered its beats and descriptor.
+  always @(negedge clk) begin
+    if (!reset && quiet
+        && (expected_beats.size() != 0 || expected_entry_beats.size() != 0 || expected_descriptors.size() != 0)) begin
+      fail($sformatf("quiet with %0d beats, %0d entry beats and %0d descriptors due", expected_beats.size(),
+             expected_entry_beats.size(), expected_descriptors.size()));
     end
   end
 
@@ -436,6 +448,33 @@ module fill_master_tb;
     if (error_beats_taken < 2) begin
       fail($sformatf("%0d errored beats taken, expected the line beat and the entry beat", error_beats_taken));
     end
+
+    // ENTRY READ ALONE
+    requests.push_back(entry_request(32'h0000_2360));
+    wait_drained(500);
+
+    // FULL DESCRIPTOR QUEUE
+    // The queue fills with no descriptor taken, then gives one at a time, so
+    // that a full queue holds its head on each of the 32 entries in turn.
+    hold_descriptors = 1'b1;
+    address = 32'h0005_0003;
+    for (int line = 0; line < 64; line++) begin
+      requests.push_back(line_request(line % 64, address, 20 + line % 4));
+      address += 32'(20 + line % 4);
+    end
+    repeat (200) @(posedge clk);
+    if (expected_descriptors.size() != 32 || request_ready) begin
+      fail($sformatf("%0d descriptors queued, expected a full queue of 32", expected_descriptors.size()));
+    end
+    for (int pop = 0; pop < 32; pop++) begin
+      @(negedge clk);
+      hold_descriptors = 1'b0;
+      @(negedge clk);
+      hold_descriptors = 1'b1;
+      repeat (8) @(posedge clk);
+    end
+    hold_descriptors = 1'b0;
+    wait_drained(1000);
     if (errors == 0) begin
       $display("fill_master_tb: %0d requests, %0d bursts, stalls %0d%%: PASS", requests.size(), bursts_issued,
                stall_percent);

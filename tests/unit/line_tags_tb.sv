@@ -115,6 +115,26 @@ module line_tags_tb;
     repeat (3) @(negedge clk);
   endtask
 
+  // IDLE CLOCKS
+  // With no lookup, line event or flush and no failed entry, every gate of
+  // the tags stays closed.
+  bit idle_window;
+  int idle_edges;
+
+  always @(posedge u_line_tags.plru_clock) begin
+    idle_edges += int'(idle_window);
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_clock
+    always @(posedge u_line_tags.g_state_bank[b].state_clock) begin
+      idle_edges += int'(idle_window);
+    end
+
+    always @(posedge u_line_tags.g_bank[b].bank_clk) begin
+      idle_edges += int'(idle_window);
+    end
+  end
+
   // SEQUENCE
   logic [5:0]  entry_a;
   logic [5:0]  entry_b;
@@ -235,6 +255,25 @@ module line_tags_tb;
     done(last_entry);
     release_all();
 
+    // FAILED TRANSLATION IN EVERY ENTRY
+    // Each line fails twice, and its second request must miss again.
+    seen = '0;
+    for (int i = 0; i < 32; i++) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        lookup(17'h04100 + 17'(i), 1'b0);
+        expect_outcome("the line of a failed translation", MISS);
+        seen[last_entry] = 1'b1;
+        @(negedge clk);
+        lookup_valid    = 1'b0;
+        line_fail_valid = 1'b1;
+        line_fail_entry = last_entry;
+        idle();
+      end
+    end
+    if (seen != '1) begin
+      fail($sformatf("failed translations reached only %0d entries", $countones(seen)));
+    end
+
     // EVERY ENTRY IS REACHED WITHOUT PINS
     seen = '0;
     for (int i = 0; i < 64; i++) begin
@@ -257,6 +296,14 @@ module line_tags_tb;
     lookup(17'h05003, 1'b0);
     expect_outcome("line after flush", MISS);
     idle(3);
+
+    idle_edges  = 0;
+    idle_window = 1'b1;
+    idle(20);
+    idle_window = 1'b0;
+    if (idle_edges != 0) begin
+      fail($sformatf("%0d gated clock edges in 20 idle cycles", idle_edges));
+    end
 
     if (errors == 0) begin
       $display("line_tags_tb: PASS");

@@ -43,6 +43,14 @@ module memory_bist_tb;
   // Index of the macro with a stuck-at-0 read bit, in result bit order, or -1.
   int fault;
 
+  // Gated clock edges counted while the test is idle
+  bit idle_window;
+  int idle_edges;
+
+  always @(posedge u_memory_bist.test_clock) begin
+    idle_edges += int'(idle_window);
+  end
+
   initial begin
     if (!$value$plusargs("fault=%d", fault)) begin
       fault = -1;
@@ -69,6 +77,10 @@ module memory_bist_tb;
         .bist_clear   (dict_bist_clear),
         .bist_fail    ()
       );
+
+      always @(posedge u_dict.u_bist_compare.compare_clock) begin
+        idle_edges += int'(idle_window);
+      end
 
       initial begin
         #1;
@@ -101,6 +113,10 @@ module memory_bist_tb;
       .bist_fail    (entry_bist_fail[i])
     );
 
+    always @(posedge u_entry_ram.u_bist_compare.compare_clock) begin
+      idle_edges += int'(idle_window);
+    end
+
     initial begin
       #1;
       if (fault == 16 + i) begin
@@ -127,6 +143,10 @@ module memory_bist_tb;
       .bist_clear   (line_bist_clear),
       .bist_fail    (line_bist_fail[m])
     );
+
+    always @(posedge u_line_ram.u_bist_compare.compare_clock) begin
+      idle_edges += int'(idle_window);
+    end
 
     initial begin
       #1;
@@ -160,6 +180,22 @@ module memory_bist_tb;
     end
   end
 
+  // An idle test keeps its own gate and every compare gate closed.
+  task automatic check_idle(input string when);
+    if ({dict_bist_enable, dict_bist_write, dict_bist_read, dict_bist_clear, entry_bist_enable, entry_bist_write,
+         entry_bist_read, entry_bist_clear, line_bist_enable, line_bist_write, line_bist_read, line_bist_clear}
+        !== '0) begin
+      fail($sformatf("test ports not idle %s", when));
+    end
+    idle_edges  = 0;
+    idle_window = 1'b1;
+    repeat (20) @(negedge clk);
+    idle_window = 1'b0;
+    if (idle_edges != 0) begin
+      fail($sformatf("%0d gated clock edges in 20 idle cycles %s", idle_edges, when));
+    end
+  endtask
+
   task automatic run_test(input logic [21:0] expected);
     @(negedge clk);
     start = 1'b1;
@@ -180,16 +216,30 @@ module memory_bist_tb;
     if (writes != 5 * 256 || reads != 5 * 256 || line_writes != 5 * 64) begin
       fail($sformatf("%0d writes and %0d reads of 256 words, %0d writes of 64 words", writes, reads, line_writes));
     end
+    check_idle("after the test");
     $display("memory test took %0d cycles, failures %h", cycles, failures);
   endtask
 
   initial begin
-    repeat (4) @(posedge clk);
+    // RESET
+    // From the second edge of reset the clears are high and the rest of
+    // every test port is low.
+    repeat (2) @(posedge clk);
+    repeat (2) begin
+      @(negedge clk);
+      if ({dict_bist_clear, entry_bist_clear, line_bist_clear} !== 3'b111
+          || {dict_bist_enable, dict_bist_write, dict_bist_read, entry_bist_enable, entry_bist_write, entry_bist_read,
+              line_bist_enable, line_bist_write, line_bist_read} !== '0) begin
+        fail("test ports not held in reset");
+      end
+    end
+    @(posedge clk);
     reset <= 1'b0;
     repeat (3) @(posedge clk);
     if (running || finished || failures != '0) begin
       fail("memory test state not clear after reset");
     end
+    check_idle("after reset");
 
     run_test(fault >= 0 ? 22'(1) << fault : '0);
 
