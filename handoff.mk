@@ -111,7 +111,7 @@ $(HANDOFF_DIR)/bist_fault.log: $(HANDOFF_DIR)/cdu.v tests/bist_fault/run.sh test
 # and handoff-check fails if any of them failed or could not run.
 HANDOFF_REPORTS = $(HANDOFF_DIR)/checks
 HANDOFF_CHECKS = check-handoff-current check-handoff-lef check-handoff-models check-handoff-sdc check-handoff-scan \
-	handoff-clocks
+	handoff-clocks check-handoff-release-lef
 HANDOFF_MODES = func shift
 
 # A timing model may differ from the block by 10 ps on any port. That is a twentieth of the setup uncertainty
@@ -190,3 +190,20 @@ handoff-clocks:
 	{ echo "corner           group        pins     min    mean     max  spread (ns)"; \
 		cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt); } > $(HANDOFF_REPORTS)/clocks.rpt
 	cat $(HANDOFF_REPORTS)/clocks.rpt
+
+# RELEASE 1.0 LEF
+# Release 2.0 keeps release 1.0's ports, pins, pin order, outline and supply taps, so its LEF must equal release
+# 1.0's pin by pin. Its wires and fill near the pins are its own, so the obstructions that the LEF redraws in the
+# pin openings are reported and not held. Release 1.0's LEF is built from a checkout of its commit in a folder of
+# its own.
+RELEASE_1_0_COMMIT = 0bf7ef3
+RELEASE_1_0_SOURCE = build/release_1.0
+
+.PHONY: check-handoff-release-lef
+check-handoff-release-lef: $(HANDOFF_DIR)/cdu.lef
+	@mkdir -p $(HANDOFF_REPORTS)
+	test -f $(RELEASE_1_0_SOURCE)/Makefile || git worktree add --force --detach $(RELEASE_1_0_SOURCE) $(RELEASE_1_0_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_SOURCE) THREADS=$(THREADS) build/handoff/cdu.lef \
+		> $(HANDOFF_WORK)/release_1.0_lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/release_1.0_lef.log; exit 1; }
+	$(PYTHON) scripts/compare_lef.py --pins-only $(RELEASE_1_0_SOURCE)/build/handoff/cdu.lef $(HANDOFF_DIR)/cdu.lef \
+		> $(HANDOFF_REPORTS)/release_lef.rpt; status=$$?; cat $(HANDOFF_REPORTS)/release_lef.rpt; exit $$status

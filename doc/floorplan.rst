@@ -198,62 +198,69 @@ out the whole L.
      - 0 to 1,011, 0 to 367
      - lanes 0 to 3, line assembler
      - 0.147
-     - 2,822
-     - 0.062
-     - 47.2%
+     - 2,843
+     - 0.063
+     - 48.2%
    * - lanes north
      - 0 to 1,011, 367 to 730
      - lanes 4 to 7, translation
      - 0.144
-     - 2,773
-     - 0.061
-     - 47.3%
+     - 2,588
+     - 0.055
+     - 43.6%
    * - elbow
      - 0 to 1,011, 730 to 945
      - translation, fetch queue
      - 0.217
-     - 7,105
-     - 0.115
-     - 57.7%
+     - 7,275
+     - 0.117
+     - 58.9%
    * - arm
      - 0 to 1,111, 945 to 1,430
      - translation, line tags
      - 0.539
-     - 17,581
-     - 0.292
-     - 59.3%
+     - 17,235
+     - 0.294
+     - 59.7%
    * - translation
      - 0 to 1,111, 1,430 to 1,890
      - translation, line tags
      - 0.325
-     - 8,746
+     - 8,732
      - 0.157
-     - 53.3%
+     - 53.4%
    * - street
      - 1,011 to 1,352, 257 to 945
      - fetch queue, lanes 4 to 7, slot locator
      - 0.233
-     - 7,748
-     - 0.119
-     - 56.1%
+     - 7,525
+     - 0.121
+     - 57.0%
    * - line buffer
      - 1,352 to 2,200, 257 to 945
      - line assembler, fill master, line aligner
      - 0.382
-     - 9,308
-     - 0.173
-     - 50.4%
+     - 9,242
+     - 0.176
+     - 51.1%
    * - fill
      - 1,011 to 2,200, 0 to 257
      - line aligner, fill master, slot locator
      - 0.305
-     - 10,515
-     - 0.162
-     - 58.1%
+     - 10,500
+     - 0.163
+     - 58.6%
 
-The table gives run r09. Placement runs at a target density of 0.54, which keeps the arm, the densest region,
-under the limit. At 0.55 the arm reached 60.6% once the ports had buffers, and on the old outline with the
+The table gives run r13, release 2.0 with its clock gates (run r09, release 1.0, had the arm at 59.3%). Placement
+runs at a target density of 0.54, which keeps the arm, the densest region, under the limit. At 0.55 the arm reached 60.6% once the ports had buffers, and on the old outline with the
 channel mouths closed it reached 61.0% at 0.54 and 60.5% at 0.53.
+
+With one gate for each queue entry, release 2.0's first full layouts put the arm at 60.0% and the translation
+unit spread into the west end of the north lane band. The strips above and below that band block Metal1 to
+Metal4, so those cells reached the arm only through the 60 um passage along the west edge, which overflowed by
+170 to 220 gcell edges (run r12). The queue entries now share a gate in groups of four, and a soft blockage
+keeps the placer's cells out of the band's west 116 um, which lane 4's cells do not need.
+
 
 Pins
 ----
@@ -346,7 +353,9 @@ the wires of the lower banks climb to the line pins. Between the column's foot a
 rail stacks, and those rails are fed from the next strap of their net, 100 um on. Every other rail stack keeps
 four cut columns, which leaves most tracks under a strap free between the rails. Soft placement blockages keep
 the placer's cells out of each channel's west mouth (10 um west to 30 um east of the column) and out of a 10 um
-strip along the column's west edge, so that the mouths keep their tracks for the wires that pass them.
+strip along the column's west edge, from the die's foot to the notch, so that the mouths keep their tracks for
+the wires that pass them. Release 2.0 ran that strip down through the fill rows under the column, where four of
+the first route's six edges lay in run r12.
 
 Trials
 ------
@@ -467,8 +476,9 @@ where cells in a band or channel reach cells outside it.
 Open items
 ----------
 
-* The global router keeps 5 gcell edges over at the first global route of the route stage (204 on r08). The
-  detailed router closes with no violation, but the target of zero is not met.
+* The global router keeps 2 gcell edges at or over capacity at the first global route of the route stage in
+  release 2.0 (run r13; 5 in release 1.0's r09, 204 on r08), at the foot of the line buffer column's west edge
+  and at bank 1's east corner. The detailed router closes with no violation, but the target of zero is not met.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells

@@ -30,6 +30,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="hold the header and the pins alone, for a new layout whose wires and fill near the pins "
+                             "differ; the obstructions are then only reported")
     arguments = parser.parse_args()
 
     reference_name, reference = blocks(arguments.reference)
@@ -38,6 +41,10 @@ def main():
     if reference_name != candidate_name:
         differences.append(f"macro {reference_name} against {candidate_name}")
     for part in sorted(set(reference) | set(candidate)):
+        if arguments.pins_only and part == "obstructions":
+            same = reference.get(part) == candidate.get(part)
+            print(f"INFO  LEF compare: obstructions {'equal' if same else 'differ'}, not held (--pins-only)")
+            continue
         if reference.get(part) != candidate.get(part):
             differences.append(part if part in reference and part in candidate
                                else f"{part} only in {'the reference' if part in reference else 'the candidate'}")
@@ -45,7 +52,8 @@ def main():
     if differences:
         print(f"FAIL  LEF compare: {len(differences)} parts differ, such as {', '.join(differences[:5])}")
         return 1
-    print(f"PASS  LEF compare: macro {reference_name}, {pins} pins, obstructions and header equal")
+    held = "header" if arguments.pins_only else "obstructions and header"
+    print(f"PASS  LEF compare: macro {reference_name}, {pins} pins, {held} equal")
     return 0
 
 
