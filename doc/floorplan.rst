@@ -462,13 +462,20 @@ closed this floorplan with no violation.
        1,890.0 um
      - 2
      - -0.168 (+0.017 after the tree)
+   * - r13, release 2.0
+     - met after routing (sign-off +0.246 ns), 2 gcell edges at or over capacity at the first global route
+     - clock gates, queue entries gated in fours, soft blockages over the north band's west end and down the
+       column's west edge to the die's foot
+     - 1
+     - +0.130
 
 .. image:: images/cdu_congestion.png
    :width: 640
 
-The map shows the gcells over capacity at the first global route of the route stage of run r09, drawn on its
-placement: 5 gcell edges, each over by one or two tracks, at the foot and the top of the line buffer column's
-west edge and at the first VSS strap in the channel above bank 2. In trial 15 (r08) the overflow lay at the west
+The map shows the gcells at or over capacity at the first global route of the route stage of run r13, drawn on
+its placement: 2 gcell edges, at the foot of the line buffer column's west edge and at bank 1's east corner. On
+release 1.0's r09 there were 5, at the foot and the top of the column's west edge and at the first VSS strap in
+the channel above bank 2. In trial 15 (r08) the overflow lay at the west
 mouths of the upper bank channels, under the TopMetal1 strap at x = 1,344 to 1,354, whose via stacks on every
 rail took the vertical tracks there, and in trial 11 in the passage west of the upper high strip. Each spot was
 where cells in a band or channel reach cells outside it.

@@ -278,34 +278,31 @@ Metal2 and Metal3. It also fails a copy of the r08 GDS with the Metal2 fill take
 Power by window, unit and kind
 ------------------------------
 
-Sign-off gives one figure for the power of the branch-miss window. ``make power-report`` (release 1.0) and ``make
-eco-power-report`` (release 1.1) break the power of the same final layout down by window, unit and kind
-(``power.mk``). Each writes ``build/power/1.0`` or ``build/power/1.1``: ``report.txt`` and ``totals.csv``, and
-for each window ``units.csv``, ``kinds.csv``, ``components.csv`` and ``instances.tsv``. The last holds one row
-per cell with the columns ``instance``, ``cell``, ``unit``, ``kind``, ``internal_w``, ``switching_w`` and
-``leakage_w``. The targets are run by hand after ``make signoff``, and by default they read the files that the
-sign-off run read:
+Sign-off gives one figure for the power of the branch-miss window. ``make power-report`` breaks the power of
+the same final layout down by window, unit and kind (``power.mk``). It writes ``build/power/2.0``:
+``report.txt`` and ``totals.csv``, and for each window ``units.csv``, ``kinds.csv``, ``components.csv`` and
+``instances.tsv``. The last holds one row per cell with the columns ``instance``, ``cell``, ``unit``, ``kind``,
+``internal_w``, ``switching_w`` and ``leakage_w``. The target is run by hand after ``make signoff``, and by
+default it reads the files that the sign-off run read:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - Release 1.0
-     - Release 1.1
+     - File (make variable)
    * - Final layout and netlist
      - ``build/flow/6_final.def`` and ``.v`` (``POWER_DEF``, ``POWER_NETLIST``)
-     - ``build/eco/flow/6_final.def`` and ``.v`` (``ECO_POWER_DEF``, ``ECO_POWER_NETLIST``)
    * - Typical parasitics, extracted by the sign-off command
      - ``build/signoff/cdu/parasitics/typ_1p20V_25C.spef`` (``POWER_SPEF``)
-     - ``build/signoff/cdu_eco/parasitics/typ_1p20V_25C.spef`` (``ECO_POWER_SPEF``)
    * - Sign-off figure to compare with
      - ``build/signoff/cdu/report.json`` (``POWER_SIGNOFF_REPORT``)
-     - ``build/signoff/cdu_eco/report.json`` (``ECO_POWER_SIGNOFF_REPORT``)
    * - Testbench
      - ``tb/``
-     - the patched copy in ``build/eco/source``
 
-Both read the platform's cell Liberty at ``typ_1p20V_25C``, which is the copy that sign-off reads (revision
+Releases 1.0 and 1.1 had a report each (run r11), built from their own commits. The clock gates count under the
+clock network by kind, since they drive clock nets, and under their unit by unit.
+
+It reads the platform's cell Liberty at ``typ_1p20V_25C``, which is the copy that sign-off reads (revision
 0.1.3), copies of the kit's typical SRAM Liberty (see below) and ``constraints/cdu_func.sdc`` with propagated
 clocks. The timer is OpenROAD's, in one session of four threads (``scripts/power_report.tcl``).
 

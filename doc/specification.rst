@@ -364,7 +364,8 @@ From release 2.0 almost every register bank takes its clock through a clock
 gate, and only loads when its bank does. A gate is a ``clock_gate`` instance
 (the kit's ``sg13g2_slgcp_1``), with its test enable on ``scan_en`` through
 each unit's ``test_enable`` port, so every gate is open in scan shift. The RTL
-has 179 gates (the 16 tag-bank gates of release 1.0 and 163 new ones).
+has 179 gates (the 16 tag-bank gates of release 1.0 and 163 new ones), and they
+clock 9,350 of the 10,224 registers of the synthesized netlist (run r13).
 
 Every gate follows these rules:
 

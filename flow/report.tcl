@@ -25,7 +25,9 @@ puts $summary "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_
 puts $summary "instances [llength [$block getInsts]]"
 
 # CONGESTION
-# Global routing here only measures overflow, and its routes are not kept.
+# Global routing here only measures overflow, and its routes are not kept. The router writes its report only
+# when it finds overflow, so an older report is deleted first.
+file delete $build/${stage}_congestion.rpt
 global_route -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts $summary "groute_setup_wns_ns [format %.3f [sta::worst_slack -max]]"

@@ -147,6 +147,25 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.201
      - r11_power_baseline.rst
+   * - r12
+     - release 2.0 trials: first gated layout, clock tree and repair trials, placement trials, last fixes
+       (g1 to g7, t1 to t6, p1 to p3)
+     - -0.617 to +0.218 (flow); +0.136 and +0.246 (sign-off slack check on g3 and g7)
+     - -121.4 to 0
+     - +0.052 to +0.087 (flow)
+     - 1 to 220 (first route)
+     - 0 (router)
+     - 1.215 (baseline) to 1.339
+     - r12_gating_trials.rst
+   * - r13
+     - whole ``make signoff`` of release 2.0 from a clean checkout, then the power report and the hand-off
+     - +0.246 (sign-off); +0.159 (flow)
+     - 0
+     - +0.071 (sign-off)
+     - 2 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.234
+     - r13_release_2_0.rst
 
 RTL freeze
 ----------
@@ -155,3 +174,11 @@ The RTL is frozen at commit b1f58e2, the RTL of run r08. A later change of ``rtl
 report, a review or a failing test, and is recorded here with that reason and its run. Run r09 made no change
 of ``rtl/``. Release 1.1 leaves ``rtl/`` as it is: its change is the patch ``eco/rtl.patch``, applied to a copy
 (run r10). Run r11 made no change of ``rtl/``, ``eco/rtl.patch`` or the layout scripts.
+
+Release 2.0 changed ``rtl/`` for reasons that its plan and review give (Catania-CDU specification, Clock
+gating). The patches of release 1.1 were folded in first (commit d361d0b). The clock gates followed, with the
+test enable ports, the reset of the macro wrappers' capture enables (the four-state check found them unknown
+after reset), the queue entries gated in groups of four (run r12, the hub at its density budget) and the
+grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
+arrays). Run r13 judged the RTL of commit 583aaa1.
+

@@ -10,18 +10,18 @@ cdu,bench_quiet_end_ns,36778.1
 cdu,bench_quiet_start_ns,33028.1
 cdu,bench_stream_end_ns,22528.1
 cdu,bench_stream_start_ns,14728.1
-cdu,cell_area_um2,1.20103e+06
+cdu,cell_area_um2,1.23419e+06
 cdu,core_area_um2,4.12751e+06
 cdu,die_area_um2,4.1586e+06
 cdu,excepted_endpoints,0
 cdu,exceptions,1
-cdu,hold_slack_ns,0.065134
+cdu,hold_slack_ns,0.071107
 cdu,period_ns,6.25
-cdu,power_mw,88.9209
-cdu,setup_slack_ns,0.173308
-cdu,synth_cells,54191
-cdu,timed_endpoints,55040
-cdu,wire_length_um,5.52711e+06
+cdu,power_mw,43.5551
+cdu,setup_slack_ns,0.245724
+cdu,synth_cells,54336
+cdu,timed_endpoints,55839
+cdu,wire_length_um,5.70048e+06
 cdu_eco,bench_branch_miss_end_ns,28037.5
 cdu_eco,bench_branch_miss_start_ns,23018.8
 cdu_eco,bench_hit_latency_cycles,5
