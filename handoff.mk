@@ -193,8 +193,8 @@ handoff-clocks:
 
 # RELEASE 1.0 LEF
 # Release 2.0 keeps release 1.0's ports, pins, pin order, outline and supply taps, so its LEF must equal release
-# 1.0's pin by pin. Its wires and fill near the pins are its own, so the obstructions that the LEF redraws in the
-# pin openings are reported and not held. Release 1.0's LEF is built from a checkout of its commit in a folder of
+# 1.0's pin by pin: shapes, layers, direction and use. Its wires and fill near the pins are its own, so the
+# obstructions that the LEF redraws in the pin openings and the pins' antenna figures are reported and not held. Release 1.0's LEF is built from a checkout of its commit in a folder of
 # its own.
 RELEASE_1_0_COMMIT = 0bf7ef3
 RELEASE_1_0_SOURCE = build/release_1.0

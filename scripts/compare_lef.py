@@ -26,18 +26,39 @@ def blocks(path):
     return name, parts
 
 
+def strip_antenna(text):
+    return "".join(line for line in text.splitlines(True) if not line.strip().startswith("ANTENNA"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
     parser.add_argument("--pins-only", action="store_true",
-                        help="hold the header and the pins alone, for a new layout whose wires and fill near the pins "
-                             "differ; the obstructions are then only reported")
+                        help="hold the header and the pins' shapes, layers, direction and use alone, for a new layout "
+                             "whose wires differ; the obstructions and the pins' antenna figures are then only "
+                             "reported")
     arguments = parser.parse_args()
 
     reference_name, reference = blocks(arguments.reference)
     candidate_name, candidate = blocks(arguments.candidate)
     differences = []
+    antenna = 0
+    if arguments.pins_only:
+        for parts in (reference, candidate):
+            for part in parts:
+                if part.startswith("pin "):
+                    parts[part] = (parts[part], strip_antenna(parts[part]))
+        for part in reference:
+            if part.startswith("pin ") and part in candidate:
+                if reference[part][0] != candidate[part][0] and reference[part][1] == candidate[part][1]:
+                    antenna += 1
+                reference[part] = reference[part][1]
+                candidate[part] = candidate[part][1]
+        for part in candidate:
+            if isinstance(candidate[part], tuple):
+                candidate[part] = candidate[part][1]
+        print(f"INFO  LEF compare: antenna figures differ on {antenna} pins, not held (--pins-only)")
     if reference_name != candidate_name:
         differences.append(f"macro {reference_name} against {candidate_name}")
     for part in sorted(set(reference) | set(candidate)):
@@ -52,7 +73,7 @@ def main():
     if differences:
         print(f"FAIL  LEF compare: {len(differences)} parts differ, such as {', '.join(differences[:5])}")
         return 1
-    held = "header" if arguments.pins_only else "obstructions and header"
+    held = "shapes, layers, direction, use and header" if arguments.pins_only else "obstructions and header"
     print(f"PASS  LEF compare: macro {reference_name}, {pins} pins, {held} equal")
     return 0
 
