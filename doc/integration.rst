@@ -5,30 +5,26 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r09 unless a line names another run. Run r10 rebuilt release 1.0 with a final DEF equal to r09's.
+views of run r13, release 2.0, unless a line names another run.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes the block's function in one place: status bit 18 of the configuration link now reports
-that the flash returned an error on a fill read (Catania-CDU interface, Fill error flag). The chip's supervisor
-reads it with a STATUS packet and clears it with FLUSH. Nothing else changes for the chip:
+Release 2.0 gates the clock by register bank inside the block. Its function, ports, pin shapes, pin order,
+outline and supply taps are those of release 1.1, and ``make handoff-check`` compares its LEF with release 1.0's
+pin by pin, building release 1.0's LEF from a checkout of commit 0bf7ef3. What changes for the chip:
 
-* ports, pin shapes, pin order, outline, obstructions and supply taps are those of release 1.0, and
-  ``make eco-handoff-check`` compares the two LEF files pin by pin and finds them equal;
-* the change is on the metal and via layers alone, on spare cells of release 1.0, so the base layers and the
-  Activ fill are release 1.0's, and the metal fill was drawn again;
-* one spare flop joined scan chain 2, which now holds 1,271 flops like chains 0 and 1; ``cdu_scan.def`` of
-  release 1.1 lists it, and 143 spare flops stay out of the chains;
-* the clock tree is unchanged, because the spare flop was already one of its sinks.
+* the power of the branch-miss window falls from 88.9 mW to 43.6 mW at the typical corner, and the IR-drop
+  budget of the block shrinks with it (see Power);
+* the clock reaches the registers later, through 179 clock gates and the buffers behind them, so the
+  insertion delay of the models grows (see Clocking), and the chip's tree must balance its registers to the
+  new figure;
+* every clock gate takes its test enable from ``scan_en``, so all gates are open in scan shift; the eight
+  chains now hold 1,278 flops each (10,224 in all);
+* the layout is new: the base layers, the metal fill and the obstructions that the LEF redraws in the pin
+  openings differ from release 1.1's.
 
-``make eco-handoff`` builds the views of release 1.1 into ``build/eco/handoff``, with the same files and
-read-back checks as release 1.0 (run r10). All pass: the LEF against the final DEF (16 of 16 checks), the timing
-models against the block's own timing within 10 ps (largest difference 3.4 ps, as in release 1.0), the SDC of
-both modes in all six mode and corner sessions, and the scan DEF against the netlist (8 chains, 10,163 flops).
-On the release 1.1 netlist the scan shift passes through every chain, and the memory test passes and the three
-faulty-macro runs fail as they must, with release 1.1's bench. The clock insertion figures are release 1.0's
-within 1 ps (slow corner: registers 1.439 / 1.574 / 1.745 ns, SRAM pins 1.018 / 1.301 / 1.471 ns).
+Releases 1.0 and 1.1 keep their own views, built from checkouts of commits 0bf7ef3 and 3abe384.
 
 Views
 -----
@@ -136,12 +132,13 @@ its pin. Time the block with propagated clocks. The models carry the insertion d
 ``max_clock_tree_path`` and ``min_clock_tree_path``, and the chip's tree must balance its own registers to it.
 
 ``make handoff-clocks`` measures the arrival of the clock edge from the ``clk`` pin, with the per-corner SPEF, a
-sharp edge at the pin and no OCV. Each SRAM takes its clock from a tree net about 0.3 ns ahead of the registers
-that capture its read data, which gives the read path that time against the macro's long clock-to-output. The
-two translation entry macros take a lead of 0.15 ns only, because their enable and address come from the lookup
+sharp edge at the pin and no OCV. A register is gated when its clock comes from one of the 179 clock gates
+through buffers alone. Each SRAM takes its clock from a tree net about 0.3 ns ahead of the registers that
+capture its read data, which gives the read path that time against the macro's long clock-to-output. The two
+translation entry macros take a lead of 0.15 ns only, because their enable and address come from the lookup
 logic and need part of that time themselves. The SRAM clock pins are therefore a group of their own.
 
-.. list-table::
+.. list-table:: Clock arrival, run r13 (release 2.0), against release 1.0's registers (run r09)
    :header-rows: 1
 
    * - Corner
@@ -152,50 +149,94 @@ logic and need part of that time themselves. The SRAM clock pins are therefore a
      - Max (ns)
      - Spread (ns)
    * - slow, 1.08 V, 125 C
-     - registers
+     - ungated registers
+     - 1,018
+     - 2.032
+     - 2.202
+     - 2.369
+     - 0.337
+   * - slow, 1.08 V, 125 C
+     - gated registers
+     - 9,350
+     - 2.039
+     - 2.189
+     - 2.405
+     - 0.366
+   * - slow, 1.08 V, 125 C
+     - SRAMs
+     - 22
+     - 1.762
+     - 1.962
+     - 2.119
+     - 0.357
+   * - slow, 1.08 V, 125 C
+     - release 1.0 registers
      - 10,306
      - 1.439
      - 1.573
      - 1.745
      - 0.306
-   * - slow, 1.08 V, 125 C
+   * - typical, 1.2 V, 25 C
+     - ungated registers
+     - 1,018
+     - 1.314
+     - 1.436
+     - 1.550
+     - 0.236
+   * - typical, 1.2 V, 25 C
+     - gated registers
+     - 9,350
+     - 1.328
+     - 1.432
+     - 1.610
+     - 0.282
+   * - typical, 1.2 V, 25 C
      - SRAMs
      - 22
-     - 1.018
-     - 1.300
-     - 1.471
-     - 0.453
+     - 1.166
+     - 1.276
+     - 1.381
+     - 0.215
    * - typical, 1.2 V, 25 C
-     - registers
+     - release 1.0 registers
      - 10,306
      - 0.942
      - 1.029
      - 1.153
      - 0.211
-   * - typical, 1.2 V, 25 C
+   * - fast, 1.32 V, -40 C
+     - ungated registers
+     - 1,018
+     - 0.912
+     - 1.000
+     - 1.078
+     - 0.166
+   * - fast, 1.32 V, -40 C
+     - gated registers
+     - 9,350
+     - 0.917
+     - 0.995
+     - 1.140
+     - 0.223
+   * - fast, 1.32 V, -40 C
      - SRAMs
      - 22
-     - 0.670
-     - 0.860
-     - 0.967
-     - 0.297
+     - 0.813
+     - 0.888
+     - 0.969
+     - 0.156
    * - fast, 1.32 V, -40 C
-     - registers
+     - release 1.0 registers
      - 10,306
      - 0.663
      - 0.720
      - 0.818
      - 0.155
-   * - fast, 1.32 V, -40 C
-     - SRAMs
-     - 22
-     - 0.473
-     - 0.611
-     - 0.690
-     - 0.217
 
-The registers include the 144 spare flops. The largest register arrival at the slow corner equals the model's
-``max_clock_tree_path`` at zero clock slew (1.745 ns).
+The ungated registers include the 144 spare flops. Gated and ungated registers take the clock at the same mean
+to within 13 ps at every corner. The largest register arrival at each corner equals the model's
+``max_clock_tree_path`` at zero clock slew (2.405, 1.610 and 1.140 ns), 0.66 ns more than release 1.0's at the
+slow corner, so the chip's tree must give its own registers that much more delay to balance with the block.
 
 .. list-table::
    :header-rows: 1
@@ -267,13 +308,13 @@ Scan and memory test
 The block has eight muxed-D chains, ``scan_in[k]`` to ``scan_out[k]``, with one enable, ``scan_en``, active high.
 The chip's test controller drives them as follows:
 
-* hold ``scan_en`` high and clock ``clk`` at up to 40 MHz (the ``shift`` mode), 1,271 cycles to load or unload
-  the longest chain,
+* hold ``scan_en`` high and clock ``clk`` at up to 40 MHz (the ``shift`` mode), 1,278 cycles to load or unload
+  each chain,
 * drop ``scan_en`` for the capture cycles, which run at speed in the ``func`` mode,
 * shift the response out while the next pattern goes in.
 
-Every clock gate (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high. The 144 spare flops are in no chain
-(release 1.1: 143, and chain 2 holds the fill error flag's flop).
+Every one of the 179 clock gates (``sg13g2_slgcp_1``) is held open while ``scan_en`` is high, so every flop
+shifts on every edge whatever its gate's enable. The 144 spare flops are in no chain.
 ``cdu_scan.def`` gives each chain with its own partition (``chain0`` to ``chain7``), ``START PIN scan_in[k]``,
 ``STOP PIN scan_out[k]`` and its flops in shift order (``ORDERED``, ``SCD`` in and ``Q`` out). The buffers and
 inverter pairs on the chain nets are not listed, and no chain inverts.
@@ -291,17 +332,18 @@ configuration link (Catania-CDU interface, Memory test):
 .. list-table::
    :header-rows: 1
 
-   * - Run on ``cdu.v`` (r09)
+   * - Run on ``cdu.v`` (r13)
      - Result
    * - scan shift (``scan_shift.log``)
-     - chains of 1,271, 1,271 and six of 1,270 flops, 10,162 in all; a pattern through every chain in 2,830 shift
-       cycles with no mismatch; ``scan_en`` tree of 2,676 buffers in 17 levels reaching all 10,178 SCE pins
+     - eight chains of 1,278 flops, 10,224 in all; a pattern through every chain in 2,844 shift cycles with no
+       mismatch; ``scan_en`` tree of 2,822 buffers in 18 levels reaching all 10,403 SCE pins, the gates' test
+       enables among them
    * - memory test (``bist.log``)
      - finished between cycles 2,520 and 2,584 after its start, result ``000000``, bench passes
    * - faulty macros (``bist_fault.log``)
      - lane 5 low dictionary stuck (``000800``), every high dictionary stuck (``005555``) and one cell of lane 2's
-       high dictionary stuck (``000010``): each result names exactly the faulty macros, so the test fails as it
-       must
+       high dictionary stuck (``000010``), one cell of translation macro 0 (``010000``) and one of line-buffer
+       macro 0 (``040000``): each result names exactly the faulty macros, so the test fails as it must
 
 The scan run prints, for example::
 
@@ -351,28 +393,32 @@ per tap from the south edge.
 
 The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
 branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
-the two levels. Sign-off r09 took the drop from ideal supplies on the 10 pins of each rail, at 88.9 mW in the
-branch-miss window at the typical corner. Drop is linear in current, which gives the block's share at 1.25 times
-that power:
+the two levels. Sign-off r13 took the drop from ideal supplies on the 10 pins of each rail, at 43.56 mW in the
+branch-miss window at the typical corner (88.9 mW in release 1.0 and 1.1). Drop is linear in current, which
+gives the block's share at 1.25 times that power:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block at the window's power (r09)
+     - Block at the window's power (r13)
      - Block at 1.25 times the power
      - Left for the chip down to the pins
+     - Release 1.0 and 1.1, left for the chip
    * - ``VDD``
-     - 7.42 mV (0.62%)
-     - 9.28 mV (0.77%)
+     - 4.29 mV (0.36%)
+     - 5.36 mV (0.45%)
+     - 18.64 mV (1.55%)
      - 14.72 mV (1.23%)
    * - ``VSS``
-     - 7.64 mV (0.64%)
-     - 9.55 mV (0.80%)
+     - 4.37 mV (0.36%)
+     - 5.46 mV (0.46%)
+     - 18.54 mV (1.55%)
      - 14.45 mV (1.20%)
 
 The percentages are of 1.2 V. The chip's grid must hold its own drop from the pads to the TopMetal2 straps over
-the pins to 1.20% of the supply on each rail. The block's figure stops at the macros' supply pins, because the
+the pins to 1.55% of the supply on each rail. The block draws half release 1.1's current in that window, so a
+chip grid that served release 1.1 serves release 2.0 with room to spare. The block's figure stops at the macros' supply pins, because the
 SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that rests on the
 kit's own macro design.
 
@@ -539,11 +585,10 @@ the clock uncertainty, are:
      - 3.850
      - 1.061
 
-Note that the output buffers of ``scan_out[1]``, ``scan_out[6]`` and ``scan_out[7]`` stand 195 to 590 um (along
-the wire's x and y) from their pins on the west edge, and that of ``scan_out[0]`` 105 um (run r09), so the models
-give those four outputs a pin capacitance of 19.7 to 92.3 fF at the slow corner, where every other output stays
-at 7.3 fF or less. The wire lies inside the block and is timed with it, and the shift path keeps
-more than 11 ns of slack, but a chip-level tool that reads these pins should expect that load.
+In release 1.0 the output buffers of four ``scan_out`` ports stood 105 to 590 um from their pins, which gave
+those outputs up to 92.3 fF of pin capacitance in the models. From release 2.0 the flow moves every scan
+port's buffer to its pin and holds it there, and the floorplan check finds the cell on every signal pin's net
+within 50 um of it (run r13).
 
 ``make check-handoff-models`` compares every port of every model with the block's own timing at the same corner,
 in the router's timer, on the same database copy, SPEF and constraints with every port delay set to zero. The
@@ -588,7 +633,7 @@ corner by 39 ps, 54 ps and 26 ps less than sign-off.
 What was read back
 ------------------
 
-``make handoff-check`` ran on the r09 views, and every check below passed.
+``make handoff-check`` ran on the r13 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +641,7 @@ What was read back
 
    * - View
      - Check
-     - Result (r09)
+     - Result (r13)
    * - all
      - the copies of the final database, DEF and GDS equal the flow's
      - equal
@@ -610,15 +655,20 @@ What was read back
        notch west edge and 87 on the west edge in Metal3, 5 taps per rail on each of the south and west edges
    * - ``cdu_*.lib``
      - model against the block at each corner, port by port (above)
-     - every port within 10 ps
+     - every port within 7.3 ps
+   * - ``cdu.lef`` against release 1.0's
+     - built from a checkout of commit 0bf7ef3 and compared in ``scripts/compare_lef.py --pins-only``: header,
+       and every pin's shapes, layer, direction and use
+     - 541 pins equal; the antenna figures of 409 pins and the obstructions in the pin openings differ, as the
+       wiring behind the pins is the new layout's
    * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
      - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
        no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
-     - 6 sessions clean; ``func`` setup 0.119, 1.553 and 2.075 ns and hold 0.201, 0.141 and 0.039 ns at slow,
-       typical and fast; ``shift`` setup 11.600 ns at slow
+     - 6 sessions clean; ``func`` setup 0.127, 1.504 and 2.048 ns and hold 0.240, 0.099 and 0.033 ns at slow,
+       typical and fast; ``shift`` setup 12.019 ns at slow
    * - ``cdu_scan.def``
      - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
-     - eight chains, 10,162 flops, equal flop by flop
+     - eight chains, 10,224 flops, equal flop by flop
    * - ``scan_shift.log``, ``bist.log``, ``bist_fault.log``
      - verdicts of the three runs on ``cdu.v``
      - all pass
@@ -627,7 +677,8 @@ Each check was seen to fail once on a bad input: the LEF check on a copy of ``cd
 ``fetch_req_addr[0]`` moved up by 0.4 um, the model check with the fast model's port slacks given as the slow
 model's, the read-back of the constraints on a copy of ``cdu_func.sdc`` without the output delay of
 ``fetch_rsp_data[7]`` and on a copy of the slow SPEF without one net, and the scan check on a copy of
-``cdu_scan.def`` with two flops of ``chain3`` swapped.
+``cdu_scan.def`` with two flops of ``chain3`` swapped, and the comparison with release 1.0's LEF on a copy with
+one pin renamed and on one with a pin rectangle moved by 0.4 um.
 
 Not checked:
 

@@ -4,26 +4,20 @@ Catania-CDU sign-off
 Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` streams
 ``build/flow/6_final.def`` into ``build/gds/6_final_unfilled.gds`` and adds the metal and active fill to give
 ``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
-``signoff/cdu.toml``. Rows for every check that still fails stand in ``signoff/pending``. It then builds release
-1.1, the ECO on release 1.0's final database, and runs the command on ``signoff/cdu_eco.toml``, which includes
-the same locked limits and compares the layout with release 1.0's (``[frozen]``). Both releases are judged
-with the default mutant draw, and ``make mutant-draws`` runs draws 2 to 4 on both RTLs outside sign-off
-(Catania-CDU verification, Mutants). Release 1.1's GDS keeps release 1.0's Activ fill and
-draws the metal fill again in the same two passes.
+``signoff/cdu.toml``, which includes the locked limits and adds the power goal of release 2.0 (``power_mw`` at
+most 52.0 mW). Rows for every check that still fails stand in ``signoff/pending``. Main builds and judges release
+2.0 alone. Releases 1.0 and 1.1 are judged from checkouts of commits 0bf7ef3 and 3abe384 (runs r09 to r11).
 
-Run r10 (``make signoff`` from a clean checkout of commit 3abe384, 69 minutes) gave release 1.0 the figures of
-r09 below, and release 1.1 ``SIGNOFF OPEN cdu_eco (not signed off): 29 passed; open: drc``, with the same six
-density rules on the notch windows open, frozen passing with no cell added, removed, resized or moved and 45
-nets rerouted, setup +0.173 ns and hold +0.068 ns. ``runs/r10_eco.rst`` has its report lines.
+Run r13 (``make signoff`` from a clean checkout of commit 583aaa1, 50 minutes) judged release 2.0:
+``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, with the same six density rules on the notch windows
+open as in every run since r08. Setup +0.246 ns (``func``, slow, translation entry macro 0 into
+``read_data[63]``), hold +0.071 ns (fast), ``shift`` setup +12.21 ns, power 43.555 mW in the branch-miss window
+(goal at most 52.0 mW), IR drop 4.29 mV on VDD and 4.37 mV on VSS (0.36%), coverage 99.59% of lines and 98.74% of
+branches, mutants 27 of 30 and 15 of 20. ``runs/r13_release_2_0.rst`` has its report lines, the power report of
+that build and the clock figures.
 
-Run r11 (``make signoff`` from a clean checkout of commit 0aca0d4, 85 minutes) rebuilt both layouts, equal byte
-for byte to r10's, and judged them with the bench's four workload windows and the default mutant draw for both
-releases: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`` and ``SIGNOFF OPEN cdu_eco (not signed
-off): 29 passed; open: drc``, with every figure of r10 and the six density rules failing again on the same
-windows. ``runs/r11_power_baseline.rst`` has the power reports of that build.
-
-The last whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ends ``SIGNOFF
-OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
+Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
+``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
 density rules on the 800 um windows that lie in the notch:
 
 .. code-block:: text
@@ -438,9 +432,9 @@ The report fails, and writes neither ``report.txt`` nor any table, when
   report of the same release, or that report is missing
 
 ``make power-report-bad-inputs`` (``tests/power/bad_inputs.sh``) runs each check once on a bad input, starting
-from a finished report of release 1.0, and passes only when every case fails with its own message. The cases
+from the finished report (``build/power/2.0``), and passes only when every case fails with its own message. The cases
 that run the analysis copy the activity of every window of that report and spoil the branch-miss window's. On
-run r11's build all 11 cases failed as they must, in 3 min 56 s. The script of commit 0aca0d4 copied the
+run r11's build all 11 cases failed as they must, in 3 min 56 s, and again on run r13's build of release 2.0. The script of commit 0aca0d4 copied the
 branch-miss window's activity alone, and once the report read four windows by default, ``missing_net`` and
 ``kit_liberty`` failed on the stream window's missing activity instead of their own message, so the target
 failed on r11's build (9 passed, 2 failed) until the script copied every window. The messages:

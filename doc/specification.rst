@@ -724,8 +724,9 @@ Releases
 * Release 1.0 is the layout of the frozen RTL.
 * Release 1.1 adds the fill error flag (status bit 18 in the interface
   document) as a change of the metal and via layers alone, on the spare cells of
-  release 1.0. Its RTL, bench and model are those of release 1.0 with the
-  patches in ``eco/``. Every cell keeps its place and size, and the spares that
-  the change connects stop counting as spares, so the free ones must still make
-  up 2% of instances and keep a spare flop within 150 um of every point of the
-  core.
+  release 1.0 (commit 3abe384). Its RTL, bench and model changes were patches
+  then and are part of ``rtl/``, ``tb/`` and ``model/`` from release 2.0 on.
+* Release 2.0 gates the clock by register bank (see Clock gating) on a new
+  layout with the outline, pins, supply taps, macro placement and power grid of
+  release 1.0, and must spend at most 52.0 mW in the branch-miss window at the
+  typical corner.
