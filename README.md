@@ -26,7 +26,8 @@ branch-miss window, is met at 43.56 mW.
 
 Figures name the run that made them (records in `runs/`). r13 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of commit 583aaa1 with an empty build folder, followed by `make power-report`, `make
-handoff` and `make handoff-check` on the same build. r11 judged release 1.1 the same way (commit 0aca0d4).
+handoff` and `make handoff-check` on the same build (the comparison with release 1.0's LEF with the script of
+commit ceba605, `runs/r13_release_2_0.rst`). r11 judged release 1.1 the same way (commit 0aca0d4).
 "Bench" is the sign-off command's bench check on the RTL.
 
 | Target | Limit | Release 2.0 (r13) | Release 1.1 (r11) | State |
@@ -112,7 +113,8 @@ outline, pins, supply taps, macro placement and power grid (Catania-CDU specific
   53,978 for release 1.1's RTL.
 - **Tests of the gates.** `make gate-tests` closes each gate, or drops each enable term that is not the
   functional load, on a copy of the RTL and runs the bench: 74 cases, 63 caught by a bench run, 11 listed with
-  their reasons in `tests/gates/survivors` (five of them caught by unit tests). The four-state reset check finds
+  their reasons in `tests/gates/survivors` (two of them, the skid register's gate closed and the memory test's
+  clear term dropped, are caught by unit tests). The four-state reset check finds
   no unknown enable or gated clock at any of the 179 gates after reset. The bench's twelve runs pass on the RTL
   and on the synthesized and final netlists, with every figure as in release 1.1.
 - **Layout.** Synthesis, floorplan, placement, clock tree, routing, fill and GDS were redone. The flow's repairs
