@@ -391,6 +391,28 @@ TopMetal2 strap that runs east and west over the taps of one rail would therefor
 the chip must reach them with straps that run north and south: one strap per rail over each west column and one
 per tap from the south edge.
 
+The block's power at the typical corner, by window of the bench's workload run (run r13, ``make
+power-report``), gives the chip its supply current in each kind of operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Release 2.0 (mW)
+     - Release 1.1 (mW, run r11)
+   * - sequential misses (stream)
+     - 136.8
+     - 158.6
+   * - back-to-back taken branches that miss (branch miss)
+     - 43.6
+     - 89.0
+   * - loop of buffer hits (hit loop)
+     - 54.4
+     - 112.7
+   * - enabled, nothing in flight (quiet)
+     - 16.8
+     - 78.7
+
 The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
 branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
 the two levels. Sign-off r13 took the drop from ideal supplies on the 10 pins of each rail, at 43.56 mW in the
