@@ -263,7 +263,10 @@ gate through buffers alone. The ungated registers include the 144 spare flops.
      - 0.663 / 0.720 / 0.818, 0.155 ns; 0.473 / 0.611 / 0.690, 0.217 ns
 
 The gated and ungated registers take the clock at the same mean to within 13 ps at every corner, so the tree is
-balanced through the gates. The insertion delay grew by 0.63 ns at the slow corner (the gates and the levels
+balanced through the gates. Each gate stands by its bank: a query of the final database (by hand, not a make
+target) put the median gate 15.7 um from the centre of its flops (Manhattan distance) and nine in ten within
+65 um. The farthest is the slot locator's stage 2 gate, 307 um from the centre of its 319 flops, which spread
+over the hub with the 272-bit window. The insertion delay grew by 0.63 ns at the slow corner (the gates and the levels
 behind them), and the spread of all registers by 0.07 ns.
 
 Hand-off
