@@ -6,6 +6,7 @@ include activity.mk
 include power.mk
 include mutants.mk
 include gates.mk
+include grid_em.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow

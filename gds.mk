@@ -59,7 +59,8 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 	grep "^fill timing" $(dir $@)run.log
 
 # SIGN-OFF
-# The whole run reads the routed DEF and the filled GDS, and takes about 45 minutes.
+# The whole run reads the routed DEF and the filled GDS, and takes about 45 minutes. The grid's current density
+# at the stream window follows it, from three analysis runs side by side (about 10 minutes).
 
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
@@ -68,3 +69,4 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/lanes/run.sh
 	$(MAKE) --no-print-directory gate-tests
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j3 grid-em

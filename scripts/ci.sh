@@ -33,6 +33,7 @@ step power-activity python3 tests/power/test_activity.py
 step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,mutants,coverage
 step xcheck tests/xcheck/run.sh
 step gate-tests make gate-tests
+step grid-em-bad-inputs make grid-em-bad-inputs
 
 # LAYOUT
 step flow make ci-flow
