@@ -148,8 +148,13 @@ def span(box, first, second):
 
 
 def segment_width(layout, net, layer, first, second):
-    """Width and origin of the drawn shape that holds a segment. Where several hold it the widest is taken, since
-    the metal is their union. A segment that joins two overlapping shapes takes the narrower of them."""
+    """Width and origin of the drawn metal that holds a segment. Where several shapes hold a stretch of it the
+    widest is taken, since the metal is their union; along the segment the narrowest stretch counts. A slanted
+    segment must lie in one shape, or join two that overlap."""
+    if first[0] == second[0] or first[1] == second[1]:
+        found = straight_width(layout, net, layer, first, second)
+        if found:
+            return found
     at_first = layout.wire_shapes(net, layer, first)
     both = [shape for shape in at_first if inside(shape[0], second)]
     if both:
@@ -163,6 +168,36 @@ def segment_width(layout, net, layer, first, second):
         return max(pairs)
     raise CheckError("%s segment on %s from (%.3f, %.3f) to (%.3f, %.3f) lies on no drawn shape" % (
         net, layer, layout.um(first[0]), layout.um(first[1]), layout.um(second[0]), layout.um(second[1])))
+
+
+def straight_width(layout, net, layer, first, second):
+    """Covers a horizontal or vertical segment with the shapes along it, or returns None."""
+    along = 0 if first[1] == second[1] else 1
+    across = 1 - along
+    low, high = sorted((first[along], second[along]))
+    level = first[across]
+    shapes = {}
+    for position in range(low - low % BUCKET, high + BUCKET, BUCKET):
+        point = (position, level) if along == 0 else (level, position)
+        for shape in layout.shapes.at((net, layer), point):
+            box = shape[0]
+            if box[across] <= level <= box[across + 2] and box[along] <= high and box[along + 2] >= low:
+                shapes[box] = shape
+    if not shapes:
+        return None
+    cuts = sorted({low, high} | {edge for box in shapes for edge in (box[along], box[along + 2])
+                                  if low < edge < high})
+    narrowest = None
+    for start, stop in zip(cuts, cuts[1:] or cuts):
+        middle = (start + stop) / 2
+        covering = [shape for box, shape in shapes.items() if box[along] <= middle <= box[along + 2]]
+        if not covering:
+            return None
+        box, origin = max(covering, key=lambda shape: shape[0][across + 2] - shape[0][across])
+        stretch = (box[across + 2] - box[across], origin)
+        if narrowest is None or stretch[0] < narrowest[0]:
+            narrowest = stretch
+    return narrowest
 
 
 def gap(box, point):
@@ -274,6 +309,7 @@ def judge_net(layout, net, path, scale, fed_taps, cache):
     via_current = defaultdict(float)
     tap_current = defaultdict(float)
     reach = {}
+    over = defaultdict(int)
     fed = [(tap, layout.taps[net][tap][1]) for tap in fed_taps]
     segments = 0
     for layer0, x0, y0, layer1, x1, y1, current in read_currents(path):
@@ -300,6 +336,7 @@ def judge_net(layout, net, path, scale, fed_taps, cache):
             load = current * 1e3 * scale
             place = (layout.um(first[0] + second[0]) / 2, layout.um(first[1] + second[1]) / 2)
             entry = (load / limit, layer0, origin or "grid", place, load, width, limit)
+            over[layer0] += load > limit
             if layer0 not in worst or entry[0] > worst[layer0][0]:
                 worst[layer0] = entry
             continue
@@ -323,6 +360,7 @@ def judge_net(layout, net, path, scale, fed_taps, cache):
         load = current * 1e3 * scale
         place = (layout.um(box[0] + box[2]) / 2, layout.um(box[1] + box[3]) / 2)
         entry = (load / limit, cut, "array", place, load, cuts, limit)
+        over[cut] += load > limit
         if cut not in worst or entry[0] > worst[cut][0]:
             worst[cut] = entry
     arrays = sum(1 for via in layout.via_list if via[0] == net)
@@ -330,7 +368,7 @@ def judge_net(layout, net, path, scale, fed_taps, cache):
         reach.items(), key=lambda item: list(VIA_LIMITS).index(layout.via_cut[item[0]])))
     matching = "via arrays: %d of %d carry current; largest gap from a connection's ends to its array: %s" % (
         len(via_current), arrays, matching)
-    return worst, tap_current, segments, matching
+    return worst, over, tap_current, segments, matching
 
 
 # CLOCK NETS
@@ -400,25 +438,25 @@ def main():
                                                                                      args.scale))
             record = {"power_mw": power_mw, "nets": {}}
             for net in ("VDD", "VSS"):
-                worst, tap_current, segments, matching = judge_net(layout, net, Path(folder) / "ir" / ("%s.current.csv" % net),
+                worst, over, tap_current, segments, matching = judge_net(layout, net, Path(folder) / "ir" / ("%s.current.csv" % net),
                                                          args.scale, taps[net], cache)
                 drop_pct, drop_mv, drop_status = drops[net]
                 out.append("  %s: %d segments; the command's drop %.3f%% (%.2f mV)" % (net, segments, drop_pct,
                                                                                       drop_mv))
                 out.append("    " + matching)
-                out.append("    %-10s %-9s %-20s %10s %10s %10s %7s %8s" % ("layer", "shape", "place um",
-                           "I mA", "width/cuts", "limit mA", "use %", "margin"))
+                out.append("    %-10s %-9s %-20s %10s %10s %10s %7s %8s %6s" % ("layer", "shape", "place um",
+                           "I mA", "width/cuts", "limit mA", "use %", "margin", "over"))
                 for layer in list(WIRE_LIMITS) + list(VIA_LIMITS):
                     if layer not in worst:
                         continue
                     use, layer_name, origin, place, load, size, limit = worst[layer]
                     size_text = ("%.3f um" % size) if layer in WIRE_LIMITS else ("%d" % size)
-                    out.append("    %-10s %-9s %-20s %10.4f %10s %10.3f %7.2f %7.1fx" % (
+                    out.append("    %-10s %-9s %-20s %10.4f %10s %10.3f %7.2f %7.1fx %6d" % (
                         layer_name, origin.split()[0], "(%.2f, %.2f)" % place, load, size_text, limit, use * 100,
-                        (1 / use) if use else math.inf))
+                        (1 / use) if use else math.inf, over[layer]))
                     if use > 1:
-                        failures.append("%s %s %s at (%.2f, %.2f): %.4f mA over %.3f mA" % (
-                            name, net, layer, place[0], place[1], load, limit))
+                        failures.append("%s %s %s at (%.2f, %.2f): %.4f mA over %.3f mA, %d over their limit" % (
+                            name, net, layer, place[0], place[1], load, limit, over[layer]))
                 total = sum(tap_current.values()) * 1e3
                 expected = power_mw / SUPPLY_VOLTS
                 if abs(total - expected) > 0.02 * expected:
@@ -439,6 +477,7 @@ def main():
                 record["nets"][net] = {
                     "drop_pct": drop_pct, "drop_mv": drop_mv, "total_ma": total, "edges_ma": dict(edges),
                     "largest_tap_ma": max(tap_current.values()) * 1e3,
+                    "over": dict(over),
                     "worst": {layer: {"use": entry[0], "shape": entry[2], "place": entry[3], "ma": entry[4],
                                       "size": entry[5], "limit_ma": entry[6]} for layer, entry in worst.items()},
                 }
