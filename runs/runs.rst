@@ -182,3 +182,10 @@ after reset), the queue entries gated in groups of four (run r12, the hub at its
 grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
 arrays). Run r13 judged the RTL of commit 583aaa1.
 
+
+Sign-off record
+---------------
+
+``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run of release 2.0.
+The rows of release 1.1's configuration (``cdu_eco``), which main no longer has, were removed from it. Release
+1.1's last record is the file at commit 6028ed0 (run r11).

@@ -22,26 +22,3 @@ cdu,setup_slack_ns,0.245724
 cdu,synth_cells,54336
 cdu,timed_endpoints,55839
 cdu,wire_length_um,5.70048e+06
-cdu_eco,bench_branch_miss_end_ns,28037.5
-cdu_eco,bench_branch_miss_start_ns,23018.8
-cdu_eco,bench_hit_latency_cycles,5
-cdu_eco,bench_hit_loop_end_ns,32984.4
-cdu_eco,bench_hit_loop_start_ns,28959.4
-cdu_eco,bench_lines_per_100_cycles,83.33
-cdu_eco,bench_miss_latency_cycles,10
-cdu_eco,bench_quiet_end_ns,36778.1
-cdu_eco,bench_quiet_start_ns,33028.1
-cdu_eco,bench_stream_end_ns,22528.1
-cdu_eco,bench_stream_start_ns,14728.1
-cdu_eco,cell_area_um2,1.20103e+06
-cdu_eco,core_area_um2,4.12751e+06
-cdu_eco,die_area_um2,4.1586e+06
-cdu_eco,excepted_endpoints,0
-cdu_eco,exceptions,1
-cdu_eco,hold_slack_ns,0.067977
-cdu_eco,period_ns,6.25
-cdu_eco,power_mw,88.9294
-cdu_eco,setup_slack_ns,0.173314
-cdu_eco,synth_cells,53978
-cdu_eco,timed_endpoints,55045
-cdu_eco,wire_length_um,5.53379e+06
