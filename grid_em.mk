@@ -13,7 +13,7 @@ grid_runs = $(foreach feeding,$(GRID_FEEDINGS),$(GRID_DIR)/$(feeding)/report.jso
 
 grid-em: $(GRID_DIR)/shapes.tsv $(grid_runs)
 	$(PYTHON) scripts/grid_em.py --shapes $< --clock-nets $<.clock_nets --clock-caps $<.clock_caps \
-		--scale $(GRID_SCALE) --summary $(GRID_DIR)/summary.json \
+		--scale $(GRID_SCALE) --summary $(GRID_DIR)/summary.json --pending signoff/pending \
 		$(foreach feeding,$(GRID_FEEDINGS),--feeding $(feeding):signoff/cdu_stream_$(feeding).toml:$(GRID_DIR)/$(feeding)) \
 		> $(GRID_DIR)/report.txt; status=$$?; cat $(GRID_DIR)/report.txt; exit $$status
 

@@ -27,6 +27,7 @@ WIRE_LIMITS = {
 }
 VIA_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
 
+PENDING_KEY = "grid_current_density"
 SUPPLY_VOLTS = 1.2
 CLOCK_HZ = 160e6
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
@@ -422,9 +423,11 @@ def main():
     parser.add_argument("--clock-nets", required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--summary")
+    parser.add_argument("--pending", help="a row grid_current_density here turns limits exceeded into OPEN")
     args = parser.parse_args()
 
     failures = []
+    errors = []
     summary = {"scale": args.scale, "feedings": {}}
     out = []
     try:
@@ -498,15 +501,32 @@ def main():
         summary["clocks"] = [{"net": net, "pf": cap, "ma": current, "limit_ma": weakest[0], "weakest": weakest[1]}
                              for use, net, cap, current, weakest in clocks[:5]]
     except CheckError as error:
-        failures.append(str(error))
+        errors.append(str(error))
 
     print("\n".join(out))
     summary["failures"] = failures
+    summary["errors"] = errors
     if args.summary:
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
-    if failures:
+    listed = args.pending and any(line.split()[:1] == [PENDING_KEY] for line in Path(args.pending).read_text()
+                                  .splitlines())
+    for error in errors:
+        print("FAIL  " + error)
+    if errors:
+        print("GRID EM FAIL")
+        return 1
+    if failures and listed:
         for failure in failures:
-            print("FAIL  " + failure)
+            print("OPEN  " + failure)
+        print("GRID EM OPEN: limits exceeded, listed as %s in %s" % (PENDING_KEY, args.pending))
+        return 0
+    for failure in failures:
+        print("FAIL  " + failure)
+    if failures:
+        print("GRID EM FAIL")
+        return 1
+    if listed:
+        print("FAIL  %s is listed in %s, but nothing fails" % (PENDING_KEY, args.pending))
         print("GRID EM FAIL")
         return 1
     print("GRID EM PASS")
