@@ -309,6 +309,8 @@ module cdu_smoke_tb;
     $display("cdu_smoke_tb: %0d responses", responses);
     if (errors == 0) begin
       $display("cdu_smoke_tb: PASS");
+    end else begin
+      $display("cdu_smoke_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -316,6 +318,7 @@ module cdu_smoke_tb;
   initial begin
     #3000000;
     fail("watchdog");
+    $display("cdu_smoke_tb: watchdog: FAIL");
     $finish;
   end
 

@@ -487,6 +487,8 @@ module config_unit_tb;
     $display("config_unit_tb: %0d status words", words_loaded);
     if (errors == 0) begin
       $display("config_unit_tb: PASS");
+    end else begin
+      $display("config_unit_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -494,6 +496,7 @@ module config_unit_tb;
   initial begin
     #2000000;
     fail("watchdog");
+    $display("config_unit_tb: watchdog: FAIL");
     $finish;
   end
 

@@ -319,6 +319,8 @@ module fetch_queue_tb;
     end
     if (errors == 0) begin
       $display("fetch_queue_tb: PASS");
+    end else begin
+      $display("fetch_queue_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -326,6 +328,7 @@ module fetch_queue_tb;
   initial begin
     #2000000;
     fail("watchdog");
+    $display("fetch_queue_tb: watchdog: FAIL");
     $finish;
   end
 

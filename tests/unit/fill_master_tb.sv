@@ -51,6 +51,7 @@ module fill_master_tb;
   int          stall_percent;
   int          cycle;
   int          errors;
+  int          desc_read_start;
 
   task automatic fail(input string message);
     $error("%s", message);
@@ -302,7 +303,7 @@ module fill_master_tb;
           fail("descriptor not expected");
         end else begin
           if ({line_desc_entry, line_desc_contiguous, line_desc_offset, line_desc_length, line_desc_length_known}
-              != expected_descriptors[0]) begin
+              !== expected_descriptors[0]) begin
             fail($sformatf("descriptor %0d: %h, expected %h", descriptors_taken,
                    {line_desc_entry, line_desc_contiguous, line_desc_offset, line_desc_length, line_desc_length_known},
                    expected_descriptors[0]));
@@ -385,7 +386,21 @@ module fill_master_tb;
     errors = 0;
     cycle  = 0;
 
-    repeat (4) @(posedge clk);
+    // EMPTY QUEUE WITH POINTERS APART
+    // Forced after the reset has reached the unit, so that only the reset of the pointers can undo it. A zero
+    // count keeps the queue's valid low, which leaves the pointer gate to the reset alone.
+    repeat (2) @(posedge clk);
+    if ($value$plusargs("desc_read_start=%d", desc_read_start)) begin
+      @(negedge clk);
+      force u_fill_master.desc_count = '0;
+      force u_fill_master.desc_write = '0;
+      force u_fill_master.desc_read  = 5'(desc_read_start);
+      #1;
+      release u_fill_master.desc_count;
+      release u_fill_master.desc_write;
+      release u_fill_master.desc_read;
+    end
+    repeat (2) @(posedge clk);
     reset <= 1'b0;
     repeat (3) @(posedge clk);
 
@@ -478,6 +493,8 @@ module fill_master_tb;
     if (errors == 0) begin
       $display("fill_master_tb: %0d requests, %0d bursts, stalls %0d%%: PASS", requests.size(), bursts_issued,
                stall_percent);
+    end else begin
+      $display("fill_master_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -485,6 +502,7 @@ module fill_master_tb;
   initial begin
     #2000000;
     fail("watchdog");
+    $display("fill_master_tb: watchdog: FAIL");
     $finish;
   end
 

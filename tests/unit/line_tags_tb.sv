@@ -307,6 +307,8 @@ module line_tags_tb;
 
     if (errors == 0) begin
       $display("line_tags_tb: PASS");
+    end else begin
+      $display("line_tags_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -314,6 +316,7 @@ module line_tags_tb;
   initial begin
     #200000;
     fail("watchdog");
+    $display("line_tags_tb: watchdog: FAIL");
     $finish;
   end
 

@@ -156,6 +156,36 @@ module memory_bist_tb;
     end
   end
 
+  // STALE COMPARE PIPES
+  // One macro of each group is forced into the reset with a read waiting in its compare pipe and captured data
+  // that fails it. The compare registers have no reset, so only the clears held in reset flush that read before
+  // the first test.
+  initial begin
+    if ($test$plusargs("stale_compare")) begin
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      force g_lane[0].g_dict[0].u_dict.read_data = '1;
+      force g_lane[0].g_dict[0].u_dict.u_bist_compare.check_pipe = 2'b11;
+      force g_lane[0].g_dict[0].u_dict.u_bist_compare.expected_pipe = 2'b00;
+      force g_entry[0].u_entry_ram.read_data = '1;
+      force g_entry[0].u_entry_ram.u_bist_compare.check_pipe = 2'b11;
+      force g_entry[0].u_entry_ram.u_bist_compare.expected_pipe = 2'b00;
+      force g_bank[0].u_line_ram.read_data = '1;
+      force g_bank[0].u_line_ram.u_bist_compare.check_pipe = 2'b11;
+      force g_bank[0].u_line_ram.u_bist_compare.expected_pipe = 2'b00;
+      #1;
+      release g_lane[0].g_dict[0].u_dict.read_data;
+      release g_lane[0].g_dict[0].u_dict.u_bist_compare.check_pipe;
+      release g_lane[0].g_dict[0].u_dict.u_bist_compare.expected_pipe;
+      release g_entry[0].u_entry_ram.read_data;
+      release g_entry[0].u_entry_ram.u_bist_compare.check_pipe;
+      release g_entry[0].u_entry_ram.u_bist_compare.expected_pipe;
+      release g_bank[0].u_line_ram.read_data;
+      release g_bank[0].u_line_ram.u_bist_compare.check_pipe;
+      release g_bank[0].u_line_ram.u_bist_compare.expected_pipe;
+    end
+  end
+
   // SEQUENCE
   int errors = 0;
   int cycles;
@@ -248,6 +278,8 @@ module memory_bist_tb;
 
     if (errors == 0) begin
       $display("memory_bist_tb: PASS");
+    end else begin
+      $display("memory_bist_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -255,6 +287,7 @@ module memory_bist_tb;
   initial begin
     #1000000;
     fail("watchdog");
+    $display("memory_bist_tb: watchdog: FAIL");
     $finish;
   end
 

@@ -385,6 +385,8 @@ module translation_tb;
     end
     if (errors == 0) begin
       $display("translation_tb: PASS");
+    end else begin
+      $display("translation_tb: %0d errors: FAIL", errors);
     end
     $finish;
   end
@@ -392,6 +394,7 @@ module translation_tb;
   initial begin
     #2000000;
     fail("watchdog");
+    $display("translation_tb: watchdog: FAIL");
     $finish;
   end
 
