@@ -917,6 +917,13 @@ after the bench's limit of 40 s counts as a hang and also catches the case.
 * A case that no run catches fails the target unless ``tests/gates/survivors``
   lists it with its reason. A listed case that is caught, or a listed name
   that is no case, also fails the target, so the list stays true.
+* A survivor may name, in a ``caught-by`` field, runs of the control unit
+  tests that must fail on the same copy of the RTL, such as
+  ``caught-by=fill_master+stalls=30+seed=7``. Each must be a run of
+  ``tests/unit/control.mk``, so that the unit test set runs it too, and must
+  pass on the unchanged RTL beside the baseline. The case fails the target if
+  a named run passes on the copy or ends without its ``PASS`` or ``FAIL``
+  line.
 
 There are 74 cases, one ``closed`` case for each gate or generate loop of gates
 and one case for each term other than the functional load. In run r12 the
@@ -944,48 +951,82 @@ failed``. 63 cases were caught, none of them by a hang, by these runs:
      - 1
 
 The other 11 survive every run and are listed in ``tests/gates/survivors``
-with the reason that no port shows them:
+with the reason that the bench does not see them. Four of them name the unit
+test run that fails on them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 52 24
 
    * - Case
-     - Why the bench cannot see it
+     - Why the bench does not see it
+     - Unit test run that fails
    * - ``fill_desc_pointer_reset``
      - The descriptor count opens this gate in reset unless it starts at
        zero. Only a start with a zero count and unequal pointers, about one in
        64, leaves the pointers apart, and the seed is not one of them.
+     - ``fill_master +desc_read_start=5``
    * - ``fill_burst_taken``
      - A stale taken flag only delays the beat count of a short burst until
        the gate next opens.
+     - none
    * - ``fill_skid_closed``
-     - At eight lanes the bench never fills the skid register. The fill
-       master's unit test with stalls fails with the gate closed.
+     - At eight lanes the bench never fills the skid register.
+     - ``fill_master +stalls=30 +seed=7``
    * - ``config_packet_bist_start``
      - The start pulse stays high until the next word, and a second start
        does nothing.
+     - none
    * - ``config_packet_dict_write``
      - The dictionary write repeats its last address and data.
+     - none
    * - ``bist_test_clear``
      - The clear held in reset stays high until a test starts, which only
-       keeps the failure flags at zero. The memory test's unit test now fails
-       on it (idle test ports, 440 compare clock edges).
+       keeps the failure flags at zero.
+     - ``memory_bist`` (idle test ports, 440 compare clock edges)
    * - ``compare_clear``
-     - Every clear comes while the BIST enable already opens the gate.
+     - The compare registers have no reset, and without the term the clear
+       held in reset no longer flushes them. A read left in a compare pipe
+       by the start state is judged at the first test, and the start of
+       seed 1 leaves none.
+     - ``memory_bist +stale_compare``
    * - ``set_valid_reset``, ``state_reset``
      - ENABLE flushes these states before the fetch port opens, and no lookup
        reads them before that.
+     - none
    * - ``plru_reset``
      - Any tree value is a legal victim choice, and a touched entry left from
        the start is cleared at the first lookup.
+     - none
    * - ``state_failed``
      - FAILED and INVALID entries are alike at every output.
+     - none
+
+Two of these runs were added for the start state. ``+desc_read_start=5``
+forces the fill master's descriptor count to zero, its write pointer to 0 and
+its read pointer to 5 during reset, after the reset has reached the unit.
+``+stale_compare`` forces one macro of each group into reset with a read in
+its compare pipe, an expected value of 0 and captured data of all ones. The
+reset undoes both states on the RTL, and each run fails on its case.
+
+The reason first given for ``compare_clear``, that every clear comes with the
+BIST enable, missed the clear held in reset. We ran the six survivors whose
+state after reset comes from the start state (``fill_desc_pointer_reset``,
+``bist_test_clear``, ``compare_clear``, ``set_valid_reset``, ``plru_reset``,
+``state_reset``) with seeds 1 to 9. The config run caught ``compare_clear``
+at seeds 4 and 9, and the other five survived every seed.
+
+With the unit test runs, ``make gate-tests`` on the same RTL took 217 s with
+five cases side by side and ended ``74 passed, 0 failed``. The bench runs
+caught 63 cases, with the same count for each run as above. In an earlier
+run of the same code, ``fill_run_split`` was reported as a time-out of the
+basic run, although its log shows ``BENCH FAIL`` at 12.1 us, because that run
+went on past its failure until the 40 s limit.
 
 Each check of the harness was run once on a bad input with ``make
 gate-tests-bad-inputs``, which runs the harness in
 ``build/gates_bad_inputs``. Each input must fail with its own message, and the
-first six before any simulation. It printed (paths shortened):
+first seven before any simulation. It printed (paths shortened):
 
 .. code-block:: text
 
@@ -995,11 +1036,14 @@ first six before any simulation. It printed (paths shortened):
    PASS  doubled_term: ERROR  doubled_term.cases:1: line_tags_miss: term miss_valid found 2 times in the assign of bank_write
    PASS  split_assign: ERROR  split_assign.cases:1: translation_install: the assign of enable bank_write does not end on its first line
    PASS  no_assign: ERROR  no_assign.cases:1: line_tags_miss: enable bank_write has no assign statement beside its gate
+   PASS  unknown_unit_run: ERROR  unknown_unit_run.survivors:1: caught-by=line_tags+no_such_option is no run of tests/unit/control.mk
    PASS  survivor: line_tags_flush                          SURVIVED every run (flush dropped from bank_gate_enable)
+   PASS  passing_unit_test: line_tags_flush                          SURVIVED every run, but its listed unit test line_tags passes
+   PASS  unit_no_verdict: ERROR  baseline: unit test fill_master +desc_read_start=5 gave no verdict, see unit_no_verdict/baseline/unit_fill_master_desc_read_start_5.log
    PASS  caught_survivor: line_tags_closed                         caught by +test=basic, but listed as a survivor
    PASS  failing_baseline: ERROR  baseline: the unchanged RTL fails +test=basic, +test=workload, +test=random +seed=2, +test=config, +test=translation
    PASS  compile_error: line_tags_copies                         ERROR  run +test=basic gave no verdict, see compile_error/line_tags_copies/basic.log
-   bad inputs: 10 passed, 0 failed
+   bad inputs: 13 passed, 0 failed
 
 Four-state check of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,7 +1075,9 @@ Limits
 ~~~~~~
 
 * One random start state is tried, so a term that matters only from some
-  start states can survive.
+  start states can survive. Such a survivor names a unit test run that forces
+  a state that shows it. The unit test sees the unit alone, in four states,
+  from that one forced state.
 * The bench's runs are the only stimulus of ``make gate-tests``. With the
   unit's assertions left out, a dropped term is caught only by what the bench
   sees at the ports.

@@ -63,12 +63,29 @@ tree no_assign line_tags.sv 's/^\( *\)assign \(bank_write = miss_valid .*\)$/\1a
 expect no_assign "enable bank_write has no assign statement beside its gate" \
   "line_tags_miss rtl/line_tags.sv g_bank[*].u_clock_gate miss_valid" --rtl-root "$build/trees/no_assign"
 
+echo "line_tags_closed caught-by=line_tags+no_such_option kept open by the scan enable" > "$build/unknown_unit_run.survivors"
+expect unknown_unit_run "caught-by=line_tags+no_such_option is no run of tests/unit/control.mk" \
+  "line_tags_closed rtl/line_tags.sv g_bank[*].u_clock_gate closed" --survivors "$build/unknown_unit_run.survivors"
+
 # CASES THAT SIMULATE
 unsimulated=
 # The tag banks load on bank_write alone, so a flush term in their gate's enable can be dropped unseen.
 tree flush_term line_tags.sv 's/^\( *\)\(assign bank_write = miss_valid .*\)$/\1\2\n\1logic bank_gate_enable;\n\1assign bank_gate_enable = bank_write | flush;/; s/^\( *\.enable *\)(bank_write),$/\1(bank_gate_enable),/'
 expect survivor "SURVIVED every run" \
   "line_tags_flush rtl/line_tags.sv g_bank[*].u_clock_gate flush" --rtl-root "$build/trees/flush_term"
+
+# Dropping the added flush term gives back the unchanged tag banks, on which the line tags unit test passes.
+echo "line_tags_flush caught-by=line_tags the banks load on bank_write alone" > "$build/passing_unit_test.survivors"
+expect passing_unit_test "but its listed unit test line_tags passes" \
+  "line_tags_flush rtl/line_tags.sv g_bank[*].u_clock_gate flush" --rtl-root "$build/trees/flush_term" \
+  --survivors "$build/passing_unit_test.survivors"
+
+# The fill master unit test forces the descriptor count by name, so it does not compile once the count is renamed.
+tree renamed_count fill_master.sv 's/\bdesc_count\b/desc_entries/g'
+echo "fill_desc_pointer_reset caught-by=fill_master+desc_read_start=5 pointers left apart" > "$build/unit_no_verdict.survivors"
+expect unit_no_verdict "unit test fill_master +desc_read_start=5 gave no verdict" \
+  "fill_desc_pointer_reset rtl/fill_master.sv u_desc_pointer_gate reset_q" --rtl-root "$build/trees/renamed_count" \
+  --survivors "$build/unit_no_verdict.survivors"
 
 echo "line_tags_closed kept open by the scan enable" > "$build/caught_survivor.survivors"
 expect caught_survivor "but listed as a survivor" \

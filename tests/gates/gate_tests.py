@@ -14,6 +14,8 @@ import time
 IDENTIFIER = r"[A-Za-z_][A-Za-z0-9_$]*"
 CASE_NAME = re.compile(r"[A-Za-z0-9_.-]+$")
 TERM = re.compile(r"(" + IDENTIFIER + r")(\[[^\[\]]+\])?$")
+CAUGHT_BY = re.compile(r"caught-by=(\S*)\s*")
+UNIT_TEST = re.compile(r"([A-Za-z_][A-Za-z0-9_]*)((\+[^+\s]+)*)$")
 
 
 class CaseError(Exception):
@@ -206,22 +208,46 @@ def read_cases(patterns, root, design_files):
     return cases, errors
 
 
-def read_survivors(path, case_names):
+def unit_test_runs(root):
+    """The runs of the control unit tests in the unit test set, as (name, plusargs) pairs."""
+    text = open(os.path.join(root, "tests/unit/control.mk")).read()
+    runs = re.findall(r"\$\(call simulate,(\w+)_tb,\$\(\1_SOURCES\)(?:,,(.*))?\)[ \t]*$", text, re.M)
+    return set((name, " ".join(plusargs.split())) for name, plusargs in runs)
+
+
+def read_survivors(path, case_names, root):
+    """Maps each survivor to its reason and the unit test runs that must fail on it."""
     survivors = {}
     errors = []
     if not path or not os.path.exists(path):
         return survivors, errors
+    known_runs = unit_test_runs(root)
     for number, line in enumerate(open(path), 1):
         words = line.split(None, 1)
         if not words or words[0].startswith("#"):
             continue
-        where = "%s:%d" % (path, number)
-        if len(words) < 2:
+        where = "%s:%d" % (os.path.relpath(os.path.abspath(path), root), number)
+        rest = words[1].strip() if len(words) > 1 else ""
+        unit_tests = []
+        field = CAUGHT_BY.match(rest)
+        while field:
+            test = UNIT_TEST.match(field.group(1))
+            if not test:
+                errors.append("%s: caught-by=%s is not a unit test with optional +plusargs" % (where, field.group(1)))
+            else:
+                run = (test.group(1), " ".join("+" + plusarg for plusarg in test.group(2).split("+")[1:]))
+                if run in known_runs:
+                    unit_tests.append(run)
+                else:
+                    errors.append("%s: caught-by=%s is no run of tests/unit/control.mk" % (where, field.group(1)))
+            rest = rest[field.end():]
+            field = CAUGHT_BY.match(rest)
+        if not rest:
             errors.append("%s: survivor %s has no reason" % (where, words[0]))
         elif words[0] not in case_names:
             errors.append("%s: survivor %s is no case" % (where, words[0]))
         else:
-            survivors[words[0]] = words[1].strip()
+            survivors[words[0]] = {"reason": rest, "unit_tests": unit_tests}
     return survivors, errors
 
 
@@ -252,6 +278,34 @@ def bench_run(root, folder, rtl_files, plusargs, options, seconds):
     return "fail"
 
 
+def unit_name(test):
+    return " ".join(part for part in test if part)
+
+
+def unit_run(root, folder, test, seconds):
+    """Runs a control unit test on the folder's rtl/ and returns pass, fail or hang, like a bench run."""
+    name, plusargs = test
+    log = os.path.join(folder, "unit_" + "_".join(part for part in (name, run_name(plusargs)) if part) + ".log")
+    command = ["make", "--no-print-directory", "-f", os.path.join(root, "tests/unit/control.mk"), "unit_run",
+               "UNIT_TEST=" + name, "UNIT_PLUSARGS=" + plusargs, "CONTROL_RTL=" + os.path.join(folder, "rtl"),
+               "BUILD=" + os.path.join(folder, "unit")]
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, cwd=root, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "hang"
+    # The control unit tests close with a line such as "fill_master_tb: ...: PASS" or "...: FAIL".
+    verdicts = [line.strip() for line in open(log, errors="replace")
+                if line.startswith(name + "_tb:") and line.strip().endswith(("PASS", "FAIL"))]
+    if not verdicts:
+        raise CaseError("unit test %s gave no verdict, see %s" % (unit_name(test), os.path.relpath(log, root)))
+    return "pass" if status == 0 and verdicts[-1].endswith("PASS") else "fail"
+
+
 def copy_design(root, source_root, folder, design_files):
     if os.path.exists(folder):
         shutil.rmtree(folder)
@@ -265,7 +319,8 @@ def copy_design(root, source_root, folder, design_files):
     return [os.path.join(folder, path) for path in design_files]
 
 
-def run_case(arguments, case, design_files, runs):
+def run_case(arguments, case, design_files, runs, unit_tests):
+    """Runs the bench until a run fails, and the unit tests named for a survivor on the same copy."""
     folder = os.path.join(arguments.build, case["name"])
     rtl_files = copy_design(arguments.root, arguments.rtl_root, folder, design_files)
     with open(os.path.join(folder, case["file"]), "w") as changed:
@@ -273,8 +328,8 @@ def run_case(arguments, case, design_files, runs):
     for plusargs in runs:
         result = bench_run(arguments.root, folder, rtl_files, plusargs, arguments.options, arguments.seconds)
         if result != "pass":
-            return result, plusargs
-    return "survived", None
+            return result, plusargs, []
+    return "survived", None, [(test, unit_run(arguments.root, folder, test, arguments.seconds)) for test in unit_tests]
 
 
 def main():
@@ -300,7 +355,8 @@ def main():
 
     # CASES
     cases, errors = read_cases(arguments.cases, arguments.root, design_files)
-    survivors, survivor_errors = read_survivors(arguments.survivors, set(case["name"] for case in cases))
+    survivors, survivor_errors = read_survivors(arguments.survivors, set(case["name"] for case in cases),
+                                                arguments.root)
     errors += survivor_errors
     for case in cases:
         source = os.path.join(arguments.rtl_root, case["file"])
@@ -322,34 +378,52 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
     baseline = os.path.join(arguments.build, "baseline")
     rtl_files = copy_design(arguments.root, arguments.rtl_root, baseline, design_files)
+    unit_tests = sorted(set(test for survivor in survivors.values() for test in survivor["unit_tests"]))
     try:
         with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-            results = list(pool.map(lambda plusargs: bench_run(arguments.root, baseline, rtl_files, plusargs,
-                                                               arguments.options, arguments.seconds), runs))
+            bench_results = pool.map(lambda plusargs: bench_run(arguments.root, baseline, rtl_files, plusargs,
+                                                                arguments.options, arguments.seconds), runs)
+            unit_results = pool.map(lambda test: unit_run(arguments.root, baseline, test, arguments.seconds),
+                                    unit_tests)
+            results = list(bench_results)
+            unit_results = list(unit_results)
     except CaseError as error:
         print("ERROR  baseline: %s" % error)
         return 1
     failed = [plusargs for plusargs, result in zip(runs, results) if result != "pass"]
+    failed += ["unit test " + unit_name(test) for test, result in zip(unit_tests, unit_results) if result != "pass"]
     if failed:
         print("ERROR  baseline: the unchanged RTL fails %s" % ", ".join(failed))
         return 1
-    print("baseline: %d runs pass on the unchanged RTL in %.0f s" % (len(runs), time.time() - start))
+    print("baseline: %d runs and %d unit tests pass on the unchanged RTL in %.0f s"
+          % (len(runs), len(unit_tests), time.time() - start))
 
     # GATE CASES
     passed = 0
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        futures = [(case, pool.submit(run_case, arguments, case, design_files, runs)) for case in cases]
+        futures = [(case, pool.submit(run_case, arguments, case, design_files, runs,
+                                      survivors[case["name"]]["unit_tests"] if case["name"] in survivors else []))
+                   for case in cases]
         for case, future in futures:
             name = case["name"]
             try:
-                result, plusargs = future.result()
+                result, plusargs, unit_results = future.result()
             except CaseError as error:
                 print("%-40s ERROR  %s" % (name, error))
                 failed += 1
                 continue
-            if result == "survived" and name in survivors:
-                print("%-40s SURVIVED, listed: %s" % (name, survivors[name]))
+            passing = [unit_name(test) for test, unit_result in unit_results if unit_result == "pass"]
+            if result == "survived" and passing:
+                print("%-40s SURVIVED every run, but its listed unit test %s passes" % (name, ", ".join(passing)))
+                failed += 1
+            elif result == "survived" and unit_results:
+                print("%-40s caught by unit test %s" % (name, ", ".join(
+                    unit_name(test) + (", time-out" if unit_result == "hang" else "")
+                    for test, unit_result in unit_results)))
+                passed += 1
+            elif result == "survived" and name in survivors:
+                print("%-40s SURVIVED, listed: %s" % (name, survivors[name]["reason"]))
                 passed += 1
             elif result == "survived":
                 print("%-40s SURVIVED every run (%s)" % (name, case["change"]))
