@@ -39,3 +39,10 @@ $(GRID_DIR)/shapes.tsv: $(FLOW_DIR)/6_final.def scripts/grid_shapes.py
 # The check must fail on each of these inputs, and pass on the small grid that they are made from.
 grid-em-bad-inputs:
 	$(PYTHON) tests/grid_em/bad_inputs.py $(GRID_DIR)_bad_inputs
+
+# Picture of the Metal1 use with the west taps alone, where the check fails
+.PHONY: grid-em-map
+grid-em-map: $(GRID_DIR)/shapes.tsv
+	$(PYTHON) scripts/grid_map.py --shapes $< --currents $(GRID_DIR)/west/ir/VDD.current.csv --net VDD --layer Metal1 \
+		--def $(FLOW_DIR)/6_final.def $(foreach master,$(SRAM_MASTERS),--macro-lef $(PDK_LIBS)/sg13g2_sram/lef/$(master).lef) \
+		--output $(GRID_DIR)/west_vdd_metal1.png

@@ -33,7 +33,7 @@ CLOCK_HZ = 160e6
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
 BUCKET = 20000  # dbu
-VIA_REACH = 5.0  # um
+VIA_REACH = 8.0  # um
 
 
 class CheckError(Exception):
@@ -208,21 +208,25 @@ def gap(box, point):
 
 
 def via_of(layout, net, cut, bottom, top):
-    """The via array that a connection stands for. The solver puts a connection's ends on the nearest nodes of
-    the two layers, which can lie just outside the array (up to 2 um on TopMetal1), so the array nearest to both
-    ends within VIA_REACH is taken."""
+    """The via array that a connection stands for, and how far the connection's ends lie from it. The solver puts
+    a connection's lower end on the array's own pad and its upper end on the nearest node of the wire above,
+    which can lie several um away, so the array that holds the lower end is taken if its upper end is within
+    VIA_REACH. Failing that, the array nearest to both ends within VIA_REACH is taken."""
     reach = round(VIA_REACH * layout.dbu)
     candidates = set()
     for point in (bottom, top):
         for dx in (-reach, 0, reach):
             for dy in (-reach, 0, reach):
                 candidates.update(layout.vias.at((net, cut), (point[0] + dx, point[1] + dy)))
-    scored = sorted((gap(layout.via_list[via][2], bottom) + gap(layout.via_list[via][2], top), via)
-                    for via in candidates)
-    if not scored or scored[0][0] > reach:
-        raise CheckError("%s %s connection at (%.3f, %.3f) lies in no via of the layout" % (
-            net, cut, layout.um(bottom[0]), layout.um(bottom[1])))
-    return scored[0][1], layout.um(scored[0][0])
+    boxes = {via: layout.via_list[via][2] for via in candidates}
+    holding = sorted((gap(box, top), via) for via, box in boxes.items() if gap(box, bottom) == 0)
+    if holding and holding[0][0] <= reach:
+        return holding[0][1], layout.um(holding[0][0])
+    nearest = sorted((gap(box, bottom) + gap(box, top), via) for via, box in boxes.items())
+    if nearest and nearest[0][0] <= reach:
+        return nearest[0][1], layout.um(nearest[0][0])
+    raise CheckError("%s %s connection at (%.3f, %.3f) lies in no via of the layout" % (
+        net, cut, layout.um(bottom[0]), layout.um(bottom[1])))
 
 
 # FEEDINGS
