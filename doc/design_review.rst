@@ -345,3 +345,54 @@ was changed.
      - Goal ``power_mw`` at most 52.0 mW in the branch-miss window, about 7 mW
        above the estimate.
      - The sign-off power check in r13 and ``make power-report``
+
+Grid current at the peak window
+-------------------------------
+
+The plan for a current density check of the grid at the stream window, with
+supply figures for the chip, was read against the requirements, the grid of
+release 2.0 and the sign-off command's IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - Per-tap currents of a feeding that holds all taps at one potential are
+       no bound for the chip, whose grid spreads. A tap sized from an even
+       split of about 14 mA gets two TopVia2 cuts, while an edge that carries
+       the whole rail puts about 28.5 mA on each of its taps.
+     - high
+     - Three feedings (all taps, the south taps alone, the west taps alone),
+       and every tap takes the full TopVia2 array that fits in it, more than a
+       whole rail's current.
+     - ``make grid-em`` in run r14, ``doc/integration.rst`` (Supply current)
+   * - M-2
+     - The rail stacks, the stacks at the column's mouths and the SRAM vias
+       carry 14 to over 100 times less than their limits, and widening them is
+       what overflowed the first global route in runs r08 and r09.
+     - medium
+     - A failing segment is fixed at its cause, from Metal5 and TopVia1 up, and
+       no grid change goes on before its first global route is judged against
+       release 1.0's 5 gcell edges.
+     - Trials e1 and e2 of run r14
+   * - M-3
+     - A grid solve of the project's own, matched to the sign-off's drop, would
+       copy and test the sign-off's IR check, and could not show the macro
+       currents placed.
+     - medium
+     - The check reads the command's own current files from analysis
+       configurations at the stream window and re-derives no drop.
+     - ``signoff/cdu_stream_*.toml``, ``scripts/grid_em.py``
+
+The check then failed with the west taps alone, which the plan's budget had
+expected to leave the smallest margin but to pass: the Metal1 rails take about
+a third of the current that crosses the core from the west edge, and reach 3.9
+times their limit in the lane bands. Neither joining the lane macros' straps
+nor wider core straps could close it (run r14), so it stays open and the chip
+must feed the south taps as well.

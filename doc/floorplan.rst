@@ -347,6 +347,21 @@ The sign-off run takes its activity from the workload's branch-miss window (88.9
 and reads 7.42 mV on VDD and 7.64 mV on VSS, 0.64% against the limit of 1.6% (run r09; 0.52% on r08). Both figures rest on the SRAMs' own power
 models.
 
+At the stream window, the block's peak (136.74 mW), we hold every segment of the grid to the process
+specification's current limits at 1.25 times its current (``make grid-em``, run r14). Fed at all 20 taps the
+grid passes with a least margin of 1.37 times, on a Metal1 rail at the south edge. Fed at the south taps alone
+it passes too, since TopMetal1 carries the current north. Fed at the west taps alone it fails: east-west current
+has only the 1 um Metal5 straps and the Metal1 rails, which take about a third of it, so the rails of the lane
+bands and of the elbow carry up to 3.9 times their limit on the way to the line buffer column. Two trials did
+not close it. Joining the lane macros' Metal5 straps across the gaps between the macros (trial e1) lowered the
+west-alone drop from 7.35% to 6.17% and left the rails 3.4 times over, with 6 overflowing gcell edges. Core
+straps of 1.5 and 2.0 um (trial e2) stopped the grid generator, which could not repair the channels between the
+macros. The rails' share falls only as the Metal5 beside them grows: to bring the worst rail under its limit, the
+core straps would need about five times their metal, close to half of the Metal5 tracks in the core, or a thick
+layer running east and west, while the specification puts the block's grid on Metal5 and TopMetal1 and leaves
+TopMetal2 to the chip's straps. The chip must therefore feed the south taps as well
+(``doc/integration.rst``, Supply current).
+
 The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
 rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where
 the wires of the lower banks climb to the line pins. Between the column's foot and the notch that strap has no

@@ -5,7 +5,8 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r13, release 2.0, unless a line names another run.
+views of run r14, release 2.0, unless a line names another run. r14 rebuilt the layout of run r13 byte
+for byte.
 
 Release 2.0
 -----------
@@ -444,14 +445,108 @@ chip grid that served release 1.1 serves release 2.0 with room to spare. The blo
 SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that rests on the
 kit's own macro design.
 
+Supply current
+--------------
+
+The stream window (sequential misses) is the block's peak: 136.74 mW at the typical corner, 113.95 mA per rail,
+three times the branch-miss window. The chip's supply figures and our current density check of the grid
+(``make grid-em``) are taken there, from the sign-off command's own static analysis at the stream window in
+three feedings: all 20 taps, the five south taps of each rail alone and the five west taps alone. The chip's
+grid will not hold every tap at one potential, so the edge-alone feedings bound what its spread can push across
+the block. Currents are those of run r14. The block's drop at the stream window is given for information; the
+specification's drop limit is judged at the branch-miss window above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feeding
+     - Rail
+     - South edge (mA)
+     - West edge (mA)
+     - Largest tap (mA)
+     - Block drop
+   * - all 20 taps
+     - ``VDD``
+     - 91.42
+     - 22.53
+     - 23.00 (south, x = 1,548.84 um)
+     - 1.13% (13.5 mV)
+   * - all 20 taps
+     - ``VSS``
+     - 79.19
+     - 34.74
+     - 23.26 (south, x = 1,498.84 um)
+     - 1.13% (13.6 mV)
+   * - south taps alone
+     - ``VDD``
+     - 113.94
+     - 0
+     - 25.46
+     - 1.17% (14.0 mV)
+   * - south taps alone
+     - ``VSS``
+     - 113.95
+     - 0
+     - 25.34
+     - 1.21% (14.6 mV)
+   * - west taps alone
+     - ``VDD``
+     - 0
+     - 113.95
+     - 42.43 (y = 1,318 um)
+     - 7.35% (88.2 mV)
+   * - west taps alone
+     - ``VSS``
+     - 0
+     - 113.94
+     - 44.85 (y = 1,696 um)
+     - 5.58% (66.9 mV)
+
+Fed at all 20 taps, the south taps carry 8.4, 17.6, 19.6, 23.0 and 22.9 mA of ``VDD`` from west to east and the
+west taps 2.5, 3.2, 3.0, 9.0 and 4.8 mA from south to north. The ``VSS`` taps carry 3.5, 12.9, 16.9, 23.3 and
+22.6 mA, and 5.3, 6.5, 4.0, 5.6 and 13.4 mA. These split the rail only for a chip grid that holds every tap at
+one potential, so they are given for information and no tap may be sized from them.
+
+Each 10 x 10 um tap takes a full array of 5 x 5 TopVia2 cuts (0.9 um cuts at 1.06 um spacing with 0.5 um of
+TopMetal1 and TopMetal2 around them, from the kit's technology LEF). At 10 mA a cut (SG13G2 Process
+Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 142.4 mA at 1.25 times the
+stream window's current, so every tap can carry its rail alone. The chip must land the full array on every tap.
+
+We hold every grid segment, scaled by 1.25, to the specification's direct-current limit at its drawn width, and
+every via array to the limit of a cut times its cut count:
+
+- Fed at all 20 taps the grid passes. The least margin is 1.37 times, on a ``VSS`` Metal1 rail at the south
+  edge (0.321 mA against 0.44 mA); Metal5 straps reach 42%, TopMetal1 19%, the rail stacks 27% and the TopVia1
+  arrays 13% of their limits.
+- Fed at the south taps alone the grid passes with a least margin of 1.22 times, on the same rail.
+- Fed at the west taps alone the grid fails. TopMetal1 runs north and south, so all the current that the east
+  part of the block draws crosses the core on the 1 um Metal5 straps and the Metal1 rails, which take about a
+  third of it. 8,908 ``VDD`` and 6,374 ``VSS`` Metal1 segments exceed their limit, by up to 3.9 times, in the lane
+  bands between the macro rows and north of them, and five ``VDD`` Metal5 straps by up to 1.21 times beside the northernmost west tap.
+
+The block must therefore not be fed from its west edge alone: the chip must land on the south taps as well,
+and its grid must hold them near the potential of the west taps. How far the two edges may part is not measured
+here. Joining the lane macros' Metal5 straps across the gaps between the macros lowered the west-alone drop from
+7.35% to 6.17% but left the rails 3.4 times over their limit, and the flow's grid generator could not place wider
+core straps (run r14, trials e1 and e2). The limits hold for 11 years at 105 C, while the block's slow corner is
+125 C; the kit gives no rule for that case, and the least margin that the all-taps feeding leaves for it is 1.37
+times.
+
+Clock nets carry alternating current, for which the specification gives no limit. We hold each clock net's
+charging current (its extracted capacitance at the typical corner times 1.2 V times 160 MHz) to the direct-current
+limit of its weakest segment, which is a conservative reading. The least margin is 7.6 times, on
+``clknet_0_u_line_aligner__00001_`` (0.273 pF, 0.052 mA through single Via1 cuts of 0.4 mA). 17 leaf buffers of
+the clock tree drive no load and have no wire.
+
 Fill
 ----
 
 The GDS holds the block's own fill on every layer, on datatype 22. The kit's density deck judges 800 um windows
 over the bounding box and counts the notch as empty, so six rules fail on the windows that lie mostly in the
-notch (sign-off r09, Catania-CDU sign-off). These windows must be judged at chip level, with the fetch unit and
-its own fill in the notch. ``make check-fill-windows`` judges every window of the same grid over its part inside
-the outline. On the r09 GDS 18 of the 20 windows have a part inside, and none is out of range:
+notch (sign-off r14 as in every run since r08, Catania-CDU sign-off). These windows must be judged at chip
+level, with the fetch unit and its own fill in the notch. ``make check-fill-windows`` judges every window of the
+same grid over its part inside the outline. On the r14 GDS of release 2.0 18 of the 20 windows have a part
+inside, and none is out of range:
 
 .. list-table::
    :header-rows: 1
@@ -462,33 +557,33 @@ the outline. On the r09 GDS 18 of the 20 windows have a part inside, and none is
      - Limits (%)
      - Windows failed over the whole window
    * - Activ
-     - 36.62
-     - 39.03
+     - 36.49
+     - 39.46
      - 25 to 65
      - 4
    * - Metal1
-     - 42.04
-     - 44.57
+     - 41.95
+     - 44.26
      - 25 to 75
      - 4
    * - Metal2
-     - 32.51
-     - 39.98
+     - 31.45
+     - 39.86
      - 25 to 75
      - 4
    * - Metal3
-     - 31.80
-     - 39.35
+     - 32.22
+     - 38.45
      - 25 to 75
      - 6
    * - Metal4
-     - 31.01
-     - 50.76
+     - 32.01
+     - 49.53
      - 25 to 75
      - 4
    * - Metal5
-     - 33.34
-     - 49.18
+     - 33.41
+     - 48.25
      - 25 to 75
      - 4
 

@@ -16,6 +16,11 @@ open as in every run since r08. Setup +0.246 ns (``func``, slow, translation ent
 branches, mutants 27 of 30 and 15 of 20. ``runs/r13_release_2_0.rst`` has its report lines, the power report of
 that build and the clock figures.
 
+Run r14 (``make signoff`` from a clean checkout of commit ea5cff1, 67 minutes with the grid current check)
+rebuilt r13's layout byte for byte and ended with the same verdict and the same figures. Its grid current check
+at the stream window reads ``GRID EM OPEN``: the grid passes fed at all 20 taps or at the south taps alone, and
+fails fed at the west taps alone (see Grid current density). ``runs/r14_grid_current.rst`` has its record.
+
 Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
 ``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
 density rules on the 800 um windows that lie in the notch:
@@ -268,6 +273,54 @@ The windows that the deck fails are those at (800, 800), (1200, 800), (800, 1090
 need 140% there, so no fill can clear them. On the first fill of run r05 the script's list of deck failures and
 its ratios matched the deck's own report to 0.01%, and it failed that fill, which was short inside the die on
 Metal2 and Metal3. It also fails a copy of the r08 GDS with the Metal2 fill taken out of one window (24.38%).
+
+Grid current density
+--------------------
+
+The sign-off command judges static drop but not current density, so ``make signoff`` ends with our own check of
+the grid at the stream window, the block's peak (``grid_em.mk``). Three analysis configurations run the
+command's power and IR checks with ``--only power,ir`` into ``build/grid_em/all``, ``south`` and ``west``. They
+share the files, macros and modes of ``signoff/cdu.toml`` through ``signoff/cdu.common.toml``, but they do not
+include the locked limits, whose power window is the branch-miss window. ``signoff/cdu_stream.common.toml``
+sets the window to the bench's ``stream_start_ns`` and ``stream_end_ns``, and each feeding lists its tap pins
+under ``[power] sources``: all 20, the five south taps of each rail, or the five west taps. These runs are
+analyses, not sign-offs. The west-alone run ends ``SIGNOFF FAIL`` on the command's default drop bar of 5%, so
+its verdict is not taken, and the check fails instead on a power or ir item that did not run.
+
+``scripts/grid_shapes.py`` reads the final DEF with OpenROAD, as the command's analysis does, and writes every
+supply wire, via array (with its cut count), via enclosure, cell and macro supply pin and tap pin, with the
+clock nets' narrowest segments and their capacitance at the typical corner. ``scripts/grid_em.py`` then reads
+``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of each run:
+
+- Each segment of one layer lies on the drawn shapes along it, at the widest shape over each stretch and the
+  narrowest stretch. Each connection between layers belongs to the nearest via array of its cut layer, and an
+  array's connections add up.
+- Currents are scaled by 1.25 and held to the SG13G2 Process Specification's direct-current limits (Maximum
+  Current Densities), typed into the script: Metal1 0.36 mA up to 0.36 um and 1 mA/um above, Metal2 to Metal5
+  0.6 mA up to 0.3 um and 2 mA/um above, TopMetal1 15 mA/um, TopMetal2 16 mA/um, Via1 to Via4 0.4 mA, TopVia1
+  1.4 mA and TopVia2 10 mA a cut. The technology LEF's cut figures carry no unit and would read 14 uA for a
+  Via1 cut per square micron, so they are not used.
+- The current out of each fed tap is the sum over the connections that leave its box on TopMetal1, and the taps
+  of each rail must add up to the run's power over 1.2 V within 2%. In run r14 they did to 0.02 mA.
+- Each clock net's charging current, its capacitance times 1.2 V times 160 MHz, is held to the direct-current
+  limit of its weakest segment.
+
+A missing or unparsed file, a segment on no shape or on a layer that the table lacks, a connection in no via, a
+source off the taps or a feeding that did not run fails the check. An exceeded limit fails it too, unless
+``signoff/pending`` lists ``grid_current_density``, which then reads ``GRID EM OPEN``. ``make
+grid-em-bad-inputs`` runs it on 19 broken copies of a small grid, in CI.
+
+Run r14 on release 2.0: the all-taps and south-alone feedings pass, with least margins of 1.37 and 1.22 times
+on a ``VSS`` Metal1 rail at the south edge. The west-alone feeding fails on 8,908 ``VDD`` and 6,374 ``VSS``
+Metal1 segments, by up to 3.9 times, and five ``VDD`` Metal5 straps, by up to 1.21 times. It stands in
+``signoff/pending``. ``runs/r14_grid_current.rst`` has the tables, and ``doc/integration.rst`` (Supply current)
+the chip's figures.
+
+.. image:: images/grid_west_vdd_metal1.png
+
+Use of the Metal1 limit on ``VDD`` with the west taps alone (run r14, ``make grid-em-map``): green up to half,
+amber up to the limit, red up to twice and dark red above, with the macros outlined. The current that the east
+part draws crosses the lane bands and the rows north of them.
 
 Power by window, unit and kind
 ------------------------------

@@ -861,6 +861,18 @@ bad input and seen to fail, as listed.
      - The unit tests of the decode datapath, the memory wrappers, the clock
        gate cell and each control unit, every one against its own model.
      - the mutant copies of Mutants, Survivors
+   * - ``scripts/grid_em.py`` (``make grid-em``)
+     - Every segment and via array of ``VDD`` and ``VSS`` in the sign-off
+       command's current files at the stream window, scaled by 1.25, against
+       the process specification's direct-current limits at its drawn width
+       or cut count, for each of three feedings; the tap currents must add up
+       to the run's power; each clock net's charging current against its
+       weakest segment.
+     - ``make grid-em-bad-inputs`` (in CI): 19 broken copies of a small grid,
+       among them a segment and a via array over their limit, a layer missing
+       from the table, a missing or unparsed current file, a segment on no
+       shape, a feeding that did not run, a source off the taps and a clock
+       net over its limit
 
 The scripts take the simulator from the project's simulator make include
 through ``tb/bench.mk``. ``tests/bist_fault`` and ``tests/lanes`` also run in

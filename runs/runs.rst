@@ -166,6 +166,17 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.234
      - r13_release_2_0.rst
+   * - r14
+     - whole ``make signoff`` of release 2.0 from a clean checkout, now with the grid current check at the stream
+       window in three feedings (west alone fails), then the power report and the hand-off; trials e1 and e2 of
+       the grid
+     - +0.246 (sign-off); +0.159 (flow)
+     - 0
+     - +0.071 (sign-off)
+     - 2 (first route); 6 in trial e1
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.234
+     - r14_grid_current.rst
 
 RTL freeze
 ----------

@@ -13,24 +13,27 @@ to 43.56 mW. The function, the ports, the pins, the outline and the bench are th
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** Run r13, `make signoff` from a clean checkout of commit 583aaa1, ends `SIGNOFF OPEN cdu
+**The design is not signed off.** Run r14, `make signoff` from a clean checkout of commit ea5cff1, ends `SIGNOFF OPEN cdu
 (not signed off): 28 passed; open: drc`. Every check passes in both modes at every corner except DRC, which fails
 six density rules on the 800 um fill windows that lie in the notch. The kit's density deck judges those windows
 over their whole area, empty notch included, so they stay listed in `signoff/pending` as a fault of the command
 ("tool:"), and our own check of the same windows over their part inside the outline stands in for them, as in
 releases 1.0 and 1.1. The project's target of no global-route overflow before detailed routing is missed by
 2 gcell edges (listed as well; release 1.0 had 5). The power goal of release 2.0, at most 52.0 mW in the
-branch-miss window, is met at 43.56 mW.
+branch-miss window, is met at 43.56 mW. Our own check of the grid's current density at the peak window passes
+with the block fed at all 20 supply taps or at the south taps alone, and fails with the west taps alone, so the
+chip must feed the south taps as well (listed; `doc/integration.rst`, Supply current).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). r13 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 583aaa1 with an empty build folder, followed by `make power-report`, `make
-handoff` and `make handoff-check` on the same build (the comparison with release 1.0's LEF with the script of
-commit ceba605, `runs/r13_release_2_0.rst`). r11 judged release 1.1 the same way (commit 0aca0d4).
+Figures name the run that made them (records in `runs/`). r14 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit ea5cff1 with an empty build folder, followed by `make power-report`, `make
+handoff` and `make handoff-check` on the same build (`runs/r14_grid_current.rst`). It rebuilt r13's layout
+(commit 583aaa1, `runs/r13_release_2_0.rst`) byte for byte and read every sign-off figure as r13 did, and it adds
+the grid current check. r11 judged release 1.1 the same way (commit 0aca0d4).
 "Bench" is the sign-off command's bench check on the RTL.
 
-| Target | Limit | Release 2.0 (r13) | Release 1.1 (r11) | State |
+| Target | Limit | Release 2.0 (r14) | Release 1.1 (r11) | State |
 |---|---|---|---|---|
 | Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.246 ns | +0.173 ns | met |
 | Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.071 ns (fast corner) | +0.068 ns | met |
@@ -47,6 +50,7 @@ commit ceba605, `runs/r13_release_2_0.rst`). r11 judged release 1.1 the same way
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | passes | met |
 | Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.36% (4.37 mV on VSS, 4.29 mV on VDD) at 43.56 mW | 0.64% at 88.93 mW | met |
 | Antenna violations | 0 | 0 | 0 | met |
+| Grid current density at 1.25 x the stream window's current (a project check beyond the targets, `make grid-em`) | the process specification's DC limits | all 20 taps: least margin 1.37x (a VSS Metal1 rail); south taps alone: 1.22x; west taps alone: Metal1 rails up to 3.9x over their limit (r14) | not checked | open |
 | Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch; `make check-fill-windows` passes (lowest Metal2 31.45%) | the same six rules | open (tool) |
 | Global-route overflow before detailed routing | 0 (release 2.0: at most release 1.0's 5) | 2 gcell edges; the detailed router closes them | 5 (release 1.0's layout) | open |
 | Decap | >= 5% of row area | 6.12% | 5.54% | met |
@@ -94,11 +98,18 @@ What is closed, what is open:
 - Open: 2 gcell edges at or over capacity at the first global route, against a target of 0
   (`runs/r12_gating_trials.rst`).
 - Open: mutant draw 3 misses the all-modules bar by one (25 of 30, bar 26).
+- Open: the grid's current density with the block fed from its west taps alone. Fed at all 20 taps or at the
+  south taps alone it passes; fed from the west edge alone, 8,908 VDD and 6,374 VSS Metal1 segments exceed
+  their limit by up to 3.9 times, because TopMetal1 runs north and south and the current crosses the core on the
+  Metal5 straps and the rails. The chip must feed the south taps too (`doc/integration.rst`, Supply current).
 
 Weaknesses that no check shows: the fill bound ties the fill to ground, so its real effect is bounded and not
 extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
 flow reads; the SRAMs are black boxes to DRC and LVS; the power figures come from the bench's windows, whose
-share of a real program's time is not known here. The design review of release 2.0 (R-1 to R-5) is in
+share of a real program's time is not known here. The current limits that the grid check applies hold for 11 years at 105 C, while
+the slow corner is 125 C; the kit gives no rule for that case, and the least margin found with all taps fed is
+1.37 times. No crosstalk analysis is run, because the timer has none: the 200 ps setup and 50 ps hold
+uncertainty of every clock stand in for it. The design review of release 2.0 (R-1 to R-5) is in
 `doc/design_review.rst`.
 
 ## Release 2.0
@@ -113,8 +124,9 @@ outline, pins, supply taps, macro placement and power grid (Catania-CDU specific
   53,978 for release 1.1's RTL.
 - **Tests of the gates.** `make gate-tests` closes each gate, or drops each enable term that is not the
   functional load, on a copy of the RTL and runs the bench: 74 cases, 63 caught by a bench run, 11 listed with
-  their reasons in `tests/gates/survivors` (two of them, the skid register's gate closed and the memory test's
-  clear term dropped, are caught by unit tests). The four-state reset check finds
+  their reasons in `tests/gates/survivors`. Four of those are caught by a unit test that the harness runs on the
+  same copy and that must fail there: the descriptor pointers' reset term and the skid register's gate in the
+  fill master, and the memory test's two clear terms. The four-state reset check finds
   no unknown enable or gated clock at any of the 179 gates after reset. The bench's twelve runs pass on the RTL
   and on the synthesized and final netlists, with every figure as in release 1.1.
 - **Layout.** Synthesis, floorplan, placement, clock tree, routing, fill and GDS were redone. The flow's repairs
@@ -198,6 +210,13 @@ stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`. B
 `make gate-tests` closes each clock gate, or drops one term of its enable, on a copy of the RTL and runs the
 bench on it; every case must fail a run or be listed in `tests/gates/survivors` with its reason.
 `make gate-tests-bad-inputs` and `make xcheck-gates-bad-input` show those checks failing on bad inputs.
+
+`make grid-em`, which `make signoff` runs after the sign-off command, takes the grid's current at the stream
+window from three analysis runs of the sign-off command (`signoff/cdu_stream_all.toml`, `_south.toml` and
+`_west.toml`, each with `--only power,ir`), and holds every segment of VDD and VSS, scaled by 1.25, and every
+clock net to the process specification's direct-current limits. `make grid-em-bad-inputs`, in CI, shows it
+failing on 19 broken inputs, and `make grid-em-map` draws where the Metal1 limit is passed with the west taps
+alone.
 
 `make power-report`, run after `make signoff`, writes the power of each window by unit, kind and cell group
 under `build/power/2.0` (`POWER_WINDOWS` names the windows, `POWER_START` the flip-flops' start state).
