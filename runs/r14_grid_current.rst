@@ -353,6 +353,9 @@ Failed or not checked
 - The solver's currents are magnitudes without direction, so no current balance at a node could be checked. The
   tap currents' sum against the power is the check of the reading.
 - No alternating-current limit is applied to the clock nets; the direct-current reading stands in.
+- 17 clock leaf buffers drive no load. The clock-tree stage's DEF already has them, after the SRAM clock step
+  moved 21 macros' clock pins up the tree, so they are most likely the leaves that served those macros alone.
+  They are not removed in release 2.0.
 - The limits hold for 11 years at 105 C; the slow corner is 125 C, and the kit gives no rule for it.
 
 CI

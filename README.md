@@ -109,7 +109,9 @@ flow reads; the SRAMs are black boxes to DRC and LVS; the power figures come fro
 share of a real program's time is not known here. The current limits that the grid check applies hold for 11 years at 105 C, while
 the slow corner is 125 C; the kit gives no rule for that case, and the least margin found with all taps fed is
 1.37 times. No crosstalk analysis is run, because the timer has none: the 200 ps setup and 50 ps hold
-uncertainty of every clock stand in for it. The design review of release 2.0 (R-1 to R-5) is in
+uncertainty of every clock stand in for it. The clock tree keeps 17 leaf buffers that drive no load: they are left at the
+clock-tree stage once the SRAM clock step has moved 21 macros' clock pins up the tree, and they still take a
+little clock power (found by the grid check's clock net list, r14). The design review of release 2.0 (R-1 to R-5) is in
 `doc/design_review.rst`.
 
 ## Release 2.0
