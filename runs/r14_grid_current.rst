@@ -57,6 +57,16 @@ The six ``tool:`` density rows were run again and fail on the same notch windows
 The west-alone drop exceeds the command's default bar of 5%. That bar is not the specification's limit and is
 not taken: the run is an analysis, and the drop limit is judged at the branch-miss window.
 
+Power report and hand-off
+-------------------------
+
+On the same build ``make power-report`` (193 s) read 43.628, 136.759, 54.393 and 16.776 mW in the branch-miss,
+stream, hit-loop and quiet windows, r13's figures. ``make handoff`` (79 s) built the views, and ``make
+handoff-check`` (641 s, most of it release 1.0's LEF from a checkout of commit 0bf7ef3) passed: the LEF's header
+and all 541 pins equal release 1.0's in shapes, layers, direction and use, with the antenna figures of 409 pins
+and the obstructions reported and not held, as in r13. ``make grid-em-map`` (21 s) drew
+``doc/images/grid_west_vdd_metal1.png``, equal to the committed file.
+
 Grid current
 ------------
 
