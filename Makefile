@@ -15,7 +15,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
-	equivalence-final check-spares scan-sim ci-flow power-estimate images FORCE
+	equivalence-final check-spares check-clock-tree scan-sim ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
 
@@ -35,7 +35,8 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flo
 	flow/scan_swap.tcl flow/power.tcl
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/report.tcl
-CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/report.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/clock_tree_check.tcl \
+	flow/report.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl flow/critical_nets.tcl scripts/scale_rules.py
 FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
 
@@ -97,6 +98,13 @@ check-route: $(FLOW_DIR)/6_final.def
 
 check-spares: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def
+
+# The clock stage runs this check on its own. The target reads a stored database as it stands (CLOCK_DB), or a
+# netlist (CLOCK_NETLIST, CLOCK_TOP) with its own FLOW_SDC, and rebuilds nothing.
+CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+check-clock-tree:
+	$(if $(CLOCK_NETLIST),CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_TOP=$(CLOCK_TOP),CLOCK_DB=$(CLOCK_DB)) \
+		$(call layout,scripts/check_clock_tree.tcl,$(FLOW_SDC),$(FLOW_DIR))
 
 scan-sim: $(FLOW_DIR)/6_final.def
 	BUILD=$(abspath $(FLOW_DIR))/scan tests/scan/run.sh $(FLOW_DIR)/6_final.v

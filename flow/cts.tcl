@@ -16,6 +16,7 @@ estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
 source flow/sram_clock_taps.tcl
+source flow/clock_tree_check.tcl
 
 # PORT BUDGETS
 # The port delays count from the mean arrival of the clock at the port registers, which exists only now.
@@ -37,6 +38,7 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+source flow/clock_tree_check.tcl
 
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

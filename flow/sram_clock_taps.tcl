@@ -45,9 +45,27 @@ proc parent_net {net} {
     [[$driver getInst] findITerm A] getNet
 }
 
+proc load_count {net} {
+    llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]
+}
+
+# A leaf that clocked only the moved macro is left without loads, and so may be the buffer above it.
+proc remove_unloaded_buffers {net} {
+    while {[load_count $net] == 0 && [llength [$net getBTerms]] == 0} {
+        set parent [parent_net $net]
+        if {$parent eq "NULL"} return
+        set buffer [[net_driver $net] getInst]
+        puts "sram tap: removed [$buffer getName], which drove nothing"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $parent
+    }
+}
+
+# The macros are listed first, because the loop removes buffers from the block.
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+foreach inst $macros {
     set clock_pins {}
     set captures {}
     foreach iterm [$inst getITerms] {
@@ -69,18 +87,21 @@ foreach inst [$block getInsts] {
         set driver [net_driver $net]
         if {$driver eq "NULL"} break
         set error [expr {abs([clock_arrival $driver] - $target)}]
-        set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
         # A tap may not push a tree buffer past the Liberty fanout limit of 8.
-        if {$loads + [llength $clock_pins] > 8} continue
+        if {[load_count $net] + [llength $clock_pins] > 8} continue
         if {$error < $best_error} {
             set best $net
             set best_error $error
         }
     }
     if {$best ne [[lindex $clock_pins 0] getNet]} {
+        set old_nets [lsort -unique [lmap iterm $clock_pins { $iterm getNet }]]
         foreach iterm $clock_pins {
             $iterm disconnect
             $iterm connect $best
+        }
+        foreach net $old_nets {
+            remove_unloaded_buffers $net
         }
         incr moved
     }
