@@ -62,6 +62,20 @@ foreach buffer $scan_port_buffers {
     $buffer setPlacementStatus FIRM
 }
 
+# UNLOADED TIE CELLS
+# Synthesis leaves buffers without loads in the slot locator, 900 of them behind one tie cell. Global placement
+# removes the buffers and keeps the tie cell, so every tie cell that drives nothing is removed here.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tielo sg13g2_tiehi} || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] ||
+        [lsearch [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1] >= 0)} continue
+    puts "removed tie cell [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+}
+
 write_db $build/3_place.odb
 write_def $build/3_place.def
 write_verilog $build/3_place.v
