@@ -15,7 +15,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
-	equivalence-final check-spares check-clock-tree scan-sim ci-flow power-estimate images FORCE
+	equivalence-final check-spares check-clock-tree unloaded-bad-inputs scan-sim ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
 
@@ -96,8 +96,12 @@ check-route: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/5_route_summary.txt
 	$(PYTHON) scripts/check_def_ports.py $(FLOW_DIR)/6_final.def
 
+# The spare cells, and every other instance with outputs, which must drive a pin or a port.
 check-spares: $(FLOW_DIR)/6_final.def
-	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def
+	status=0; \
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def || status=1; \
+	$(PYTHON) scripts/check_unloaded.py --def $(FLOW_DIR)/6_final.def || status=1; \
+	exit $$status
 
 # The clock stage runs this check on its own. The target reads a stored database as it stands (CLOCK_DB), or a
 # netlist (CLOCK_NETLIST, CLOCK_TOP) with its own FLOW_SDC, and rebuilds nothing.
@@ -105,6 +109,10 @@ CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 check-clock-tree:
 	$(if $(CLOCK_NETLIST),CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_TOP=$(CLOCK_TOP),CLOCK_DB=$(CLOCK_DB)) \
 		$(call layout,scripts/check_clock_tree.tcl,$(FLOW_SDC),$(FLOW_DIR))
+
+# Both checks of unloaded cells, each seen failing on small bad inputs
+unloaded-bad-inputs:
+	tests/unloaded/bad_inputs.sh $(FLOW_DIR)_unloaded_bad_inputs
 
 scan-sim: $(FLOW_DIR)/6_final.def
 	BUILD=$(abspath $(FLOW_DIR))/scan tests/scan/run.sh $(FLOW_DIR)/6_final.v

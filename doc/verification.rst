@@ -873,6 +873,20 @@ bad input and seen to fail, as listed.
        from the table, a missing or unparsed current file, a segment on no
        shape, a feeding that did not run, a source off the taps and a clock
        net over its limit
+   * - ``flow/clock_tree_check.tcl`` (clock stage, ``make check-clock-tree``)
+     - Every buffer, inverter and clock gate of the clock network must drive
+       a pin or a port. The clock stage runs it after the SRAM clock taps and
+       before it writes its database.
+     - ``make unloaded-bad-inputs`` (in CI): a leaf buffer, a clock gate and
+       an inverter without loads, and a netlist without a clock; release
+       2.0's clock-stage database (17 buffers)
+   * - ``scripts/check_unloaded.py`` (``make check-spares``, in CI)
+     - Every instance of the final DEF with outputs must drive a pin or a
+       port, apart from the spare cells. Pin directions come from the cell
+       and SRAM LEFs.
+     - ``make unloaded-bad-inputs``: a buffer on an empty net, a buffer with
+       an open output, a tie cell without loads, an unknown cell and an
+       unknown pin; release 2.0's final DEF (the 17 buffers and one tie cell)
 
 The scripts take the simulator from the project's simulator make include
 through ``tb/bench.mk``. ``tests/bist_fault`` and ``tests/lanes`` also run in

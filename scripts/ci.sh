@@ -34,6 +34,7 @@ step signoff-function signoff run signoff/cdu.toml --only lock,design,bench,muta
 step xcheck tests/xcheck/run.sh
 step gate-tests make gate-tests
 step grid-em-bad-inputs make grid-em-bad-inputs
+step unloaded-bad-inputs make unloaded-bad-inputs
 
 # LAYOUT
 step flow make ci-flow
