@@ -507,4 +507,6 @@ Open items
   they take 2.28% of the cell area, a little over the 2% that the region budget allows, and every region still
   stays at 60% or less (run r06).
 * The SRAM clock taps move each macro's clock pins onto a tree net higher up, which adds loads to some clock
-  buffers. A tap now skips every net that it would push past the fanout limit of 8 (run r07).
+  buffers. A tap now skips every net that it would push past the fanout limit of 8 (run r07). A leaf that
+  clocked only the moved macros is removed, with any buffer above it that this leaves without loads, and the
+  clock stage fails on any clock cell that drives nothing (trials c0 to c3).

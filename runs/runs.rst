@@ -177,6 +177,16 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.234
      - r14_grid_current.rst
+   * - c0 to c3
+     - clock tree without unloaded cells, release 2.0's build through the final stage: the fix (c1), removal
+       after all taps (c2), the tie cell alone (c3), release 2.0 again at four threads (c0)
+     - +0.216 (flow, c1); +0.140 to +0.224
+     - 0
+     - +0.077 (flow, c1); +0.059 to +0.077
+     - 4 (first route, c1); 2 to 6
+     - 0 (router)
+     - 1.313 (c1); 1.234 to 1.313
+     - clock_leaves.rst
 
 RTL freeze
 ----------
