@@ -59,8 +59,8 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 	grep "^fill timing" $(dir $@)run.log
 
 # SIGN-OFF
-# The whole run reads the routed DEF and the filled GDS, and takes about 45 minutes. The grid's current density
-# at the stream window follows it, from three analysis runs side by side (about 10 minutes).
+# The whole run reads the routed DEF and the filled GDS, and takes about 45 minutes. The 59 analysis runs of the
+# grid checks need only the layout, so they run beside it, GRID_JOBS at a time, and the checks follow.
 
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
@@ -68,5 +68,9 @@ signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	tests/bist_fault/run.sh
 	tests/lanes/run.sh
 	$(MAKE) --no-print-directory gate-tests
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j3 grid-em
+	@mkdir -p $(GRID_DIR)
+	$(MAKE) --no-print-directory -j$(GRID_JOBS) grid-runs > $(GRID_DIR)/runs.log 2>&1 & runs=$$!; \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+		wait $$runs || { echo "FAIL  grid analysis runs, see $(GRID_DIR)/runs.log"; tail -20 $(GRID_DIR)/runs.log; status=1; }; \
+		exit $$status
+	$(MAKE) --no-print-directory grid-em

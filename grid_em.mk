@@ -1,27 +1,61 @@
 GRID_DIR ?= build/grid_em
-GRID_FEEDINGS ?= all south west
 GRID_SCALE ?= 1.25
 GRID_SPEF ?= build/signoff/cdu/parasitics/typ_1p20V_25C.spef
+GRID_SIGNOFF_RUN ?= build/signoff/cdu
+GRID_JOBS ?= 8
 
-.PHONY: grid-em grid-em-bad-inputs
+# ANALYSIS RUNS
+# Each run is the sign-off command at the stream window with its own tap pins as the only sources: every tap
+# alone (t01 to t10), every pair of taps (p0102 to p0910), all taps, the south and the west taps, and the west
+# taps at the branch-miss window. A run ends FAIL where the drop passes the command's default bar of 5%, so its
+# verdict is not taken: the checks read its report and files, and fail on a power or ir item that did not run.
+GRID_TAPS = 01 02 03 04 05 06 07 08 09 10
+GRID_TAP_RUNS = $(foreach tap,$(GRID_TAPS),t$(tap)) \
+	$(foreach first,$(GRID_TAPS),$(foreach second,$(GRID_TAPS),$(if $(filter-out 0,$(shell expr $(second) \> $(first))),p$(first)$(second))))
+GRID_EDGE_RUNS = all south west
+GRID_RUNS = $(GRID_TAP_RUNS) $(GRID_EDGE_RUNS) branch_west
+GRID_INPUTS = signoff/cdu_stream.common.toml signoff/cdu_branch.common.toml signoff/cdu.common.toml \
+	$(FLOW_DIR)/6_final.def
 
-# CURRENT DENSITY AT THE STREAM WINDOW
-# Each feeding is an analysis run of the sign-off command at the stream window, with its own tap pins as the
-# only sources. It ends FAIL where the drop passes the command's default bar, so its verdict is not taken: the
-# check reads its report and current files and fails on a power or ir item that did not run.
-grid_runs = $(foreach feeding,$(GRID_FEEDINGS),$(GRID_DIR)/$(feeding)/report.json)
+.PHONY: grid-runs grid-em grid-em-bad-inputs grid-em-map
 
-grid-em: $(GRID_DIR)/shapes.tsv $(grid_runs)
+grid-runs: $(foreach run,$(GRID_RUNS),$(GRID_DIR)/runs/$(run)/report.json)
+
+$(GRID_DIR)/configs/stamp: signoff/cdu_stream_all.toml scripts/grid_taps.py
+	$(PYTHON) scripts/grid_taps.py --all-taps $< --output $(dir $@)
+	touch $@
+
+define grid_run
+	@mkdir -p $(GRID_DIR)/runs
+	signoff run $(1) --only power,ir --out $(GRID_DIR)/runs/$* > $(GRID_DIR)/runs/$*.log 2>&1; \
+		status=$$?; tail -3 $(GRID_DIR)/runs/$*.log; [ $$status -le 1 ] || exit 1
+endef
+
+$(foreach run,$(GRID_TAP_RUNS),$(GRID_DIR)/runs/$(run)/report.json): $(GRID_DIR)/runs/%/report.json: \
+		$(GRID_DIR)/configs/stamp $(GRID_INPUTS)
+	$(call grid_run,$(GRID_DIR)/configs/$*.toml)
+
+$(foreach run,$(GRID_EDGE_RUNS),$(GRID_DIR)/runs/$(run)/report.json): $(GRID_DIR)/runs/%/report.json: \
+		signoff/cdu_stream_%.toml $(GRID_INPUTS)
+	$(call grid_run,$<)
+
+$(GRID_DIR)/runs/branch_west/report.json: signoff/cdu_branch_west.toml $(GRID_INPUTS)
+	$(call grid_run,$<)
+
+# CHECKS
+# The all-taps feeding is judged segment by segment and fails on any limit exceeded; the edges alone are shown for
+# information. The contract's set of tap currents is judged from the single-tap and tap-pair runs, and only its
+# miss may be listed in signoff/pending.
+grid-em: $(GRID_DIR)/shapes.tsv grid-runs
+	@[ -s $(GRID_SIGNOFF_RUN)/report.json ] || { echo "FAIL  grid contract: no sign-off run in $(GRID_SIGNOFF_RUN)"; exit 1; }
 	$(PYTHON) scripts/grid_em.py --shapes $< --clock-nets $<.clock_nets --clock-caps $<.clock_caps \
-		--scale $(GRID_SCALE) --summary $(GRID_DIR)/summary.json --pending signoff/pending \
-		$(foreach feeding,$(GRID_FEEDINGS),--feeding $(feeding):signoff/cdu_stream_$(feeding).toml:$(GRID_DIR)/$(feeding)) \
-		> $(GRID_DIR)/report.txt; status=$$?; cat $(GRID_DIR)/report.txt; exit $$status
-
-$(GRID_DIR)/%/report.json: signoff/cdu_stream_%.toml signoff/cdu_stream.common.toml signoff/cdu.common.toml \
-		$(FLOW_DIR)/6_final.def
-	@mkdir -p $(GRID_DIR)
-	signoff run $< --only power,ir --out $(GRID_DIR)/$* > $(GRID_DIR)/$*.log 2>&1; \
-		status=$$?; tail -6 $(GRID_DIR)/$*.log; [ $$status -le 1 ] || exit 1
+		--scale $(GRID_SCALE) --summary $(GRID_DIR)/summary.json \
+		$(foreach feeding,$(GRID_EDGE_RUNS),--feeding $(feeding):signoff/cdu_stream_$(feeding).toml:$(GRID_DIR)/runs/$(feeding)) \
+		--inform south --inform west > $(GRID_DIR)/report.txt; em=$$?; \
+	$(PYTHON) scripts/grid_contract.py --shapes $< --runs $(GRID_DIR)/runs --all-taps signoff/cdu_stream_all.toml \
+		--signoff-run $(GRID_SIGNOFF_RUN) --scale $(GRID_SCALE) --pending signoff/pending \
+		--summary $(GRID_DIR)/contract.json --model $(GRID_DIR)/model.json > $(GRID_DIR)/contract.txt; contract=$$?; \
+	cat $(GRID_DIR)/report.txt $(GRID_DIR)/contract.txt; [ $$em -eq 0 ] && [ $$contract -eq 0 ]
 
 $(GRID_DIR)/shapes.tsv: $(FLOW_DIR)/6_final.def scripts/grid_shapes.py
 	@[ -s $(GRID_SPEF) ] || { echo "FAIL  grid shapes: $(GRID_SPEF) is missing, run the sign-off first"; exit 1; }
@@ -36,13 +70,14 @@ $(GRID_DIR)/shapes.tsv: $(FLOW_DIR)/6_final.def scripts/grid_shapes.py
 		{ rm -f $@; tail -5 $(GRID_DIR)/shapes.log; exit 1; }
 	tail -1 $(GRID_DIR)/shapes.log
 
-# The check must fail on each of these inputs, and pass on the small grid that they are made from.
+# Both checks must fail on each of these inputs, and pass on the small grids that they are made from.
 grid-em-bad-inputs:
 	$(PYTHON) tests/grid_em/bad_inputs.py $(GRID_DIR)_bad_inputs
+	$(PYTHON) tests/grid_em/contract_inputs.py $(GRID_DIR)_contract_inputs
 
-# Picture of the Metal1 use with the west taps alone, where the check fails
-.PHONY: grid-em-map
+# Picture of the Metal1 use with the west taps alone
 grid-em-map: $(GRID_DIR)/shapes.tsv
-	$(PYTHON) scripts/grid_map.py --shapes $< --currents $(GRID_DIR)/west/ir/VDD.current.csv --net VDD --layer Metal1 \
-		--def $(FLOW_DIR)/6_final.def $(foreach master,$(SRAM_MASTERS),--macro-lef $(PDK_LIBS)/sg13g2_sram/lef/$(master).lef) \
+	$(PYTHON) scripts/grid_map.py --shapes $< --currents $(GRID_DIR)/runs/west/ir/VDD.current.csv --net VDD \
+		--layer Metal1 --def $(FLOW_DIR)/6_final.def \
+		$(foreach master,$(SRAM_MASTERS),--macro-lef $(PDK_LIBS)/sg13g2_sram/lef/$(master).lef) \
 		--output $(GRID_DIR)/west_vdd_metal1.png

@@ -10,7 +10,8 @@ HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cdu_$(corner).spef)
 
 HANDOFF_VIEWS = cdu.gds cdu.lef cdu.v cdu_power.v cdu_func.sdc cdu_shift.sdc cdu_scan.def \
-	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib cdu_$(corner).spef) scan_shift.log bist.log bist_fault.log
+	$(foreach corner,$(HANDOFF_CORNERS),cdu_$(corner).lib cdu_$(corner).spef) scan_shift.log bist.log bist_fault.log \
+	cdu_grid.sp
 
 .PHONY: handoff
 
@@ -207,3 +208,15 @@ check-handoff-release-lef: $(HANDOFF_DIR)/cdu.lef
 		> $(HANDOFF_WORK)/release_1.0_lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/release_1.0_lef.log; exit 1; }
 	$(PYTHON) scripts/compare_lef.py --pins-only $(RELEASE_1_0_SOURCE)/build/handoff/cdu.lef $(HANDOFF_DIR)/cdu.lef \
 		> $(HANDOFF_REPORTS)/release_lef.rpt; status=$$?; cat $(HANDOFF_REPORTS)/release_lef.rpt; exit $$status
+
+# TAP MODEL
+# The ten-port model of each rail's grid comes from the grid contract check, and must give back the tap currents
+# and voltages of the runs that did not build it.
+$(GRID_DIR)/model.json:
+	@[ -s $@ ] || { echo "FAIL  $@ is missing: run make grid-em (make signoff runs it)"; exit 1; }
+
+$(HANDOFF_DIR)/cdu_grid.sp: $(GRID_DIR)/model.json scripts/grid_model.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/grid_model.py write --model $< --spice $@
+	$(PYTHON) scripts/grid_model.py readback --model $< --spice $@ > $(HANDOFF_WORK)/grid_model.log; \
+		status=$$?; cat $(HANDOFF_WORK)/grid_model.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }

@@ -27,7 +27,6 @@ WIRE_LIMITS = {
 }
 VIA_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
 
-PENDING_KEY = "grid_current_density"
 SUPPLY_VOLTS = 1.2
 CLOCK_HZ = 160e6
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
@@ -427,10 +426,12 @@ def main():
     parser.add_argument("--clock-nets", required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--summary")
-    parser.add_argument("--pending", help="a row grid_current_density here turns limits exceeded into OPEN")
+    parser.add_argument("--inform", action="append", default=[], metavar="NAME",
+                        help="a feeding reported for information, whose exceeded limits are not judged")
     args = parser.parse_args()
 
     failures = []
+    notes = []
     errors = []
     summary = {"scale": args.scale, "feedings": {}}
     out = []
@@ -462,7 +463,7 @@ def main():
                         layer_name, origin.split()[0], "(%.2f, %.2f)" % place, load, size_text, limit, use * 100,
                         (1 / use) if use else math.inf, over[layer]))
                     if use > 1:
-                        failures.append("%s %s %s at (%.2f, %.2f): %.4f mA over %.3f mA, %d over their limit" % (
+                        (notes if name in args.inform else failures).append("%s %s %s at (%.2f, %.2f): %.4f mA over %.3f mA, %d over their limit" % (
                             name, net, layer, place[0], place[1], load, limit, over[layer]))
                 total = sum(tap_current.values()) * 1e3
                 expected = power_mw / SUPPLY_VOLTS
@@ -510,27 +511,19 @@ def main():
     print("\n".join(out))
     summary["failures"] = failures
     summary["errors"] = errors
+    summary["information"] = notes
     if args.summary:
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
-    listed = args.pending and any(line.split()[:1] == [PENDING_KEY] for line in Path(args.pending).read_text()
-                                  .splitlines())
     for error in errors:
         print("FAIL  " + error)
     if errors:
         print("GRID EM FAIL")
         return 1
-    if failures and listed:
-        for failure in failures:
-            print("OPEN  " + failure)
-        print("GRID EM OPEN: limits exceeded, listed as %s in %s" % (PENDING_KEY, args.pending))
-        return 0
+    for note in notes:
+        print("INFO  " + note)
     for failure in failures:
         print("FAIL  " + failure)
     if failures:
-        print("GRID EM FAIL")
-        return 1
-    if listed:
-        print("FAIL  %s is listed in %s, but nothing fails" % (PENDING_KEY, args.pending))
         print("GRID EM FAIL")
         return 1
     print("GRID EM PASS")

@@ -82,10 +82,8 @@ def write_grid(folder):
         {"name": "drop/VSS", "status": "pass", "text": "0.100 % (at most 5), 1.2 mV at cell_1 (50.0, 120.0)"},
     ]}}, "figures": {"power_mw": 0.12}}
     (run / "report.json").write_text(json.dumps(report))
-    (folder / "pending").write_text("global_route_overflow  another item\n")
 
 
-LISTED = "grid_current_density  the small grid's rail\n"
 
 
 def edit(path, old, new):
@@ -98,8 +96,7 @@ def edit(path, old, new):
 def run_check(folder):
     command = [sys.executable, str(CHECK), "--shapes", str(folder / "shapes.tsv"),
                "--clock-nets", str(folder / "clock_nets"), "--clock-caps", str(folder / "clock_caps"),
-               "--feeding", "all:%s:%s" % (folder / "feeding.toml", folder / "run"),
-               "--pending", str(folder / "pending")]
+               "--feeding", "all:%s:%s" % (folder / "feeding.toml", folder / "run")]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -148,9 +145,6 @@ CASES = [
      "clock net clk: 0.5781 mA over 0.400 mA"),
     ("clock_report_missing", lambda f: (f / "clock_caps").write_text(""), "0 net reports for 1 clock nets"),
     ("unparsed_shape_line", lambda f: edit(f / "shapes.tsv", "dbu\t1000", "dbu\tthousand"), "unparsed line"),
-    ("listed_but_passing", lambda f: (f / "pending").write_text(LISTED), "is listed in"),
-    ("listed_but_broken", lambda f: ((f / "pending").write_text(LISTED), (f / "run/report.json").unlink()),
-     "the feeding did not run"),
 ]
 
 
@@ -164,15 +158,6 @@ def main():
         wrong += 1
     else:
         print("PASS  good_grid: passes")
-    write_grid(folder)
-    CASES[0][1](folder)
-    (folder / "pending").write_text(LISTED)
-    status, output = run_check(folder)
-    if status != 0 or "GRID EM OPEN" not in output or "OPEN  all VDD Metal1" not in output:
-        print("FAIL  listed_over_limit: a listed limit exceeded must give OPEN\n" + output)
-        wrong += 1
-    else:
-        print("PASS  listed_over_limit: open, as listed")
     for name, change, expected in CASES:
         write_grid(folder)
         change(folder)
@@ -182,7 +167,7 @@ def main():
         else:
             print("FAIL  %s: expected a failure with '%s', got exit %d:\n%s" % (name, expected, status, output))
             wrong += 1
-    print("%d bad inputs, the small grid and a listed miss, %d wrong" % (len(CASES), wrong))
+    print("%d bad inputs and the small grid, %d wrong" % (len(CASES), wrong))
     return 1 if wrong else 0
 
 
