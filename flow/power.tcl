@@ -9,12 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 carries the current in from the taps, and Metal5 spreads it east and west. Every rail joins TopMetal1
-# through a via stack. Each Metal5 strap is centred on a rail of its own net (VDD rails lie at odd multiples of
-# the 3.78 um row height, VSS rails at even ones) and is narrow enough to clear the stacks on the rails beside
-# it; a strap that runs next to a rail of the other net would block every stack along that rail.
+# through a via stack. VDD rails lie at even multiples of the 3.78 um row height and VSS rails at odd ones. The
+# offset places a strap's centre above the core's foot, so each 1 um strap lies in the gap between a rail of the
+# other net 1.39 um below and one of its own 2.39 um above. A Metal5 strap must stay within such a gap: one that
+# reaches the Metal5 pads of the rail stacks, of either net, leaves those rails unconnected and stops the grid
+# generator at its channel repair. Widening the straps downward from the same centres did that at 1.5 and 2 um.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 22.68 -spacing 10.34 -offset 8.95
+# A second strap of each net fills the gap above the first one's own rail (centres 17.01 um and 28.35 um above
+# the die's foot), and is trimmed below to the rows where the rails crowd.
+add_pdn_stripe -grid core -layer Metal5 -width $band_strap_width -pitch 22.68 \
+    -spacing [expr {11.34 - $band_strap_width}] -offset 13.23
 # The TopMetal1 straps start 45 um in, which puts a VDD strap over the west end of the line banks. At 15 um it
 # stood at the west mouths of the bank channels, where its via stacks took the vertical tracks that the channel
 # wires turn into (global route overflow 387 there, 136 after the shift).
@@ -34,6 +40,112 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# BAND STRAPS
+# With the west taps alone, east-west current has only the Metal5 straps and the rails, and where the macros cut
+# the core straps the rails took about a third of it. The second straps stay in the lane bands, in the elbow up to
+# the line buffer column and in the rows beside each tap, and are taken off everywhere else, with their top vias,
+# because Metal5 is also the top signal layer and carries the line to the notch.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set band_east [expr {$bank_x - $mouth_clearance - 2.0}]
+set band_regions {}
+foreach {low_y high_y} $strip_rows {
+    lappend band_regions [list 0 [expr {$low_y + $dictionary_height}] $band_east $high_y]
+}
+set elbow_bottom [expr {[lindex $strip_rows end] + $dictionary_height}]
+lappend band_regions [list 0 $elbow_bottom $band_east [expr {$notch_y + $tap_row_reach}]]
+foreach tap {1 2 3 4 5} {
+    set y [expr {($tap - 0.5) * $box_height / 5}]
+    lappend band_regions [list 0 [expr {$y - $tap_row_reach}] $tap_row_length [expr {$y + $tap_row_reach}]]
+    set x [expr {($tap - 0.5) * $box_width / 5}]
+    lappend band_regions [list [expr {$x - $tap_row_length / 2}] 0 [expr {$x + $tap_row_length / 2}] $tap_row_reach]
+}
+set band_regions [lmap region $band_regions { lmap value $region { expr {round($value * $units)} } }]
+
+# Parts of the span x1 to x2 at height y that lie in the regions, merged where they overlap
+proc band_pieces {regions x1 x2 y} {
+    set pieces {}
+    foreach region $regions {
+        lassign $region left bottom right top
+        if {$y < $bottom || $y > $top} continue
+        set left [expr {max($left, $x1)}]
+        set right [expr {min($right, $x2)}]
+        if {$left < $right} { lappend pieces [list $left $right] }
+    }
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+        if {[llength $merged] && [lindex $piece 0] <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], [lindex $piece 1])}]
+        } else {
+            lappend merged $piece
+        }
+    }
+    return $merged
+}
+
+# Top vias outside the regions go first. Each piece of strap is then cut back to its outermost vias, since metal
+# beyond them carries no current, and a piece with fewer than two vias is dropped.
+set band_width [expr {round($band_strap_width * $units)}]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set straps_kept 0
+set vias_kept 0
+set vias_dropped 0
+foreach name {VDD VSS} {
+    set swire_vias {}
+    set swire_straps {}
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $metal5 && [$box getDY] == $band_width && [$box getDX] > [$box getDY]} {
+                    lappend swire_straps [list $swire $box $y]
+                }
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal5"} continue
+            set pads [lmap shape [$via getBoxes] {
+                if {[$shape getTechLayer] ne $metal5} continue
+                $shape getDY
+            }]
+            if {$band_width ni $pads} continue
+            if {[list [$box xMin] [$box xMax]] in [band_pieces $band_regions [$box xMin] [$box xMax] $y]} {
+                dict lappend swire_vias $y [list [$box xMin] [$box xMax] $box]
+            } else {
+                odb::dbSBox_destroy $box
+                incr vias_dropped
+            }
+        }
+    }
+    foreach strap $swire_straps {
+        lassign $strap swire box y
+        set bottom [$box yMin]
+        set top [$box yMax]
+        set pieces [band_pieces $band_regions [$box xMin] [$box xMax] $y]
+        set vias [expr {[dict exists $swire_vias $y] ? [dict get $swire_vias $y] : {}}]
+        odb::dbSBox_destroy $box
+        foreach piece $pieces {
+            lassign $piece left right
+            set inside [lmap via $vias {
+                if {[lindex $via 0] < $left || [lindex $via 1] > $right} continue
+                set via
+            }]
+            if {[llength $inside] < 2} {
+                foreach via $inside {
+                    odb::dbSBox_destroy [lindex $via 2]
+                    incr vias_dropped
+                }
+                continue
+            }
+            incr vias_kept [llength $inside]
+            set left [tcl::mathfunc::min {*}[lmap via $inside { lindex $via 0 }]]
+            set right [tcl::mathfunc::max {*}[lmap via $inside { lindex $via 1 }]]
+            odb::dbSBox_create $swire $metal5 $left $bottom $right $top STRIPE
+            incr straps_kept
+        }
+    }
+}
+puts "band straps: $straps_kept pieces of Metal5 with $vias_kept top via arrays, $vias_dropped arrays taken off"
 
 # CHANNEL MOUTHS
 # A TopMetal1 strap over the west end of the line buffer column takes, with the stacks on every rail beneath it,

@@ -22,6 +22,9 @@ set macro_gap 1.8                      ;# least space between two macros, the we
 set lane_band_height 120.0
 set fill_rows_height 250.0
 set edge_passage 60.0
+set band_strap_width 2.2               ;# second Metal5 straps, at most 2.7 um between two rails
+set tap_row_reach 60.0                  ;# rows beside a tap that keep the second straps, each way
+set tap_row_length 400.0                ;# length of those rows from the west edge, or centred on a south tap
 set mouth_clearance 12.0                ;# straps this close to the line buffer column lose their rail stacks
 set mouth_blockage_west 10.0           ;# soft blockages over the channel mouths, from the column's west edge
 set mouth_blockage_east 30.0
