@@ -43,11 +43,13 @@ pdngen -dont_add_pins
 
 # BAND STRAPS
 # With the west taps alone, east-west current has only the Metal5 straps and the rails, and where the macros cut
-# the core straps the rails took about a third of it. The second straps stay in the lane bands, in the elbow up to
-# the line buffer column and in the rows beside each tap, and are taken off everywhere else, with their top vias,
-# because Metal5 is also the top signal layer and carries the line to the notch.
+# the core straps the rails took about a third of it. The second straps stay in the lane bands and the elbow as
+# far as the first straps of the street, and in the rows beside each west tap, and are taken off everywhere else
+# with their top vias. Metal5 is also the top signal layer and carries the line to the notch. Second straps
+# across the street and in the fill rows beside the south taps put 5 gcell edges over at the column's west edge
+# and cost 0.35 ns between the fill master and the line aligner.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
-set band_east [expr {$bank_x - $mouth_clearance - 2.0}]
+set band_east [expr {[lindex $region_street 0] + $band_street_reach}]
 set band_regions {}
 foreach {low_y high_y} $strip_rows {
     lappend band_regions [list 0 [expr {$low_y + $dictionary_height}] $band_east $high_y]
@@ -57,8 +59,6 @@ lappend band_regions [list 0 $elbow_bottom $band_east [expr {$notch_y + $tap_row
 foreach tap {1 2 3 4 5} {
     set y [expr {($tap - 0.5) * $box_height / 5}]
     lappend band_regions [list 0 [expr {$y - $tap_row_reach}] $tap_row_length [expr {$y + $tap_row_reach}]]
-    set x [expr {($tap - 0.5) * $box_width / 5}]
-    lappend band_regions [list [expr {$x - $tap_row_length / 2}] 0 [expr {$x + $tap_row_length / 2}] $tap_row_reach]
 }
 set band_regions [lmap region $band_regions { lmap value $region { expr {round($value * $units)} } }]
 

@@ -24,7 +24,8 @@ set fill_rows_height 250.0
 set edge_passage 60.0
 set band_strap_width 2.2               ;# second Metal5 straps, at most 2.7 um between two rails
 set tap_row_reach 60.0                  ;# rows beside a tap that keep the second straps, each way
-set tap_row_length 400.0                ;# length of those rows from the west edge, or centred on a south tap
+set tap_row_length 400.0                ;# length of those rows from the west edge
+set band_street_reach 100.0             ;# second straps reach this far into the street, to its first straps
 set mouth_clearance 12.0                ;# straps this close to the line buffer column lose their rail stacks
 set mouth_blockage_west 10.0           ;# soft blockages over the channel mouths, from the column's west edge
 set mouth_blockage_east 30.0
