@@ -25,10 +25,14 @@ $(GRID_DIR)/configs/stamp: signoff/cdu_stream_all.toml scripts/grid_taps.py
 	$(PYTHON) scripts/grid_taps.py --all-taps $< --output $(dir $@)
 	touch $@
 
+# A run's copy of the layout, its activity and its parasitics take about 450 MB, and only its report and ir
+# files are read, so the rest goes once the run has ended.
 define grid_run
 	@mkdir -p $(GRID_DIR)/runs
 	signoff run $(1) --only power,ir --out $(GRID_DIR)/runs/$* > $(GRID_DIR)/runs/$*.log 2>&1; \
-		status=$$?; tail -3 $(GRID_DIR)/runs/$*.log; [ $$status -le 1 ] || exit 1
+		status=$$?; tail -3 $(GRID_DIR)/runs/$*.log; \
+		rm -rf $(addprefix $(GRID_DIR)/runs/$*/,layout activity parasitics placement gatesim design liberty grid); \
+		[ $$status -le 1 ] || exit 1
 endef
 
 $(foreach run,$(GRID_TAP_RUNS),$(GRID_DIR)/runs/$(run)/report.json): $(GRID_DIR)/runs/%/report.json: \

@@ -396,3 +396,59 @@ a third of the current that crosses the core from the west edge, and reach 3.9
 times their limit in the lane bands. Neither joining the lane macros' straps
 nor wider core straps could close it (run r14), so it stays open and the chip
 must feed the south taps as well.
+
+Supply contract, tap model and clock leaves
+-------------------------------------------
+
+The plan for release 2.1 (a contract on the tap currents, a tap model for the chip, a grid that meets the
+contract, a clock tree without unloaded cells) was read in its first form, which allowed a west share of up to
+one half and judged the grid on the line between the south-alone and west-alone solutions, against the
+requirements, run r14's record, the grid and clock scripts, the grid check and the sign-off command's
+description of its IR analysis. Currents are at 1.25 times the stream window's, in mA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The line between the edge-alone solutions fixes each edge's division among its taps, and the all-taps
+       run lies off it. Half the rail at the west with 22.8 at the y = 1,701 tap meets an edge-share rule,
+       while the Metal5 straps beside that tap carry about 2.53 against 2.0 and a check on the line passes.
+     - high
+     - The contract bounds each tap at 30% of its rail as well as the west edge at one half, and every
+       segment is judged at every corner of that set, from ten single-tap solutions of the command.
+     - The single-tap and tap-pair runs and ``scripts/grid_contract.py`` in run r15
+   * - G-2
+     - The hand-off views hold no grid, so a chip IR run with fixed sinks on the tap pins reads the
+       one-potential split whatever its straps do.
+     - high
+     - A ten-port model of each rail and window (``cdu_grid.sp``: tap-to-tap resistors and the one-potential
+       tap currents), read back against the command's runs.
+     - ``make handoff`` in run r15, and a perturbed model among the bad inputs
+   * - G-3
+     - A bad input whose two edges pass while the even split fails cannot exist, since the split is bounded by
+       the larger of the two.
+     - medium
+     - Bad inputs built on the set of tap currents: a grid whose all-taps feeding passes while a corner fails,
+       and one where an edge alone fails while the set holds, which must pass.
+     - ``make grid-em-bad-inputs`` in CI
+   * - G-4
+     - A listed ``grid_current_density`` row turned every failure of every feeding into OPEN, so a change that
+       took the all-taps ``VSS`` rail from 0.32 to 0.46 against 0.44 would pass CI.
+     - medium
+     - The all-taps feeding always fails on a limit exceeded. Only the contract's miss can be listed, as
+       ``grid_contract``.
+     - The bad input ``all_taps_over_listed``
+   * - G-5
+     - The even split needs about 2.4 times the east-west Metal5 in the bands and the elbow. Straps of 2 um
+       would leave 0.41 at the split against 0.36, and trial e1's joins alone overflowed 6 gcell edges.
+     - medium
+     - The first candidate is sized from that need where the rails crowd and judged first by its global route
+       and placed timing. After three attempts the contract is stated at the best grid's figures and stays
+       open.
+     - Candidates a to c of run r15

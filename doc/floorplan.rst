@@ -321,6 +321,13 @@ TopMetal2 straps.
      - 1.0
      - 22.68
      - centred on a rail of its own net, vias to TopMetal1
+   * - Metal5, second straps
+     - horizontal
+     - 2.2
+     - 22.68, one a net
+     - in the gap above the first strap's own rail, only in the lane bands and the elbow (to the first straps of
+       the street) and within 60 um of each west tap up to x = 400 um, cut back to their outermost TopMetal1
+       vias
    * - Metal5 over macros
      - horizontal
      - 2.0
@@ -361,6 +368,50 @@ core straps would need about five times their metal, close to half of the Metal5
 layer running east and west, while the specification puts the block's grid on Metal5 and TopMetal1 and leaves
 TopMetal2 to the chip's straps. The chip must therefore feed the south taps as well
 (``doc/integration.rst``, Supply current).
+
+Release 2.1 adds a second Metal5 strap of each net in each 22.68 um pitch where the rails crowd: the lane bands
+and the elbow, west of the street's first straps, and the rows within 60 um of each west tap. Each strap is
+2.2 um wide and fills the gap between two rails above the first strap's own rail, which gives 3.2 times release
+2.0's east-west Metal5 there. A strap that reaches the Metal5 pads of a rail stack leaves that rail unconnected,
+which is what stopped the grid generator on the wider straps of trial e2, so the second straps widen into the
+free gap instead. They are taken off the street, the fill rows and the rows beside the south taps, because
+there they put 5 gcell edges over at the line buffer column's west edge and cost 0.35 ns between the fill master
+and the line aligner (candidate a). Three candidates were built on release 2.0's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Second straps
+     - First global route (gcell edges)
+     - Placed WNS (ns)
+     - Routed WNS (ns)
+   * - release 2.0
+     - none
+     - 2
+     - +0.130
+     - +0.159
+   * - a
+     - 2.2 um, bands, elbow, street, fill rows, beside every tap
+     - 5
+     - +0.217
+     - -0.225
+   * - b (release 2.1)
+     - 2.2 um, bands and elbow west of the street, beside the west taps
+     - 3
+     - +0.203
+     - +0.131
+   * - c
+     - as b at 1.4 um
+     - 11
+     - +0.217
+     - -0.000
+
+None of the three met release 2.0's 2 edges, and the count followed the placement more than the grid: candidate
+c has less Metal5 than b and more overflow, nine of its edges 270 um east of the nearest second strap. With the
+clock tree fix of release 2.1 the first route alone overflowed 2 to 6 edges over four trials, 4 in the one kept.
+We keep candidate b, which with the clock fix overflows 5 edges and routes clean. Neither it nor release 2.0's
+grid holds the supply contract (``doc/integration.rst``, Supply current).
 
 The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
 rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where

@@ -274,53 +274,74 @@ need 140% there, so no fill can clear them. On the first fill of run r05 the scr
 its ratios matched the deck's own report to 0.01%, and it failed that fill, which was short inside the die on
 Metal2 and Metal3. It also fails a copy of the r08 GDS with the Metal2 fill taken out of one window (24.38%).
 
-Grid current density
---------------------
+Grid current density and the supply contract
+--------------------------------------------
 
-The sign-off command judges static drop but not current density, so ``make signoff`` ends with our own check of
-the grid at the stream window, the block's peak (``grid_em.mk``). Three analysis configurations run the
-command's power and IR checks with ``--only power,ir`` into ``build/grid_em/all``, ``south`` and ``west``. They
-share the files, macros and modes of ``signoff/cdu.toml`` through ``signoff/cdu.common.toml``, but they do not
-include the locked limits, whose power window is the branch-miss window. ``signoff/cdu_stream.common.toml``
-sets the window to the bench's ``stream_start_ns`` and ``stream_end_ns``, and each feeding lists its tap pins
-under ``[power] sources``: all 20, the five south taps of each rail, or the five west taps. These runs are
-analyses, not sign-offs. The west-alone run ends ``SIGNOFF FAIL`` on the command's default drop bar of 5%, so
-its verdict is not taken, and the check fails instead on a power or ir item that did not run.
+The sign-off command judges static drop but not current density, so ``make signoff`` ends with our own checks
+of the grid (``grid_em.mk``). They read the command's own static analysis, run with ``--only power,ir`` into
+``build/grid_em/runs``, 59 times: every tap of each rail alone (``t01`` to ``t10``, VDD tap k and VSS tap k in
+the same run), every pair of taps (``p0102`` to ``p0910``), all 20 taps, the south taps alone and the west taps
+alone at the stream window, the block's peak, and the west taps alone at the branch-miss window. The runs share
+the files, macros and modes of ``signoff/cdu.toml`` through ``signoff/cdu.common.toml``, but do not include the
+locked limits: ``signoff/cdu_stream.common.toml`` and ``signoff/cdu_branch.common.toml`` set the window, and
+each feeding lists its tap pins under ``[power] sources``. ``scripts/grid_taps.py`` writes the 55 tap
+configurations from ``signoff/cdu_stream_all.toml``. These runs are analyses, not sign-offs: a run fed at one tap
+ends ``SIGNOFF FAIL`` on the command's default drop bar of 5%, so its verdict is not taken, and the checks fail
+instead on a power or ir item that did not run. The runs need only the layout, so ``make signoff`` starts them
+beside the sign-off run, eight at a time.
 
 ``scripts/grid_shapes.py`` reads the final DEF with OpenROAD, as the command's analysis does, and writes every
 supply wire, via array (with its cut count), via enclosure, cell and macro supply pin and tap pin, with the
-clock nets' narrowest segments and their capacitance at the typical corner. ``scripts/grid_em.py`` then reads
-``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of each run:
+clock nets' narrowest segments and their capacitance at the typical corner. Each segment of a current file lies
+on the drawn shapes along it, at the widest shape over each stretch and the narrowest stretch, and each
+connection between layers belongs to the via array that holds its lower end. Currents are scaled by 1.25 and
+held to the SG13G2 Process Specification's direct-current limits (Maximum Current Densities), typed into
+``scripts/grid_em.py``: Metal1 0.36 mA up to 0.36 um and 1 mA/um above, Metal2 to Metal5 0.6 mA up to 0.3 um
+and 2 mA/um above, TopMetal1 15 mA/um, Via1 to Via4 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA a cut. The
+technology LEF's cut figures carry no unit and would read 14 uA for a Via1 cut per square micron, so they are
+not used.
 
-- Each segment of one layer lies on the drawn shapes along it, at the widest shape over each stretch and the
-  narrowest stretch. Each connection between layers belongs to the nearest via array of its cut layer, and an
-  array's connections add up.
-- Currents are scaled by 1.25 and held to the SG13G2 Process Specification's direct-current limits (Maximum
-  Current Densities), typed into the script: Metal1 0.36 mA up to 0.36 um and 1 mA/um above, Metal2 to Metal5
-  0.6 mA up to 0.3 um and 2 mA/um above, TopMetal1 15 mA/um, TopMetal2 16 mA/um, Via1 to Via4 0.4 mA, TopVia1
-  1.4 mA and TopVia2 10 mA a cut. The technology LEF's cut figures carry no unit and would read 14 uA for a
-  Via1 cut per square micron, so they are not used.
-- The current out of each fed tap is the sum over the connections that leave its box on TopMetal1, and the taps
-  of each rail must add up to the run's power over 1.2 V within 2%. In run r14 they did to 0.02 mA.
-- Each clock net's charging current, its capacitance times 1.2 V times 160 MHz, is held to the direct-current
-  limit of its weakest segment.
+``scripts/grid_em.py`` judges the all-taps feeding segment by segment, and each clock net's charging current
+(its capacitance times 1.2 V times 160 MHz) against the limit of its weakest segment. A limit exceeded there
+fails, whatever ``signoff/pending`` lists. The south-alone and west-alone feedings are reported for
+information.
 
-A missing or unparsed file, a segment on no shape or on a layer that the table lacks, a connection in no via, a
-source off the taps or a feeding that did not run fails the check. An exceeded limit fails it too, unless
-``signoff/pending`` lists ``grid_current_density``, which then reads ``GRID EM OPEN``. ``make
-grid-em-bad-inputs`` runs it on 19 broken copies of a small grid, in CI.
+``scripts/grid_contract.py`` judges the supply contract (``doc/integration.rst``, Supply current). The static
+grid is linear, so any feeding is the sum of the ten single-tap solutions weighted by the taps' shares of the
+rail current. The command writes current magnitudes and the voltages of cell pins, not of grid nodes, so:
 
-Run r14 on release 2.0: the all-taps and south-alone feedings pass, with least margins of 1.37 and 1.22 times
-on a ``VSS`` Metal1 rail at the south edge. The west-alone feeding fails on 8,908 ``VDD`` and 6,374 ``VSS``
-Metal1 segments, by up to 3.9 times, and five ``VDD`` Metal5 straps, by up to 1.21 times. It stands in
-``signoff/pending``. ``runs/r14_grid_current.rst`` has the tables, and ``doc/integration.rst`` (Supply current)
-the chip's figures.
+- Each term's sign comes from the tap-pair runs. A pair run reads either the sum or the difference of its two
+  taps' terms, weighted by their shares, and every pair whose two readings lie apart by more than four
+  tolerances fixes the relation. Relations are chained from the tap that carries the segment's largest
+  current. A term that no pair decides is small by construction and is carried as a bound on top of the sum.
+  Pairs that disagree, or a pair run that fits neither reading, fail the check.
+- Each run's tap shares, and the potential of every tap in every single-tap run, come from the pin voltages: a
+  pair run's pins are a weighted sum of its two single-tap runs' plus a constant, and the constant is what the
+  fed taps' equal potential needs.
+- The solver adds a node where a source point lies, so the TopMetal1 nodes within 12 um of a tap pin are taken
+  as the tap's own node. A segment or pin in one run's files only fails the check.
+- Before any figure is used, the weighted sums must reproduce, segment by segment and pin by pin, the runs that
+  did not build them: all taps, south alone and west alone at the stream window, and the west alone at the
+  branch-miss window. A segment must lie within 0.5% of the largest current it carries in any single-tap run
+  plus 2 uA, a pin within 100 uV. The branch-miss window's single-tap solutions are the sign-off run's own
+  solution with the stream window's tap-to-tap part, scaled by the ratio of the windows' power, so the sign-off
+  run is their base and not an independent test.
+- The contract's set of tap shares (west taps together at most one half, each tap at most 30%, summing to one)
+  has 820 corners, and a segment's current is linear over the set, so every segment and via array is judged
+  at every corner. The report gives each layer's worst segment with the corner that sets it, the largest west
+  share that holds with the 30% ceiling kept, and the drop at the branch-miss window over the set, taken from
+  the tap of the highest potential (``VDD``) or the lowest (``VSS``), against the specification's 1.6%.
+- The tap model comes from the tap potentials: with tap k alone taking the rail current, the drops D of the ten
+  runs and the tap currents I0 at one potential give the conductance matrix G from G D = I0 1' - I. It must be
+  symmetric within 1%, and ``make handoff`` reads it back (``scripts/grid_model.py``).
 
-.. image:: images/grid_west_vdd_metal1.png
-
-Use of the Metal1 limit on ``VDD`` with the west taps alone (run r14, ``make grid-em-map``): green up to half,
-amber up to the limit, red up to twice and dark red above, with the macros outlined. The current that the east
-part draws crosses the lane bands and the rows north of them.
+A miss of the contract may be listed in ``signoff/pending`` as ``grid_contract`` and then reads ``GRID
+CONTRACT OPEN``; a listed row while the contract holds fails. ``make grid-em-bad-inputs`` (in CI) runs the
+all-taps check on 17 broken copies of a small grid, and the contract check on a small mesh with ten taps a rail
+in 13 cases: the good mesh, an edge alone over its limit while the set holds (must pass), a corner over while
+all taps pass, the same listed (OPEN), the all-taps feeding over with the row listed (must fail), a listed row
+while the set holds, an unpaired segment, a pair run that gives no sign, sums that miss a run, pins that miss a
+run, a pair that did not run, pins that differ between runs, and a perturbed tap model.
 
 Power by window, unit and kind
 ------------------------------
