@@ -43,7 +43,7 @@ $(foreach run,$(GRID_EDGE_RUNS),$(GRID_DIR)/runs/$(run)/report.json): $(GRID_DIR
 		signoff/cdu_stream_%.toml $(GRID_INPUTS)
 	$(call grid_run,$<)
 
-$(GRID_DIR)/runs/branch_west/report.json: signoff/cdu_branch_west.toml $(GRID_INPUTS)
+$(GRID_DIR)/runs/branch_west/report.json: $(GRID_DIR)/runs/%/report.json: signoff/cdu_%.toml $(GRID_INPUTS)
 	$(call grid_run,$<)
 
 # CHECKS

@@ -863,16 +863,35 @@ bad input and seen to fail, as listed.
      - the mutant copies of Mutants, Survivors
    * - ``scripts/grid_em.py`` (``make grid-em``)
      - Every segment and via array of ``VDD`` and ``VSS`` in the sign-off
-       command's current files at the stream window, scaled by 1.25, against
-       the process specification's direct-current limits at its drawn width
-       or cut count, for each of three feedings; the tap currents must add up
-       to the run's power; each clock net's charging current against its
-       weakest segment.
-     - ``make grid-em-bad-inputs`` (in CI): 19 broken copies of a small grid,
+       command's current files at the stream window with all 20 taps fed,
+       scaled by 1.25, against the process specification's direct-current
+       limits at its drawn width or cut count, whatever ``signoff/pending``
+       lists; the tap currents must add up to the run's power; each clock
+       net's charging current against its weakest segment. The edges alone
+       are reported for information.
+     - ``make grid-em-bad-inputs`` (in CI): 17 broken copies of a small grid,
        among them a segment and a via array over their limit, a layer missing
        from the table, a missing or unparsed current file, a segment on no
        shape, a feeding that did not run, a source off the taps and a clock
        net over its limit
+   * - ``scripts/grid_contract.py`` (``make grid-em``)
+     - The supply contract: the ten single-tap solutions, signed by the 45
+       tap-pair runs and weighted by tap shares, must reproduce the all-taps,
+       south-alone, west-alone and branch-miss west-alone runs segment by
+       segment and pin by pin; then every segment and via array at the 820
+       corners of the contract's set, the largest west share that holds, and
+       the branch-miss drop over the set.
+     - ``make grid-em-bad-inputs`` (in CI): a ten-tap mesh that passes, an
+       edge alone over while the set holds (must pass), a corner over while
+       all taps pass, the same listed (OPEN), all taps over with the row
+       listed, a listed row while the set holds, an unpaired segment, a pair
+       run that gives no sign, sums or pins that miss a run, a pair that did
+       not run, pins that differ between runs
+   * - ``scripts/grid_model.py`` (``make handoff``)
+     - The tap model ``cdu_grid.sp`` must give the tap currents within 0.5% of
+       the rail current and the tap voltages within 60 uV of the all-taps and
+       edge-alone runs.
+     - a tap model with one resistor doubled, in ``make grid-em-bad-inputs``
    * - ``flow/clock_tree_check.tcl`` (clock stage, ``make check-clock-tree``)
      - Every buffer, inverter and clock gate of the clock network must drive
        a pin or a port. The clock stage runs it after the SRAM clock taps and
