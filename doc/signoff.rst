@@ -322,7 +322,7 @@ rail current. The command writes current magnitudes and the voltages of cell pin
   as the tap's own node. A segment or pin in one run's files only fails the check.
 - Before any figure is used, the weighted sums must reproduce, segment by segment and pin by pin, the runs that
   did not build them: all taps, south alone and west alone at the stream window, and the west alone at the
-  branch-miss window. A segment must lie within 0.5% of the largest current it carries in any single-tap run
+  branch-miss window. A segment must lie within 1% of the largest current it carries in any single-tap run
   plus 2 uA, a pin within 100 uV. The branch-miss window's single-tap solutions are the sign-off run's own
   solution with the stream window's tap-to-tap part, scaled by the ratio of the windows' power, so the sign-off
   run is their base and not an independent test.

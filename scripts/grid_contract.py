@@ -23,11 +23,12 @@ TAP_REACH_UM = 12.0         # TopMetal1 nodes this close to a tap pin are the ta
 
 # TOLERANCES
 # The command prints currents to four significant digits and pin voltages to 1 uV, and its solver adds a node
-# where a source point lies, which moves the strap connections next to a fed tap. Between runs that moves up to
-# about 1.5 uA on the stacks beside a tap and 75 uV on the pins (run r14's tap pairs). A segment is reproduced
-# within 0.5% of the largest current it carries in any single-tap run plus 2 uA, which is under 1% of the
-# smallest limit, and a pin within 100 uV.
-CURRENT_RELATIVE = 0.005
+# where a source point lies, which moves the strap connections next to a fed tap. Between runs that moved up to
+# 0.7% of a segment's largest single-tap current on the straps and vias beside a tap, 1.5 uA on the stacks
+# there and 83 uV on the pins (the tap pairs of release 2.0 and 2.1). A segment is reproduced within 1% of the
+# largest current it carries in any single-tap run plus 2 uA, which is under 1% of the smallest limit, and a pin
+# within 100 uV.
+CURRENT_RELATIVE = 0.01
 CURRENT_FLOOR = 2e-6        # A
 VOLTAGE_TOLERANCE = 100e-6  # V
 SHARE_TOLERANCE = 0.005
@@ -98,11 +99,18 @@ class Runs:
                     self.raw.append(fields[0:6])
                     extra.append(current)
                     continue
+                # Connections from one node into a tap's merged node lie in parallel, so they add up.
+                merged = key[0].startswith("tap") or key[1].startswith("tap")
                 if first:
-                    raise CheckError("%s: segment %s appears twice" % (path, key))
-                if not numpy.isnan(values[position]):
+                    if not merged:
+                        raise CheckError("%s: segment %s appears twice" % (path, ",".join(fields[0:6])))
+                    extra[position] += current
+                elif numpy.isnan(values[position]):
+                    values[position] = current
+                elif merged:
+                    values[position] += current
+                else:
                     raise CheckError("%s: segment %s appears twice" % (path, ",".join(fields[0:6])))
-                values[position] = current
         if first:
             return numpy.array(extra), inside
         missing = numpy.isnan(values)
@@ -182,12 +190,13 @@ def sign_pairs(single, pairs, tolerance):
     runs fed at two taps. Returns signs (0 where no pair decides), the number of segments where the pairs disagree
     with each other, and the worst misfit of a pair run against both readings."""
     count = single.shape[1]
+    largest = single.max(axis=0)
     decided = []
     misfit = numpy.zeros(count)
     for (first, second), (share, values) in pairs.items():
         same = share * single[first] + (1 - share) * single[second]
         opposite = numpy.abs(share * single[first] - (1 - share) * single[second])
-        scale = tolerance + numpy.maximum(single[first], single[second]) * CURRENT_RELATIVE
+        scale = tolerance + largest * CURRENT_RELATIVE
         error_same = numpy.abs(values - same)
         error_opposite = numpy.abs(values - opposite)
         misfit = numpy.maximum(misfit, numpy.minimum(error_same, error_opposite) / scale)
