@@ -3,6 +3,7 @@ GDS_DIR ?= build/gds
 FLOW_SDC ?= constraints/cdu_flow.sdc
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_DIR ?= build/handoff
+GRID_DIR ?= build/grid_em
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
