@@ -212,7 +212,7 @@ check-handoff-release-lef: $(HANDOFF_DIR)/cdu.lef
 
 # TAP MODEL
 # The ten-port model of each rail's grid comes from the grid contract check, and must give back the tap currents
-# and voltages of the runs that did not build it.
+# and voltages of the runs that did not build it, both solved here and simulated from the written file in ngspice.
 $(GRID_DIR)/model.json:
 	@[ -s $@ ] || { echo "FAIL  $@ is missing: run make grid-em (make signoff runs it)"; exit 1; }
 
@@ -220,4 +220,5 @@ $(HANDOFF_DIR)/cdu_grid.sp: $(GRID_DIR)/model.json scripts/grid_model.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/grid_model.py write --model $< --spice $@
 	$(PYTHON) scripts/grid_model.py readback --model $< --spice $@ > $(HANDOFF_WORK)/grid_model.log; \
-		status=$$?; cat $(HANDOFF_WORK)/grid_model.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+		status=$$?; $(PYTHON) scripts/grid_model.py simulate --model $< --spice $@ >> $(HANDOFF_WORK)/grid_model.log \
+		|| status=1; cat $(HANDOFF_WORK)/grid_model.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }

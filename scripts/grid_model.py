@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import shutil
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 import numpy
@@ -9,8 +12,9 @@ import numpy
 RAILS = ("VDD", "VSS")
 WINDOWS = ("stream", "branch")
 SUPPLY_VOLTS = 1.2
-CURRENT_TOLERANCE = 0.005      # of the rail current
-VOLTAGE_TOLERANCE = 60e-6      # V, twice the check's pin tolerance, since tap voltages are derived from pins
+CURRENT_TOLERANCE = 0.005      # of the rail current, half the contract check's tolerance on a segment
+VOLTAGE_TOLERANCE = 60e-6      # V, within the contract check's pin tolerance of 100 uV
+SIMULATOR = "ngspice"
 
 
 def subckt_name(rail, window):
@@ -138,15 +142,93 @@ def readback(model_path, targets_path):
     return 1 if failures or not checked else 0
 
 
+# SIMULATION
+# The same feedings again, with the written file included as it is in a SPICE deck and solved by the simulator:
+# the fed taps held at the supply by voltage sources, the other taps open, REF at ground.
+def simulate_run(spice_path, name, rail, fed, workdir):
+    supply = SUPPLY_VOLTS if rail == "VDD" else 0.0
+    nodes = ["N%d" % (tap + 1) for tap in range(10)]
+    deck = ["* tap model read-back: %s, taps %s fed" % (name, " ".join(str(tap + 1) for tap in fed)),
+            ".include %s" % Path(spice_path).resolve(),
+            "XGRID %s REF %s" % (" ".join(nodes), name),
+            "VREF REF 0 DC 0"]
+    deck += ["VFED%d %s 0 DC %g" % (tap + 1, nodes[tap], supply) for tap in fed]
+    deck += [".control", "op",
+             "print " + " ".join("v(%s)" % node.lower() for node in nodes) + " " +
+             " ".join("i(vfed%d)" % (tap + 1) for tap in fed),
+             ".endc", ".end"]
+    deck_path = Path(workdir) / ("%s_%s.cir" % (name, "_".join(str(tap + 1) for tap in fed)))
+    deck_path.write_text("\n".join(deck) + "\n")
+    result = subprocess.run([SIMULATOR, "-b", str(deck_path)], capture_output=True, text=True, timeout=120)
+    values = {}
+    for line in result.stdout.splitlines():
+        words = line.split("=")
+        if len(words) == 2 and words[0].strip().lower().startswith(("v(", "i(")):
+            values[words[0].strip().lower()] = float(words[1])
+    wanted = ["v(%s)" % node.lower() for node in nodes] + ["i(vfed%d)" % (tap + 1) for tap in fed]
+    missing = [key for key in wanted if key not in values]
+    if result.returncode != 0 or missing:
+        return None, "simulator exit %d, %d of %d values not read: %s" % (
+            result.returncode, len(missing), len(wanted), (result.stdout + result.stderr).strip()[-300:])
+    potentials = numpy.array([values["v(%s)" % node.lower()] for node in nodes])
+    currents = numpy.zeros(10)
+    for tap in fed:
+        # the current into a VDD tap leaves its source's positive node; a VSS tap's enters it
+        current = values["i(vfed%d)" % (tap + 1)]
+        currents[tap] = -current if rail == "VDD" else current
+    return (currents, potentials), ""
+
+
+def simulate(spice_path, targets_path):
+    if shutil.which(SIMULATOR) is None:
+        print("FAIL  %s is not on the path, so the tap model cannot be simulated" % SIMULATOR)
+        print("TAP MODEL SPICE FAIL: not run")
+        return 1
+    subcircuits = read(spice_path)
+    targets = json.loads(Path(targets_path).read_text())
+    failures = 0
+    checked = 0
+    with tempfile.TemporaryDirectory() as workdir:
+        for rail in RAILS:
+            for window in WINDOWS:
+                name = subckt_name(rail, window)
+                if name not in subcircuits:
+                    print("FAIL  %s: no subcircuit %s" % (spice_path, name))
+                    failures += 1
+                    continue
+                rail_current = targets[rail]["rail_current_a"][window]
+                for run, target in targets[rail]["readback"][window].items():
+                    checked += 1
+                    solution, problem = simulate_run(spice_path, name, rail, target["fed"], workdir)
+                    if solution is None:
+                        print("FAIL  %s %s: %s" % (name, run, problem))
+                        failures += 1
+                        continue
+                    currents, potentials = solution
+                    current_error = float(numpy.abs(currents - numpy.array(target["currents_a"])).max()
+                                          / rail_current)
+                    voltage_error = float(numpy.abs(potentials - numpy.array(target["potentials_v"])).max())
+                    status = "PASS" if current_error <= CURRENT_TOLERANCE and voltage_error <= VOLTAGE_TOLERANCE \
+                        else "FAIL"
+                    failures += status == "FAIL"
+                    print("%s  %s %s in %s: tap currents within %.3f%% of the rail current, tap voltages within "
+                          "%.1f uV" % (status, name, run, SIMULATOR, current_error * 100, voltage_error * 1e6))
+    print("TAP MODEL SPICE %s: %d runs simulated, %d failed" % ("FAIL" if failures or not checked else "PASS",
+                                                              checked, failures))
+    return 1 if failures or not checked else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes the tap model of the grid and reads it back")
-    parser.add_argument("command", choices=("write", "readback"))
+    parser = argparse.ArgumentParser(description="Writes the tap model of the grid, reads it back and simulates it")
+    parser.add_argument("command", choices=("write", "readback", "simulate"))
     parser.add_argument("--model", required=True, help="the grid contract check's model file")
     parser.add_argument("--spice", required=True)
     args = parser.parse_args()
     if args.command == "write":
         write(json.loads(Path(args.model).read_text()), args.spice)
         return 0
+    if args.command == "simulate":
+        return simulate(args.spice, args.model)
     return readback(args.spice, args.model)
 
 

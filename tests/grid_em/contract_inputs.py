@@ -190,8 +190,10 @@ def verdict(folder):
             run([SCRIPTS / "grid_model.py", "write", "--model", folder / "model.json", "--spice", folder / "grid.sp"])
         model_status, model_output = run([SCRIPTS / "grid_model.py", "readback", "--model", folder / "model.json",
                                           "--spice", folder / "grid.sp"])
-        output += model_output
-        status = status or model_status
+        simulated_status, simulated_output = run([SCRIPTS / "grid_model.py", "simulate", "--model",
+                                                  folder / "model.json", "--spice", folder / "grid.sp"])
+        output += model_output + simulated_output
+        status = status or model_status or simulated_status
     return status, output
 
 
@@ -269,7 +271,7 @@ def main():
     west_over = widths_with(lambda w: limit_between(w, "VDD", set_maximum("VDD"), west_alone["VDD"], "ratio"))
     all_over = widths_with(lambda w: limit_between(w, "VDD", 0.8 * all_taps["VDD"], all_taps["VDD"], "low"))
 
-    case("good_grid", None, None, 0, ["GRID EM PASS", "GRID CONTRACT PASS", "TAP MODEL PASS"])
+    case("good_grid", None, None, 0, ["GRID EM PASS", "GRID CONTRACT PASS", "TAP MODEL PASS", "TAP MODEL SPICE PASS"])
     case("edge_alone_over_set_holds", west_over, None, 0,
          ["INFO  west VDD Metal5", "GRID EM PASS", "GRID CONTRACT PASS"])
     case("corner_over_all_taps_within", corner_over, None, 1,
@@ -298,6 +300,11 @@ def main():
              f / "all.toml", "--signoff-run", f / "signoff", "--model", f / "model.json"]),
         run([SCRIPTS / "grid_model.py", "write", "--model", f / "model.json", "--spice", f / "grid.sp"]),
         scale_spice(f / "grid.sp")), 1, ["FAIL  cdu_grid_vss_stream west", "TAP MODEL FAIL"])
+    case("model_misses_runs_in_simulation", None, lambda f: (
+        run([SCRIPTS / "grid_contract.py", "--shapes", f / "shapes.tsv", "--runs", f / "runs", "--all-taps",
+             f / "all.toml", "--signoff-run", f / "signoff", "--model", f / "model.json"]),
+        run([SCRIPTS / "grid_model.py", "write", "--model", f / "model.json", "--spice", f / "grid.sp"]),
+        scale_spice(f / "grid.sp")), 1, ["FAIL  cdu_grid_vss_stream west in ngspice", "TAP MODEL SPICE FAIL"])
     print("%d cases, %d wrong" % (cases, wrong))
     return 1 if wrong else 0
 
