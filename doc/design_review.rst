@@ -422,14 +422,14 @@ description of its IR analysis. Currents are at 1.25 times the stream window's, 
      - high
      - The contract bounds each tap at 30% of its rail as well as the west edge at one half, and every
        segment is judged at every corner of that set, from ten single-tap solutions of the command.
-     - The single-tap and tap-pair runs and ``scripts/grid_contract.py`` in run r15
+     - The single-tap and tap-pair runs and ``scripts/grid_contract.py`` in run r17
    * - G-2
      - The hand-off views hold no grid, so a chip IR run with fixed sinks on the tap pins reads the
        one-potential split whatever its straps do.
      - high
      - A ten-port model of each rail and window (``cdu_grid.sp``: tap-to-tap resistors and the one-potential
        tap currents), read back against the command's runs.
-     - ``make handoff`` in run r15, and a perturbed model among the bad inputs
+     - ``make handoff`` in run r17, and a perturbed model among the bad inputs
    * - G-3
      - A bad input whose two edges pass while the even split fails cannot exist, since the split is bounded by
        the larger of the two.
@@ -451,4 +451,11 @@ description of its IR analysis. Currents are at 1.25 times the stream window's, 
      - The first candidate is sized from that need where the rails crowd and judged first by its global route
        and placed timing. After three attempts the contract is stated at the best grid's figures and stays
        open.
-     - Candidates a to c of run r15
+     - Candidates a to c (Catania-CDU floorplan, Power grid) and run r17
+
+Each case was then run. The single-tap, tap-pair and independent runs of release 2.1's layout reproduced every
+segment within tolerance, and the tap model read back within 0.03% of the rail current and 29 uV (run r17).
+The contract itself was not met by any of the three candidates: candidate b, kept, leaves the Metal1 rails at
+3.27 (VDD) and 3.58 (VSS) times their limit over the set and the branch-miss drop at 2.09%, and no west share
+holds with the 30% ceiling, because a south tap at 30% already overloads the rails beside it. G-5's last step
+applies: the contract stays open as ``grid_contract``, with those figures.

@@ -5,8 +5,24 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r14, release 2.0, unless a line names another run. r14 rebuilt the layout of run r13 byte
-for byte.
+views of run r17, release 2.1, unless a line names another run.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's function, ports, pin shapes, pin order, outline, supply taps and macro placement
+(``make handoff-check`` compares its LEF with release 1.0's pin by pin). What changes for the chip:
+
+* the supply contract and the tap model: the block states which split of each rail's current among its ten taps
+  it is designed for, and ``cdu_grid.sp`` gives the chip a ten-port model of each rail's grid to compute its tap
+  currents. Release 2.1 holds the contract on every layer but Metal1 and misses it there and in its drop (see
+  Supply current);
+* the grid has second Metal5 straps in the lane bands, the elbow and beside the west taps (Catania-CDU floorplan,
+  Power grid);
+* the clock tree is new, without the 17 leaf buffers that drove nothing: insertion delay falls by about 0.32 ns at
+  the slow corner and the spread grows (see Clocking), so the models' ``max_clock_tree_path`` and
+  ``min_clock_tree_path`` change;
+* the power of the windows moves by up to 2.4 mW (see Power).
 
 Release 2.0
 -----------
@@ -64,6 +80,10 @@ Views
    * - ``scan_shift.log``, ``bist.log``, ``bist_fault.log``
      - Scan shift, memory test and faulty-macro runs on ``cdu.v``
      - ``tests/scan``, the bench's ``bist`` run, ``tests/bist_fault``
+   * - ``cdu_grid.sp``
+     - Tap model: a ten-port SPICE subcircuit of each rail's grid at the stream and branch-miss windows (see
+       Supply current)
+     - ``scripts/grid_model.py`` from ``make grid-em``, read back against the sign-off command's runs
 
 The netlists, parasitics, constraints and models all come from the same copy of the final stage, and the GDS is
 streamed from the DEF of that stage. On r09 with four threads ``make handoff`` took 1 min 4 s on a GDS that
@@ -134,12 +154,13 @@ its pin. Time the block with propagated clocks. The models carry the insertion d
 
 ``make handoff-clocks`` measures the arrival of the clock edge from the ``clk`` pin, with the per-corner SPEF, a
 sharp edge at the pin and no OCV. A register is gated when its clock comes from one of the 179 clock gates
-through buffers alone. Each SRAM takes its clock from a tree net about 0.3 ns ahead of the registers that
-capture its read data, which gives the read path that time against the macro's long clock-to-output. The two
-translation entry macros take a lead of 0.15 ns only, because their enable and address come from the lookup
-logic and need part of that time themselves. The SRAM clock pins are therefore a group of their own.
+through buffers alone. Each SRAM takes its clock from the tree net whose arrival lies nearest 0.3 ns ahead of the
+registers that capture its read data, which gives the read path that time against the macro's long
+clock-to-output. The two translation entry macros aim at a lead of 0.15 ns only, because their enable and
+address come from the lookup logic and need part of that time themselves. The SRAM clock pins are therefore a
+group of their own.
 
-.. list-table:: Clock arrival, run r13 (release 2.0), against release 1.0's registers (run r09)
+.. list-table:: Clock arrival, run r17 (release 2.1), against run r14 (release 2.0)
    :header-rows: 1
 
    * - Corner
@@ -149,95 +170,88 @@ logic and need part of that time themselves. The SRAM clock pins are therefore a
      - Mean (ns)
      - Max (ns)
      - Spread (ns)
+     - Release 2.0 mean, spread (ns)
    * - slow, 1.08 V, 125 C
      - ungated registers
      - 1,018
-     - 2.032
-     - 2.202
-     - 2.369
-     - 0.337
+     - 1.743
+     - 1.877
+     - 2.245
+     - 0.502
+     - 2.202, 0.337
    * - slow, 1.08 V, 125 C
      - gated registers
      - 9,350
-     - 2.039
-     - 2.189
-     - 2.405
-     - 0.366
+     - 1.752
+     - 1.879
+     - 2.212
+     - 0.460
+     - 2.189, 0.366
    * - slow, 1.08 V, 125 C
      - SRAMs
      - 22
-     - 1.762
-     - 1.962
-     - 2.119
-     - 0.357
-   * - slow, 1.08 V, 125 C
-     - release 1.0 registers
-     - 10,306
-     - 1.439
-     - 1.573
-     - 1.745
-     - 0.306
+     - 1.185
+     - 1.669
+     - 2.061
+     - 0.876
+     - 1.962, 0.357
    * - typical, 1.2 V, 25 C
      - ungated registers
      - 1,018
-     - 1.314
-     - 1.436
-     - 1.550
-     - 0.236
+     - 1.122
+     - 1.226
+     - 1.462
+     - 0.340
+     - 1.436, 0.236
    * - typical, 1.2 V, 25 C
      - gated registers
      - 9,350
-     - 1.328
-     - 1.432
-     - 1.610
-     - 0.282
+     - 1.147
+     - 1.235
+     - 1.433
+     - 0.286
+     - 1.432, 0.282
    * - typical, 1.2 V, 25 C
      - SRAMs
      - 22
-     - 1.166
-     - 1.276
-     - 1.381
-     - 0.215
-   * - typical, 1.2 V, 25 C
-     - release 1.0 registers
-     - 10,306
-     - 0.942
-     - 1.029
-     - 1.153
-     - 0.211
+     - 0.803
+     - 1.105
+     - 1.342
+     - 0.539
+     - 1.276, 0.215
    * - fast, 1.32 V, -40 C
      - ungated registers
      - 1,018
-     - 0.912
-     - 1.000
-     - 1.078
-     - 0.166
+     - 0.776
+     - 0.856
+     - 1.010
+     - 0.234
+     - 1.000, 0.166
    * - fast, 1.32 V, -40 C
      - gated registers
      - 9,350
-     - 0.917
-     - 0.995
-     - 1.140
-     - 0.223
+     - 0.798
+     - 0.861
+     - 0.982
+     - 0.185
+     - 0.995, 0.223
    * - fast, 1.32 V, -40 C
      - SRAMs
      - 22
-     - 0.813
-     - 0.888
-     - 0.969
-     - 0.156
-   * - fast, 1.32 V, -40 C
-     - release 1.0 registers
-     - 10,306
-     - 0.663
-     - 0.720
-     - 0.818
-     - 0.155
+     - 0.580
+     - 0.779
+     - 0.928
+     - 0.348
+     - 0.888, 0.156
 
 The ungated registers include the 144 spare flops. Gated and ungated registers take the clock at the same mean
-to within 13 ps at every corner. The largest register arrival at each corner equals the model's
-``max_clock_tree_path`` at zero clock slew (2.405, 1.610 and 1.140 ns), 0.66 ns more than release 1.0's at the
-slow corner, so the chip's tree must give its own registers that much more delay to balance with the block.
+to within 9 ps at every corner. Release 2.1's tree has 12 levels where release 2.0's had 14 (the tree builder's
+own count on each placement), so the mean arrival at the slow corner falls by 0.31 to 0.33 ns and the spread of the
+registers grows from 0.34 to 0.50 ns. The SRAMs spread more (0.88 ns at the slow corner): with fewer levels, the
+nearest tree net to a macro's target lies up to 0.41 ns from it (lanes 5 and 7). The largest register arrival at
+each corner equals the model's ``max_clock_tree_path`` at zero clock slew (2.245, 1.462 and 1.010 ns), 0.16 ns
+less than release 2.0's and 0.50 ns more than release 1.0's registers (1.745 ns, run r09) at the slow corner, so
+the chip's tree must give its own registers that much more delay than for release 1.0 to balance with the block.
 
 .. list-table::
    :header-rows: 1
@@ -392,151 +406,241 @@ TopMetal2 strap that runs east and west over the taps of one rail would therefor
 the chip must reach them with straps that run north and south: one strap per rail over each west column and one
 per tap from the south edge.
 
-The block's power at the typical corner, by window of the bench's workload run (run r13, ``make
+The block's power at the typical corner, by window of the bench's workload run (run r17, ``make
 power-report``), gives the chip its supply current in each kind of operation:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Release 2.0 (mW)
+     - Release 2.1 (mW, run r17)
+     - Release 2.0 (mW, run r14)
      - Release 1.1 (mW, run r11)
    * - sequential misses (stream)
+     - 139.1
      - 136.8
      - 158.6
    * - back-to-back taken branches that miss (branch miss)
+     - 44.7
      - 43.6
      - 89.0
    * - loop of buffer hits (hit loop)
+     - 54.7
      - 54.4
      - 112.7
    * - enabled, nothing in flight (quiet)
+     - 16.7
      - 16.8
      - 78.7
 
 The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
 branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
-the two levels. Sign-off r13 took the drop from ideal supplies on the 10 pins of each rail, at 43.56 mW in the
-branch-miss window at the typical corner (88.9 mW in release 1.0 and 1.1). Drop is linear in current, which
-gives the block's share at 1.25 times that power:
+the two levels. Sign-off r17 took the drop from ideal supplies on the 10 pins of each rail, all at one potential,
+at 44.63 mW in the branch-miss window at the typical corner (43.56 mW in release 2.0, 88.9 mW in releases 1.0 and
+1.1). Drop is linear in current, which gives the block's share at 1.25 times that power:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block at the window's power (r13)
+     - Block at the window's power (r17)
      - Block at 1.25 times the power
      - Left for the chip down to the pins
-     - Release 1.0 and 1.1, left for the chip
+     - Release 2.0, left for the chip (r14)
    * - ``VDD``
-     - 4.29 mV (0.36%)
-     - 5.36 mV (0.45%)
+     - 4.20 mV (0.35%)
+     - 5.25 mV (0.44%)
+     - 18.75 mV (1.56%)
      - 18.64 mV (1.55%)
-     - 14.72 mV (1.23%)
    * - ``VSS``
-     - 4.37 mV (0.36%)
-     - 5.46 mV (0.46%)
+     - 4.27 mV (0.36%)
+     - 5.34 mV (0.44%)
+     - 18.66 mV (1.56%)
      - 18.54 mV (1.55%)
-     - 14.45 mV (1.20%)
 
 The percentages are of 1.2 V. The chip's grid must hold its own drop from the pads to the TopMetal2 straps over
-the pins to 1.55% of the supply on each rail. The block draws half release 1.1's current in that window, so a
-chip grid that served release 1.1 serves release 2.0 with room to spare. The block's figure stops at the macros' supply pins, because the
-SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that rests on the
-kit's own macro design.
+the pins to 1.56% of the supply on each rail. These figures hold for taps at one potential: when the chip's
+straps let the taps part, the block's own drop grows (up to 2.09% on ``VDD`` over the supply contract's set, see
+Supply current). The block's figure stops at the macros' supply pins, because the SRAM layouts are abstracts to
+the grid analysis, so the drop inside the macros is an estimate that rests on the kit's own macro design.
 
 Supply current
 --------------
 
-The stream window (sequential misses) is the block's peak: 136.74 mW at the typical corner, 113.95 mA per rail,
-three times the branch-miss window. The chip's supply figures and our current density check of the grid
-(``make grid-em``) are taken there, from the sign-off command's own static analysis at the stream window in
-three feedings: all 20 taps, the five south taps of each rail alone and the five west taps alone. The chip's
-grid will not hold every tap at one potential, so the edge-alone feedings bound what its spread can push across
-the block. Currents are those of run r14. The block's drop at the stream window is given for information; the
-specification's drop limit is judged at the branch-miss window above.
+Each rail enters at ten TopMetal1 tap pins, five on the south edge and five on the west edge (see Power). A chip
+grid will not hold the ten taps of a rail at one potential, and how the rail's current divides among them depends
+on the chip's straps as much as on the block's. The block therefore states which tap currents it is designed to
+accept, the supply contract, and gives the chip a model of its grid with which to compute them. Release 2.1 does
+not yet hold the whole contract (below); what it holds today is stated with it.
 
-.. list-table::
+The contract, for each rail and for both windows:
+
+- the five west taps together take at most half of the rail's current,
+- each tap takes at most 30% of it,
+- the south taps together may take all of it.
+
+.. list-table:: The contract's tap currents, run r17 (typical corner)
    :header-rows: 1
 
-   * - Feeding
-     - Rail
-     - South edge (mA)
-     - West edge (mA)
-     - Largest tap (mA)
-     - Block drop
-   * - all 20 taps
-     - ``VDD``
-     - 91.42
-     - 22.53
-     - 23.00 (south, x = 1,548.84 um)
-     - 1.13% (13.5 mV)
-   * - all 20 taps
-     - ``VSS``
-     - 79.19
-     - 34.74
-     - 23.26 (south, x = 1,498.84 um)
-     - 1.13% (13.6 mV)
-   * - south taps alone
-     - ``VDD``
-     - 113.94
-     - 0
-     - 25.46
-     - 1.17% (14.0 mV)
-   * - south taps alone
-     - ``VSS``
-     - 113.95
-     - 0
-     - 25.34
-     - 1.21% (14.6 mV)
-   * - west taps alone
-     - ``VDD``
-     - 0
-     - 113.95
-     - 42.43 (y = 1,318 um)
-     - 7.35% (88.2 mV)
-   * - west taps alone
-     - ``VSS``
-     - 0
-     - 113.94
-     - 44.85 (y = 1,696 um)
-     - 5.58% (66.9 mV)
+   * - Window
+     - Power
+     - Rail current
+     - West taps together
+     - Any one tap
+   * - stream (the peak)
+     - 139.12 mW
+     - 115.93 mA (144.91 mA at 1.25 times)
+     - at most 57.97 mA
+     - at most 34.78 mA
+   * - branch miss
+     - 44.63 mW
+     - 37.19 mA
+     - at most 18.60 mA
+     - at most 11.16 mA
 
-Fed at all 20 taps, the south taps carry 8.4, 17.6, 19.6, 23.0 and 22.9 mA of ``VDD`` from west to east and the
-west taps 2.5, 3.2, 3.0, 9.0 and 4.8 mA from south to north. The ``VSS`` taps carry 3.5, 12.9, 16.9, 23.3 and
-22.6 mA, and 5.3, 6.5, 4.0, 5.6 and 13.4 mA. These split the rail only for a chip grid that holds every tap at
-one potential, so they are given for information and no tap may be sized from them.
+Within that set the block is to hold every grid segment and via array to the SG13G2 Process Specification's
+direct-current limit (Maximum Current Densities) at 1.25 times the stream window's current, and its own static
+drop at the branch-miss window to the 1.6% that sign-off holds with all taps at one potential. When the taps
+differ, the drop is taken from the tap of the highest potential on ``VDD`` and from the lowest on ``VSS``. A
+segment's current is linear in the tap currents, so its extremes lie at the corners of the set, which are the
+same for every segment: ``make grid-em`` enumerates them once (820 per rail) and judges every segment and array
+at each (Catania-CDU sign-off, Grid current density and the supply contract).
+
+Release 2.1 holds the contract on every layer but Metal1, and misses the drop limit (run r17, 1.25 times the
+stream window's current; the place is the segment's in um, the corner gives the ten taps' shares, south taps
+from west to east, then west taps from south to north):
+
+.. list-table:: Worst segment of each layer over the contract's set, run r17
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Place
+     - Current
+     - Of the limit
+     - Segments over
+     - Corner
+   * - ``VDD``
+     - Metal1 (0.26 um cell supply pin)
+     - (764.36, 219.52)
+     - 1.178 mA
+     - 3.27 times
+     - 6,644
+     - 0.3, 0.3, 0, 0, 0 / 0.3, 0.1, 0, 0, 0
+   * - ``VDD``
+     - Metal5
+     - (1198.42, 12.73)
+     - 1.775 mA
+     - 89%
+     - 0
+     - 0.3, 0.3, 0.3, 0, 0 / 0.1, 0, 0, 0, 0
+   * - ``VDD``
+     - Via1 to Via4, TopVia1, TopMetal1
+     - 
+     - 
+     - 52%, 26%, 26% at most
+     - 0
+     - 
+   * - ``VSS``
+     - Metal1 (0.26 um cell supply pin)
+     - (300.19, 140.05)
+     - 1.288 mA
+     - 3.58 times
+     - 6,166
+     - 0.3, 0, 0, 0, 0.2 / 0.3, 0.2, 0, 0, 0
+   * - ``VSS``
+     - Metal5
+     - (1148.42, 24.07)
+     - 1.841 mA
+     - 92%
+     - 0
+     - 0.3, 0.3, 0.3, 0, 0 / 0.1, 0, 0, 0, 0
+   * - ``VSS``
+     - Via1 to Via4, TopVia1, TopMetal1
+     - 
+     - 
+     - 64%, 68%, 28% at most
+     - 0
+     - 
+
+The block's drop at the branch-miss window reaches 2.09% on ``VDD`` and 1.92% on ``VSS`` over the set, against
+1.6%, at the corner with 30% and 20% at the two westernmost south taps and 30% and 20% at the two southernmost
+west taps. With the 30% ceiling kept the contract holds at no west share, zero included: a south tap that takes 30% of the
+rail already overloads the Metal1 rails beside it. Release 2.0 missed by more (Metal1 4.31 and 4.55 times,
+drop 2.66% and 2.28%). The miss is listed as ``grid_contract`` in ``signoff/pending``.
+
+What the block has been seen to hold, at 1.25 times the stream window's current:
+
+- All 20 taps at one potential: every layer within its limit, least margin 1.46 times, on a ``VDD`` Metal1 rail
+  beside the south tap at x = 1,548.84 um (0.302 mA against 0.440 mA) and on a ``VSS`` cell supply pin at
+  (1962.59, 19.15) (0.246 mA against 0.360 mA); Metal5 at 42%, TopMetal1 19%, the rail stacks 24% and the TopVia1
+  arrays 13% of their limits. The taps then carry, from west to east and south to north, 7.29,
+  17.25, 18.31, 22.78, 22.69 / 3.33, 4.59, 6.48, 7.23, 5.96 mA of ``VDD`` and 3.75, 13.43, 16.44, 23.18, 22.50 /
+  5.88, 7.35, 5.17, 5.79, 12.45 mA of ``VSS`` (west edge 23.8% and 31.6% of the rail). This feeding is judged in
+  every run and can not be listed as pending.
+- The south taps alone: least margin 1.35 times, on the same cell pin.
+- The west taps alone (for information; outside the contract): 5,444 ``VDD`` and 4,408 ``VSS`` Metal1 segments
+  over their limit, by up to 2.53 times (release 2.0: 3.90 times).
+
+Until the contract holds, a chip grid is safe for the block only where it holds the taps of a rail close to one
+potential. How far they may part has no bound other than the set above, which the block misses; the chip can
+compute its tap currents with the model below and compare them with the all-taps split, and a split far from it
+needs the block's check (``make grid-em``) run on it, which today judges the set's corners and not a given split.
+
+Tap model
+~~~~~~~~~
+
+``cdu_grid.sp`` among the hand-off views holds four SPICE subcircuits, ``cdu_grid_vdd_stream``,
+``cdu_grid_vdd_branch``, ``cdu_grid_vss_stream`` and ``cdu_grid_vss_branch``. Each has ports ``T1`` to ``T10``
+(the south taps from west to east, then the west taps from south to north, at the pin centres listed in the file)
+and ``REF``. A resistor joins every pair of taps, and each tap carries a current source of the current that it
+takes with all taps at one potential, from the tap to ``REF`` on ``VDD`` and from ``REF`` to the tap on ``VSS``.
+The chip connects ``T1`` to ``T10`` to its TopMetal2 where it lands on the pins, ties ``REF`` to its ground node
+(the sources fix the current whatever its potential), and reads the current through each tap, and each tap's
+potential, from its own IR analysis at both windows. Every tap current must lie within the contract, and the
+chip's drop adds to the block's (see Power).
+
+The model is written by ``scripts/grid_model.py`` from the grid check's single-tap solutions: the conductances
+follow from how each tap's current moves when the taps part, and the currents from the all-taps feeding. ``make
+handoff`` reads it back against the sign-off command's own runs, twice: the generator parses the written file
+and solves each feeding, and ngspice simulates each feeding from a deck that includes the file as it is (the fed
+taps held by voltage sources, the others open, ``REF`` at ground). Either fails if a tap current misses by more
+than 0.5% of the rail current or a tap potential by more than 60 uV (the contract check's own tolerances are 1%
+and 100 uV). Run r17's generator read-back:
+
+.. code-block:: text
+
+   PASS  cdu_grid_vdd_stream all: tap currents within 0.000% of the rail current, tap voltages within 0.2 uV
+   PASS  cdu_grid_vdd_stream south: tap currents within 0.000% of the rail current, tap voltages within 0.4 uV
+   PASS  cdu_grid_vdd_stream west: tap currents within 0.004% of the rail current, tap voltages within 0.7 uV
+   PASS  cdu_grid_vdd_branch west: tap currents within 0.010% of the rail current, tap voltages within 2.5 uV
+   PASS  cdu_grid_vss_stream all: tap currents within 0.000% of the rail current, tap voltages within 10.3 uV
+   PASS  cdu_grid_vss_stream south: tap currents within 0.000% of the rail current, tap voltages within 8.2 uV
+   PASS  cdu_grid_vss_stream west: tap currents within 0.028% of the rail current, tap voltages within 29.0 uV
+   PASS  cdu_grid_vss_branch west: tap currents within 0.030% of the rail current, tap voltages within 5.4 uV
+   TAP MODEL PASS: 8 runs read back, 0 failed
+
+The branch-miss window's model is the sign-off run's solution with the stream window's tap-to-tap part scaled by
+the power ratio (0.3208), because the tap-to-tap part depends on the grid alone; it is read back against the
+branch-miss west-alone run.
+
+Vias and limits
+~~~~~~~~~~~~~~~
 
 Each 10 x 10 um tap takes a full array of 5 x 5 TopVia2 cuts (0.9 um cuts at 1.06 um spacing with 0.5 um of
 TopMetal1 and TopMetal2 around them, from the kit's technology LEF). At 10 mA a cut (SG13G2 Process
-Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 142.4 mA at 1.25 times the
-stream window's current, so every tap can carry its rail alone. The chip must land the full array on every tap.
+Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 144.9 mA at 1.25 times the
+stream window's current, so no tap's vias depend on the split. The chip must land the full array on every tap.
 
-We hold every grid segment, scaled by 1.25, to the specification's direct-current limit at its drawn width, and
-every via array to the limit of a cut times its cut count:
-
-- Fed at all 20 taps the grid passes. The least margin is 1.37 times, on a ``VSS`` Metal1 rail at the south
-  edge (0.321 mA against 0.44 mA); Metal5 straps reach 42%, TopMetal1 19%, the rail stacks 27% and the TopVia1
-  arrays 13% of their limits.
-- Fed at the south taps alone the grid passes with a least margin of 1.22 times, on the same rail.
-- Fed at the west taps alone the grid fails. TopMetal1 runs north and south, so all the current that the east
-  part of the block draws crosses the core on the 1 um Metal5 straps and the Metal1 rails, which take about a
-  third of it. 8,908 ``VDD`` and 6,374 ``VSS`` Metal1 segments exceed their limit, by up to 3.9 times, in the lane
-  bands between the macro rows and north of them, and five ``VDD`` Metal5 straps by up to 1.21 times beside the northernmost west tap.
-
-The block must therefore not be fed from its west edge alone: the chip must land on the south taps as well,
-and its grid must hold them near the potential of the west taps. How far the two edges may part is not measured
-here. Joining the lane macros' Metal5 straps across the gaps between the macros lowered the west-alone drop from
-7.35% to 6.17% but left the rails 3.4 times over their limit, and the flow's grid generator could not place wider
-core straps (run r14, trials e1 and e2). The limits hold for 11 years at 105 C, while the block's slow corner is
-125 C; the kit gives no rule for that case, and the least margin that the all-taps feeding leaves for it is 1.37
-times.
+The limits hold for 11 years at 105 C, while the block's slow corner is 125 C. The kit gives no rule for a
+higher temperature or a longer life, so the margins above are reported as they are and this stands as a caveat:
+with all taps at one potential the least margin is 1.46 times.
 
 Clock nets carry alternating current, for which the specification gives no limit. We hold each clock net's
 charging current (its extracted capacitance at the typical corner times 1.2 V times 160 MHz) to the direct-current
-limit of its weakest segment, which is a conservative reading. The least margin is 7.6 times, on
-``clknet_0_u_line_aligner__00001_`` (0.273 pF, 0.052 mA through single Via1 cuts of 0.4 mA). 17 leaf buffers of
-the clock tree drive no load and have no wire.
+limit of its weakest segment, which is a conservative reading. The least margin is 5.9 times, on ``clknet_0_g_lane_1__u_lane__0041_`` (0.356 pF, 0.068 mA through a single
+Via1 cut of 0.4 mA). Every one of the
+2,494 clock nets drives a load.
 
 Fill
 ----
@@ -750,7 +854,7 @@ corner by 39 ps, 54 ps and 26 ps less than sign-off.
 What was read back
 ------------------
 
-``make handoff-check`` ran on the r13 views, and every check below passed.
+``make handoff-check`` ran on the r17 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +862,7 @@ What was read back
 
    * - View
      - Check
-     - Result (r13)
+     - Result (r17)
    * - all
      - the copies of the final database, DEF and GDS equal the flow's
      - equal
@@ -772,30 +876,37 @@ What was read back
        notch west edge and 87 on the west edge in Metal3, 5 taps per rail on each of the south and west edges
    * - ``cdu_*.lib``
      - model against the block at each corner, port by port (above)
-     - every port within 7.3 ps
+     - every port within 3.0 ps
    * - ``cdu.lef`` against release 1.0's
      - built from a checkout of commit 0bf7ef3 and compared in ``scripts/compare_lef.py --pins-only``: header,
        and every pin's shapes, layer, direction and use
-     - 541 pins equal; the antenna figures of 409 pins and the obstructions in the pin openings differ, as the
+     - 541 pins equal; the antenna figures of 384 pins and the obstructions in the pin openings differ, as the
        wiring behind the pins is the new layout's
    * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
      - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
        no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
-     - 6 sessions clean; ``func`` setup 0.127, 1.504 and 2.048 ns and hold 0.240, 0.099 and 0.033 ns at slow,
-       typical and fast; ``shift`` setup 12.019 ns at slow
+     - 6 sessions clean; ``func`` setup 0.092, 1.210 and 1.733 ns and hold 0.249, 0.140 and 0.047 ns at slow,
+       typical and fast; ``shift`` setup 11.782 ns at slow
    * - ``cdu_scan.def``
      - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
      - eight chains, 10,224 flops, equal flop by flop
    * - ``scan_shift.log``, ``bist.log``, ``bist_fault.log``
      - verdicts of the three runs on ``cdu.v``
      - all pass
+   * - ``cdu_grid.sp``
+     - each subcircuit against the sign-off command's runs that it must reproduce, solved by
+       ``scripts/grid_model.py readback`` and simulated in ngspice by ``scripts/grid_model.py simulate``: the
+       all-taps and edge-alone feedings at the stream window, the west-alone feeding at the branch-miss window;
+       tap currents within 0.5% of the rail current, tap potentials within 60 uV
+     - 8 runs read back and 8 simulated; tap currents within 0.03% of the rail current, potentials within 29 uV
 
 Each check was seen to fail once on a bad input: the LEF check on a copy of ``cdu.lef`` with
 ``fetch_req_addr[0]`` moved up by 0.4 um, the model check with the fast model's port slacks given as the slow
 model's, the read-back of the constraints on a copy of ``cdu_func.sdc`` without the output delay of
 ``fetch_rsp_data[7]`` and on a copy of the slow SPEF without one net, and the scan check on a copy of
 ``cdu_scan.def`` with two flops of ``chain3`` swapped, and the comparison with release 1.0's LEF on a copy with
-one pin renamed and on one with a pin rectangle moved by 0.4 um.
+one pin renamed and on one with a pin rectangle moved by 0.4 um, and the tap model's read-back on a perturbed model
+(``make grid-em-bad-inputs``).
 
 Not checked:
 
@@ -806,3 +917,5 @@ Not checked:
 * The models were compared at zero input slew on the data pins and a sharp clock edge only, which are the first
   points of their tables.
 * The antenna figures on the LEF pins are the router's and were not checked against the kit's rules.
+* The tap model was read back against the block's own analysis runs only, in its generator and in ngspice. It
+  has not been used in a chip's IR analysis.

@@ -6,7 +6,8 @@ Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` stre
 ``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
 ``signoff/cdu.toml``, which includes the locked limits and adds the power goal of release 2.0 (``power_mw`` at
 most 52.0 mW). Rows for every check that still fails stand in ``signoff/pending``. Main builds and judges release
-2.0 alone. Releases 1.0 and 1.1 are judged from checkouts of commits 0bf7ef3 and 3abe384 (runs r09 to r11).
+2.1 alone. Release 2.0 is judged from a checkout of commit ea5cff1 (run r14), releases 1.0 and 1.1 from
+checkouts of commits 0bf7ef3 and 3abe384 (runs r09 to r11).
 
 Run r13 (``make signoff`` from a clean checkout of commit 583aaa1, 50 minutes) judged release 2.0:
 ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, with the same six density rules on the notch windows
@@ -20,6 +21,17 @@ Run r14 (``make signoff`` from a clean checkout of commit ea5cff1, 67 minutes wi
 rebuilt r13's layout byte for byte and ended with the same verdict and the same figures. Its grid current check
 at the stream window reads ``GRID EM OPEN``: the grid passes fed at all 20 taps or at the south taps alone, and
 fails fed at the west taps alone (see Grid current density). ``runs/r14_grid_current.rst`` has its record.
+
+Run r17 (``make signoff`` from a clean checkout of commit f08641b, 97 minutes with the 59 grid
+analysis runs beside it) judged release 2.1: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the
+six density rows again on the notch windows. Setup +0.118 ns (``func``, slow, lane 7's high dictionary macro into
+its read data register), hold +0.072 ns (fast), ``shift`` setup +11.93 ns, power 44.630 mW in the branch-miss
+window, IR drop 4.20 mV on VDD and 4.27 mV on VSS (0.36%). The grid check reads ``GRID EM PASS`` with all taps fed
+(least margin 1.46 times) and ``GRID CONTRACT OPEN``: the Metal1 rails reach 3.27 (VDD) and 3.58 (VSS) times
+their limit over the contract's set and the branch-miss drop 2.09% and 1.92%, listed as ``grid_contract``
+(see Grid current density and the supply contract). ``runs/r17_release_2_1.rst`` has its record and the
+comparison with release 2.0. Run r15, the same command at commit d540638, built the same layout byte for byte
+but stopped in its grid runs and its tap model on two make rules since fixed (``runs/r15_release_2_1.rst``).
 
 Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
 ``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
@@ -338,10 +350,11 @@ rail current. The command writes current magnitudes and the voltages of cell pin
 A miss of the contract may be listed in ``signoff/pending`` as ``grid_contract`` and then reads ``GRID
 CONTRACT OPEN``; a listed row while the contract holds fails. ``make grid-em-bad-inputs`` (in CI) runs the
 all-taps check on 17 broken copies of a small grid, and the contract check on a small mesh with ten taps a rail
-in 13 cases: the good mesh, an edge alone over its limit while the set holds (must pass), a corner over while
+in 14 cases: the good mesh, an edge alone over its limit while the set holds (must pass), a corner over while
 all taps pass, the same listed (OPEN), the all-taps feeding over with the row listed (must fail), a listed row
 while the set holds, an unpaired segment, a pair run that gives no sign, sums that miss a run, pins that miss a
-run, a pair that did not run, pins that differ between runs, and a perturbed tap model.
+run, a pair that did not run, pins that differ between runs, and a perturbed tap model, once for its read-back
+and once for its simulation in ngspice.
 
 Power by window, unit and kind
 ------------------------------

@@ -890,8 +890,11 @@ bad input and seen to fail, as listed.
    * - ``scripts/grid_model.py`` (``make handoff``)
      - The tap model ``cdu_grid.sp`` must give the tap currents within 0.5% of
        the rail current and the tap voltages within 60 uV of the all-taps and
-       edge-alone runs.
-     - a tap model with one resistor doubled, in ``make grid-em-bad-inputs``
+       edge-alone runs, solved from the parsed file (``readback``) and
+       simulated in ngspice from a deck that includes the file
+       (``simulate``); a missing simulator or an unread value fails.
+     - a tap model with one resistor doubled, in ``make grid-em-bad-inputs``,
+       once for each; ``simulate`` without ngspice on the path (by hand)
    * - ``flow/clock_tree_check.tcl`` (clock stage, ``make check-clock-tree``)
      - Every buffer, inverter and clock gate of the clock network must drive
        a pin or a port. The clock stage runs it after the SRAM clock taps and

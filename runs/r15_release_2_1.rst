@@ -58,3 +58,6 @@ What failed or went unchecked:
 - ``make handoff`` built every view but the tap model, whose rule named ``/model.json`` (fixed in dfce759).
   ``make handoff-check`` passed, and ``make power-report`` ran.
 - The documents (README, integration notes) still give release 2.0's figures.
+
+Run r17 (``runs/r17_release_2_1.rst``) repeated the whole run from a clean checkout of commit f08641b, with the two
+make rules fixed; r16 before it was stopped (see that record).

@@ -187,6 +187,47 @@ of the stage's database, macros not counted.
      - 0 (router)
      - 1.313 (c1); 1.234 to 1.313
      - clock_leaves.rst
+   * - a to c
+     - grid candidates on release 2.0's netlist through the final stage: second Metal5 straps of 2.2 um
+       everywhere the rails crowd (a), west of the street and beside the west taps (b), as b at 1.4 um (c)
+     - -0.225 (a), +0.131 (b), -0.000 (c)
+     - 
+     - 
+     - 5, 3, 11 (first route)
+     - 0 (router)
+     - 
+     - Catania-CDU floorplan, Power grid
+   * - r15
+     - whole ``make signoff`` of release 2.1 from a clean checkout of d540638; the grid runs stopped at the last
+       feeding and the hand-off at the tap model
+     - +0.118 (sign-off); +0.115 (flow)
+     - 0
+     - +0.072 (sign-off)
+     - 5 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.302
+     - r15_release_2_1.rst
+   * - r16
+     - whole ``make signoff`` of release 2.1 from a clean checkout of b6a3be4; the sign-off command was killed by
+       the kernel for want of memory after its routing check, when the grid analyses of candidates a and c ran
+       beside it (no figures taken)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17_release_2_1.rst
+   * - r17
+     - whole ``make signoff`` of release 2.1 from a clean checkout of f08641b with the 59 grid runs and the
+       contract check, then the power report, the hand-off with the tap model and its check; r15's layout
+     - +0.118 (sign-off); +0.115 (flow)
+     - 0
+     - +0.072 (sign-off)
+     - 5 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.302
+     - r17_release_2_1.rst
 
 RTL freeze
 ----------
@@ -201,12 +242,13 @@ gating). The patches of release 1.1 were folded in first (commit d361d0b). The c
 test enable ports, the reset of the macro wrappers' capture enables (the four-state check found them unknown
 after reset), the queue entries gated in groups of four (run r12, the hub at its density budget) and the
 grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
-arrays). Run r13 judged the RTL of commit 583aaa1.
+arrays). Run r13 judged the RTL of commit 583aaa1. Release 2.1 (runs r15 and r17) made no change of ``rtl/``.
 
 
 Sign-off record
 ---------------
 
-``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run of release 2.0.
+``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r17 of release
+2.1; release 2.0's last record is the file at commit e09bc90 (run r14).
 The rows of release 1.1's configuration (``cdu_eco``), which main no longer has, were removed from it. Release
 1.1's last record is the file at commit 6028ed0 (run r11).

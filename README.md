@@ -7,112 +7,151 @@ lanes with private dictionary copies and returns it. A direct-mapped translation
 to its flash address. The block is one flat level, `cdu`, an L-shaped outline of 2,200.32 x 1,890.0 um with the
 core's fetch unit in the notch, with 54,336 synthesized cells and 22 SRAM macros.
 
-Release 2.0 gates the clock by register bank. 179 clock gates clock 9,350 of the 10,224 registers, which
-halves the power of the branch-miss window, the window that sets the IR-drop limit, from 88.93 mW (release 1.1)
-to 43.56 mW. The function, the ports, the pins, the outline and the bench are those of release 1.1.
+Release 2.1 states what the block accepts at its supply taps, a supply contract with a tap model of the grid for
+the chip, strengthens the grid towards it and rebuilds the clock tree without the leaf buffers that drove
+nothing. The function, the RTL, the bench, the ports, the pins, the outline, the taps, the macro placement and
+the constraints are those of release 2.0, which gates the clock by register bank (179 clock gates on 9,350 of the
+10,224 registers, halving the branch-miss window's power from release 1.1's 88.93 mW).
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** Run r14, `make signoff` from a clean checkout of commit ea5cff1, ends `SIGNOFF OPEN cdu
-(not signed off): 28 passed; open: drc`. Every check passes in both modes at every corner except DRC, which fails
-six density rules on the 800 um fill windows that lie in the notch. The kit's density deck judges those windows
-over their whole area, empty notch included, so they stay listed in `signoff/pending` as a fault of the command
-("tool:"), and our own check of the same windows over their part inside the outline stands in for them, as in
-releases 1.0 and 1.1. The project's target of no global-route overflow before detailed routing is missed by
-2 gcell edges (listed as well; release 1.0 had 5). The power goal of release 2.0, at most 52.0 mW in the
-branch-miss window, is met at 43.56 mW. Our own check of the grid's current density at the peak window passes
-with the block fed at all 20 supply taps or at the south taps alone, and fails with the west taps alone, so the
-chip must feed the south taps as well (listed; `doc/integration.rst`, Supply current).
+**The design is not signed off.** Run r17, `make signoff` from a clean checkout of commit f08641b, ends
+`SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`. Every check of the sign-off command passes in both
+modes at every corner except DRC, which fails six density rules on the 800 um fill windows that lie in the notch.
+The kit's density deck judges those windows over their whole area, empty notch included, so they stay listed in
+`signoff/pending` as a fault of the command ("tool:"), and our own check of the same windows over their part
+inside the outline stands in for them, as in every release. Two project targets stay open as well: the first
+global route leaves 5 gcell edges at or over capacity (target 0; release 2.0 had 2), and the supply contract is
+not held: over the contract's set of tap currents the Metal1 rails reach 3.27 (VDD) and 3.58 (VSS) times their
+current limit, and the block's own drop 2.09% against 1.6% (release 2.0: 4.31 and 4.55 times, 2.66%). With all
+taps at one potential the grid holds every limit (least margin 1.46 times).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). r14 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit ea5cff1 with an empty build folder, followed by `make power-report`, `make
-handoff` and `make handoff-check` on the same build (`runs/r14_grid_current.rst`). It rebuilt r13's layout
-(commit 583aaa1, `runs/r13_release_2_0.rst`) byte for byte and read every sign-off figure as r13 did, and it adds
-the grid current check. r11 judged release 1.1 the same way (commit 0aca0d4).
+Figures name the run that made them (records in `runs/`). r17 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit f08641b with an empty build folder, followed by `make power-report`, `make
+handoff` (with the tap model), `make handoff-check` and `make grid-em-map` on the same build
+(`runs/r17_release_2_1.rst`). r14 judged release 2.0 the same way (commit ea5cff1, `runs/r14_grid_current.rst`).
 "Bench" is the sign-off command's bench check on the RTL.
 
-| Target | Limit | Release 2.0 (r14) | Release 1.1 (r11) | State |
+| Target | Limit | Release 2.1 (r17) | Release 2.0 (r14) | State |
 |---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.246 ns | +0.173 ns | met |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.071 ns (fast corner) | +0.068 ns | met |
-| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.102 ns setup, +0.094 ns hold (`make fill-timing`) | +0.108 ns, +0.094 ns | met |
-| Scan shift at 40 MHz in its own mode, `scan_en` to every gate's test enable | WNS >= 0 | +12.21 ns setup, +0.071 ns hold | +11.79 ns, +0.068 ns | met |
-| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass; port skew 0.213 ns | pass | met |
-| Clock-gate setup and hold in `func`, and `scan_en` to every gate's test enable in `shift` | >= 0 | enables at the 179 gates +1.033 ns setup (slow), +0.307 ns hold (fast); `scan_en` +12.21 ns setup, +0.427 ns hold | 16 gates | met |
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.118 ns (TNS 0) | +0.246 ns | met |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.072 ns (fast corner, TNS 0) | +0.071 ns | met |
+| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.084 ns setup, +0.097 ns hold (`make fill-timing`) | +0.102 ns, +0.094 ns | met |
+| Scan shift at 40 MHz in its own mode, `scan_en` to every gate's test enable | WNS >= 0 | +11.93 ns setup, +0.072 ns hold (TNS 0) | +12.21 ns, +0.071 ns | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass; port skew 0.178 ns (`func`, slow; at most 0.5) | 0.167 ns | met |
+| Clock-gate setup and hold in `func`, and `scan_en` to every gate's test enable in `shift` | >= 0 | enables at the 179 gates +0.855 ns setup (slow), +0.378 ns hold (fast); `scan_en` +11.93 ns setup, +0.523 ns hold | +1.033, +0.307; +12.21, +0.427 ns | met |
 | Hit latency | <= 5 cycles | 5 (bench) | 5 | met |
 | Miss latency, translation cached | <= 11 cycles | 10 (bench) | 10 | met |
 | Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window (bench) | 83.33 | met |
-| Power in the branch-miss window, typical corner (release 2.0 goal) | <= 52.0 mW | 43.56 mW | 88.93 mW | met |
+| Power in the branch-miss window, typical corner (release 2.0 goal) | <= 52.0 mW | 44.63 mW | 43.56 mW | met |
 | Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | the same | met |
-| Starting utilization | 56% | 56.0% of the L core (floorplan check) | 55.8% | met |
+| Starting utilization | 56% | 56.0% of the L core (floorplan check) | 56.0% | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | passes | met |
-| Static IR drop at 1.25 x branch-miss power | <= 1.6% at the window's power | 0.36% (4.37 mV on VSS, 4.29 mV on VDD) at 43.56 mW | 0.64% at 88.93 mW | met |
+| Static IR drop at 1.25 x branch-miss power, all taps at one potential | <= 1.6% at the window's power | 0.36% (4.27 mV on VSS, 4.20 mV on VDD) at 44.63 mW | 0.36% at 43.56 mW | met |
 | Antenna violations | 0 | 0 | 0 | met |
-| Grid current density at 1.25 x the stream window's current (a project check beyond the targets, `make grid-em`) | the process specification's DC limits | all 20 taps: least margin 1.37x (a VSS Metal1 rail); south taps alone: 1.22x; west taps alone: Metal1 rails up to 3.9x over their limit (r14) | not checked | open |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch; `make check-fill-windows` passes (lowest Metal2 31.45%) | the same six rules | open (tool) |
-| Global-route overflow before detailed routing | 0 (release 2.0: at most release 1.0's 5) | 2 gcell edges; the detailed router closes them | 5 (release 1.0's layout) | open |
-| Decap | >= 5% of row area | 6.12% | 5.54% | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.32%, 143.9 um | 2.34%, 143.9 um | met |
-| Full scan, eight balanced chains | within one flop | 8 x 1,278 flops, shift passes on every chain of the final netlist | 1,270 to 1,271 | met |
+| Grid current density at 1.25 x the stream window's current, all 20 taps at one potential (a project check, `make grid-em`) | the process specification's DC limits | least margin 1.46x (a VDD Metal1 rail and a VSS cell supply pin at the south edge) | 1.37x | met |
+| Supply contract: west taps at most half of a rail, each tap at most 30% (a project target, `make grid-em`) | DC limits at 1.25 x stream; drop <= 1.6% at branch miss | Metal1 up to 3.27x (VDD) and 3.58x (VSS) over its limit, every other layer within (Metal5 92% at most); drop 2.09% / 1.92% | 4.31x, 4.55x; 2.66% / 2.28% | open |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch; `make check-fill-windows` passes (lowest Metal3 32.39%) | the same six rules (lowest Metal2 31.45%) | open (tool) |
+| Global-route overflow before detailed routing | 0 (at most release 1.0's 5) | 5 gcell edges; the detailed router closes them | 2 | open |
+| Decap | >= 5% of row area | 5.28% | 6.12% | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.15%, 143.9 um | 2.32%, 143.9 um | met |
+| Instances whose outputs drive nothing, spares and physical cells apart | 0 (release 2.1) | 0 | 18 (17 clock buffers, one tie cell) | met |
+| Full scan, eight balanced chains | within one flop | 8 x 1,278 flops, shift passes on every chain of the final netlist | the same | met |
 | Memory BIST on the final netlist | passes; fails on a faulty macro | passes; the five faulty-macro runs fail as they must | the same | met |
 | Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | passes | met |
-| Size | cells <= 110,000 | 54,336 synthesized cells (49,426 as the size check counts) | 53,978 | met |
+| Size | cells <= 110,000 | 54,336 synthesized cells (49,426 as the size check counts) | the same | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis gives
 54,336, because one-hot slot starts keep each lane to a 15-way select. Eight lanes is the setting nearest the
 estimate, and no logic is added to reach a size.
 
-Clock insertion delay from the `clk` pin (`make handoff-clocks` on r13's views, per-corner parasitics, no OCV),
-beside release 1.0's registers (r09):
+Release 2.1's layout places 76,944 cells in 1.302 mm2 against release 2.0's 71,389 in 1.234 mm2: 3,219 more buffers
+and 2,282 more inverters. Most of them come from the timing repair after the global route, which began from -0.318
+ns (release 2.0: +0.098 ns) and took the cell area from 1.226 to 1.302 mm2 (release 2.0: 1.218 to 1.234). That
+costs 1.1 mW in the branch-miss window, decap that the new cells displace (6.12% to 5.28%), and half the setup
+margin. The worst setup path is lane 7's high dictionary macro into its read data register: there (slow corner, 5%
+OCV) the macro's clock arrives 0.32 ns after the register's, where the SRAM clock step aims at 0.3 ns before it,
+because on release 2.1's shallower tree the nearest tree net that the step found lay 0.37 ns from its target (next
+section).
 
-| Corner | Ungated registers (1,018): min / mean / max, spread | Gated registers (9,350) | SRAM clock pins (22) | Release 1.0 registers (10,306) |
+Clock insertion delay from the `clk` pin (`make handoff-clocks` on r17's views, per-corner parasitics, no OCV):
+
+| Corner | Ungated registers (1,018): min / mean / max, spread | Gated registers (9,350) | SRAM clock pins (22) | Release 2.0 (r14): ungated, gated, SRAM mean and spread |
 |---|---|---|---|---|
-| slow, 1.08 V, 125 C | 2.032 / 2.202 / 2.369 ns, 0.337 ns | 2.039 / 2.189 / 2.405 ns, 0.366 ns | 1.762 / 1.962 / 2.119 ns | 1.439 / 1.573 / 1.745 ns, 0.306 ns |
-| typical, 1.2 V, 25 C | 1.314 / 1.436 / 1.550 ns, 0.236 ns | 1.328 / 1.432 / 1.610 ns, 0.282 ns | 1.166 / 1.276 / 1.381 ns | 0.942 / 1.029 / 1.153 ns, 0.211 ns |
-| fast, 1.32 V, -40 C | 0.912 / 1.000 / 1.078 ns, 0.166 ns | 0.917 / 0.995 / 1.140 ns, 0.223 ns | 0.813 / 0.888 / 0.969 ns | 0.663 / 0.720 / 0.818 ns, 0.155 ns |
+| slow, 1.08 V, 125 C | 1.743 / 1.877 / 2.245 ns, 0.502 ns | 1.752 / 1.879 / 2.212 ns, 0.460 ns | 1.185 / 1.669 / 2.061 ns, 0.876 ns | 2.202, 0.337; 2.189, 0.366; 1.962, 0.357 |
+| typical, 1.2 V, 25 C | 1.122 / 1.226 / 1.462 ns, 0.340 ns | 1.147 / 1.235 / 1.433 ns, 0.286 ns | 0.803 / 1.105 / 1.342 ns, 0.539 ns | 1.436, 0.236; 1.432, 0.282; 1.276, 0.215 |
+| fast, 1.32 V, -40 C | 0.776 / 0.856 / 1.010 ns, 0.234 ns | 0.798 / 0.861 / 0.982 ns, 0.185 ns | 0.580 / 0.779 / 0.928 ns, 0.348 ns | 1.000, 0.166; 0.995, 0.223; 0.888, 0.156 |
 
-The ungated registers include the 144 spare flops. Gated and ungated registers take the clock at the same mean
-to within 13 ps, so the tree is balanced through the gates; the gates and the levels behind them add 0.63 ns of
-insertion delay at the slow corner. Each SRAM still takes its clock about 0.3 ns ahead of the registers that
-capture its read data (0.15 ns for the translation entry macros).
+The clock fix removes the leaf buffers that the SRAM clock step left without loads and fails the flow on any
+that remain (`runs/clock_leaves.rst`). On release 2.0's placement it also shrank every spread (slow ungated 0.337
+to 0.288 ns, trial c3). Release 2.1's placement differs with the new grid, and on it the tree builder built a
+tree of 12 levels where release 2.0's had 14, with 2,493 clock cells against 2,374: the mean arrival falls by
+about 0.32 ns and the spreads grow, most for the SRAM pins, whose nearest tree net lies up to 0.41 ns from the
+lead that the SRAM clock step aims at. Gated and ungated registers still take the clock at the same mean within
+9 ps. The sign-off skew is 0.500 ns (release 2.0: 0.366 ns) and every timing check passes.
 
-Verification (run r13): the twelve bench runs pass on the RTL and in gate simulation of the synthesized and final
+Verification (run r17): the twelve bench runs pass on the RTL and in gate simulation of the synthesized and final
 netlists. Mutants of the default draw: 27 of 30 over all modules and 15 of 20 in control logic. `make
 mutant-draws` (run r12): draw 2 27 and 18, draw 3 25 (one under the bar) and 18, draw 4 26 and 15; every survivor
 is answered by a unit test or listed with its reason in `doc/verification.rst`. Coverage 99.59% of lines and
 98.74% of branches. The four-state reset check finds no unknown control output and no unknown enable or gated
 clock at any of the 179 gates. The final netlist is proved equal to the synthesized netlist, and by the sign-off
-command to the RTL for all but 9 of 34,123 compare points (`u_translation.s2_prefix[1]` to `[9]`, a sum of
-fifteen lengths, on 20,000 random cycles, as in release 1.0); the project's own proof of the final netlist
-against the RTL (`make equivalence-final`, in CI) covers every register.
+command to the RTL for all but 9 of 10,224 registers (`u_translation.s2_prefix[1]` to `[9]`, a sum of fifteen
+lengths, on 20,000 random cycles, as since release 1.0); the project's own proof of the final netlist against the
+RTL (`make equivalence-final`, in CI) covers every register.
 
 What is closed, what is open:
 
 - Closed: setup and hold at every corner in both modes, also with the fill counted; port budgets; electrical
-  limits; LVS; antennas; IR drop; the power goal; equivalence; bench, mutants of the default draw and coverage;
-  scan and memory test on the final netlist; the hand-off views and their read-back.
+  limits; LVS; antennas; IR drop with all taps at one potential; the grid's current density with all taps at one
+  potential; the power goal; equivalence; bench, mutants of the default draw and coverage; scan and memory test
+  on the final netlist; the hand-off views, the tap model and their read-back; no instance that drives nothing.
 - Open (tool): the six density rules on the notch windows. `make check-fill-windows` judges every window over
   its part inside the outline and passes.
-- Open: 2 gcell edges at or over capacity at the first global route, against a target of 0
-  (`runs/r12_gating_trials.rst`).
+- Open: the supply contract (row `grid_contract`). Three grids with added Metal5 were tried (candidates a to c,
+  `doc/floorplan.rst`); the one kept lowers the worst Metal1 rail from 4.31 to 3.27 times its limit, but no west
+  share holds while a single south tap may take 30% of a rail, because the Metal1 rails beside that tap carry it.
+  Meeting it needs either a narrower contract or a grid whose rails near the taps are not Metal1 alone.
+- Open: 5 gcell edges at or over capacity at the first global route, against a target of 0.
 - Open: mutant draw 3 misses the all-modules bar by one (25 of 30, bar 26).
-- Open: the grid's current density with the block fed from its west taps alone. Fed at all 20 taps or at the
-  south taps alone it passes; fed from the west edge alone, 8,908 VDD and 6,374 VSS Metal1 segments exceed
-  their limit by up to 3.9 times, because TopMetal1 runs north and south and the current crosses the core on the
-  Metal5 straps and the rails. The chip must feed the south taps too (`doc/integration.rst`, Supply current).
 
 Weaknesses that no check shows: the fill bound ties the fill to ground, so its real effect is bounded and not
 extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
 flow reads; the SRAMs are black boxes to DRC and LVS; the power figures come from the bench's windows, whose
-share of a real program's time is not known here. The current limits that the grid check applies hold for 11 years at 105 C, while
-the slow corner is 125 C; the kit gives no rule for that case, and the least margin found with all taps fed is
-1.37 times. No crosstalk analysis is run, because the timer has none: the 200 ps setup and 50 ps hold
-uncertainty of every clock stand in for it. The clock tree keeps 17 leaf buffers that drive no load: they are left at the
-clock-tree stage once the SRAM clock step has moved 21 macros' clock pins up the tree, and they still take a
-little clock power (found by the grid check's clock net list, r14). The design review of release 2.0 (R-1 to R-5) is in
-`doc/design_review.rst`.
+share of a real program's time is not known here. The current limits that the grid checks apply hold for 11
+years at 105 C, while the slow corner is 125 C; the kit gives no rule for that case, and the least margin with
+all taps at one potential is 1.46 times. The grid check reads the sign-off command's current files, which carry
+magnitudes only, so the sign of each single-tap term comes from the tap-pair runs and terms that no pair decides
+are carried as bounds (`doc/signoff.rst`). A chip split of the tap currents that lies outside the contract can
+be judged only by rerunning the check; no command takes a given split. No crosstalk analysis is run, because the
+timer has none: the 200 ps setup and 50 ps hold uncertainty of every clock stand in for it. The design reviews of
+release 2.0 (R-1 to R-5) and release 2.1 (G-1 to G-5) are in `doc/design_review.rst`.
+
+## Release 2.1
+
+Release 2.1 changes the layout's grid and clock tree and the checks and views around the supply; nothing in the
+RTL, the bench, the constraints or the pins moves.
+
+- **Supply contract.** Per rail, the five west taps together take at most half of the rail's current, each tap
+  at most 30%, and the south edge may take all of it; within that set every grid segment and via array must hold
+  the process specification's DC limit at 1.25 times the stream window's current, and the block's drop at the
+  branch-miss window 1.6% (`doc/integration.rst`, Supply current). `make grid-em` runs 59 analysis runs of the
+  sign-off command (one per tap, one per pair of taps, all, south and west at the stream window, and west at the
+  branch-miss window), builds every segment's current as a weighted sum of the ten single-tap solutions, shows
+  that the sums reproduce every run that did not build them, and judges every segment at each of the 820 corners
+  of the set. The all-taps feeding is always judged and can not be listed as pending.
+- **Tap model.** `make handoff` writes `cdu_grid.sp`, a ten-port SPICE subcircuit of each rail's grid at the
+  stream and branch-miss windows, and reads it back against the command's own all-taps and edge-alone runs, both
+  solved in its generator and simulated from the written file in ngspice (tap currents within 0.03% of the rail
+  current, tap potentials within 29 uV).
+- **Grid.** Second 2.2 um Metal5 straps run in the lane bands, the elbow and beside the west taps (candidate b of
+  three, `doc/floorplan.rst`, Power grid). Fed from the west alone the worst Metal1 segment falls from 3.90 to
+  2.53 times its limit and over the contract's set from 4.31 to 3.27 times.
+- **Clock tree.** The SRAM clock step removes each buffer that it leaves without loads, the clock stage fails on
+  any unloaded clock cell, and `make check-spares` fails the final layout on any instance whose outputs drive
+  nothing (seen failing on release 2.0's 17 leaf buffers and one tie cell).
 
 ## Release 2.0
 
@@ -142,21 +181,22 @@ outline, pins, supply taps, macro placement and power grid (Catania-CDU specific
 
 `make power-report` breaks the power of the final layout down by window, unit and kind, from gate-level
 simulation of the workload run over each window, with the sign-off's netlist, typical parasitics and cell Liberty
-(Catania-CDU sign-off, Power by window, unit and kind). Figures of run r13 against release 1.1's of run r11,
-typical corner:
+(Catania-CDU sign-off, Power by window, unit and kind). Figures of run r17 (release 2.1) against run r14
+(release 2.0) and run r11 (release 1.1), typical corner:
 
-| Window | Cycles | Release 1.1 (mW) | Release 2.0 (mW) | Saving | Clock network | Register internal | Logic and data nets | Macros |
+| Window | Cycles | Release 1.1 (mW) | Release 2.0 (mW) | Release 2.1 (mW) | Clock network, 2.0 / 2.1 | Register internal | Logic and data nets | Macros |
 |---|---|---|---|---|---|---|---|---|
-| Stream (sequential misses) | 1,248 | 158.575 | 136.759 | 14% | 22.33 | 39.59 | 26.18 | 48.63 |
-| Branch miss (the power limit's window) | 803 | 88.969 | 43.628 | 51% | 13.04 | 16.73 | 9.26 | 4.57 |
-| Hit loop | 644 | 112.698 | 54.393 | 52% | 10.65 | 13.05 | 5.87 | 24.80 |
-| Quiet (enabled, nothing in flight) | 600 | 78.733 | 16.776 | 79% | 8.99 | 7.76 | 0.00 | 0.00 |
+| Stream (sequential misses) | 1,248 | 158.575 | 136.759 | 139.135 | 22.33 / 22.57 | 39.61 | 28.30 | 48.63 |
+| Branch miss (the power limit's window) | 803 | 88.969 | 43.628 | 44.716 | 13.04 / 13.02 | 16.75 | 10.35 | 4.57 |
+| Hit loop | 644 | 112.698 | 54.393 | 54.717 | 10.65 / 10.70 | 13.07 | 6.13 | 24.80 |
+| Quiet (enabled, nothing in flight) | 600 | 78.733 | 16.776 | 16.709 | 8.99 / 8.91 | 7.78 | 0.00 | 0.00 |
 
-The kinds are in mW; the clock gates count under the clock network, and leakage is 0.025 mW in every window.
-The branch-miss total lies 0.17% above the sign-off's 43.555 mW. Run r11 estimated the drafted gates at 47.0 mW
-of saving in that window, and 45.3 mW was measured; `runs/r13_release_2_0.rst` compares each group of candidates
-window by window and gives the causes. The IR-drop limit follows the new power: at 1.25 times 43.56 mW the
-block's static drop is 0.46%, and `doc/integration.rst` gives the budget that this leaves the chip.
+The kinds are release 2.1's in mW; the clock gates count under the clock network, and leakage is 0.026 mW in
+every window. The branch-miss total lies 0.19% above the sign-off's 44.630 mW. Release 2.1's clock network has
+2,493 cells against release 2.0's 2,374 with its 17 unloaded leaf buffers: its power moves by -0.08 to +0.25 mW,
+and the logic and data nets, with the repair buffers of the new layout, gain 0.26 to 2.1 mW. The IR-drop limit
+follows the power: at 1.25 times 44.63 mW the block's static drop is 0.44%, and `doc/integration.rst` gives the
+budget that this leaves the chip and the supply contract.
 
 ## Releases 1.0 and 1.1
 
@@ -168,8 +208,8 @@ rebuilds release 1.0 and then the ECO of release 1.1 on its final database:
 
 Both ended `SIGNOFF OPEN` on the six density rows of the notch windows only (runs r09 to r11). Release 1.1 added
 status bit 18, fill error seen, to the configuration link as a metal-only ECO on release 1.0's spare cells
-(`runs/r10_eco.rst`). Main holds release 1.1's RTL and bench, with its patches folded in, and builds and judges
-release 2.0 alone.
+(`runs/r10_eco.rst`). Main holds release 1.1's RTL and bench, with its patches folded in. Release 2.0's layout is
+built from a checkout of commit ea5cff1 (run r14), and main builds and judges release 2.1 alone.
 
 ## RTL changes
 
@@ -213,22 +253,29 @@ stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`. B
 bench on it; every case must fail a run or be listed in `tests/gates/survivors` with its reason.
 `make gate-tests-bad-inputs` and `make xcheck-gates-bad-input` show those checks failing on bad inputs.
 
-`make grid-em`, which `make signoff` runs after the sign-off command, takes the grid's current at the stream
-window from three analysis runs of the sign-off command (`signoff/cdu_stream_all.toml`, `_south.toml` and
-`_west.toml`, each with `--only power,ir`), and holds every segment of VDD and VSS, scaled by 1.25, and every
-clock net to the process specification's direct-current limits. `make grid-em-bad-inputs`, in CI, shows it
-failing on 19 broken inputs, and `make grid-em-map` draws where the Metal1 limit is passed with the west taps
-alone.
+`make grid-em`, which `make signoff` runs after the sign-off command, judges the grid's current at the stream
+window from 59 analysis runs of the sign-off command, which `make signoff` starts beside the sign-off run
+(`make grid-runs`, `GRID_JOBS` at a time): all, south and west feedings (`signoff/cdu_stream_all.toml`,
+`_south.toml`, `_west.toml`), one run per tap and one per pair of taps at the stream window, and the west feeding
+at the branch-miss window (`signoff/cdu_branch_west.toml`), each with `--only power,ir` and pruned to its report
+and current files. It holds every segment of VDD and VSS, scaled by 1.25, and every clock net to the process
+specification's direct-current limits with all taps fed, and then every segment at every corner of the supply
+contract's set (`scripts/grid_contract.py`), and writes the tap model's data for `make handoff`. `make
+grid-em-bad-inputs`, in CI, runs the all-taps check on 17 broken inputs, each of which must fail, and the contract
+check on 14 small cases, among them one whose edge alone fails while the set holds and which must pass, and a
+perturbed tap model that its read-back and its simulation must fail; and `make grid-em-map` draws where the
+Metal1 limit is passed with the west taps alone.
 
 `make power-report`, run after `make signoff`, writes the power of each window by unit, kind and cell group
 under `build/power/2.0` (`POWER_WINDOWS` names the windows, `POWER_START` the flip-flops' start state).
 `make power-report-bad-inputs` runs each check of the report once on a bad input and passes only when every
 case fails. `make rtl-activity` writes the clock power and load duty of every register bank from a value dump of
 the workload run on the RTL, and `make activity-gates` the clock lead of every clock gate; both were run on
-release 1.1 (run r11) and not on release 2.0, whose renamed banks the activity script may not all find. `make mutant-draws`
+release 1.1 (run r11) and not on releases 2.0 and 2.1, whose renamed banks the activity script may not all find. `make mutant-draws`
 runs the sign-off command's mutant check with draws 2, 3 and 4, each into its own folder under `build/mutants`,
 and fails when any draw misses a bar (today draw 3).
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, Python 3, GNU make and git, and the IHP
+`tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module, ngspice (the tap model's simulation),
+Python 3, GNU make and git, and the IHP
 SG13G2 PDK under `$PDK_ROOT`.
