@@ -386,32 +386,56 @@ and the line aligner (candidate a). Three candidates were built on release 2.0's
      - First global route (gcell edges)
      - Placed WNS (ns)
      - Routed WNS (ns)
+     - Contract's set: worst Metal1, VDD / VSS (times its limit)
+     - Contract's set: branch-miss drop, VDD / VSS
+     - Largest west share that holds
    * - release 2.0
      - none
      - 2
      - +0.130
      - +0.159
+     - 4.31 / 4.55
+     - 2.66% / 2.28%
+     - none
    * - a
      - 2.2 um, bands, elbow, street, fill rows, beside every tap
      - 5
      - +0.217
      - -0.225
+     - 3.23 / 3.35
+     - 2.06% / 1.82%
+     - none
    * - b (release 2.1)
      - 2.2 um, bands and elbow west of the street, beside the west taps
      - 3
      - +0.203
      - +0.131
+     - 3.27 / 3.58 (with the clock fix, run r17)
+     - 2.09% / 1.92%
+     - none
    * - c
      - as b at 1.4 um
      - 11
      - +0.217
      - -0.000
+     - 3.34 / 3.50
+     - 2.24% / 2.02%
+     - none
+
+The contract's figures of a and c come from ``make grid-em`` run on their own routed layouts (release 2.0's
+netlist, no clock fix, built again from their commits d890a31 and a60565c with the same placed and routed WNS
+as before), with the scripts of run r17's commit; release 2.0's from run r14's layout (check as first committed,
+c102376). Every other layer holds over the set on all three candidates (Metal5 at 89%, 92% and 99.6% of its
+limit at most for a, b and c), and all three pass with all taps at one potential. On every grid the worst Metal1
+segments lie in the southern lane band, 280 to 770 um from the west edge and 140 to 230 um from the south edge,
+at corners that put 30% of the rail on the westernmost south tap and 30% on the southernmost west tap.
 
 None of the three met release 2.0's 2 edges, and the count followed the placement more than the grid: candidate
 c has less Metal5 than b and more overflow, nine of its edges 270 um east of the nearest second strap. With the
 clock tree fix of release 2.1 the first route alone overflowed 2 to 6 edges over four trials, 4 in the one kept.
-We keep candidate b, which with the clock fix overflows 5 edges and routes clean. Neither it nor release 2.0's
-grid holds the supply contract (``doc/integration.rst``, Supply current).
+We keep candidate b, which with the clock fix overflows 5 edges and routes clean: a holds the contract's Metal1
+a little better but fails routed timing, and c is worse on every count. None of the three holds the supply
+contract (``doc/integration.rst``, Supply current), so it stays open at b's figures.
 
 The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
 rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where

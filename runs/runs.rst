@@ -193,9 +193,10 @@ of the stage's database, macros not counted.
      - -0.225 (a), +0.131 (b), -0.000 (c)
      - 
      - 
-     - 5, 3, 11 (first route)
+     - 5, 3, 11 (first route); contract's set, Metal1 VDD / VSS: 3.23 / 3.35 (a), 3.27 / 3.58 (b with the clock
+       fix, r17), 3.34 / 3.50 (c) times its limit
      - 0 (router)
-     - 
+     - 1.272 (a), 1.225 (c)
      - Catania-CDU floorplan, Power grid
    * - r15
      - whole ``make signoff`` of release 2.1 from a clean checkout of d540638; the grid runs stopped at the last
