@@ -15,7 +15,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
-	equivalence-final check-spares check-clock-tree unloaded-bad-inputs scan-sim ci-flow power-estimate images FORCE
+	equivalence-final check-spares check-clock-tree check-sram-leads sram-leads unloaded-bad-inputs scan-sim ci-flow power-estimate images FORCE
 
 flow: place check-floorplan
 
@@ -36,8 +36,10 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flo
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/report.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clock_taps.tcl flow/clock_tree_check.tcl \
+	flow/sram_leads.tcl flow/sram_lead_check.tcl \
 	flow/report.tcl
-ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl flow/critical_nets.tcl scripts/scale_rules.py
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl flow/critical_nets.tcl scripts/scale_rules.py \
+	flow/sram_leads.tcl
 FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
 
 define stamp
@@ -109,6 +111,32 @@ CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 check-clock-tree:
 	$(if $(CLOCK_NETLIST),CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_TOP=$(CLOCK_TOP),CLOCK_DB=$(CLOCK_DB)) \
 		$(call layout,scripts/check_clock_tree.tcl,$(FLOW_SDC),$(FLOW_DIR))
+
+# The clock stage checks every SRAM's clock lead on its own. The target reads a stored database as it stands
+# (LEAD_DB), with placement parasitics, and rebuilds nothing.
+LEAD_DB ?= $(FLOW_DIR)/4_cts.odb
+LEAD_STAGE ?= check
+check-sram-leads:
+	LEAD_DB=$(LEAD_DB) LEAD_STAGE=$(LEAD_STAGE) $(call layout,scripts/check_sram_leads.tcl,$(FLOW_SDC),$(FLOW_DIR))
+
+# SRAM LEADS BY STAGE AND CORNER
+# Each macro's lead, read slack and input slacks after the clock stage (placement parasitics), after the global
+# route (routed again from the stored database) and on the routed database (extracted), one corner a session.
+LEAD_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LEAD_STAGES = 4_cts 5_groute 5_route
+LEAD_TABLES = $(foreach stage,$(LEAD_STAGES),$(foreach corner,$(LEAD_CORNERS),$(FLOW_DIR)/sram_leads/$(stage)_$(corner).txt))
+
+sram-leads: $(LEAD_TABLES)
+	@for table in $(LEAD_TABLES); do echo "== $$table"; cat $$table; done
+
+$(LEAD_TABLES): $(FLOW_DIR)/6_final.def
+	@mkdir -p $(dir $@)
+	stage=$$(basename $@ .txt); corner=$${stage#*_*_}; stage=$${stage%_$$corner}; \
+	HANDOFF_CORNER=$$corner LEAD_DB=$(FLOW_DIR)/$$stage.odb LEAD_REPORT=$@ \
+	LEAD_PARASITICS=$$(case $$stage in 4_cts) echo placement;; 5_groute) echo global;; \
+		*) case $$corner in slow*) echo $(FLOW_DIR)/5_route_slow.spef;; fast*) echo $(FLOW_DIR)/5_route_fast.spef;; \
+		*) echo $(FLOW_DIR)/5_route.spef;; esac;; esac) \
+	$(call layout,scripts/sram_leads.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }
 
 # Both checks of unloaded cells, each seen failing on small bad inputs
 unloaded-bad-inputs:

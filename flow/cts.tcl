@@ -9,12 +9,20 @@ foreach {layer adjustment} $route_layer_adjustment {
 }
 
 # CLOCK TREE
+# The SRAM clock pins leave the clock net while the tree is built, so that the tree balances the registers
+# alone. The SRAM clock step hangs them from the finished tree.
+source flow/sram_leads.tcl
+foreach inst [sram_macros] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} { $iterm disconnect }
+    }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM CLOCK TAPS
+# SRAM CLOCKS
 source flow/sram_clock_taps.tcl
 source flow/clock_tree_check.tcl
 
@@ -39,6 +47,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 source flow/clock_tree_check.tcl
+set lead_stage 4_cts
+source flow/sram_lead_check.tcl
 
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

@@ -28,6 +28,15 @@ if {[file exists $build/5_route_congestion.rpt]} {
     file copy -force $build/5_route_congestion.rpt $build/5_route_congestion_first.rpt
 }
 estimate_parasitics -global_routing
+
+# SRAM LEADS AFTER THE GLOBAL ROUTE
+# The database is kept as the global route found it, before the repair, for the record of the SRAM leads.
+source flow/sram_leads.tcl
+foreach corner {slow fast} {
+    write_sram_lead_table [sram_lead_table $corner] $build/5_groute_sram_leads_$corner.txt
+}
+write_db $build/5_groute.odb
+
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap

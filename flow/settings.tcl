@@ -71,6 +71,7 @@ set sram_clock_lead 0.3
 # shares that between the two.
 set entry_macro_pattern {u_translation.g_entry*}
 set entry_clock_lead 0.15
+set sram_lead_limit 0.1                ;# the clock stage fails on a macro this far off its lead
 set hold_margin 0.1                    ;# SRAM input hold worsens from the placement estimate to the routes
 
 # ROUTING
