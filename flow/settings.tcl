@@ -64,7 +64,11 @@ set spare_tie_fanout 8
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_max_skew 0.15
+# The tree builder's skew target. At 0.15 ns its tree had 11 levels, and once routed the registers at the
+# northwest corner (spare flops, configuration unit) led those beside the line aligner in the southeast by
+# 0.36 ns, where the clock wires detour round the line buffer column. At 0.1 ns it builds 13 levels with shorter
+# spans, and the routed spread of the ungated registers fell to 0.32 ns. Below 0.1 ns it builds the same tree.
+set clock_max_skew 0.1
 set sram_clock_lead 0.3
 # The translation entry macros take their enable and address from the lookup logic, the class's tightest inputs
 # (+0.18 and +0.20 ns at sign-off, run r09i), while their read paths kept +0.45 and +0.32 ns. A shorter lead
