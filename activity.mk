@@ -14,7 +14,7 @@ ACTIVITY_NETLIST ?= $(FLOW_DIR)/6_final.v
 ACTIVITY_SLACK ?= build/signoff/cdu/timing/func/slow_1p08V_125C/sta.tsv
 ACTIVITY_HANDOFF ?= $(HANDOFF_DIR)
 
-.PHONY: rtl-activity activity-run activity-gates
+.PHONY: rtl-activity activity-run activity-gates activity-cut-gate activity-bad-inputs
 
 # The bench writes no file, so the dump module of tests/power runs beside it. The design description is read when
 # the recipe runs.
@@ -36,11 +36,28 @@ rtl-activity: activity-run
 
 # CLOCK GATE LEAD
 # The clock arrival at each clock gate of the layout against the mean arrival at its flops, at the slow corner.
+ACTIVITY_GATE_COUNT ?= 179
+
 activity-gates:
 	@mkdir -p $(ACTIVITY_DIR)
-	HANDOFF_CORNER=slow_1p08V_125C GATE_DB=$(ACTIVITY_HANDOFF)/work/6_final.odb \
+	HANDOFF_CORNER=slow_1p08V_125C GATE_DB=$(ACTIVITY_HANDOFF)/work/6_final.odb GATE_COUNT=$(ACTIVITY_GATE_COUNT) \
 		GATE_SPEF=$(ACTIVITY_HANDOFF)/cdu_slow_1p08V_125C.spef GATE_SDC=$(ACTIVITY_HANDOFF)/cdu_func.sdc \
 		GATE_REPORT=$(abspath $(ACTIVITY_DIR))/gates.tsv \
 		$(call layout,scripts/gate_timing.tcl,$(FLOW_SDC),$(ACTIVITY_DIR)) > $(ACTIVITY_DIR)/gates.log 2>&1 || \
 		{ tail -20 $(ACTIVITY_DIR)/gates.log; exit 1; }
 	cat $(ACTIVITY_DIR)/gates.tsv
+
+# BAD INPUTS
+# The analysis and the gate lead on their own inputs, which must pass, and on broken copies of them under
+# ACTIVITY_DIR/bad_inputs, each of which must fail with its own message.
+activity-bad-inputs: activity-run
+	$(PYTHON) tests/power/activity_bad_inputs.py --folder $(ACTIVITY_DIR)/bad_inputs --log $(ACTIVITY_DIR)/workload.log \
+		--vcd $(ACTIVITY_DIR)/workload.vcd --netlist $(ACTIVITY_NETLIST) --power-pattern '$(ACTIVITY_POWER)' \
+		--slack $(ACTIVITY_SLACK) --handoff $(ACTIVITY_HANDOFF) --gate-count $(ACTIVITY_GATE_COUNT) --threads $(THREADS)
+
+# A copy of the layout's database with the output of CUT_GATE left unconnected, written to CUT_OUTPUT.
+activity-cut-gate:
+	@mkdir -p $(ACTIVITY_DIR)
+	CUT_DB=$(ACTIVITY_HANDOFF)/work/6_final.odb CUT_GATE=$(CUT_GATE) CUT_OUTPUT=$(CUT_OUTPUT) \
+		$(call layout,tests/power/cut_gate.tcl,$(FLOW_SDC),$(ACTIVITY_DIR)) > $(ACTIVITY_DIR)/cut_gate.log 2>&1 || \
+		{ tail -20 $(ACTIVITY_DIR)/cut_gate.log; exit 1; }

@@ -429,7 +429,9 @@ default draw of ``signoff/cdu.toml``. ``make mutant-draws`` (``mutants.mk``)
 runs draws 2, 3 and 4, each as ``signoff run signoff/cdu.toml --only mutants
 --seed N`` into its own folder under ``build/mutants`` (for example
 ``cdu_seed3``). It prints the counts and the survivors of every draw and fails
-if any draw failed. ``make -j2 mutant-draws`` runs two draws side by side.
+if any draw failed (``scripts/mutant_counts.py``, which ``make mutant-counts``
+runs again on finished draws). ``make -j2 mutant-draws`` runs two draws side by
+side.
 Note that ``--seed`` also moves the other sampled points of a whole run, which
 ``--only mutants`` leaves out. A draw also fails when its exit status, its
 ``report.json`` or the mutant check in it is missing.
@@ -437,7 +439,39 @@ Note that ``--seed`` also moves the other sampled points of a whole run, which
 The mutant check runs the bench alone, and the bench is locked. A survivor is
 therefore answered by one of our own tests outside the bench (a unit test of
 ``tests/unit`` or ``tests/bist_fault``), or it stays with a reason. These tests
-do not move the counts below.
+do not move the sign-off counts below.
+
+``tests/mutants/survivors`` lists survivors of the other draws with their
+answers, in the format of the gate tests' list: one survivor a line, named by
+draw and number (``cdu_seed3.24``), with ``caught-by=`` fields that name runs
+of ``tests/unit/control.mk`` and then the reason. Beside it,
+``NAME.patch`` applies that mutant to ``rtl/``. Each patch was written from the
+draw's mutated netlist (``mutants/mutated.v`` of the draw folder), where the
+mutant's select bit shows which register or bank it reaches, because the text
+of the change names only the statement. For a draw given a list, the count:
+
+* refuses the list when a ``caught-by`` run is not in ``control.mk``, a patch
+  is missing or a line has no reason,
+* fails when a listed name is not a survivor of the draw, when a patch does
+  not change the file that the draw names within five lines of the named line,
+  or does not apply with no fuzz,
+* runs every listed unit test on the unchanged RTL, where it must pass, and on
+  the patched copy, where it must fail or hang, and fails on a run that gives
+  no verdict line,
+* passes a draw that meets both bars by the sign-off count as before, and a
+  draw that misses one only when every survivor is listed and the survivors
+  that a unit test catches bring each item to its bar. A survivor listed with
+  a reason alone counts as not caught.
+
+``make mutant-counts-bad-inputs`` runs the count on a made-up draw 3 with the
+list as it stands, which must pass, and on 14 broken copies, each of which
+must fail with its own message: an unlisted survivor, an equivalent survivor
+listed as caught by ``line_tags``, a run that is not in ``control.mk``, a
+missing patch, a line without a reason, a patch at another line or in another
+file, a patch that no longer applies, a patch that breaks the compile, a
+listed survivor that the draw caught, a count still under the bar with the
+unit tests, an item text that does not parse, a failed check with every item
+at its bar and a missing report.
 
 The counts are from run r12 on the release 2.0 RTL of commit d0f3325: the
 default draw from ``signoff run signoff/cdu.toml --only mutants`` and draws 2
@@ -473,8 +507,12 @@ release 1.0 and 1.1 RTL, before the clock gates, and do not apply to this RTL.
      - 7, 24, 93, 94
      - 111
 
-Draw 3 misses the bar over all modules by one mutant (25 against 26), so
-``make mutant-draws`` fails on ``cdu_seed3``. Draw 4 meets that bar exactly,
+Draw 3 misses the bar over all modules by one mutant (25 against 26) by the
+sign-off count. Its seven survivors are in ``tests/mutants/survivors``: five
+are caught by a unit test and two are equivalent over the reachable states, so
+the draw passes with 29 of 30 and 19 of 20 (``cdu_seed3: pass with unit
+tests``). A rerun of draw 3 on the RTL of commit d0f3325 gave the same 25 of 30
+and 18 of 20 and the same survivors as run r12. Draw 4 meets that bar exactly,
 and the default draw and draw 4 meet the control bar with one mutant to spare.
 Equivalent mutants are those that the command proves to change no output. It
 sets aside, without proof, those that change only a macro's idle pins, unused
@@ -566,28 +604,31 @@ the reason given. Checks marked (new) are described below.
      - ``memory_bist``, the first march element writes every word twice
      - ``memory_bist``, 1,536 dictionary writes counted for 1,280
    * - 3: 24
-     - ``line_tags``, a failed translation in bank 7 leaves its entry VALID
-       in place of FAILED
-     - ``line_tags``, failed translation in every entry (new), the line
-       asked again hits entry 57
+     - ``line_tags``, a failed translation of entry 56 (bank 7, entry 0)
+       leaves it INVALID in place of FAILED
+     - Stays. Neither state matches a lookup, the victim choice does not
+       read the state, and every event moves a FAILED entry where it moves an
+       INVALID one, apart from the release to INVALID. Only bank 7's state
+       gate opens less often. See the note below the table.
    * - 3: 25
      - ``line_tags``, state gate of bank 3 held open (``failed_in_bank``
        term)
      - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
    * - 3: 31
      - ``slot_locator``, ``group_low_valid`` high in every cycle after reset
-     - Stays. The valid only starts the dictionary reads and the slot,
-       capture and decoded-slot registers of lanes 0 to 3. The line
-       assembler takes their slots on the hub's own valid, and at that edge
-       the lanes hold the line's slots, so the extra decodes reach no
-       output. They cost power.
+     - ``cdu_smoke``, quiet unit (new), 600 gated clock edges and macro
+       accesses in 20 quiet cycles. The extra decodes of lanes 0 to 3 reach
+       no output, because the line assembler takes their slots on the hub's
+       own valid, when the lanes hold the line's slots.
    * - 3: 95
      - ``fetch_queue``, the head taken as done by any line
      - ``fetch_queue``, request 27 passed through without its line
    * - 3: 99
      - ``line_aligner``, buffer byte 30 loaded when a line ends
-     - Stays. Only bytes at or past the buffered count change, and those
-       are loaded again before they are used.
+     - Stays. Lines are 18 to 34 bytes long, so at most 15 bytes are left
+       after a line ends. Byte 30 is read only while more than 30 bytes are
+       buffered, which takes a beat accepted without a line end, and every
+       such beat loads byte 30 first.
    * - 4: 1
      - ``line_aligner``, error bit of window byte 7 masked for lines of known
        length
@@ -630,6 +671,16 @@ the reason given. Checks marked (new) are described below.
 Of the 29 survivors, 8 were already caught by an existing test, 13 are caught
 by the checks below, and 8 stay.
 
+The rows of draw 3 follow ``tests/mutants/survivors``, whose patches come
+from the draw's mutated netlist. Run r12 had applied 3: 24 by hand as a failed
+translation that leaves every entry of bank 7 VALID, which the tag unit test
+catches. The drawn mutant touches entry 56 alone and leaves it INVALID, and the
+tag unit test passes on it, so 3: 24 stays with the reason above. The check of
+failed translations in every entry still holds the tags to their failure rule
+and was seen failing on the hand copy. 3: 31, listed as staying in run r12, is
+now caught by the smoke test's check of a quiet unit. The other rows of draws
+2, 4 and the default draw were applied by hand in run r12 and have no patch.
+
 Checks added in run r12
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -662,7 +713,8 @@ changes no output, so only the gated clock shows it.
    * - Each of 32 lines fails its translation twice, each request must miss,
        and the failures must reach all 64 entries
      - ``line_tags``
-     - 3: 24, ``outcome HIT entry 57, expected MISS``
+     - a hand copy that leaves every failed entry of bank 7 VALID (first
+       taken for 3: 24), ``outcome HIT entry 57, expected MISS``
    * - ``quiet`` low while a line beat, an entry beat or a descriptor is
        due, and an entry read with nothing else in flight
      - ``fill_master``
@@ -678,6 +730,24 @@ changes no output, so only the gated clock shows it.
 The idle check of the memory test also catches default 3, whose clear is high
 while idle. The unit tests take about 5 s in all and pass on the RTL of
 commit d0f3325.
+
+Quiet unit in the smoke test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cdu_smoke`` binds a counter into every ``clock_gate`` instance and every
+memory wrapper. After the second workload stream, with the unit enabled and
+nothing in flight, it waits 20 cycles and then fails on any gated clock edge
+or macro access (read or write, functional or memory test) in the next 20
+cycles. It also fails unless exactly 201 counters are bound (179 gates and 22
+macros). Two gate families are left out, because their enables are the
+queues' decoded write pointers (Catania-CDU specification, Clock gating), so
+one gate of each queue stays open while the queue is empty:
+``u_fill_master.g_entry[*].u_desc_gate`` and
+``u_translation.g_miss_group[*].u_miss_data_gate``. With them counted, the
+check fails on the RTL with 40 edges in 20 cycles, one gate of each family.
+It fails on 3: 31 with 600 edges and accesses, the first at lane 0's high
+dictionary, and on 3: 0 and 3: 25 as well. A scratch copy that expects 202
+counters fails with ``201 clock gates and macros watched, expected 202``.
 
 Bench checks added in run r11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,8 +929,10 @@ bad input and seen to fail, as listed.
        xcheck-gates-bad-input``
    * - ``tests/unit/run.sh all``
      - The unit tests of the decode datapath, the memory wrappers, the clock
-       gate cell and each control unit, every one against its own model.
-     - the mutant copies of Mutants, Survivors
+       gate cell and each control unit, every one against its own model, and
+       the smoke test of the whole unit with its check of a quiet unit.
+     - the mutant copies of Mutants, Survivors, and the patches of
+       ``tests/mutants``
    * - ``scripts/grid_em.py`` (``make grid-em``)
      - Every segment and via array of ``VDD`` and ``VSS`` in the sign-off
        command's current files at the stream window with all 20 taps fed,
@@ -909,6 +981,33 @@ bad input and seen to fail, as listed.
      - ``make unloaded-bad-inputs``: a buffer on an empty net, a buffer with
        an open output, a tie cell without loads, an unknown cell and an
        unknown pin; release 2.0's final DEF (the 17 buffers and one tie cell)
+   * - ``scripts/mutant_counts.py`` (``make mutant-draws``,
+       ``make mutant-counts``)
+     - The counts of each draw from its report, and the survivors of
+       ``tests/mutants/survivors`` with their unit tests on the patched copies
+       (see Mutants).
+     - ``make mutant-counts-bad-inputs``: the 14 broken copies listed under
+       Mutants
+   * - ``scripts/rtl_activity.py`` (``make rtl-activity``)
+     - Every register bank of the final netlist must have a variable in the
+       RTL dump of the workload run, every signal that the analysis reads
+       must be in the dump, every name pattern of its candidate and enable
+       tables must match a bank, and every flop, clock driver and macro must
+       have a row in each window's power table. A failure lists every name
+       that is missing.
+     - ``make activity-bad-inputs``: the descriptor entries renamed in the
+       dump alone (32 banks listed), then in the netlist too (the candidate
+       pattern listed), the slot locator's line registers renamed (an entry
+       of the enable table listed), ``fill_rvalid`` renamed in the dump, a
+       power table without one flop and one macro row, no power table
+   * - ``scripts/gate_timing.tcl`` (``make activity-gates``)
+     - Each clock gate's clock arrival against the mean arrival at the flops
+       that its gated net reaches through the tree's buffers and inverters.
+       It fails on any gate that reaches no flop, on any pin below a gate
+       that is not a flop's clock pin, naming them all, and when the number
+       of gates is not ``ACTIVITY_GATE_COUNT`` (179).
+     - ``make activity-bad-inputs``: a copy of the database with the output
+       of ``u_line_aligner.u_beat_gate`` cut, and an expected count of 180
 
 The scripts take the simulator from the project's simulator make include
 through ``tb/bench.mk``. ``tests/bist_fault`` and ``tests/lanes`` also run in

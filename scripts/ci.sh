@@ -35,6 +35,7 @@ step xcheck tests/xcheck/run.sh
 step gate-tests make gate-tests
 step grid-em-bad-inputs make grid-em-bad-inputs
 step unloaded-bad-inputs make unloaded-bad-inputs
+step mutant-counts-bad-inputs make mutant-counts-bad-inputs
 
 # LAYOUT
 step flow make ci-flow

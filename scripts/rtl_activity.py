@@ -79,12 +79,14 @@ ENABLES = [
 ]
 
 # CANDIDATES
-# Banks gated together for the next release. "pointer" gates each entry of a queue on its write-pointer decode,
-# "enable" gates each bank on its entry in ENABLES, "element" gates each element of an array on its own changes,
-# and "group" puts all banks of the candidate behind one gate that opens when any of them changes.
+# Banks gated together. "pointer" gates each entry of a queue on its write-pointer decode, "enable" gates each
+# bank on its entry in ENABLES, "element" gates each element of an array on its own changes, and "group" puts all
+# banks of the candidate behind one gate that opens when any of them changes. Release 2.0 gates most of them, and
+# a candidate's saving counts only its banks that are not yet behind a gate.
 CANDIDATES = [
     ("queue entries on the write pointer", "pointer",
-     [r"u_translation\.miss_data", r"u_fill_master\.desc_data", r"u_fetch_queue\.slot_entry"]),
+     [r"u_translation\.g_miss_group\[\d+\]\.group_data", r"u_fill_master\.g_entry\[\d+\]\.desc_entry",
+      r"u_fetch_queue\.g_entry_group\[\d+\]\.group_entry"]),
     ("decode pipeline on its valid", "enable",
      [r"u_line_aligner\.window_(data|byte_error|entry|length|length_known)",
       r"u_slot_locator\..*(window|chain|end_bad|entry|line_error)",
@@ -97,7 +99,7 @@ CANDIDATES = [
     ("fill port and skid registers on beats", "enable", [r"u_fill_master\.(port|skid)_(data|error|last)"]),
     ("aligner byte buffer while a beat waits", "enable", [r"u_line_aligner\.buffer_(byte|error)"]),
     ("translation recent entries and set valid bits", "element",
-     [r"u_translation\.cache_(data|group|legal)", r"u_translation\.set_valid"]),
+     [r"u_translation\.g_recent_slot\[\d+\]\.recent_(data|group|legal)", r"u_translation\.set_valid"]),
     ("configuration, dictionary load and memory test registers", "group",
      [r"u_config_unit\.(word|cfg_out_data|table_base|dict_.*|packet_.*|words_left)",
       r"g_lane\[\d+\]\.u_lane\.load_(data|address|select)", r"u_memory_bist\..*", r".*\.u_bist_compare\..*"]),
@@ -107,6 +109,11 @@ CANDIDATES = [
 def fail(message):
     print(f"rtl_activity: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def fail_list(message, names):
+    names = sorted(set(names))
+    fail(f"{message} ({len(names)}):\n" + "\n".join(f"  {name}" for name in names))
 
 
 def strip_index(name):
@@ -165,6 +172,7 @@ class Dump:
         self.variables = {}                        # name below the unit: (code, width, msb, lsb)
         self.scale_ps = None
         self.header_end = 0
+        self.missing = []
         self.read_header()
         self.widths = {code: width for code, width, _, _ in self.variables.values()}
 
@@ -216,7 +224,8 @@ class Dump:
             bit = int(match.group(2))
             if min(msb, lsb) <= bit <= max(msb, lsb):
                 return code, msb - bit if msb >= lsb else bit - msb
-        fail(f"signal {name} is not in the dump")
+        self.missing.append(name)
+        return None, None
 
     def run(self, codes, on_cycle):
         # Values are sampled just before each rising clock edge. on_cycle(start_ps, values, changed) gets the
@@ -399,9 +408,9 @@ class Activity:
         for name, (code, width, _, _) in dump.variables.items():
             lookup[strip_index(name)][code] = width
         self.bank_codes = {}
-        missing = [bank for bank in banks if bank not in lookup]
+        missing = sorted(bank for bank in banks if bank not in lookup)
         if missing:
-            fail(f"{len(missing)} register banks of the netlist have no variable in the dump, first {missing[0]}")
+            fail_list("register banks of the netlist with no variable in the dump", missing)
         for bank in banks:
             self.bank_codes[bank] = lookup[bank]
         self.code_banks = defaultdict(list)
@@ -434,15 +443,15 @@ class Activity:
             if "(" not in pattern:
                 expanded.append((pattern, valid))
                 continue
-            for name in sorted(self.dump.variables):
-                match = re.fullmatch(pattern, name)
-                if match:
-                    expanded.append((name, valid.format(*match.groups())))
-        if not expanded:
-            fail(f"bus {title}: no signal {parts[0][0]} in the dump")
+            matches = [re.fullmatch(pattern, name) for name in sorted(self.dump.variables)]
+            if not any(matches):
+                self.dump.missing.append(f"{pattern} (bus {title})")
+            expanded += [(match.group(0), valid.format(*match.groups())) for match in matches if match]
         for signal, valid in expanded:
             code, bit = self.dump.find(signal)
-            self.bus_parts.append((group, title, code, self.dump.widths[code], self.trace(valid)))
+            self.trace(valid)
+            if code is not None:
+                self.bus_parts.append((group, title, code, self.dump.widths[code], valid))
 
     def value(self, values, name):
         code, bit = self.traced[name]
@@ -620,8 +629,6 @@ def bank_table(activity, window, banks, power, tree, flop_clock, gate_closed, sl
                 match = re.fullmatch(pattern, bank)
                 if match:
                     row["enable"] = match.expand(enable)
-                    if row["enable"] not in activity.series:
-                        fail(f"bank {bank}: enable {row['enable']} was not traced")
                     duty = activity.duty(row["enable"], window)
                     row["enable_duty"] = duty
                     row["enable_saving_w"] = gateable * (1 - duty) - gate_closed - GATE_OPEN_W * duty
@@ -631,16 +638,37 @@ def bank_table(activity, window, banks, power, tree, flop_clock, gate_closed, sl
     return rows
 
 
+def check_enables(activity, banks, tree):
+    # Every pattern of ENABLES must name a bank of this RTL, and the enable of every bank outside a gate must
+    # have been traced or derived.
+    missing = [f"{pattern} (ENABLES)" for pattern, _ in ENABLES if not any(re.fullmatch(pattern, b) for b in banks)]
+    for bank, names in sorted(banks.items()):
+        if all(tree[name][2] for name in names):
+            continue
+        for pattern, enable in ENABLES:
+            match = re.fullmatch(pattern, bank)
+            if match:
+                if match.expand(enable) not in activity.series:
+                    missing.append(f"{match.expand(enable)} (enable of {bank})")
+                break
+    if missing:
+        fail_list("enables with no bank or no trace", missing)
+
+
 def candidate_members(banks):
     members = defaultdict(list)
     taken = set()
+    unmatched = []
     for title, method, patterns in CANDIDATES:
+        for pattern in patterns:
+            if not any(re.fullmatch(pattern, bank) for bank in banks):
+                unmatched.append(f"{pattern} (candidate '{title}')")
         for bank in sorted(banks):
             if bank not in taken and any(re.fullmatch(pattern, bank) for pattern in patterns):
                 members[title].append(bank)
                 taken.add(bank)
-        if not members[title]:
-            fail(f"candidate '{title}' matches no register bank")
+    if unmatched:
+        fail_list("candidate patterns that match no register bank", unmatched)
     return members
 
 
@@ -648,11 +676,14 @@ def candidate_table(activity, window, bank_rows, members, gate_closed):
     by_bank = {row["bank"]: row for row in bank_rows}
     rows = []
     for title, method, _ in CANDIDATES:
-        chosen = [by_bank[bank] for bank in members[title]]
+        chosen = [by_bank[bank] for bank in members[title] if not by_bank[bank]["gated"]]
+        gated = len(members[title]) - len(chosen)
         gateable = sum(row["gateable_w"] for row in chosen)
         gates = 0
         saving = 0.0
-        if method == "pointer":
+        if not chosen:
+            pass
+        elif method == "pointer":
             for row in chosen:
                 entries = row["elements"]
                 gates += entries
@@ -661,7 +692,7 @@ def candidate_table(activity, window, bank_rows, members, gate_closed):
             # Banks with the same enable share one gate.
             missing = [row["bank"] for row in chosen if row["enable_duty"] is None]
             if missing:
-                fail(f"candidate '{title}': no enable for {missing[0]}")
+                fail_list(f"banks of candidate '{title}' outside a gate with no entry in ENABLES", missing)
             duties = {row["enable"]: row["enable_duty"] for row in chosen}
             saving = sum(row["gateable_w"] * (1 - row["enable_duty"]) for row in chosen) \
                 - sum(gate_closed + GATE_OPEN_W * duty for duty in duties.values())
@@ -673,19 +704,20 @@ def candidate_table(activity, window, bank_rows, members, gate_closed):
             duty = activity.group_loads[window.name][title] / window.cycles
             saving = gateable * (1 - duty) - gate_closed - GATE_OPEN_W * duty
             gates = 1
-        rows.append(candidate_row(title, method, chosen, gates, saving))
+        rows.append(candidate_row(title, method, chosen, gated, gates, saving))
 
     # The banks that no candidate takes, each behind a gate of its own with an ideal enable.
     taken = {bank for banks in members.values() for bank in banks}
     rest = [row for row in bank_rows if row["bank"] not in taken and not row["gated"] and row["ideal_saving_w"] > 0]
-    rows.append(candidate_row("other banks, ideal enables", "ideal", rest, len(rest),
+    rows.append(candidate_row("other banks, ideal enables", "ideal", rest, 0, len(rest),
                               sum(row["ideal_saving_w"] for row in rest)))
     return rows
 
 
-def candidate_row(title, method, chosen, gates, saving):
+def candidate_row(title, method, chosen, gated, gates, saving):
     slacks = [row["d_slack_ns"] for row in chosen if row["d_slack_ns"] is not None]
-    return {"candidate": title, "method": method, "banks": len(chosen), "bits": sum(row["bits"] for row in chosen),
+    return {"candidate": title, "method": method, "gated_banks": gated, "banks": len(chosen),
+            "bits": sum(row["bits"] for row in chosen),
             "gates": gates, "clock_w": sum(row["clock_w"] for row in chosen),
             "gateable_w": sum(row["gateable_w"] for row in chosen), "saving_w": saving,
             "worst_d_slack_ns": min(slacks) if slacks else None}
@@ -699,9 +731,7 @@ def macro_table(activity, window, macros, usage, power):
     rows = []
     for kind, _ in MACRO_KINDS:
         scopes = [scope for k, scope in macros if k == kind]
-        kind_power = sum(power[scope][1] + power[scope][2] for scope in scopes if scope in power)
-        if not any(scope in power for scope in scopes):
-            fail(f"no {kind} macro in the power table")
+        kind_power = sum(power[scope][1] + power[scope][2] for scope in scopes)
         counts = defaultdict(lambda: [0, 0, 0, 0])     # enabled cycles, writes, reads, used reads
         order = [kind]
         for scope in scopes:
@@ -771,7 +801,8 @@ def analyse(args):
     members = candidate_members(banks)
     for title, method, _ in CANDIDATES:
         if method == "group":
-            activity.add_group(title, members[title])
+            activity.add_group(title, [bank for bank in members[title]
+                                       if not all(tree[name][2] for name in banks[bank])])
     for group, title, parts in BUSES:
         activity.add_bus(group, title, parts)
 
@@ -780,13 +811,14 @@ def analyse(args):
         scopes = sorted({name.rsplit(".", 1)[0] for name in dump.variables
                          if re.fullmatch(pattern, name.rsplit(".", 1)[0])})
         if not scopes:
-            fail(f"no {kind} macro in the dump")
+            dump.missing.append(f"{pattern} ({kind} macros)")
         for scope in scopes:
             for pin in ("A_MEN", "A_REN", "A_WEN"):
                 activity.trace(f"{scope}.{pin}")
             macros.append((kind, scope))
 
-    last = dump.widths[dump.find("u_line_assembler.record_valid")[0]] - 1
+    record_valid = dump.find("u_line_assembler.record_valid")[0]
+    last = dump.widths[record_valid] - 1 if record_valid is not None else 0
     lanes = sorted({int(match.group(1)) for match in (re.match(r"g_lane\[(\d+)\]", name) for name in dump.variables)
                     if match})
     for lane in lanes:
@@ -805,9 +837,12 @@ def analyse(args):
                  "u_fill_master.fill_rready", "u_fill_master.port_valid", "u_fill_master.skid_valid",
                  "u_fill_master.take", "fill_rvalid"):
         activity.trace(name)
+    if dump.missing:
+        fail_list("signals that the analysis reads and the dump lacks", dump.missing)
 
     activity.run()
     derive_enables(activity, lanes)
+    check_enables(activity, banks, tree)
     usage = Usage(activity, last)
 
     results = []
@@ -817,9 +852,10 @@ def analyse(args):
         if not power_path or not Path(power_path).is_file():
             fail(f"window {window.name}: no per-instance power table ({power_path})")
         power = read_power(power_path)
-        missing = [name for name in tree if name not in power or tree[name][0] not in power]
+        missing = sorted({item for name in tree for item in (name, tree[name][0]) if item not in power})
+        missing += sorted(scope for _, scope in macros if scope not in power)
         if missing:
-            fail(f"{power_path}: {len(missing)} flops or their clock drivers have no row, first {missing[0]}")
+            fail_list(f"{power_path}: flops, clock drivers and macros without a row", missing)
         flop_clock, gate_closed = clock_reference(power)
         bank_rows = bank_table(activity, window, banks, power, tree, flop_clock, gate_closed, slacks)
         drivers = {driver for driver, _, _ in tree.values()}
@@ -897,10 +933,11 @@ def report(results, output, top):
         for row in result["banks"][:top]:
             lines.append(f"{row['bank']:52s} {row['bits']:5d} {row['clock_w'] * 1e3:9.3f} {row['load_duty']:6.3f} "
                          f"{number(row['d_slack_ns'], 3):>8s}")
-        lines += ["", f"{'candidate':58s} {'gates':>5s} {'clock mW':>9s} {'saving mW':>9s}"]
+        lines += ["", f"{'candidate':58s} {'gated':>5s} {'open':>5s} {'gates':>5s} {'clock mW':>9s} "
+                      f"{'saving mW':>9s}"]
         for row in result["candidates"]:
-            lines.append(f"{row['candidate']:58s} {row['gates']:5d} {row['clock_w'] * 1e3:9.3f} "
-                         f"{row['saving_w'] * 1e3:9.3f}")
+            lines.append(f"{row['candidate']:58s} {row['gated_banks']:5d} {row['banks']:5d} {row['gates']:5d} "
+                         f"{row['clock_w'] * 1e3:9.3f} {row['saving_w'] * 1e3:9.3f}")
         lines += ["", f"{'macro reads':72s} {'enabled':>8s} {'reads':>7s} {'used':>6s} {'unused mW':>9s}"]
         for row in result["macros"]:
             lines.append(f"{row['kind']:72s} {row['enabled_share']:8.4f} {row['reads']:7d} "

@@ -226,6 +226,37 @@ module cdu_smoke_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // QUIET UNIT
+  // ---------------------------------------------------------------------------
+  // Every clock gate and memory wrapper holds a quiet_check (bound below),
+  // which counts gated clock edges or macro accesses inside the window. The
+  // descriptor entry gates of the fill master and the miss group gates of the
+  // translation are left out, because their enables are the queues' decoded
+  // write pointers, so one gate of each queue stays open while it is empty.
+  localparam int QUIET_CHECKS = 179 + 22;          // clock gates and macros
+
+  bit    quiet_window = 1'b0;
+  int    quiet_checks;
+  int    quiet_events;
+  string quiet_places [$];
+
+  task automatic expect_quiet(input int cycles);
+    quiet_events = 0;
+    quiet_places.delete();
+    @(negedge clk);
+    quiet_window = 1'b1;
+    repeat (cycles) @(negedge clk);
+    quiet_window = 1'b0;
+    if (quiet_checks != QUIET_CHECKS) begin
+      fail($sformatf("%0d clock gates and macros watched, expected %0d", quiet_checks, QUIET_CHECKS));
+    end
+    if (quiet_events != 0) begin
+      fail($sformatf("%0d gated clock edges or macro accesses in %0d quiet cycles, first at %s", quiet_events,
+                     cycles, quiet_places[0]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // SEQUENCE
   // ---------------------------------------------------------------------------
   logic [31:0] words [];
@@ -298,6 +329,11 @@ module cdu_smoke_tb;
       fail($sformatf("window rate %.1f lines per 100 cycles is below 83", rate));
     end
 
+    // QUIET WHILE ENABLED
+    // Nothing is in flight, so no bank loads and no macro is accessed.
+    repeat (20) @(posedge clk);
+    expect_quiet(20);
+
     // DISABLE AND IDLE
     configure({4'h2, 28'd0});
     repeat (5) @(posedge clk);
@@ -323,3 +359,55 @@ module cdu_smoke_tb;
   end
 
 endmodule
+
+module quiet_check (
+  input logic clk,
+  input logic active
+);
+
+  string path;
+  bit    pointer_gate;
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    cdu_smoke_tb.quiet_checks++;
+    path = $sformatf("%m");
+    pointer_gate = contains(path, ".u_desc_gate.") || contains(path, ".u_miss_data_gate.");
+  end
+
+  always @(posedge clk) begin
+    if (cdu_smoke_tb.quiet_window && active && !pointer_gate) begin
+      cdu_smoke_tb.quiet_events++;
+      cdu_smoke_tb.quiet_places.push_back(path);
+    end
+  end
+
+endmodule
+
+bind clock_gate quiet_check u_quiet_check (
+  .clk    (gated_clk),
+  .active (1'b1)
+);
+
+bind sram_dictionary quiet_check u_quiet_check (
+  .clk    (clk),
+  .active (read_enable | write_enable | bist_read | bist_write)
+);
+
+bind sram_translation quiet_check u_quiet_check (
+  .clk    (clk),
+  .active (read_enable | write_enable | bist_read | bist_write)
+);
+
+bind sram_line quiet_check u_quiet_check (
+  .clk    (clk),
+  .active (read_enable | write_enable | bist_read | bist_write)
+);
