@@ -17,7 +17,7 @@ GRID_RUNS = $(GRID_TAP_RUNS) $(GRID_EDGE_RUNS) branch_west
 GRID_INPUTS = signoff/cdu_stream.common.toml signoff/cdu_branch.common.toml signoff/cdu.common.toml \
 	$(FLOW_DIR)/6_final.def
 
-.PHONY: grid-runs grid-em grid-em-bad-inputs grid-em-map
+.PHONY: grid-runs grid-em grid-em-chip grid-em-bad-inputs grid-em-map
 
 grid-runs: $(foreach run,$(GRID_RUNS),$(GRID_DIR)/runs/$(run)/report.json)
 
@@ -48,8 +48,9 @@ $(GRID_DIR)/runs/branch_west/report.json: $(GRID_DIR)/runs/%/report.json: signof
 
 # CHECKS
 # The all-taps feeding is judged segment by segment and fails on any limit exceeded; the edges alone are shown for
-# information. The contract's set of tap currents is judged from the single-tap and tap-pair runs, and only its
-# miss may be listed in signoff/pending.
+# information. The supply contract is judged from the single-tap and tap-pair runs over every corner of the set of
+# tap potentials, and only a spread short of the contract's may be listed in signoff/pending. The contract check
+# also writes the rails' superposition, which make grid-em-chip reads.
 grid-em: $(GRID_DIR)/shapes.tsv grid-runs
 	@[ -s $(GRID_SIGNOFF_RUN)/report.json ] || { echo "FAIL  grid contract: no sign-off run in $(GRID_SIGNOFF_RUN)"; exit 1; }
 	$(PYTHON) scripts/grid_em.py --shapes $< --clock-nets $<.clock_nets --clock-caps $<.clock_caps \
@@ -58,7 +59,8 @@ grid-em: $(GRID_DIR)/shapes.tsv grid-runs
 		--inform south --inform west > $(GRID_DIR)/report.txt; em=$$?; \
 	$(PYTHON) scripts/grid_contract.py --shapes $< --runs $(GRID_DIR)/runs --all-taps signoff/cdu_stream_all.toml \
 		--signoff-run $(GRID_SIGNOFF_RUN) --scale $(GRID_SCALE) --pending signoff/pending \
-		--summary $(GRID_DIR)/contract.json --model $(GRID_DIR)/model.json > $(GRID_DIR)/contract.txt; contract=$$?; \
+		--summary $(GRID_DIR)/contract.json --model $(GRID_DIR)/model.json --basis $(GRID_DIR)/basis.npz \
+		> $(GRID_DIR)/contract.txt; contract=$$?; \
 	cat $(GRID_DIR)/report.txt $(GRID_DIR)/contract.txt; [ $$em -eq 0 ] && [ $$contract -eq 0 ]
 
 $(GRID_DIR)/shapes.tsv: $(FLOW_DIR)/6_final.def scripts/grid_shapes.py
@@ -73,6 +75,12 @@ $(GRID_DIR)/shapes.tsv: $(FLOW_DIR)/6_final.def scripts/grid_shapes.py
 	openroad -python -no_splash -exit scripts/grid_shapes.py > $(GRID_DIR)/shapes.log 2>&1 || \
 		{ rm -f $@; tail -5 $(GRID_DIR)/shapes.log; exit 1; }
 	tail -1 $(GRID_DIR)/shapes.log
+
+# A chip's own tap potentials or currents (tests/cases/grid_chip.toml shows the file), judged on the
+# superposition of the last make grid-em
+grid-em-chip:
+	@[ -n "$(GRID_CHIP)" ] || { echo "FAIL  grid chip: give the chip's tap file as GRID_CHIP=FILE"; exit 1; }
+	$(PYTHON) scripts/grid_contract.py --basis $(GRID_DIR)/basis.npz --chip $(GRID_CHIP) --scale $(GRID_SCALE)
 
 # Both checks must fail on each of these inputs, and pass on the small grids that they are made from.
 grid-em-bad-inputs:

@@ -434,158 +434,238 @@ power-report``), gives the chip its supply current in each kind of operation:
      - 78.7
 
 The specification limits the static IR drop to 2% per rail at 1.25 times the power of back-to-back taken
-branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is shared between
-the two levels. Sign-off r17 took the drop from ideal supplies on the 10 pins of each rail, all at one potential,
-at 44.63 mW in the branch-miss window at the typical corner (43.56 mW in release 2.0, 88.9 mW in releases 1.0 and
-1.1). Drop is linear in current, which gives the block's share at 1.25 times that power:
+branches that miss the buffer. The drops of the chip's grid and of the block add, so the 2% is split once
+between the two levels (Catania-CDU specification, Power and test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 2% at 1.25 times the branch-miss power
+     - Limit
+     - At the window's power
+   * - The block, with the ten taps of a rail at one potential
+     - 0.45% (5.40 mV)
+     - 0.36% (4.32 mV)
+   * - The chip, from its pads to its worst tap (the lowest ``VDD`` tap, the highest ``VSS`` tap)
+     - 1.55% (18.60 mV)
+     - 1.24% (14.88 mV)
+
+The block's drop is taken from the worst tap. Every cell pin's potential is a convex combination of the ten tap
+potentials less its drop with all taps at one potential, so however far the chip lets the taps part, the block's
+drop below its worst tap never exceeds its one-potential drop. ``make grid-em`` shows this on the superposed
+solutions at every corner of the supply contract (see Supply current). The chip's 1.55% also bounds how far the
+taps can part at that window, and the chip finds its own drop to the worst tap in its IR analysis with the tap
+model (see Tap model).
+
+Sign-off r17 took the block's drop from ideal supplies on the 10 pins of each rail, all at one potential, at
+44.63 mW in the branch-miss window at the typical corner (43.56 mW in release 2.0, 88.9 mW in releases 1.0 and
+1.1):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block at the window's power (r17)
-     - Block at 1.25 times the power
-     - Left for the chip down to the pins
-     - Release 2.0, left for the chip (r14)
+     - Run r17 at the window's power
+     - At 1.25 times (share 0.45%)
+     - Run r14 (release 2.0) at 1.25 times
    * - ``VDD``
-     - 4.20 mV (0.35%)
-     - 5.25 mV (0.44%)
-     - 18.75 mV (1.56%)
-     - 18.64 mV (1.55%)
+     - 4.20 mV (0.350%)
+     - 0.437%
+     - 0.446%
    * - ``VSS``
-     - 4.27 mV (0.36%)
-     - 5.34 mV (0.44%)
-     - 18.66 mV (1.56%)
-     - 18.54 mV (1.55%)
+     - 4.27 mV (0.356%)
+     - 0.445%
+     - 0.455%, over the share
 
-The percentages are of 1.2 V. The chip's grid must hold its own drop from the pads to the TopMetal2 straps over
-the pins to 1.56% of the supply on each rail. These figures hold for taps at one potential: when the chip's
-straps let the taps part, the block's own drop grows (up to 2.09% on ``VDD`` over the supply contract's set, see
-Supply current). The block's figure stops at the macros' supply pins, because the SRAM layouts are abstracts to
+The percentages are of 1.2 V. Release 2.0's grid misses the block's share on ``VSS`` by 0.05 mV at the
+window's power. The block's figure stops at the macros' supply pins, because the SRAM layouts are abstracts to
 the grid analysis, so the drop inside the macros is an estimate that rests on the kit's own macro design.
 
 Supply current
 --------------
 
 Each rail enters at ten TopMetal1 tap pins, five on the south edge and five on the west edge (see Power). A chip
-grid will not hold the ten taps of a rail at one potential, and how the rail's current divides among them depends
-on the chip's straps as much as on the block's. The block therefore states which tap currents it is designed to
-accept, the supply contract, and gives the chip a model of its grid with which to compute them. Release 2.1 does
-not yet hold the whole contract (below); what it holds today is stated with it.
+grid will not hold the ten taps of a rail at one potential, and how the rail's current divides among them follows
+from the potentials that the chip's straps leave at the taps. The block therefore states its supply contract in
+tap potentials, and gives the chip a model of its grid (see Tap model) with which to find them.
 
-The contract, for each rail and for both windows:
+The contract, for each rail, at the stream window (the block's peak) and at the branch-miss window:
 
-- the five west taps together take at most half of the rail's current,
-- each tap takes at most 30% of it,
-- the south taps together may take all of it.
+- The chip keeps the ten tap potentials of the rail within 5.0 mV of each other in its own IR analysis with the
+  tap model, at the window's power.
+- The block then holds every grid segment and via array to the SG13G2 Process Specification's direct-current
+  limits (Maximum Current Densities) at 1.25 times that power, with the one-potential currents and the spread
+  scaled alike (6.25 mV at 1.25 times).
+- At the branch-miss window the drop split of Power applies, with the block's drop taken from the worst tap.
 
-.. list-table:: The contract's tap currents, run r17 (typical corner)
-   :header-rows: 1
+Within 5.0 mV a tap can carry far more than its one-potential current, and a tap far from the load can take
+current back from the block (a negative tap current below). ``make grid-em`` judges every segment at every
+corner of the set and searches the largest spread that each segment holds (Catania-CDU sign-off, Grid current
+density and the supply contract).
 
-   * - Window
-     - Power
-     - Rail current
-     - West taps together
-     - Any one tap
-   * - stream (the peak)
-     - 139.12 mW
-     - 115.93 mA (144.91 mA at 1.25 times)
-     - at most 57.97 mA
-     - at most 34.78 mA
-   * - branch miss
-     - 44.63 mW
-     - 37.19 mA
-     - at most 18.60 mA
-     - at most 11.16 mA
+Run r17's grid (release 2.1) does not hold the contract on ``VSS`` at the stream window. Currents are at 1.25
+times the window's, the spread at the window's power, and the corner names the taps that stand 5.0 mV above the
+rest (T1 to T5 are the south taps from west to east, T6 to T10 the west taps from south to north, as in the tap
+model):
 
-Within that set the block is to hold every grid segment and via array to the SG13G2 Process Specification's
-direct-current limit (Maximum Current Densities) at 1.25 times the stream window's current, and its own static
-drop at the branch-miss window to the 1.6% that sign-off holds with all taps at one potential. When the taps
-differ, the drop is taken from the tap of the highest potential on ``VDD`` and from the lowest on ``VSS``. A
-segment's current is linear in the tap currents, so its extremes lie at the corners of the set, which are the
-same for every segment: ``make grid-em`` enumerates them once (820 per rail) and judges every segment and array
-at each (Catania-CDU sign-off, Grid current density and the supply contract).
-
-Release 2.1 holds the contract on every layer but Metal1, and misses the drop limit (run r17, 1.25 times the
-stream window's current; the place is the segment's in um, the corner gives the ten taps' shares, south taps
-from west to east, then west taps from south to north):
-
-.. list-table:: Worst segment of each layer over the contract's set, run r17
+.. list-table:: Largest spread of the tap potentials held
    :header-rows: 1
 
    * - Rail
-     - Layer
-     - Place
-     - Current
-     - Of the limit
-     - Segments over
-     - Corner
+     - Window
+     - Run r17 (release 2.1)
+     - Segment that sets it, run r17
+     - Run r14 (release 2.0)
    * - ``VDD``
-     - Metal1 (0.26 um cell supply pin)
-     - (764.36, 219.52)
-     - 1.178 mA
-     - 3.27 times
-     - 6,644
-     - 0.3, 0.3, 0, 0, 0 / 0.3, 0.1, 0, 0, 0
+     - stream
+     - 5.88 mV
+     - Metal1 at (1550.88, 22.68) beside tap T4, 0.44 mA limit, T4 high
+     - 3.95 mV, Metal1 at (1548.55, 22.68)
    * - ``VDD``
-     - Metal5
-     - (1198.42, 12.73)
-     - 1.775 mA
-     - 89%
-     - 0
-     - 0.3, 0.3, 0.3, 0, 0 / 0.1, 0, 0, 0, 0
-   * - ``VDD``
-     - Via1 to Via4, TopVia1, TopMetal1
-     - 
-     - 
-     - 52%, 26%, 26% at most
-     - 0
-     - 
+     - branch miss
+     - 10.14 mV
+     - Metal1 at (296.31, 143.98), T1 and T6 high
+     - 10.11 mV, Metal1 at (263.47, 151.20)
    * - ``VSS``
-     - Metal1 (0.26 um cell supply pin)
-     - (300.19, 140.05)
-     - 1.288 mA
-     - 3.58 times
-     - 6,166
-     - 0.3, 0, 0, 0, 0.2 / 0.3, 0.2, 0, 0, 0
+     - stream
+     - 4.49 mV
+     - Metal1 at (1498.93, 11.09) beside tap T4, 0.36 mA limit, T1, T2, T3, T5, T7 and T9 high
+     - 3.35 mV, Metal1 at (302.92, 502.74)
    * - ``VSS``
-     - Metal5
-     - (1148.42, 24.07)
-     - 1.841 mA
-     - 92%
-     - 0
-     - 0.3, 0.3, 0.3, 0, 0 / 0.1, 0, 0, 0, 0
-   * - ``VSS``
-     - Via1 to Via4, TopVia1, TopMetal1
-     - 
-     - 
-     - 64%, 68%, 28% at most
-     - 0
-     - 
+     - branch miss
+     - 9.50 mV
+     - Metal1 at (300.19, 140.05), all but T1 and T6 high
+     - 8.55 mV, Metal1 at (344.03, 230.42)
 
-The block's drop at the branch-miss window reaches 2.09% on ``VDD`` and 1.92% on ``VSS`` over the set, against
-1.6%, at the corner with 30% and 20% at the two westernmost south taps and 30% and 20% at the two southernmost
-west taps. With the 30% ceiling kept the contract holds at no west share, zero included: a south tap that takes 30% of the
-rail already overloads the Metal1 rails beside it. Release 2.0 missed by more (Metal1 4.31 and 4.55 times,
-drop 2.66% and 2.28%). The miss is listed as ``grid_contract`` in ``signoff/pending``.
+Every limiting segment is a Metal1 rail or cell supply pin beside a tap. At 5.0 mV and the stream window the
+other layers of run r17 stay within 58% of their limits (Metal5 straps), 40% (Metal4), 38% (the Via1 to Via4
+stacks), 25% (TopMetal1 and its tap nodes) and 23% (TopVia1 arrays).
+
+The ``VSS`` miss of run r17 rests on terms that the check can only bound. The limiting segment carries 0.372 mA
+at its worst corner against 0.360 mA, and 0.046 mA of that is the bound on seven single-tap terms of 35 to 40 uA
+whose sign no tap-pair run decides. Left out, those terms would let the rail hold 5.68 mV. The check keeps the
+bound, so the miss stands and is listed as ``grid_contract`` in ``signoff/pending``. Release 2.0's grid misses
+by more on both rails, holds 3.78 mV on ``VSS`` even with its undecided terms left out, and misses the block's
+drop share (see Power).
+
+Each tap's current over the set, at 1.25 times the window's power, run r17 (mA; negative where the tap takes
+current back):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - ``VDD`` stream
+     - ``VDD`` branch miss
+     - ``VSS`` stream
+     - ``VSS`` branch miss
+   * - T1
+     - -5.73 to 23.95
+     - -12.56 to 17.13
+     - -19.36 to 28.73
+     - -23.00 to 25.09
+   * - T2
+     - 7.99 to 35.13
+     - -7.36 to 19.79
+     - 4.55 to 29.02
+     - -7.89 to 16.59
+   * - T3
+     - 13.24 to 32.56
+     - -2.88 to 16.44
+     - 10.89 to 30.19
+     - -3.75 to 15.55
+   * - T4
+     - 18.18 to 38.78
+     - -2.12 to 18.49
+     - 18.96 to 38.98
+     - -1.69 to 18.33
+   * - T5
+     - 18.79 to 37.96
+     - -1.61 to 17.56
+     - 18.91 to 37.35
+     - -1.30 to 17.14
+   * - T6
+     - -12.42 to 20.74
+     - -15.40 to 17.76
+     - -24.49 to 39.18
+     - -30.04 to 33.63
+   * - T7
+     - -17.01 to 28.49
+     - -20.88 to 24.62
+     - -19.18 to 37.56
+     - -25.79 to 30.95
+   * - T8
+     - -16.31 to 32.52
+     - -21.04 to 27.78
+     - -19.23 to 32.14
+     - -23.16 to 28.22
+   * - T9
+     - -14.56 to 32.64
+     - -18.95 to 28.25
+     - -17.26 to 31.74
+     - -20.70 to 28.29
+   * - T10
+     - -6.76 to 21.66
+     - -10.23 to 18.18
+     - -6.43 to 37.54
+     - -13.73 to 30.23
+
+With every tap at one potential the taps carry, at the stream window's current and from T1 to T10, 7.29, 17.25,
+18.31, 22.78, 22.69, 3.33, 4.59, 6.48, 7.23 and 5.96 mA of ``VDD`` and 3.75, 13.43, 16.44, 23.18, 22.50, 5.88,
+7.35, 5.17, 5.79 and 12.45 mA of ``VSS``.
+
+The drop split holds on run r17's grid at every corner. At the branch-miss window the block's drop from the worst
+tap reaches at most 4.17 mV on ``VDD`` and 4.23 mV on ``VSS`` over the corners, below the one-potential 4.20 and
+4.27 mV. Taken from the best tap, as the earlier share contract took it, the same corners read up to 9.17 and 9.23 mV,
+because that reference puts the whole spread into the block's share and leaves the chip none.
 
 What the block has been seen to hold, at 1.25 times the stream window's current:
 
 - All 20 taps at one potential: every layer within its limit, least margin 1.46 times, on a ``VDD`` Metal1 rail
   beside the south tap at x = 1,548.84 um (0.302 mA against 0.440 mA) and on a ``VSS`` cell supply pin at
-  (1962.59, 19.15) (0.246 mA against 0.360 mA); Metal5 at 42%, TopMetal1 19%, the rail stacks 24% and the TopVia1
-  arrays 13% of their limits. The taps then carry, from west to east and south to north, 7.29,
-  17.25, 18.31, 22.78, 22.69 / 3.33, 4.59, 6.48, 7.23, 5.96 mA of ``VDD`` and 3.75, 13.43, 16.44, 23.18, 22.50 /
-  5.88, 7.35, 5.17, 5.79, 12.45 mA of ``VSS`` (west edge 23.8% and 31.6% of the rail). This feeding is judged in
-  every run and can not be listed as pending.
+  (1962.59, 19.15) (0.246 mA against 0.360 mA). This feeding is judged in every run and can not be listed as
+  pending.
 - The south taps alone: least margin 1.35 times, on the same cell pin.
-- The west taps alone (for information; outside the contract): 5,444 ``VDD`` and 4,408 ``VSS`` Metal1 segments
-  over their limit, by up to 2.53 times (release 2.0: 3.90 times).
+- The west taps alone (for information, far outside the set): 5,444 ``VDD`` and 4,408 ``VSS`` Metal1 segments
+  over their limit, by up to 2.53 times.
 
-Until the contract holds, a chip grid is safe for the block only where it holds the taps of a rail close to one
-potential. How far they may part has no bound other than the set above, which the block misses; the chip can
-compute its tap currents with the model below and compare them with the all-taps split, and a split far from it
-needs the block's check (``make grid-em``) run on it, which today judges the set's corners and not a given split.
+What the check does not hold:
+
+- Until the contract holds, a chip that keeps the ``VSS`` taps within 4.49 mV of each other at the stream window
+  is within what run r17's grid holds. Any other chip must judge its own tap potentials with ``make
+  grid-em-chip`` (below).
+- The check judges the block's grid only. The chip must run its own IR analysis with the tap model to know its
+  tap potentials and its drop to the worst tap; the block can not see the chip's straps.
+- The figures are at the typical corner, and the current limits hold for 11 years at 105 C (see Vias and
+  limits).
+
+Judging a chip's own taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grid-em-chip GRID_CHIP=FILE`` judges the block's grid at the tap potentials or tap currents that the chip
+reads from its own IR analysis with the tap model, from the superposition that the last ``make grid-em`` wrote.
+The file is TOML with a table per window (``stream``, ``branch``) and, per rail, either ``potentials_mv`` (each
+tap's own potential in mV, within 10% of the rail's supply) or ``currents_ma`` (the current into the block at
+each tap in mA, which must add up to the rail's current at that window within 1%), ten numbers from T1 to T10,
+at the window's power. ``tests/cases/grid_chip.toml`` is an example:
+
+.. code-block:: toml
+
+   [stream]
+   VDD.potentials_mv = [1188.62, 1189.10, 1189.55, 1190.40, 1191.25, 1188.30, 1188.55, 1188.95, 1189.40, 1189.85]
+   VSS.potentials_mv = [11.10, 10.62, 10.20, 9.35, 8.52, 11.45, 11.20, 10.80, 10.35, 9.90]
+
+   [branch]
+   VDD.potentials_mv = [1195.45, 1195.60, 1195.75, 1196.05, 1196.30, 1195.35, 1195.45, 1195.55, 1195.70, 1195.85]
+   VSS.potentials_mv = [4.30, 4.15, 4.00, 3.72, 3.45, 4.42, 4.33, 4.20, 4.05, 3.90]
+
+A file that misses a window, a rail or a tap, or whose currents do not add up, fails. Every segment and via
+array is judged at 1.25 times the window's power and the command prints the worst. At the branch-miss window
+it also prints the drop at 1.25 times: with potentials, the chip's drop to its worst tap, the block's drop below
+it and their sum against 1.55%, 0.45% and 2%; with currents, the block's part alone, since the chip's own part
+is not in the file. It ends ``GRID CHIP PASS`` or ``GRID CHIP FAIL``. On run r17's grid the example passes: its
+worst segment is the ``VSS`` Metal1 segment at (1498.93, 11.09) at 76% of its limit (stream window), and at the
+branch-miss window the drop is 0.484% + 0.371% on ``VDD`` and 0.460% + 0.374% on ``VSS``.
 
 Tap model
 ~~~~~~~~~
@@ -597,8 +677,9 @@ and ``REF``. A resistor joins every pair of taps, and each tap carries a current
 takes with all taps at one potential, from the tap to ``REF`` on ``VDD`` and from ``REF`` to the tap on ``VSS``.
 The chip connects ``T1`` to ``T10`` to its TopMetal2 where it lands on the pins, ties ``REF`` to its ground node
 (the sources fix the current whatever its potential), and reads the current through each tap, and each tap's
-potential, from its own IR analysis at both windows. Every tap current must lie within the contract, and the
-chip's drop adds to the block's (see Power).
+potential, from its own IR analysis at both windows. The tap potentials must lie within 5.0 mV of each other
+at each window (see Supply current), and the chip's drop to its worst tap within 1.55% at 1.25 times the
+branch-miss power (see Power).
 
 The model is written by ``scripts/grid_model.py`` from the grid check's single-tap solutions: the conductances
 follow from how each tap's current moves when the taps part, and the currents from the all-taps feeding. ``make
@@ -630,7 +711,8 @@ Vias and limits
 Each 10 x 10 um tap takes a full array of 5 x 5 TopVia2 cuts (0.9 um cuts at 1.06 um spacing with 0.5 um of
 TopMetal1 and TopMetal2 around them, from the kit's technology LEF). At 10 mA a cut (SG13G2 Process
 Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 144.9 mA at 1.25 times the
-stream window's current, so no tap's vias depend on the split. The chip must land the full array on every tap.
+stream window's current, so no tap's vias depend on the spread (over the set a tap carries at most 39.2 mA in run
+r17). The chip must land the full array on every tap.
 
 The limits hold for 11 years at 105 C, while the block's slow corner is 125 C. The kit gives no rule for a
 higher temperature or a longer life, so the margins above are reported as they are and this stands as a caveat:

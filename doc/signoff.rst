@@ -27,9 +27,10 @@ analysis runs beside it) judged release 2.1: ``SIGNOFF OPEN cdu (not signed off)
 six density rows again on the notch windows. Setup +0.118 ns (``func``, slow, lane 7's high dictionary macro into
 its read data register), hold +0.072 ns (fast), ``shift`` setup +11.93 ns, power 44.630 mW in the branch-miss
 window, IR drop 4.20 mV on VDD and 4.27 mV on VSS (0.36%). The grid check reads ``GRID EM PASS`` with all taps fed
-(least margin 1.46 times) and ``GRID CONTRACT OPEN``: the Metal1 rails reach 3.27 (VDD) and 3.58 (VSS) times
-their limit over the contract's set and the branch-miss drop 2.09% and 1.92%, listed as ``grid_contract``
-(see Grid current density and the supply contract). ``runs/r17_release_2_1.rst`` has its record and the
+(least margin 1.46 times) and ``GRID CONTRACT OPEN`` on the share contract of the time (Metal1 rails up to
+3.27 and 3.58 times their limit). Judged again on the contract in tap potentials, the same runs hold 5.88 mV
+(VDD) and 4.49 mV (VSS) at the stream window, short of 5.0 mV on VSS and listed as ``grid_contract`` (see Grid
+current density and the supply contract). ``runs/r17_release_2_1.rst`` has its record and the
 comparison with release 2.0. Run r15, the same command at commit d540638, built the same layout byte for byte
 but stopped in its grid runs and its tap model on two make rules since fixed (``runs/r15_release_2_1.rst``).
 
@@ -319,14 +320,16 @@ fails, whatever ``signoff/pending`` lists. The south-alone and west-alone feedin
 information.
 
 ``scripts/grid_contract.py`` judges the supply contract (``doc/integration.rst``, Supply current). The static
-grid is linear, so any feeding is the sum of the ten single-tap solutions weighted by the taps' shares of the
+grid is linear, so any feeding is the sum of the ten single-tap solutions weighted by the taps' currents over the
 rail current. The command writes current magnitudes and the voltages of cell pins, not of grid nodes, so:
 
 - Each term's sign comes from the tap-pair runs. A pair run reads either the sum or the difference of its two
   taps' terms, weighted by their shares, and every pair whose two readings lie apart by more than four
   tolerances fixes the relation. Relations are chained from the tap that carries the segment's largest
-  current. A term that no pair decides is small by construction and is carried as a bound on top of the sum.
-  Pairs that disagree, or a pair run that fits neither reading, fail the check.
+  current. A term that no pair decides is small beside that current and is carried as the bound
+  ``sum |c_k| b_k`` on top of the signed sum, where ``c_k`` is the tap's weight and ``b_k`` the term's
+  magnitude. A negative weight raises the bound as much as a positive one. Pairs that disagree, or a pair run that fits
+  neither reading, fail the check.
 - Each run's tap shares, and the potential of every tap in every single-tap run, come from the pin voltages: a
   pair run's pins are a weighted sum of its two single-tap runs' plus a constant, and the constant is what the
   fed taps' equal potential needs.
@@ -335,26 +338,68 @@ rail current. The command writes current magnitudes and the voltages of cell pin
 - Before any figure is used, the weighted sums must reproduce, segment by segment and pin by pin, the runs that
   did not build them: all taps, south alone and west alone at the stream window, and the west alone at the
   branch-miss window. A segment must lie within 1% of the largest current it carries in any single-tap run
-  plus 2 uA, a pin within 100 uV. The branch-miss window's single-tap solutions are the sign-off run's own
-  solution with the stream window's tap-to-tap part, scaled by the ratio of the windows' power, so the sign-off
-  run is their base and not an independent test.
-- The contract's set of tap shares (west taps together at most one half, each tap at most 30%, summing to one)
-  has 820 corners, and a segment's current is linear over the set, so every segment and via array is judged
-  at every corner. The report gives each layer's worst segment with the corner that sets it, the largest west
-  share that holds with the 30% ceiling kept, and the drop at the branch-miss window over the set, taken from
-  the tap of the highest potential (``VDD``) or the lowest (``VSS``), against the specification's 1.6%.
+  plus 2 uA, a pin within 100 uV.
 - The tap model comes from the tap potentials: with tap k alone taking the rail current, the drops D of the ten
   runs and the tap currents I0 at one potential give the conductance matrix G from G D = I0 1' - I. It must be
-  symmetric within 1%, and ``make handoff`` reads it back (``scripts/grid_model.py``).
+  symmetric within 1%, and ``make handoff`` reads it back (``scripts/grid_model.py``). Tap potentials v then
+  give the tap currents I0 + G v on ``VDD`` (I0 - G v on ``VSS``), and these weight the single-tap solutions.
+- The branch-miss window's one-potential currents are the sign-off run's own. Their tap-to-tap part is the
+  stream window's, because it depends on the grid alone. The sign of the sign-off run's current against the
+  single-tap terms comes from the branch-miss west-alone run where its two readings lie apart, and elsewhere it
+  is carried as a bound. The sign-off run is therefore the base of this window and not an independent test.
 
-A miss of the contract may be listed in ``signoff/pending`` as ``grid_contract`` and then reads ``GRID
-CONTRACT OPEN``; a listed row while the contract holds fails. ``make grid-em-bad-inputs`` (in CI) runs the
-all-taps check on 17 broken copies of a small grid, and the contract check on a small mesh with ten taps a rail
-in 14 cases: the good mesh, an edge alone over its limit while the set holds (must pass), a corner over while
-all taps pass, the same listed (OPEN), the all-taps feeding over with the row listed (must fail), a listed row
-while the set holds, an unpaired segment, a pair run that gives no sign, sums that miss a run, pins that miss a
-run, a pair that did not run, pins that differ between runs, and a perturbed tap model, once for its read-back
-and once for its simulation in ngspice.
+The set of tap potentials within 5.0 mV of each other is symmetric, and up to a common shift its corners are the
+1,022 points with every tap at 0 or 5.0 mV, all equal excluded. A segment's signed current is affine in the tap
+potentials and the bound is convex in them, so the largest current of every segment, tap node and via array
+over the set lies at a corner. The check judges every one at every corner of each window at 1.25 times the
+window's power, with the spread scaled alike, and fails when any is over its limit. It then searches the largest
+spread that each segment holds along each corner direction. Between the spreads at which a tap's weight changes
+sign the bound is linear, so a wire segment's limit is reached at an exact root; a via array, the sum of its
+connections, is bisected. The search runs up to 5.0 mV when some segment fails there and up to 20 mV
+otherwise, and the limiting segment is evaluated again just below and just above its figure, which must
+straddle its limit.
+
+The drop part is shown, not assumed. At every corner the superposed drop from the worst tap (the lowest on
+``VDD``, the highest on ``VSS``) must stay within 100 uV of the drop with all taps at one potential, which in
+turn must equal the run's own figure within 100 uV. The corners' tap potentials must come back from the tap
+model within 100 uV. At the branch-miss window the sign-off run's one-potential drop must be within the block's
+share, 0.45% at 1.25 times. The sign-off command's own IR check still holds its locked 1.6% at the window's
+power.
+
+The report gives, for each rail and window, the largest spread held with the segment and the corner that set
+it, each layer's worst segment at 5.0 mV and its least spread held, each tap's least and largest current over the
+set at 1.25 times, and the drop figures; ``build/grid_em/contract.json`` carries the same. The check also writes
+the rails' superposition to ``build/grid_em/basis.npz`` (about 300 MB), which ``make grid-em-chip`` reads.
+
+Only a spread short of 5.0 mV may be listed in ``signoff/pending``, as ``grid_contract``, and then reads ``GRID
+CONTRACT OPEN``. A failed reproduction, a drop from the worst tap above the one-potential drop or a block drop
+over its share fails whatever is listed, and a listed row while the contract holds fails. ``make
+grid-em-bad-inputs`` (in CI) runs the all-taps check on 17 broken copies of a small grid, and the contract check
+on a small mesh with ten taps a rail, whose sheet resistance makes 5.0 mV move about a third of the rail current.
+The mesh's own figures come from its node equations: each segment's signed current is affine in the tap
+potentials, so its limit along each corner direction falls at an exact root. The cases:
+
+- the good mesh, which must pass, with the spread held at each window within 3% below the mesh's own figure
+  (it matches to 1 uV), and its tap model read back and simulated;
+- a ``VSS`` strap drawn so that the mesh holds 4.0 mV, which must fail with that figure, and the same listed,
+  which reads OPEN;
+- the all-taps feeding over with the row listed, which must fail;
+- the west taps alone over a strap's limit while the spread holds, which must pass;
+- a listed row while the contract holds;
+- a strap whose worst corner drives a west tap to -0.115 of the rail: the check must fail with the mesh's own
+  figure, while clipping the tap shares to 0 to 1 would have held the strap within its limit at 5.0 mV;
+- a strap where the bound on undecided terms decides, once dropped and once taken with the weights' signs: the
+  check must fail with the figure that bisection of its own superposition gives, while either change would pass;
+- a pin made to fall with one tap's share, which no grid gives, so that the drop from the worst tap passes the
+  one-potential drop, and a branch-miss power that puts the one-potential drop over the block's share, both
+  listed, which must fail;
+- an unpaired segment, a pair run that gives no sign, sums or pins that miss a run, a pair that did not run,
+  pins that differ between runs, and a perturbed tap model, once for its read-back and once for its simulation;
+- six chip files for ``make grid-em-chip`` on the good mesh: the example of the integration notes and even tap
+  currents, which must pass, and potentials 16 mV apart, a missing tap, a missing rail and currents 3% over the
+  rail's, which must fail.
+
+The whole runner takes about 30 s.
 
 Power by window, unit and kind
 ------------------------------

@@ -707,8 +707,21 @@ Power and test
   TopMetal1 straps (vertical) and Metal5 straps (horizontal). Metal5 crosses each
   SRAM's Metal4 supply pins. Signals stay on Metal1 to Metal5.
 * Static drop is at most 2% of the supply at 1.25 times the power of the
-  branch-miss window. Drop is linear in current, so the limit is 1.6% at that
-  window's power.
+  branch-miss window, from the chip's pads to the block's worst cell. The 2% is
+  split once between the levels: the block's drop with the ten taps of a rail at
+  one potential is at most 0.45% (0.36% at the window's power, as drop is linear
+  in current), and the chip's drop to its worst tap (the lowest ``VDD`` tap, the
+  highest ``VSS`` tap) at most 1.55%. The block's drop is taken from the worst
+  tap. Measured from there it never exceeds the drop with all taps at one
+  potential, because every cell's potential is a convex combination of the tap
+  potentials less its one-potential drop.
+* Supply contract. The chip keeps the ten tap potentials of each rail within
+  5.0 mV of each other in its own IR analysis with the block's tap model, at the
+  power of the stream and of the branch-miss window. Within that set the grid
+  holds every segment and via array to the SG13G2 Process Specification's
+  direct-current limits (Maximum Current Densities) at 1.25 times that power,
+  with the one-potential currents and the spread scaled alike (6.25 mV at 1.25
+  times).
 * Decap of at least 5% of row area, inserted before detailed routing.
 * Full scan in eight chains of equal length (within one flop), with muxed-D scan
   flops stitched by location after global placement. Clock gates use

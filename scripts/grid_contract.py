@@ -4,6 +4,7 @@ import itertools
 import json
 import math
 import sys
+import tomllib
 from pathlib import Path
 
 import numpy
@@ -14,12 +15,16 @@ from grid_em import (CheckError, Layout, VIA_LIMITS, WIRE_LIMITS, inside, read_c
 
 SUPPLY = {"VDD": 1.2, "VSS": 0.0}
 NETS = ("VDD", "VSS")
+WINDOWS = ("stream", "branch")
 TAPS = 10
 WEST = range(5, 10)
-CEILING = 0.3
-WEST_SHARE = 0.5
-DROP_LIMIT_PCT = 1.6        # the specification's static drop at the branch-miss window
 TAP_REACH_UM = 12.0         # TopMetal1 nodes this close to a tap pin are the tap's own node
+
+# CONTRACT
+SPREAD_V = 5.0e-3           # tap potentials of a rail within this of each other, at each window's power
+BLOCK_DROP_PCT = 0.45       # the block's drop with every tap at one potential, at 1.25 times the branch-miss power
+CHIP_DROP_PCT = 1.55        # the chip's drop to its worst tap, likewise
+SEARCH_CEILING = 4.0        # the largest spread held is searched up to this many times the contract's
 
 # TOLERANCES
 # The command prints currents to four significant digits and pin voltages to 1 uV, and its solver adds a node
@@ -31,9 +36,9 @@ TAP_REACH_UM = 12.0         # TopMetal1 nodes this close to a tap pin are the ta
 CURRENT_RELATIVE = 0.01
 CURRENT_FLOOR = 2e-6        # A
 VOLTAGE_TOLERANCE = 100e-6  # V
-SHARE_TOLERANCE = 0.005
 PENDING_KEY = "grid_contract"
 SIGN_MARGIN = 4.0           # a pair decides a sign only where its two readings differ by this many tolerances
+CHUNK = 8192                # columns judged at once
 
 
 # RUNS
@@ -159,32 +164,6 @@ def fit(target, basis):
     return weights, float(solution[-1]), float(numpy.abs(residual).max())
 
 
-def vertices(west_share, ceiling=CEILING):
-    """Corners of the set of tap shares: each tap between 0 and the ceiling, the west taps together at most the
-    west share, all summing to one. Besides the bounds only the sum and the west share bind, so a corner has at
-    most two taps strictly inside their bounds, and with two, one is south and one west."""
-    west = set(WEST)
-    found = {}
-    for free in itertools.chain([()], ((tap,) for tap in range(TAPS)),
-                                ((south, other) for south in range(TAPS) if south not in west for other in west)):
-        rest = [tap for tap in range(TAPS) if tap not in free]
-        for high in itertools.product((0.0, ceiling), repeat=len(rest)):
-            shares = numpy.zeros(TAPS)
-            shares[rest] = high
-            if len(free) == 1:
-                shares[free[0]] = 1 - shares.sum()
-            elif len(free) == 2:
-                shares[free[1]] = west_share - shares[list(west)].sum()
-                shares[free[0]] = 1 - shares.sum()
-            if abs(shares.sum() - 1) > 1e-9 or shares.min() < -1e-9 or shares.max() > ceiling + 1e-9 or \
-                    shares[list(west)].sum() > west_share + 1e-9:
-                continue
-            found[tuple(numpy.round(shares, 9))] = shares
-    if not found:
-        raise CheckError("the set of tap shares is empty at a west share of %.3f" % west_share)
-    return numpy.array(sorted(found))
-
-
 def sign_pairs(single, pairs, tolerance):
     """Signs of each segment's current in the single-tap runs, relative to the run where it is largest, from the
     runs fed at two taps. Returns signs (0 where no pair decides), the number of segments where the pairs disagree
@@ -245,92 +224,261 @@ def segment_limits(layout, net, raw, cache):
     return wire_limit_ma, arrays
 
 
-class Judge:
-    """Uses of every wire segment and via array over a set of tap shares, at its corners."""
+# SET OF TAP POTENTIALS
+def directions():
+    """Corners of the set of tap potentials within one volt of each other, up to a common shift: every tap at 0 or
+    1 V, all equal excluded."""
+    return numpy.array([corner for corner in itertools.product((0.0, 1.0), repeat=TAPS) if 0 < sum(corner) < TAPS])
 
-    def __init__(self, layout, net, raw, signed, unsure, limits, arrays, scale):
-        self.layout = layout
+
+def high_taps(corner):
+    return " ".join("T%d" % (tap + 1) for tap in range(TAPS) if corner[tap] > 0)
+
+
+# SUPERPOSITION OF ONE RAIL
+class Rail:
+    """Each segment's current for any tap currents of one rail: the signed single-tap solutions of the stream
+    window weighted by c = (J - origin) / rail current, on top of the window's one-potential part. A term whose
+    sign no pair run decides is carried as the bound sum_k |c_k| b_k, which a negative c_k raises as much as a
+    positive one."""
+
+    ARRAYS = ("conductance", "signed", "unsure", "wire", "limit", "array", "array_limit", "array_place",
+              "array_layer", "place", "layer", "inner", "pins", "potentials")
+    WINDOW_ARRAYS = ("origin", "one_potential", "offset", "extra", "inner_extra", "pins_base", "taps_base")
+    NUMBERS = ("source", "sense", "rail_current", "node_limit")
+    WINDOW_NUMBERS = ("power_mw", "current", "reported_drop_v")
+
+    def __init__(self, net):
         self.net = net
-        self.raw = raw
-        self.signed = signed
-        self.unsure = unsure
-        self.limits = limits
-        self.arrays = arrays
-        self.scale = scale
-        self.wires = ~numpy.isnan(limits)
-        self.via_ids, self.via_index = numpy.unique(arrays[~self.wires], return_inverse=True)
-        self.via_limits = numpy.array([via_limit(layout.via_list[via][1], layout.via_list[via][3])
-                                       for via in self.via_ids])
+        self.window = {window: {} for window in WINDOWS}
 
-    def worst(self, corners):
-        wire_use = numpy.zeros(self.wires.sum())
-        wire_corner = numpy.zeros(self.wires.sum(), dtype=int)
-        via_use = numpy.zeros(len(self.via_ids))
-        via_corner = numpy.zeros(len(self.via_ids), dtype=int)
-        for number, shares in enumerate(corners):
-            current = (numpy.abs(shares @ self.signed) + shares @ self.unsure) * 1e3 * self.scale
-            use = current[self.wires] / self.limits[self.wires]
-            better = use > wire_use
-            wire_use[better] = use[better]
-            wire_corner[better] = number
-            totals = numpy.bincount(self.via_index, weights=current[~self.wires], minlength=len(self.via_ids))
-            use = totals / self.via_limits
-            better = use > via_use
-            via_use[better] = use[better]
-            via_corner[better] = number
-        return wire_use, wire_corner, via_use, via_corner
+    def save(self, arrays):
+        for name in self.ARRAYS + self.NUMBERS:
+            arrays["%s.%s" % (self.net, name)] = numpy.asarray(getattr(self, name))
+        for window in WINDOWS:
+            for name in self.WINDOW_ARRAYS + self.WINDOW_NUMBERS:
+                arrays["%s.%s.%s" % (self.net, window, name)] = numpy.asarray(self.window[window][name])
 
-    def passes(self, corners):
-        wire_use, _, via_use, _ = self.worst(corners)
-        return max(wire_use.max(initial=0), via_use.max(initial=0)) <= 1.0
+    @classmethod
+    def load(cls, arrays, net):
+        rail = cls(net)
+        try:
+            for name in cls.ARRAYS:
+                setattr(rail, name, arrays["%s.%s" % (net, name)])
+            for name in cls.NUMBERS:
+                setattr(rail, name, float(arrays["%s.%s" % (net, name)]))
+            for window in WINDOWS:
+                for name in cls.WINDOW_ARRAYS:
+                    rail.window[window][name] = arrays["%s.%s.%s" % (net, window, name)]
+                for name in cls.WINDOW_NUMBERS:
+                    rail.window[window][name] = float(arrays["%s.%s.%s" % (net, window, name)])
+        except KeyError as error:
+            raise CheckError("the basis file has no %s" % error)
+        rail.prepare()
+        return rail
 
-    def table(self, corners):
-        wire_use, wire_corner, via_use, via_corner = self.worst(corners)
-        rows = {}
-        positions = numpy.nonzero(self.wires)[0]
-        layers = numpy.array([self.raw[p][0] for p in positions])
-        for layer in WIRE_LIMITS:
-            chosen = numpy.nonzero(layers == layer)[0]
-            if not len(chosen):
+    def prepare(self):
+        self.wire_columns = numpy.nonzero(self.wire)[0]
+        vias = numpy.nonzero(~self.wire)[0]
+        self.via_columns = vias[numpy.argsort(self.array[vias], kind="stable")]
+        groups = self.array[self.via_columns]
+        self.via_starts = numpy.r_[0, numpy.nonzero(numpy.diff(groups))[0] + 1]
+        if not numpy.array_equal(groups[self.via_starts], numpy.arange(len(self.array_limit))):
+            raise CheckError("%s: via arrays without connections" % self.net)
+        self.array_chunks = []
+        first = 0
+        for last in range(1, len(self.via_starts) + 1):
+            end = self.via_starts[last] if last < len(self.via_starts) else len(self.via_columns)
+            if end - self.via_starts[first] >= CHUNK or last == len(self.via_starts):
+                self.array_chunks.append((first, last))
+                first = last
+        self.directions = directions()
+        self.steps = self.sense * self.directions @ self.conductance / self.rail_current
+
+    # currents
+    def coefficients(self, window, currents):
+        return (numpy.atleast_2d(currents) - self.window[window]["origin"]) / self.rail_current
+
+    def currents(self, window, coefficients, columns):
+        part = self.window[window]
+        return (numpy.abs(part["offset"][columns] + coefficients @ self.signed[:, columns]) +
+                numpy.abs(coefficients) @ self.unsure[:, columns] + part["extra"][columns])
+
+    def vertex_currents(self, window, spread):
+        """Tap currents at every corner of the set, one row a corner."""
+        return self.window[window]["one_potential"] + spread * self.steps * self.rail_current
+
+    def array_columns(self, first, last):
+        end = self.via_starts[last] if last < len(self.via_starts) else len(self.via_columns)
+        return self.via_columns[self.via_starts[first]:end], self.via_starts[first:last] - self.via_starts[first]
+
+    def judge(self, window, currents, scale):
+        """Largest use of its limit of every wire segment, tap node and via array over the rows of tap currents,
+        and the row that sets it."""
+        coefficients = self.coefficients(window, currents)
+        found = {}
+        uses, rows = [], []
+        for start in range(0, len(self.wire_columns), CHUNK):
+            columns = self.wire_columns[start:start + CHUNK]
+            use = self.currents(window, coefficients, columns) * scale / self.limit[columns]
+            uses.append(use.max(axis=0))
+            rows.append(use.argmax(axis=0))
+        found["wire"] = (numpy.concatenate(uses), numpy.concatenate(rows))
+        uses, rows = [], []
+        for first, last in self.array_chunks:
+            columns, starts = self.array_columns(first, last)
+            totals = numpy.add.reduceat(self.currents(window, coefficients, columns), starts, axis=1)
+            use = totals * scale / self.array_limit[first:last]
+            uses.append(use.max(axis=0))
+            rows.append(use.argmax(axis=0))
+        found["array"] = (numpy.concatenate(uses), numpy.concatenate(rows))
+        use = (numpy.abs(coefficients) @ self.inner + self.window[window]["inner_extra"]) * scale / self.node_limit
+        found["node"] = (use.max(axis=0), use.argmax(axis=0))
+        return found
+
+    # spread held
+    def spread(self, window, scale, level, over):
+        """Largest spread of the tap potentials that each row over its limit at the spread level still holds,
+        searched along every corner direction up to that level: exact for wire segments and tap nodes, by
+        bisection for via arrays. Returns, for each kind, the rows, their spreads and the direction that sets
+        each."""
+        start = (self.window[window]["one_potential"] - self.window[window]["origin"]) / self.rail_current
+        part = self.window[window]
+        found = {}
+        rows = numpy.nonzero(over["wire"])[0]
+        held, direction = [], []
+        for first in range(0, len(rows), 256):
+            columns = self.wire_columns[rows[first:first + 256]]
+            result = exact_spread(start, self.steps, self.signed[:, columns], self.unsure[:, columns],
+                                  part["offset"][columns], part["extra"][columns],
+                                  self.limit[columns] / scale, level)
+            held.append(result[0])
+            direction.append(result[1])
+        found["wire"] = (rows, numpy.concatenate(held or [[]]), numpy.concatenate(direction or [[]]).astype(int))
+        rows = numpy.nonzero(over["node"])[0]
+        held, direction = exact_spread(start, self.steps, numpy.zeros((TAPS, len(rows))), self.inner[:, rows],
+                                       numpy.zeros(len(rows)), part["inner_extra"][rows],
+                                       numpy.full(len(rows), self.node_limit / scale), level)
+        found["node"] = (rows, held, direction)
+        rows = numpy.nonzero(over["array"])[0]
+        held, direction = [], []
+        batch, size = [], 0
+        for number, row in enumerate(rows):
+            batch.append(row)
+            size += len(self.array_columns(row, row + 1)[0])
+            if size < 2048 and number + 1 < len(rows):
                 continue
-            best = chosen[wire_use[chosen].argmax()]
-            position = positions[best]
-            place = ((float(self.raw[position][1]) + float(self.raw[position][4])) / 2,
-                     (float(self.raw[position][2]) + float(self.raw[position][5])) / 2)
-            limit = self.limits[position]
-            rows[layer] = {"use": float(wire_use[best]), "place": place, "ma": float(wire_use[best] * limit),
-                           "limit_ma": float(limit), "corner": corners[wire_corner[best]].tolist(),
-                           "over": int((wire_use[chosen] > 1).sum())}
-        cuts = numpy.array([self.layout.via_list[via][1] for via in self.via_ids])
-        for layer in VIA_LIMITS:
-            chosen = numpy.nonzero(cuts == layer)[0]
-            if not len(chosen):
-                continue
-            best = chosen[via_use[chosen].argmax()]
-            box = self.layout.via_list[self.via_ids[best]][2]
-            place = (self.layout.um(box[0] + box[2]) / 2, self.layout.um(box[1] + box[3]) / 2)
-            rows[layer] = {"use": float(via_use[best]), "place": place,
-                           "ma": float(via_use[best] * self.via_limits[best]),
-                           "limit_ma": float(self.via_limits[best]), "cuts": self.layout.via_list[self.via_ids[best]][3],
-                           "corner": corners[via_corner[best]].tolist(), "over": int((via_use[chosen] > 1).sum())}
-        return rows
+            groups = [self.array_columns(one, one + 1)[0] for one in batch]
+            columns = numpy.concatenate(groups)
+            starts = numpy.cumsum([0] + [len(one) for one in groups[:-1]])
+            result = bisect_spread(start, self.steps, self.signed[:, columns], self.unsure[:, columns],
+                                   part["offset"][columns], part["extra"][columns], starts,
+                                   self.array_limit[batch] / scale, level)
+            held.append(result[0])
+            direction.append(result[1])
+            batch, size = [], 0
+        found["array"] = (rows, numpy.concatenate(held or [[]]), numpy.concatenate(direction or [[]]).astype(int))
+        return found
+
+    # drop
+    def drops(self, window, currents):
+        """Drop from the worst and from the best tap for each row of tap currents, the tap potentials, and the
+        extreme pin, in V. A solution is known up to a constant, so only differences count."""
+        coefficients = self.coefficients(window, currents)
+        part = self.window[window]
+        taps = part["taps_base"] + coefficients @ self.potentials
+        extreme = []
+        for start in range(0, len(coefficients), 64):
+            pins = part["pins_base"] + coefficients[start:start + 64] @ self.pins
+            extreme.append(pins.min(axis=1) if self.net == "VDD" else pins.max(axis=1))
+        extreme = numpy.concatenate(extreme)
+        if self.net == "VDD":
+            return taps.min(axis=1) - extreme, taps.max(axis=1) - extreme, taps, extreme
+        return extreme - taps.max(axis=1), extreme - taps.min(axis=1), taps, extreme
+
+    # rows
+    def describe(self, kind, row):
+        """Layer, place and limit in mA of a row."""
+        if kind == "wire":
+            column = self.wire_columns[row]
+            return str(self.layer[column]), tuple(self.place[column]), self.limit[column] * 1e3
+        if kind == "array":
+            return str(self.array_layer[row]), tuple(self.array_place[row]), self.array_limit[row] * 1e3
+        return "TopMetal1", ("tap node T%d" % (row + 1),), self.node_limit * 1e3
+
+    def layers(self, kind):
+        if kind == "wire":
+            return self.layer[self.wire_columns]
+        if kind == "array":
+            return self.array_layer
+        return numpy.full(TAPS, "tap nodes")
 
 
-# DROP
-def drop_pct(net, pins, taps, corners):
-    """Worst static drop over the corners, taken from the tap of the highest potential for VDD and the lowest
-    for VSS, in percent of the supply."""
-    worst = (0.0, None)
-    for shares in corners:
-        pin = shares @ pins
-        tap = shares @ taps
-        if net == "VDD":
-            drop = tap.max() - pin.min()
-        else:
-            drop = pin.max() - tap.min()
-        if drop > worst[0]:
-            worst = (float(drop), shares)
-    return worst[0] / SUPPLY["VDD"] * 100, worst[1]
+def exact_spread(start, steps, signed, unsure, offset, extra, limit, ceiling):
+    """Largest spread t up to the ceiling at which |offset + c signed| + |c| unsure + extra, with c = start + t
+    step, stays within the limit, the least over the directions (rows of steps) for each column, with the
+    direction that sets it (-1 where the ceiling holds). Between the spreads at which a coefficient changes sign
+    the unsigned part is linear, and |x| is the larger of x and -x, so every piece has an exact root."""
+    pieces = []
+    for number, step in enumerate(steps):
+        with numpy.errstate(divide="ignore", invalid="ignore"):
+            crossings = -start / step
+        bounds = numpy.unique(numpy.r_[0.0, crossings[(crossings > 0) & (crossings < ceiling)], ceiling])
+        for low, high in zip(bounds[:-1], bounds[1:]):
+            signs = numpy.sign(start + (low + high) / 2 * step)
+            pieces.append((number, low, high, signs * start, signs * step))
+    number = numpy.array([piece[0] for piece in pieces])
+    low = numpy.array([piece[1] for piece in pieces])[:, None]
+    high = numpy.array([piece[2] for piece in pieces])[:, None]
+    unsigned = numpy.array([piece[3] for piece in pieces]) @ unsure
+    growth = numpy.array([piece[4] for piece in pieces]) @ unsure
+    base = offset + start @ signed
+    slope_signed = (steps @ signed)[number]
+    held = numpy.full(signed.shape[1], ceiling)
+    direction = numpy.full(signed.shape[1], -1)
+    for sign in (1, -1):
+        intercept = sign * base + unsigned + extra
+        slope = sign * slope_signed + growth
+        with numpy.errstate(divide="ignore", invalid="ignore"):
+            root = numpy.where(slope > 0, (limit - intercept) / slope, numpy.inf)
+        margin = 1e-9 * ceiling
+        root = numpy.where((root >= low - margin) & (root <= high + margin), numpy.maximum(root, 0.0), numpy.inf)
+        best = root.min(axis=0)
+        better = best < held
+        held[better] = best[better]
+        direction[better] = number[root.argmin(axis=0)[better]]
+    at_zero = numpy.abs(base) + numpy.abs(start) @ unsure + extra
+    held[at_zero > limit] = 0.0
+    return held, direction
+
+
+def bisect_spread(start, steps, signed, unsure, offset, extra, starts, limit, ceiling, rounds=48):
+    """As exact_spread for via arrays, each the sum of its connections (columns grouped from starts), by
+    bisection along each direction, since the connections' signed parts turn at different spreads."""
+    base = offset + start @ signed
+    slope = steps @ signed
+    group = numpy.repeat(numpy.arange(len(starts)), numpy.diff(numpy.r_[starts, signed.shape[1]]))
+    bound = numpy.add.reduceat(unsure, starts, axis=1)
+    fixed = numpy.add.reduceat(extra, starts)
+
+    def total(spread):
+        value = numpy.add.reduceat(numpy.abs(base + spread[:, group] * slope), starts, axis=1) + fixed
+        for tap in range(TAPS):
+            value += numpy.abs(start[tap] + spread * steps[:, tap:tap + 1]) * bound[tap]
+        return value
+
+    low = numpy.zeros((len(steps), len(starts)))
+    high = numpy.full_like(low, ceiling)
+    holds = total(high) <= limit
+    for _ in range(rounds):
+        middle = (low + high) / 2
+        within = total(middle) <= limit
+        low = numpy.where(within, middle, low)
+        high = numpy.where(within, high, middle)
+    spread = numpy.where(holds, ceiling, low)
+    held = spread.min(axis=0)
+    direction = numpy.where(held >= ceiling, -1, spread.argmin(axis=0))
+    return held, direction
 
 
 # TAP MODEL
@@ -344,18 +492,6 @@ def tap_model(net, potentials, currents, rail_current):
     conductance = (conductance + conductance.T) / 2
     conductance -= numpy.diag(conductance.sum(axis=1))
     return conductance, asymmetry
-
-
-def solve_model(conductance, currents, fed):
-    """Tap currents and drops with the fed taps at the supply and the others open."""
-    fed = sorted(fed)
-    open_taps = [tap for tap in range(TAPS) if tap not in fed]
-    drops = numpy.zeros(TAPS)
-    if open_taps:
-        block = conductance[numpy.ix_(open_taps, open_taps)]
-        drops[open_taps] = numpy.linalg.solve(block, currents[open_taps])
-    flows = currents - conductance @ drops
-    return flows, drops
 
 
 # SIGN-OFF RUN
@@ -400,7 +536,9 @@ def reproduce(name, runs, target, signed, unsure, shares, single_max, out):
     return missed, float(relative)
 
 
-def rail(net, layout, taps, folders, scale, out, failures, record):
+def build(net, layout, taps, folders, out, failures, record):
+    """Reads every run of one rail, checks the superposition against the runs that did not build it and returns
+    the rail's superposition with the tap model."""
     source = SUPPLY[net]
     boxes = [tuple(layout.um(value) for value in layout.taps[net][tap][1]) for tap in taps]
     runs = Runs(net, layout, boxes)
@@ -486,12 +624,24 @@ def rail(net, layout, taps, folders, scale, out, failures, record):
                           "tap_error_v": tap_error}
     record["stream"] = feedings
 
+    # TAP MODEL
+    stream_currents = numpy.array(feedings["all"]["shares"]) * rail_current
+    conductance, asymmetry = tap_model(net, potentials, stream_currents, rail_current)
+    off = conductance - numpy.diag(numpy.diag(conductance))
+    out.append("    tap model: conductance matrix asymmetric by %.2f%% of its largest entry before averaging; "
+               "largest positive off-diagonal %.3g S" % (asymmetry * 100, off.max()))
+    if asymmetry > 0.01:
+        failures.append("%s: the tap model's conductances are not symmetric (%.2f%%)" % (net, asymmetry * 100))
+
     # BRANCH-MISS WINDOW
     # The sign-off run feeds every tap. Its single-tap solutions are its own plus the stream window's, with the
-    # rail current moved from the sign-off run's shares to one tap.
-    branch_power = read_run(folders["signoff"])[0]
+    # rail current moved from the sign-off run's shares to one tap. The sign of the sign-off run's own current
+    # against the single-tap terms is taken from the west-alone run where the two readings lie apart, and
+    # carried as a bound elsewhere.
+    branch_power, branch_drops = read_run(folders["signoff"])
     ratio = branch_power / power
-    branch_values, _ = runs.currents(folders["signoff"])
+    branch_current = branch_power / 1e3 / SUPPLY["VDD"]
+    branch_values, branch_inside = runs.currents(folders["signoff"])
     branch_pins = runs.voltages(folders["signoff"])
     branch_taps = folders["signoff_taps"][net]
     branch_shares = numpy.array(branch_taps) / sum(branch_taps)
@@ -507,114 +657,368 @@ def rail(net, layout, taps, folders, scale, out, failures, record):
     moved = ratio * ((shares - branch_shares) @ signed)
     slack = ratio * (numpy.abs(shares - branch_shares) @ unsure)
     tolerance = CURRENT_FLOOR + CURRENT_RELATIVE * (branch_values + ratio * single_max)
-    error = numpy.minimum(numpy.abs(numpy.abs(branch_values + moved) - values),
-                          numpy.abs(numpy.abs(branch_values - moved) - values)) - slack
+    same = numpy.abs(numpy.abs(branch_values + moved) - values)
+    opposite = numpy.abs(numpy.abs(branch_values - moved) - values)
+    decided = numpy.abs(numpy.abs(branch_values + moved) - numpy.abs(branch_values - moved)) > \
+        SIGN_MARGIN * tolerance + 2 * slack
+    branch_sign = numpy.where(decided, numpy.where(same <= opposite, 1, -1), 0)
+    error = numpy.where(decided, numpy.where(branch_sign > 0, same, opposite), numpy.minimum(same, opposite)) - slack
     missed = int((error > tolerance).sum())
     out.append("    reproduced at the branch-miss window (%.3f mW, the sign-off run's solution plus the stream "
                "window's tap-to-tap part scaled by %.4f):" % (branch_power, ratio))
     out.append("      west alone: pins residual %.1f uV, fed taps at the supply to %.1f uV, shares %s; segments "
-               "beyond tolerance %d of %d (the sign of the sign-off run's own current is taken from the fit)" % (
-                   residual * 1e6, tap_error * 1e6, share_text(shares), missed, len(values)))
+               "beyond tolerance %d of %d; the sign-off run's own current signed on %d segments and carried as a "
+               "bound on %d" % (residual * 1e6, tap_error * 1e6, share_text(shares), missed, len(values),
+                                int(decided.sum()), int((~decided & (branch_values > 10 * CURRENT_FLOOR)).sum())))
     if residual > VOLTAGE_TOLERANCE or tap_error > 2 * VOLTAGE_TOLERANCE or missed:
         failures.append("%s: the branch-miss solutions do not reproduce the west-alone run (%d segments, pins "
                         "%.1f uV, taps %.1f uV)" % (net, missed, residual * 1e6, tap_error * 1e6))
     record["branch"] = {"power_mw": branch_power, "signoff_shares": branch_shares.tolist(),
                         "west": {"fed": list(WEST), "shares": shares.tolist(), "potentials": tap_potentials.tolist(),
                                  "pin_residual_v": residual, "tap_error_v": tap_error, "segments_missed": missed}}
-
-    # THE CONTRACT
-    wire_limits, arrays = segment_limits(layout, net, runs.raw, {})
-    judge = Judge(layout, net, runs.raw, signed, unsure, wire_limits, arrays, scale)
-    corners = vertices(WEST_SHARE)
-    rows = judge.table(corners)
-    out.append("    contract at the stream window, currents x %.2f, over the %d corners of the set (west taps at "
-               "most %.0f%%, each tap at most %.0f%%):" % (scale, len(corners), WEST_SHARE * 100, CEILING * 100))
-    out.append("      %-10s %-20s %9s %9s %7s %8s %6s  %s" % ("layer", "place um", "I mA", "limit mA", "use %",
-                                                           "margin", "over", "corner (taps 1-10)"))
-    for layer, row in rows.items():
-        out.append("      %-10s %-20s %9.4f %9.3f %7.2f %7.2fx %6d  %s" % (
-            layer, "(%.2f, %.2f)" % tuple(row["place"]), row["ma"], row["limit_ma"], row["use"] * 100,
-            1 / row["use"] if row["use"] else math.inf, row["over"], share_text(row["corner"])))
-
-    # Inside a tap's own node the strap carries no more than the largest of its runs, share by share.
-    strap_limit = min(wire_limit("TopMetal1", box[2] - box[0]) for box in boxes)
-    inner = numpy.array([[region.get("tap%d" % tap, 0.0) for tap in range(TAPS)] for region in inside])
-    inner_worst = float(max((corner @ inner).max() for corner in corners) * 1e3 * scale)
-    out.append("      tap nodes: TopMetal1 inside them at most %.2f mA (limit %.1f mA)" % (inner_worst, strap_limit))
-    worst_use = max([row["use"] for row in rows.values()] + [inner_worst / strap_limit])
-
-    # largest west share that holds
-    if judge.passes(vertices(1.0)):
-        largest = 1.0
-    elif not judge.passes(vertices(0.0)):
-        largest = 0.0
-    else:
-        low, high = 0.0, 1.0
-        while high - low > 0.0025:
-            middle = (low + high) / 2
-            low, high = (middle, high) if judge.passes(vertices(middle)) else (low, middle)
-        largest = low
-    out.append("      largest west share that holds with each tap at most %.0f%%: %.1f%%" % (
-        CEILING * 100, largest * 100))
-
-    # drop
-    branch_drop, branch_corner = drop_pct(net, branch_basis, branch_potentials, corners)
-    stream_drop, _ = drop_pct(net, pins, potentials, corners)
-    out.append("      drop over the set, from the %s tap: branch-miss window %.3f%% (limit %.1f%%) at %s; "
-               "stream window %.3f%% for information" % ("highest" if net == "VDD" else "lowest", branch_drop,
-                                                         DROP_LIMIT_PCT, share_text(branch_corner), stream_drop))
-    record["contract"] = {"corners": len(corners), "worst": rows, "worst_use": worst_use,
-                          "tap_node_ma": inner_worst, "largest_west_share": largest,
-                          "branch_drop_pct": branch_drop, "stream_drop_pct": stream_drop}
-    missed = []
-    if worst_use > 1:
-        missed.append("limits exceeded (worst %.2fx of its limit)" % worst_use)
-    if branch_drop > DROP_LIMIT_PCT:
-        missed.append("branch-miss drop %.3f%% over %.1f%%" % (branch_drop, DROP_LIMIT_PCT))
-
-    # TAP MODEL
-    stream_currents = numpy.array(feedings["all"]["shares"]) * rail_current
-    conductance, asymmetry = tap_model(net, potentials, stream_currents, rail_current)
-    off = conductance - numpy.diag(numpy.diag(conductance))
-    out.append("    tap model: conductance matrix asymmetric by %.2f%% of its largest entry before averaging; "
-               "largest positive off-diagonal %.3g S" % (asymmetry * 100, off.max()))
-    if asymmetry > 0.01:
-        failures.append("%s: the tap model's conductances are not symmetric (%.2f%%)" % (net, asymmetry * 100))
-    branch_current = branch_power / 1e3 / SUPPLY["VDD"]
     record["model"] = {
-        "taps": [{"x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2, "edge": tap_edge(layout, layout.taps[net][tap][1])}
-                 for box, tap in zip(boxes, taps)],
+        "taps": [{"x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2,
+                  "edge": tap_edge(layout, layout.taps[net][tap][1])} for box, tap in zip(boxes, taps)],
         "conductance_s": conductance.tolist(),
         "currents_a": {"stream": stream_currents.tolist(), "branch": (branch_shares * branch_current).tolist()},
         "rail_current_a": {"stream": rail_current, "branch": branch_current},
         "readback": {
-            "stream": {name: {"fed": feeding["fed"], "currents_a": (numpy.array(feeding["shares"]) * rail_current).tolist(),
+            "stream": {name: {"fed": feeding["fed"],
+                              "currents_a": (numpy.array(feeding["shares"]) * rail_current).tolist(),
                               "potentials_v": feeding["potentials"]} for name, feeding in feedings.items()},
             "branch": {"west": {"fed": list(WEST), "currents_a": (shares * branch_current).tolist(),
                                 "potentials_v": tap_potentials.tolist()}},
         },
     }
-    return missed
+
+    # LIMITS
+    wire_limits, arrays = segment_limits(layout, net, runs.raw, {})
+    wire = ~numpy.isnan(wire_limits)
+    via_ids, compact = numpy.unique(arrays[~wire], return_inverse=True)
+    array = numpy.full(len(runs.raw), -1)
+    array[~wire] = compact
+    places = numpy.array([((float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
+                          for _, x0, y0, _, x1, y1 in runs.raw])
+    inner = numpy.array([[region.get("tap%d" % tap, 0.0) for tap in range(TAPS)] for region in inside])
+
+    rail = Rail(net)
+    rail.source = source
+    rail.sense = 1.0 if net == "VDD" else -1.0
+    rail.rail_current = rail_current
+    rail.conductance = conductance
+    rail.signed = signed
+    rail.unsure = unsure
+    rail.wire = wire
+    rail.limit = numpy.where(wire, wire_limits, numpy.nan) / 1e3
+    rail.array = array
+    rail.array_limit = numpy.array([via_limit(layout.via_list[via][1], layout.via_list[via][3])
+                                    for via in via_ids]) / 1e3
+    rail.array_layer = numpy.array([layout.via_list[via][1] for via in via_ids])
+    rail.array_place = numpy.array([(layout.um(layout.via_list[via][2][0] + layout.via_list[via][2][2]) / 2,
+                                     layout.um(layout.via_list[via][2][1] + layout.via_list[via][2][3]) / 2)
+                                    for via in via_ids])
+    rail.place = places
+    rail.layer = numpy.array([row[0] for row in runs.raw])
+    rail.inner = inner
+    rail.node_limit = min(wire_limit("TopMetal1", box[2] - box[0]) for box in boxes) / 1e3
+    rail.pins = pins
+    rail.potentials = potentials
+    zero = numpy.zeros(len(runs.raw))
+    rail.window["stream"] = {
+        "origin": numpy.zeros(TAPS), "one_potential": stream_currents, "offset": zero, "extra": zero,
+        "inner_extra": numpy.zeros(TAPS), "pins_base": numpy.zeros(len(runs.pins)), "taps_base": numpy.zeros(TAPS),
+        "power_mw": power, "current": rail_current,
+        "reported_drop_v": read_run(folders["all"])[1][net][0] / 100 * SUPPLY["VDD"]}
+    branch_one = branch_shares * branch_current
+    rail.window["branch"] = {
+        "origin": branch_one, "one_potential": branch_one, "offset": branch_sign * branch_values,
+        "extra": (branch_sign == 0) * branch_values,
+        "inner_extra": numpy.array([branch_inside.get("tap%d" % tap, 0.0) for tap in range(TAPS)]),
+        "pins_base": branch_pins, "taps_base": numpy.full(TAPS, source),
+        "power_mw": branch_power, "current": branch_current,
+        "reported_drop_v": branch_drops[net][0] / 100 * SUPPLY["VDD"]}
+    rail.prepare()
+    return rail
+
+
+# THE CONTRACT
+def layer_order(layer):
+    order = list(WIRE_LIMITS) + list(VIA_LIMITS) + ["tap nodes"]
+    return order.index(layer) if layer in order else len(order)
+
+
+def place_text(place):
+    return place[0] if isinstance(place[0], str) else "(%.2f, %.2f)" % place
+
+
+def contract(rail, window, scale, out, failures):
+    """Judges one window: every row at every corner of the set at the contract's spread, the largest spread each
+    row holds, the tap currents over the set and the drop from the worst tap. Returns the record and whether the
+    spread is held."""
+    part = rail.window[window]
+    corners = rail.directions
+    record = {"power_mw": part["power_mw"], "rail_current_ma": part["current"] * 1e3}
+    out.append("    %s window, %.3f mW, %.2f mA; currents and spread x %.2f over the %d corners:" % (
+        window, part["power_mw"], part["current"] * 1e3, scale, len(corners)))
+
+    # EVERY ROW AT THE CONTRACT'S SPREAD
+    judged = rail.judge(window, rail.vertex_currents(window, SPREAD_V), scale)
+    over = {kind: use > 1 for kind, (use, _) in judged.items()}
+    level = SPREAD_V
+    if not any(flags.any() for flags in over.values()):
+        level = SPREAD_V * SEARCH_CEILING
+        over = {kind: use > 1 for kind, (use, _) in rail.judge(window, rail.vertex_currents(window, level),
+                                                                scale).items()}
+
+    # LARGEST SPREAD HELD
+    found = rail.spread(window, scale, level, over)
+    least = (level, None, None, -1)
+    for kind, (rows, held, direction) in found.items():
+        if len(rows) and held.min() < least[0]:
+            best = int(held.argmin())
+            least = (float(held[best]), kind, int(rows[best]), int(direction[best]))
+    held_mv, kind, row, direction = least[0] * 1e3, least[1], least[2], least[3]
+    if kind is not None and 0 < least[0] < level:
+        # the limiting row again, by the general evaluation, at and just past its spread
+        check = []
+        for factor in (1 - 1e-6, 1 + 1e-6):
+            currents = rail.window[window]["one_potential"] + factor * least[0] * rail.steps[direction] * \
+                rail.rail_current
+            check.append(rail.judge(window, currents[None, :], scale)[kind][0][row])
+        if not check[0] <= 1 + 1e-6 < check[1] + 1e-5:
+            raise CheckError("%s %s: the spread search and the direct evaluation disagree (use %.6f and %.6f around "
+                             "%.4f mV)" % (rail.net, window, check[0], check[1], held_mv))
+    if (least[0] < SPREAD_V) != any(flags.any() for flags in over.values()) and level == SPREAD_V:
+        raise CheckError("%s %s: the spread search and the corners disagree" % (rail.net, window))
+    at_least = kind is None
+    if at_least:
+        text = "at least %.1f mV (the search's ceiling), no row over its limit there" % (level * 1e3)
+        limiting = None
+    else:
+        layer, place, limit = rail.describe(kind, row)
+        high = high_taps(corners[direction]) if direction >= 0 else "any"
+        text = "%.3f mV (%.3f mV at %.2f times), set by %s %s with %s high" % (
+            held_mv, held_mv * scale, scale, layer, place_text(place), high)
+        limiting = {"layer": layer, "kind": kind, "place": list(place), "limit_ma": float(limit), "high_taps": high}
+    out.append("      largest spread held: " + text)
+    record.update({"held_mv": held_mv, "held_at_least": at_least, "limiting": limiting})
+
+    # WORST ROW OF EACH LAYER AT THE CONTRACT'S SPREAD
+    out.append("      %-10s %-20s %9s %9s %7s %6s %9s  %s" % ("layer", "place um", "I mA", "limit mA", "use %",
+                                                          "over", "held mV", "corner at %.1f mV (high taps)" % (
+                                                              SPREAD_V * 1e3)))
+    layers = {}
+    for kind_name, (use, which) in judged.items():
+        names = rail.layers(kind_name)
+        held_rows = dict(zip(found[kind_name][0].tolist(), found[kind_name][1].tolist()))
+        for layer in sorted(set(names.tolist()), key=layer_order):
+            chosen = numpy.nonzero(names == layer)[0]
+            best = int(chosen[use[chosen].argmax()])
+            held = min([held_rows[row] for row in chosen if row in held_rows], default=level)
+            name, place, limit = rail.describe(kind_name, best)
+            layers[layer] = {"use": float(use[best]), "place": list(place), "ma": float(use[best] * limit),
+                             "limit_ma": float(limit), "over": int((use[chosen] > 1).sum()),
+                             "high_taps": high_taps(corners[which[best]]), "held_mv": held * 1e3,
+                             "held_at_least": held >= level}
+    for layer in sorted(layers, key=layer_order):
+        entry = layers[layer]
+        out.append("      %-10s %-20s %9.4f %9.3f %7.2f %6d %9s  %s" % (
+            layer, place_text(tuple(entry["place"])), entry["ma"], entry["limit_ma"], entry["use"] * 100,
+            entry["over"], ("%s%.3f" % (">=" if entry["held_at_least"] else "", entry["held_mv"])),
+            entry["high_taps"]))
+    record["layers"] = layers
+
+    # TAP CURRENTS OVER THE SET
+    currents = rail.vertex_currents(window, SPREAD_V) * scale * 1e3
+    least_ma, largest_ma = currents.min(axis=0), currents.max(axis=0)
+    out.append("      tap currents over the set at %.2f times, mA: %s" % (scale, "; ".join(
+        "T%d %.2f to %.2f" % (tap + 1, least_ma[tap], largest_ma[tap]) for tap in range(TAPS))))
+    record["tap_currents_ma"] = {"least": least_ma.tolist(), "largest": largest_ma.tolist()}
+
+    # DROP FROM THE WORST TAP
+    # The superposed drop from the worst tap must never pass the drop with every tap at one potential, since every
+    # pin's potential is a convex combination of the tap potentials less its one-potential drop.
+    worst, best, taps, _ = rail.drops(window, rail.vertex_currents(window, SPREAD_V))
+    one, _, one_taps, _ = rail.drops(window, part["one_potential"][None, :])
+    one = float(one[0])
+    shift = taps - SPREAD_V * corners
+    residual = float((shift.max(axis=1) - shift.min(axis=1)).max())
+    one_pct = one / SUPPLY["VDD"] * 100
+    record["drop"] = {"one_potential_mv": one * 1e3, "one_potential_pct": one_pct,
+                      "one_potential_scaled_pct": one_pct * scale, "reported_mv": part["reported_drop_v"] * 1e3,
+                      "worst_tap_mv": float(worst.max()) * 1e3,
+                      "worst_tap_pct": float(worst.max()) / SUPPLY["VDD"] * 100,
+                      "best_tap_mv": float(best.max()) * 1e3, "model_residual_uv": residual * 1e6}
+    out.append("      drop: every tap at one potential %.3f mV, %.3f%% (%.3f%% at %.2f times; the run's own figure "
+               "%.3f mV); from the worst tap over the corners at most %.3f mV; from the best tap up to %.3f mV; tap "
+               "potentials given back by the model to %.1f uV" % (
+                   one * 1e3, one_pct, one_pct * scale, scale, part["reported_drop_v"] * 1e3, worst.max() * 1e3,
+                   best.max() * 1e3, residual * 1e6))
+    if abs(one - part["reported_drop_v"]) > VOLTAGE_TOLERANCE:
+        failures.append("%s %s: the superposed drop with every tap at one potential, %.3f mV, is not the run's "
+                        "%.3f mV" % (rail.net, window, one * 1e3, part["reported_drop_v"] * 1e3))
+    if worst.max() > one + VOLTAGE_TOLERANCE:
+        number = int(worst.argmax())
+        failures.append("%s %s: the drop from the worst tap reaches %.3f mV with %s high, above the %.3f mV with "
+                        "every tap at one potential" % (rail.net, window, worst.max() * 1e3,
+                                                        high_taps(corners[number]), one * 1e3))
+    if residual > VOLTAGE_TOLERANCE:
+        failures.append("%s %s: the tap model gives the corners' tap potentials back only to %.1f uV" % (
+            rail.net, window, residual * 1e6))
+    if window == "branch" and part["reported_drop_v"] * scale / SUPPLY["VDD"] * 100 > BLOCK_DROP_PCT:
+        failures.append("%s: the drop with every tap at one potential, %.4f%% at %.2f times the branch-miss power, "
+                        "is over the block's share of %.2f%%" % (
+                            rail.net, part["reported_drop_v"] * scale / SUPPLY["VDD"] * 100, scale, BLOCK_DROP_PCT))
+    return record, at_least or least[0] >= SPREAD_V, text
+
+
+# A CHIP'S OWN TAP POTENTIALS OR CURRENTS
+def read_chip(path, rails):
+    """Tap currents of every window and rail from the chip's file, with the tap potentials where it gives them."""
+    try:
+        with open(path, "rb") as handle:
+            data = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError("%s: %s" % (path, error))
+    unknown = sorted(set(data) - set(WINDOWS))
+    if unknown:
+        raise CheckError("%s: unknown table %s" % (path, ", ".join(unknown)))
+    found = {}
+    for window in WINDOWS:
+        table = data.get(window)
+        if not isinstance(table, dict):
+            raise CheckError("%s: no [%s] table" % (path, window))
+        unknown = sorted(set(table) - set(NETS))
+        if unknown:
+            raise CheckError("%s: [%s] names %s, which is not a rail" % (path, window, ", ".join(unknown)))
+        for net in NETS:
+            entry = table.get(net)
+            if not isinstance(entry, dict):
+                raise CheckError("%s: [%s] gives nothing for %s" % (path, window, net))
+            kinds = [key for key in ("potentials_mv", "currents_ma") if key in entry]
+            if len(kinds) != 1 or len(entry) != 1:
+                raise CheckError("%s: %s.%s must give exactly one of potentials_mv and currents_ma" % (
+                    path, window, net))
+            values = entry[kinds[0]]
+            if not isinstance(values, list) or len(values) != TAPS or \
+                    not all(isinstance(value, (int, float)) and math.isfinite(value) for value in values):
+                raise CheckError("%s: %s.%s.%s must hold %d numbers, one a tap from T1 to T%d" % (
+                    path, window, net, kinds[0], TAPS, TAPS))
+            rail = rails[net]
+            values = numpy.array(values, dtype=float) / 1e3
+            if kinds[0] == "currents_ma":
+                expected = rail.window[window]["current"]
+                if abs(values.sum() - expected) > CURRENT_RELATIVE * expected:
+                    raise CheckError("%s: %s.%s: the tap currents add up to %.3f mA, not the rail's %.3f mA at the %s "
+                                     "window (within %.0f%%)" % (path, window, net, values.sum() * 1e3,
+                                                                 expected * 1e3, window, CURRENT_RELATIVE * 100))
+                found[(window, net)] = (values, None)
+                continue
+            if numpy.abs(values - SUPPLY[net]).max() > 0.1 * SUPPLY["VDD"]:
+                raise CheckError("%s: %s.%s: potentials must be the taps' own in mV, within 10%% of %.0f mV" % (
+                    path, window, net, SUPPLY[net] * 1e3))
+            found[(window, net)] = (rail.window[window]["one_potential"] + rail.sense * rail.conductance @ values,
+                                    values)
+    return found
+
+
+def judge_chip(path, rails, scale):
+    out = ["CHIP TAPS %s: currents and drops x %.2f" % (path, scale)]
+    missed = []
+    for (window, net), (currents, potentials) in read_chip(path, rails).items():
+        rail = rails[net]
+        scaled = currents * scale * 1e3
+        if potentials is not None:
+            given = "potentials %.2f to %.2f mV (spread %.2f mV; the contract's %.1f mV)" % (
+                potentials.min() * 1e3, potentials.max() * 1e3, (potentials.max() - potentials.min()) * 1e3,
+                SPREAD_V * 1e3)
+        else:
+            given = "tap currents"
+        out.append("  %s %s: %s; tap currents at %.2f times %.2f to %.2f mA" % (
+            window, net, given, scale, scaled.min(), scaled.max()))
+
+        # segments and arrays
+        judged = rail.judge(window, currents[None, :], scale)
+        worst = max(((float(use.max()), kind, int(use.argmax())) for kind, (use, _) in judged.items() if len(use)))
+        layer, place, limit = rail.describe(worst[1], worst[2])
+        count = sum(int((use > 1).sum()) for use, _ in judged.values())
+        out.append("    worst: %s %s, %.4f mA against %.3f mA, %.1f%%; %d over their limit" % (
+            layer, place_text(place), worst[0] * limit, limit, worst[0] * 100, count))
+        if count:
+            missed.append("%s %s: %d over their limit, worst %s %s at %.2f times it" % (
+                window, net, count, layer, place_text(place), worst[0]))
+
+        # drop
+        block, _, taps, extreme = rail.drops(window, currents[None, :])
+        block_pct = float(block[0]) / SUPPLY["VDD"] * 100 * scale
+        if window != "branch":
+            out.append("    drop for information: the block's from its worst tap %.3f%% at %.2f times" % (
+                block_pct, scale))
+            continue
+        if potentials is None:
+            out.append("    drop at %.2f times: the block's from its worst tap %.3f%% (share %.2f%%); the chip's own "
+                       "drop to that tap is not in the file and adds to it" % (scale, block_pct, BLOCK_DROP_PCT))
+            if block_pct > BLOCK_DROP_PCT:
+                missed.append("%s %s: the block's drop %.3f%% over its share" % (window, net, block_pct))
+            continue
+        shift = float(numpy.mean(potentials - taps[0]))
+        pin = float(extreme[0]) + shift
+        chip_pct = abs(SUPPLY[net] - (potentials.min() if net == "VDD" else potentials.max())) / SUPPLY["VDD"] * \
+            100 * scale
+        total_pct = abs(SUPPLY[net] - pin) / SUPPLY["VDD"] * 100 * scale
+        out.append("    drop at %.2f times: the chip's to its worst tap %.3f%% (share %.2f%%), the block's from that "
+                   "tap %.3f%% (share %.2f%%), together %.3f%% (limit %.1f%%); tap potentials given back by the model "
+                   "to %.1f uV" % (scale, chip_pct, CHIP_DROP_PCT, block_pct, BLOCK_DROP_PCT, total_pct,
+                                   CHIP_DROP_PCT + BLOCK_DROP_PCT,
+                                   float(numpy.abs(potentials - taps[0] - shift).max()) * 1e6))
+        if chip_pct > CHIP_DROP_PCT or block_pct > BLOCK_DROP_PCT or total_pct > CHIP_DROP_PCT + BLOCK_DROP_PCT:
+            missed.append("%s %s: drop %.3f%% (chip %.3f%%, block %.3f%%) over the split" % (
+                window, net, total_pct, chip_pct, block_pct))
+    print("\n".join(out))
+    for text in missed:
+        print("FAIL  " + text)
+    print("GRID CHIP %s" % ("FAIL" if missed else "PASS"))
+    return 1 if missed else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judges the grid over the supply contract's set of tap currents")
-    parser.add_argument("--shapes", required=True)
-    parser.add_argument("--runs", required=True, help="folder of the analysis runs t01 .. t10, p0102 .. p0910, "
-                                                      "all, south, west and branch_west")
-    parser.add_argument("--all-taps", required=True, help="the all-taps configuration, which orders the taps")
-    parser.add_argument("--signoff-run", required=True, help="the sign-off run's folder")
+    parser = argparse.ArgumentParser(description="Judges the grid over the supply contract's set of tap potentials, "
+                                                 "or at a chip's own tap potentials or currents")
+    parser.add_argument("--shapes")
+    parser.add_argument("--runs", help="folder of the analysis runs t01 .. t10, p0102 .. p0910, all, south, west "
+                                       "and branch_west")
+    parser.add_argument("--all-taps", help="the all-taps configuration, which orders the taps")
+    parser.add_argument("--signoff-run", help="the sign-off run's folder")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--pending")
     parser.add_argument("--summary")
     parser.add_argument("--model", help="tap model and its readback targets, for the hand-off")
+    parser.add_argument("--basis", help="the rails' superposition, written by the contract check and read with "
+                                        "--chip")
+    parser.add_argument("--chip", help="a chip's tap potentials or currents (TOML)")
     args = parser.parse_args()
+
+    if args.chip:
+        try:
+            if not args.basis or not Path(args.basis).is_file():
+                raise CheckError("no basis file %s: run the contract check first" % args.basis)
+            with numpy.load(args.basis) as arrays:
+                rails = {net: Rail.load(arrays, net) for net in NETS}
+            return judge_chip(args.chip, rails, args.scale)
+        except CheckError as error:
+            print("FAIL  " + str(error))
+            print("GRID CHIP FAIL")
+            return 1
+    missing = [name for name in ("shapes", "runs", "all_taps", "signoff_run") if not getattr(args, name)]
+    if missing:
+        parser.error("the contract check needs --%s" % ", --".join(name.replace("_", "-") for name in missing))
 
     out = []
     failures = []
     errors = []
-    summary = {"scale": args.scale, "rails": {}}
-    contract = []
+    summary = {"scale": args.scale, "spread_mv": SPREAD_V * 1e3, "rails": {}}
+    contract_missed = []
+    rails = {}
     try:
         layout = Layout(args.shapes)
         taps = read_sources(args.all_taps, layout)
@@ -626,24 +1030,39 @@ def main():
             if name not in folders:
                 raise CheckError("%s/%s is missing: the feeding did not run" % (args.runs, name))
         folders["signoff_taps"] = signoff_taps(layout, taps, folders["signoff"])
-        out.append("SUPPLY CONTRACT: the single-tap runs of the stream window, signed by the tap-pair runs")
+        out.append("SUPPLY CONTRACT: tap potentials of each rail within %.1f mV of each other at each window's "
+                   "power; the single-tap runs of the stream window, signed by the tap-pair runs" % (SPREAD_V * 1e3))
         for net in NETS:
             record = {}
-            missed = rail(net, layout, taps[net], folders, args.scale, out, failures, record)
+            rails[net] = build(net, layout, taps[net], folders, out, failures, record)
+            record["contract"] = {}
+            for window in WINDOWS:
+                result, holds, text = contract(rails[net], window, args.scale, out, failures)
+                record["contract"][window] = result
+                if not holds:
+                    contract_missed.append("%s %s window: largest spread held %s, under %.1f mV" % (
+                        net, window, text, SPREAD_V * 1e3))
             summary["rails"][net] = record
-            contract += ["%s %s" % (net, text) for text in missed]
     except CheckError as error:
         errors.append(str(error))
 
     print("\n".join(out))
     summary["failures"] = failures
     summary["errors"] = errors
-    summary["contract"] = contract
+    summary["contract"] = contract_missed
     if args.summary:
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     if args.model and not errors:
         Path(args.model).write_text(json.dumps({net: record["model"] for net, record in summary["rails"].items()},
                                                indent=1) + "\n")
+    if args.basis:
+        Path(args.basis).unlink(missing_ok=True)
+        if not errors and not failures:
+            arrays = {}
+            for rail in rails.values():
+                rail.save(arrays)
+            with open(args.basis, "wb") as handle:
+                numpy.savez(handle, **arrays)
     listed = args.pending and any(line.split()[:1] == [PENDING_KEY] for line in
                                   Path(args.pending).read_text().splitlines())
     for error in errors:
@@ -653,14 +1072,14 @@ def main():
     if errors or failures:
         print("GRID CONTRACT FAIL")
         return 1
-    if contract and listed:
-        for text in contract:
+    if contract_missed and listed:
+        for text in contract_missed:
             print("OPEN  " + text)
-        print("GRID CONTRACT OPEN: the set is not held, listed as %s in %s" % (PENDING_KEY, args.pending))
+        print("GRID CONTRACT OPEN: the spread is not held, listed as %s in %s" % (PENDING_KEY, args.pending))
         return 0
-    for text in contract:
+    for text in contract_missed:
         print("FAIL  " + text)
-    if contract:
+    if contract_missed:
         print("GRID CONTRACT FAIL")
         return 1
     if listed:
