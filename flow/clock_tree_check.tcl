@@ -1,8 +1,9 @@
-# CLOCK CELLS WITHOUT LOADS
+# CLOCK CELLS WITHOUT LOADS OR WITH TOO MANY
 # Registers and macros end the clock network, and cells without outputs (antenna diodes) have nothing to drive, so
-# both are left out.
+# both are left out. The Liberty fanout limit is 8.
 set clock_cells [dict create]
 set unloaded [dict create]
+set overloaded [dict create]
 set register_masters [dict create]
 foreach net [sta::find_all_clk_nets] {
     foreach iterm [$net getITerms] {
@@ -34,6 +35,7 @@ foreach net [sta::find_all_clk_nets] {
         if {$outputs == 0} continue
         dict set clock_cells [$inst getName] 1
         if {$loads == 0} { dict set unloaded [$inst getName] $master_name }
+        if {$loads > $clock_fanout_limit} { dict set overloaded [$inst getName] $loads }
     }
 }
 
@@ -44,4 +46,10 @@ if {[dict size $unloaded] > 0} {
     }
     error "clock tree check: [dict size $unloaded] of [dict size $clock_cells] clock cells drive nothing"
 }
-puts "clock tree check: each of the [dict size $clock_cells] clock cells drives a load"
+if {[dict size $overloaded] > 0} {
+    dict for {name loads} $overloaded {
+        puts "clock tree check: $name drives $loads loads"
+    }
+    error "clock tree check: [dict size $overloaded] clock cells drive more than $clock_fanout_limit loads"
+}
+puts "clock tree check: each of the [dict size $clock_cells] clock cells drives a load, $clock_fanout_limit at most"

@@ -64,6 +64,7 @@ set spare_tie_fanout 8
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout_limit 8
 # The tree builder's skew target. At 0.15 ns its tree had 11 levels, and once routed the registers at the
 # northwest corner (spare flops, configuration unit) led those beside the line aligner in the southeast by
 # 0.36 ns, where the clock wires detour round the line buffer column. At 0.1 ns it builds 13 levels with shorter

@@ -136,6 +136,16 @@ proc ungated_nets {register} {
     return $nets
 }
 
+# The first net of the list above the given one (or from its start) that a chain does not push past the
+# Liberty fanout limit of 8.
+proc first_tap {taps above} {
+    if {$above ne "NULL"} { set taps [lrange $taps [expr {[lsearch -exact $taps $above] + 1}] end] }
+    foreach net $taps {
+        if {[load_count $net] + 1 <= 8} { return $net }
+    }
+    return NULL
+}
+
 set chains [dict create]
 set index 0
 foreach inst [sram_macros] {
@@ -143,9 +153,11 @@ foreach inst [sram_macros] {
         expr {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK} ? $iterm : [continue]}
     }]
     set taps [ungated_nets [lindex [sram_capture_registers $inst] 0]]
+    set first [first_tap $taps NULL]
+    if {$first eq "NULL"} { error "no tree net with room for [$inst getName]" }
     dict set chains $index [dict create macro $inst pins $pins taps $taps target [sram_lead_target $inst] \
-        cells {} nets {} cell_names {} tap [lindex $taps 0] done 0]
-    build_chain $index [lindex $taps 0] [lindex $chain_delays 0]
+        cells {} nets {} cell_names {} tap $first done 0]
+    build_chain $index $first [lindex $chain_delays 0]
     incr index
 }
 
@@ -160,16 +172,7 @@ while {1} {
             dict set chains $index leads [dict create 0 $lead]
             continue
         }
-        # A tap may not push a tree buffer past the Liberty fanout limit of 8.
-        set taps [dict get $chain taps]
-        set taps [lrange $taps [expr {[lsearch -exact $taps [dict get $chain tap]] + 1}] end]
-        set net NULL
-        foreach candidate $taps {
-            if {[load_count $candidate] + 1 <= 8} {
-                set net $candidate
-                break
-            }
-        }
+        set net [first_tap [dict get $chain taps] [dict get $chain tap]]
         if {$net eq "NULL"} { error "no tree net early enough for [[dict get $chain macro] getName]" }
         build_chain $index $net [lindex $chain_delays 0]
         incr open
