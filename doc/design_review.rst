@@ -459,3 +459,64 @@ The contract itself was not met by any of the three candidates: candidate b, kep
 3.27 (VDD) and 3.58 (VSS) times their limit over the set and the branch-miss drop at 2.09%, and no west share
 holds with the 30% ceiling, because a south tap at 30% already overloads the rails beside it. G-5's last step
 applies: the contract stays open as ``grid_contract``, with those figures.
+
+SRAM clock lead, area and margins, and a supply contract in tap potentials
+------------------------------------------------------------------------------
+
+The plan for release 2.2 (each SRAM's lead set by a delay chain, the register tree's settings taken from the
+placement, release 2.0's area and margins back, and the supply contract restated in tap potentials) was read
+against the requirements, run r17's record, the clock and grid scripts and the grid check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A spread stated at 90% of what the same layout holds can never be missed, and a layout that holds under
+       0.11 mV would state 0.0 mV.
+     - high
+     - A fixed spread of 5.0 mV in the specification, judged on every layout.
+     - The bad inputs ``spread_short_all_taps_within`` and ``spread_short_listed``, and run r18's check
+   * - S-2
+     - Taking the block's drop from its best tap holds the block to the whole 2% at 1.25 times while the chip
+       is also given 1.55%.
+     - high
+     - The block's drop is taken from its worst tap, with all taps at one potential (0.45% at 1.25 times),
+       and the chip's to its worst tap (1.55%). The check shows at every corner of the set that the drop from
+       the worst tap never exceeds the one-potential drop.
+     - The bad inputs ``worst_tap_drop_above_one_potential`` and ``one_potential_drop_over_share``, and run r18's check
+   * - S-3
+     - Potentials judged unscaled at 1.25 times the current, and a closed form that needs the signs of terms
+       that run r17 carried unsigned (376,593 on ``VDD``, 369,460 on ``VSS``). At a negative tap current the
+       bound term subtracts.
+     - medium
+     - The spread is scaled with the current, unsigned terms are carried as a sum of their bounds times the
+       absolute weights, and the spread each segment holds is found by a search along every corner's
+       direction.
+     - The bad inputs ``negative_tap_current``, ``unsigned_term_dropped`` and ``unsigned_term_subtracted``
+   * - S-4
+     - Leads compared on late arrivals alone. A chain of delay D costs about 0.1 D of the read lead through
+       the derates and adds as much to the macro's input paths.
+     - medium
+     - The lead is measured as the setup check sees it, the chain starts from the latest net that is early
+       enough, and every macro's read and input slacks are recorded beside its lead.
+     - The clock stage's lead check, ``make sram-leads`` in run r18
+   * - S-5
+     - The first global route is counted before the repair that follows it, and release 2.1's grid gave 3 to 6
+       edges without the clock regression, so it is not a figure that the clock fix restores.
+     - medium
+     - The first global route keeps its target and its listed row and is weighed in the grid choice.
+     - The grid table (Catania-CDU floorplan, Power grid) and run r18
+
+Each case was then run (run r18). The leads, measured as the setup check sees them, came within 0.047 ns of their
+targets after the clock stage, and the clock stage fails on any macro more than 0.1 ns off (19 of release 2.1's 22
+were). The worst setup path at sign-off is no longer an SRAM read, at +0.365 ns. The spread is fixed at 5.0 mV and
+r18's layout holds it (5.08 mV on ``VSS`` at the stream window, the least). The split from the worst tap holds at
+every corner, but the block's own drop, 0.475% at 1.25 times, is over the 0.45% that the specification fixed from
+release 2.1's 0.445% before the layout was judged, so S-2's check fails on r18 and stays open. S-5 held as read:
+the first global route overflowed 7 gcell edges with the clock fix, and the row stays listed.

@@ -437,6 +437,60 @@ We keep candidate b, which with the clock fix overflows 5 edges and routes clean
 a little better but fails routed timing, and c is worse on every count. None of the three holds the supply
 contract (``doc/integration.rst``, Supply current), so it stays open at b's figures.
 
+Release 2.2 states the contract in tap potentials instead: the chip keeps the ten taps of a rail within
+5.0 mV of each other (``doc/integration.rst``, Supply current). Both grids were judged on their routed layouts
+(release 2.1's on run r17's, release 2.0's on run r14's), and both were built again with release 2.2's clock
+tree for the route and timing figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Spread held, stream window, VDD / VSS (mV)
+     - Spread held, branch-miss window, VDD / VSS (mV)
+     - Limiting segment
+     - Block's drop at 1.25 times, VDD / VSS
+     - First global route (edges)
+     - Placed WNS (ns)
+     - Routed WNS (ns)
+   * - release 2.1 (kept)
+     - 5.88 / 4.49
+     - 10.14 / 9.50
+     - Metal1, bottom ``VSS`` rail beside south tap T4 (1,498.9, 11.1)
+     - 0.437% / 0.445%
+     - 7 (run r18)
+     - +0.203
+     - +0.188
+   * - release 2.0
+     - 3.95 / 3.35
+     - 10.11 / 8.55
+     - Metal1 (302.9, 502.7), west of the southern lane band
+     - 0.446% / 0.455%
+     - 6
+     - +0.130
+     - -0.369
+
+Neither grid holds 5.0 mV. We keep release 2.1's, which holds more on every rail and window, overflows one
+edge less and meets routed timing. Its one miss is a Metal1 segment of the bottom ``VSS`` rail, where the
+current of south tap T4 enters the rail through a stack of four cut columns: 0.372 mA against 0.360 mA at
+5.0 mV, of which 0.046 mA is the bound carried for seven single-tap terms whose sign no pair run decides
+(without them the segment holds 5.68 mV). Two attempts added rail stacks beside the south taps, where the
+check shows the limiting segments, and both were turned down on their routes before any analysis run:
+
+* g1: two more full stacks under each south tap strap, 3.5 um either side of the first, on every rail of its
+  net within 30 um of the south edge (252 vias). The copied top vias and via arrays overlapped the strap's own,
+  and the first global route overflowed 27 gcell edges, with 468 router violations (cut shorts and spacing at
+  the taps) and placed WNS -0.401 ns.
+* g2: the stacks' vias up to Metal5 alone, 3.3 um either side, joined to the first stack by a Metal5 bar, on
+  rails within 25 um (144 vias). The router closed it clean, but the first global route overflowed 9 edges and
+  the routed cell area grew to 1.3075 mm2 (1.2446 mm2 without them, run r18). The overflowing edges lie at the
+  line buffer column's west edge (x = 1,340 to 1,390 um, y = 317 to 490 um) and at the east edge, away from the
+  taps: the placement moved with the new shapes, as it did for every grid candidate of release 2.1.
+
+Neither was judged by the contract check, because each would need its own 55 single-tap and tap-pair analysis
+runs, which the machine could not run beside the sign-off run, and neither could be kept for its route alone.
+No third attempt was made. The contract stays open at release 2.1's grid.
+
 The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
 rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where
 the wires of the lower banks climb to the line pins. Between the column's foot and the notch that strap has no
@@ -446,6 +500,120 @@ the placer's cells out of each channel's west mouth (10 um west to 30 um east of
 strip along the column's west edge, from the die's foot to the notch, so that the mouths keep their tracks for
 the wires that pass them. Release 2.0 ran that strip down through the fill rows under the column, where four of
 the first route's six edges lay in run r12.
+
+Clock tree
+----------
+
+The clock enters at the ``clk`` pin on the west edge. The tree builder reaches the 10,368 registers through
+buffers and the 179 clock gates, and the 22 SRAMs take their clock ahead of the registers that capture their
+read data: by 0.3 ns, and by 0.15 ns for the two translation entry macros, whose inputs come from the lookup
+logic and need part of that time (Catania-CDU specification, Clocking).
+
+We take the SRAM clock pins off the clock net while the tree builder runs, so that it balances the registers
+alone, and hang each macro from the finished tree (``flow/sram_clock_taps.tcl``). A macro's tap is a net of the
+ungated tree above its capture registers, and a short chain of cells makes up the rest of the lead:
+
+* a buffer beside the tap net's driver, so that the tree sees one input more where it already has wire, and
+  not the wire to the macro;
+* delay cells where needed, and a last buffer beside the macro, so that both clock pins see a sharp edge.
+
+The lead is measured as the setup check sees it: the capture registers' early clock with the credit for their
+common path, less the macro's late clock, at the slow corner with the 5% derates. The tap starts at the lowest
+ungated net above the captures and moves up one net at a time until the shortest chain reaches the target, and
+the chain is then chosen from a list of 19 by bisection on the measured lead. Since the tap is the latest net
+that is early enough, the chain makes up less than one step of the tree, which keeps the lead's cost to the
+read path (about 0.1 of the chain's delay through the derates) and its cost to the macro inputs small. The
+clock stage fails on any macro more than 0.1 ns off its target (``make check-sram-leads`` reads a stored
+database; it fails on 19 of release 2.1's 22 macros, which lay 0.37 to 0.59 ns off as the setup check sees it).
+
+We considered two other ways. A branch of its own from the root would share no path with the captures below
+the root, which loses the common-path credit, about 0.1 ns of each lead at the slow corner. An insertion target
+per sink in the tree builder aims at the builder's own late arrivals, so the lead as setup sees it would still
+need a measurement and a correction step like this one. The chains keep the target in the setup check's terms
+and leave the register tree as the builder made it. Release 2.1's step moved each macro's pins up to the
+ancestor net nearest the target: on a 12-level tree the steps were coarse, the macros' pins and wires slowed
+every register below the nets they joined, and lane 7's high dictionary took its clock 0.32 ns after its
+captures.
+
+The tree builder's skew target is 0.1 ns. At 0.15 ns it built 11 levels, and once routed the registers at the
+northwest corner (spare flops, the configuration unit) led those beside the line aligner in the southeast by
+0.36 ns, where the clock wires detour round the line buffer column and the first global route is tightest.
+With the tighter target the builder spans the die with 13 levels. Other settings were tried on the same
+placement and left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Levels
+     - First global route (edges)
+     - Routed WNS (ns)
+     - Cell area (mm2)
+     - Spread, ungated / gated (ns)
+     - Seen
+   * - skew target 0.15 ns
+     - 11
+     - 4
+     - +0.221
+     - 1.2406
+     - 0.358 / 0.336
+     - the northwest leads the southeast
+   * - skew target 0.1 ns (kept)
+     - 13
+     - 5
+     - +0.217
+     - 1.2364
+     - 0.319 / 0.310
+     - 0.08 ns builds the same tree; four leaf buffers over the fanout limit
+   * - the same, chains within the fanout limit (run r18)
+     - 13
+     - 7
+     - +0.188
+     - 1.2446
+     - 0.295 / 0.323
+     - electrical check passes
+   * - buffer list with ``sg13g2_buf_2``
+     - 11
+     - 6
+     - +0.238
+     - 1.2413
+     - 0.370 / 0.279
+     - the spread grows
+   * - longest wire 250 or 400 um
+     - 19 to 27
+     - not routed
+     - not routed
+     - 1.206 to 1.258 at the tree
+     - not routed
+     - latency 2.9 to 3.6 ns, placement estimate after the global route -0.13 to -0.32 ns
+   * - longest wire 800 um
+     - 11
+     - 5
+     - +0.147
+     - 1.2415
+     - not measured
+     - worse timing
+   * - sink clusters at most 60 um
+     - 11
+     - 10
+     - +0.168
+     - 1.2813
+     - not measured
+     - 3,407 tree buffers
+   * - clock wire rules on every level
+     - 11
+     - 44
+     - +0.158
+     - 1.2430
+     - 0.342 / 0.262
+     - overflow
+
+The spreads are the hand-off clock figures at the slow corner (``make handoff-clocks``) of each trial's routed
+layout, all on the same placement. The first chains were hung without the fanout rule, and four leaf buffers
+drove 9 and 10 loads, which the sign-off's electrical check failed. Each chain now starts on the lowest net with
+room, and the clock stage fails on any clock cell over 8 loads. The spreads and the area move by up to 0.04 ns
+and 0.01 mm2 between layouts that differ in a handful of cells: a chain with a weaker first buffer, which
+brought every lead within 0.042 ns, gave 0.359 ns on the ungated registers.
 
 Trials
 ------
@@ -573,15 +741,16 @@ where cells in a band or channel reach cells outside it.
 Open items
 ----------
 
-* The global router keeps 2 gcell edges at or over capacity at the first global route of the route stage in
-  release 2.0 (run r13; 5 in release 1.0's r09, 204 on r08), at the foot of the line buffer column's west edge
-  and at bank 1's east corner. The detailed router closes with no violation, but the target of zero is not met.
+* The global router keeps 7 gcell edges at or over capacity at the first global route of the route stage in
+  release 2.2 (run r18; 5 in release 2.1, 2 in release 2.0's r13, 5 in release 1.0's r09, 204 on r08). The
+  count moves with the clock tree on the same placement (2 to 44 over the clock trials). The detailed router
+  closes with no violation, but the target of zero is not met.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells
   they take 2.28% of the cell area, a little over the 2% that the region budget allows, and every region still
   stays at 60% or less (run r06).
-* The SRAM clock taps move each macro's clock pins onto a tree net higher up, which adds loads to some clock
-  buffers. A tap now skips every net that it would push past the fanout limit of 8 (run r07). A leaf that
-  clocked only the moved macros is removed, with any buffer above it that this leaves without loads, and the
-  clock stage fails on any clock cell that drives nothing (trials c0 to c3).
+* The SRAM clock chains stand where the tree builder left room: each chain's first buffer beside its tap's
+  driver, which in run r18 gathered two chain buffers and a tree buffer at (1,799, 752) and set the block's
+  worst static drop (run r18). The chains and the 13-level tree cost about 1.1 mW in the branch-miss
+  window against release 2.0.

@@ -5,7 +5,21 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r17, release 2.1, unless a line names another run.
+views of run r18, release 2.2, unless a line names another run.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's function, ports, pin shapes, pin order, outline, supply taps, macro placement and
+grid. What changes for the chip:
+
+* the supply contract is stated in tap potentials: the chip keeps the ten taps of a rail within 5.0 mV of each
+  other in its own IR run with the tap model, and its drop to its worst tap within 1.55% at 1.25 times the
+  branch-miss power. Release 2.2 holds the spread; its own drop is 0.475% at 1.25 times against its share of
+  0.45% (see Supply current), which leaves the chip 1.525% on that layout;
+* the clock tree is new: the SRAMs take their clock through short chains, the registers spread less, and the
+  models' ``max_clock_tree_path`` and ``min_clock_tree_path`` change (see Clocking);
+* the power of the windows moves by up to 0.7 mW against release 2.1 (see Power).
 
 Release 2.1
 -----------
@@ -154,13 +168,14 @@ its pin. Time the block with propagated clocks. The models carry the insertion d
 
 ``make handoff-clocks`` measures the arrival of the clock edge from the ``clk`` pin, with the per-corner SPEF, a
 sharp edge at the pin and no OCV. A register is gated when its clock comes from one of the 179 clock gates
-through buffers alone. Each SRAM takes its clock from the tree net whose arrival lies nearest 0.3 ns ahead of the
-registers that capture its read data, which gives the read path that time against the macro's long
-clock-to-output. The two translation entry macros aim at a lead of 0.15 ns only, because their enable and
-address come from the lookup logic and need part of that time themselves. The SRAM clock pins are therefore a
-group of their own.
+through buffers alone. Each SRAM takes its clock 0.3 ns ahead of the registers that capture its read data, as the
+setup check sees it (slow corner, with the derates), which gives the read path that time against the macro's
+long clock-to-output. The macro hangs from a net of the tree through a short chain of buffers and delay cells
+(``sram_clock_delay_*``) that sets that lead. The two translation entry macros aim at a lead of 0.15 ns only,
+because their enable and address come from the lookup logic and need part of that time themselves. The SRAM
+clock pins are therefore a group of their own.
 
-.. list-table:: Clock arrival, run r17 (release 2.1), against run r14 (release 2.0)
+.. list-table:: Clock arrival, run r18 (release 2.2), against runs r17 (release 2.1) and r14 (release 2.0)
    :header-rows: 1
 
    * - Corner
@@ -170,88 +185,87 @@ group of their own.
      - Mean (ns)
      - Max (ns)
      - Spread (ns)
-     - Release 2.0 mean, spread (ns)
+     - Spread, release 2.1 / 2.0 (ns)
    * - slow, 1.08 V, 125 C
      - ungated registers
      - 1,018
-     - 1.743
-     - 1.877
-     - 2.245
-     - 0.502
-     - 2.202, 0.337
+     - 1.929
+     - 2.072
+     - 2.224
+     - 0.295
+     - 0.502 / 0.337
    * - slow, 1.08 V, 125 C
      - gated registers
      - 9,350
-     - 1.752
-     - 1.879
-     - 2.212
-     - 0.460
-     - 2.189, 0.366
+     - 1.968
+     - 2.074
+     - 2.292
+     - 0.323
+     - 0.460 / 0.366
    * - slow, 1.08 V, 125 C
      - SRAMs
      - 22
-     - 1.185
-     - 1.669
-     - 2.061
-     - 0.876
-     - 1.962, 0.357
+     - 1.656
+     - 1.731
+     - 1.837
+     - 0.181
+     - 0.876 / 0.357
    * - typical, 1.2 V, 25 C
      - ungated registers
      - 1,018
-     - 1.122
-     - 1.226
-     - 1.462
-     - 0.340
-     - 1.436, 0.236
+     - 1.250
+     - 1.343
+     - 1.451
+     - 0.201
+     - 0.340 / 0.236
    * - typical, 1.2 V, 25 C
      - gated registers
      - 9,350
-     - 1.147
-     - 1.235
-     - 1.433
-     - 0.286
-     - 1.432, 0.282
+     - 1.278
+     - 1.347
+     - 1.520
+     - 0.243
+     - 0.286 / 0.282
    * - typical, 1.2 V, 25 C
      - SRAMs
      - 22
-     - 0.803
-     - 1.105
-     - 1.342
-     - 0.539
-     - 1.276, 0.215
+     - 1.069
+     - 1.117
+     - 1.205
+     - 0.137
+     - 0.539 / 0.215
    * - fast, 1.32 V, -40 C
      - ungated registers
      - 1,018
-     - 0.776
-     - 0.856
-     - 1.010
-     - 0.234
-     - 1.000, 0.166
+     - 0.871
+     - 0.933
+     - 1.016
+     - 0.145
+     - 0.234 / 0.166
    * - fast, 1.32 V, -40 C
      - gated registers
      - 9,350
-     - 0.798
-     - 0.861
-     - 0.982
+     - 0.887
+     - 0.932
+     - 1.071
      - 0.185
-     - 0.995, 0.223
+     - 0.185 / 0.223
    * - fast, 1.32 V, -40 C
      - SRAMs
      - 22
-     - 0.580
-     - 0.779
-     - 0.928
-     - 0.348
-     - 0.888, 0.156
+     - 0.731
+     - 0.775
+     - 0.849
+     - 0.118
+     - 0.348 / 0.156
 
 The ungated registers include the 144 spare flops. Gated and ungated registers take the clock at the same mean
-to within 9 ps at every corner. Release 2.1's tree has 12 levels where release 2.0's had 14 (the tree builder's
-own count on each placement), so the mean arrival at the slow corner falls by 0.31 to 0.33 ns and the spread of the
-registers grows from 0.34 to 0.50 ns. The SRAMs spread more (0.88 ns at the slow corner): with fewer levels, the
-nearest tree net to a macro's target lies up to 0.41 ns from it (lanes 5 and 7). The largest register arrival at
-each corner equals the model's ``max_clock_tree_path`` at zero clock slew (2.245, 1.462 and 1.010 ns), 0.16 ns
-less than release 2.0's and 0.50 ns more than release 1.0's registers (1.745 ns, run r09) at the slow corner, so
-the chip's tree must give its own registers that much more delay than for release 1.0 to balance with the block.
+to within 4 ps at every corner. Release 2.2's tree has 13 levels (release 2.1: 12, release 2.0: 14) and balances
+the registers alone, and the SRAMs hang from it through their chains, so the SRAM spread falls to 0.18 ns at the
+slow corner. The largest register arrival at each corner equals the model's ``max_clock_tree_path`` at zero
+clock slew (2.292, 1.520 and 1.071 ns), 0.05 ns more than release 2.1's and 0.11 ns less than release 2.0's at
+the slow corner, and 0.55 ns more than release 1.0's registers (1.745 ns, run r09), so the chip's tree must give
+its own registers that much more delay than for release 1.0 to balance with the block.
 
 .. list-table::
    :header-rows: 1
@@ -406,29 +420,34 @@ TopMetal2 strap that runs east and west over the taps of one rail would therefor
 the chip must reach them with straps that run north and south: one strap per rail over each west column and one
 per tap from the south edge.
 
-The block's power at the typical corner, by window of the bench's workload run (run r17, ``make
+The block's power at the typical corner, by window of the bench's workload run (run r18, ``make
 power-report``), gives the chip its supply current in each kind of operation:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
+     - Release 2.2 (mW, run r18)
      - Release 2.1 (mW, run r17)
      - Release 2.0 (mW, run r14)
      - Release 1.1 (mW, run r11)
    * - sequential misses (stream)
+     - 138.4
      - 139.1
      - 136.8
      - 158.6
    * - back-to-back taken branches that miss (branch miss)
+     - 44.8
      - 44.7
      - 43.6
      - 89.0
    * - loop of buffer hits (hit loop)
+     - 55.3
      - 54.7
      - 54.4
      - 112.7
    * - enabled, nothing in flight (quiet)
+     - 17.4
      - 16.7
      - 16.8
      - 78.7
@@ -457,28 +476,32 @@ solutions at every corner of the supply contract (see Supply current). The chip'
 taps can part at that window, and the chip finds its own drop to the worst tap in its IR analysis with the tap
 model (see Tap model).
 
-Sign-off r17 took the block's drop from ideal supplies on the 10 pins of each rail, all at one potential, at
-44.63 mW in the branch-miss window at the typical corner (43.56 mW in release 2.0, 88.9 mW in releases 1.0 and
-1.1):
+Sign-off r18 took the block's drop from ideal supplies on the 10 pins of each rail, all at one potential, at
+44.73 mW in the branch-miss window at the typical corner (44.63 mW in release 2.1, 43.56 mW in release 2.0):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run r17 at the window's power
+     - Run r18 at the window's power
      - At 1.25 times (share 0.45%)
+     - Run r17 (release 2.1) at 1.25 times
      - Run r14 (release 2.0) at 1.25 times
    * - ``VDD``
-     - 4.20 mV (0.350%)
+     - 4.45 mV (0.370%)
+     - 0.463%, over the share
      - 0.437%
      - 0.446%
    * - ``VSS``
-     - 4.27 mV (0.356%)
+     - 4.56 mV (0.380%)
+     - 0.475%, over the share
      - 0.445%
      - 0.455%, over the share
 
-The percentages are of 1.2 V. Release 2.0's grid misses the block's share on ``VSS`` by 0.05 mV at the
-window's power. The block's figure stops at the macros' supply pins, because the SRAM layouts are abstracts to
+The percentages are of 1.2 V. The share was fixed from run r17's figures before release 2.2 was judged, and
+release 2.2's layout misses it on both rails: its worst ``VSS`` cell stands where a tree buffer and the first
+buffers of two SRAM clock chains gather (run r18). On that layout the chip keeps 1.525%, not 1.55%. The block's
+share stays open, and ``make grid-em`` fails on it. The block's figure stops at the macros' supply pins, because the SRAM layouts are abstracts to
 the grid analysis, so the drop inside the macros is an estimate that rests on the kit's own macro design.
 
 Supply current
@@ -503,7 +526,7 @@ current back from the block (a negative tap current below). ``make grid-em`` jud
 corner of the set and searches the largest spread that each segment holds (Catania-CDU sign-off, Grid current
 density and the supply contract).
 
-Run r17's grid (release 2.1) does not hold the contract on ``VSS`` at the stream window. Currents are at 1.25
+Run r18's layout holds the contract on both rails at both windows. Currents are at 1.25
 times the window's, the spread at the window's power, and the corner names the taps that stand 5.0 mV above the
 rest (T1 to T5 are the south taps from west to east, T6 to T10 the west taps from south to north, as in the tap
 model):
@@ -513,42 +536,43 @@ model):
 
    * - Rail
      - Window
+     - Run r18 (release 2.2)
+     - Segment that sets it, run r18
      - Run r17 (release 2.1)
-     - Segment that sets it, run r17
      - Run r14 (release 2.0)
    * - ``VDD``
      - stream
-     - 5.88 mV
+     - 5.92 mV
      - Metal1 at (1550.88, 22.68) beside tap T4, 0.44 mA limit, T4 high
-     - 3.95 mV, Metal1 at (1548.55, 22.68)
+     - 5.88 mV
+     - 3.95 mV
    * - ``VDD``
      - branch miss
+     - 10.26 mV
+     - Metal1 at (88.56, 1746.02), T6 and T10 high
      - 10.14 mV
-     - Metal1 at (296.31, 143.98), T1 and T6 high
-     - 10.11 mV, Metal1 at (263.47, 151.20)
+     - 10.11 mV
    * - ``VSS``
      - stream
+     - 5.08 mV
+     - Metal1 at (1498.93, 11.09) beside tap T4, 0.36 mA limit, T2, T3, T5, T6, T8 and T10 high
      - 4.49 mV
-     - Metal1 at (1498.93, 11.09) beside tap T4, 0.36 mA limit, T1, T2, T3, T5, T7 and T9 high
-     - 3.35 mV, Metal1 at (302.92, 502.74)
+     - 3.35 mV
    * - ``VSS``
      - branch miss
+     - 10.34 mV
+     - Metal1 at (396.75, 177.41), all but T1, T6 and T7 high
      - 9.50 mV
-     - Metal1 at (300.19, 140.05), all but T1 and T6 high
-     - 8.55 mV, Metal1 at (344.03, 230.42)
+     - 8.55 mV
 
-Every limiting segment is a Metal1 rail or cell supply pin beside a tap. At 5.0 mV and the stream window the
-other layers of run r17 stay within 58% of their limits (Metal5 straps), 40% (Metal4), 38% (the Via1 to Via4
-stacks), 25% (TopMetal1 and its tap nodes) and 23% (TopVia1 arrays).
+Every limiting segment is a Metal1 rail or cell supply pin. Release 2.2 holds 5.0 mV on both rails at both
+windows, with little to spare on ``VSS`` at the stream window: the segment beside tap T4's stack carries its
+limit at 5.08 mV, and part of that is the bound on single-tap terms whose sign no tap-pair run decides. Run
+r17's layout of the same grid held 4.49 mV there (0.372 mA against 0.360 mA, 0.046 mA of it the bound), and the
+two layouts differ only in their cells, so the figure moves with the placement of the cells that draw beside the
+tap. Release 2.0's grid misses on both rails.
 
-The ``VSS`` miss of run r17 rests on terms that the check can only bound. The limiting segment carries 0.372 mA
-at its worst corner against 0.360 mA, and 0.046 mA of that is the bound on seven single-tap terms of 35 to 40 uA
-whose sign no tap-pair run decides. Left out, those terms would let the rail hold 5.68 mV. The check keeps the
-bound, so the miss stands and is listed as ``grid_contract`` in ``signoff/pending``. Release 2.0's grid misses
-by more on both rails, holds 3.78 mV on ``VSS`` even with its undecided terms left out, and misses the block's
-drop share (see Power).
-
-Each tap's current over the set, at 1.25 times the window's power, run r17 (mA; negative where the tap takes
+Each tap's current over the set, at 1.25 times the window's power, run r18 (mA; negative where the tap takes
 current back):
 
 .. list-table::
@@ -560,80 +584,81 @@ current back):
      - ``VSS`` stream
      - ``VSS`` branch miss
    * - T1
-     - -5.73 to 23.95
-     - -12.56 to 17.13
-     - -19.36 to 28.73
-     - -23.00 to 25.09
+     - -5.64 to 23.97
+     - -12.46 to 17.15
+     - -19.36 to 28.70
+     - -22.95 to 25.11
    * - T2
-     - 7.99 to 35.13
-     - -7.36 to 19.79
-     - 4.55 to 29.02
-     - -7.89 to 16.59
+     - 8.10 to 35.24
+     - -7.23 to 19.92
+     - 4.58 to 28.91
+     - -7.76 to 16.58
    * - T3
-     - 13.24 to 32.56
-     - -2.88 to 16.44
-     - 10.89 to 30.19
-     - -3.75 to 15.55
+     - 13.07 to 32.50
+     - -2.94 to 16.49
+     - 10.92 to 30.25
+     - -3.71 to 15.61
    * - T4
-     - 18.18 to 38.78
-     - -2.12 to 18.49
-     - 18.96 to 38.98
-     - -1.69 to 18.33
+     - 17.79 to 38.53
+     - -2.23 to 18.51
+     - 18.61 to 38.66
+     - -1.76 to 18.29
    * - T5
-     - 18.79 to 37.96
-     - -1.61 to 17.56
-     - 18.91 to 37.35
-     - -1.30 to 17.14
+     - 18.32 to 37.56
+     - -1.73 to 17.51
+     - 18.64 to 37.10
+     - -1.36 to 17.10
    * - T6
-     - -12.42 to 20.74
-     - -15.40 to 17.76
-     - -24.49 to 39.18
-     - -30.04 to 33.63
+     - -12.36 to 20.66
+     - -15.30 to 17.72
+     - -24.47 to 39.02
+     - -29.91 to 33.58
    * - T7
-     - -17.01 to 28.49
-     - -20.88 to 24.62
-     - -19.18 to 37.56
-     - -25.79 to 30.95
+     - -17.03 to 28.40
+     - -20.86 to 24.57
+     - -19.23 to 37.50
+     - -25.79 to 30.94
    * - T8
-     - -16.31 to 32.52
-     - -21.04 to 27.78
-     - -19.23 to 32.14
-     - -23.16 to 28.22
+     - -16.29 to 32.46
+     - -21.03 to 27.72
+     - -19.27 to 32.15
+     - -23.20 to 28.22
    * - T9
-     - -14.56 to 32.64
-     - -18.95 to 28.25
-     - -17.26 to 31.74
-     - -20.70 to 28.29
+     - -14.57 to 32.65
+     - -18.97 to 28.25
+     - -17.29 to 31.87
+     - -20.76 to 28.40
    * - T10
-     - -6.76 to 21.66
-     - -10.23 to 18.18
-     - -6.43 to 37.54
-     - -13.73 to 30.23
+     - -6.75 to 21.81
+     - -10.25 to 18.32
+     - -6.45 to 37.55
+     - -13.72 to 30.28
+With every tap at one potential the taps carry, at 1.25 times the stream window's current and from T1 to T10,
+7.33, 17.33, 18.22, 22.52, 22.35, 3.32, 4.55, 6.47, 7.23 and 6.03 mA of ``VDD`` and 3.74, 13.39, 16.47, 22.91,
+22.29, 5.82, 7.30, 5.15, 5.83 and 12.44 mA of ``VSS`` (run r18).
 
-With every tap at one potential the taps carry, at the stream window's current and from T1 to T10, 7.29, 17.25,
-18.31, 22.78, 22.69, 3.33, 4.59, 6.48, 7.23 and 5.96 mA of ``VDD`` and 3.75, 13.43, 16.44, 23.18, 22.50, 5.88,
-7.35, 5.17, 5.79 and 12.45 mA of ``VSS``.
-
-The drop split holds on run r17's grid at every corner. At the branch-miss window the block's drop from the worst
-tap reaches at most 4.17 mV on ``VDD`` and 4.23 mV on ``VSS`` over the corners, below the one-potential 4.20 and
-4.27 mV. Taken from the best tap, as the earlier share contract took it, the same corners read up to 9.17 and 9.23 mV,
-because that reference puts the whole spread into the block's share and leaves the chip none.
+The drop from the worst tap never exceeds the one-potential drop on run r18's layout, at any corner. At the
+branch-miss window the block's drop from the worst tap reaches at most 4.42 mV on ``VDD`` and 4.53 mV on ``VSS``
+over the corners, below the one-potential 4.45 and 4.56 mV. Taken from the best tap, as the earlier share
+contract took it, the same corners read up to 9.42 and 9.53 mV, because that reference puts the whole spread
+into the block's share and leaves the chip none. The one-potential drop itself is over the block's share (see
+Power).
 
 What the block has been seen to hold, at 1.25 times the stream window's current:
 
-- All 20 taps at one potential: every layer within its limit, least margin 1.46 times, on a ``VDD`` Metal1 rail
-  beside the south tap at x = 1,548.84 um (0.302 mA against 0.440 mA) and on a ``VSS`` cell supply pin at
-  (1962.59, 19.15) (0.246 mA against 0.360 mA). This feeding is judged in every run and can not be listed as
-  pending.
-- The south taps alone: least margin 1.35 times, on the same cell pin.
-- The west taps alone (for information, far outside the set): 5,444 ``VDD`` and 4,408 ``VSS`` Metal1 segments
-  over their limit, by up to 2.53 times.
+- All 20 taps at one potential: every layer within its limit, least margin 1.34 times, on a ``VSS`` cell supply
+  pin at (1513.19, 11.56) beside south tap T4 (0.268 mA against 0.360 mA), and 1.47 times on the ``VDD`` Metal1
+  rail beside the same tap (0.300 mA against 0.440 mA). This feeding is judged in every run and can not be
+  listed as pending.
+- The south taps alone: least margin 1.30 times, on the same cell pin.
+- The west taps alone (for information, far outside the set): 5,167 ``VDD`` and 3,952 ``VSS`` Metal1 segments
+  over their limit, by up to 3.29 times.
 
 What the check does not hold:
 
-- Until the contract holds, a chip that keeps the ``VSS`` taps within 4.49 mV of each other at the stream window
-  is within what run r17's grid holds. Any other chip must judge its own tap potentials with ``make
-  grid-em-chip`` (below).
+- The ``VSS`` spread at the stream window holds by 0.08 mV on run r18's layout and was 4.49 mV on run r17's, so
+  the figure moves with the cells placed beside tap T4. A chip that cannot keep its taps well inside 5.0 mV
+  must judge its own tap potentials with ``make grid-em-chip`` (below).
 - The check judges the block's grid only. The chip must run its own IR analysis with the tap model to know its
   tap potentials and its drop to the worst tap; the block can not see the chip's straps.
 - The figures are at the typical corner, and the current limits hold for 11 years at 105 C (see Vias and
@@ -663,7 +688,9 @@ A file that misses a window, a rail or a tap, or whose currents do not add up, f
 array is judged at 1.25 times the window's power and the command prints the worst. At the branch-miss window
 it also prints the drop at 1.25 times: with potentials, the chip's drop to its worst tap, the block's drop below
 it and their sum against 1.55%, 0.45% and 2%; with currents, the block's part alone, since the chip's own part
-is not in the file. It ends ``GRID CHIP PASS`` or ``GRID CHIP FAIL``. On run r17's grid the example passes: its
+is not in the file. It ends ``GRID CHIP PASS`` or ``GRID CHIP FAIL``. The command reads the superposition that
+``make grid-em`` writes only when its check passes, so on run r18's build, whose check fails on the block's drop
+share, it can not run. On run r17's grid the example passes: its
 worst segment is the ``VSS`` Metal1 segment at (1498.93, 11.09) at 76% of its limit (stream window), and at the
 branch-miss window the drop is 0.484% + 0.371% on ``VDD`` and 0.460% + 0.374% on ``VSS``.
 
@@ -687,18 +714,18 @@ handoff`` reads it back against the sign-off command's own runs, twice: the gene
 and solves each feeding, and ngspice simulates each feeding from a deck that includes the file as it is (the fed
 taps held by voltage sources, the others open, ``REF`` at ground). Either fails if a tap current misses by more
 than 0.5% of the rail current or a tap potential by more than 60 uV (the contract check's own tolerances are 1%
-and 100 uV). Run r17's generator read-back:
+and 100 uV). Run r18's generator read-back:
 
 .. code-block:: text
 
-   PASS  cdu_grid_vdd_stream all: tap currents within 0.000% of the rail current, tap voltages within 0.2 uV
-   PASS  cdu_grid_vdd_stream south: tap currents within 0.000% of the rail current, tap voltages within 0.4 uV
-   PASS  cdu_grid_vdd_stream west: tap currents within 0.004% of the rail current, tap voltages within 0.7 uV
-   PASS  cdu_grid_vdd_branch west: tap currents within 0.010% of the rail current, tap voltages within 2.5 uV
-   PASS  cdu_grid_vss_stream all: tap currents within 0.000% of the rail current, tap voltages within 10.3 uV
+   PASS  cdu_grid_vdd_stream all: tap currents within 0.000% of the rail current, tap voltages within 0.3 uV
+   PASS  cdu_grid_vdd_stream south: tap currents within 0.000% of the rail current, tap voltages within 0.5 uV
+   PASS  cdu_grid_vdd_stream west: tap currents within 0.004% of the rail current, tap voltages within 0.8 uV
+   PASS  cdu_grid_vdd_branch west: tap currents within 0.015% of the rail current, tap voltages within 3.8 uV
+   PASS  cdu_grid_vss_stream all: tap currents within 0.000% of the rail current, tap voltages within 10.2 uV
    PASS  cdu_grid_vss_stream south: tap currents within 0.000% of the rail current, tap voltages within 8.2 uV
-   PASS  cdu_grid_vss_stream west: tap currents within 0.028% of the rail current, tap voltages within 29.0 uV
-   PASS  cdu_grid_vss_branch west: tap currents within 0.030% of the rail current, tap voltages within 5.4 uV
+   PASS  cdu_grid_vss_stream west: tap currents within 0.028% of the rail current, tap voltages within 28.9 uV
+   PASS  cdu_grid_vss_branch west: tap currents within 0.031% of the rail current, tap voltages within 5.5 uV
    TAP MODEL PASS: 8 runs read back, 0 failed
 
 The branch-miss window's model is the sign-off run's solution with the stream window's tap-to-tap part scaled by
@@ -711,12 +738,12 @@ Vias and limits
 Each 10 x 10 um tap takes a full array of 5 x 5 TopVia2 cuts (0.9 um cuts at 1.06 um spacing with 0.5 um of
 TopMetal1 and TopMetal2 around them, from the kit's technology LEF). At 10 mA a cut (SG13G2 Process
 Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 144.9 mA at 1.25 times the
-stream window's current, so no tap's vias depend on the spread (over the set a tap carries at most 39.2 mA in run
-r17). The chip must land the full array on every tap.
+stream window's current, so no tap's vias depend on the spread (over the set a tap carries at most 39.0 mA in run
+r18). The chip must land the full array on every tap.
 
 The limits hold for 11 years at 105 C, while the block's slow corner is 125 C. The kit gives no rule for a
 higher temperature or a longer life, so the margins above are reported as they are and this stands as a caveat:
-with all taps at one potential the least margin is 1.46 times.
+with all taps at one potential the least margin is 1.34 times (run r18).
 
 Clock nets carry alternating current, for which the specification gives no limit. We hold each clock net's
 charging current (its extracted capacitance at the typical corner times 1.2 V times 160 MHz) to the direct-current
@@ -936,7 +963,7 @@ corner by 39 ps, 54 ps and 26 ps less than sign-off.
 What was read back
 ------------------
 
-``make handoff-check`` ran on the r17 views, and every check below passed.
+``make handoff-check`` ran on the r18 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -944,7 +971,7 @@ What was read back
 
    * - View
      - Check
-     - Result (r17)
+     - Result (r18)
    * - all
      - the copies of the final database, DEF and GDS equal the flow's
      - equal
@@ -958,17 +985,17 @@ What was read back
        notch west edge and 87 on the west edge in Metal3, 5 taps per rail on each of the south and west edges
    * - ``cdu_*.lib``
      - model against the block at each corner, port by port (above)
-     - every port within 3.0 ps
+     - every port within 5.9 ps
    * - ``cdu.lef`` against release 1.0's
      - built from a checkout of commit 0bf7ef3 and compared in ``scripts/compare_lef.py --pins-only``: header,
        and every pin's shapes, layer, direction and use
-     - 541 pins equal; the antenna figures of 384 pins and the obstructions in the pin openings differ, as the
+     - 541 pins equal; the antenna figures of 361 pins and the obstructions in the pin openings differ, as the
        wiring behind the pins is the new layout's
    * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
      - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
        no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
-     - 6 sessions clean; ``func`` setup 0.092, 1.210 and 1.733 ns and hold 0.249, 0.140 and 0.047 ns at slow,
-       typical and fast; ``shift`` setup 11.782 ns at slow
+     - 6 sessions clean; ``func`` setup 0.203, 1.617 and 2.109 ns and hold 0.256, 0.143 and 0.060 ns at slow,
+       typical and fast; ``shift`` setup 12.078 ns at slow
    * - ``cdu_scan.def``
      - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
      - eight chains, 10,224 flops, equal flop by flop

@@ -34,6 +34,17 @@ current density and the supply contract). ``runs/r17_release_2_1.rst`` has its r
 comparison with release 2.0. Run r15, the same command at commit d540638, built the same layout byte for byte
 but stopped in its grid runs and its tap model on two make rules since fixed (``runs/r15_release_2_1.rst``).
 
+Run r18 (``make signoff`` from a clean checkout of commit 1f265e3, 89 minutes with the 59 grid analysis runs
+beside it) judged release 2.2: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the six density rows
+again. Setup +0.365 ns (``func``, slow, the line aligner's window register), hold +0.082 ns (fast, a lane 1
+dictionary address pin), ``shift`` setup +12.17 ns, clock skew 0.361 ns, power 44.726 mW in the branch-miss
+window, IR drop 4.45 mV on VDD and 4.56 mV on VSS (0.38%). The grid check reads ``GRID EM PASS`` (least margin
+1.34 times) and ``GRID CONTRACT FAIL``: the spread holds on both rails at both windows (5.08 mV on VSS at the
+stream window, the least), and the block's one-potential drop, 0.463% and 0.475% at 1.25 times, is over its
+share of 0.45%. ``make signoff`` therefore ends with status 2 after the command. A first r18 at commit 66c9cb7
+was stopped when the electrical check failed on four leaf clock buffers over the fanout limit.
+``runs/r18_release_2_2.rst`` has its record and the comparison with releases 2.0 and 2.1.
+
 Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
 ``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
 density rules on the 800 um windows that lie in the notch:

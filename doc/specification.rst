@@ -344,7 +344,11 @@ Clocking, reset and modes
 -------------------------
 
 ``clk`` is the only clock, at 6.25 ns in ``func`` and 25 ns in ``shift``. No
-input is asynchronous. Capture runs at speed and is timed by ``func``, which
+input is asynchronous. Each SRAM takes its clock 0.3 ns ahead of the registers that
+capture its read data (0.15 ns for the two translation entry macros), as the
+setup check sees it at the slow corner: the captures' early clock with the
+credit for their common path, less the macro's late clock. The lead is held to
+within 0.1 ns by the clock stage. Capture runs at speed and is timed by ``func``, which
 holds ``scan_en`` at 0. ``shift`` leaves ``scan_en`` free, so its tree to every
 scan flop and clock-gate enable is timed.
 
@@ -743,3 +747,11 @@ Releases
   layout with the outline, pins, supply taps, macro placement and power grid of
   release 1.0, and must spend at most 52.0 mW in the branch-miss window at the
   typical corner.
+* Release 2.1 adds the second Metal5 straps of the grid and a clock tree
+  without unloaded cells.
+* Release 2.2 sets each SRAM's clock lead by construction and states the supply
+  contract in tap potentials (see Power and test). Its layout targets, taken from
+  release 2.0: cell area at most 1.240 mm2, setup slack at least +0.20 ns at
+  sign-off, decap at least 6.0% of row area, at most 43.8 mW in the branch-miss
+  window, and register clock spreads of at most 0.337 ns (ungated), 0.366 ns
+  (gated) and a sign-off skew of 0.366 ns at the slow corner.

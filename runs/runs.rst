@@ -229,6 +229,58 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.302
      - r17_release_2_1.rst
+   * - clock trials
+     - release 2.2's clock stage on r17's placement through the final stage: SRAM chains with the tree builder
+       at its old settings (skew target 0.15 ns), then skew target 0.1 and 0.08 ns, a buffer list with
+       ``sg13g2_buf_2``, wire limits of 250, 400 and 800 um, sink clusters of 60 um, clock wire rules on every
+       level, weaker first chain buffers, chains of ``sg13g2_buf_4``
+     - +0.147 to +0.238 (flow); +0.365 and +0.394 (sign-off, buf_4 chains at 0.1 and 0.15 ns)
+     - 0
+     - +0.055 to +0.075 (flow)
+     - 2 to 44 (first route)
+     - 0 (router)
+     - 1.236 to 1.281
+     - Catania-CDU floorplan, Clock tree; r18_release_2_2.rst
+   * - g20
+     - release 2.0's grid with release 2.2's clock stage, through the final stage
+     - -0.046 (0.15 ns target), -0.369 (0.1 ns)
+     - -28.4 (0.1 ns)
+     - +0.057
+     - 6 (first route)
+     - 0 (router)
+     - 1.221, 1.241
+     - Catania-CDU floorplan, Power grid
+   * - g1, g2
+     - extra rail stacks beside the south taps, through the final stage
+     - +0.196 (g1), +0.159 (g2) (flow)
+     - 0
+     - +0.072, +0.064
+     - 27, 9 (first route)
+     - 468 (g1), 0 (g2) (router)
+     - 1.248, 1.307
+     - Catania-CDU floorplan, Power grid
+   * - r18 (first)
+     - whole ``make signoff`` of release 2.2 from a clean checkout of 66c9cb7, stopped after the sign-off
+       command's routing check: the electrical check failed on four leaf clock buffers with 9 and 10 loads,
+       where the SRAM chains' first taps took no account of the fanout limit
+     - +0.217 (flow)
+     - 0
+     - +0.068 (flow)
+     - 5 (first route)
+     - 0 (router)
+     - 1.236
+     - r18_release_2_2.rst
+   * - r18
+     - whole ``make signoff`` of release 2.2 from a clean checkout of 1f265e3 with the 59 grid runs and the
+       contract check, then the power report, the hand-off with the tap model, its check and the SRAM leads by
+       stage and corner
+     - +0.365 (sign-off); +0.188 (flow)
+     - 0
+     - +0.082 (sign-off)
+     - 7 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.245
+     - r18_release_2_2.rst
 
 RTL freeze
 ----------
@@ -243,13 +295,15 @@ gating). The patches of release 1.1 were folded in first (commit d361d0b). The c
 test enable ports, the reset of the macro wrappers' capture enables (the four-state check found them unknown
 after reset), the queue entries gated in groups of four (run r12, the hub at its density budget) and the
 grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
-arrays). Run r13 judged the RTL of commit 583aaa1. Release 2.1 (runs r15 and r17) made no change of ``rtl/``.
+arrays). Run r13 judged the RTL of commit 583aaa1. Releases 2.1 (runs r15 and r17) and 2.2 (run r18) made no
+change of ``rtl/``.
 
 
 Sign-off record
 ---------------
 
-``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r17 of release
-2.1; release 2.0's last record is the file at commit e09bc90 (run r14).
+``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r18 of release
+2.2; release 2.1's last record is the file at commit 9ee66dc (run r17), release 2.0's the file at commit e09bc90
+(run r14).
 The rows of release 1.1's configuration (``cdu_eco``), which main no longer has, were removed from it. Release
 1.1's last record is the file at commit 6028ed0 (run r11).

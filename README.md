@@ -7,130 +7,161 @@ lanes with private dictionary copies and returns it. A direct-mapped translation
 to its flash address. The block is one flat level, `cdu`, an L-shaped outline of 2,200.32 x 1,890.0 um with the
 core's fetch unit in the notch, with 54,336 synthesized cells and 22 SRAM macros.
 
-Release 2.1 states what the block accepts at its supply taps, a supply contract with a tap model of the grid for
-the chip, strengthens the grid towards it and rebuilds the clock tree without the leaf buffers that drove
-nothing. The function, the RTL, the bench, the ports, the pins, the outline, the taps, the macro placement and
-the constraints are those of release 2.0, which gates the clock by register bank (179 clock gates on 9,350 of the
-10,224 registers, halving the branch-miss window's power from release 1.1's 88.93 mW).
+Release 2.2 sets each SRAM's clock lead by construction, rebuilds the register clock tree from the placement and
+restates the supply contract in tap potentials. The function, the RTL, the bench, the ports, the pins, the
+outline, the taps, the macro placement, the grid and the constraints are those of release 2.1, and the locked
+bench keeps passing. Release 2.0 gates the clock by register bank (179 clock gates on 9,350 of the 10,224
+registers).
 
 ![Placement of the CDU](doc/images/cdu_placement.png)
 
-**The design is not signed off.** Run r17, `make signoff` from a clean checkout of commit f08641b, ends
+**The design is not signed off.** Run r18, `make signoff` from a clean checkout of commit 1f265e3, ends
 `SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc`. Every check of the sign-off command passes in both
 modes at every corner except DRC, which fails six density rules on the 800 um fill windows that lie in the notch.
 The kit's density deck judges those windows over their whole area, empty notch included, so they stay listed in
 `signoff/pending` as a fault of the command ("tool:"), and our own check of the same windows over their part
-inside the outline stands in for them, as in every release. Two project targets stay open as well: the first
-global route leaves 5 gcell edges at or over capacity (target 0; release 2.0 had 2), and the supply contract is
-not held: over the contract's set of tap currents the Metal1 rails reach 3.27 (VDD) and 3.58 (VSS) times their
-current limit, and the block's own drop 2.09% against 1.6% (release 2.0: 4.31 and 4.55 times, 2.66%). With all
-taps at one potential the grid holds every limit (least margin 1.46 times).
+inside the outline stands in for them, as in every release. `make signoff` itself ends with a failure, because
+the project's grid check fails on the block's share of the static drop: 0.475% (VSS) at 1.25 times the
+branch-miss power against the 0.45% that the specification fixed from release 2.1's layout. The supply contract's
+spread holds (5.08 mV or more against 5.0 mV). Three of release 2.2's targets stay open: the cell area (1.2446
+mm2 against 1.240), the branch-miss power (44.73 mW against 43.8) and the first global route (7 gcell edges,
+target 0).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). r17 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit f08641b with an empty build folder, followed by `make power-report`, `make
-handoff` (with the tap model), `make handoff-check` and `make grid-em-map` on the same build
-(`runs/r17_release_2_1.rst`). r14 judged release 2.0 the same way (commit ea5cff1, `runs/r14_grid_current.rst`).
-"Bench" is the sign-off command's bench check on the RTL.
+Figures name the run that made them (records in `runs/`). r18 is `make THREADS=8 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 1f265e3 with an empty build folder, followed by `make power-report`, `make
+handoff` (with the tap model), `make grid-em-map`, `make handoff-check` and `make sram-leads` on the same build
+(`runs/r18_release_2_2.rst`). r17 judged release 2.1 the same way (commit f08641b), r14 release 2.0 (commit
+ea5cff1). "Bench" is the sign-off command's bench check on the RTL.
 
-| Target | Limit | Release 2.1 (r17) | Release 2.0 (r14) | State |
-|---|---|---|---|---|
-| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.118 ns (TNS 0) | +0.246 ns | met |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.072 ns (fast corner, TNS 0) | +0.071 ns | met |
-| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.084 ns setup, +0.097 ns hold (`make fill-timing`) | +0.102 ns, +0.094 ns | met |
-| Scan shift at 40 MHz in its own mode, `scan_en` to every gate's test enable | WNS >= 0 | +11.93 ns setup, +0.072 ns hold (TNS 0) | +12.21 ns, +0.071 ns | met |
-| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass; port skew 0.178 ns (`func`, slow; at most 0.5) | 0.167 ns | met |
-| Clock-gate setup and hold in `func`, and `scan_en` to every gate's test enable in `shift` | >= 0 | enables at the 179 gates +0.855 ns setup (slow), +0.378 ns hold (fast); `scan_en` +11.93 ns setup, +0.523 ns hold | +1.033, +0.307; +12.21, +0.427 ns | met |
-| Hit latency | <= 5 cycles | 5 (bench) | 5 | met |
-| Miss latency, translation cached | <= 11 cycles | 10 (bench) | 10 | met |
-| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33, a beat in every cycle of the window (bench) | 83.33 | met |
-| Power in the branch-miss window, typical corner (release 2.0 goal) | <= 52.0 mW | 44.63 mW | 43.56 mW | met |
-| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | the same | met |
-| Starting utilization | 56% | 56.0% of the L core (floorplan check) | 56.0% | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | passes | met |
-| Static IR drop at 1.25 x branch-miss power, all taps at one potential | <= 1.6% at the window's power | 0.36% (4.27 mV on VSS, 4.20 mV on VDD) at 44.63 mW | 0.36% at 43.56 mW | met |
-| Antenna violations | 0 | 0 | 0 | met |
-| Grid current density at 1.25 x the stream window's current, all 20 taps at one potential (a project check, `make grid-em`) | the process specification's DC limits | least margin 1.46x (a VDD Metal1 rail and a VSS cell supply pin at the south edge) | 1.37x | met |
-| Supply contract: west taps at most half of a rail, each tap at most 30% (a project target, `make grid-em`) | DC limits at 1.25 x stream; drop <= 1.6% at branch miss | Metal1 up to 3.27x (VDD) and 3.58x (VSS) over its limit, every other layer within (Metal5 92% at most); drop 2.09% / 1.92% | 4.31x, 4.55x; 2.66% / 2.28% | open |
-| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch; `make check-fill-windows` passes (lowest Metal3 32.39%) | the same six rules (lowest Metal2 31.45%) | open (tool) |
-| Global-route overflow before detailed routing | 0 (at most release 1.0's 5) | 5 gcell edges; the detailed router closes them | 2 | open |
-| Decap | >= 5% of row area | 5.28% | 6.12% | met |
-| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.15%, 143.9 um | 2.32%, 143.9 um | met |
-| Instances whose outputs drive nothing, spares and physical cells apart | 0 (release 2.1) | 0 | 18 (17 clock buffers, one tie cell) | met |
-| Full scan, eight balanced chains | within one flop | 8 x 1,278 flops, shift passes on every chain of the final netlist | the same | met |
-| Memory BIST on the final netlist | passes; fails on a faulty macro | passes; the five faulty-macro runs fail as they must | the same | met |
-| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | passes | met |
-| Size | cells <= 110,000 | 54,336 synthesized cells (49,426 as the size check counts) | the same | met |
+| Target | Limit | Release 2.2 (r18) | Release 2.1 (r17) | Release 2.0 (r14) | State |
+|---|---|---|---|---|---|
+| Setup at 160 MHz, slow corner, 5% OCV, 200 ps uncertainty | WNS >= 0 | +0.365 ns (TNS 0) | +0.118 ns | +0.246 ns | met |
+| Setup margin at sign-off (release 2.2 target) | >= +0.20 ns | +0.365 ns | +0.118 ns | +0.246 ns | met |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.082 ns (fast corner, TNS 0) | +0.072 ns | +0.071 ns | met |
+| Setup and hold with the metal fill counted (fill tied to ground, flow timing) | >= 0 | +0.117 ns setup, +0.086 ns hold (`make fill-timing`) | +0.084, +0.097 ns | +0.102, +0.094 ns | met |
+| Scan shift at 40 MHz in its own mode, `scan_en` to every gate's test enable | WNS >= 0 | +12.17 ns setup, +0.082 ns hold (TNS 0) | +11.93 ns, +0.072 ns | +12.21 ns, +0.071 ns | met |
+| Port budgets 2.5 / 3.1 / 3.3 ns, skew at port registers | from the mean clock arrival | sdc, clocks and slack pass; port skew 0.221 ns (at most 0.5) | 0.369 ns | 0.167 ns | met |
+| Hit latency | <= 5 cycles | 5 (bench) | 5 | 5 | met |
+| Miss latency, translation cached | <= 11 cycles | 10 (bench) | 10 | 10 | met |
+| Throughput, sequential misses at 60% | >= 83 lines / 100 cycles | 83.33 (bench) | 83.33 | 83.33 | met |
+| Power in the branch-miss window, typical corner (release 2.0 goal) | <= 52.0 mW | 44.73 mW | 44.63 mW | 43.56 mW | met |
+| Power in the branch-miss window (release 2.2 target) | <= 43.8 mW | 44.73 mW | 44.63 mW | 43.56 mW | open |
+| Cell area (release 2.2 target) | <= 1.240 mm2 | 1.2446 mm2 | 1.302 mm2 | 1.234 mm2 | open |
+| SRAM clock lead after the clock stage, as the setup check sees it | within 0.05 ns of 0.3 ns (0.15 ns for the entry macros) | every macro within 0.047 ns | 19 of 22 more than 0.1 ns off, up to 0.59 ns | not measured so | met |
+| Register clock spread, slow corner (hand-off figures) | ungated <= 0.337, gated <= 0.366 ns | 0.295, 0.323 ns | 0.502, 0.460 ns | 0.337, 0.366 ns | met |
+| Sign-off clock skew, slow corner | <= 0.366 ns | 0.361 ns | 0.500 ns | 0.366 ns | met |
+| Outline | bounding box <= 4,160,000 um2 | 4,158,605 um2 | the same | the same | met |
+| Starting utilization | 56% | 56.0% of the L core (floorplan check) | 56.0% | 56.0% | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 |  | routing check passes with Metal5 as top layer | passes | passes | met |
+| Static IR drop, all taps at one potential (sign-off) | <= 1.6% at the window's power | 0.38% (4.56 mV on VSS, 4.45 mV on VDD) at 44.73 mW | 0.36% | 0.36% | met |
+| Block's share of the 2% drop at 1.25 x branch-miss power (`make grid-em`) | <= 0.45% | 0.463% (VDD), 0.475% (VSS) | 0.437%, 0.445% | 0.446%, 0.455% | open |
+| Antenna violations | 0 | 0 | 0 | 0 | met |
+| Grid current density at 1.25 x the stream window, all 20 taps at one potential (`make grid-em`) | the process specification's DC limits | least margin 1.34x (a VSS cell supply pin beside south tap T4) | 1.46x | 1.37x | met |
+| Supply contract: the ten taps of a rail within 5.0 mV (`make grid-em`) | DC limits at 1.25 x power and spread, stream and branch-miss windows | holds: 5.92 mV (VDD), 5.08 mV (VSS) at the stream window, 10.26 and 10.34 mV at the branch-miss window | 5.88, 4.49 mV (r17's layout, checked in release 2.2) | 3.95, 3.35 mV | met |
+| Fill, DRC and LVS on the filled GDS | clean, no waiver | LVS clean; DRC fails AFil.g2 and M1Fil.h to M5Fil.h on windows in the notch; `make check-fill-windows` passes (lowest Metal3 32.32%) | the same six rules | the same six rules | open (tool) |
+| Global-route overflow before detailed routing | 0 (at most release 1.0's 5) | 7 gcell edges; the detailed router closes them | 5 | 2 | open |
+| Decap | >= 5% of row area (release 2.2 target 6.0%) | 6.19% | 5.28% | 6.12% | met |
+| Spare gates and scan flops | 2% of instances, a spare flop within 150 um | 2.32%, 143.9 um | 2.15%, 143.9 um | 2.32%, 143.9 um | met |
+| Instances whose outputs drive nothing, spares and physical cells apart | 0 | 0 | 0 | 18 | met |
+| Full scan, eight balanced chains | within one flop | 8 x 1,278 flops, shift passes on every chain of the final netlist | the same | the same | met |
+| Memory BIST on the final netlist | passes; fails on a faulty macro | passes; the five faulty-macro runs fail as they must | the same | the same | met |
+| Slew, capacitance, fanout | Liberty limits | electrical check passes, every port buffered | passes | passes | met |
+| Size | cells <= 110,000 | 54,336 synthesized cells | the same | the same | met |
 
 The requirements estimated about 105,000 cells at eight lanes, the largest lane count allowed. Synthesis gives
 54,336, because one-hot slot starts keep each lane to a 15-way select. Eight lanes is the setting nearest the
 estimate, and no logic is added to reach a size.
 
-Release 2.1's layout places 76,944 cells in 1.302 mm2 against release 2.0's 71,389 in 1.234 mm2: 3,219 more buffers
-and 2,282 more inverters. Most of them come from the timing repair after the global route, which began from -0.318
-ns (release 2.0: +0.098 ns) and took the cell area from 1.226 to 1.302 mm2 (release 2.0: 1.218 to 1.234). That
-costs 1.1 mW in the branch-miss window, decap that the new cells displace (6.12% to 5.28%), and half the setup
-margin. The worst setup path is lane 7's high dictionary macro into its read data register: there (slow corner, 5%
-OCV) the macro's clock arrives 0.32 ns after the register's, where the SRAM clock step aims at 0.3 ns before it,
-because on release 2.1's shallower tree the nearest tree net that the step found lay 0.37 ns from its target (next
-section).
+Release 2.2's layout places 71,257 cells in 1.2446 mm2, against release 2.1's 76,944 in 1.302 mm2 and release
+2.0's 71,389 in 1.234 mm2. The repair after the clock tree now ends at +0.176 ns in the flow (release 2.1:
+-0.005 ns), and the worst setup path at sign-off has +0.365 ns. Two of the release's layout targets are missed
+after three attempts each (`runs/r18_release_2_2.rst`): the cell area by 0.005 mm2, where layouts that differ in a
+handful of clock cells range from 1.236 to 1.247 mm2 through the repairs after the global route, and the
+branch-miss power, which the clock network sets. At the tree builder's skew target of 0.1 ns, which the
+register spreads need, the tree has 2,407 buffers against release 2.0's 2,195, and the 44 cells of the SRAM
+chains draw 0.71 mW; at the old target of 0.15 ns the power was 44.01 mW but the ungated spread 0.350 ns.
 
-Clock insertion delay from the `clk` pin (`make handoff-clocks` on r17's views, per-corner parasitics, no OCV):
+Clock insertion delay from the `clk` pin (`make handoff-clocks` on r18's views, per-corner parasitics, no OCV):
 
-| Corner | Ungated registers (1,018): min / mean / max, spread | Gated registers (9,350) | SRAM clock pins (22) | Release 2.0 (r14): ungated, gated, SRAM mean and spread |
+| Corner | Ungated registers (1,018): min / mean / max, spread | Gated registers (9,350) | SRAM clock pins (22) | Release 2.1 (r17), release 2.0 (r14): ungated, gated, SRAM spread |
 |---|---|---|---|---|
-| slow, 1.08 V, 125 C | 1.743 / 1.877 / 2.245 ns, 0.502 ns | 1.752 / 1.879 / 2.212 ns, 0.460 ns | 1.185 / 1.669 / 2.061 ns, 0.876 ns | 2.202, 0.337; 2.189, 0.366; 1.962, 0.357 |
-| typical, 1.2 V, 25 C | 1.122 / 1.226 / 1.462 ns, 0.340 ns | 1.147 / 1.235 / 1.433 ns, 0.286 ns | 0.803 / 1.105 / 1.342 ns, 0.539 ns | 1.436, 0.236; 1.432, 0.282; 1.276, 0.215 |
-| fast, 1.32 V, -40 C | 0.776 / 0.856 / 1.010 ns, 0.234 ns | 0.798 / 0.861 / 0.982 ns, 0.185 ns | 0.580 / 0.779 / 0.928 ns, 0.348 ns | 1.000, 0.166; 0.995, 0.223; 0.888, 0.156 |
+| slow, 1.08 V, 125 C | 1.929 / 2.072 / 2.224 ns, 0.295 ns | 1.968 / 2.074 / 2.292 ns, 0.323 ns | 1.656 / 1.731 / 1.837 ns, 0.181 ns | 0.502, 0.460, 0.876; 0.337, 0.366, 0.357 |
+| typical, 1.2 V, 25 C | 1.250 / 1.343 / 1.451 ns, 0.201 ns | 1.278 / 1.347 / 1.520 ns, 0.243 ns | 1.069 / 1.117 / 1.205 ns, 0.137 ns | 0.340, 0.286, 0.539; 0.236, 0.282, 0.215 |
+| fast, 1.32 V, -40 C | 0.871 / 0.933 / 1.016 ns, 0.145 ns | 0.887 / 0.932 / 1.071 ns, 0.185 ns | 0.731 / 0.775 / 0.849 ns, 0.118 ns | 0.234, 0.185, 0.348; 0.166, 0.223, 0.156 |
 
-The clock fix removes the leaf buffers that the SRAM clock step left without loads and fails the flow on any
-that remain (`runs/clock_leaves.rst`). On release 2.0's placement it also shrank every spread (slow ungated 0.337
-to 0.288 ns, trial c3). Release 2.1's placement differs with the new grid, and on it the tree builder built a
-tree of 12 levels where release 2.0's had 14, with 2,493 clock cells against 2,374: the mean arrival falls by
-about 0.32 ns and the spreads grow, most for the SRAM pins, whose nearest tree net lies up to 0.41 ns from the
-lead that the SRAM clock step aims at. Gated and ungated registers still take the clock at the same mean within
-9 ps. The sign-off skew is 0.500 ns (release 2.0: 0.366 ns) and every timing check passes.
+The tree builder balances the registers alone, because the SRAM clock pins leave the clock net while it runs,
+and each macro then hangs from the latest tree net that is early enough through a chain of one to four cells
+that sets its lead (`doc/floorplan.rst`, Clock tree). The tree has 13 levels and 2,630 clock cells (2,407
+buffers, 179 gates, 44 chain cells), against release 2.0's 14 and 2,374 and release 2.1's 12 and 2,493. The SRAM
+leads and slacks of every macro after the clock stage, after the global route and routed, at each corner, are in
+the run's record (`make sram-leads`).
 
-Verification (run r17): the twelve bench runs pass on the RTL and in gate simulation of the synthesized and final
-netlists. Mutants of the default draw: 27 of 30 over all modules and 15 of 20 in control logic. `make
-mutant-draws` (run r12): draw 2 27 and 18, draw 3 25 (one under the bar) and 18, draw 4 26 and 15; every survivor
-is answered by a unit test or listed with its reason in `doc/verification.rst`. Draw 3 passes with its survivors
-answered in `tests/mutants/survivors`: five caught by a unit test on a patched copy of the RTL and two equivalent
-with their reasons, for 29 of 30 and 19 of 20. The sign-off count itself stays 25 of 30. Coverage 99.59% of lines
-and 98.74% of branches. The four-state reset check finds no unknown control output and no unknown enable or gated
-clock at any of the 179 gates. The final netlist is proved equal to the synthesized netlist, and by the sign-off
-command to the RTL for all but 9 of 10,224 registers (`u_translation.s2_prefix[1]` to `[9]`, a sum of fifteen
-lengths, on 20,000 random cycles, as since release 1.0); the project's own proof of the final netlist against the
-RTL (`make equivalence-final`, in CI) covers every register.
+Verification (run r18): the twelve bench runs pass on the RTL and in gate simulation of the synthesized and final
+netlists. Mutants of the default draw: 27 of 30 over all modules and 15 of 20 in control logic. `make mutant-draws` (run r12, draw 3 again in release 2.2): draw
+2 27 and 18, draw 3 25 and 18 by the sign-off count, draw 4 26 and 15. Draw 3 passes with its survivors answered in
+`tests/mutants/survivors`: five caught by a unit test on a patched copy of the RTL and two equivalent with their
+reasons, for 29 of 30 and 19 of 20; every other survivor is answered by a unit test or listed with its reason in
+`doc/verification.rst`. Coverage 99.59% of lines and 98.74% of branches. The four-state reset check finds no unknown control output and no
+unknown enable or gated clock at any of the 179 gates. The final netlist is proved equal to the synthesized
+netlist, and by the sign-off command to the RTL for all but 9 of 10,224 registers (`u_translation.s2_prefix[1]` to
+`[9]`, a sum of fifteen lengths, on 20,000 random cycles, as since release 1.0); the project's own proof of the
+final netlist against the RTL (`make equivalence-final`, in CI) covers every register.
 
 What is closed, what is open:
 
-- Closed: setup and hold at every corner in both modes, also with the fill counted; port budgets; electrical
-  limits; LVS; antennas; IR drop with all taps at one potential; the grid's current density with all taps at one
-  potential; the power goal; equivalence; bench, mutants of the default draw and coverage; scan and memory test
-  on the final netlist; the hand-off views, the tap model and their read-back; no instance that drives nothing.
+- Closed: setup and hold at every corner in both modes, also with the fill counted, and the setup margin of
+  +0.20 ns; port budgets; electrical limits; LVS; antennas; IR drop with all taps at one potential; the grid's
+  current density with all taps at one potential; the SRAM clock leads; the register clock spreads and the
+  sign-off skew; decap; equivalence; bench, mutants and coverage, with draw 3 answered; scan and memory test on
+  the final netlist; the supply contract's spread of 5.0 mV; the hand-off views, the tap model and their
+  read-back; no instance that drives nothing.
 - Open (tool): the six density rules on the notch windows. `make check-fill-windows` judges every window over
   its part inside the outline and passes.
-- Open: the supply contract (row `grid_contract`). Three grids with added Metal5 were tried (candidates a to c,
-  `doc/floorplan.rst`); the one kept lowers the worst Metal1 rail from 4.31 to 3.27 times its limit, but no west
-  share holds while a single south tap may take 30% of a rail, because the Metal1 rails beside that tap carry it.
-  Meeting it needs either a narrower contract or a grid whose rails near the taps are not Metal1 alone.
-- Open: 5 gcell edges at or over capacity at the first global route, against a target of 0.
-- Closed with unit tests: mutant draw 3 misses the all-modules bar by one by the sign-off count (25 of 30, bar
-  26), which sees the bench alone, and passes with the unit tests that catch its survivors.
+- Open: the block's share of the static drop, 0.463% (VDD) and 0.475% (VSS) at 1.25 times the branch-miss
+  power against 0.45%, so `make grid-em` and `make signoff` fail. The worst cell stands where a tree buffer and
+  the first buffers of two SRAM chains gather (`runs/r18_release_2_2.rst`). The spread of the supply contract
+  holds on r18's layout.
+- Open: 7 gcell edges at or over capacity at the first global route, against a target of 0.
+- Open: cell area 1.2446 mm2 against 1.240, and branch-miss power 44.73 mW against 43.8 (release 2.2's targets,
+  three attempts each, `runs/r18_release_2_2.rst`).
 
 Weaknesses that no check shows: the fill bound ties the fill to ground, so its real effect is bounded and not
 extracted; sign-off reads an older copy of the cell Liberty (revision 0.1.3) than the kit's (0.1.4), which the
 flow reads; the SRAMs are black boxes to DRC and LVS; the power figures come from the bench's windows, whose
 share of a real program's time is not known here. The current limits that the grid checks apply hold for 11
-years at 105 C, while the slow corner is 125 C; the kit gives no rule for that case, and the least margin with
-all taps at one potential is 1.46 times. The grid check reads the sign-off command's current files, which carry
-magnitudes only, so the sign of each single-tap term comes from the tap-pair runs and terms that no pair decides
-are carried as bounds (`doc/signoff.rst`). A chip split of the tap currents that lies outside the contract can
-be judged only by rerunning the check; no command takes a given split. No crosstalk analysis is run, because the
-timer has none: the 200 ps setup and 50 ps hold uncertainty of every clock stand in for it. The design reviews of
-release 2.0 (R-1 to R-5) and release 2.1 (G-1 to G-5) are in `doc/design_review.rst`.
+years at 105 C, while the slow corner is 125 C; the kit gives no rule for that case. The grid check reads the
+sign-off command's current files, which carry magnitudes only, so the sign of each single-tap term comes from the
+tap-pair runs and terms that no pair decides are carried as bounds, which decides the contract's miss
+(`doc/signoff.rst`). `make grid-em-chip` reads a superposition that the contract check keeps only when it passes, so it could not
+run on r18's build. The register spreads move by up to 0.04 ns and the cell area by 0.01 mm2 between layouts
+that differ in a handful of clock cells, so the spread targets are met with little margin. No crosstalk analysis
+is run, because the timer has none: the 200 ps setup and 50 ps hold uncertainty of every clock stand in for it.
+The design reviews of release 2.0 (R-1 to R-5), 2.1 (G-1 to G-5) and 2.2 (S-1 to S-5) are in
+`doc/design_review.rst`.
+
+## Release 2.2
+
+Release 2.2 changes the clock stage, the supply contract and its check, and the verification scripts; nothing in
+the RTL, the bench, the constraints, the pins or the grid moves.
+
+- **SRAM clock lead.** The SRAM clock pins leave the clock net while the tree is built. Each macro then hangs
+  from the latest ungated tree net above its captures that is early enough, through a chain of a buffer beside
+  the tap's driver, delay cells and a buffer beside the macro, chosen by bisection on the lead as the setup check
+  sees it. The clock stage fails on any macro more than 0.1 ns off (`make check-sram-leads`, seen failing on
+  release 2.1's clock-stage database) and on any clock cell that drives more than 8 loads.
+- **Register tree.** The tree builder's skew target is 0.1 ns, set after reading where the earliest and latest
+  registers lie (the northwest corner led the southeast by 0.36 ns at 0.15 ns). Other settings were tried and
+  left out (`doc/floorplan.rst`, Clock tree).
+- **Supply contract in tap potentials.** The 2% drop at 1.25 times the branch-miss power is split once: 0.45%
+  for the block with all taps at one potential, taken from its worst tap, and 1.55% for the chip to its worst
+  tap. The chip keeps each rail's ten taps within 5.0 mV of each other, and the block holds every segment to the
+  process specification's limit at 1.25 times the power and the spread, at the stream and the branch-miss
+  windows (`doc/integration.rst`, Supply current). `make grid-em` judges the 1,022 corners of that set, `make
+  grid-em-chip GRID_CHIP=FILE` judges a chip's own tap potentials or currents.
+- **Verification.** Mutant draw 3 is answered (`tests/mutants/survivors`, `make mutant-counts-bad-inputs` in CI),
+  and `make rtl-activity` and `make activity-gates` run on release 2.0's banks or fail naming what they miss.
 
 ## Release 2.1
 
@@ -184,22 +215,21 @@ outline, pins, supply taps, macro placement and power grid (Catania-CDU specific
 
 `make power-report` breaks the power of the final layout down by window, unit and kind, from gate-level
 simulation of the workload run over each window, with the sign-off's netlist, typical parasitics and cell Liberty
-(Catania-CDU sign-off, Power by window, unit and kind). Figures of run r17 (release 2.1) against run r14
-(release 2.0) and run r11 (release 1.1), typical corner:
+(Catania-CDU sign-off, Power by window, unit and kind). Figures of run r18 (release 2.2) against runs r17
+(release 2.1), r14 (release 2.0) and r11 (release 1.1), typical corner:
 
-| Window | Cycles | Release 1.1 (mW) | Release 2.0 (mW) | Release 2.1 (mW) | Clock network, 2.0 / 2.1 | Register internal | Logic and data nets | Macros |
-|---|---|---|---|---|---|---|---|---|
-| Stream (sequential misses) | 1,248 | 158.575 | 136.759 | 139.135 | 22.33 / 22.57 | 39.61 | 28.30 | 48.63 |
-| Branch miss (the power limit's window) | 803 | 88.969 | 43.628 | 44.716 | 13.04 / 13.02 | 16.75 | 10.35 | 4.57 |
-| Hit loop | 644 | 112.698 | 54.393 | 54.717 | 10.65 / 10.70 | 13.07 | 6.13 | 24.80 |
-| Quiet (enabled, nothing in flight) | 600 | 78.733 | 16.776 | 16.709 | 8.99 / 8.91 | 7.78 | 0.00 | 0.00 |
+| Window | Cycles | Release 1.1 (mW) | Release 2.0 (mW) | Release 2.1 (mW) | Release 2.2 (mW) | Clock network, 2.0 / 2.1 / 2.2 | Register internal | Logic and data nets | Macros |
+|---|---|---|---|---|---|---|---|---|---|
+| Stream (sequential misses) | 1,248 | 158.575 | 136.759 | 139.135 | 138.442 | 22.33 / 22.57 / 24.43 | 39.62 | 25.73 | 48.63 |
+| Branch miss (the power limit's window) | 803 | 88.969 | 43.628 | 44.716 | 44.804 | 13.04 / 13.02 / 14.17 | 16.76 | 9.28 | 4.57 |
+| Hit loop | 644 | 112.698 | 54.393 | 54.717 | 55.336 | 10.65 / 10.70 / 11.65 | 13.08 | 5.79 | 24.80 |
+| Quiet (enabled, nothing in flight) | 600 | 78.733 | 16.776 | 16.709 | 17.430 | 8.99 / 8.91 / 9.62 | 7.78 | 0.00 | 0.00 |
 
-The kinds are release 2.1's in mW; the clock gates count under the clock network, and leakage is 0.026 mW in
-every window. The branch-miss total lies 0.19% above the sign-off's 44.630 mW. Release 2.1's clock network has
-2,493 cells against release 2.0's 2,374 with its 17 unloaded leaf buffers: its power moves by -0.08 to +0.25 mW,
-and the logic and data nets, with the repair buffers of the new layout, gain 0.26 to 2.1 mW. The IR-drop limit
-follows the power: at 1.25 times 44.63 mW the block's static drop is 0.44%, and `doc/integration.rst` gives the
-budget that this leaves the chip and the supply contract.
+The kinds are release 2.2's in mW; the clock gates count under the clock network, and leakage is 0.026 mW in
+every window. The branch-miss total lies 0.18% above the sign-off's 44.726 mW. Release 2.2's clock network has
+2,630 cells against release 2.1's 2,493 and release 2.0's 2,374, and costs 0.6 to 2.1 mW more than release
+2.0's; the logic and data nets, with fewer repair buffers, lose 0.3 to 2.6 mW against release 2.1. At 1.25
+times 44.73 mW the block's static drop is 0.475% (`doc/integration.rst`, Supply current).
 
 ## Releases 1.0 and 1.1
 
@@ -212,7 +242,8 @@ rebuilds release 1.0 and then the ECO of release 1.1 on its final database:
 Both ended `SIGNOFF OPEN` on the six density rows of the notch windows only (runs r09 to r11). Release 1.1 added
 status bit 18, fill error seen, to the configuration link as a metal-only ECO on release 1.0's spare cells
 (`runs/r10_eco.rst`). Main holds release 1.1's RTL and bench, with its patches folded in. Release 2.0's layout is
-built from a checkout of commit ea5cff1 (run r14), and main builds and judges release 2.1 alone.
+built from a checkout of commit ea5cff1 (run r14), release 2.1's from commit f08641b (run r17), and main
+builds and judges release 2.2 alone.
 
 ## RTL changes
 
