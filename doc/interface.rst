@@ -136,7 +136,8 @@ edge at which the core sees ``fetch_rsp_valid`` high.
    * - Line in the expanded-line buffer (hit)
      - 5 edges after the accept edge
    * - Miss whose translation is cached
-     - 11 edges after the edge that accepts the line's last fill beat
+     - 11 edges after the edge that accepts the line's last fill beat (for
+       line 15 read as 34 bytes, the last beat of that read)
 
 Without contention means that no earlier request is still unanswered, no line
 buffer write falls in the same cycle as the hit read, and the decode pipeline is
@@ -150,7 +151,8 @@ dictionaries. The response carries ``fetch_rsp_error`` in these cases:
 * the translation entry of the line's group was read with SLVERR or DECERR,
 * a length of the translation entry that the line uses (its own, or one summed
   for its start) lies outside 18 to 34 bytes, which includes an erased entry
-  (all ones) and an all-zero entry,
+  (all ones) and an all-zero entry (the entry is still cached when it is read
+  without error),
 * the decoded length of a line with a stored length differs from that length.
 
 Bytes that a line fetch reads past the decoded end of the line count for
@@ -166,7 +168,9 @@ never crosses a 4 KB boundary. Translation entries are read as single beats at
 ``table_base + 16*G``. Line data is read in INCR bursts that cover whole beats.
 Misses to lines that follow each other in flash are merged into one stream. A
 beat that holds the end of one line and the start of the next is read once when
-the two lines go out back to back, and read again otherwise.
+the two lines go out back to back, and read again otherwise. Back to back means
+that the second line is the next line read after the first, however long after,
+with no reset, ENABLE or FLUSH between them.
 
 ``fill_rready`` may be low in any cycle. The unit never issues a read while its
 reset is active, and it cannot drop an outstanding read, so the flash
@@ -182,10 +186,12 @@ high. ``cfg_in_ready`` falls while a status word waits, so the link
 back-pressures but never deadlocks and never drops a packet. A packet that the
 unit cannot carry out in its present state is refused with a status word, and
 nothing else happens. Its data words are still taken and thrown away, and the
-status word follows the last of them.
+status word follows the last of them. A packet is judged on the state at the
+edge at which the unit carries out its command word, which can be later than the
+edge at which the link takes it.
 
 A packet starts with a command word. ``[31:28]`` is the command and ``[27:0]`` its
-argument.
+argument. Argument bits that a command does not use are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +206,8 @@ argument.
      - 1
      - Taken only while the unit is disabled and idle and both dictionaries are
        loaded. Flushes both tag arrays, then opens the fetch port.
+       ``fetch_req_ready`` rises at the edge after the one that loads ENABLE's
+       status word.
    * - 0x2
      - DISABLE
      - 1
@@ -220,7 +228,7 @@ argument.
      - 257
      - Taken only while disabled and idle. Argument bit 0 selects the high (0) or
        low (1) dictionary. The next 256 words hold entries 0 to 255 in bits
-       ``[15:0]``. Every lane's copy is written. The dictionary's loaded bit is
+       ``[15:0]``. Bits ``[31:16]`` are ignored. Every lane's copy is written. The dictionary's loaded bit is
        cleared by the command word and set after the last entry.
    * - 0x6
      - BIST_START
@@ -259,7 +267,8 @@ Status word:
    * - ``[23]``
      - Memory test running.
    * - ``[22]``
-     - Memory test finished since reset.
+     - Memory test finished since reset. While another test runs, ``[22]`` and
+       ``[21]`` keep the result of the last finished test.
    * - ``[21:0]``
      - STATUS and all other commands: ``[21]`` every macro passed the last
        test (0 until a test has finished), ``[20]`` high dictionary loaded, ``[19]`` low dictionary loaded,
@@ -326,9 +335,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Two requests for one line, the second after the first's response
      - The second is a hit, unless the line was evicted or errored in between.
    * - Eviction
-     - The victim is the tree pseudo-LRU entry among entries that no request in
-       flight refers to. Since at most 32 of the 64 entries are referred to, a
-       victim always exists.
+     - With one request in flight at a time, the victim is the tree pseudo-LRU
+       entry, and invalid entries have no preference. Otherwise the victim is
+       any entry that no request in flight refers to, and which one is free.
+       Since at most 32 of the 64 entries are referred to, a victim always
+       exists.
    * - Translation set replaced while a queued miss refers to the old entry
      - Misses look their entry up in order when they reach the translation
        stage, so the miss fetches its own entry again.
@@ -385,8 +396,8 @@ or valid output is high.
 
 After reset the unit is disabled, both dictionaries are marked not loaded,
 both tag arrays are empty, the table base is zero and the BIST results are
-clear. The configuration link is ready in the first cycle after reset. The
-fetch port opens only after an ENABLE packet has been taken.
+clear. ``cfg_in_ready`` rises at edge ``f+2``, so a word can be taken at edge
+``f+3``. The fetch port opens only after an ENABLE packet has been taken.
 
 Reset in the middle of traffic drops every request in flight without a
 response and forgets every outstanding fill read. The fetch unit, the flash
