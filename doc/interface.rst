@@ -212,7 +212,9 @@ argument. Argument bits that a command does not use are ignored.
      - DISABLE
      - 1
      - Always taken. Closes the fetch port. Requests already taken are still
-       answered.
+       answered. The status word is loaded once ``fetch_req_ready`` is low, at
+       least one edge after the command word is carried out, and no request
+       is taken after that edge.
    * - 0x3
      - FLUSH
      - 1

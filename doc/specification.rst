@@ -208,7 +208,8 @@ beats:
    * - ``line_desc_contiguous``
      - 1
      - The line starts at the byte after the previous descriptor's line ends,
-       and the bytes that the previous line left in its last beat are kept.
+       with no reset or flush (ENABLE, FLUSH) since that line, and the bytes
+       that the previous line left in its last beat are kept.
        When low, the aligner drops every byte it holds and starts at
        ``line_desc_offset`` in the next beat.
    * - ``line_desc_offset``
@@ -394,8 +395,9 @@ Every gate follows these rules:
   on the wrapper's registered BIST enable, so the memory test compares through
   them. The wrapper registers that hold these two take the unit's reset, so no
   gate enable is unknown after reset.
-* The memory test gate stays open for the edge after the test returns to
-  idle, which clears the running and macro BIST enable flags.
+* The memory test clears ``running`` and the macro BIST enables at the edge
+  that returns it to idle, which also sets ``finished`` and loads the
+  failures, so its gate needs no term for the edge after.
 * No gate adds a cycle to any path. The latencies and the throughput of the
   bench are those of release 1.1.
 
@@ -685,9 +687,9 @@ with that valid.
    * - ``u_memory_bist.u_test_gate``
      - sequencer, test port and result registers
      - 78
-     - ``test_active``, ``start``, ``running``, ``dict_bist_clear``, ``reset_q``
-     - ``state``, the configuration unit's ``bist_start``, ``running``, ``dict_bist_clear``, reset stage
-     - test, start, edge after idle, end of the clear held in reset, reset
+     - ``test_active``, ``start``, ``dict_bist_clear``, ``reset_q``
+     - ``state``, the configuration unit's ``bist_start``, ``dict_bist_clear``, reset stage
+     - test, start, end of the clear held in reset, reset
    * - ``*.u_bist_compare.u_compare_gate`` (22)
      - ``check_pipe``, ``expected_pipe``, ``bist_fail``
      - 5 each

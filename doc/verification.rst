@@ -728,8 +728,8 @@ changes no output, so only the gated clock shows it.
        and 4: 107, ``descriptor 640: 3eb2d, expected 1eb2d``
 
 The idle check of the memory test also catches default 3, whose clear is high
-while idle. The unit tests take about 5 s in all and pass on the RTL of
-commit d0f3325.
+while idle. The unit tests take about 6 s in all and pass on the RTL of
+commit 0d15f27.
 
 Quiet unit in the smoke test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,6 +748,56 @@ check fails on the RTL with 40 edges in 20 cycles, one gate of each family.
 It fails on 3: 31 with 600 edges and accesses, the first at lane 0's high
 dictionary, and on 3: 0 and 3: 25 as well. A scratch copy that expects 202
 counters fails with ``201 clock gates and macros watched, expected 202``.
+
+Port fault tests
+~~~~~~~~~~~~~~~~
+
+Three faults of the release 2.2 RTL were found at the ports and are checked
+in the unit benches and the smoke test, which read the ports and the units'
+own outputs. Each check failed on the RTL of commit 7684056 and passes on
+release 2.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Check
+     - Unit test
+     - Failure on the release 2.2 RTL
+   * - After bring-up, a line whose last beat also holds the start of the
+       next is read, the unit is disabled, the next line's bytes are replaced
+       by those of another line of the same length (or the shared beat
+       answers SLVERR once), then ENABLE (or FLUSH and ENABLE). A read must
+       cover the shared beat again, and the next line must be the decode of
+       the flash as it now is, without error. Four variants.
+     - ``cdu_smoke``
+     - ``line 1031 was fetched without reading its first beat 000070c
+       again``, and the old line's data or error in each variant
+   * - A flush pulse while idle between two lines that share a beat. The
+       second line's descriptor must not be contiguous, and the shared beat
+       must be delivered again exactly once.
+     - ``fill_master``
+     - ``line_desc_contiguous 1, expected 0`` (on a copy with an unused
+       flush port), in all three runs
+   * - Over three memory tests, ``finished`` and ``failures`` keep the last
+       finished test's result while ``running`` is high, and take the new
+       one at the edge at which ``running`` falls.
+     - ``memory_bist``
+     - ``finished 1 and failures 000000 while running is still high``, in
+       all three runs
+   * - After each of four resets, BIST_START and then STATUS back to back,
+       one phase later each time. Every word must be ``0x7080_0000`` or,
+       once finished, ``0x7160_0000``.
+     - ``cdu_smoke``
+     - ``status word 70e00000 after 854 running and 0 finished words``
+   * - 32 DISABLEs with 32 requests in flight on slow misses and a request in
+       every cycle, each one cycle later than the one before. From the edge
+       that loads DISABLE's status word until ENABLE's, ``fetch_req_ready``
+       must stay low. The test fails unless some DISABLEs meet the limit
+       (23 of 32 do).
+     - ``cdu_smoke``
+     - ``fetch_req_ready high after the edge that loaded DISABLE's status
+       word``, 3 tries, 3 requests taken
 
 Bench checks added in run r11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1072,10 +1122,11 @@ after the bench's limit of 40 s counts as a hang and also catches the case.
   a named run passes on the copy or ends without its ``PASS`` or ``FAIL``
   line.
 
-There are 74 cases, one ``closed`` case for each gate or generate loop of gates
-and one case for each term other than the functional load. In run r12 the
-target took 261 s with four cases side by side and ended ``74 passed, 0
-failed``. 63 cases were caught, none of them by a hang, by these runs:
+There are 73 cases, one ``closed`` case for each gate or generate loop of gates
+and one case for each term other than the functional load. On release 2.3's
+RTL (commit 0d15f27) the target took 201 s with four cases side by side and
+ended ``73 passed, 0 failed``. 62 cases were caught, none of them by a hang,
+by these runs:
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1136,7 @@ failed``. 63 cases were caught, none of them by a hang, by these runs:
    * - basic
      - 45
    * - config
-     - 7
+     - 6
    * - workload
      - 3
    * - reset
@@ -1163,12 +1214,11 @@ state after reset comes from the start state (``fill_desc_pointer_reset``,
 ``state_reset``) with seeds 1 to 9. The config run caught ``compare_clear``
 at seeds 4 and 9, and the other five survived every seed.
 
-With the unit test runs, ``make gate-tests`` on the same RTL took 217 s with
-five cases side by side and ended ``74 passed, 0 failed``. The bench runs
-caught 63 cases, with the same count for each run as above. In an earlier
-run of the same code, ``fill_run_split`` was reported as a time-out of the
-basic run, although its log shows ``BENCH FAIL`` at 12.1 us, because that run
-went on past its failure until the 40 s limit.
+The run above includes the unit test runs that the survivors name, and each
+of the four failed on its copy. In an earlier run of release 2.0's code,
+``fill_run_split`` was reported as a time-out of the basic run, although its
+log shows ``BENCH FAIL`` at 12.1 us, because that run went on past its failure
+until the 40 s limit.
 
 Each check of the harness was run once on a bad input with ``make
 gate-tests-bad-inputs``, which runs the harness in
