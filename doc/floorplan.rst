@@ -198,62 +198,64 @@ out the whole L.
      - 0 to 1,011, 0 to 367
      - lanes 0 to 3, line assembler
      - 0.147
-     - 2,843
-     - 0.063
-     - 48.2%
+     - 2,878
+     - 0.065
+     - 49.0%
    * - lanes north
      - 0 to 1,011, 367 to 730
      - lanes 4 to 7, translation
      - 0.144
-     - 2,588
+     - 2,488
      - 0.055
-     - 43.6%
+     - 43.5%
    * - elbow
      - 0 to 1,011, 730 to 945
      - translation, fetch queue
      - 0.217
-     - 7,275
+     - 7,106
      - 0.117
-     - 58.9%
+     - 58.7%
    * - arm
      - 0 to 1,111, 945 to 1,430
      - translation, line tags
      - 0.539
-     - 17,235
-     - 0.294
-     - 59.7%
+     - 17,155
+     - 0.295
+     - 59.8%
    * - translation
      - 0 to 1,111, 1,430 to 1,890
      - translation, line tags
      - 0.325
-     - 8,732
-     - 0.157
-     - 53.4%
+     - 8,946
+     - 0.160
+     - 54.4%
    * - street
      - 1,011 to 1,352, 257 to 945
      - fetch queue, lanes 4 to 7, slot locator
      - 0.233
-     - 7,525
-     - 0.121
-     - 57.0%
+     - 7,631
+     - 0.122
+     - 57.3%
    * - line buffer
      - 1,352 to 2,200, 257 to 945
      - line assembler, fill master, line aligner
      - 0.382
-     - 9,242
-     - 0.176
-     - 51.1%
+     - 9,112
+     - 0.175
+     - 51.0%
    * - fill
      - 1,011 to 2,200, 0 to 257
      - line aligner, fill master, slot locator
      - 0.305
-     - 10,500
-     - 0.163
-     - 58.6%
+     - 10,435
+     - 0.161
+     - 57.8%
 
-The table gives run r13, release 2.0 with its clock gates (run r09, release 1.0, had the arm at 59.3%). Placement
-runs at a target density of 0.54, which keeps the arm, the densest region, under the limit. At 0.55 the arm reached 60.6% once the ports had buffers, and on the old outline with the
-channel mouths closed it reached 61.0% at 0.54 and 60.5% at 0.53.
+The table gives run r19, release 2.3 (run r13, release 2.0, had the arm at 59.7%, and run r09, release 1.0, at
+59.3%). Placement runs at a target density of 0.52, which keeps the arm, the densest region, under the limit.
+Release 2.3's netlist put the arm at 60.3% with 0.54, the setting of releases 2.0 to 2.2, and at 60.0% with 0.53.
+Earlier, the arm reached 60.6% at 0.55 once the ports had buffers, and on the old outline with the channel mouths
+closed it reached 61.0% at 0.54 and 60.5% at 0.53.
 
 With one gate for each queue entry, release 2.0's first full layouts put the arm at 60.0% and the translation
 unit spread into the west end of the north lane band. The strips above and below that band block Metal1 to
@@ -538,8 +540,8 @@ captures.
 The tree builder's skew target is 0.1 ns. At 0.15 ns it built 11 levels, and once routed the registers at the
 northwest corner (spare flops, the configuration unit) led those beside the line aligner in the southeast by
 0.36 ns, where the clock wires detour round the line buffer column and the first global route is tightest.
-With the tighter target the builder spans the die with 13 levels. Other settings were tried on the same
-placement and left out:
+With the tighter target the builder spans the die with 13 levels on release 2.2's placement and 14 on release
+2.3's. Other settings were tried on release 2.2's placement and left out:
 
 .. list-table::
    :header-rows: 1
@@ -741,10 +743,12 @@ where cells in a band or channel reach cells outside it.
 Open items
 ----------
 
-* The global router keeps 7 gcell edges at or over capacity at the first global route of the route stage in
-  release 2.2 (run r18; 5 in release 2.1, 2 in release 2.0's r13, 5 in release 1.0's r09, 204 on r08). The
-  count moves with the clock tree on the same placement (2 to 44 over the clock trials). The detailed router
-  closes with no violation, but the target of zero is not met.
+* The global router keeps 22 gcell edges at or over capacity at the first global route of the route stage in
+  release 2.3 (run r19; 7 in release 2.2, 5 in release 2.1, 2 in release 2.0's r13, 5 in release 1.0's r09,
+  204 on r08). 17 of them stand in one column of gcells 37 to 52 um east of the line buffer column's west edge,
+  in the channels beside the banks. The count moves with the clock tree on the same placement (2 to 44 over
+  the clock trials) and with the netlist (37, 9 and 22 at placement densities of 0.54, 0.53 and 0.52 on
+  release 2.3's). The detailed router closes with no violation, but the target of zero is not met.
 * The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells
@@ -753,4 +757,8 @@ Open items
 * The SRAM clock chains stand where the tree builder left room: each chain's first buffer beside its tap's
   driver, which in run r18 gathered two chain buffers and a tree buffer at (1,799, 752) and set the block's
   worst static drop (run r18). The chains and the 13-level tree cost about 1.1 mW in the branch-miss
-  window against release 2.0.
+  window against release 2.0. Release 2.3's 14-level tree at a placement density of 0.52 costs another 0.9 mW,
+  and its worst static drop lies at a fill master cell at (2,167, 503) (run r19).
+* The supply contract's spread is not held on release 2.3's layout (4.66 mV on ``VDD`` and 2.72 mV on ``VSS`` at
+  the stream window, run r19), set by Metal1 rails of the bottom row beside south taps T5 and T4. Release 2.2's
+  layout of the same grid held it.

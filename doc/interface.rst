@@ -331,7 +331,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The write goes first. Lookups wait until the entry is written and then
        see the new entry.
    * - Two requests for one line, the second while the first line's fill is in
-     flight
+       flight
      - The second request waits for the same fill and gets the same line (or the
        same error). No second entry is allocated and no second read is made.
    * - Two requests for one line, the second after the first's response
@@ -359,7 +359,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - They are answered normally. Idle is reported once all are answered and
        no read is outstanding.
    * - ENABLE, FLUSH, TABLE_BASE, DICT_LOAD or BIST_START while enabled, while
-     draining or while the memory test runs
+       draining or while the memory test runs
      - Refused with result 1. Nothing changes.
    * - ENABLE with a dictionary not loaded
      - Refused with result 1.

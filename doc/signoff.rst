@@ -45,6 +45,17 @@ share of 0.45%. ``make signoff`` therefore ends with status 2 after the command.
 was stopped when the electrical check failed on four leaf clock buffers over the fanout limit.
 ``runs/r18_release_2_2.rst`` has its record and the comparison with releases 2.0 and 2.1.
 
+Run r19 (``make signoff`` from a clean checkout of commit 961af17, 87 minutes with the grid runs) judged release
+2.3, the mended RTL laid out again: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the six density
+rows again. Setup +0.324 ns (``func``, slow, the fetch queue's head status), hold +0.057 ns (fast, a line buffer
+data input), ``shift`` setup +12.19 ns, clock skew 0.363 ns, power 45.703 mW in the branch-miss window, IR drop
+4.37 mV on VDD and 4.90 mV on VSS (0.41%). The grid check reads ``GRID EM PASS`` (least margin 1.31 times) and
+``GRID CONTRACT FAIL`` on the block's one-potential drop, 0.455% and 0.510% at 1.25 times against its share of
+0.45%; the spread is held only to 4.66 mV (VDD) and 2.72 mV (VSS) at the stream window, listed as
+``grid_contract``. ``make signoff`` therefore ends with status 2 after the command. A first r19 at commit be934ce
+stopped at the floorplan check, with the arm region over its density budget. ``runs/r19_release_2_3.rst`` has its
+record and the comparison with release 2.2.
+
 Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
 ``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
 density rules on the 800 um windows that lie in the notch:

@@ -757,3 +757,7 @@ Releases
   sign-off, decap at least 6.0% of row area, at most 43.8 mW in the branch-miss
   window, and register clock spreads of at most 0.337 ns (ungated), 0.366 ns
   (gated) and a sign-off skew of 0.366 ns at the slow corner.
+* Release 2.3 mends three faults seen at the ports (the fill master's last
+  line at ENABLE and FLUSH, the memory test's status, DISABLE at the request
+  limit) on a new layout with release 2.2's outline, pins, taps, macros, grid
+  and clock stage. It keeps release 2.2's layout targets.

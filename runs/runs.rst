@@ -281,6 +281,47 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.245
      - r18_release_2_2.rst
+   * - r19a
+     - release 2.3's RTL (commit 0d15f27) through the final stage with release 2.2's flow, then the sign-off
+       command's slack, electrical and clocks checks: setup set by hold cells on the configuration inputs
+     - +0.171 (sign-off); +0.115 (flow)
+     - 0
+     - +0.091 (sign-off)
+     - 37 (first route)
+     - 0 (router)
+     - 1.262
+     - r19_release_2_3.rst
+   * - r19b to r19d
+     - the same placement without the hold repair at the global route (b), with a decap margin of 1.5 points
+       (c), and at placement densities of 0.53 (d)
+     - +0.202 (b, sign-off); +0.129, -0.007, +0.140 (flow)
+     - 0; -0.007 (c)
+     - +0.078 (b, sign-off)
+     - 37, 16, 9 (first route)
+     - 0 (router)
+     - 1.246, 1.242, 1.258
+     - r19_release_2_3.rst
+   * - r19 (first)
+     - whole ``make signoff`` of release 2.3 from a clean checkout of be934ce, stopped at the floorplan check:
+       the arm region at 60.3% against its 60% budget
+     - +0.129 (flow)
+     - 0
+     - +0.049 (flow)
+     - 37 (first route)
+     - 0 (router)
+     - 1.246
+     - r19_release_2_3.rst
+   * - r19
+     - whole ``make signoff`` of release 2.3 from a clean checkout of 961af17 (placement density 0.52) with the
+       59 grid runs and the contract check, then the power report, the hand-off with the tap model, its check and
+       the SRAM leads by stage and corner
+     - +0.324 (sign-off); +0.145 (flow)
+     - 0
+     - +0.057 (sign-off)
+     - 22 (first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.238
+     - r19_release_2_3.rst
 
 RTL freeze
 ----------
@@ -296,14 +337,17 @@ test enable ports, the reset of the macro wrappers' capture enables (the four-st
 after reset), the queue entries gated in groups of four (run r12, the hub at its density budget) and the
 grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
 arrays). Run r13 judged the RTL of commit 583aaa1. Releases 2.1 (runs r15 and r17) and 2.2 (run r18) made no
-change of ``rtl/``.
+change of ``rtl/``. Release 2.3 (run r19) mends three faults that were seen at the ports, each with a test that
+fails on the RTL before it (commit 0d15f27): the fill master forgets its last line at the flush of ENABLE and
+FLUSH, the memory test clears ``running`` at the edge that sets ``finished``, and DISABLE is answered only once the
+fetch port is closed with the enable clear.
 
 
 Sign-off record
 ---------------
 
-``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r18 of release
-2.2; release 2.1's last record is the file at commit 9ee66dc (run r17), release 2.0's the file at commit e09bc90
-(run r14).
-The rows of release 1.1's configuration (``cdu_eco``), which main no longer has, were removed from it. Release
-1.1's last record is the file at commit 6028ed0 (run r11).
+``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r19 of release
+2.3; release 2.2's last record is the file at commit f7abd80 (run r18), release 2.1's the file at commit 9ee66dc
+(run r17), release 2.0's the file at commit e09bc90 (run r14). The rows of release 1.1's configuration
+(``cdu_eco``, kept in ``eco/`` and no longer built by main) were removed from it. Release 1.1's last record is the
+file at commit 6028ed0 (run r11).
