@@ -514,6 +514,17 @@ the draw passes with 29 of 30 and 19 of 20 (``cdu_seed3: pass with unit
 tests``). A rerun of draw 3 on the RTL of commit d0f3325 gave the same 25 of 30
 and 18 of 20 and the same survivors as run r12. Draw 4 meets that bar exactly,
 and the default draw and draw 4 meet the control bar with one mutant to spare.
+
+Run r19 ran ``make mutant-draws`` again on release 2.3's RTL (commit 0d15f27)
+and gave the same counts: draw 2 27 of 30 and 18 of 20, draw 3 25 and 18, draw
+4 26 and 15. Draws 2 and 4 keep run r12's survivors, and in draw 4 the numbers
+past 106 move up by one (4: 107 and 109 are 108 and 110), because the flush
+term of the fill master's ``last_valid`` adds a mutant. That mutant, 4: 106,
+the reset term stuck at 0, is proved equivalent: no request is taken before an
+ENABLE, whose flush clears the register. Draw 3 draws 13 in place of 31. 3: 13
+holds entry macro 0's read capture open and is caught by the smoke test's
+quiet check (below), and draw 3 passes with 29 of 30 and 19 of 20 again
+(``cdu_seed3: pass with unit tests``).
 Equivalent mutants are those that the command proves to change no output. It
 sets aside, without proof, those that change only a macro's idle pins, unused
 reads or word order, or scan mode, and draws others in their place. Neither
@@ -600,6 +611,11 @@ the reason given. Checks marked (new) are described below.
      - ``line_tags``, state gate of bank 1 held open (``done_in_bank``
        term)
      - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
+   * - 3: 13 (release 2.3's draw)
+     - ``sram_translation``, entry macro 0's read capture gate held open
+       (``read_issued`` high after reset)
+     - ``cdu_smoke``, quiet unit, 20 gated clock edges in 20 quiet cycles
+       on entry 0's capture gate (the patch holds both entry macros so)
    * - 3: 16
      - ``memory_bist``, the first march element writes every word twice
      - ``memory_bist``, 1,536 dictionary writes counted for 1,280
@@ -614,7 +630,7 @@ the reason given. Checks marked (new) are described below.
      - ``line_tags``, state gate of bank 3 held open (``failed_in_bank``
        term)
      - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
-   * - 3: 31
+   * - 3: 31 (release 2.2's draw)
      - ``slot_locator``, ``group_low_valid`` high in every cycle after reset
      - ``cdu_smoke``, quiet unit (new), 600 gated clock edges and macro
        accesses in 20 quiet cycles. The extra decodes of lanes 0 to 3 reach

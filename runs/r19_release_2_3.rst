@@ -335,5 +335,9 @@ What failed or went unchecked
 - The six density rules of the ``tool:`` rows fail on the notch windows as before.
 - ``make images`` drew the placement picture, but not the congestion map, because the placement stage wrote no
   congestion report (no edge over capacity after placement); the committed map stays run r13's.
-- Not run again: mutant draws 2, 3 and 4 (``make mutant-draws``), and ``make rtl-activity`` and ``make
-  activity-gates`` on the new layout.
+- ``make mutant-draws`` first failed on draw 3: the new RTL draws mutant 13 (entry macro 0's read capture held
+  open) in place of release 2.2's 31, which the survivor list still named. 3: 13 is answered by the smoke test's
+  quiet check, 31 left the list and its patch, and the draw then passes with 29 of 30 and 19 of 20 (the counts
+  read again from this run's draw). Its patch holds both entry macros' captures open, since the wrapper has no
+  instance parameter.
+- Not run again: ``make rtl-activity`` and ``make activity-gates`` on the new layout.

@@ -99,11 +99,11 @@ global route and routed, at each corner, are written by `make sram-leads`.
 Verification (run r19): the twelve bench runs pass on the RTL and in gate simulation of the synthesized and final
 netlists. The unit tests and the smoke test hold each of release 2.3's three port faults, and each fails on
 release 2.2's RTL (`doc/verification.rst`, Port fault tests). Mutants of the default draw: 27 of 30 over all
-modules and 15 of 20 in control logic. `make mutant-draws` (run r12, draw 3 again in release 2.2, not run on
-release 2.3's RTL): draw 2 27 and 18, draw 3 25 and 18 by the sign-off count, draw 4 26 and 15. Draw 3 passes
-with its survivors answered in `tests/mutants/survivors`: five caught by a unit test on a patched copy of the RTL
-and two equivalent with their reasons, for 29 of 30 and 19 of 20; every other survivor is answered by a unit
-test or listed with its reason in `doc/verification.rst`. Coverage 99.60% of lines and 98.74% of branches. The
+modules and 15 of 20 in control logic. `make mutant-draws` (run r19 on release 2.3's RTL, the counts of run
+r12): draw 2 27 and 18, draw 3 25 and 18 by the sign-off count, draw 4 26 and 15. Draw 3 passes with its
+survivors answered in `tests/mutants/survivors`: five caught by a unit test on a patched copy of the RTL and two
+equivalent with their reasons, for 29 of 30 and 19 of 20; every other survivor is answered by a unit test or
+listed with its reason in `doc/verification.rst`. Coverage 99.60% of lines and 98.74% of branches. The
 clock gate tests pass with 73 cases. The four-state reset check finds no unknown control output and no unknown
 enable or gated clock at any of the 179 gates. The final netlist is proved equal to the synthesized netlist, and
 by the sign-off command to the RTL for all but 9 of 10,224 registers (`u_translation.s2_prefix[1]` to `[9]`, a
