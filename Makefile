@@ -7,6 +7,7 @@ include power.mk
 include mutants.mk
 include gates.mk
 include grid_em.mk
+include eco.mk
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
@@ -40,7 +41,9 @@ CTS_INPUTS = $(FLOW_DIR)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/sram_clo
 	flow/report.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/decap.tcl flow/critical_nets.tcl scripts/scale_rules.py \
 	flow/sram_leads.tcl
-FINAL_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/final.tcl
+ECO_INPUTS = $(FLOW_DIR)/5_route.def $(LAYOUT_COMMON) flow/eco.tcl $(wildcard tools/hooks/eco/*.tcl) \
+	scripts/splice_routes.py
+FINAL_INPUTS = $(FLOW_DIR)/eco_spliced.def $(LAYOUT_COMMON) flow/final.tcl flow/critical_nets.tcl
 
 define stamp
 $(FLOW_DIR)/$(1).stamp: FORCE | $(2)
@@ -53,6 +56,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # STAGES
@@ -84,10 +88,31 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.stamp
 	$(call portable_def,$@)
 	cat $(FLOW_DIR)/5_route_summary.txt
 
+# ECO
+# Release 2.2's routed database is frozen, and the mends of release 2.4 are a metal and via change on its spare
+# cells. The stage edits and routes the changed nets in one session, the splice keeps every other net's wiring as
+# the routed database has it, and the final stage reads the spliced design back and checks it. A try whose router
+# finds a used spare's pins blocked by held wiring names it in eco_avoid.txt, and the next try passes it over.
+ECO_TRIES = 4
+
+$(FLOW_DIR)/eco_spliced.def: $(FLOW_DIR)/eco.stamp
+	rm -f $(FLOW_DIR)/eco_avoid.txt
+	for try in $$(seq $(ECO_TRIES)); do \
+		$(call layout,flow/eco.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/eco.log 2>&1 && break; \
+		grep "^eco:" $(FLOW_DIR)/eco.log | tail -3; \
+		grep -q "spare gates with blocked pins" $(FLOW_DIR)/eco.log && [ $$try -lt $(ECO_TRIES) ] || \
+			{ tail -20 $(FLOW_DIR)/eco.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/splice_routes.py --edited $(FLOW_DIR)/eco_edit.def --routed $(FLOW_DIR)/eco_routed.def \
+		--nets $(FLOW_DIR)/eco_nets.txt --output $@
+	grep "^eco:" $(FLOW_DIR)/eco.log
+
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/final.stamp
 	$(call layout,flow/final.tcl,$(FLOW_SDC),$(FLOW_DIR)) > $(FLOW_DIR)/6_final.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
 	$(call portable_def,$@)
+	grep "^eco:\|^decap:" $(FLOW_DIR)/6_final.log
+	cat $(FLOW_DIR)/6_final_summary.txt
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/3_place.def
@@ -96,12 +121,14 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 
 check-route: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/5_route_summary.txt
+	$(PYTHON) scripts/check_route.py --summary $(FLOW_DIR)/6_final_summary.txt \
+		--bars drc_violations,antenna_violations,unrouted_nets,setup_wns_ns,hold_wns_ns
 	$(PYTHON) scripts/check_def_ports.py $(FLOW_DIR)/6_final.def
 
 # The spare cells, and every other instance with outputs, which must drive a pin or a port.
 check-spares: $(FLOW_DIR)/6_final.def
 	status=0; \
-	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/6_final.def --used-spares $(FLOW_DIR)/used_spares.txt || status=1; \
 	$(PYTHON) scripts/check_unloaded.py --def $(FLOW_DIR)/6_final.def || status=1; \
 	exit $$status
 
@@ -156,8 +183,10 @@ equivalence: $(FLOW_DIR)/1_synth.v
 equivalence-placed: $(FLOW_DIR)/3_place.def
 	$(call equivalence_scan,$(RTL_FILES),$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/equivalence_placed)
 
-equivalence-final: $(FLOW_DIR)/6_final.def
-	$(call equivalence_scan,$(RTL_FILES),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/equivalence_final)
+# The final netlist is release 2.2's with the ECO, so release 2.2's synthesis hints still guide the proof against
+# the patched RTL.
+equivalence-final: $(FLOW_DIR)/6_final.def $(ECO_DIR)/design.json
+	$(call equivalence_scan,$(ECO_RTL),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/equivalence_final)
 
 # CI runs the flow through detailed routing, the checks on it and the proof of the final netlist. The checks all
 # run even when one of them fails, so that one run shows every failure, and the target fails if any did.

@@ -2,9 +2,9 @@ FLOW_DIR ?= build/flow
 THREADS ?= 8
 GDS_DIR ?= build/gds
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-SIGNOFF_CONFIG ?= signoff/cdu.toml
+SIGNOFF_CONFIG ?= signoff/cdu_eco.toml
 SIGNOFF_FLAGS ?=
-CRITICAL_WIRES ?= $(FLOW_DIR)/5_route_critical.txt
+CRITICAL_WIRES ?= $(FLOW_DIR)/6_final_critical.txt
 FILL_FLAGS ?=
 
 .PHONY: gds signoff
@@ -64,10 +64,7 @@ $(GDS_DIR)/fill_timing/summary.txt: $(GDS_DIR)/fill_boxes.txt $(FLOW_DIR)/6_fina
 
 signoff: $(FLOW_DIR)/6_final.def $(GDS_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan check-route check-spares scan-sim check-fill-windows fill-timing
-	tests/xcheck/run.sh
-	tests/bist_fault/run.sh
-	tests/lanes/run.sh
-	$(MAKE) --no-print-directory gate-tests
+	$(MAKE) --no-print-directory eco-tests eco-synth
 	@mkdir -p $(GRID_DIR)
 	$(MAKE) --no-print-directory -j$(GRID_JOBS) grid-runs > $(GRID_DIR)/runs.log 2>&1 & runs=$$!; \
 		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \

@@ -37,12 +37,10 @@ foreach corner {slow fast} {
 }
 write_db $build/5_groute.odb
 
-# Hold is repaired after detailed routing alone. The global route's estimate put the config unit's clock 0.77 ns
-# late at the fast corner, so a hold repair here padded the configuration inputs with 0.6 ns that the routed
-# clock did not need, and those paths then set the sign-off setup slack.
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -47,8 +47,7 @@ set spare_fraction 0.02
 
 # PLACEMENT
 # The arm, the densest region, reached 60.6% with decap at 0.55 once the ports had buffers, and 59.5% at 0.54.
-# Release 2.3's netlist put 60.3% there at 0.54, 60.0% at 0.53 and 59.8% at 0.52.
-set place_density 0.52
+set place_density 0.54
 # Repairs before routing time estimated wires at nominal RC, and sign-off's slow corner has 12% more capacitance,
 # so capacitance is repaired there with a margin of about that size.
 set cap_margin 10

@@ -239,7 +239,6 @@ module cdu #(
     .clk                    (clk),
     .reset                  (reset),
     .test_enable            (scan_en),
-    .flush                  (flush),
     .fill_arvalid           (fill_arvalid),
     .fill_arready           (fill_arready),
     .fill_araddr            (fill_araddr),

@@ -118,14 +118,11 @@ module config_unit (
 
   // A word that ends a packet waits until the status register is free.
   // DISABLE clears the enable at once but is answered only once the fetch
-  // port is closed with the enable already clear. At the request limit the
-  // ready that loads at the clearing edge can still rise for a freed slot,
-  // so the answer always waits at least one edge, and its idle bit cannot
-  // miss a request that is still taken at the port. No word is taken while
-  // that answer waits.
+  // port is closed, so that its idle bit cannot miss a request that is still
+  // taken at the port. No word is taken while that answer waits.
   logic disable_answer;
 
-  assign closing        = is_command && command == DISABLE;
+  assign closing        = is_command && command == DISABLE && fetch_open;
   assign consume        = word_valid && !disable_wait && (!answers || closing || !cfg_out_valid);
   assign disable_answer = disable_wait && !fetch_open && !cfg_out_valid;
   assign status_load    = consume && answers && !closing || disable_answer;

@@ -3,7 +3,6 @@ module fill_master (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
-  input  logic         flush,                      // ENABLE and FLUSH, carried out only while idle
 
   // FILL PORT
   output logic         fill_arvalid,
@@ -103,10 +102,8 @@ module fill_master (
     end
   end
 
-  // The flush of ENABLE and FLUSH forgets the last line, because the flash
-  // may have been rewritten while the unit was disabled.
   always_ff @(posedge clk) begin
-    if (reset_q || flush) begin
+    if (reset_q) begin
       last_valid <= 1'b0;
     end else if (request_take && !request_entry_read) begin
       last_valid <= 1'b1;

@@ -57,18 +57,18 @@ module memory_bist #(
   end
 
   // TEST CLOCK
-  // Every register here holds while the test is idle. The gate is also open
-  // while the clears are high, which ends the clear held in reset.
+  // Every register here holds while the test is idle. The gate stays open
+  // for the edge after the return to idle, while running is still high,
+  // because that edge clears the running and macro BIST enable flags. It is
+  // also open while the clears are high, which ends the clear held in reset.
   logic [1:0] state;
   logic       test_active;
-  logic       drain_end;
-  logic       test_continues;
 
   logic test_clock;
   logic test_gate_enable;
 
   assign test_active      = state != IDLE;
-  assign test_gate_enable = test_active | start | dict_bist_clear | reset_q;
+  assign test_gate_enable = test_active | start | running | dict_bist_clear | reset_q;
 
   clock_gate u_test_gate (
     .clk         (clk),
@@ -95,8 +95,6 @@ module memory_bist #(
   assign last_address    = descending ? address == 8'd0 : address == 8'd255;
   assign operation_write = element == 3'd0 || (!single && second);
   assign read_value      = element == 3'd2 || element == 3'd4;
-  assign drain_end       = state == DRAIN && drain_count == 3'(DRAIN_CYCLES - 1);
-  assign test_continues  = test_active && !drain_end;
 
   always_ff @(posedge test_clock) begin
     if (reset_q) begin
@@ -117,7 +115,7 @@ module memory_bist #(
           end
         end
         default: begin
-          if (drain_end) begin
+          if (drain_count == 3'(DRAIN_CYCLES - 1)) begin
             state <= IDLE;
           end
         end
@@ -183,15 +181,15 @@ module memory_bist #(
       line_bist_read    <= 1'b0;
       line_bist_clear   <= 1'b1;
     end else begin
-      dict_bist_enable  <= test_continues;
+      dict_bist_enable  <= test_active;
       dict_bist_write   <= march && operation_write;
       dict_bist_read    <= march && !operation_write;
       dict_bist_clear   <= state == CLEAR;
-      entry_bist_enable <= test_continues;
+      entry_bist_enable <= test_active;
       entry_bist_write  <= march && operation_write;
       entry_bist_read   <= march && !operation_write;
       entry_bist_clear  <= state == CLEAR;
-      line_bist_enable  <= test_continues;
+      line_bist_enable  <= test_active;
       line_bist_write   <= march && operation_write && address[7:6] == 2'd0;
       line_bist_read    <= march && !operation_write && address[7:6] == 2'd0;
       line_bist_clear   <= state == CLEAR;
@@ -208,8 +206,6 @@ module memory_bist #(
   end
 
   // RESULTS
-  // Running, the macro BIST enables, finished and the failures change at one
-  // edge, so that no status word shows a test both running and finished.
   logic [15:0] dict_failures;
 
   always_comb begin
@@ -226,8 +222,8 @@ module memory_bist #(
       finished <= 1'b0;
       failures <= '0;
     end else begin
-      running <= test_continues || start;
-      if (drain_end) begin
+      running <= state != IDLE || start;
+      if (state == DRAIN && drain_count == 3'(DRAIN_CYCLES - 1)) begin
         finished <= 1'b1;
         failures <= {line_bist_fail, entry_bist_fail, dict_failures};
       end

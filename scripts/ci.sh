@@ -37,6 +37,14 @@ step grid-em-bad-inputs make grid-em-bad-inputs
 step unloaded-bad-inputs make unloaded-bad-inputs
 step mutant-counts-bad-inputs make mutant-counts-bad-inputs
 
+# RELEASE 2.4 SOURCES
+# The patches of eco/ on a copy of the sources, its unit tests, its bench, mutants and coverage under the ECO's
+# configuration, and its four-state check, faulty-macro runs, lane counts and gate tests.
+step eco-source make eco-source
+step eco-unit build/eco/source/tests/unit/run.sh all
+step eco-function signoff run signoff/cdu_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/eco_function
+step eco-tests make eco-tests
+
 # LAYOUT
 step flow make ci-flow
 

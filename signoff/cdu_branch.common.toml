@@ -1,7 +1,7 @@
 # Analysis at the branch-miss window for the supply contract, not a sign-off: the sign-off run of signoff/cdu.toml
 # judges this window with every tap fed. Runs with --only power,ir give the pin voltages and segment currents of
 # another feeding, and the drop there is for information.
-include = "signoff/cdu.common.toml"
+include = ["signoff/cdu.common.toml", "signoff/cdu_eco.common.toml"]
 kind = "block"
 kit = "ihp-sg13g2"
 

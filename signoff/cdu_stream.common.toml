@@ -1,7 +1,7 @@
 # Analysis at the stream window for the grid's current density, not a sign-off: the sign-off's power window is
 # the branch-miss window of signoff/cdu.toml. Runs with --only power,ir give each grid segment's current in
 # ir/VDD.current.csv and ir/VSS.current.csv, and the drop there is for information.
-include = "signoff/cdu.common.toml"
+include = ["signoff/cdu.common.toml", "signoff/cdu_eco.common.toml"]
 kind = "block"
 kit = "ihp-sg13g2"
 

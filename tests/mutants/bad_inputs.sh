@@ -15,8 +15,8 @@ changes=(
   "0,all,rtl/line_tags.sv:229: u_line_tags.g_state_bank[1].done_in_bank stuck at 1"
   "16,all,rtl/memory_bist.sv:94: 'element == 3'd0' stuck at 0"
   "24,all,rtl/line_tags.sv:247: bit 0 of a constant inverted in 'bank_state[j] <= FAILED;'"
-  "13,all,rtl/sram_translation.sv:55: u_translation.g_entry[0].u_entry_ram.read_issued stuck at 1"
   "25,all,rtl/line_tags.sv:229: u_line_tags.g_state_bank[3].failed_in_bank stuck at 1"
+  "31,all,rtl/slot_locator.sv:183: u_slot_locator.stage2_valid stuck at 1"
   "95,control,rtl/fetch_queue.sv:116: 'line_done_entry == head_entry' stuck at 1"
   "99,control,rtl/line_aligner.sv:188: u_line_aligner.emit stuck at 0"
 )

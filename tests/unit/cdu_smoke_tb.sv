@@ -75,13 +75,6 @@ module cdu_smoke_tb;
   int          burst_due   [$];
   int          beat_in_burst;
   int          last_beat_cycle;
-  int          first_beat_cycles = FIRST_BEAT_CYCLES;
-  bit          errored_beats [logic [27:0]];       // answered with SLVERR
-
-  // Bursts that cover one watched beat
-  logic [27:0] watch_beat;
-  bit          watch_on = 1'b0;
-  int          watch_reads;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -92,10 +85,7 @@ module cdu_smoke_tb;
       if (fill_arvalid && fill_arready) begin
         burst_first.push_back(fill_araddr[31:4]);
         burst_beats.push_back(int'(fill_arlen) + 1);
-        burst_due.push_back(cycle + first_beat_cycles);
-        if (watch_on && fill_araddr[31:4] <= watch_beat && watch_beat <= fill_araddr[31:4] + 28'(fill_arlen)) begin
-          watch_reads++;
-        end
+        burst_due.push_back(cycle + FIRST_BEAT_CYCLES);
       end
       if (window_beats_open && !(fill_rvalid && fill_rready)) begin
         gap_cycles++;
@@ -115,7 +105,7 @@ module cdu_smoke_tb;
         automatic logic [27:0] beat = burst_first[0] + 28'(beat_in_burst);
         fill_rvalid <= 1'b1;
         fill_rdata  <= beat < FLASH_BEATS ? flash[beat] : '0;
-        fill_rresp  <= beat >= FLASH_BEATS ? 2'b11 : errored_beats.exists(beat) ? 2'b10 : 2'b00;
+        fill_rresp  <= beat < FLASH_BEATS ? 2'b00 : 2'b11;
         fill_rlast  <= beat_in_burst == burst_beats[0] - 1;
       end else begin
         fill_rvalid <= 1'b0;
@@ -172,12 +162,8 @@ module cdu_smoke_tb;
   int          accepted   [$];                     // accept cycle of each request in flight
   logic [16:0] in_flight  [$];
   int          responses;
-  int          all_responses = 0;                   // across resets
   int          hit_latency;
   int          miss_latency;
-  logic [16:0] last_line;
-  logic        last_error;
-  logic [255:0] last_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -215,12 +201,8 @@ module cdu_smoke_tb;
           end
           hit_latency  = cycle - accept_cycle;
           miss_latency = cycle - last_beat_cycle;
-          last_line    = line;
-          last_error   = fetch_rsp_error;
-          last_data    = fetch_rsp_data;
         end
         responses++;
-        all_responses++;
       end
     end
   end
@@ -241,102 +223,6 @@ module cdu_smoke_tb;
     while (requests.size() != 0 || in_flight.size() != 0) begin
       @(posedge clk);
     end
-  endtask
-
-  task automatic wait_idle();
-    int polls;
-    polls = 0;
-    do begin
-      configure({4'h7, 28'd0});
-      polls++;
-    end while (!statuses[$][24] && polls < 500);
-    if (!statuses[$][24]) begin
-      fail($sformatf("not idle after %0d status words: status %h", polls, statuses[$]));
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // CLOSED FETCH PORT
-  // ---------------------------------------------------------------------------
-  // From the edge that loads DISABLE's status word until ENABLE's word, the
-  // port must stay closed. A DISABLE meets the request limit when
-  // fetch_req_ready is low at the edge that takes its word on the link and at
-  // the edge after, where the unit carries it out.
-  bit          port_closed;
-  bit          closed_reported;
-  bit          disable_arriving;
-  logic        ready_at_take;
-  int          disables_answered;
-  int          limit_disables;
-  int          open_after_disable;
-  int          taken_after_disable;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      port_closed      = 1'b0;
-      disable_arriving = 1'b0;
-    end else begin
-      if (disable_arriving) begin
-        limit_disables   += int'(!ready_at_take && !fetch_req_ready);
-        disable_arriving = 1'b0;
-      end
-      if (cfg_in_valid && cfg_in_ready && cfg_in_data[31:28] == 4'h2) begin
-        disable_arriving = 1'b1;
-        ready_at_take    = fetch_req_ready;
-      end
-      if (cfg_out_valid && cfg_out_ready) begin
-        if (cfg_out_data[31:28] == 4'h2 && !port_closed) begin
-          port_closed     = 1'b1;
-          closed_reported = 1'b0;
-          disables_answered++;
-        end else if (cfg_out_data[31:28] == 4'h1 && cfg_out_data[27:26] == 2'd0) begin
-          port_closed = 1'b0;
-        end
-      end
-      if (port_closed && fetch_req_ready) begin
-        open_after_disable++;
-        if (fetch_req_valid) begin
-          taken_after_disable++;
-        end
-        if (!closed_reported) begin
-          fail($sformatf("cycle %0d: fetch_req_ready high after the edge that loaded DISABLE's status word%s",
-                         cycle, fetch_req_valid ? $sformatf(", request for line %0d taken", fetch_req_addr) : ""));
-          closed_reported = 1'b1;
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // FLASH LAYOUT
-  // ---------------------------------------------------------------------------
-  function automatic logic [127:0] entry_of(input int line);
-    return flash[28'(params[0] >> 4) + 28'(line >> 4)];
-  endfunction
-
-  function automatic int line_length(input int line);
-    logic [127:0] entry;
-    entry = entry_of(line);
-    return int'(entry[32 + 6 * (line % 16) +: 6]);
-  endfunction
-
-  function automatic int line_start(input int line);
-    logic [127:0] entry;
-    int           start;
-    entry = entry_of(line);
-    start = int'(entry[31:0]);
-    for (int i = 0; i < line % 16; i++) begin
-      start += int'(entry[32 + 6 * i +: 6]);
-    end
-    return start;
-  endfunction
-
-  function automatic logic [7:0] flash_byte(input int address);
-    return flash[address >> 4][8 * (address % 16) +: 8];
-  endfunction
-
-  task automatic write_flash_byte(input int address, input logic [7:0] value);
-    flash[address >> 4][8 * (address % 16) +: 8] = value;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -368,237 +254,6 @@ module cdu_smoke_tb;
       fail($sformatf("%0d gated clock edges or macro accesses in %0d quiet cycles, first at %s", quiet_events,
                      cycles, quiet_places[0]));
     end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // KEPT FILL BEAT
-  // ---------------------------------------------------------------------------
-  // Line A's last beat holds the start of line B. After A is read the port is
-  // closed and B's bytes are changed in flash, or the shared beat is made to
-  // answer OKAY where it gave SLVERR. The flush at ENABLE (and a FLUSH before
-  // it) restarts the fill stream, so B must read the shared beat again and
-  // decode the flash as it now is. Line C, of B's length, gives B's new bytes.
-  task automatic kept_beat(input int search_from, input bit flush_first, input bit error_first);
-    string       name;
-    int          a;
-    int          b;
-    int          c;
-    int          start_b;
-    int          start_c;
-    int          length_b;
-    int          head_bytes;
-    logic [27:0] shared;
-    logic [7:0]  saved [34];
-    logic [255:0] saved_line;
-    bit          differs;
-
-    name = flush_first ? "kept beat (FLUSH, ENABLE" : "kept beat (ENABLE";
-    name = {name, error_first ? ", SLVERR before)" : ", bytes rewritten)"};
-
-    // LINES A, B AND C
-    a = -1;
-    for (int line = search_from; line < 2190 && a < 0; line++) begin
-      if (line % 16 < 14 && line_start(line + 1) % 16 != 0 && !line_error[line][0] && !line_error[line + 1][0]) begin
-        a = line;
-      end
-    end
-    b          = a + 1;
-    start_b    = line_start(b);
-    length_b   = line_length(b);
-    shared     = 28'(start_b >> 4);
-    head_bytes = 16 - start_b % 16;
-    c = -1;
-    for (int line = 1024; line < 2190 && c < 0 && !error_first; line++) begin
-      if (line % 16 != 15 && line != a && line != b && !line_error[line][0] && line_length(line) == length_b
-          && lines[line] != lines[b]) begin
-        differs = 1'b0;
-        for (int i = 0; i < head_bytes; i++) begin
-          differs |= flash_byte(line_start(line) + i) != flash_byte(start_b + i);
-        end
-        if (differs) begin
-          c = line;
-        end
-      end
-    end
-    if (a < 0 || (!error_first && c < 0)) begin
-      fail($sformatf("%s: no lines found", name));
-      return;
-    end
-    $display("%s: line %0d ends in beat %h, where line %0d starts at byte %h (%0d bytes)%s", name, a, shared, b,
-             start_b, length_b, error_first ? "" : $sformatf(", rewritten with the bytes of line %0d", c));
-
-    // LINE A READ WITH THE OLD BEAT
-    if (error_first) begin
-      errored_beats[shared] = 1'b1;
-      line_error[a]         = 4'd1;
-    end
-    configure({4'h1, 28'd0});
-    fetch(17'(a));
-    if (last_error != error_first) begin
-      fail($sformatf("%s: line %0d answered with error %b, expected %b", name, a, last_error, error_first));
-    end
-    configure({4'h2, 28'd0});
-    wait_idle();
-
-    // FLASH CHANGED WHILE DISABLED
-    if (error_first) begin
-      errored_beats.delete(shared);
-      line_error[a] = 4'd0;
-    end else begin
-      start_c    = line_start(c);
-      saved_line = lines[b];
-      for (int i = 0; i < length_b; i++) begin
-        saved[i] = flash_byte(start_b + i);
-        write_flash_byte(start_b + i, flash_byte(start_c + i));
-      end
-      lines[b] = lines[c];
-    end
-    if (flush_first) begin
-      configure({4'h3, 28'd0});
-    end
-    configure({4'h1, 28'd0});
-
-    // LINE B
-    watch_beat  = shared;
-    watch_reads = 0;
-    watch_on    = 1'b1;
-    fetch(17'(b));
-    watch_on = 1'b0;
-    if (watch_reads == 0) begin
-      fail($sformatf("%s: line %0d was fetched without reading its first beat %h again", name, b, shared));
-    end
-    if (last_line != 17'(b) || last_error || last_data != lines[b]) begin
-      fail($sformatf("%s: line %0d answered with error %b and data %h, expected the decode of the flash as it now is, %h",
-                     name, b, last_error, last_data[63:0], lines[b][63:0]));
-    end
-    configure({4'h2, 28'd0});
-    wait_idle();
-
-    if (!error_first) begin
-      for (int i = 0; i < length_b; i++) begin
-        write_flash_byte(start_b + i, saved[i]);
-      end
-      lines[b] = saved_line;
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // DISABLE AT THE REQUEST LIMIT
-  // ---------------------------------------------------------------------------
-  // Slow misses keep 32 requests in flight while the core requests in every
-  // cycle, and DISABLE arrives one cycle later in each try, so that some tries
-  // meet a response that frees a slot at the edge that takes DISABLE.
-  localparam int LIMIT_TRIES      = 32;
-  localparam int SLOW_FIRST_BEAT  = 12;
-
-  task automatic disable_at_limit();
-    int waited;
-    int open_before;
-    int failed_tries;
-    first_beat_cycles   = SLOW_FIRST_BEAT;
-    disables_answered   = 0;
-    limit_disables      = 0;
-    open_after_disable  = 0;
-    taken_after_disable = 0;
-    failed_tries        = 0;
-    for (int try_index = 0; try_index < LIMIT_TRIES; try_index++) begin
-      configure({4'h1, 28'd0});
-      for (int i = 0; i < 160; i++) begin
-        requests.push_back(17'(1024 + (160 * try_index + i) % 1168));
-      end
-      waited = 0;
-      while (in_flight.size() < 32 && waited < 1000) begin
-        @(posedge clk);
-        waited++;
-      end
-      if (in_flight.size() < 32) begin
-        fail($sformatf("DISABLE at the limit, try %0d: only %0d requests in flight", try_index, in_flight.size()));
-      end
-      repeat (try_index) @(posedge clk);
-      open_before = open_after_disable;
-      configure({4'h2, 28'd0});
-      while (in_flight.size() != 0) begin
-        @(posedge clk);
-      end
-      wait_idle();
-      requests.delete();
-      repeat (2) @(posedge clk);
-      failed_tries += int'(open_after_disable != open_before);
-    end
-    first_beat_cycles = FIRST_BEAT_CYCLES;
-    $display("DISABLE at the limit: %0d tries, %0d at the limit, %0d with the port open after DISABLE's word (%0d cycles, %0d requests taken)",
-             LIMIT_TRIES, limit_disables, failed_tries, open_after_disable, taken_after_disable);
-    if (disables_answered != LIMIT_TRIES) begin
-      fail($sformatf("DISABLE at the limit: %0d DISABLE words seen for %0d tries", disables_answered, LIMIT_TRIES));
-    end
-    if (limit_disables == 0) begin
-      fail("DISABLE at the limit: no try answered DISABLE while the request limit held the port closed");
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // MEMORY TEST STATUS
-  // ---------------------------------------------------------------------------
-  // BIST_START is followed by STATUS words back to back. Before the first
-  // test since reset ends, a word shows running alone, and after it finished
-  // and passed alone. A word is loaded about every third cycle, so each run
-  // starts its STATUS words one cycle later after BIST_START's word, and the
-  // words meet the end of the test in every phase.
-  localparam int BIST_PHASES = 4;
-
-  task automatic bist_status(input int phase);
-    int       first;
-    int       running_words;
-    int       finished_words;
-    int       waited;
-    logic [31:0] word;
-    rst_n <= 1'b0;
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
-    first          = statuses.size();
-    running_words  = 0;
-    finished_words = 0;
-    waited         = 0;
-    cfg_words.push_back({4'h6, 28'd0});
-    while (statuses.size() == first) begin
-      @(posedge clk);
-    end
-    repeat (phase) @(posedge clk);
-    cfg_words.push_back({4'h7, 28'd0});
-    while (finished_words < 3 && waited < 5000) begin
-      if (cfg_words.size() < 2) begin
-        cfg_words.push_back({4'h7, 28'd0});
-      end
-      @(posedge clk);
-      waited++;
-      while (first < statuses.size()) begin
-        word = statuses[first];
-        first++;
-        if (word[31:28] == 4'h6) begin
-          if (word != 32'h6080_0000) begin
-            fail($sformatf("memory test, phase %0d: BIST_START answered with %h, expected 60800000", phase, word));
-          end
-        end else if (word == 32'h7080_0000 && finished_words == 0) begin
-          running_words++;
-        end else if (word == 32'h7160_0000) begin
-          finished_words++;
-        end else begin
-          fail($sformatf("memory test, phase %0d: status word %h after %0d running and %0d finished words, expected %s",
-                         phase, word, running_words, finished_words, finished_words == 0 ? "70800000 or 71600000"
-                                                                                            : "71600000"));
-        end
-      end
-    end
-    while (cfg_words.size() != 0 || cfg_in_valid) begin
-      @(posedge clk);
-    end
-    repeat (10) @(posedge clk);
-    if (finished_words == 0) begin
-      fail($sformatf("memory test, phase %0d: no finished status word after %0d cycles", phase, waited));
-    end
-    $display("memory test, phase %0d: %0d running and %0d finished status words", phase, running_words,
-             finished_words);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -687,22 +342,7 @@ module cdu_smoke_tb;
       fail($sformatf("not idle after disable: status %h", statuses[$]));
     end
 
-    // KEPT FILL BEAT ACROSS ENABLE AND FLUSH
-    kept_beat(1030, 1'b0, 1'b0);
-    kept_beat(1130, 1'b1, 1'b0);
-    kept_beat(1230, 1'b0, 1'b1);
-    kept_beat(1330, 1'b1, 1'b1);
-
-    // DISABLE AT THE REQUEST LIMIT
-    disable_at_limit();
-
-    // MEMORY TEST STATUS, THE FIRST TEST SINCE EACH RESET
-    // The test leaves the dictionaries unloaded, so this comes last.
-    for (int phase = 0; phase < BIST_PHASES; phase++) begin
-      bist_status(phase);
-    end
-
-    $display("cdu_smoke_tb: %0d responses", all_responses);
+    $display("cdu_smoke_tb: %0d responses", responses);
     if (errors == 0) begin
       $display("cdu_smoke_tb: PASS");
     end else begin

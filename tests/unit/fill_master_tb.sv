@@ -43,12 +43,8 @@ module fill_master_tb;
   logic         entry_beat_error;
   logic         quiet;
   logic         error_beat;
-  logic         flush = 1'b0;
 
-  fill_master u_fill_master (
-    .flush (flush),
-    .*
-  );
+  fill_master u_fill_master (.*);
 
   // TEST CONTROL
   int unsigned random_state;
@@ -232,10 +228,6 @@ module fill_master_tb;
       sent          = 0;
       model_valid   = 1'b0;
     end else begin
-      // The flush comes only while the unit is idle, and the next line starts a new stream.
-      if (flush) begin
-        model_valid = 1'b0;
-      end
       if (request_valid && request_ready) begin
         expect_request(requests[sent]);
         sent++;
@@ -260,10 +252,6 @@ module fill_master_tb;
   // ---------------------------------------------------------------------------
   int line_beats;
   int first_beat_cycle;
-  logic flushed_contiguous [int];                  // descriptor of each line read after a flush
-  logic [27:0] watch_beat = '1;
-  int          watch_deliveries;                   // line beats that carry the watched beat's data
-
   int last_beat_cycle;
   int descriptors_taken;
   bit hold_descriptors;
@@ -276,7 +264,6 @@ module fill_master_tb;
       descriptors_taken = 0;
     end else begin
       if (beat_valid && beat_ready) begin
-        watch_deliveries += int'(beat_data == beat_pattern(watch_beat));
         if (expected_beats.size() == 0) begin
           fail($sformatf("line beat %h not expected", beat_data[31:0]));
         end else begin
@@ -322,9 +309,6 @@ module fill_master_tb;
                    expected_descriptors[0]));
           end
           void'(expected_descriptors.pop_front());
-        end
-        if (flushed_contiguous.exists(int'(line_desc_entry))) begin
-          flushed_contiguous[int'(line_desc_entry)] = line_desc_contiguous;
         end
         descriptors_taken++;
       end
@@ -483,54 +467,6 @@ module fill_master_tb;
     // ENTRY READ ALONE
     requests.push_back(entry_request(32'h0000_2360));
     wait_drained(500);
-
-    // FLUSH BETWEEN LINES THAT FOLLOW IN FLASH
-    // Each pair shares beat 0x6001, or 0x6101 with an entry read between the
-    // flush and the second line, as after ENABLE. The flash may have changed
-    // while the unit was idle, so the second line reads the shared beat again.
-    for (int pair = 0; pair < 2; pair++) begin
-      logic [27:0] shared;
-      int          waited;
-      address = 32'h0006_0003 + 32'(pair) * 32'h100;
-      shared  = 28'((address + 20) >> 4);
-      requests.push_back(line_request(40 + pair, address, 20));
-      wait_drained(500);
-      watch_beat       = shared;
-      watch_deliveries = 0;
-      @(negedge clk);
-      flush = 1'b1;
-      @(negedge clk);
-      flush = 1'b0;
-      if (pair == 1) begin
-        requests.push_back(entry_request(32'h0000_2370));
-      end
-      flushed_contiguous[42 + pair] = 1'bx;
-      requests.push_back(line_request(42 + pair, address + 20, 19));
-      waited = 0;
-      while (!(sent == requests.size() && !request_valid && quiet && flushed_contiguous[42 + pair] !== 1'bx)
-             && waited < 500) begin
-        @(posedge clk);
-        waited++;
-      end
-      // A line that skipped the shared beat leaves it expected, which is
-      // dropped here so that the later sequences still line up.
-      if (expected_beats.size() != 0 || expected_entry_beats.size() != 0 || expected_descriptors.size() != 0) begin
-        fail($sformatf("flush: the unit went quiet with %0d beats (first %h) and %0d descriptors still expected",
-               expected_beats.size(), expected_beats.size() != 0 ? expected_beats[0] : 28'd0,
-               expected_descriptors.size()));
-        expected_beats.delete();
-        expected_entry_beats.delete();
-        expected_descriptors.delete();
-      end
-      if (flushed_contiguous[42 + pair] !== 1'b0) begin
-        fail($sformatf("flush: the line at %h after the flush has line_desc_contiguous %b, expected 0", address + 20,
-               flushed_contiguous[42 + pair]));
-      end
-      if (watch_deliveries != 1) begin
-        fail($sformatf("flush: beat %h, shared by the lines before and after the flush, was delivered %0d times after the flush, expected once",
-               shared, watch_deliveries));
-      end
-    end
 
     // FULL DESCRIPTOR QUEUE
     // The queue fills with no descriptor taken, then gives one at a time, so
