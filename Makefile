@@ -16,7 +16,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: ci check-route flow synth floorplan place cts route final check-floorplan early equivalence equivalence-placed \
-	equivalence-final check-spares check-clock-tree check-sram-leads sram-leads unloaded-bad-inputs scan-sim ci-flow power-estimate images FORCE
+	equivalence-final check-spares check-clock-tree check-sram-leads sram-leads unloaded-bad-inputs scan-sim ci-flow power-estimate images eco-image FORCE
 
 flow: place check-floorplan
 
@@ -215,6 +215,12 @@ images: $(FLOW_DIR)/3_place.def
 	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --output doc/images/cdu_placement.png
 	$(PYTHON) flow/draw_layout.py --def $(FLOW_DIR)/3_place.def --congestion $(FLOW_DIR)/3_place_congestion.rpt \
 		--output doc/images/cdu_congestion.png
+
+# The ECO on the final layout: its wires and the spare cells that it used
+eco-image: $(FLOW_DIR)/6_final.def
+	mkdir -p doc/images
+	$(PYTHON) flow/draw_eco.py --def $< --nets $(FLOW_DIR)/eco_nets.txt --spares $(FLOW_DIR)/used_spares.txt \
+		--output doc/images/cdu_eco.png
 
 # CONTINUOUS INTEGRATION
 ci:
