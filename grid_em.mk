@@ -49,8 +49,9 @@ $(GRID_DIR)/runs/branch_west/report.json: $(GRID_DIR)/runs/%/report.json: signof
 # CHECKS
 # The all-taps feeding is judged segment by segment and fails on any limit exceeded; the edges alone are shown for
 # information. The supply contract is judged from the single-tap and tap-pair runs over every corner of the set of
-# tap potentials, and only a spread short of the contract's may be listed in signoff/pending. The contract check
-# also writes the rails' superposition, which make grid-em-chip reads.
+# tap potentials. A spread short of the contract's and a drop over the block's share may each be listed in
+# signoff/pending under its own key. The contract check also writes the rails' superposition, which make
+# grid-em-chip reads, unless a run is not reproduced.
 grid-em: $(GRID_DIR)/shapes.tsv grid-runs
 	@[ -s $(GRID_SIGNOFF_RUN)/report.json ] || { echo "FAIL  grid contract: no sign-off run in $(GRID_SIGNOFF_RUN)"; exit 1; }
 	$(PYTHON) scripts/grid_em.py --shapes $< --clock-nets $<.clock_nets --clock-caps $<.clock_caps \

@@ -393,9 +393,11 @@ it, each layer's worst segment at 5.0 mV and its least spread held, each tap's l
 set at 1.25 times, and the drop figures; ``build/grid_em/contract.json`` carries the same. The check also writes
 the rails' superposition to ``build/grid_em/basis.npz`` (about 300 MB), which ``make grid-em-chip`` reads.
 
-Only a spread short of 5.0 mV may be listed in ``signoff/pending``, as ``grid_contract``, and then reads ``GRID
-CONTRACT OPEN``. A failed reproduction, a drop from the worst tap above the one-potential drop or a block drop
-over its share fails whatever is listed, and a listed row while the contract holds fails. ``make
+A spread short of 5.0 mV may be listed in ``signoff/pending`` as ``grid_contract``, and a block drop over its
+share as ``grid_drop_share``; either then reads ``OPEN`` with its figure, and the verdict ``GRID CONTRACT OPEN``
+names the rows. A failed reproduction or a drop from the worst tap above the one-potential drop fails whatever is
+listed, and so does a listed row whose item holds. A spread short of the contract is shown also where another
+item fails, and the superposition is written whenever every run is reproduced. ``make
 grid-em-bad-inputs`` (in CI) runs the all-taps check on 17 broken copies of a small grid, and the contract check
 on a small mesh with ten taps a rail, whose sheet resistance makes 5.0 mV move about a third of the rail current.
 The mesh's own figures come from its node equations: each segment's signed current is affine in the tap
@@ -413,15 +415,18 @@ potentials, so its limit along each corner direction falls at an exact root. The
 - a strap where the bound on undecided terms decides, once dropped and once taken with the weights' signs: the
   check must fail with the figure that bisection of its own superposition gives, while either change would pass;
 - a pin made to fall with one tap's share, which no grid gives, so that the drop from the worst tap passes the
-  one-potential drop, and a branch-miss power that puts the one-potential drop over the block's share, both
-  listed, which must fail;
+  one-potential drop, with ``grid_contract`` listed, which must fail;
+- a branch-miss power that puts the one-potential drop over the block's share: with ``grid_contract`` listed it
+  must fail, with ``grid_drop_share`` listed it must read OPEN and still write the superposition, and the
+  ``grid_drop_share`` row on the good mesh must fail; the same power on the mesh short of the spread, with the
+  drop listed, must fail on the spread and show the drop as OPEN;
 - an unpaired segment, a pair run that gives no sign, sums or pins that miss a run, a pair that did not run,
   pins that differ between runs, and a perturbed tap model, once for its read-back and once for its simulation;
 - six chip files for ``make grid-em-chip`` on the good mesh: the example of the integration notes and even tap
   currents, which must pass, and potentials 16 mV apart, a missing tap, a missing rail and currents 3% over the
   rail's, which must fail.
 
-The whole runner takes about 30 s.
+The whole runner takes about 40 s.
 
 Power by window, unit and kind
 ------------------------------

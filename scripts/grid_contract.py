@@ -37,6 +37,7 @@ CURRENT_RELATIVE = 0.01
 CURRENT_FLOOR = 2e-6        # A
 VOLTAGE_TOLERANCE = 100e-6  # V
 PENDING_KEY = "grid_contract"
+SHARE_KEY = "grid_drop_share"
 SIGN_MARGIN = 4.0           # a pair decides a sign only where its two readings differ by this many tolerances
 CHUNK = 8192                # columns judged at once
 
@@ -751,7 +752,7 @@ def place_text(place):
     return place[0] if isinstance(place[0], str) else "(%.2f, %.2f)" % place
 
 
-def contract(rail, window, scale, out, failures):
+def contract(rail, window, scale, out, failures, share_over):
     """Judges one window: every row at every corner of the set at the contract's spread, the largest spread each
     row holds, the tap currents over the set and the drop from the worst tap. Returns the record and whether the
     spread is held."""
@@ -866,7 +867,7 @@ def contract(rail, window, scale, out, failures):
         failures.append("%s %s: the tap model gives the corners' tap potentials back only to %.1f uV" % (
             rail.net, window, residual * 1e6))
     if window == "branch" and part["reported_drop_v"] * scale / SUPPLY["VDD"] * 100 > BLOCK_DROP_PCT:
-        failures.append("%s: the drop with every tap at one potential, %.4f%% at %.2f times the branch-miss power, "
+        share_over.append("%s: the drop with every tap at one potential, %.4f%% at %.2f times the branch-miss power, "
                         "is over the block's share of %.2f%%" % (
                             rail.net, part["reported_drop_v"] * scale / SUPPLY["VDD"] * 100, scale, BLOCK_DROP_PCT))
     return record, at_least or least[0] >= SPREAD_V, text
@@ -1018,6 +1019,7 @@ def main():
     errors = []
     summary = {"scale": args.scale, "spread_mv": SPREAD_V * 1e3, "rails": {}}
     contract_missed = []
+    share_over = []
     rails = {}
     try:
         layout = Layout(args.shapes)
@@ -1037,7 +1039,7 @@ def main():
             rails[net] = build(net, layout, taps[net], folders, out, failures, record)
             record["contract"] = {}
             for window in WINDOWS:
-                result, holds, text = contract(rails[net], window, args.scale, out, failures)
+                result, holds, text = contract(rails[net], window, args.scale, out, failures, share_over)
                 record["contract"][window] = result
                 if not holds:
                     contract_missed.append("%s %s window: largest spread held %s, under %.1f mV" % (
@@ -1050,6 +1052,7 @@ def main():
     summary["failures"] = failures
     summary["errors"] = errors
     summary["contract"] = contract_missed
+    summary["share"] = share_over
     if args.summary:
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     if args.model and not errors:
@@ -1063,31 +1066,43 @@ def main():
                 rail.save(arrays)
             with open(args.basis, "wb") as handle:
                 numpy.savez(handle, **arrays)
-    listed = args.pending and any(line.split()[:1] == [PENDING_KEY] for line in
-                                  Path(args.pending).read_text().splitlines())
+    # VERDICT
+    # A spread short of the contract's and a drop over the block's share may each be listed in the pending file
+    # under its own key, and are then open. A listed item that holds fails, and so does everything else.
+    rows = [line.split()[:1] for line in Path(args.pending).read_text().splitlines()] if args.pending else []
+    listed = [PENDING_KEY] in rows
+    share_listed = [SHARE_KEY] in rows
+    status = "PASS"
     for error in errors:
         print("FAIL  " + error)
     for failure in failures:
         print("FAIL  " + failure)
     if errors or failures:
+        status = "FAIL"
+    if errors:
         print("GRID CONTRACT FAIL")
         return 1
-    if contract_missed and listed:
-        for text in contract_missed:
-            print("OPEN  " + text)
-        print("GRID CONTRACT OPEN: the spread is not held, listed as %s in %s" % (PENDING_KEY, args.pending))
-        return 0
-    for text in contract_missed:
-        print("FAIL  " + text)
-    if contract_missed:
-        print("GRID CONTRACT FAIL")
-        return 1
-    if listed:
+    for text, key, is_listed in [(text, PENDING_KEY, listed) for text in contract_missed] + \
+            [(text, SHARE_KEY, share_listed) for text in share_over]:
+        if is_listed:
+            print("OPEN  %s, listed as %s in %s" % (text, key, args.pending))
+            status = "OPEN" if status == "PASS" else status
+        else:
+            print("FAIL  " + text)
+            status = "FAIL"
+    if listed and not contract_missed:
         print("FAIL  %s is listed in %s, but the contract holds" % (PENDING_KEY, args.pending))
-        print("GRID CONTRACT FAIL")
-        return 1
-    print("GRID CONTRACT PASS")
-    return 0
+        status = "FAIL"
+    if share_listed and not share_over:
+        print("FAIL  %s is listed in %s, but the drop is within the block's share" % (SHARE_KEY, args.pending))
+        status = "FAIL"
+    if status == "OPEN":
+        print("GRID CONTRACT OPEN: %s" % ", ".join(
+            ([PENDING_KEY + ", the spread is not held"] if contract_missed else []) +
+            ([SHARE_KEY + ", the drop is over the block's share"] if share_over else [])))
+        return 0
+    print("GRID CONTRACT %s" % status)
+    return 0 if status == "PASS" else 1
 
 
 if __name__ == "__main__":

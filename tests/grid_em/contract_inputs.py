@@ -363,6 +363,7 @@ def chip_file(path, tables):
 
 
 LISTED = "grid_contract  the small grid's spread\n"
+SHARE_LISTED = "grid_drop_share  the small grid's drop\n"
 
 
 def main():
@@ -536,9 +537,26 @@ def main():
     fabricated = dict(good_grid(), fabricate=("VDD", int(numpy.argmin(voltages)), 2, 0.02))
     case("worst_tap_drop_above_one_potential", fabricated, lambda f: (f / "pending").write_text(LISTED), 1,
          ["VDD stream: the drop from the worst tap reaches", "GRID CONTRACT FAIL"])
+    # A drop over the block's share fails unless its own row lists it; listed, it is open and the superposition
+    # is still written for the chip's own check. Its row fails where the drop is within the share, and a spread
+    # short of the contract is shown beside a failed drop.
     heavy = dict(good_grid(), branch_mw=52.0)
     case("one_potential_drop_over_share", heavy, lambda f: (f / "pending").write_text(LISTED), 1,
          ["over the block's share of 0.45%", "GRID CONTRACT FAIL"])
+    case("one_potential_drop_over_share_listed", heavy, lambda f: (f / "pending").write_text(SHARE_LISTED), 0,
+         ["OPEN  VDD: the drop with every tap at one potential", "listed as grid_drop_share",
+          "GRID CONTRACT OPEN: grid_drop_share"])
+    cases += 1
+    if (folder / "basis.npz").is_file():
+        print("PASS  one_potential_drop_over_share_listed_basis: the superposition is written")
+    else:
+        print("FAIL  one_potential_drop_over_share_listed_basis: no basis.npz beside an open drop share")
+        wrong += 1
+    case("drop_share_listed_but_within", good_grid(), lambda f: (f / "pending").write_text(SHARE_LISTED), 1,
+         ["grid_drop_share is listed in", "but the drop is within the block's share", "GRID CONTRACT FAIL"])
+    case("spread_short_and_drop_over_share", dict(short, branch_mw=52.0),
+         lambda f: (f / "pending").write_text(SHARE_LISTED), 1,
+         ["FAIL  VSS stream window", "OPEN  VDD: the drop with every tap at one potential", "GRID CONTRACT FAIL"])
 
     # BROKEN RUNS AND MODELS
     case("unpaired_segment", good_grid(), lambda f: edit(
