@@ -80,11 +80,23 @@ proc input_pins {inst} {
 
 # KEPT FILL BEAT
 # The last line's valid flag loads from an a21oi of the set term, its own complement and the reset. The flush
-# clears it too, through an and2 with the flush's complement in front of its flop. The flush register sits in the
-# configuration unit, so its complement comes from the end of a chain of repeaters.
+# joins the reset at the a21oi's B1 through a nor2 and an inverter, so that no new cell switches with the set
+# term. The flush register sits in the configuration unit, so the flush comes from the end of a chain of
+# repeaters.
 set valid_flop [find_inst u_fill_master.last_valid]
 set valid_next [pin_net $valid_flop D]
-expect_master [driver_of $valid_next] sg13g2_a21oi_* "the last line's valid flag's next value"
+set valid_gate [driver_of $valid_next]
+expect_master $valid_gate sg13g2_a21oi_* "the last line's valid flag's next value"
+set reset_term [pin_net $valid_gate B1]
+set reset_source $reset_term
+set inversions 0
+while {[regexp {^sg13g2_(buf|inv)_\d+$} [master_of [driver_of $reset_source]] - kind]} {
+    if {$kind eq "inv"} { incr inversions }
+    set reset_source [pin_net [driver_of $reset_source] A]
+}
+if {$reset_source ne [pin_net [find_inst u_fill_master.reset_q] Q] || $inversions % 2} {
+    error "eco: the last line's valid flag's B1 is not the fill master's reset"
+}
 set flush_flop [find_inst u_config_unit.flush]
 set flush_net [pin_net $flush_flop Q]
 
@@ -383,13 +395,13 @@ proc use {inst} {
 
 global_route -start_incremental
 
-# Flush to the fill master: buffers every eco_repeater_pitch um from the flush register, and the inverter and
-# and2 beside the valid flag's a21oi.
+# Flush to the fill master: buffers every eco_repeater_pitch um from the flush register, and the nor2 and
+# inverter beside the valid flag's a21oi.
 set eco_repeater_pitch 450.0
-lassign [centre [driver_of $valid_next]] valid_x valid_y
-set clear_gate [take_gate sg13g2_and2_1 $valid_x $valid_y]
+lassign [centre $valid_gate] valid_x valid_y
+set clear_gate [take_gate sg13g2_nor2_1 $valid_x $valid_y]
 lassign [centre $clear_gate] clear_x clear_y
-set flush_inverter [take_gate sg13g2_inv_1 $clear_x $clear_y]
+set clear_inverter [take_gate sg13g2_inv_1 $clear_x $clear_y]
 lassign [centre $flush_flop] flush_x flush_y
 set length [expr {(abs($clear_x - $flush_x) + abs($clear_y - $flush_y)) / double($units)}]
 set repeater_count [expr {int(ceil($length / $eco_repeater_pitch)) - 1}]
@@ -405,16 +417,16 @@ for {set index 1} {$index <= $repeater_count} {incr index} {
     connect $repeater X $next_net
     set far_flush $next_net
 }
-use $flush_inverter
 use $clear_gate
-set flush_low [new_net u_fill_master.flush_n]
-set valid_cleared [new_net u_fill_master.last_valid_next]
-connect $flush_inverter A $far_flush
-connect $flush_inverter Y $flush_low
-connect $clear_gate A $valid_next
-connect $clear_gate B $flush_low
-connect $clear_gate X $valid_cleared
-connect $valid_flop D $valid_cleared
+use $clear_inverter
+set clear_low [new_net u_fill_master.last_clear_n]
+set clear [new_net u_fill_master.last_clear]
+connect $clear_gate A $reset_term
+connect $clear_gate B $far_flush
+connect $clear_gate Y $clear_low
+connect $clear_inverter A $clear_low
+connect $clear_inverter Y $clear
+connect $valid_gate B1 $clear
 
 # Closing DISABLE: answer = waiting and the ready term, beside the and3.
 lassign [centre $closing_gate] closing_x closing_y
@@ -519,6 +531,13 @@ foreach net [$block getNets] {
     incr held
 }
 puts "eco: $held routed nets held as special wiring"
+
+# The new wires run up to 1.8 mm beside the held clock spines, and at the least spacing their coupling adds
+# about 9 uW of clock power in the branch-miss window. The changed nets keep three times the layers' spacing.
+create_ndr -name eco_spacing -spacing *3
+foreach name [dict keys $touched] {
+    if {![string match spare_tie_* $name]} { assign_ndr -ndr eco_spacing -net $name }
+}
 
 # The router may cure an antenna with a cell, which a metal-only change cannot take. A hook gives the options
 # that keep its cures to metal.

@@ -45,7 +45,8 @@ def main():
             raise ValueError(f"net {name} is missing from one of the DEF files")
         if pins(entries[name]) != pins(routed_entries[name]):
             raise ValueError(f"net {name} has other pins in the routed DEF")
-        entries[name] = routed_entries[name]
+        # The rule's spacing stays in the drawn wires, and the edited design does not define the rule.
+        entries[name] = re.sub(r"\+ NONDEFAULTRULE \S+\s*", "", routed_entries[name])
         spliced += "+ ROUTED" in routed_entries[name]
 
     body = "".join(entries[name] for name in order)
