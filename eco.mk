@@ -46,7 +46,9 @@ eco-tests: $(ECO_DIR)/design.json
 	$(ECO_SOURCE)/tests/lanes/run.sh
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f gates.mk gate-tests PYTHON=$(PYTHON)
 
-# The other mutant draws, on the patched RTL with the survivor list of the copy. Each runs from the copy's root.
+# The other mutant draws, on the patched RTL with the survivor list of the copy. Each runs from the copy's root,
+# which has no Makefile of its own, so the draws and their count are called apart.
 eco-mutant-draws: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f mutants.mk --eval 'FORCE:' mutant-draws PYTHON=$(PYTHON) \
-		MUTANT_CORES=$(MUTANT_CORES)
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f mutants.mk --eval 'FORCE:' \
+		$(foreach seed,$(MUTANT_SEEDS),mutant-draw-cdu_seed$(seed)) MUTANT_CORES=$(MUTANT_CORES)
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f mutants.mk mutant-counts PYTHON=$(PYTHON)
