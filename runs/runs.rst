@@ -322,6 +322,40 @@ of the stage's database, macros not counted.
      - 0 (router); 6 density rules on notch windows in the deck
      - 1.238
      - r19_release_2_3.rst
+   * - r20a
+     - release 2.4's ECO on release 2.2's routed database (rebuilt byte for byte): eight spares, 25 nets, then
+       the proof of the final netlist against the patched RTL, which failed at ``cfg_out_data[20]`` because the
+       ready term that synthesis shared with DISABLE's closing term was left in place
+     - +0.193 (flow)
+     - 0
+     - +0.055 (flow)
+     - 7 (release 2.2's first route)
+     - 0 (router)
+     - 1.245
+     - r20_release_2_4.rst
+   * - r20 (first)
+     - whole ``make signoff`` of release 2.4 from a clean checkout of 33f3d03: release 2.2's routed database and
+       the ECO on ten spares and 29 nets. SIGNOFF OPEN on the density rows, but 44.735 mW and a VSS drop of
+       0.4752% at 1.25 times against release 2.2's 44.726 mW and 0.4750%: the new wires' coupling to clock spines
+     - +0.365 (sign-off); +0.193 (flow)
+     - 0
+     - +0.082 (sign-off)
+     - 7 (release 2.2's first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.245
+     - r20_release_2_4.rst
+   * - r20
+     - whole ``make signoff`` of release 2.4 from a clean checkout of c75a592: the flush into the fill master's
+       reset term and the changed nets at three times the spacing (10 spares, 30 nets), the 59 grid runs and the
+       contract check, then the power report, the hand-off with the tap model, its check, the SRAM leads by
+       stage and corner and the mutant draws on the patched RTL
+     - +0.365 (sign-off); +0.188 (flow)
+     - 0
+     - +0.082 (sign-off)
+     - 7 (release 2.2's first route)
+     - 0 (router); 6 density rules on notch windows in the deck
+     - 1.245
+     - r20_release_2_4.rst
 
 RTL freeze
 ----------
@@ -337,17 +371,19 @@ test enable ports, the reset of the macro wrappers' capture enables (the four-st
 after reset), the queue entries gated in groups of four (run r12, the hub at its density budget) and the
 grouped registers of the queues and recent slots (run r12, the mutant check's prover could not model the
 arrays). Run r13 judged the RTL of commit 583aaa1. Releases 2.1 (runs r15 and r17) and 2.2 (run r18) made no
-change of ``rtl/``. Release 2.3 (run r19) mends three faults that were seen at the ports, each with a test that
+change of ``rtl/``. Release 2.3 (run r19) mended three faults that were seen at the ports, each with a test that
 fails on the RTL before it (commit 0d15f27): the fill master forgets its last line at the flush of ENABLE and
 FLUSH, the memory test clears ``running`` at the edge that sets ``finished``, and DISABLE is answered only once the
-fetch port is closed with the enable clear.
+fetch port is closed with the enable clear. Release 2.4 (run r20) takes ``rtl/`` and ``tests/`` back to release
+2.2's and carries that change as ``eco/rtl.patch`` and its tests as ``eco/bench.patch``, applied to a copy, with a
+metal-only ECO on release 2.2's routed database.
 
 
 Sign-off record
 ---------------
 
-``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r19 of release
-2.3; release 2.2's last record is the file at commit f7abd80 (run r18), release 2.1's the file at commit 9ee66dc
-(run r17), release 2.0's the file at commit e09bc90 (run r14). The rows of release 1.1's configuration
-(``cdu_eco``, kept in ``eco/`` and no longer built by main) were removed from it. Release 1.1's last record is the
-file at commit 6028ed0 (run r11).
+``runs/signoff.csv`` holds the figures of the last ``make signoff SIGNOFF_FLAGS=--record`` run, r20 of release
+2.4, whose configuration ``signoff/cdu_eco.toml`` is named ``cdu``; release 2.3's last record is the file at
+commit 31d8b3f (run r19), release 2.2's the file at commit f7abd80 (run r18), release 2.1's the file at commit
+9ee66dc (run r17), release 2.0's the file at commit e09bc90 (run r14). Release 1.1's last record is the file at
+commit 6028ed0 (run r11).
