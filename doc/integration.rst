@@ -5,14 +5,17 @@ The CDU is delivered as one hard block, ``cdu``, with one clock (``clk``), one s
 an L-shaped outline whose notch at the northeast holds the core's fetch and branch unit. ``make handoff`` builds
 every view into ``build/handoff`` (``HANDOFF_DIR``) from one copy of the flow's final database and DEF and from
 the filled GDS. ``make handoff-check`` then reads every view back. The figures in these notes come from the
-views of run r19, release 2.3, unless a line names another run.
+views of run r20, release 2.4, unless a line names another run.
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 keeps release 2.2's ports, pin shapes, pin order, outline, supply taps, macro placement and grid. Its
-layout, netlist and every timing and power view are new (54,092 synthesized cells, 1.2379 mm2 of cells, setup
-+0.324 ns and hold +0.057 ns at sign-off). What changes for the chip:
+Release 2.4 is release 2.2's routed layout with three port mends made as a metal-only change on spare cells. Ten
+spare gates are rewired and 30 nets are routed again, and no cell is added, removed, moved or resized. The
+ports, pin shapes, pin order, outline, supply taps, placement, clock tree and grid are release 2.2's, and so are
+the timing and power views apart from the paths through those 30 nets (setup +0.365 ns and hold +0.082 ns at
+sign-off in run r20, as in release 2.2). Release 2.4 replaces release 2.3, whose own layout did not hold the
+supply contract. What changes for the chip:
 
 * ENABLE and FLUSH make the fill master forget the last line that it read. The first line read after either of
   them reads its first fill beat again, also when it starts inside the beat that ended the line read before
@@ -22,13 +25,22 @@ layout, netlist and every timing and power view are new (54,092 synthesized cell
   the failure bits load, so no status word shows a finished test as still running;
 * DISABLE's status word is loaded only once ``fetch_req_ready`` is low with the unit's enable clear, at least one
   edge after the command word is carried out, and no fetch request is taken after that edge. Where the fetch
-  port was already closed, the link answers DISABLE at least one cycle later than in release 2.2;
-* release 2.3 does not hold its side of the supply contract. Its grid holds a spread of only 4.66 mV on ``VDD``
-  and 2.72 mV on ``VSS`` at the stream window, and its own drop is 0.455% on ``VDD`` and 0.510% on ``VSS`` at
-  1.25 times the branch-miss power against its share of 0.45% (see Power and Supply current);
-* the clock tree is new, with 14 levels, and the largest register arrival grows by 0.15 ns at the slow corner,
-  so the models' ``max_clock_tree_path`` and ``min_clock_tree_path`` change (see Clocking);
-* the power of the windows grows by up to 1.0 mW against release 2.2 (see Power).
+  port was already closed, the link answers DISABLE at least one cycle later than in release 2.2.
+
+Nothing else changes for the chip. Because only the 30 nets differ from release 2.2, the block holds the supply
+contract's spread of 5.0 mV again (5.92 mV on ``VDD`` and 5.08 mV on ``VSS`` at the stream window), and its drop,
+power and clock figures are those of release 2.2 (see Clocking, Power and Supply current). Its own drop stays
+over its share of 0.45%, at 0.463% on ``VDD`` and 0.475% on ``VSS`` at 1.25 times the branch-miss power. Run r20
+differs from run r18 in a few figures, by no more than 4 ps, 0.01 mA or 0.001 mW:
+
+* the branch-miss power at sign-off reads 44.727 mW against 44.726 mW, and the ``VSS`` drop 0.4751% against
+  0.4750% at 1.25 times that power, from the coupling of the changed nets,
+* the largest register arrival at the fast corner reads 1.072 ns against 1.071 ns, and the SRAM spread at the
+  typical corner 0.136 ns against 0.137 ns,
+* three bounds of the tap currents move by 0.01 mA,
+* the read-back of the hand-off views gives a ``func`` setup slack of 0.199, 1.620 and 2.113 ns at the slow,
+  typical and fast corners, against 0.203, 1.617 and 2.109 ns, and a ``shift`` setup slack of 12.080 ns at the
+  slow corner, against 12.078 ns.
 
 Release 2.2
 -----------
@@ -198,7 +210,7 @@ long clock-to-output. The macro hangs from a net of the tree through a short cha
 because their enable and address come from the lookup logic and need part of that time themselves. The SRAM
 clock pins are therefore a group of their own.
 
-.. list-table:: Clock arrival, run r19 (release 2.3), against runs r18 (release 2.2) and r17 (release 2.1)
+.. list-table:: Clock arrival, run r20 (release 2.4), against runs r18 (release 2.2) and r17 (release 2.1)
    :header-rows: 1
 
    * - Corner
@@ -212,81 +224,81 @@ clock pins are therefore a group of their own.
    * - slow, 1.08 V, 125 C
      - ungated registers
      - 1,018
-     - 2.074
-     - 2.218
-     - 2.406
-     - 0.332
+     - 1.929
+     - 2.072
+     - 2.224
+     - 0.295
      - 0.295 / 0.502
    * - slow, 1.08 V, 125 C
      - gated registers
      - 9,350
-     - 2.076
-     - 2.199
-     - 2.439
-     - 0.363
+     - 1.968
+     - 2.074
+     - 2.292
+     - 0.323
      - 0.323 / 0.460
    * - slow, 1.08 V, 125 C
      - SRAMs
      - 22
-     - 1.803
-     - 1.878
-     - 1.952
-     - 0.149
+     - 1.656
+     - 1.731
+     - 1.837
+     - 0.181
      - 0.181 / 0.876
    * - typical, 1.2 V, 25 C
      - ungated registers
      - 1,018
-     - 1.339
-     - 1.431
-     - 1.567
-     - 0.228
+     - 1.250
+     - 1.343
+     - 1.451
+     - 0.201
      - 0.201 / 0.340
    * - typical, 1.2 V, 25 C
      - gated registers
      - 9,350
-     - 1.356
-     - 1.427
-     - 1.606
-     - 0.250
+     - 1.278
+     - 1.347
+     - 1.520
+     - 0.243
      - 0.243 / 0.286
    * - typical, 1.2 V, 25 C
      - SRAMs
      - 22
-     - 1.156
-     - 1.207
-     - 1.300
-     - 0.144
+     - 1.069
+     - 1.117
+     - 1.205
+     - 0.136
      - 0.137 / 0.539
    * - fast, 1.32 V, -40 C
      - ungated registers
      - 1,018
-     - 0.926
-     - 0.985
-     - 1.087
-     - 0.161
+     - 0.871
+     - 0.933
+     - 1.016
+     - 0.145
      - 0.145 / 0.234
    * - fast, 1.32 V, -40 C
      - gated registers
      - 9,350
-     - 0.936
-     - 0.983
-     - 1.117
-     - 0.181
+     - 0.887
+     - 0.932
+     - 1.072
+     - 0.185
      - 0.185 / 0.185
    * - fast, 1.32 V, -40 C
      - SRAMs
      - 22
-     - 0.792
-     - 0.829
-     - 0.921
-     - 0.129
+     - 0.731
+     - 0.775
+     - 0.849
+     - 0.118
      - 0.118 / 0.348
 
 The ungated registers include the 144 spare flops. Gated and ungated registers take the clock at the same mean
-to within 19 ps at every corner. Release 2.3's tree has 14 levels (release 2.2: 13, release 2.1: 12) and balances
-the registers alone, and the SRAMs hang from it through their chains, so the SRAMs spread by 0.15 ns at the slow
-corner. The largest register arrival at each corner equals the model's ``max_clock_tree_path`` at zero clock
-slew (2.439, 1.606 and 1.117 ns), 0.15 ns more than release 2.2's at the slow corner and 0.69 ns more than
+to within 4 ps at every corner. Release 2.4 keeps release 2.2's tree of 13 levels (release 2.1: 12), which
+balances the registers alone, and the SRAMs hang from it through their chains, so the SRAMs spread by 0.18 ns at
+the slow corner. The largest register arrival at each corner equals the model's ``max_clock_tree_path`` at zero
+clock slew (2.292, 1.520 and 1.072 ns), 0.05 ns more than release 2.1's at the slow corner and 0.55 ns more than
 release 1.0's registers (1.745 ns, run r09), so the chip's tree must give its own registers that much more delay
 than for release 1.0 to balance with the block.
 
@@ -396,7 +408,7 @@ configuration link (Catania-CDU interface, Memory test):
        high dictionary stuck (``000010``), one cell of translation macro 0 (``010000``) and one of line-buffer
        macro 0 (``040000``): each result names exactly the faulty macros, so the test fails as it must
 
-The scan run prints, for example (run r19)::
+The scan run prints, for example (run r20)::
 
    PASS  chain balance: lengths 1278 to 1278, 10224 of 10224 scan flops in chains (spare flops left out)
    SCAN chain 0: 1278 flops, pattern out after 1278 shifts, 0 mismatches
@@ -442,34 +454,34 @@ TopMetal2 strap that runs east and west over the taps of one rail would therefor
 the chip must reach them with straps that run north and south: one strap per rail over each west column and one
 per tap from the south edge.
 
-The block's power at the typical corner, by window of the bench's workload run (run r19, ``make
+The block's power at the typical corner, by window of the bench's workload run (run r20, ``make
 power-report``), gives the chip its supply current in each kind of operation:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Release 2.3 (mW, run r19)
+     - Release 2.4 (mW, run r20)
      - Release 2.2 (mW, run r18)
      - Release 2.1 (mW, run r17)
      - Release 2.0 (mW, run r14)
    * - sequential misses (stream)
-     - 139.3
+     - 138.4
      - 138.4
      - 139.1
      - 136.8
    * - back-to-back taken branches that miss (branch miss)
-     - 45.8
+     - 44.8
      - 44.8
      - 44.7
      - 43.6
    * - loop of buffer hits (hit loop)
-     - 56.1
+     - 55.3
      - 55.3
      - 54.7
      - 54.4
    * - enabled, nothing in flight (quiet)
-     - 18.3
+     - 17.4
      - 17.4
      - 16.7
      - 16.8
@@ -498,34 +510,37 @@ solutions at every corner of the supply contract (see Supply current). The chip'
 taps can part at that window, and the chip finds its own drop to the worst tap in its IR analysis with the tap
 model (see Tap model).
 
-Sign-off r19 took the block's drop from ideal supplies on the 10 pins of each rail, all at one potential, at
-45.70 mW in the branch-miss window at the typical corner (44.73 mW in release 2.2, 44.63 mW in release 2.1):
+Sign-off r20 took the block's drop from ideal supplies on the 10 pins of each rail, all at one potential, at
+44.73 mW in the branch-miss window at the typical corner (44.73 mW in release 2.2, 44.63 mW in release 2.1):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Run r19 at the window's power
+     - Run r20 at the window's power
      - At 1.25 times (share 0.45%)
      - Run r18 (release 2.2) at 1.25 times
      - Run r17 (release 2.1) at 1.25 times
    * - ``VDD``
-     - 4.37 mV (0.364%)
-     - 0.455%, over the share
+     - 4.45 mV (0.370%)
+     - 0.463%, over the share
      - 0.463%, over the share
      - 0.437%
    * - ``VSS``
-     - 4.90 mV (0.408%)
-     - 0.510%, over the share
+     - 4.56 mV (0.380%)
+     - 0.475%, over the share
      - 0.475%, over the share
      - 0.445%
 
-The percentages are of 1.2 V. The share was fixed from run r17's figures, and release 2.3's layout misses it on
-both rails. Its worst ``VDD`` cell is the tree buffer ``clkbuf_leaf_110_clk`` at (1888.78, 915.25) and its worst
-``VSS`` cell stands in the fill master at (2166.72, 503.03) (sign-off r19). On that layout the chip keeps 1.490%,
-not 1.55%. The block's share stays open, and ``make grid-em`` fails on it. The block's figure stops at the
-macros' supply pins, because the SRAM layouts are abstracts to the grid analysis, so the drop inside the macros
-is an estimate that rests on the kit's own macro design.
+The percentages are of 1.2 V. The share was fixed from run r17's figures, and release 2.4 misses it on both
+rails, as release 2.2 does on the same layout. Its worst ``VSS`` cell is the first buffer of an SRAM clock chain,
+``sram_clock_delay_19_0`` at (1802.84, 752.52), next to the tree buffer ``clkbuf_leaf_21_clk`` and the first
+buffer of a second chain (``sram_clock_delay_18_0``), and its worst ``VDD`` pins lie beside them, around the tree
+buffer ``clkbuf_leaf_20_clk`` at (1781.52, 756.51) (sign-off r20). On that layout the chip keeps 1.525%, not
+1.55%. The block's share is not met. The contract check of run r20 reports it as open (``GRID CONTRACT OPEN``)
+under the ``grid_drop_share`` row of ``signoff/pending``. The block's figure stops at the macros' supply pins,
+because the SRAM layouts are abstracts to the grid analysis, so the drop inside the macros is an estimate that
+rests on the kit's own macro design.
 
 Supply current
 --------------
@@ -544,61 +559,58 @@ The contract, for each rail, at the stream window (the block's peak) and at the 
   scaled alike (6.25 mV at 1.25 times).
 - At the branch-miss window the drop split of Power applies, with the block's drop taken from the worst tap.
 
-Release 2.3 does not hold its side of the contract. At the stream window its grid holds a spread of only 4.66 mV
-on ``VDD`` and 2.72 mV on ``VSS``, so a chip on release 2.3 must keep the ten taps of each rail within those
-figures at that window. At the branch-miss window both rails hold 9.6 mV or more, but the block's own drop is
-0.455% on ``VDD`` and 0.510% on ``VSS`` at 1.25 times the power, over its share of 0.45% (see Power).
-
 Within 5.0 mV a tap can carry far more than its one-potential current, and a tap far from the load can take
 current back from the block (a negative tap current below). ``make grid-em`` judges every segment at every
 corner of the set and searches the largest spread that each segment holds (Catania-CDU sign-off, Grid current
 density and the supply contract).
 
-The largest spread that each rail holds on run r19's layout follows. Currents are at 1.25 times the window's,
-the spread at the window's power, and the corner names the taps that stand above the rest (T1 to T5 are the
-south taps from west to east, T6 to T10 the west taps from south to north, as in the tap model):
+Run r20's layout holds the contract's spread on both rails at both windows, while its own drop is over its share
+(see Power). The largest spread that each rail holds follows. Currents are at 1.25 times the window's, the spread
+at the window's power, and the corner names the taps that stand above the rest (T1 to T5 are the south taps from
+west to east, T6 to T10 the west taps from south to north, as in the tap model):
 
 .. list-table:: Largest spread of the tap potentials held
    :header-rows: 1
 
    * - Rail
      - Window
-     - Run r19 (release 2.3)
-     - Segment that sets it, run r19
+     - Run r20 (release 2.4)
+     - Segment that sets it, run r20
      - Run r18 (release 2.2)
      - Run r17 (release 2.1)
    * - ``VDD``
      - stream
-     - 4.66 mV, under 5.0 mV
-     - Metal1 at (1932.22, 14.78) beside tap T5, 0.36 mA limit, T5 high
+     - 5.92 mV
+     - Metal1 at (1550.88, 22.68) beside tap T4, 0.44 mA limit, T4 high
      - 5.92 mV
      - 5.88 mV
    * - ``VDD``
      - branch miss
-     - 9.62 mV
-     - Metal1 at (320.71, 135.88), T1 and T6 high
+     - 10.26 mV
+     - Metal1 at (88.56, 1746.02), T6 and T10 high
      - 10.26 mV
      - 10.14 mV
    * - ``VSS``
      - stream
-     - 2.72 mV, under 5.0 mV
-     - Metal1 at (1501.20, 11.34) beside tap T4, 0.44 mA limit, T2, T3, T5, T6, T8 and T10 high
+     - 5.08 mV
+     - Metal1 at (1498.93, 11.09) beside tap T4, 0.36 mA limit, T2, T3, T5, T6, T8 and T10 high
      - 5.08 mV
      - 4.49 mV
    * - ``VSS``
      - branch miss
-     - 9.84 mV
-     - Metal1 at (1501.20, 11.34) beside tap T4, 0.44 mA limit, T2, T3, T5, T6, T8 and T10 high
+     - 10.34 mV
+     - Metal1 at (396.75, 177.41), all but T1, T6 and T7 high
      - 10.34 mV
      - 9.50 mV
 
-Every limiting segment is a Metal1 rail or cell supply pin. At 5.0 mV and the stream window the segment beside
-tap T5 carries 0.367 mA of ``VDD`` against 0.360 mA, and the one beside tap T4 0.513 mA of ``VSS`` against 0.440
-mA, while every other layer stays within 58% of its limit (the Metal5 straps). Releases 2.1, 2.2 and 2.3 share
-one grid and differ in their cells, so these figures move with the placement of the cells that draw beside the
-south taps.
+Every limiting segment is on Metal1. Release 2.4 holds 5.0 mV on both rails at both windows, with little to
+spare on ``VSS`` at the stream window. At 5.0 mV and that window the ``VSS`` segment beside tap T4 carries
+0.359 mA against its limit of 0.360 mA, and the ``VDD`` segment beside the same tap 0.418 mA against 0.440 mA,
+while every other layer stays within 58% of its limit (the Metal5 straps). Run r17's layout of the same grid held
+only 4.49 mV on ``VSS``, and the two layouts differ only in their cells, so the figure moves with the placement of
+the cells that draw beside the tap.
 
-Each tap's current over the set, at 1.25 times the window's power, run r19 (mA; negative where the tap takes
+Each tap's current over the set, at 1.25 times the window's power, run r20 (mA; negative where the tap takes
 current back):
 
 .. list-table::
@@ -610,80 +622,83 @@ current back):
      - ``VSS`` stream
      - ``VSS`` branch miss
    * - T1
-     - -5.59 to 24.03
-     - -12.43 to 17.19
-     - -19.29 to 28.79
-     - -22.94 to 25.15
+     - -5.64 to 23.97
+     - -12.46 to 17.15
+     - -19.36 to 28.70
+     - -22.95 to 25.11
    * - T2
-     - 8.37 to 35.38
-     - -7.01 to 20.01
-     - 4.85 to 29.20
-     - -7.62 to 16.74
+     - 8.10 to 35.24
+     - -7.23 to 19.92
+     - 4.58 to 28.91
+     - -7.76 to 16.58
    * - T3
-     - 13.29 to 32.46
-     - -2.64 to 16.53
-     - 11.00 to 30.23
-     - -3.53 to 15.70
+     - 13.07 to 32.50
+     - -2.94 to 16.49
+     - 10.92 to 30.25
+     - -3.71 to 15.61
    * - T4
-     - 17.88 to 38.42
-     - -2.04 to 18.50
-     - 18.72 to 38.73
-     - -1.62 to 18.39
+     - 17.79 to 38.53
+     - -2.23 to 18.51
+     - 18.61 to 38.67
+     - -1.76 to 18.29
    * - T5
-     - 18.69 to 37.86
-     - -1.43 to 17.74
-     - 18.76 to 37.18
-     - -1.14 to 17.27
+     - 18.32 to 37.56
+     - -1.73 to 17.51
+     - 18.64 to 37.10
+     - -1.36 to 17.11
    * - T6
-     - -12.38 to 20.77
-     - -15.34 to 17.81
-     - -24.41 to 39.18
-     - -29.92 to 33.67
+     - -12.36 to 20.66
+     - -15.30 to 17.72
+     - -24.47 to 39.02
+     - -29.91 to 33.58
    * - T7
-     - -16.87 to 28.56
-     - -20.78 to 24.66
-     - -19.02 to 37.67
-     - -25.65 to 31.04
+     - -17.03 to 28.40
+     - -20.86 to 24.57
+     - -19.23 to 37.50
+     - -25.79 to 30.94
    * - T8
-     - -16.20 to 32.61
-     - -20.97 to 27.84
-     - -19.20 to 32.19
-     - -23.12 to 28.26
+     - -16.29 to 32.46
+     - -21.03 to 27.72
+     - -19.27 to 32.15
+     - -23.20 to 28.22
    * - T9
-     - -14.69 to 32.51
-     - -18.93 to 28.27
-     - -17.40 to 31.65
-     - -20.73 to 28.32
+     - -14.57 to 32.65
+     - -18.97 to 28.25
+     - -17.29 to 31.87
+     - -20.76 to 28.40
    * - T10
-     - -6.72 to 21.81
-     - -10.13 to 18.39
-     - -6.29 to 37.65
-     - -13.50 to 30.44
+     - -6.75 to 21.81
+     - -10.24 to 18.32
+     - -6.45 to 37.55
+     - -13.72 to 30.28
 
-With every tap at one potential the taps carry, at the stream window's current and from T1 to T10, 7.38, 17.50,
-18.30, 22.52, 22.62, 3.36, 4.67, 6.56, 7.13 and 6.04 mA of ``VDD`` and 3.80, 13.62, 16.49, 22.98, 22.37, 5.91,
-7.45, 5.20, 5.70 and 12.54 mA of ``VSS`` (run r19).
+With every tap at one potential the taps carry, at the stream window's current and from T1 to T10, 7.33, 17.33,
+18.22, 22.52, 22.35, 3.32, 4.55, 6.47, 7.23 and 6.03 mA of ``VDD`` and 3.74, 13.39, 16.47, 22.91, 22.29, 5.82,
+7.30, 5.15, 5.83 and 12.44 mA of ``VSS`` (run r20).
 
-The drop from the worst tap never exceeds the one-potential drop on run r19's layout, at any corner. At the
-branch-miss window the block's drop from the worst tap reaches at most 4.34 mV on ``VDD`` and 4.86 mV on ``VSS``
-over the corners, below the one-potential 4.37 and 4.90 mV. Taken from the best tap, as the earlier share
-contract took it, the same corners read up to 9.34 and 9.86 mV, because that reference puts the whole spread
+The drop from the worst tap never exceeds the one-potential drop on run r20's layout, at any corner. At the
+branch-miss window the block's drop from the worst tap reaches at most 4.42 mV on ``VDD`` and 4.53 mV on ``VSS``
+over the corners, below the one-potential 4.45 and 4.56 mV. Taken from the best tap, as the earlier share
+contract took it, the same corners read up to 9.42 and 9.53 mV, because that reference puts the whole spread
 into the block's share and leaves the chip none. The one-potential drop itself is over the block's share (see
 Power).
 
 What the block has been seen to hold, at 1.25 times the stream window's current:
 
-- All 20 taps at one potential: every layer within its limit, least margin 1.31 times, on a ``VSS`` cell supply
-  pin at (1993.01, 11.19) beside south tap T5 (0.275 mA against 0.360 mA), and 1.43 times on a ``VDD`` cell
-  supply pin at (1932.22, 14.78) beside the same tap (0.251 mA against 0.360 mA). This feeding is judged in every
-  run and can not be listed as pending.
-- The south taps alone: least margin 1.21 times, on the same ``VSS`` cell pin.
-- The west taps alone (for information, far outside the set): 4,816 ``VDD`` and 3,816 ``VSS`` Metal1 segments
-  over their limit, by up to 2.45 times.
+- All 20 taps at one potential: every layer within its limit, least margin 1.34 times, on a ``VSS`` cell supply
+  pin at (1513.19, 11.56) beside south tap T4 (0.268 mA against 0.360 mA), and 1.47 times on the ``VDD`` Metal1
+  rail beside the same tap (0.300 mA against 0.440 mA). This feeding is judged in every run and can not be
+  listed as pending.
+- The south taps alone: least margin 1.30 times, on the same ``VSS`` cell pin.
+- The west taps alone (for information, far outside the set): 5,167 ``VDD`` and 3,952 ``VSS`` Metal1 segments
+  over their limit, by up to 3.29 times.
 
 What the check does not hold:
 
-- The contract's 5.0 mV at the stream window on release 2.3's layout (above).
+- The ``VSS`` spread at the stream window holds by 0.08 mV on run r20's layout and was 4.49 mV on run r17's, so
+  the figure moves with the cells placed beside tap T4. A chip that cannot keep its taps well inside 5.0 mV
+  must judge its own tap potentials with ``make grid-em-chip`` (below).
+- The block's own drop at the branch-miss window, which is over its share (see Power).
 - The check judges the block's grid only. The chip must run its own IR analysis with the tap model to know its
   tap potentials and its drop to the worst tap; the block can not see the chip's straps.
 - The figures are at the typical corner, and the current limits hold for 11 years at 105 C (see Vias and
@@ -714,10 +729,10 @@ array is judged at 1.25 times the window's power and the command prints the wors
 it also prints the drop at 1.25 times: with potentials, the chip's drop to its worst tap, the block's drop below
 it and their sum against 1.55%, 0.45% and 2%; with currents, the block's part alone, since the chip's own part
 is not in the file. It ends ``GRID CHIP PASS`` or ``GRID CHIP FAIL``. The command reads the superposition that
-``make grid-em`` writes only when its check passes, so on run r19's build, whose check fails on the block's drop
-share, it can not run. On run r17's grid the example passes: its
-worst segment is the ``VSS`` Metal1 segment at (1498.93, 11.09) at 76% of its limit (stream window), and at the
-branch-miss window the drop is 0.484% + 0.371% on ``VDD`` and 0.460% + 0.374% on ``VSS``.
+the last ``make grid-em`` wrote, which the contract check writes unless one of its runs is not reproduced. On run
+r20's build the example passes: its worst segment is the ``VSS`` Metal1 segment at (1498.93, 11.09) at 74.4% of
+its limit (stream window), and at the branch-miss window the drop is 0.484% + 0.392% on ``VDD`` and 0.460% +
+0.404% on ``VSS``.
 
 Tap model
 ~~~~~~~~~
@@ -739,22 +754,22 @@ handoff`` reads it back against the sign-off command's own runs, twice: the gene
 and solves each feeding, and ngspice simulates each feeding from a deck that includes the file as it is (the fed
 taps held by voltage sources, the others open, ``REF`` at ground). Either fails if a tap current misses by more
 than 0.5% of the rail current or a tap potential by more than 60 uV (the contract check's own tolerances are 1%
-and 100 uV). Run r19's generator read-back:
+and 100 uV). Run r20's generator read-back:
 
 .. code-block:: text
 
-   PASS  cdu_grid_vdd_stream all: tap currents within 0.000% of the rail current, tap voltages within 0.3 uV
-   PASS  cdu_grid_vdd_stream south: tap currents within 0.000% of the rail current, tap voltages within 0.6 uV
-   PASS  cdu_grid_vdd_stream west: tap currents within 0.005% of the rail current, tap voltages within 0.9 uV
-   PASS  cdu_grid_vdd_branch west: tap currents within 0.014% of the rail current, tap voltages within 3.4 uV
-   PASS  cdu_grid_vss_stream all: tap currents within 0.000% of the rail current, tap voltages within 10.4 uV
-   PASS  cdu_grid_vss_stream south: tap currents within 0.000% of the rail current, tap voltages within 8.5 uV
-   PASS  cdu_grid_vss_stream west: tap currents within 0.029% of the rail current, tap voltages within 29.4 uV
-   PASS  cdu_grid_vss_branch west: tap currents within 0.035% of the rail current, tap voltages within 5.7 uV
+   PASS  cdu_grid_vdd_stream all: tap currents within 0.000% of the rail current, tap voltages within 0.2 uV
+   PASS  cdu_grid_vdd_stream south: tap currents within 0.000% of the rail current, tap voltages within 0.5 uV
+   PASS  cdu_grid_vdd_stream west: tap currents within 0.004% of the rail current, tap voltages within 0.7 uV
+   PASS  cdu_grid_vdd_branch west: tap currents within 0.014% of the rail current, tap voltages within 3.7 uV
+   PASS  cdu_grid_vss_stream all: tap currents within 0.000% of the rail current, tap voltages within 10.2 uV
+   PASS  cdu_grid_vss_stream south: tap currents within 0.000% of the rail current, tap voltages within 8.2 uV
+   PASS  cdu_grid_vss_stream west: tap currents within 0.028% of the rail current, tap voltages within 29.0 uV
+   PASS  cdu_grid_vss_branch west: tap currents within 0.035% of the rail current, tap voltages within 5.6 uV
    TAP MODEL PASS: 8 runs read back, 0 failed
 
 The branch-miss window's model is the sign-off run's solution with the stream window's tap-to-tap part scaled by
-the power ratio (0.3281), because the tap-to-tap part depends on the grid alone; it is read back against the
+the power ratio (0.3231), because the tap-to-tap part depends on the grid alone; it is read back against the
 branch-miss west-alone run.
 
 Vias and limits
@@ -762,19 +777,19 @@ Vias and limits
 
 Each 10 x 10 um tap takes a full array of 5 x 5 TopVia2 cuts (0.9 um cuts at 1.06 um spacing with 0.5 um of
 TopMetal1 and TopMetal2 around them, from the kit's technology LEF). At 10 mA a cut (SG13G2 Process
-Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 145.1 mA at 1.25 times the
-stream window's current, so no tap's vias depend on the spread (over the set a tap carries at most 39.2 mA in run
-r19). The chip must land the full array on every tap.
+Specification, Maximum Current Densities) that is 250 mA, more than a whole rail's 144.2 mA at 1.25 times the
+stream window's current, so no tap's vias depend on the spread (over the set a tap carries at most 39.0 mA in run
+r20). The chip must land the full array on every tap.
 
 The limits hold for 11 years at 105 C, while the block's slow corner is 125 C. The kit gives no rule for a
 higher temperature or a longer life, so the margins above are reported as they are and this stands as a caveat:
-with all taps at one potential the least margin is 1.31 times (run r19).
+with all taps at one potential the least margin is 1.34 times (run r20).
 
 Clock nets carry alternating current, for which the specification gives no limit. We hold each clock net's
 charging current (its extracted capacitance at the typical corner times 1.2 V times 160 MHz) to the direct-current
-limit of its weakest segment, which is a conservative reading. The least margin is 7.4 times, on
-``clknet_0_u_line_aligner__00002_`` (0.282 pF, 0.054 mA through a single Via1 cut of 0.4 mA). Every one of the
-2,702 clock nets drives a load.
+limit of its weakest segment, which is a conservative reading. The least margin is 5.7 times, on
+``clknet_0_g_lane_1__u_lane__0041_`` (0.366 pF, 0.070 mA through a single Via1 cut of 0.4 mA, run r20). Every one
+of the 2,631 clock nets drives a load.
 
 Fill
 ----
@@ -899,37 +914,37 @@ the clock uncertainty, are:
      - Clock to output, earliest, fast
    * - ``fetch_*``
      - 18 in, 259 out
-     - -0.787
-     - 1.596
-     - 0.776
-     - 4.665
-     - 1.141
+     - -0.586
+     - 1.415
+     - 0.707
+     - 4.500
+     - 1.109
    * - ``fill_*``
      - 133 in, 42 out
-     - -0.823
-     - 1.682
-     - 0.784
-     - 3.744
-     - 1.186
+     - -0.654
+     - 1.513
+     - 0.702
+     - 3.228
+     - 1.134
    * - ``cfg_*``
      - 34 in, 34 out
-     - -0.371
-     - 1.614
-     - 0.753
-     - 3.956
-     - 1.206
+     - -0.326
+     - 1.338
+     - 0.668
+     - 3.986
+     - 1.254
    * - ``rst_n``
      - 1 in
-     - -1.029
-     - 1.472
-     - 0.661
+     - -0.799
+     - 1.255
+     - 0.598
      -
      -
    * - ``scan_en``, ``scan_in``
      - 9 in
-     - 0.285
-     - 1.627
-     - 0.776
+     - 0.499
+     - 1.539
+     - 0.724
      -
      -
    * - ``scan_out``
@@ -937,8 +952,8 @@ the clock uncertainty, are:
      -
      -
      -
-     - 4.281
-     - 1.212
+     - 4.175
+     - 1.245
 
 In release 1.0 the output buffers of four ``scan_out`` ports stood 105 to 590 um from their pins, which gave
 those outputs up to 92.3 fF of pin capacitance in the models. From release 2.0 the flow moves every scan
@@ -988,7 +1003,7 @@ corner by 39 ps, 54 ps and 26 ps less than sign-off.
 What was read back
 ------------------
 
-``make handoff-check`` ran on the r19 views, and every check below passed.
+``make handoff-check`` ran on the r20 views, and every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +1011,7 @@ What was read back
 
    * - View
      - Check
-     - Result (r19)
+     - Result (r20)
    * - all
      - the copies of the final database, DEF and GDS equal the flow's
      - equal
@@ -1010,17 +1025,17 @@ What was read back
        notch west edge and 87 on the west edge in Metal3, 5 taps per rail on each of the south and west edges
    * - ``cdu_*.lib``
      - model against the block at each corner, port by port (above)
-     - every port within 6.3 ps
+     - every port within 5.9 ps
    * - ``cdu.lef`` against release 1.0's
      - built from a checkout of commit 0bf7ef3 and compared in ``scripts/compare_lef.py --pins-only``: header,
        and every pin's shapes, layer, direction and use
-     - 541 pins equal; the antenna figures of 368 pins and the obstructions in the pin openings differ, as the
+     - 541 pins equal; the antenna figures of 361 pins and the obstructions in the pin openings differ, as the
        wiring behind the pins is the new layout's
    * - ``cdu.v``, ``cdu_*.spef``, ``cdu_*.sdc``
      - each mode at each corner read in the router's timer from the netlist, the SPEF and the mode's SDC:
        no warning, ``check_setup`` clean, every net with a load has wires in the SPEF
-     - 6 sessions clean; ``func`` setup 0.108, 1.532 and 2.051 ns and hold 0.209, 0.151 and 0.030 ns at slow,
-       typical and fast; ``shift`` setup 12.109 ns at slow
+     - 6 sessions clean; ``func`` setup 0.199, 1.620 and 2.113 ns and hold 0.256, 0.143 and 0.060 ns at slow,
+       typical and fast; ``shift`` setup 12.080 ns at slow
    * - ``cdu_scan.def``
      - every chain against the chains traced in ``cdu.v`` (``scripts/check_scan_def.py``)
      - eight chains, 10,224 flops, equal flop by flop

@@ -4,100 +4,71 @@ Catania-CDU sign-off
 Sign-off reads a filled GDS that is built from the routed DEF. ``make gds`` streams
 ``build/flow/6_final.def`` into ``build/gds/6_final_unfilled.gds`` and adds the metal and active fill to give
 ``build/gds/6_final.gds``. ``make signoff`` then runs the project's own checks and the sign-off command on
-``signoff/cdu.toml``, which includes the locked limits and adds the power goal of release 2.0 (``power_mw`` at
-most 52.0 mW). Rows for every check that still fails stand in ``signoff/pending``. Main builds and judges release
-2.1 alone. Release 2.0 is judged from a checkout of commit ea5cff1 (run r14), releases 1.0 and 1.1 from
-checkouts of commits 0bf7ef3 and 3abe384 (runs r09 to r11).
+``signoff/cdu_eco.toml``, the configuration of release 2.4. It includes the locked limits, reads the patched
+copy's design description and the reference synthesis of the patched RTL, and adds the power goal of release 2.0
+(``power_mw`` at most 52.0 mW), a ``[frozen]`` table on release 2.2's routed database (``build/flow/5_route.def``)
+and goals of no cell added, removed, resized or moved. It is named ``cdu``, so its report lies in
+``build/signoff/cdu``. ``signoff/cdu.toml`` judges the function of the frozen design, release 2.2's RTL, in CI.
+Rows for every check that still fails stand in ``signoff/pending``. Earlier releases are judged from their own
+commits (README, Earlier releases), and ``runs/runs.rst`` lists every run.
 
-Run r13 (``make signoff`` from a clean checkout of commit 583aaa1, 50 minutes) judged release 2.0:
-``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, with the same six density rules on the notch windows
-open as in every run since r08. Setup +0.246 ns (``func``, slow, translation entry macro 0 into
-``read_data[63]``), hold +0.071 ns (fast), ``shift`` setup +12.21 ns, power 43.555 mW in the branch-miss window
-(goal at most 52.0 mW), IR drop 4.29 mV on VDD and 4.37 mV on VSS (0.36%), coverage 99.59% of lines and 98.74% of
-branches, mutants 27 of 30 and 15 of 20. ``runs/r13_release_2_0.rst`` has its report lines, the power report of
-that build and the clock figures.
-
-Run r14 (``make signoff`` from a clean checkout of commit ea5cff1, 67 minutes with the grid current check)
-rebuilt r13's layout byte for byte and ended with the same verdict and the same figures. Its grid current check
-at the stream window reads ``GRID EM OPEN``: the grid passes fed at all 20 taps or at the south taps alone, and
-fails fed at the west taps alone (see Grid current density). ``runs/r14_grid_current.rst`` has its record.
-
-Run r17 (``make signoff`` from a clean checkout of commit f08641b, 97 minutes with the 59 grid
-analysis runs beside it) judged release 2.1: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the
-six density rows again on the notch windows. Setup +0.118 ns (``func``, slow, lane 7's high dictionary macro into
-its read data register), hold +0.072 ns (fast), ``shift`` setup +11.93 ns, power 44.630 mW in the branch-miss
-window, IR drop 4.20 mV on VDD and 4.27 mV on VSS (0.36%). The grid check reads ``GRID EM PASS`` with all taps fed
-(least margin 1.46 times) and ``GRID CONTRACT OPEN`` on the share contract of the time (Metal1 rails up to
-3.27 and 3.58 times their limit). Judged again on the contract in tap potentials, the same runs hold 5.88 mV
-(VDD) and 4.49 mV (VSS) at the stream window, short of 5.0 mV on VSS and listed as ``grid_contract`` (see Grid
-current density and the supply contract). ``runs/r17_release_2_1.rst`` has its record and the
-comparison with release 2.0. Run r15, the same command at commit d540638, built the same layout byte for byte
-but stopped in its grid runs and its tap model on two make rules since fixed (``runs/r15_release_2_1.rst``).
-
-Run r18 (``make signoff`` from a clean checkout of commit 1f265e3, 89 minutes with the 59 grid analysis runs
-beside it) judged release 2.2: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the six density rows
-again. Setup +0.365 ns (``func``, slow, the line aligner's window register), hold +0.082 ns (fast, a lane 1
-dictionary address pin), ``shift`` setup +12.17 ns, clock skew 0.361 ns, power 44.726 mW in the branch-miss
-window, IR drop 4.45 mV on VDD and 4.56 mV on VSS (0.38%). The grid check reads ``GRID EM PASS`` (least margin
-1.34 times) and ``GRID CONTRACT FAIL``: the spread holds on both rails at both windows (5.08 mV on VSS at the
-stream window, the least), and the block's one-potential drop, 0.463% and 0.475% at 1.25 times, is over its
-share of 0.45%. ``make signoff`` therefore ends with status 2 after the command. A first r18 at commit 66c9cb7
-was stopped when the electrical check failed on four leaf clock buffers over the fanout limit.
-``runs/r18_release_2_2.rst`` has its record and the comparison with releases 2.0 and 2.1.
-
-Run r19 (``make signoff`` from a clean checkout of commit 961af17, 87 minutes with the grid runs) judged release
-2.3, the mended RTL laid out again: ``SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc``, the six density
-rows again. Setup +0.324 ns (``func``, slow, the fetch queue's head status), hold +0.057 ns (fast, a line buffer
-data input), ``shift`` setup +12.19 ns, clock skew 0.363 ns, power 45.703 mW in the branch-miss window, IR drop
-4.37 mV on VDD and 4.90 mV on VSS (0.41%). The grid check reads ``GRID EM PASS`` (least margin 1.31 times) and
-``GRID CONTRACT FAIL`` on the block's one-potential drop, 0.455% and 0.510% at 1.25 times against its share of
-0.45%; the spread is held only to 4.66 mV (VDD) and 2.72 mV (VSS) at the stream window, listed as
-``grid_contract``. ``make signoff`` therefore ends with status 2 after the command. A first r19 at commit be934ce
-stopped at the floorplan check, with the arm region over its density budget. ``runs/r19_release_2_3.rst`` has its
-record and the comparison with release 2.2.
-
-Release 1.0's whole run (r09, ``make signoff`` from a clean checkout of commit 0bf7ef3, 46 minutes) ended
-``SIGNOFF OPEN``. Every check passes in ``func`` and ``shift`` at the slow, typical and fast corners, except the DRC deck's
-density rules on the 800 um windows that lie in the notch:
+Run r20 (``make signoff`` from a clean checkout of commit c75a592, 80 minutes with the 59 grid analysis runs
+beside it) judged release 2.4: ``SIGNOFF OPEN cdu (not signed off): 29 passed; open: drc``, the six density rows
+on the notch windows open as in every run since r08. Setup +0.365 ns (``func``, slow, the line aligner's window
+register), hold +0.082 ns (fast, a lane 1 dictionary address pin), ``shift`` setup +12.17 ns, clock skew 0.361
+ns, power 44.727 mW in the branch-miss window, IR drop 4.45 mV on VDD and 4.56 mV on VSS (0.38%). The ``frozen``
+check finds no change of the placement, clock tree, base layers, pins or outline of release 2.2's routed
+database outside the 30 listed nets. The grid checks read ``GRID EM PASS`` (least margin 1.34 times) and ``GRID
+CONTRACT OPEN``: the spread holds on both rails at both windows (5.08 mV on VSS at the stream window, the least),
+and the block's one-potential drop, 0.463% and 0.475% at 1.25 times, is over its share of 0.45% and listed as
+``grid_drop_share``. ``runs/r20_release_2_4.rst`` has its record and the trials of the ECO.
 
 .. code-block:: text
 
-   PASS  slack        30 of 30 items passed, 178 s
-   PASS  gatesim      22 of 22 items passed, 222 s
-   PASS  power        3 of 3 items passed, 315 s
-   PASS  ir           2 of 2 items passed, 474 s
-   PASS  rtl          7 of 7 items passed, 625 s
-           note: not a full proof: 9 of 33937 compare points rest on 20000 random cycles (u_translation.s2_prefix[1], ...
-   PASS  routing      6 of 6 items passed, 658 s
-   PASS  lvs          12 of 12 items passed, 864 s
-   OPEN  drc          3 of 9 items passed, 2156 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  slack        30 of 30 items passed, 332 s
+   PASS  gatesim      24 of 24 items passed, 373 s
+   PASS  mutants      2 of 2 items passed, 451 s
+   PASS  power        3 of 3 items passed, 468 s
+   PASS  clocks       10 of 10 items passed, 518 s
+   PASS  frozen       17 of 17 items passed, 653 s
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  rtl          7 of 7 items passed, 817 s
+           note: not a full proof: 9 of 34123 compare points rest on 20000 random cycles (u_translation.s2_prefix[1], ...
+   PASS  routing      6 of 6 items passed, 998 s
+   PASS  lvs          12 of 12 items passed, 1110 s
+   OPEN  drc          3 of 9 items passed, 2696 s
            fail rule/AFil.g2: 4 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.'
                 at (1200.00, 1200.00) in cdu, (1600.00, 1200.00) in cdu, (1200.00, 1490.00) in cdu and 1 more
            fail rule/M3Fil.h: 6 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2
                 chip area [%]: 25.00' at (1200.00, 1200.00) in cdu, (1600.00, 800.00) in cdu, (1600.00, 1200.00) in cdu ...
-   SIGNOFF OPEN cdu (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF OPEN cdu (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (r09)
+     - Figure (r20)
    * - slack
-     - setup +0.173 ns (``func``, slow, line bank 3's read data into ``read_data[0]``), hold +0.065 ns (fast);
-       ``shift`` setup +11.79 ns
+     - setup +0.365 ns (``func``, slow, ``u_line_aligner.window_data[214]``), hold +0.082 ns (fast, lane 1's high
+       dictionary ``A_ADDR[1]``); ``shift`` setup +12.17 ns
    * - power, ir
-     - 88.9 mW in the branch-miss window at the typical corner; 7.42 mV on VDD and 7.64 mV on VSS (0.64%)
+     - 44.727 mW in the branch-miss window at the typical corner; 4.45 mV on VDD and 4.56 mV on VSS (0.38%)
    * - equiv, rtl
-     - final netlist equal to the synthesized one; 10,153 of 10,162 registers proved equal to the RTL, 9 on
-       random runs
+     - final netlist equal to the reference synthesis of the patched RTL; 10,215 of 10,224 registers proved equal
+       to the RTL, 9 on random runs
+   * - frozen
+     - no cell added, removed, resized or moved; 30 nets routed again, each listed
    * - lvs
      - passes, SRAMs as black boxes
    * - drc
      - 4 windows each on AFil.g2, M1Fil.h, M2Fil.h, M4Fil.h and M5Fil.h, 6 on M3Fil.h, all over the notch
    * - goals
-     - die area 4,158,605 um2 against at most 4,160,000 um2
+     - die area 4,158,605 um2 against at most 4,160,000 um2; bench latency and throughput; power at most 52.0
+       mW; the four ECO figures at 0
    * - record
-     - 17 figures written to ``runs/signoff.csv`` by this run (``--record``)
+     - 23 figures written to ``runs/signoff.csv`` by this run (``--record``)
 
 The deck places its 800 um windows over the bounding box, 400 um apart, and tests each window's density over
 the whole window. It passes the outline as the tile boundary, but the part of a window outside it counts as
