@@ -275,8 +275,9 @@ faulty-macro runs, the lane counts and 73 gate test cases pass (``make eco-tests
 mutant draw on the patched RTL catches 27 of 30 and 15 of 20. ``make eco-mutant-draws``: draw 2 27 and 18, draw 3
 25 and 18 (29 of 30 and 19 of 20 with the unit tests of the copy's survivor list), draw 4 26 and 15, the counts of
 run r19. The target stopped after the three draws, because its count step found no Makefile in the copy's root; the
-count was run by hand in the copy and passed, and the target now calls the draws and the count apart. ``make ci``
-on a clean clone of commit 28f1f8b with an empty HOME passed its 14 steps in 1,084 s.
+count was run by hand in the copy and passed, and the target now calls the draws and the count apart (commit
+433f64f), which ran whole on the trial build with the same counts. ``make ci`` on a clean clone of commit 28f1f8b
+with an empty HOME passed its 14 steps in 1,084 s.
 
 What failed or went unchecked
 -----------------------------
