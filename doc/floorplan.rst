@@ -198,64 +198,64 @@ out the whole L.
      - 0 to 1,011, 0 to 367
      - lanes 0 to 3, line assembler
      - 0.147
-     - 2,878
-     - 0.065
-     - 49.0%
+     - 2,800
+     - 0.063
+     - 48.1%
    * - lanes north
      - 0 to 1,011, 367 to 730
      - lanes 4 to 7, translation
      - 0.144
-     - 2,488
+     - 2,496
      - 0.055
-     - 43.5%
+     - 43.1%
    * - elbow
      - 0 to 1,011, 730 to 945
      - translation, fetch queue
      - 0.217
-     - 7,106
+     - 7,213
      - 0.117
-     - 58.7%
+     - 58.8%
    * - arm
      - 0 to 1,111, 945 to 1,430
      - translation, line tags
      - 0.539
-     - 17,155
+     - 17,168
      - 0.295
      - 59.8%
    * - translation
      - 0 to 1,111, 1,430 to 1,890
      - translation, line tags
      - 0.325
-     - 8,946
-     - 0.160
-     - 54.4%
+     - 8,745
+     - 0.158
+     - 53.7%
    * - street
      - 1,011 to 1,352, 257 to 945
      - fetch queue, lanes 4 to 7, slot locator
      - 0.233
-     - 7,631
-     - 0.122
-     - 57.3%
+     - 7,510
+     - 0.121
+     - 57.1%
    * - line buffer
      - 1,352 to 2,200, 257 to 945
      - line assembler, fill master, line aligner
      - 0.382
-     - 9,112
+     - 9,032
      - 0.175
-     - 51.0%
+     - 50.7%
    * - fill
      - 1,011 to 2,200, 0 to 257
      - line aligner, fill master, slot locator
      - 0.305
-     - 10,435
-     - 0.161
-     - 57.8%
+     - 10,347
+     - 0.162
+     - 58.2%
 
-The table gives run r19, release 2.3 (run r13, release 2.0, had the arm at 59.7%, and run r09, release 1.0, at
-59.3%). Placement runs at a target density of 0.52, which keeps the arm, the densest region, under the limit.
-Release 2.3's netlist put the arm at 60.3% with 0.54, the setting of releases 2.0 to 2.2, and at 60.0% with 0.53.
-Earlier, the arm reached 60.6% at 0.55 once the ports had buffers, and on the old outline with the channel mouths
-closed it reached 61.0% at 0.54 and 60.5% at 0.53.
+The table gives the placed design of run r20, which is release 2.2's placement, kept under the ECO of release
+2.4 (run r13, release 2.0, had the arm at 59.7%, and run r09, release 1.0, at 59.3%). Placement runs at a target
+density of 0.54, which keeps the arm, the densest region, under the limit. At 0.55 the arm reached 60.6% once the
+ports had buffers, and on the old outline with the channel mouths closed it reached 61.0% at 0.54 and 60.5% at
+0.53.
 
 With one gate for each queue entry, release 2.0's first full layouts put the arm at 60.0% and the translation
 unit spread into the west end of the north lane band. The strips above and below that band block Metal1 to
@@ -352,9 +352,9 @@ grid meets it only if that window draws less than about 91 mA. The estimate is n
 window's power comes from the workload run, which was not available here, and the SRAM power comes from their
 slow-corner models.
 
-The sign-off run takes its activity from the workload's branch-miss window (88.9 mW at the typical corner)
-and reads 7.42 mV on VDD and 7.64 mV on VSS, 0.64% against the limit of 1.6% (run r09; 0.52% on r08). Both figures rest on the SRAMs' own power
-models.
+The sign-off run takes its activity from the workload's branch-miss window (44.7 mW at the typical corner)
+and reads 4.45 mV on VDD and 4.56 mV on VSS, 0.38% against the limit of 1.6% (run r20; 0.64% on release 1.0's
+r09, before the clock gates). Both figures rest on the SRAMs' own power models.
 
 At the stream window, the block's peak (136.74 mW), we hold every segment of the grid to the process
 specification's current limits at 1.25 times its current (``make grid-em``, run r14). Fed at all 20 taps the
@@ -491,7 +491,8 @@ check shows the limiting segments, and both were turned down on their routes bef
 
 Neither was judged by the contract check, because each would need its own 55 single-tap and tap-pair analysis
 runs, which the machine could not run beside the sign-off run, and neither could be kept for its route alone.
-No third attempt was made. The contract stays open at release 2.1's grid.
+No third attempt was made. On release 2.2's layout, which release 2.4 keeps, the same grid holds the spread at
+both windows. The stream window is the tighter one, with 5.92 mV held on ``VDD`` and 5.08 mV on ``VSS`` (run r20).
 
 The strap at x = 1,344 to 1,354 um stands just west of the line buffer column (x = 1,352). Its stacks on every
 rail took all vertical Metal2 and Metal4 tracks across its width at the west mouths of the bank channels, where
@@ -540,8 +541,8 @@ captures.
 The tree builder's skew target is 0.1 ns. At 0.15 ns it built 11 levels, and once routed the registers at the
 northwest corner (spare flops, the configuration unit) led those beside the line aligner in the southeast by
 0.36 ns, where the clock wires detour round the line buffer column and the first global route is tightest.
-With the tighter target the builder spans the die with 13 levels on release 2.2's placement and 14 on release
-2.3's. Other settings were tried on release 2.2's placement and left out:
+With the tighter target the builder spans the die with 13 levels. Other settings were tried on the same
+placement and left out:
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +617,90 @@ drove 9 and 10 loads, which the sign-off's electrical check failed. Each chain n
 room, and the clock stage fails on any clock cell over 8 loads. The spreads and the area move by up to 0.04 ns
 and 0.01 mm2 between layouts that differ in a handful of cells: a chain with a weaker first buffer, which
 brought every lead within 0.042 ns, gave 0.359 ns on the ungated registers.
+
+Release 2.4 ECO
+---------------
+
+Release 2.4 makes release 2.3's three RTL mends on release 2.2's routed database, in the metal and via layers
+alone. The stage ``flow/eco.tcl`` runs between the routed database and the final stage. It finds the logic to
+change by query, wires free spare gates into it and routes the changed nets again. No cell is added, removed,
+moved or resized.
+
+.. image:: images/cdu_eco.png
+   :width: 640
+
+The picture shows the final layout of run r20 (``make eco-image``). The used spares are white squares, and the
+new wires are drawn by layer (Metal1 light blue, Metal2 green, Metal3 yellow, Metal4 orange, Metal5 pink).
+
+The spares stand in groups of one scan flop and 12 gates on a grid of 160 um, with their inputs tied and their
+outputs open. For each new gate the stage takes the nearest free spare of its type to the point where it is
+needed. Run r20 used ten gates from five groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Mend
+     - Spares
+     - Place (um)
+   * - The flush of ENABLE and FLUSH clears ``u_fill_master.last_valid``
+     - three ``sg13g2_buf_2`` repeaters (``spare_gate_76_12``, ``_64_12``, ``_52_12``), then an ``sg13g2_nor2_1``
+       (``spare_gate_40_3``) and an ``sg13g2_inv_1`` (``spare_gate_40_6``) that join the flush to the flag's reset
+     - (1,085, 883), (1,404, 720), (1,723, 561), then (2,022, 403) and (2,022, 399)
+   * - DISABLE is answered only once the fetch port is closed
+     - an ``sg13g2_nand2_1`` and an ``sg13g2_inv_1`` (``spare_gate_74_1``, ``_74_5``) that form
+       ``disable_answer``
+     - (738, 883) and (746, 883)
+   * - The memory test never shows running and finished together
+     - an ``sg13g2_inv_1`` and an ``sg13g2_and2_1`` (``spare_gate_74_6``, ``_74_8``) that form
+       ``test_continues``, and an ``sg13g2_mux2_1`` (``spare_gate_74_11``) for the next value of ``running``
+     - (747, 883), (752, 883) and (760, 879)
+
+The flush register sits in the configuration unit at the elbow, 1,764 um by Manhattan distance from the valid
+flag's logic in the line buffer region, so the stage puts a repeater every 450 um on the way. The flag loads from
+an a21oi, and the flush joins the reset at its B1 input rather than at the flop's D input, so that no new cell
+switches with the set term. The stage checks that B1 is the fill master's reset before it rewires it. In the
+configuration unit the new answer replaces the old nor2 term at its two loads, and its complement replaces the
+fetch port's ready at the and3 of the closing term. In the memory test the nor3 of the test clock enable takes the
+reset in place of ``running``, which moves one pin and no cell.
+
+The router would move other nets' wires to make room for the new ones. The stage therefore takes the wires off the
+changed nets alone, holds every other routed net (70,415 in run r20) as fixed special wiring of the same shapes,
+and routes the changed nets around it. The changed nets take three times the layers' spacing, because the new
+wires run for up to 1.8 mm beside held clock wires, and at the least spacing their coupling adds clock power.
+``scripts/splice_routes.py`` then copies their new wires into the edited design, and ``flow/final.tcl`` reads it
+back and checks the instance count, router DRC, antennas, unrouted nets and decap. The 30 changed nets are those
+whose pins changed: the new nets, the nets that gained or lost a pin, and the tie nets that the used spares left.
+The release's sign-off configuration lists them as the only nets whose wiring may differ from the routed database.
+
+A spare's pins were never wired, and other nets' wires can lie right over them. The stage takes a spare only if
+each of its pins has room for a Via1 whose Metal1 and Metal2 shapes keep their spacing from other nets. Where
+the router still reports a violation at a used spare's pin, the spare is named, and the next try passes it over
+(at most four tries). In run r20 the first try left one violation at ``spare_gate_74_2``, a nand2, and the second
+took ``spare_gate_74_1`` and routed clean. The router's antenna repair is kept to metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r20)
+     - Value
+   * - Nets routed again
+     - 30, with 6,269 um of wire and 731 vias
+   * - Spare cells used
+     - 10 gates, no flop
+   * - Cells added, removed, moved, resized (sign-off goals)
+     - 0, 0, 0, 0
+   * - Changes outside the 30 nets to ports, pins, outline, placement, clock tree and the wiring of Metal1 to
+       Metal5 and Via1 to Via4 (sign-off frozen check)
+     - none
+   * - Router DRC, antenna violations, unrouted nets
+     - 0, 0, 0
+   * - Least slack of the paths through the changed nets, setup (slow) / hold (fast)
+     - +0.667 / +0.114 ns
+   * - Flush path to ``last_valid``, setup (slow) / hold (fast)
+     - +2.421 / +0.872 ns
+   * - Decap, final layout
+     - 6.19% of row area
 
 Trials
 ------
@@ -743,22 +828,19 @@ where cells in a band or channel reach cells outside it.
 Open items
 ----------
 
-* The global router keeps 22 gcell edges at or over capacity at the first global route of the route stage in
-  release 2.3 (run r19; 7 in release 2.2, 5 in release 2.1, 2 in release 2.0's r13, 5 in release 1.0's r09,
-  204 on r08). 17 of them stand in one column of gcells 37 to 52 um east of the line buffer column's west edge,
-  in the channels beside the banks. The count moves with the clock tree on the same placement (2 to 44 over
-  the clock trials) and with the netlist (37, 9 and 22 at placement densities of 0.54, 0.53 and 0.52 on
-  release 2.3's). The detailed router closes with no violation, but the target of zero is not met.
-* The IR-drop estimate is above the limit unless the branch-miss window draws less than about 91 mA.
+* The global router keeps 7 gcell edges at or over capacity at the first global route of the route stage in
+  release 2.2, whose routed database release 2.4 keeps (runs r18 and r20; 5 in release 2.1, 2 in release 2.0's
+  r13, 5 in release 1.0's r09, 204 on r08). In run r20 six of them stand in one column of gcells 38 to 45 um
+  east of the line buffer column's west edge, between y = 317 and 432 um, and one near the east edge at
+  (2,135, 421). The count moves with the clock tree on the same placement (2 to 44 over the clock trials). The
+  detailed router closes with no violation, but the target of zero is not met.
 * Spare cells are placed after scan stitching (``flow/spares.tcl``): a group of one scan flop and 12 gates
   every 160 um, with extra flops where the grid falls short, 2.36% of instances in all. With their tie cells
   they take 2.28% of the cell area, a little over the 2% that the region budget allows, and every region still
   stays at 60% or less (run r06).
 * The SRAM clock chains stand where the tree builder left room: each chain's first buffer beside its tap's
-  driver, which in run r18 gathered two chain buffers and a tree buffer at (1,799, 752) and set the block's
-  worst static drop (run r18). The chains and the 13-level tree cost about 1.1 mW in the branch-miss
-  window against release 2.0. Release 2.3's 14-level tree at a placement density of 0.52 costs another 0.9 mW,
-  and its worst static drop lies at a fill master cell at (2,167, 503) (run r19).
-* The supply contract's spread is not held on release 2.3's layout (4.66 mV on ``VDD`` and 2.72 mV on ``VSS`` at
-  the stream window, run r19), set by Metal1 rails of the bottom row beside south taps T5 and T4. Release 2.2's
-  layout of the same grid held it.
+  driver, which gathers two chain buffers and a tree buffer near (1,800, 752). The block's worst static drop
+  lies there on both rails (run r20). The chains and the 13-level tree cost about 1.1 mW in the branch-miss
+  window against release 2.0.
+* The block's drop with the ten taps of a rail at one potential is 0.463% on ``VDD`` and 0.475% on ``VSS`` at
+  1.25 times the branch-miss power, over its share of 0.45% (run r20).

@@ -759,5 +759,10 @@ Releases
   (gated) and a sign-off skew of 0.366 ns at the slow corner.
 * Release 2.3 mends three faults seen at the ports (the fill master's last
   line at ENABLE and FLUSH, the memory test's status, DISABLE at the request
-  limit) on a new layout with release 2.2's outline, pins, taps, macros, grid
-  and clock stage. It keeps release 2.2's layout targets.
+  limit) and was laid out anew with release 2.2's outline, pins, taps, macros,
+  grid and clock stage. Release 2.4 replaces it.
+* Release 2.4 makes release 2.3's mends as a change of the metal and via
+  layers alone, on the spare cells of release 2.2's routed database. Release
+  2.2's RTL stays in ``rtl/``, and the mends are a patch that the build applies
+  to a copy. No cell is added, removed, moved or resized, and every net but
+  the 30 that the change routes again keeps release 2.2's wiring.

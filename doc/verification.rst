@@ -200,8 +200,8 @@ covers.
      - Catania-CDU specification, Formats (compressed line)
 
 Together the runs take about 1.2 s in Verilator on the RTL, after a build of
-about 13 s. The sign-off bench check took 14 s with its build on release 2.0,
-against a budget of 40 s (run r12).
+about 13 s. The sign-off bench check took 38 s with its build on the patched
+copy, against a budget of 40 s (run r20).
 
 Figures
 -------
@@ -293,7 +293,8 @@ or the run fails.
 
 Figures are from the bench at commit 0aca0d4 (run r11), identical in the
 default simulator and in Verilator and on the release 1.1 RTL. The bench gives
-the same window edges on release 2.0 (run r12).
+the same window edges on release 2.0 (run r12) and on the patched copy of
+release 2.4 (run r20).
 
 * The stream window runs from the edge that shows the response of the line
   before the window to the edge that shows the response of the window's last
@@ -420,15 +421,76 @@ Decisions where the documents are open
   document gives: the last reset load at edge f+1 and the first transfer at
   edge f+3.
 
+Frozen RTL and patched copy
+---------------------------
+
+Release 2.4 is release 2.2's layout with three RTL mends made as an ECO on its
+spare cells. ``rtl/`` and ``tests/`` hold release 2.2's sources, frozen so
+that ``make`` rebuilds its routed database. ``eco/rtl.patch`` holds the mends
+and is exactly release 2.3's RTL change. ``eco/bench.patch`` holds the tests
+that changed with them: the port fault tests, the gate test list without the
+memory test's ``running`` term, and the survivor list of mutant draw 3. ``make
+eco-source`` applies both patches to a copy in ``build/eco/source``, with its
+own design description ``build/eco/design.json``. The bench in ``tb/`` is the
+same for both.
+
+The release's function is the patched copy's, and the sign-off judges it. The
+frozen RTL is still tested in CI, because the layout's database is built from
+it. The checks run as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Check
+     - Frozen RTL (``rtl/``)
+     - Patched copy
+   * - Bench, default mutant draw and coverage (``signoff run --only
+       lock,design,bench,mutants,coverage``)
+     - CI, with ``signoff/cdu.toml``
+     - CI and ``make signoff``, with ``signoff/cdu_eco.toml``
+   * - Bench on the reference synthesis and the final netlist (the
+       sign-off's gate-level check)
+     - not run
+     - ``make signoff``
+   * - Unit tests (``tests/unit/run.sh all``)
+     - CI
+     - CI, in the copy
+   * - Four-state check (``tests/xcheck``)
+     - CI
+     - CI and ``make signoff`` (``make eco-tests``)
+   * - Faulty-macro runs (``tests/bist_fault``) and lane counts
+       (``tests/lanes``)
+     - not run
+     - CI and ``make signoff`` (``make eco-tests``)
+   * - Gate tests
+     - CI (``make gate-tests``), 74 cases
+     - CI and ``make signoff`` (``make eco-tests``), 73 cases
+   * - Mutant draws 2 to 4
+     - ``make mutant-draws``, outside CI
+     - ``make eco-mutant-draws``, outside CI
+   * - Equivalence
+     - ``make equivalence`` and ``make equivalence-placed``, on demand
+     - ``make equivalence-final`` (CI), the sign-off's equivalence checks
+       (``make signoff``)
+
+The port fault tests fail on the frozen RTL, which still has the three faults
+(see Port fault tests), so they run only in the patched copy. ``make
+eco-synth`` synthesizes the patched RTL as the flow synthesizes release 2.2,
+as the reference of the sign-off's equivalence check. That netlist (54,092
+cells in run r20) is never laid out.
+
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
-bars are 26 and 14 caught. ``make signoff`` and CI judge release 2.0 with the
-default draw of ``signoff/cdu.toml``. ``make mutant-draws`` (``mutants.mk``)
-runs draws 2, 3 and 4, each as ``signoff run signoff/cdu.toml --only mutants
---seed N`` into its own folder under ``build/mutants`` (for example
-``cdu_seed3``). It prints the counts and the survivors of every draw and fails
+bars are 26 and 14 caught. CI judges the default draw on both RTL sets, and
+``make signoff`` on the patched copy. ``make mutant-draws`` (``mutants.mk``)
+runs draws 2, 3 and 4 on the frozen RTL, each as ``signoff run
+signoff/cdu.toml --only mutants --seed N`` into its own folder under
+``build/mutants`` (for example ``cdu_seed3``). ``make eco-mutant-draws`` runs
+the same target from the copy's root, on the patched RTL with the copy's
+survivor list. It prints the counts and the survivors of every draw and fails
 if any draw failed (``scripts/mutant_counts.py``, which ``make mutant-counts``
 runs again on finished draws). ``make -j2 mutant-draws`` runs two draws side by
 side.
@@ -473,10 +535,13 @@ listed survivor that the draw caught, a count still under the bar with the
 unit tests, an item text that does not parse, a failed check with every item
 at its bar and a missing report.
 
-The counts are from run r12 on the release 2.0 RTL of commit d0f3325: the
-default draw from ``signoff run signoff/cdu.toml --only mutants`` and draws 2
-to 4 from ``make mutant-draws``. The counts of run r11 were taken on the
-release 1.0 and 1.1 RTL, before the clock gates, and do not apply to this RTL.
+The table gives run r12 on the release 2.0 RTL of commit d0f3325, which is
+the frozen RTL of ``rtl/``: the default draw from ``signoff run
+signoff/cdu.toml --only mutants`` and draws 2 to 4 from ``make mutant-draws``.
+The counts of run r11 were taken on the release 1.0 and 1.1 RTL, before the
+clock gates, and do not apply to this RTL. On the patched copy the default
+draw of run r20 gave the same counts, the same equivalent and set-aside
+mutants and the same eight survivors.
 
 .. list-table::
    :header-rows: 1
@@ -515,16 +580,22 @@ tests``). A rerun of draw 3 on the RTL of commit d0f3325 gave the same 25 of 30
 and 18 of 20 and the same survivors as run r12. Draw 4 meets that bar exactly,
 and the default draw and draw 4 meet the control bar with one mutant to spare.
 
-Run r19 ran ``make mutant-draws`` again on release 2.3's RTL (commit 0d15f27)
-and gave the same counts: draw 2 27 of 30 and 18 of 20, draw 3 25 and 18, draw
-4 26 and 15. Draws 2 and 4 keep run r12's survivors, and in draw 4 the numbers
-past 106 move up by one (4: 107 and 109 are 108 and 110), because the flush
-term of the fill master's ``last_valid`` adds a mutant. That mutant, 4: 106,
-the reset term stuck at 0, is proved equivalent: no request is taken before an
-ENABLE, whose flush clears the register. Draw 3 draws 13 in place of 31. 3: 13
-holds entry macro 0's read capture open and is caught by the smoke test's
-quiet check (below), and draw 3 passes with 29 of 30 and 19 of 20 again
-(``cdu_seed3: pass with unit tests``).
+Run r20 ran draws 2 to 4 on the patched copy (``make eco-mutant-draws``, about
+13 minutes for the three, with four cores each). The target then stopped,
+because its count step found no Makefile in the copy's root, and the count was
+run by hand in the copy (``make -f mutants.mk mutant-counts``). The target now
+calls the draws and the count apart, and in that form it ran through to its
+count at commit 433f64f with the same results. The counts equal run r12's:
+draw 2 27 of 30 and 18 of 20, draw 3 25 and 18, draw 4 26 and 15, and the
+count ended ``mutant draws passed``. Draws 2 and 4 keep run r12's survivors,
+and in draw 4 the numbers past 106 move up by one (4: 107 and 109 are 108 and
+110), because the flush term of the fill master's ``last_valid`` adds a
+mutant. That mutant, 4: 106, the reset term stuck at 0, is proved equivalent,
+because no request is taken before an ENABLE, whose flush clears the register.
+Draw 3 draws 13 in place of 31. 3: 13 holds entry macro 0's read capture open
+and is caught by the smoke test's quiet check (below), so draw 3 passes with
+29 of 30 and 19 of 20 (``cdu_seed3: pass with unit tests``).
+
 Equivalent mutants are those that the command proves to change no output. It
 sets aside, without proof, those that change only a macro's idle pins, unused
 reads or word order, or scan mode, and draws others in their place. Neither
@@ -533,8 +604,9 @@ kind is counted.
 Survivors
 ~~~~~~~~~
 
-Every survivor of the four draws of run r12, by draw and number, with its
-answer. Each mutant was applied by hand to a copy of the RTL outside the
+Every survivor of the four draws of run r12 on the frozen RTL, and 3: 13,
+which draw 3 draws on the patched RTL in place of 31, by draw and number, with
+its answer. Each mutant was applied by hand to a copy of the RTL outside the
 repository, and the unit test of its unit (``tests/unit/run.sh TARGET``, with
 ``decode_datapath`` for the datapath units and ``cdu_smoke`` for the top) was
 run on the copy, and ``tests/bist_fault/run.sh`` for 2: 12. The test named in
@@ -611,7 +683,7 @@ the reason given. Checks marked (new) are described below.
      - ``line_tags``, state gate of bank 1 held open (``done_in_bank``
        term)
      - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
-   * - 3: 13 (release 2.3's draw)
+   * - 3: 13 (patched RTL)
      - ``sram_translation``, entry macro 0's read capture gate held open
        (``read_issued`` high after reset)
      - ``cdu_smoke``, quiet unit, 20 gated clock edges in 20 quiet cycles
@@ -630,7 +702,7 @@ the reason given. Checks marked (new) are described below.
      - ``line_tags``, state gate of bank 3 held open (``failed_in_bank``
        term)
      - ``line_tags``, idle gates (new), 20 edges in 20 idle cycles
-   * - 3: 31 (release 2.2's draw)
+   * - 3: 31 (frozen RTL)
      - ``slot_locator``, ``group_low_valid`` high in every cycle after reset
      - ``cdu_smoke``, quiet unit (new), 600 gated clock edges and macro
        accesses in 20 quiet cycles. The extra decodes of lanes 0 to 3 reach
@@ -745,7 +817,7 @@ changes no output, so only the gated clock shows it.
 
 The idle check of the memory test also catches default 3, whose clear is high
 while idle. The unit tests take about 6 s in all and pass on the RTL of
-commit 0d15f27.
+commit 0d15f27, the patched copy's.
 
 Quiet unit in the smoke test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,8 +842,10 @@ Port fault tests
 
 Three faults of the release 2.2 RTL were found at the ports and are checked
 in the unit benches and the smoke test, which read the ports and the units'
-own outputs. Each check failed on the RTL of commit 7684056 and passes on
-release 2.3's.
+own outputs. The checks are part of ``eco/bench.patch`` and run in the patched
+copy. Each failed on the RTL of commit 7684056, which is the frozen RTL of
+``rtl/``, and passes on release 2.3's RTL (commit 0d15f27), which is the
+patched copy's.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +980,13 @@ checks were added then, each for a survivor that the bench did not observe:
 Coverage
 --------
 
-``signoff run signoff/cdu.toml --only coverage`` requires 90% of lines and of
-branches over all runs.
+The coverage check of the sign-off requires 90% of lines and of branches over
+all runs. It runs in CI on both RTL sets and in ``make signoff`` on the patched
+copy. In run r20 the patched copy had 983 of 987 lines (99.6%) and 391 of 396
+branches (98.7%) covered, with the exclusions below.
+
+When the bench was strengthened for the first mutant survivors, before release
+1.0 and its clock gates, the figures were:
 
 .. list-table::
    :header-rows: 1
@@ -922,9 +1001,9 @@ branches over all runs.
      - 384 of 394 (97.5%)
      - 381 of 382 (99.7%)
 
-The bench changes added no coverage points, and the gain comes from the
-exclusions in ``signoff/cdu.toml``, each for code that no input can reach in
-this build:
+The bench changes added no coverage points, and the gain came from the
+exclusions in ``signoff/cdu.common.toml``, each for code that no input can
+reach in this build:
 
 * the skid register of the fill master, which takes a beat only when the line
   aligner holds one back. At eight lanes the slot locator takes a window in
@@ -937,11 +1016,70 @@ this build:
 * the default arms of the translation lookup state, whose fourth code is
   never written.
 
-One branch stays uncovered and counted: ``translation.sv`` line 287, FAILING
-with ``advance`` low. FAILING follows an entry read, nothing is emitted behind
-an entry read until its beat returns, so the output register is empty then
-and ``advance`` is high. No exclusion is listed for it because its text
-(``if (advance) begin``) also matches covered branches.
+These points stay uncovered and counted in run r20:
+
+* ``fill_master.sv`` line 517 and the three lines below it, the load of the
+  skid register. It loads only when the line aligner holds a beat back, as
+  above, but its text matches no exclusion.
+* ``translation.sv`` line 341, FAILING with ``advance`` low. FAILING follows
+  an entry read, nothing is emitted behind an entry read until its beat
+  returns, so the output register is empty then and ``advance`` is high. No
+  exclusion is listed for it because its text (``if (advance) begin``) also
+  matches covered branches.
+* ``line_assembler.sv`` line 193, the hub register block with
+  ``record_valid[LAST]`` low. Its clock gate opens only on
+  ``record_valid[LAST]``, so the block never runs with it low.
+* The else arms of ``fill_master.sv`` line 357 (the build register) and
+  ``line_aligner.sv`` line 192 (the aligner buffer). We have not shown why no
+  run reaches them.
+
+Equivalence
+-----------
+
+The final netlist is release 2.2's netlist with the ECO, so it is proved
+against the patched RTL and not against ``rtl/``. Three checks cover it:
+
+* ``make equivalence-final`` proves ``build/flow/6_final.v`` equal to the
+  patched RTL, with ``scan_en`` held low and the scan outputs taken off both
+  sides. Release 2.2's synthesis hints guide the proof. CI runs it as the last
+  step of ``make ci-flow``. An ECO without the DISABLE answer term failed it
+  at ``cfg_out_data[20]``, where synthesis had shared the nor2 of the ready
+  and the status valid with the closing term.
+* The sign-off's equivalence check proves the final netlist equal to the
+  reference synthesis of the patched RTL (``build/eco/synth/1_synth.v``),
+  register by register, with each register's clock, edge, reset and set.
+* The sign-off's RTL check compares the final netlist with the patched RTL,
+  by proof, and over random cycles where the proof is incomplete.
+
+In run r20 both sign-off checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Equivalence check (reference synthesis)
+     - RTL check (patched RTL)
+   * - Outputs
+     - 335 of 335 proved
+     - 335 of 335 proved
+   * - Register next states
+     - 10,224 of 10,224 proved
+     - 10,215 of 10,224 proved, 9 over 64 random runs of 20,000 cycles
+       with no difference
+   * - Register clocks and edges, resets and sets
+     - 10,224 of 10,224 proved
+     - 10,224 of 10,224 proved
+   * - Macro inputs
+     - 3,116 of 3,116 proved
+     - 3,116 of 3,116 proved
+
+Both compare with ``scan_en`` low and leave out the eight scan outputs. The RTL
+check is not a full proof, because the next states of the translation unit's
+prefix sums (``u_translation.s2_prefix[1]`` to ``[9]``) rest on the random
+runs alone.
+
+``make equivalence`` and ``make equivalence-placed`` prove the frozen RTL's
+synthesized and placed netlists against ``rtl/``.
 
 Outside sign-off
 ----------------
@@ -1083,7 +1221,10 @@ include's default simulator, which runs in four states. Every script takes
 ``tests/xcheck/run.sh`` take replacement RTL files as arguments, which is how
 the bad inputs above were run.
 
-Results of the last runs, on the RTL at commit d0f3325 (run r12):
+Results of the last runs on the patched copy. The first three are from run
+r20 (``make eco-tests``). The sign-off run does not run the unit tests, and
+their result is from release 2.3's RTL (commit 0d15f27), which equals the
+patched copy's.
 
 .. list-table::
    :header-rows: 1
@@ -1099,7 +1240,10 @@ Results of the last runs, on the RTL at commit d0f3325 (run r12):
        responses (4 with the error), 19 status words, 179 clock gates
        checked with no unknown enable or gated clock sample
    * - ``tests/unit/run.sh all``
-     - every unit test passes, about 5 s
+     - every unit test passes, about 6 s
+
+On the frozen RTL (commit d0f3325, run r12) the first three gave the same
+results.
 
 Clock gate tests
 ----------------
@@ -1138,35 +1282,48 @@ after the bench's limit of 40 s counts as a hang and also catches the case.
   a named run passes on the copy or ends without its ``PASS`` or ``FAIL``
   line.
 
-There are 73 cases, one ``closed`` case for each gate or generate loop of gates
-and one case for each term other than the functional load. On release 2.3's
-RTL (commit 0d15f27) the target took 201 s with four cases side by side and
-ended ``73 passed, 0 failed``. 62 cases were caught, none of them by a hang,
-by these runs:
+The frozen RTL has 74 cases, one ``closed`` case for each gate or generate loop
+of gates and one case for each term other than the functional load. The
+patched copy has 73, because its memory test gate has no ``running`` term
+(case ``bist_test_running``). In run r20 (``make eco-tests``) the target took
+210 s on the patched copy with four cases side by side and ended ``73 passed,
+0 failed``. On the frozen RTL it ended ``74 passed, 0 failed`` (run r12). No
+case was caught by a hang, and the bench runs caught:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Cases caught
+     - Patched copy (run r20)
+     - Frozen RTL (run r12)
    * - basic
+     - 45
      - 45
    * - config
      - 6
+     - 7
    * - workload
+     - 3
      - 3
    * - reset
      - 3
+     - 3
    * - random seed 1
+     - 2
      - 2
    * - errors
      - 2
+     - 2
    * - fill_error
      - 1
+     - 1
+   * - all runs
+     - 62
+     - 63
 
-The other 11 survive every run and are listed in ``tests/gates/survivors``
-with the reason that the bench does not see them. Four of them name the unit
-test run that fails on them:
+The other 11 survive every bench run on both and are listed in
+``tests/gates/survivors`` with the reason that the bench does not see them.
+Four of them name the unit test run that fails on them:
 
 .. list-table::
    :header-rows: 1
@@ -1230,11 +1387,10 @@ state after reset comes from the start state (``fill_desc_pointer_reset``,
 ``state_reset``) with seeds 1 to 9. The config run caught ``compare_clear``
 at seeds 4 and 9, and the other five survived every seed.
 
-The run above includes the unit test runs that the survivors name, and each
-of the four failed on its copy. In an earlier run of release 2.0's code,
-``fill_run_split`` was reported as a time-out of the basic run, although its
-log shows ``BENCH FAIL`` at 12.1 us, because that run went on past its failure
-until the 40 s limit.
+In run r20 each of the four unit test runs that the survivors name failed on
+its copy. In an earlier run of release 2.0's code, ``fill_run_split`` was
+reported as a time-out of the basic run, although its log shows ``BENCH FAIL``
+at 12.1 us, because that run went on past its failure until the 40 s limit.
 
 Each check of the harness was run once on a bad input with ``make
 gate-tests-bad-inputs``, which runs the harness in
@@ -1265,8 +1421,8 @@ Four-state check of the gates
 From the edge at which the control outputs are first judged, it fails when a
 gate's enable is unknown at a rising edge, or its gated clock is unknown 1 ns
 into the high phase or at any change. It prints the number of gates checked
-and fails if that is zero or differs from the number of instances. On the RTL
-of commit d0f3325 it printed:
+and fails if that is zero or differs from the number of instances. In run r20
+on the patched copy (``make eco-tests``) it printed:
 
 .. code-block:: text
 
